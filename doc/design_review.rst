@@ -1,0 +1,129 @@
+Design review
+=============
+
+The plan was reviewed before design work by readers who had only the requirements and the plan, each working concrete cases
+through one kind of fault. A second reading of the plan added R-1 to R-6. Each row names the testbench run (``+test=`` value),
+check or flow run that covers it. Runs are described in ``tests/cases/<run>/info.txt``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - DR-1
+     - Every SRAM signal pin is on the macro's bottom edge in R0. A north row in MX and a south row in R0 would face all pin
+       edges to the core boundary, away from the logic.
+     - high
+     - North row R0, south row MX, pin edges facing the middle band.
+     - floorplan check in CI (pin edge of every macro faces the band), placed picture
+   * - DR-2
+     - W = 256 with a fourth row closing one line before the end and three at the end. The tracker was busy to +1,972 and the fit
+       ended at +2,876. A next-frame row starting at +1,664 collided on the profile's ports.
+     - high
+     - Rule 2 (fourth row closes 520 cycles before the end) and rule 3 (next-frame rows 1,900 cycles after the end). A profile
+       held by the tracker drops the update and marks the frame (cause 4).
+     - ``sequencing``
+   * - DR-3
+     - 64 x 16 frames paced at W x H/2 + 2,800 cycles end 3,312 cycles apart, which a 4,096-cycle rule rejected although the
+       schedule serves them.
+     - high
+     - Rule 1 is derived from the schedule: frame ends 3,300 cycles apart.
+     - ``sequencing``
+   * - DR-4
+     - A ring update during frame N became active at frame N+1's start while N's tracker and fit still ran with it.
+     - high
+     - Front configuration changes at a frame start. Each frame's back end keeps its own copy until its packet has ended (two
+       slots).
+     - ``template``
+   * - DR-5
+     - A request held until the next frame start froze the ring for up to 17.8 ms, and a ring reset then let the core load
+       default or half-changed values.
+     - high
+     - The core stages at once, checks the request three edges after the copy, acknowledges, and applies at the next frame
+       start. A transfer cut by a ring reset is discarded.
+     - ``reset_ring``, ``template``
+   * - DR-6
+     - Header, records, then fit put the fit beats at up to cycle 3,057, moving with the record count.
+     - high
+     - Header, five fit beats, then records. The header leaves at exactly 2,800 cycles.
+     - ``workload`` (``FIGURE result_latency_cycles`` and the bench's header-cycle check)
+   * - DR-7
+     - A vertical row maps every beat of a column to one word, so beat b+2's read met beat b's write on the same word.
+     - medium
+     - A read whose word matches an update in flight is not issued, and forwarding supplies the data.
+     - ``leads`` (vertical row), assertion in ``ltl_profile_accum``
+   * - DR-8
+     - A notched lead gives two runs with one k, and an edge before the first lead gives k = -1. Both overwrote real records.
+     - medium
+     - Runs with k out of range or equal to the row's last written k are dropped and counted.
+     - ``leads``
+   * - DR-9
+     - A core reset in mid-packet stops the stream without TLAST, and a receiver merged the next header into the old packet.
+     - medium
+     - Beat type in ``m_axis_tdata[63:62]``. A core reset ends an open packet without TLAST.
+     - ``reset_core``
+   * - DR-10
+     - With the fit unfinished at the launch, the header and the fit beats could report different passes.
+     - medium
+     - The engine stops in the cycle before the launch, and the packet reports the last completed pass with its own inlier
+       flags.
+     - ``late``
+   * - DR-11
+     - The unit table summed to exactly 33,000 cells, though the fit store and a wide multiplier alone were far larger.
+     - medium
+     - The outline follows the first synthesis. The fit engine was restructured (per-row sums, small integer columns), which
+       moved the count; the planned size is corrected rather than padded or cut.
+     - cell counts in ``runs/``
+   * - DR-12
+     - ECO flops must join existing clock leaves, but leaves packed to the fanout limit of 8 leave no room.
+     - medium
+     - Clock leaves near the tracker carry at most six sinks.
+     - clock check of the flow (spare leaf capacity)
+   * - DR-13
+     - The 120-cycle solve holds only with a divider of at least two quotient bits a cycle.
+     - medium
+     - Stated as a requirement on the solver.
+     - ``workload`` (``FIGURE fit_done_cycles`` on the worst case)
+   * - DR-14
+     - The block's 3% drop and the chip grid's drop add.
+     - medium
+     - No change. The block is the only level, and its 3% is measured from feed points at the crossings with the chip's
+       TopMetal2 grid.
+     - sign-off ir check with those feed points
+   * - R-1
+     - A comb anchored at the first lead turns a pitch error into an offset (64 leads, pitch 16.02 for 16 gives 0.63 bin).
+     - high
+     - The model uses (k - k0) p with k0 the row's centre lead and a the nominal position of that lead.
+     - ``leads`` (centred package with off-nominal pitch), model unit test
+   * - R-2
+     - A template change between gapless frames mapped the previous frame's last beats with the new geometry.
+     - high
+     - The projection takes its copy when the frame's first beat reaches it, and a transfer is held back while it does.
+     - ``template``
+   * - R-3
+     - The 4x4 system is singular for two parallel rows and for an empty frame, and had no defined outcome.
+     - high
+     - Pivot threshold: an unknown below it is held at 0 and flagged not observable. Fewer than four records, or the pitch not
+       observable, make the fit invalid (cause 7).
+     - ``leads``
+   * - R-4
+     - A check two cycles after the copy could keep a configuration torn by a ring reset when the first synchronizer stage
+       resolved late.
+     - medium
+     - The check is at the third edge after the copy, and the request-to-data skew is constrained below one core period.
+     - ``reset_ring``, the crossing constraints
+   * - R-5
+     - Shifting soon after an update either lost bits or tore the copy, and the plan defined neither.
+     - medium
+     - Shift and capture stay low for six ring edges after the update. A shift in that window cancels the transfer and is
+       counted.
+     - ``template``
+   * - R-6
+     - Gapless 64 x 16 frames leave six answers pending, and a third frame needed a third back-end copy.
+     - medium
+     - Six waiting launches. A frame that finds both slots held takes none, is not accumulated and is answered with cause 3.
+     - ``late``

@@ -1,0 +1,311 @@
+Arenaria-LTL specification
+==========================
+
+Arenaria-LTL finds the lead tips of a component in a camera frame and fits a periodic lead comb to them. Pixels enter on the
+west edge at two a clock. Two Sobel lanes turn them into gradients, a projection unit maps each pixel pair into one bin of up to
+four lead-row profiles, and the profiles are accumulated in SRAM. When a row has been fully scanned, an edge tracker turns its
+profile into tip records. A fit engine then solves offset, rotation and pitch in up to four outlier-rejecting least-squares
+passes. The result packet leaves on the east edge exactly 2,800 core cycles after the frame's last pixel. The block is one flat
+level, ``ltl``, in IHP SG13G2, with nine SRAM macros. What is seen at the ports is in the interface manual, and the reference
+model (``model/ltl_model.py``) follows this document bit for bit and cycle for cycle.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Setup uncertainty
+     - Domain
+   * - ``clk``
+     - 8.51 ns (117.5 MHz)
+     - 0.26 ns
+     - data path, SRAMs, staged, front and back configuration, status snapshot
+   * - ``ring_clk``
+     - 40 ns (25 MHz), asynchronous
+     - 1.2 ns
+     - ring shift register, transfer request, ring counters, status copy
+
+Hold uncertainty is 50 ps in both domains, and OCV is 5% early and late on cells and nets. Mode ``func`` runs both clocks at the
+periods above. Mode ``shift`` is the scan shift at 25 MHz with ``scan_mode`` and ``scan_en`` high and both clocks at 40 ns.
+Capture uses the functional constraints. With ``scan_mode`` high every SRAM is disabled (``MEN`` low), every clock gate is open
+through its test enable, both synchronized resets follow their ports directly and ``scan_out`` is driven by the chains.
+
+The clock period of 8.51 ns rounds 1/117.5 MHz (8.5106 ns) down, so the SDC is 0.6 ps stricter than the target.
+
+Data path
+---------
+
+Intake
+~~~~~~
+
+``ltl_intake`` counts beats within the line (``x`` = 2 x beat) and lines within the frame, applies the protocol error rules of
+the interface manual and marks each accepted beat with its frame tag, ``x``, ``y`` and border flags. At a frame start it takes
+``W``, ``H`` and each row's ``y_max`` from the staged configuration and asks the ring unit for a back-end slot. A frame with no
+slot is counted through the front end but its beats are not forwarded to the line buffer.
+
+Row close events are timed from the intake, independent of the pipeline depth. Row *r* closes 20 cycles after the last beat of
+line ``min(y_max + 1, H - 1)``, or 20 cycles after the frame's end if that comes first. At the frame end (or cut) every row not
+yet closed closes, and a frame close event is given, also 20 cycles later. The 20 cycles cover the deepest path from a beat to
+its profile write, which the design keeps below 16.
+
+The intake also checks rule 1 (3,300 cycles between frame ends) and reports causes 0, 1 and 2.
+
+Line buffer and Sobel
+~~~~~~~~~~~~~~~~~~~~~
+
+``ltl_line_buffer`` holds lines in four single-port 512x32 SRAMs (``u_line0`` to ``u_line3``), four pixels a word, so beat *i*
+of a line is half *i* mod 2 of word *i*/2. Line *y* is written into bank *y* mod 4 with the byte mask selecting the half, and
+banks (*y*-1) mod 4 and (*y*-2) mod 4 are read at the same word, so no bank is read and written in one cycle. The fourth bank
+was released a full line earlier, whatever the blanking.
+
+``ltl_sobel`` has two lanes and forms the 3x3 window on lines *y*-2, *y*-1 and the live line *y*. The gradient of pixel
+(*x*, *y*-1) is::
+
+    Gx = (p[x+1][y-2] + 2 p[x+1][y-1] + p[x+1][y]) - (p[x-1][y-2] + 2 p[x-1][y-1] + p[x-1][y])
+    Gy = (p[x-1][y] + 2 p[x][y] + p[x+1][y]) - (p[x-1][y-2] + 2 p[x][y-2] + p[x+1][y-2])
+
+Both are 11-bit signed. They are zero on border pixels (``x`` = 0, ``x`` = ``W``-1), and gradient rows exist only for
+``y`` = 1 to ``H``-2, computed while live lines 2 to ``H``-1 arrive. The frame's last gradient row is therefore complete a few
+cycles after the last pixel.
+
+Projection
+~~~~~~~~~~
+
+``ltl_projection`` maps each gradient pair (left pixel at even ``x``, row ``y``) into each of the four rows. With the row's
+origin, direction (``cos``, ``sin`` with 14 fraction bits) and window::
+
+    u    = (x - origin_x) * cos + (y - origin_y) * sin          exact, 14 fraction bits of a pixel
+    bin  = u >>> 15                                               two-pixel bins, floor
+    g    = (-(GxL + GxR) * sin + (GyL + GyR) * cos) >>> 14        gradient of the pair on the row normal, floor
+
+The pair updates row *r* when ``x_min <= x <= x_max``, ``y_min <= y <= y_max`` and ``0 <= bin <= 1023``. Rows may overlap, and
+a pair then updates every row that contains it. Both pixels of a beat go into the bin of the left pixel, so each profile takes
+at most one update a clock. ``g`` fits 13 bits signed. The projection takes its own copy of the row geometry when the first
+beat of a frame reaches it, so the last beats of the previous frame still use their own template; the ring unit holds a
+transfer back while that copy is being taken.
+
+Profile accumulator
+~~~~~~~~~~~~~~~~~~~
+
+``ltl_profile_accum`` (one a row) keeps the row's 1,024 bins of 16 bits in a two-port 512x32 SRAM, bin 2w in bits
+``[15:0]`` and bin 2w+1 in bits ``[31:16]`` of word w. Each update reads the word on port A, registers the SRAM output one
+cycle later, adds in the next cycle and writes the whole word back on port B in that same cycle. The bin saturates at -32,768
+and 32,767. The two following updates can read the word before the write lands, so the sum register and its one-cycle-old copy
+are forwarded by word address, the nearer first. The macro has no read-write conflict handling, so a read whose word matches
+an update in flight is not issued (``A_REN`` low), and the match is decided at issue, outside the add loop.
+
+Each profile is clear, filling for one frame tag, or held by the tracker. An update from a clear profile's frame makes it
+filling, an update from another frame while it is filling or held is dropped (cause 4). A row close for the frame that fills it
+hands it to the tracker queue. A close that finds it clear queues nothing, since an all-zero profile gives no record. The queue
+has one entry a row, so it cannot overflow.
+
+After a core reset the unit writes zero into all 512 words of each profile in 512 cycles, which ends before the intake accepts
+its first beat.
+
+Edge tracker
+~~~~~~~~~~~~
+
+``ltl_tracker`` serves the queue in order. It reads one word a clock on port A, decides two bins a clock and writes zero on
+port B behind itself. A row takes exactly 520 cycles, and the last zero write returns the profile to clear. Rows of a frame
+wait until the previous frame's packet has ended, because the packet reads ``u_records`` and the fit store.
+
+For each bin *b* = 0 to 1023 in order, with value *v*::
+
+    if not in_run:  if v >= high:  in_run = 1, first = b, peak = v
+    else:           if v <  low:   emit run (first, b - 1, peak), in_run = 0
+                    else:          peak = max(peak, v)
+
+A run still open after bin 1023 ends there. A bin that ends a run never starts one. This loop carries two dependent steps a
+clock and keeps 1.5 ns of slack at the slow corner for the J-lead change.
+
+A run gives ``centre2 = first + last`` (half bins, so one pixel), ``width = last - first + 1`` and its peak. Its lead index is::
+
+    d = (centre2 << 3) - a                    bins with 4 fraction bits
+    k = (k0 * 2^20 + d * pitch_inverse + 2^20) >>> 21
+
+A run whose *k* lies outside 0 to lead count - 1, or equals the last *k* written in this row, is dropped and counted. Since *k*
+never decreases along a row, every record has its own address, row x 64 + *k*, in ``u_records`` (256x48, bits ``[37:27]``
+centre2, ``[26:16]`` width, ``[15:0]`` peak) and in the fit store.
+
+Fit engine
+~~~~~~~~~~
+
+The model of record *i* in row *r* is::
+
+    y = (k - k0/2) p + c_r dx + s_r dy + h_r theta
+
+where ``y = centre - a`` is its offset from the row's nominal centre lead, so a pitch error grows about the template centre and
+is not taken for an offset. ``ltl_fit`` works with integer columns of similar size and one common right-hand side::
+
+    x0 = 2k - k0        half leads
+    x1 = cos >>> 7      x2 = sin >>> 7      x3 = h >>> 4
+    y  = (centre2 << 3) - a                  bins with 4 fraction bits
+
+so the unknowns are ``u0`` = p/2 (bins a half lead), ``u1`` = dx/128, ``u2`` = dy/128 and ``u3`` = 16 theta, all in bins.
+
+Pass 1 takes every record and is summed while the tracker writes. Each later pass takes the inliers of the previous solution.
+A pass forms, over its inliers, the exact integer sums ``A[i][j] = sum(x_i x_j)`` for *i* <= *j* and ``b[i] = sum(x_i y)``,
+then ``A_raw = A << 16`` and ``b_raw = b << 12``, both saturating to 48 bits signed. The 4x4 system is solved by elimination
+with these operations, on 48-bit signed registers, in this order::
+
+    mul(f, v) = (f * v) >>> 16, saturated to 48 bits      f is 32-bit signed
+    div(n, d) = n * 2^16 / d rounded toward zero, saturated to 32 bits, d > 0
+
+    for j in 0..3:
+        if A[j][j] < 2^16: observable[j] = 0, continue
+        for i in j+1..3:
+            f = div(A[j][i], A[j][j])
+            for k in i..3: A[i][k] = sat48(A[i][k] - mul(f, A[j][k]))
+            b[i] = sat48(b[i] - mul(f, b[j]))
+    for j in 3..0:
+        if not observable[j]: u[j] = 0, continue
+        t = b[j]
+        for k in j+1..3: t = sat48(t - mul(u[k], A[j][k]))
+        u[j] = div(t, A[j][j])
+
+A pass with fewer than four inliers, or with unknown 0 not observable, has no valid solution: the engine stops and keeps the
+previous pass's result. In pass *n* (from 2) a record is an inlier when::
+
+    | (y << 12) - x0 u0 - (x1 u1 + x2 u2 + x3 u3) | <= outlier_threshold << 12
+
+The engine stops when a pass's inlier set equals the previous one, after the pass limit, after an invalid solve, or at the
+cycle before the launch, whichever comes first. The packet reports the last completed valid pass, its unknowns, its inlier flags and the number of
+completed passes. The fit store keeps, for each of the 256 addresses, the record's centre, a valid flag and the inlier flags of
+the current and the last completed pass. It is read ``FIT_LANES`` entries a cycle.
+
+Fit timing is fixed and counted from the frame's tracking end *T*, the later of the frame close event and the end of the frame's
+last tracked row:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+   * - Pass 1 sums complete
+     - *T* + 16
+   * - Each solve
+     - 120
+   * - Each later pass's sums, over all 256 entries
+     - 256 / ``FIT_LANES`` (rounded up) + 16
+   * - Stop at convergence
+     - end of the sums that showed no change
+
+The fit finish cycle is the cycle of the stop, counted from the frame's last pixel.
+
+Result output
+~~~~~~~~~~~~~
+
+``ltl_result_out`` keeps up to six launches waiting, each with its frame's end cycle and tag, and collects each frame's causes.
+At end + 2,800 it sends the header and then the fit beats and records as the interface manual gives them. It reads each record
+from ``u_records`` one cycle ahead and its flags from the fit store. The launch also stops the fit engine if it is still
+working on that frame. The packet's end releases the frame's back-end slot and lets the tracker start the next frame.
+
+Register ring
+~~~~~~~~~~~~~
+
+``ltl_ring`` holds the 768-bit ring in the ``ring_clk`` domain and, in the core domain, the staged configuration, the two
+back-end copies and the status snapshot. A transfer is a four-phase handshake. The ring raises its request on the edge that
+takes ``ring_update``. The core, seeing the synchronized request, copies the ring into a candidate register (waiting while a
+frame start is taking its copies), checks three cycles later that the request is still seen, then commits the candidate to the
+staged register and raises its acknowledge. The ring drops the request on the synchronized acknowledge, and the core drops the
+acknowledge when the dropped request reaches it. Checking at the third edge after the copy, with the request-to-data skew
+constrained below one core period, means a request that fell before the copy is seen low at the check however the first
+synchronizer stage resolved.
+
+The status crosses from the core to the ring domain in the same way, with the core holding the snapshot until its acknowledge.
+
+Cycle timing
+------------
+
+The reference model and the RTL agree on these cycles, so that every result beat, including the fit finish cycle, is exact.
+A signal is in cycle *n* when it is sampled by edge *n*. Beat *i* of a line is accepted in the cycle in which it is on the port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Cycle
+   * - First beat accepted after a core reset
+     - 520 or later (rising edges of ``clk`` counted from the first with ``rst_n`` high)
+   * - Update of pair *i* of gradient line *y*-1 at its accumulator
+     - 12 after beat *i*+1 of live line *y*, or after beat *i* when it is the line's last
+   * - Row close event *C*, frame close event *F*
+     - 20 after the closing beat (the line's last beat, or the frame's last or cut beat)
+   * - Start *S* of a row's walk
+     - max(*C* + 2, previous walk's *S* + 520, *G*)
+   * - Profile clear again (an update reaching it from then on is taken)
+     - *S* + 516
+   * - Tracking end *T* of a frame
+     - max(*F* + 1, *G*, last walk's *S* + 520)
+   * - Pass 1 solve ends, *E1*
+     - *T* + 136
+   * - Pass *n* sums end, and solve *n* ends
+     - *E(n-1)* + *L*, and *E(n-1)* + *L* + 120, with *L* = ceil(256 / ``FIT_LANES``) + 16
+   * - Launch, header on the port
+     - end + 2,800
+   * - Packet end *P*
+     - launch + 261 for a full packet, launch for a header-only one
+
+*G* is the previous back-end frame's packet end *P* + 2, or 0 when there is none. A frame's rows wait for *G*, so the
+tracker never writes ``u_records`` while a packet reads it. The engine stops at the end of the sums that show an unchanged
+inlier set, at the end of an invalid solve (fewer than four inliers, or unknown 0 not observable), at the end of the solve whose
+pass number equals the pass limit, or in the cycle before the launch (end + 2,799), whichever comes first. Only a stop forced by the launch gives cause 6. The stop cycle, counted from the frame's end, is the
+fit finish cycle of the packet.
+
+Frame timeline and latency
+--------------------------
+
+.. list-table:: Worst case after the last pixel, ``FIT_LANES`` = 2
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+     - Cumulative
+   * - Close delay of the last rows
+     - 20
+     - 20
+   * - Tracker, three rows closing at the end, 520 each
+     - 1,560
+     - 1,580
+   * - Pass 1 sums and solve
+     - 16 + 120
+     - 1,716
+   * - Passes 2 to 4, (128 + 16) + 120 each
+     - 792
+     - 2,508
+   * - Margin to the launch
+     - 292
+     - 2,800
+
+The packet ends at launch + 261 = 3,061, and the next frame's tracking may start in the following cycle. Rule 1 follows from
+this: a next frame whose fourth row closed early waits for the packet end, delays its last three rows by at most 262 cycles, and
+still finishes inside the 292-cycle margin. Rule 3 follows from the profiles being clear by cycle 1,580.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instances
+     - Macro
+     - Wrapper
+     - Use
+   * - ``u_line0`` to ``u_line3``
+     - RM_IHPSG13_1P_512x32_c2_bm_bist
+     - ``ltl_sram_line``
+     - one line of up to 2,048 pixels each
+   * - ``u_profile0`` to ``u_profile3``
+     - RM_IHPSG13_2P_512x32_c2_bm_bist
+     - ``ltl_sram_profile``
+     - 1,024 bins of one row, port A read, port B write
+   * - ``u_records``
+     - RM_IHPSG13_1P_256x48_c2_bm_bist
+     - ``ltl_sram_records``
+     - 256 tip records, row x 64 + lead index
+
+Each wrapper ties ``*_DLY`` high and every BIST input low, forces ``MEN`` low while ``scan_mode`` is high, and registers the
+read data at the macro pins.
