@@ -270,7 +270,8 @@ therefore shifts bit 767 of its image first. With ``ring_capture`` high the edge
 A rising edge with ``ring_update`` high requests a transfer of the whole ring into the core's staging register. The request
 is served only when the previous transfer's handshake has closed; an update during an open handshake is ignored and counted.
 For six ring clock edges after the edge that took the update, ``ring_shift`` and ``ring_capture`` must stay low. A shift or
-capture in that window is carried out, cancels the transfer and is counted. The whole handshake closes within 0.5 us.
+capture in that window is carried out and counted, and the transfer then either has already taken the contents from before the
+shift or is cancelled. The whole handshake closes within 0.5 us.
 
 The core checks that the request is still present three core cycles after it copied the ring, so a transfer cut by a ring
 reset or a cancelled one is discarded. The staged contents take effect at the next frame start: the front end (intake, line
@@ -419,8 +420,8 @@ is three periods of the reset's own clock, with that clock running.
 
 A core reset (``rst_n``) clears every core pipeline and counter, ends an open packet without ``m_axis_tlast``, restores the
 default staged, front and back configuration and clears the four profile SRAMs. The pixel input ignores beats until cycle 520,
-counting the first rising edge of ``clk`` with ``rst_n`` high as cycle 1. A transfer that the ring requested before or during
-the core reset is served after it. The ring domain keeps running.
+counting the first rising edge of ``clk`` with ``rst_n`` high as cycle 1. A transfer whose request is still open when the core
+reset ends is served after it; one that the core had already acknowledged is lost with the rest of the configuration. The ring domain keeps running.
 
 A ring reset (``ring_rst_n``) restores the ring to its defaults, clears the ring counters and drops a transfer in flight, which
 the core then discards. The core's configuration, any frame in progress and the result stream are untouched.

@@ -231,7 +231,7 @@ A signal is in cycle *n* when it is sampled by edge *n*. Beat *i* of a line is a
    * - First beat accepted after a core reset
      - 520 or later (rising edges of ``clk`` counted from the first with ``rst_n`` high)
    * - Update of pair *i* of gradient line *y*-1 at its accumulator
-     - 12 after beat *i*+1 of live line *y*, or after beat *i* when it is the line's last
+     - 12 after beat *i*+1 of live line *y*, or 13 after beat *i* when it is the line's last
    * - Row close event *C*, frame close event *F*
      - 20 after the closing beat (the line's last beat, or the frame's last or cut beat)
    * - Start *S* of a row's walk
@@ -249,11 +249,38 @@ A signal is in cycle *n* when it is sampled by edge *n*. Beat *i* of a line is a
    * - Packet end *P*
      - launch + 261 for a full packet, launch for a header-only one
 
-*G* is the previous back-end frame's packet end *P* + 2, or 0 when there is none. A frame's rows wait for *G*, so the
+*G* is the later of the previous back-end frame's packet end *P* + 2 and its tracking end *T* + 1, or 0 when there is none. A frame's rows wait for *G*, so the
 tracker never writes ``u_records`` while a packet reads it. The engine stops at the end of the sums that show an unchanged
 inlier set, at the end of an invalid solve (fewer than four inliers, or unknown 0 not observable), at the end of the solve whose
 pass number equals the pass limit, or in the cycle before the launch (end + 2,799), whichever comes first. Only a stop forced by the launch gives cause 6. The stop cycle, counted from the frame's end, is the
 fit finish cycle of the packet.
+
+Detailed rules
+--------------
+
+These rules settle the cases that the sections above leave open. The reference model keeps them in one place.
+
+- Frame numbers start at 0 after a core reset. Every frame start takes a number and a tag, including frames cut short and
+  frames without a slot.
+- Rows that close in the same cycle enter the tracker queue in row order. A lead count above 64 counts as 64.
+- A frame start (``s_axis_tuser``) ends the skipping of a long line. The last pair of a line cut by ``s_axis_tuser`` gets no
+  update, since its right neighbour never arrives.
+- Cause 5 is set when the frame's tracking end *T* is at or after the launch cycle. A sums phase or solve that ends exactly at
+  end + 2,799 is a normal stop and gives no cause 6.
+- Cause 7 comes only from pass 1. A later invalid solve stops the engine and keeps the previous pass, with no cause.
+- A header-only packet has 0 in its records field. Its passes field is what the engine produced by the launch, which is 0 for a
+  frame with cause 3 or 5, since such a frame runs no fit.
+- A frame's back-end slot is released at the later of its packet end *P* and its tracking end *T*, because a frame with cause 5
+  keeps tracking after its launch with its own configuration. A released slot can be taken from the next cycle.
+- In one cycle a launch leaves the queue before a frame end is queued. A frame end that finds six launches waiting is still
+  tracked, to clear its profiles, runs no fit, takes *P* = *T* for *G*, and sets status bit 8.
+- A launch at or before the packet end *P* of the packet still on the port is not sent. It takes *P* = launch and sets status
+  bit 8.
+- The invalid-frame count grows at each launch of a frame with any of causes 0 to 5, sent or not. A status snapshot is taken
+  only at a launch that is sent, and includes the events of that cycle.
+- Runs dropped by the tracker are counted when the row's walk ends (*S* + 520), for the header and for the status.
+- A shift or capture inside the hold window after an update either finds the transfer already committed with the contents from
+  before the shift, or cancels it. A torn copy is not possible, because the ring drops its request on the edge that shifts.
 
 Frame timeline and latency
 --------------------------
@@ -280,7 +307,7 @@ Frame timeline and latency
      - 292
      - 2,800
 
-The packet ends at launch + 261 = 3,061, and the next frame's tracking may start in the following cycle. Rule 1 follows from
+The packet ends at launch + 261 = 3,061, and the next frame's tracking may start two cycles later. Rule 1 follows from
 this: a next frame whose fourth row closed early waits for the packet end, delays its last three rows by at most 262 cycles, and
 still finishes inside the 292-cycle margin. Rule 3 follows from the profiles being clear by cycle 1,580.
 

@@ -1,0 +1,817 @@
+import math
+import os
+import shutil
+import sys
+from dataclasses import replace
+
+import numpy as np
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+sys.path.insert(0, os.path.join(HERE, "..", "model"))
+
+import ltl_model as model  # noqa: E402
+from ltl_model import Config, Row  # noqa: E402
+
+CASES = os.path.join(HERE, "cases")
+
+DARK = 20
+BRIGHT = 200
+NOISE = 3
+ONE = 16384
+
+
+# images
+
+class Lead:
+    def __init__(self, tip, direction, width=4.0, length=6.0, level=BRIGHT):
+        self.tip = tip
+        self.direction = direction
+        self.width = width
+        self.length = length
+        self.level = level
+
+
+def render(width, height, leads, rng, noise=NOISE):
+    image = np.full((height, width), float(DARK))
+    ys, xs = np.mgrid[0:height, 0:width]
+    for lead in leads:
+        dx, dy = lead.direction
+        nx, ny = -dy, dx
+        along = (xs - lead.tip[0]) * dx + (ys - lead.tip[1]) * dy
+        across = (xs - lead.tip[0]) * nx + (ys - lead.tip[1]) * ny
+        inside = (np.abs(along) < lead.width / 2) & (across >= 0) & (across < lead.length)
+        image[inside] = lead.level
+    if noise:
+        image += rng.integers(-noise, noise + 1, size=image.shape)
+    return np.clip(np.rint(image), 0, 255).astype(np.int64)
+
+
+def unit(direction):
+    length = math.hypot(*direction)
+    return direction[0] / length, direction[1] / length
+
+
+class RowPlan:
+    """one lead row of a template, in pixels"""
+
+    def __init__(self, origin, direction, tip_offset, count, pitch=8.0, window=(1, 1), span=None,
+                 k0=None, centre=None, lead_length=6.0):
+        self.origin = origin
+        self.direction = unit(direction)
+        self.count = count
+        self.pitch = pitch
+        self.tip_offset = tip_offset
+        self.window = window
+        self.span = span
+        self.k0 = 2 * (count // 2) - (1 if count % 2 == 0 else 0) if k0 is None else k0
+        self.centre = centre
+        self.lead_length = lead_length
+
+    def normal(self):
+        dx, dy = self.direction
+        return -dy, dx
+
+    def point(self, along, across=0.0):
+        dx, dy = self.direction
+        nx, ny = self.normal()
+        return (self.origin[0] + along * dx + across * nx, self.origin[1] + along * dy + across * ny)
+
+    def lead_along(self, k, pitch=None):
+        pitch = self.pitch if pitch is None else pitch
+        return self.tip_offset + (k - self.k0 / 2) * pitch
+
+    def leads(self, displacement=None, pitch=None, skip=(), extra=()):
+        displacement = displacement or {}
+        out = []
+        for k in range(self.count):
+            if k in skip:
+                continue
+            along = self.lead_along(k, pitch) + displacement.get(k, 0.0)
+            out.append(Lead(self.point(along), self.direction, length=self.lead_length))
+        for along, width in extra:
+            out.append(Lead(self.point(along), self.direction, width=width, length=self.lead_length))
+        return out
+
+    def row(self, template_centre, window_low, window_high, x_range=None):
+        dx, dy = self.direction
+        cos, sin = int(round(dx * ONE)), int(round(dy * ONE))
+        centre_along = self.tip_offset
+        a = int(round(16 * (centre_along / 2 - 0.25)))
+        nx, ny = self.normal()
+        tip_x, tip_y = self.point(centre_along)
+        distance = (tip_x - template_centre[0]) * nx + (tip_y - template_centre[1]) * ny
+        h = int(round(-distance / 2))
+        if x_range is None:
+            x_range = (0, 2047)
+        return Row(x_min=x_range[0], x_max=x_range[1], lead_count=self.count,
+                   y_min=window_low, y_max=window_high, k0=self.k0, cos=cos, sin=sin,
+                   origin_x=int(self.origin[0]), origin_y=int(self.origin[1]), a=a, h=h)
+
+
+def template(width, height, rows, pitch_bins=4.0, high=1500, low=1000, outlier=32, passes=4):
+    rows = tuple(rows) + (Row(),) * (4 - len(rows))
+    pitch = int(round(pitch_bins * 16))
+    return Config(width=width, height=height, pass_limit=passes, high=high, low=low, pitch=pitch,
+                  outlier=outlier, pitch_inverse=int(round((1 << 21) / pitch)), rows=rows)
+
+
+# case building
+
+def settle(cycle, step=1):
+    """a cycle with no ring edge near its clock edge, so either reading of the bench picks one ring edge"""
+    while True:
+        low, high = model.clk_time(cycle - 1) - 1.0, model.clk_time(cycle) + 1.0
+        edge = model.first_ring_edge_after(cycle - 2)
+        if not any(low <= model.ring_time(e) <= high for e in (edge, edge + 1, edge + 2)):
+            return cycle
+        cycle += step
+
+
+class Builder:
+    def __init__(self, name, seed):
+        self.name = name
+        self.rng = np.random.default_rng(seed)
+        self.beats = []
+        self.transfers = []
+        self.controls = []
+        self.notes = []
+        self.cycle = 600
+        self.last_end = None
+        self.gapless = []
+        self.staged = model.DEFAULT
+        self.last_tuser = -10 ** 6
+        self.transfer_free = 20
+
+    def note(self, text):
+        self.notes.append(text)
+
+    def transfer(self, config, start):
+        start = settle(start)
+        self.transfers.append((start, model.encode(config)))
+        return start
+
+    def update_edge(self, start):
+        return model.first_ring_edge_after(start) + model.RING_BITS
+
+    def ring_control(self, edge, kind, argument=0):
+        cycle = model.cycle_for_ring_edge(edge)
+        assert model.first_ring_edge_after(cycle) == edge
+        self.control(cycle, kind, argument)
+        return cycle
+
+    def stage(self, config, earliest=None):
+        """transfer config so that it applies from the returned cycle on"""
+        earliest = self.cycle if earliest is None else earliest
+        floor = max(self.transfer_free, self.last_tuser - model.TRANSFER_GUARD[0] + 1)
+        start = max(earliest - model.TRANSFER_GUARD[1] - 12, floor)
+        if settle(start, -1) >= floor:
+            start = settle(start, -1)
+        start = self.transfer(config, start)
+        self.transfer_free = start + 3700
+        self.staged = config
+        self.last_transfer = start
+        return start + model.TRANSFER_GUARD[1] + 12
+
+    def next_frame(self, config, image, start=None, **options):
+        start = self.cycle if start is None else start
+        if config != self.staged:
+            start = max(start, self.stage(config, start))
+        first, last = self.frame(config, image, start=start, **options)
+        return first, last
+
+    def control(self, cycle, kind, argument=0):
+        self.controls.append((cycle, kind, argument))
+
+    def frame(self, config, image, start=None, line_gap=0, gaps=None, edit=None, gapless=False):
+        """beats of one frame; gaps maps (line, beat) to idle cycles before that beat"""
+        cycle = self.cycle if start is None else start
+        width, height = config.width, config.height
+        beats = []
+        for y in range(height):
+            for i in range(width // 2):
+                if gaps and (y, i) in gaps:
+                    cycle += gaps[(y, i)]
+                elif i == 0 and y > 0:
+                    cycle += line_gap
+                data = int(image[y, 2 * i]) | int(image[y, 2 * i + 1]) << 8
+                beats.append([cycle, int(y == 0 and i == 0), int(i == width // 2 - 1), data])
+                cycle += 1
+        if edit:
+            beats = edit(beats)
+        self.beats.extend(beats)
+        self.last_tuser = max([self.last_tuser] + [b[0] for b in beats if b[1]])
+        first, last = min(b[0] for b in beats), max(b[0] for b in beats)
+        if gapless:
+            self.gapless.append((first, last))
+        self.cycle = last + 1
+        self.last_end = last
+        return first, last
+
+    def case(self, end=None):
+        beats = sorted(tuple(b) for b in self.beats)
+        return model.Case(beats=beats, transfers=sorted(self.transfers), controls=sorted(self.controls), end=end or 0)
+
+    def write(self, tail=3100):
+        beats = sorted(tuple(b) for b in self.beats)
+        cycles = [b[0] for b in beats]
+        assert len(set(cycles)) == len(cycles), "two pixel beats in one cycle"
+        probe = model.run(self.case())
+        last = max([b[0] for b in probe.beats] + [c[0] for c in self.controls] + [self.cycle]) + tail
+        ends = [c for c in self.controls if c[1] == 6]
+        if not ends:
+            last = max([b[0] for b in probe.beats] + [c[0] + 800 for c in self.controls] + [self.cycle + tail]) + 20
+            self.control(last, 6, 0)
+        else:
+            last = ends[0][0]
+        result = model.run(self.case(end=last))
+        assert not any(frame.last_pair_updates for frame in result.frames), "a case depends on the last-pair timing"
+        folder = os.path.join(CASES, self.name)
+        if os.path.isdir(folder):
+            shutil.rmtree(folder)
+        os.makedirs(folder)
+        with open(os.path.join(folder, "pixels.hex"), "w") as out:
+            for cycle, tuser, tlast, data in beats:
+                out.write(f"{cycle << 24 | tuser << 17 | tlast << 16 | data:012x}\n")
+            out.write("f" * 12 + "\n")
+        with open(os.path.join(folder, "ring.hex"), "w") as out:
+            for start, image in sorted(self.transfers):
+                out.write(f"{start << 768 | image:0200x}\n")
+            out.write("f" * 200 + "\n")
+        with open(os.path.join(folder, "control.hex"), "w") as out:
+            for cycle, kind, argument in sorted(self.controls):
+                out.write(f"{cycle << 40 | kind << 32 | argument:016x}\n")
+            out.write("f" * 16 + "\n")
+        with open(os.path.join(folder, "expect.hex"), "w") as out:
+            for cycle, tlast, data in result.beats:
+                out.write(f"{cycle << 68 | tlast << 64 | data:025x}\n")
+            out.write("f" * 25 + "\n")
+        with open(os.path.join(folder, "status.hex"), "w") as out:
+            for value in result.status:
+                out.write(f"{value:016x}\n")
+            out.write("f" * 16 + "\n")
+        with open(os.path.join(folder, "info.txt"), "w") as out:
+            out.write(describe(self, result, last))
+        return result, last
+
+
+def describe(builder, result, last):
+    lines = [f"case {builder.name}", ""]
+    lines += builder.notes
+    lines += ["", f"simulation ends at cycle {last}, {len(builder.beats)} pixel beats, "
+              f"{len(result.beats)} result beats, {len(result.status)} status captures", ""]
+    lines.append("frame  start    end      causes    records passes finish drops header")
+    for frame in result.frames:
+        causes = ",".join(str(c) for c in sorted(frame.causes)) or "-"
+        fit = frame.fit
+        finish = fit.stop - frame.end if fit and fit.stop else 0
+        sent = "sent" if frame.sent else ("not sent" if frame.queued else "no launch")
+        full = "full" if frame.full else "header only"
+        lines.append(f"{frame.number:5d}  {frame.start:7d}  {frame.end:7d}  {causes:9s} {len(frame.records):7d} "
+                     f"{fit.passes if fit else 0:6d} {finish:6d} {frame.dropped_runs:5d} {sent}, {full}")
+    return "\n".join(lines) + "\n"
+
+
+# templates
+
+def worst_case_rows():
+    top = RowPlan(origin=(16, 5), direction=(1, 0), tip_offset=261.5, count=64, lead_length=11)
+    bottom = RowPlan(origin=(1055, 11), direction=(-1, 0), tip_offset=261.5, count=64, lead_length=12)
+    right = RowPlan(origin=(1072, 5), direction=(1, 0), tip_offset=261.5, count=64, lead_length=11)
+    early = RowPlan(origin=(163, 3), direction=(-1, 0), tip_offset=73.5, count=16, lead_length=4)
+    return top, bottom, right, early
+
+
+def worst_case_template(outlier):
+    top, bottom, right, early = worst_case_rows()
+    centre = (800, 8)
+    rows = [top.row(centre, 4, 14, (16, 536)), bottom.row(centre, 11, 14, (536, 1052)),
+            right.row(centre, 4, 14, (1072, 1590)), early.row(centre, 3, 4, (24, 156))]
+    return template(1600, 16, rows, outlier=outlier)
+
+
+def worst_case_image(displacement, seed):
+    leads = []
+    for index, plan in enumerate(worst_case_rows()):
+        leads += plan.leads(displacement=displacement.get(index, {}))
+    return render(1600, 16, leads, np.random.default_rng(seed))
+
+
+def frame_records(config, image):
+    probe = Builder("probe", 0)
+    probe.transfer(config, 20)
+    probe.frame(config, image, start=3800)
+    return model.run(probe.case()).frames[0]
+
+
+def four_pass_pattern(make_config, make_image, seed, rows=(0, 1, 2)):
+    """search lead displacements and a threshold that make the fit run four passes"""
+    import random
+    chooser = random.Random(seed)
+    nominal = frame_records(make_config(32), make_image({}, seed)).records
+    shift = {2: 2, 1: 1, -2: -2}
+    candidates = [a for a in sorted(nominal) if (a >> 6) in rows and 1 <= (a & 63) <= 62]
+    for trial in range(5000):
+        pattern = {}
+        records = dict(nominal)
+        chooser.shuffle(candidates)
+        target = chooser.randint(4, 20)
+        for address in candidates:
+            if len(pattern) >= target:
+                break
+            if any(neighbour in pattern for neighbour in (address - 1, address + 1)):
+                continue
+            pattern[address] = chooser.choice([2, 2, 1, -2])
+            centre2, width, peak = records[address]
+            records[address] = (centre2 + shift[pattern[address]], width, peak)
+        outlier = chooser.randint(4, 15)
+        fit = model.run_fit(records, make_config(outlier), 0, 10 ** 6)
+        if fit.passes != 4:
+            continue
+        displacement = {}
+        for address, pixels in pattern.items():
+            displacement.setdefault(address >> 6, {})[address & 63] = pixels
+        config = make_config(outlier)
+        frame = frame_records(config, make_image(displacement, seed))
+        check = model.run_fit(frame.records, config, 0, 10 ** 6)
+        if check.passes == 4 and len(frame.records) == len(nominal):
+            return config, displacement
+    raise RuntimeError("no four-pass pattern found")
+
+
+def single_row_template(count=64, pitch=8.0, height=16, rows_extra=(), outlier=32, passes=4, low_window=4):
+    plan = RowPlan(origin=(32, 5), direction=(1, 0), tip_offset=9.5 + (count - 1) * 4.0 + 8, count=count,
+                   lead_length=6)
+    row = plan.row((288, 8), low_window, 5, (24, 560))
+    return plan, template(576, height, [row] + list(rows_extra), outlier=outlier, passes=passes)
+
+
+def two_row_template(width=576, height=24, top_count=64, bottom_count=32):
+    top = RowPlan(origin=(32, 5), direction=(1, 0), tip_offset=9.5 + (top_count - 1) * 4.0 + 8,
+                  count=top_count, lead_length=6)
+    bottom = RowPlan(origin=(width - 33, height - 6), direction=(-1, 0),
+                     tip_offset=9.5 + (bottom_count - 1) * 4.0 + 8, count=bottom_count, lead_length=6)
+    centre = (width / 2, height / 2)
+    rows = [top.row(centre, 4, 5, (24, width - 16)), bottom.row(centre, height - 6, height - 5, (16, width - 24))]
+    return (top, bottom), template(width, height, rows)
+
+
+def side_template():
+    """a vertical row (every pair of a gradient row in one bin) and a tilted row"""
+    width, height = 128, 64
+    side = RowPlan(origin=(40, 2), direction=(0, 1), tip_offset=9.5 + 3 * 8, count=7, lead_length=28)
+    slope = unit((8, 1))
+    tilted = RowPlan(origin=(52, 6), direction=slope, tip_offset=9.5 + 4.5 * 8, count=8, lead_length=30)
+    centre = (64, 32)
+    rows = [side.row(centre, 1, 62, (36, 42)), tilted.row(centre, 5, 22, (50, 124))]
+    return (side, tilted), template(width, height, rows, high=1200, low=700)
+
+
+def write_workload():
+    builder = Builder("workload", 11)
+    config_a_plan, config_a = single_row_template()
+    planes_b, config_b = two_row_template()
+    worst, worst_shift = four_pass_pattern(worst_case_template, worst_case_image, 5)
+    builder.note("Gapless frames, beats every cycle and frames back to back, with three templates. Each template")
+    builder.note("is transferred during the frame before its first use, so every frame uses its own template.")
+    builder.note("The 1,600 x 16 frames are the worst case: rows 0 to 2 hold 64 leads each and close at the")
+    builder.note("frame end, row 3 closes 524 cycles earlier, and displaced leads make the fit run four passes")
+    builder.note(f"(outlier threshold {worst.outlier}, displaced leads {worst_shift}).")
+    config_tight = replace(config_a, outlier=12, high=1400)
+    sequence = [(config_a, lambda: render(576, 16, config_a_plan.leads(), builder.rng)),
+                (config_tight, lambda: render(576, 16, config_a_plan.leads(displacement={7: 2, 40: -2}), builder.rng)),
+                (config_b, lambda: render(576, 24, planes_b[0].leads() + planes_b[1].leads(), builder.rng)),
+                (config_b, lambda: render(576, 24, planes_b[0].leads(skip=(3,)) + planes_b[1].leads(), builder.rng)),
+                (worst, lambda: worst_case_image(worst_shift, 5)),
+                (worst, lambda: worst_case_image(worst_shift, 6))]
+    builder.cycle = builder.stage(config_a, 600)
+    for config, image in sequence:
+        builder.next_frame(config, image(), gapless=True)
+    builder.control(builder.last_end + model.LAUNCH_DELAY + 400, 3)
+    builder.note("A status capture after the last packet checks the counters.")
+    return builder
+
+
+def write_leads():
+    builder = Builder("leads", 12)
+    plan, config = row_template(128, 12)
+    builder.note("Lead index cases on a 128 x 16 frame with one 12-lead row (k0 = 11): lead 5 split by a notch")
+    builder.note("into two runs with the same k (the second is dropped), and stray edges at k = -1 and k = 12")
+    builder.note("(both dropped).")
+    split = plan.lead_along(5)
+    extra = [(split - 3.0, 2.0), (split + 3.0, 2.0), (plan.lead_along(-1), 4.0), (plan.lead_along(12), 4.0)]
+    image = render(128, 16, plan.leads(skip=(5,), extra=extra), builder.rng)
+    builder.next_frame(config, image)
+
+    builder.note("An empty frame with the same template: no record, so pass 1 has no solution (cause 7).")
+    builder.next_frame(config, render(128, 16, [], builder.rng), start=builder.cycle + 3400)
+
+    planes, config = side_template()
+    builder.note("A 128 x 64 frame with a vertical row, where every pair of a gradient row falls in one bin and")
+    builder.note("consecutive beats update one profile word, and a row tilted by atan(1/8).")
+    image = render(128, 64, planes[0].leads() + planes[1].leads(), builder.rng)
+    builder.next_frame(config, image, start=builder.cycle + 3400)
+
+    top = RowPlan(origin=(8, 4), direction=(1, 0), tip_offset=9.5 + 5.5 * 8, count=12, lead_length=20)
+    bottom = RowPlan(origin=(119, 75), direction=(-1, 0), tip_offset=9.5 + 5.5 * 8, count=12, lead_length=20)
+    centre = (64, 40)
+    rows = [top.row(centre, 3, 4, (8, 120)), bottom.row(centre, 75, 76, (8, 120))]
+    config = template(128, 80, rows)
+    builder.note("A two-row parallel package (128 x 80, rows facing each other): dy is not observable.")
+    image = render(128, 80, top.leads() + bottom.leads(), builder.rng)
+    builder.next_frame(config, image, start=builder.cycle + 3400)
+
+    plan, config = single_row_template(count=64)
+    builder.note("A centred 64-lead package with a pitch of 8.04 pixels against a nominal 8: the fitted")
+    builder.note("offset stays near zero and the pitch unknown moves.")
+    image = render(576, 16, plan.leads(pitch=8.04), builder.rng)
+    builder.next_frame(config, image, start=builder.cycle + 3400)
+    builder.control(builder.last_end + model.LAUNCH_DELAY + 400, 3)
+    return builder
+
+
+def row_template(width, count, outlier=32):
+    plan = RowPlan(origin=(8, 5), direction=(1, 0), tip_offset=9.5 + (count - 1) * 4.0, count=count, lead_length=6)
+    return plan, template(width, 16, [plan.row((width / 2, 8), 4, 5, (4, width - 8))], outlier=outlier)
+
+
+def small_template(count=6, high=1500, low=1000, outlier=32, passes=4):
+    plan = RowPlan(origin=(4, 5), direction=(1, 0), tip_offset=9.5 + (count - 1) * 4.0, count=count, lead_length=6)
+    return plan, template(64, 16, [plan.row((32, 8), 4, 5, (8, 58))], high=high, low=low, outlier=outlier,
+                          passes=passes)
+
+
+def small_image(plan, rng, **options):
+    return render(64, 16, plan.leads(**options), rng)
+
+
+def narrow_rows():
+    left = RowPlan(origin=(8, 5), direction=(1, 0), tip_offset=9.5 + 4 * 8, count=9, lead_length=11)
+    middle = RowPlan(origin=(167, 11), direction=(-1, 0), tip_offset=9.5 + 4 * 8, count=9, lead_length=12)
+    right = RowPlan(origin=(168, 5), direction=(1, 0), tip_offset=9.5 + 4.5 * 8, count=10, lead_length=11)
+    early = RowPlan(origin=(91, 3), direction=(-1, 0), tip_offset=41.5, count=8, lead_length=4)
+    return left, middle, right, early
+
+
+def narrow_template(outlier, early_high=13):
+    left, middle, right, early = narrow_rows()
+    centre = (128, 8)
+    rows = [left.row(centre, 4, 14, (8, 86)), middle.row(centre, 11, 14, (88, 166)),
+            right.row(centre, 4, 14, (168, 250)), early.row(centre, 3, early_high, (20, 80))]
+    return template(256, 16, rows, outlier=outlier)
+
+
+def narrow_image(displacement, seed):
+    leads = []
+    for index, plan in enumerate(narrow_rows()):
+        leads += plan.leads(displacement=displacement.get(index, {}))
+    return render(256, 16, leads, np.random.default_rng(seed))
+
+
+def last_walk(builder, frame_index, row):
+    frame = model.run(builder.case()).frames[frame_index]
+    return dict((r, s) for s, r in frame.walk_starts)[row], frame
+
+
+def write_sequencing():
+    builder = Builder("sequencing", 16)
+    plan, small = small_template()
+    builder.note("Smallest frames (64 x 16) ending exactly 3,300 cycles apart (rule 1 met, DR-3), then one")
+    builder.note("ending 3,299 cycles after its predecessor (cause 2).")
+    builder.cycle = builder.stage(small, 600)
+    first, end = builder.next_frame(small, small_image(plan, builder.rng))
+    for spacing in (3300, 3300, 3299):
+        builder.next_frame(small, small_image(plan, builder.rng), start=end + spacing - 511)
+        end = builder.last_end
+
+    narrow, shift = four_pass_pattern(narrow_template, narrow_image, 21)
+    builder.note("A 256 x 16 template with rows 0 to 2 closing at the frame end and row 3 closing earlier,")
+    builder.note(f"with displaced leads that make the fit run four passes (threshold {narrow.outlier}, {shift}).")
+    builder.note("Row 3 closes 520 and 519 cycles before the last pixel (rule 2 at its limit and one past it,")
+    builder.note("the same outcome), 211 cycles before (the fourth pass ends exactly at 2,799) and 210 cycles")
+    builder.note("before (the fit is stopped by the launch, cause 6), and one line before the end (DR-2, cause 6).")
+    seed = 21
+    for distance in (520, 519, 211, 210, 108):
+        gap = distance - 108
+        start = max(builder.cycle, builder.last_end + 4000 - 2047 - gap)
+        builder.next_frame(narrow, narrow_image(shift, seed), start=start, gaps={(15, 0): gap} if gap else None)
+    frames = len(model.run(builder.case()).frames)
+
+    builder.note("The next frame's first update of row 2 lands one cycle before the previous frame's row 2")
+    builder.note("profile is clear again (cause 4), then a frame whose first row 2 update lands exactly in")
+    builder.note("that cycle (taken), then a frame whose first update of any row is 1,900 cycles after the")
+    builder.note("previous frame's end (rule 3 met).")
+    for late in (-1, 0):
+        walk, previous = last_walk(builder, frames - 1, 2)
+        clear = walk + model.PROFILE_CLEAR_AFTER_START
+        start = previous.end + 400
+        beat = start + 5 * 128 + 85
+        gap = clear + late - model.UPDATE_DELAY - beat
+        assert gap > 0
+        builder.next_frame(narrow, narrow_image(shift, seed), start=start, gaps={(5, 85): gap, (15, 0): 412})
+        frames += 1
+    start = builder.last_end + 1900 - (4 * 128 + 11 + model.UPDATE_DELAY)
+    builder.next_frame(narrow, narrow_image(shift, seed), start=start, gaps={(15, 0): 412})
+    builder.control(builder.last_end + model.LAUNCH_DELAY + 400, 3)
+    return builder
+
+
+def write_template():
+    builder = Builder("template", 17)
+    builder.note("Gapless 576 x 16 frames, each with its own template, transferred during the frame before")
+    builder.note("(DR-4). The tips sit on the last lines, so the last beats of a frame decide its result, and")
+    builder.note("the templates differ in origin, centre position, lead count, thresholds and pass limit.")
+    plans = []
+    configs = []
+    for index in range(5):
+        shift = 4 * (index % 2)
+        plan = RowPlan(origin=(32 - shift, 14), direction=(1, 0), tip_offset=9.5 + 31.5 * 8 + shift, count=64,
+                       lead_length=4)
+        row = plan.row((288, 8), 13, 14, (24, 560))
+        row = replace(row, lead_count=(64, 60, 64, 62, 64)[index])
+        config = template(576, 16, [row], high=(1500, 1400, 1600, 1500, 1450)[index],
+                          low=(1000, 900, 1100, 1000, 950)[index], outlier=(32, 8, 20, 6, 12)[index],
+                          passes=(4, 2, 3, 1, 4)[index])
+        plans.append(plan)
+        configs.append(config)
+    base = RowPlan(origin=(32, 14), direction=(1, 0), tip_offset=9.5 + 31.5 * 8, count=64, lead_length=4)
+    images = [render(576, 16, base.leads(displacement={5 + 7 * j: (2, -2, 1)[j % 3] for j in range(index + 1)}),
+                     builder.rng) for index in range(5)]
+    builder.cycle = builder.stage(configs[0], 600)
+    starts = []
+    for index in range(5):
+        first, last = builder.next_frame(configs[index], images[index], gapless=True)
+        starts.append(builder.last_transfer)
+    update = builder.update_edge(starts[2])
+    builder.ring_control(update + 1, 4)
+    builder.note("The transfer for frame 2 gets a second ring_update one ring edge after the first, inside the")
+    builder.note("open handshake: it is ignored and counted (status [7:4]).")
+    same = builder.stage(configs[4], builder.cycle + 4000)
+    update = builder.update_edge(builder.last_transfer)
+    builder.ring_control(update + 3, 5)
+    builder.note("A later transfer of the same template gets a ring_shift three ring edges after its update,")
+    builder.note("inside the hold window: counted (status [3:0]), and the template is the same either way.")
+    builder.next_frame(configs[4], images[0], start=same)
+    builder.control(builder.last_end + model.LAUNCH_DELAY + 400, 3)
+    builder.note("Two status captures, one between packets and one at the end.")
+    probe = model.run(builder.case())
+    launches = [frame.launch for frame in probe.frames]
+    busy = [(start, start + 3700) for start, _ in builder.transfers]
+    for cycle in range(starts[1], starts[4]):
+        if any(low - 400 <= cycle <= high for low, high in busy):
+            continue
+        if any(launch - 400 <= cycle <= launch + model.SNAPSHOT_GUARD for launch in launches):
+            continue
+        if cycle > launches[0] + 400:
+            builder.control(settle(cycle + 20), 3)
+            break
+    return builder
+
+
+def write_protocol():
+    builder = Builder("protocol", 15)
+    plan, config = row_template(128, 12)
+    leads = plan.leads()
+    width = 64
+    builder.note("Protocol errors on a 128 x 16 template with one row of 12 leads, frames at least 3,300")
+    builder.note("cycles apart unless they are cut. A beat before any frame is ignored.")
+    builder.beats.append([700, 0, 1, 0x1414])
+    builder.cycle = builder.stage(config, 800)
+
+    def image():
+        return render(128, 16, leads, builder.rng)
+
+    builder.next_frame(config, image())
+    builder.beats.append([builder.cycle + 5, 0, 0, 0x1414])
+    builder.note("Frame 0 is normal, and a beat after its end without s_axis_tuser is ignored.")
+
+    def short_line(beats):
+        kept = []
+        for position, beat in enumerate(beats):
+            line, index = divmod(position, width)
+            if line == 9 and index > 20:
+                continue
+            if line == 9 and index == 20:
+                beat[2] = 1
+            kept.append(beat)
+        return kept
+    builder.note("Frame 1 has line 9 ended by s_axis_tlast at beat 20 (short line, cause 0).")
+    builder.next_frame(config, image(), start=builder.last_end + 3300 - 1023, edit=short_line)
+
+    def long_line(beats):
+        for position, beat in enumerate(beats):
+            line, index = divmod(position, width)
+            if line == 8 and index == width - 1:
+                beat[2] = 0
+                last = beat[0]
+        extra = [[last + 1 + j, 0, int(j == 4), 0x1414] for j in range(5)]
+        return beats + extra
+    builder.note("Frame 2 has line 8 without s_axis_tlast on its last beat, followed by five extra beats up to")
+    builder.note("an s_axis_tlast, which are ignored (long line, cause 0).")
+    builder.next_frame(config, image(), start=builder.last_end + 3300 - 1023, gaps={(9, 0): 8}, edit=long_line)
+
+    def single_beat_line(beats):
+        kept = [beat for position, beat in enumerate(beats) if position == 0 or position >= width]
+        kept[0][2] = 1
+        return kept
+    builder.note("Frame 3 starts with s_axis_tuser and s_axis_tlast on one beat, so its line 0 is one beat")
+    builder.note("long (cause 0).")
+    builder.next_frame(config, image(), start=builder.last_end + 3300 - 1023, edit=single_beat_line)
+
+    builder.note("Frame 4 is cut at line 10 beat 30 by the s_axis_tuser of frame 5 (cause 1), and frame 5")
+    builder.note("proceeds normally, with 160 idle cycles between lines.")
+    cut = 10 * width + 30
+    builder.next_frame(config, image(), start=builder.last_end + 3400 - cut, edit=lambda beats: beats[:cut])
+    builder.next_frame(config, image(), line_gap=160)
+
+    builder.note("Frame 6 stops after line 7 and is cut 1,500 cycles later by the start of frame 7 (cause 1).")
+    builder.next_frame(config, image(), start=builder.last_end + 3400 - 2012, edit=lambda beats: beats[:8 * width])
+    builder.next_frame(config, image(), start=builder.cycle + 1500, line_gap=160)
+    builder.control(builder.last_end + model.LAUNCH_DELAY + 400, 3)
+    return builder
+
+
+def write_late():
+    builder = Builder("late", 19)
+
+    def late_template(outlier):
+        config = narrow_template(outlier)
+        rows = list(config.rows)
+        rows[3] = replace(rows[3], y_max=14)
+        return replace(config, rows=tuple(rows))
+    config, shift = four_pass_pattern(late_template, narrow_image, 7)
+    builder.note("DR-10: a 256 x 16 frame with all four rows closing at the frame end. The fit would need")
+    builder.note(f"four passes (threshold {config.outlier}, {shift}), so the launch stops it after three,")
+    builder.note("with cause 6 and the third pass's inlier flags.")
+    builder.cycle = builder.stage(config, 600)
+    builder.next_frame(config, narrow_image(shift, 7))
+
+    plan, small = small_template()
+    builder.note("Seven gapless 64 x 16 frames back to back: six answers pending at once, frames without a")
+    builder.note("back-end slot (cause 3), rule 1 broken (cause 2) and launches that fall while a full")
+    builder.note("packet is on the port (not sent, status [8]).")
+    start = builder.stage(small, builder.last_end + 3400)
+    for index in range(7):
+        builder.next_frame(small, small_image(plan, builder.rng), start=start if index == 0 else None, gapless=True)
+
+    builder.note("A normal 64 x 16 frame followed by eight frames of one beat each (each cut by the next")
+    builder.note("s_axis_tuser) and a full frame: the launch queue overflows, and the last frames get no packet.")
+    builder.next_frame(small, small_image(plan, builder.rng), start=builder.last_end + 6500)
+    base = builder.cycle
+    for index in range(7):
+        builder.beats.append([base + index, 1, 0, 0x1414])
+    builder.next_frame(small, small_image(plan, builder.rng), start=base + 7)
+
+    narrow = narrow_template(32, early_high=12)
+    bottom_rows = tuple(replace(row, y_min=14, y_max=14) for row in narrow.rows)
+    bottom = replace(narrow, rows=bottom_rows)
+    builder.note("A 256 x 16 frame followed at once by one whose four rows only take the last lines, so no")
+    builder.note("update meets a held profile. The second frame waits for the first packet's end before")
+    builder.note("tracking, and its four walks are not finished at its launch (cause 5, with cause 2).")
+    target = builder.last_end + 3400
+    first = builder.stage(narrow, target - 5403 + 3762)
+    second = builder.stage(bottom, target + 2048)
+    assert second - 2048 >= first
+    builder.frame(narrow, narrow_image({}, 3), start=second - 2048)
+    builder.frame(bottom, narrow_image({}, 4), start=second)
+    builder.note("A last 64 x 16 frame after everything has drained is answered normally.")
+    builder.next_frame(small, small_image(plan, builder.rng), start=builder.last_end + 9000)
+    builder.control(builder.last_end + model.LAUNCH_DELAY + 400, 3)
+    return builder
+
+
+def default_image(rng):
+    return render(64, 16, [], rng)
+
+
+def write_reset_core():
+    builder = Builder("reset_core", 13)
+    plan, config = small_template()
+    image = lambda: small_image(plan, builder.rng)  # noqa: E731
+    builder.note("Frame 0 is normal. A core reset of 3 cycles in the middle of frame 1 drops that frame.")
+    builder.cycle = builder.stage(config, 600)
+    builder.next_frame(config, image())
+    first, last = builder.next_frame(config, image(), start=builder.last_end + model.LAUNCH_DELAY + 400)
+    reset = first + 300
+    builder.control(reset, 1, 3)
+    builder.beats = [beat for beat in builder.beats if beat[0] < reset or beat[0] >= reset + 3]
+    ready = reset + 3 + model.READY_CYCLE - 1
+    builder.note("The configuration is back to its defaults after the reset. A beat with s_axis_tuser one")
+    builder.note(f"cycle before the block is ready (cycle {ready - 1}) is ignored, and a 64 x 16 frame starts")
+    builder.note(f"exactly in the first cycle that is accepted ({ready}); its frame number restarts at 0.")
+    builder.beats = [beat for beat in builder.beats if beat[0] < ready - 1]
+    builder.beats.append([ready - 1, 1, 0, 0x1414])
+    builder.staged = model.DEFAULT
+    builder.last_tuser = ready
+    builder.frame(model.DEFAULT, default_image(builder.rng), start=ready)
+    launch = builder.last_end + model.LAUNCH_DELAY
+
+    builder.note("The template is transferred again, and a core reset of 80 cycles covers the transfer's")
+    builder.note("ring_update: the transfer is served after the reset, so the frame that starts in the first")
+    builder.note("accepted cycle after it (a beat one cycle earlier is ignored) uses the new template.")
+    start = settle(max(launch + 20 - 3570, builder.transfer_free, builder.last_tuser - 3549))
+    builder.transfer(config, start)
+    reset = start + 3570
+    builder.control(reset, 1, 80)
+    ready = reset + 80 + model.READY_CYCLE - 1
+    builder.beats.append([ready - 1, 1, 0, 0x1414])
+    builder.last_tuser = ready
+    builder.staged = config
+    builder.frame(config, image(), start=ready)
+    launch = builder.last_end + model.LAUNCH_DELAY
+
+    builder.note("A core reset of 3 cycles in the middle of that frame's packet cuts it without m_axis_tlast.")
+    reset = launch + 9
+    builder.control(reset, 1, 3)
+    ready = reset + 3 + model.READY_CYCLE - 1
+    builder.note("A last 64 x 16 frame with the default configuration starts in the first accepted cycle.")
+    builder.frame(model.DEFAULT, default_image(builder.rng), start=ready)
+    builder.control(builder.last_end + model.LAUNCH_DELAY + 400, 3)
+    return builder
+
+
+def write_reset_ring():
+    builder = Builder("reset_ring", 14)
+    plan, first = small_template()
+    other_plan, other = small_template(count=6, high=1800, low=1200, passes=1)
+    other = replace(other, rows=(replace(other.rows[0], lead_count=4),) + other.rows[1:])
+    builder.note("Template A (six leads) is staged, and every later transfer is cut by a ring reset of three")
+    builder.note("ring cycles that starts at a different ring edge relative to the edge U that takes")
+    builder.note("ring_update. A 64 x 16 frame after each transfer shows which template is staged.")
+    builder.note("U-2 and U-1: the update is never taken, the transfer carries template B and nothing changes.")
+    builder.note("U to U+3: the outcome depends on the synchronizers, so the transfer carries template A.")
+    builder.note("U+4: the handshake has committed, template B becomes staged. U+6: template A again.")
+    builder.cycle = builder.stage(first, 600)
+    builder.next_frame(first, small_image(plan, builder.rng))
+    staged = first
+    for offset, config in ((-2, other), (-1, other), (0, first), (1, first), (2, first), (3, first),
+                           (4, other), (6, first)):
+        start = settle(max(builder.transfer_free, builder.last_tuser - model.TRANSFER_GUARD[0] + 1))
+        builder.transfer(config, start)
+        builder.transfer_free = start + 3700
+        builder.ring_control(builder.update_edge(start) + offset, 2, 3)
+        if offset >= 4:
+            staged = config
+        tuser = start + model.TRANSFER_GUARD[1] + 12
+        image = small_image(plan if staged is first else other_plan, builder.rng)
+        builder.frame(staged, image, start=tuser)
+    builder.staged = staged
+    builder.note("A last transfer of template A gets an extra ring_update one edge after U (ignored, counted),")
+    builder.note("a capture shows the count, a ring reset alone in the middle of a frame clears the ring")
+    builder.note("counters without touching the results, and a second capture shows the cleared count.")
+    start = settle(max(builder.transfer_free, builder.last_tuser - model.TRANSFER_GUARD[0] + 1))
+    builder.transfer(first, start)
+    builder.transfer_free = start + 3700
+    builder.ring_control(builder.update_edge(start) + 1, 4)
+    tuser = start + model.TRANSFER_GUARD[1] + 12
+    builder.frame(first, small_image(plan, builder.rng), start=tuser)
+    capture = builder.last_end + model.LAUNCH_DELAY + 400
+    builder.control(settle(capture), 3)
+    first_beat, last = builder.frame(first, small_image(plan, builder.rng), start=capture + 600)
+    builder.ring_control(model.first_ring_edge_after(first_beat + 200), 2, 3)
+    builder.control(settle(builder.last_end + model.LAUNCH_DELAY + 400), 3)
+    return builder
+
+
+def write_reset_random():
+    builder = Builder("reset_random", 18)
+    plan, config = small_template()
+    builder.note("Both resets start held from a random state (the testbench randomizes every flop and memory).")
+    builder.note("Two 64 x 16 frames follow, then both resets at their minimum length (3 clk and 3 ring_clk")
+    builder.note("cycles) together in the middle of a frame, which is dropped.")
+    builder.cycle = builder.stage(config, 600)
+    builder.next_frame(config, small_image(plan, builder.rng))
+    builder.next_frame(config, small_image(plan, builder.rng), start=builder.last_end + 3300 - 511)
+    first, last = builder.next_frame(config, small_image(plan, builder.rng),
+                                     start=builder.last_end + model.LAUNCH_DELAY + 400)
+    reset = settle(first + 200)
+    builder.control(reset, 1, 3)
+    builder.control(reset, 2, 3)
+    builder.beats = [beat for beat in builder.beats if beat[0] < reset]
+    ready = reset + 3 + model.READY_CYCLE - 1
+    builder.note("After the resets a default 64 x 16 frame starts in the first accepted cycle, the template")
+    builder.note("is transferred again, and two more frames use it.")
+    builder.staged = model.DEFAULT
+    builder.last_tuser = ready
+    builder.frame(model.DEFAULT, default_image(builder.rng), start=ready)
+    builder.next_frame(config, small_image(plan, builder.rng), start=builder.last_end + 3300)
+    builder.next_frame(config, small_image(plan, builder.rng), start=builder.last_end + 3300)
+    builder.control(builder.last_end + model.LAUNCH_DELAY + 400, 3)
+    return builder
+
+
+WRITERS = ["workload", "reset_core", "reset_ring", "reset_random", "protocol", "sequencing", "template", "leads",
+           "late"]
+
+
+def main(names):
+    for name in names or WRITERS:
+        builder = globals()["write_" + name]()
+        result, last = builder.write()
+        folder = os.path.join(CASES, name)
+        size = sum(os.path.getsize(os.path.join(folder, f)) for f in os.listdir(folder))
+        print(f"{name:13s} {last:7d} cycles {len(builder.beats):6d} beats {len(result.beats):5d} results "
+              f"{len(result.status):2d} captures {size / 1024:7.1f} KiB")
+
+
+if __name__ == "__main__":
+    main(sys.argv[1:])
