@@ -62,6 +62,7 @@ module ltl
   logic [15:0] pixel_data;
   logic [10:0] pixel_x;
   logic [10:0] pixel_y;
+  logic        pixel_last;
   logic        pixel_frame_start;
   logic        pixel_drop;
   logic [2:0]  pixel_tag;
@@ -96,6 +97,7 @@ module ltl
     .pixel_data         (pixel_data),
     .pixel_x            (pixel_x),
     .pixel_y            (pixel_y),
+    .pixel_last         (pixel_last),
     .pixel_frame_start  (pixel_frame_start),
     .pixel_drop         (pixel_drop),
     .pixel_tag          (pixel_tag),
@@ -126,6 +128,7 @@ module ltl
 
   ltl_sram_line u_line0 (
     .clk        (clk),
+    .rst_n      (core_rst_n),
     .scan_mode  (scan_mode),
     .enable     (line_enable[0]),
     .write      (line_write[0]),
@@ -137,6 +140,7 @@ module ltl
 
   ltl_sram_line u_line1 (
     .clk        (clk),
+    .rst_n      (core_rst_n),
     .scan_mode  (scan_mode),
     .enable     (line_enable[1]),
     .write      (line_write[1]),
@@ -148,6 +152,7 @@ module ltl
 
   ltl_sram_line u_line2 (
     .clk        (clk),
+    .rst_n      (core_rst_n),
     .scan_mode  (scan_mode),
     .enable     (line_enable[2]),
     .write      (line_write[2]),
@@ -159,6 +164,7 @@ module ltl
 
   ltl_sram_line u_line3 (
     .clk        (clk),
+    .rst_n      (core_rst_n),
     .scan_mode  (scan_mode),
     .enable     (line_enable[3]),
     .write      (line_write[3]),
@@ -175,6 +181,7 @@ module ltl
   logic [15:0] window_bottom;
   logic [10:0] window_x;
   logic [10:0] window_y;
+  logic        window_last;
   logic        window_frame_start;
   logic        window_drop;
   logic [2:0]  window_tag;
@@ -186,6 +193,7 @@ module ltl
     .pixel_data         (pixel_data),
     .pixel_x            (pixel_x),
     .pixel_y            (pixel_y),
+    .pixel_last         (pixel_last),
     .pixel_frame_start  (pixel_frame_start),
     .pixel_drop         (pixel_drop),
     .pixel_tag          (pixel_tag),
@@ -201,6 +209,7 @@ module ltl
     .window_bottom      (window_bottom),
     .window_x           (window_x),
     .window_y           (window_y),
+    .window_last        (window_last),
     .window_frame_start (window_frame_start),
     .window_drop        (window_drop),
     .window_tag         (window_tag)
@@ -228,6 +237,7 @@ module ltl
     .window_bottom        (window_bottom),
     .window_x             (window_x),
     .window_y             (window_y),
+    .window_last          (window_last),
     .window_frame_start   (window_frame_start),
     .window_drop          (window_drop),
     .window_tag           (window_tag),
@@ -277,6 +287,7 @@ module ltl
 
   ltl_sram_profile u_profile0 (
     .clk           (clk),
+    .rst_n         (core_rst_n),
     .scan_mode     (scan_mode),
     .read_enable   (profile_read_enable[0]),
     .read_address  (profile_read_address[0]),
@@ -288,6 +299,7 @@ module ltl
 
   ltl_sram_profile u_profile1 (
     .clk           (clk),
+    .rst_n         (core_rst_n),
     .scan_mode     (scan_mode),
     .read_enable   (profile_read_enable[1]),
     .read_address  (profile_read_address[1]),
@@ -299,6 +311,7 @@ module ltl
 
   ltl_sram_profile u_profile2 (
     .clk           (clk),
+    .rst_n         (core_rst_n),
     .scan_mode     (scan_mode),
     .read_enable   (profile_read_enable[2]),
     .read_address  (profile_read_address[2]),
@@ -310,6 +323,7 @@ module ltl
 
   ltl_sram_profile u_profile3 (
     .clk           (clk),
+    .rst_n         (core_rst_n),
     .scan_mode     (scan_mode),
     .read_enable   (profile_read_enable[3]),
     .read_address  (profile_read_address[3]),
@@ -415,6 +429,7 @@ module ltl
 
   ltl_sram_records u_records (
     .clk           (clk),
+    .rst_n         (core_rst_n),
     .scan_mode     (scan_mode),
     .write_enable  (record_write_enable),
     .write_address (record_write_address),

@@ -1,0 +1,327 @@
+module ltl_intake
+  import ltl_pkg::*;
+(
+  input  logic          clk,
+  input  logic          rst_n,
+
+  input  logic          s_axis_tvalid,
+  input  logic [15:0]   s_axis_tdata,
+  input  logic          s_axis_tuser,
+  input  logic          s_axis_tlast,
+
+  input  front_config_t staged_front,
+  input  logic          slot_available,
+
+  output logic          pixel_valid,
+  output logic [15:0]   pixel_data,
+  output logic [10:0]   pixel_x,
+  output logic [10:0]   pixel_y,
+  output logic          pixel_frame_start,
+  output logic          pixel_drop,
+  output logic [2:0]    pixel_tag,
+  output logic          pixel_last,
+  output logic [11:0]   frame_width,
+  output logic [11:0]   frame_height,
+
+  output logic          frame_start_valid,
+  output logic [2:0]    frame_start_tag,
+  output logic          frame_start_slot_ok,
+  output logic          frame_end_valid,
+  output logic [2:0]    frame_end_tag,
+  output logic          cause_valid,
+  output logic [2:0]    cause_tag,
+  output logic [3:0]    cause,
+  output logic          row_close_valid,
+  output logic [3:0]    row_close_rows,
+  output logic [2:0]    row_close_tag,
+  output logic          frame_close_valid,
+  output logic [2:0]    frame_close_tag
+);
+
+  // the reset synchronizer releases rst_n two edges after the port, and the
+  // ready flop adds one, so a beat on the port in cycle READY_CYCLE is taken
+  localparam int READY_COUNT = READY_CYCLE - 4;
+
+  logic [9:0]  wait_count;
+  logic        ready;
+
+  // frame state
+  logic        in_frame;
+  logic        skipping;
+  logic [9:0]  beat_count;
+  logic [10:0] line_count;
+  logic [9:0]  beats_last;
+  logic [10:0] lines_last;
+  logic [3:0][11:0] close_line;
+  logic [3:0]  open_rows;
+  logic [2:0]  frame_tag;
+  logic [2:0]  next_tag;
+  logic [3:0]  frame_causes;
+  logic        frame_drop;
+  logic        have_end;
+  logic [11:0] end_gap;
+
+  // close delay line
+  localparam int CLOSE_STAGES = CLOSE_DELAY;
+
+  logic [CLOSE_STAGES-1:0]      close_rows_valid;
+  logic [CLOSE_STAGES-1:0][3:0] close_rows;
+  logic [CLOSE_STAGES-1:0]      close_frame;
+  logic [CLOSE_STAGES-1:0][2:0] close_tag;
+
+  // beat decode
+  logic        beat;
+  logic        start;
+  logic        cut;
+  logic        inner;
+  logic        accept;
+  logic        skip_beat;
+  logic        use_staged;
+  logic [9:0]  staged_beats_last;
+  logic [10:0] staged_lines_last;
+  logic [3:0][11:0] staged_close_line;
+  logic [9:0]  current_beats_last;
+  logic [10:0] current_lines_last;
+  logic [3:0][11:0] current_close_line;
+  logic [9:0]  beat_index;
+  logic [10:0] line_index;
+  logic        at_last_beat;
+  logic        at_last_line;
+  logic        line_end;
+  logic        length_error;
+  logic        frame_last;
+  logic        frame_end_now;
+  logic [3:0]  row_match;
+  logic [3:0]  rows_closing;
+  logic [3:0]  causes_now;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      wait_count <= '0;
+      ready <= 1'b0;
+    end else if (!ready) begin
+      wait_count <= wait_count + 10'd1;
+      if (wait_count == 10'(READY_COUNT)) begin
+        ready <= 1'b1;
+      end
+    end
+  end
+
+  assign beat = s_axis_tvalid & ready;
+  assign start = beat & s_axis_tuser;
+  assign cut = start & in_frame;
+  assign inner = beat & ~s_axis_tuser & in_frame;
+  assign accept = start | (inner & ~skipping);
+  assign skip_beat = inner & skipping;
+
+  // the frame takes the staged configuration in the cycle of frame_start_valid,
+  // together with the back-end copy, and uses it directly until it is registered
+  assign use_staged = start | frame_start_valid;
+  assign staged_beats_last = 10'(staged_front.width[11:1] - 11'd1);
+  assign staged_lines_last = 11'(staged_front.height - 12'd1);
+
+  always_comb begin
+    for (int row = 0; row < ROWS; row++) begin
+      staged_close_line[row] = {1'b0, staged_front.rows[row].y_max} + 12'd1;
+    end
+  end
+
+  assign current_beats_last = use_staged ? staged_beats_last : beats_last;
+  assign current_lines_last = use_staged ? staged_lines_last : lines_last;
+  assign current_close_line = use_staged ? staged_close_line : close_line;
+
+  assign beat_index = start ? '0 : beat_count;
+  assign line_index = start ? '0 : line_count;
+  assign at_last_beat = beat_index == current_beats_last;
+  assign at_last_line = line_index == current_lines_last;
+  assign line_end = accept & (s_axis_tlast | at_last_beat);
+  assign length_error = accept & (s_axis_tlast ^ at_last_beat);
+
+  // a frame of one line starting on its only beat is not supported (H >= 2)
+  assign frame_last = inner & ~skipping & line_end & at_last_line;
+  assign frame_end_now = frame_last | cut;
+
+  always_comb begin
+    for (int row = 0; row < ROWS; row++) begin
+      row_match[row] = ({1'b0, line_count} == current_close_line[row]);
+    end
+  end
+
+  always_comb begin
+    rows_closing = '0;
+    if (frame_end_now) begin
+      rows_closing = open_rows;
+    end else if (inner & line_end) begin
+      rows_closing = open_rows & row_match;
+    end
+  end
+
+  // the slot of a frame is judged in the cycle after its first beat
+  assign causes_now[CAUSE_LINE_LENGTH] = frame_causes[CAUSE_LINE_LENGTH] | (length_error & ~start);
+  assign causes_now[CAUSE_FRAME_START] = cut;
+  assign causes_now[CAUSE_SPACING] = have_end & (end_gap < 12'(SPACING_CYCLES));
+  assign causes_now[CAUSE_NO_SLOT] = frame_causes[CAUSE_NO_SLOT] | (frame_start_valid & ~slot_available);
+
+  // counters
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      in_frame <= 1'b0;
+      skipping <= 1'b0;
+      beat_count <= '0;
+      line_count <= '0;
+      open_rows <= '0;
+    end else begin
+      if (accept) begin
+        if (line_end) begin
+          beat_count <= '0;
+          line_count <= line_index + 11'd1;
+        end else begin
+          beat_count <= beat_index + 10'd1;
+          line_count <= line_index;
+        end
+        skipping <= at_last_beat & ~s_axis_tlast;
+      end else if (skip_beat & s_axis_tlast) begin
+        skipping <= 1'b0;
+      end
+
+      if (start) begin
+        in_frame <= 1'b1;
+        open_rows <= '1;
+      end else begin
+        if (frame_last) begin
+          in_frame <= 1'b0;
+        end
+        open_rows <= open_rows & ~rows_closing;
+      end
+    end
+  end
+
+  // frame configuration
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      beats_last <= '0;
+      lines_last <= '0;
+      close_line <= '0;
+      frame_width <= '0;
+      frame_height <= '0;
+    end else if (frame_start_valid) begin
+      beats_last <= staged_beats_last;
+      lines_last <= staged_lines_last;
+      close_line <= staged_close_line;
+      frame_width <= staged_front.width;
+      frame_height <= staged_front.height;
+    end
+  end
+
+  // tags, causes and spacing
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_tag <= '0;
+      next_tag <= '0;
+      frame_causes <= '0;
+      frame_drop <= 1'b0;
+      have_end <= 1'b0;
+      end_gap <= '0;
+    end else begin
+      if (start) begin
+        frame_tag <= next_tag;
+        next_tag <= next_tag + 3'd1;
+        frame_causes <= {3'b000, length_error};
+      end else begin
+        frame_causes <= causes_now & 4'b1001;
+      end
+
+      if (frame_start_valid) begin
+        frame_drop <= ~slot_available;
+      end
+
+      if (frame_end_now) begin
+        have_end <= 1'b1;
+        end_gap <= 12'd1;
+      end else if (end_gap != '1) begin
+        end_gap <= end_gap + 12'd1;
+      end
+    end
+  end
+
+  // frame events
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_start_valid <= 1'b0;
+      frame_start_tag <= '0;
+      frame_end_valid <= 1'b0;
+      frame_end_tag <= '0;
+      cause_valid <= 1'b0;
+      cause_tag <= '0;
+      cause <= '0;
+    end else begin
+      frame_start_valid <= start;
+      if (start) begin
+        frame_start_tag <= next_tag;
+      end
+      frame_end_valid <= frame_end_now;
+      cause_valid <= frame_end_now & (causes_now != '0);
+      if (frame_end_now) begin
+        frame_end_tag <= frame_tag;
+        cause_tag <= frame_tag;
+        cause <= causes_now;
+      end
+    end
+  end
+
+  assign frame_start_slot_ok = frame_start_valid & slot_available;
+
+  // pixel stream
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pixel_valid <= 1'b0;
+      pixel_frame_start <= 1'b0;
+      pixel_data <= '0;
+      pixel_x <= '0;
+      pixel_y <= '0;
+      pixel_tag <= '0;
+      pixel_last <= 1'b0;
+    end else begin
+      pixel_valid <= accept;
+      pixel_frame_start <= start;
+      if (accept) begin
+        pixel_data <= s_axis_tdata;
+        pixel_x <= {beat_index, 1'b0};
+        pixel_y <= line_index;
+        pixel_tag <= start ? next_tag : frame_tag;
+        pixel_last <= line_end;
+      end
+    end
+  end
+
+  // the first beat of a frame takes its drop flag from the slot decision itself
+  assign pixel_drop = pixel_frame_start ? ~slot_available : frame_drop;
+
+  // close events, CLOSE_DELAY cycles after the closing beat
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      close_rows_valid <= '0;
+      close_rows <= '0;
+      close_frame <= '0;
+      close_tag <= '0;
+    end else begin
+      close_rows_valid[0] <= rows_closing != '0;
+      close_rows[0] <= rows_closing;
+      close_frame[0] <= frame_end_now;
+      close_tag[0] <= frame_tag;
+      for (int stage = 1; stage < CLOSE_STAGES; stage++) begin
+        close_rows_valid[stage] <= close_rows_valid[stage-1];
+        close_rows[stage] <= close_rows[stage-1];
+        close_frame[stage] <= close_frame[stage-1];
+        close_tag[stage] <= close_tag[stage-1];
+      end
+    end
+  end
+
+  assign row_close_valid = close_rows_valid[CLOSE_STAGES-1];
+  assign row_close_rows = close_rows[CLOSE_STAGES-1];
+  assign row_close_tag = close_tag[CLOSE_STAGES-1];
+  assign frame_close_valid = close_frame[CLOSE_STAGES-1];
+  assign frame_close_tag = close_tag[CLOSE_STAGES-1];
+
+endmodule

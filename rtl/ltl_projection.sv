@@ -1,0 +1,313 @@
+module ltl_projection
+  import ltl_pkg::*;
+(
+  input  logic                    clk,
+  input  logic                    rst_n,
+  input  logic                    scan_en,
+
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  front_config_t           staged_front,
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  input  logic                    gradient_valid,
+  input  logic signed [11:0]      gradient_x_sum,
+  input  logic signed [11:0]      gradient_y_sum,
+  input  logic [10:0]             gradient_x,
+  input  logic [10:0]             gradient_y,
+  input  logic                    gradient_frame_start,
+  input  logic                    gradient_drop,
+  input  logic [2:0]              gradient_tag,
+
+  output logic                    front_loaded,
+
+  output logic [3:0]              update_valid,
+  output logic [3:0][9:0]         update_bin,
+  output logic [3:0][12:0]        update_value,
+  output logic [2:0]              update_tag
+);
+
+  localparam int POSITION_BITS = 29;
+
+  typedef logic signed [POSITION_BITS-1:0] position_t;
+  typedef logic signed [11:0] operand_t;
+  typedef logic signed [20:0] partial_t;
+  typedef logic signed [16:0] along_t;
+  typedef logic signed [15:0] across_t;
+
+  // geometry copy for the frame in the pipeline entry
+  row_geometry_t [3:0]            geometry;
+  logic                           geometry_clk;
+  logic                           init_pending;
+
+  // operand stage
+  logic                           operand_valid;
+  logic                           operand_init;
+  logic [3:0]                     operand_member;
+  operand_t [3:0]                 operand_sin;
+  operand_t [3:0]                 operand_cos;
+  logic                           operand_row_start;
+  logic [2:0]                     operand_tag;
+  logic                           operand_clk;
+
+  // partial product stage
+  logic                           partial_valid;
+  logic                           partial_init;
+  logic [3:0]                     partial_member;
+  partial_t [3:0]                 partial_high;
+  partial_t [3:0]                 partial_low;
+  logic                           partial_row_start;
+  logic [2:0]                     partial_tag;
+  logic                           partial_clk;
+
+  // product stage
+  logic                           product_valid;
+  logic                           product_init;
+  logic [3:0]                     product_member;
+  position_t [3:0]                product_sum;
+  logic                           product_row_start;
+  logic [2:0]                     product_tag;
+  logic                           product_clk;
+
+  // row positions, with their own copy of the direction
+  along_t [3:0]                   step_along;
+  across_t [3:0]                  step_across;
+  position_t [3:0]                line_position;
+  position_t [3:0]                pair_position;
+  position_t [3:0]                position;
+  logic [3:0]                     bin_inside;
+  logic                           direction_clk;
+  logic                           position_clk;
+  logic                           update_clk;
+
+  ltl_clock_gate u_geometry_gate (
+    .clk         (clk),
+    .enable      (gradient_frame_start),
+    .test_enable (scan_en),
+    .gated_clk   (geometry_clk)
+  );
+
+  always_ff @(posedge geometry_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      geometry <= '0;
+    end else begin
+      geometry <= staged_front.rows;
+    end
+  end
+
+  // the slot after the marker carries no pair, so it computes the frame's
+  // start position -(origin_x cos + origin_y sin) on the row multipliers
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      front_loaded <= 1'b0;
+      init_pending <= 1'b0;
+    end else begin
+      front_loaded <= gradient_frame_start;
+      init_pending <= gradient_frame_start;
+    end
+  end
+
+  // operand stage
+  ltl_clock_gate u_operand_gate (
+    .clk         (clk),
+    .enable      (gradient_valid | init_pending),
+    .test_enable (scan_en),
+    .gated_clk   (operand_clk)
+  );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      operand_valid <= 1'b0;
+      operand_init <= 1'b0;
+      operand_member <= '0;
+    end else begin
+      operand_valid <= gradient_valid;
+      operand_init <= init_pending;
+      for (int row = 0; row < ROWS; row++) begin
+        operand_member[row] <= gradient_valid & ~gradient_drop
+                             & (gradient_x >= geometry[row].x_min) & (gradient_x <= geometry[row].x_max)
+                             & (gradient_y >= geometry[row].y_min) & (gradient_y <= geometry[row].y_max);
+      end
+    end
+  end
+
+  always_ff @(posedge operand_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      operand_sin <= '0;
+      operand_cos <= '0;
+      operand_row_start <= 1'b0;
+      operand_tag <= '0;
+    end else begin
+      for (int row = 0; row < ROWS; row++) begin
+        if (init_pending) begin
+          operand_sin[row] <= -$signed({1'b0, geometry[row].origin_y});
+          operand_cos[row] <= -$signed({1'b0, geometry[row].origin_x});
+        end else begin
+          operand_sin[row] <= -gradient_x_sum;
+          operand_cos[row] <= gradient_y_sum;
+        end
+      end
+      operand_row_start <= gradient_x == '0;
+      operand_tag <= gradient_tag;
+    end
+  end
+
+  // partial sums over the high and the low byte of sin and cos
+  ltl_clock_gate u_partial_gate (
+    .clk         (clk),
+    .enable      (operand_valid | operand_init),
+    .test_enable (scan_en),
+    .gated_clk   (partial_clk)
+  );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      partial_valid <= 1'b0;
+      partial_init <= 1'b0;
+      partial_member <= '0;
+    end else begin
+      partial_valid <= operand_valid;
+      partial_init <= operand_init;
+      partial_member <= operand_member;
+    end
+  end
+
+  always_ff @(posedge partial_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      partial_high <= '0;
+      partial_low <= '0;
+      partial_row_start <= 1'b0;
+      partial_tag <= '0;
+    end else begin
+      for (int row = 0; row < ROWS; row++) begin
+        partial_high[row] <= partial_t'(operand_sin[row]) * partial_t'($signed(geometry[row].sin[15:8]))
+                           + partial_t'(operand_cos[row]) * partial_t'($signed(geometry[row].cos[15:8]));
+        partial_low[row] <= partial_t'(operand_sin[row]) * partial_t'($signed({1'b0, geometry[row].sin[7:0]}))
+                          + partial_t'(operand_cos[row]) * partial_t'($signed({1'b0, geometry[row].cos[7:0]}));
+      end
+      partial_row_start <= operand_row_start;
+      partial_tag <= operand_tag;
+    end
+  end
+
+  // product sum
+  ltl_clock_gate u_product_gate (
+    .clk         (clk),
+    .enable      (partial_valid | partial_init),
+    .test_enable (scan_en),
+    .gated_clk   (product_clk)
+  );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      product_valid <= 1'b0;
+      product_init <= 1'b0;
+      product_member <= '0;
+    end else begin
+      product_valid <= partial_valid;
+      product_init <= partial_init;
+      product_member <= partial_member;
+    end
+  end
+
+  always_ff @(posedge product_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      product_sum <= '0;
+      product_row_start <= 1'b0;
+      product_tag <= '0;
+    end else begin
+      for (int row = 0; row < ROWS; row++) begin
+        product_sum[row] <= (position_t'(partial_high[row]) <<< 8) + position_t'(partial_low[row]);
+      end
+      product_row_start <= partial_row_start;
+      product_tag <= partial_tag;
+    end
+  end
+
+  // direction copy for the position stage, taken as the start position passes
+  ltl_clock_gate u_direction_gate (
+    .clk         (clk),
+    .enable      (product_init),
+    .test_enable (scan_en),
+    .gated_clk   (direction_clk)
+  );
+
+  always_ff @(posedge direction_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      step_along <= '0;
+      step_across <= '0;
+    end else begin
+      for (int row = 0; row < ROWS; row++) begin
+        step_along[row] <= {geometry[row].cos, 1'b0};
+        step_across[row] <= geometry[row].sin;
+      end
+    end
+  end
+
+  // row positions advance by sin a gradient line and by 2 cos a pair
+  always_comb begin
+    for (int row = 0; row < ROWS; row++) begin
+      if (product_row_start) begin
+        position[row] = line_position[row] + position_t'(step_across[row]);
+      end else begin
+        position[row] = pair_position[row] + position_t'(step_along[row]);
+      end
+      bin_inside[row] = position[row][POSITION_BITS-1:25] == '0;
+    end
+  end
+
+  ltl_clock_gate u_position_gate (
+    .clk         (clk),
+    .enable      (product_valid | product_init),
+    .test_enable (scan_en),
+    .gated_clk   (position_clk)
+  );
+
+  always_ff @(posedge position_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      line_position <= '0;
+      pair_position <= '0;
+    end else begin
+      for (int row = 0; row < ROWS; row++) begin
+        if (product_init) begin
+          line_position[row] <= product_sum[row];
+        end else begin
+          if (product_row_start) begin
+            line_position[row] <= position[row];
+          end
+          pair_position[row] <= position[row];
+        end
+      end
+    end
+  end
+
+  // updates
+  ltl_clock_gate u_update_gate (
+    .clk         (clk),
+    .enable      (product_valid),
+    .test_enable (scan_en),
+    .gated_clk   (update_clk)
+  );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      update_valid <= '0;
+    end else begin
+      update_valid <= {4{product_valid}} & product_member & bin_inside;
+    end
+  end
+
+  always_ff @(posedge update_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      update_bin <= '0;
+      update_value <= '0;
+      update_tag <= '0;
+    end else begin
+      for (int row = 0; row < ROWS; row++) begin
+        update_bin[row] <= position[row][24:15];
+        update_value[row] <= product_sum[row][26:14];
+      end
+      update_tag <= product_tag;
+    end
+  end
+
+endmodule

@@ -1,0 +1,553 @@
+module ltl_result_out
+  import ltl_pkg::*;
+(
+  input  logic             clk,
+  input  logic             rst_n,
+
+  input  logic             frame_start_valid,
+  input  logic [2:0]       frame_start_tag,
+  input  logic             frame_end_valid,
+  input  logic [2:0]       frame_end_tag,
+  input  logic             intake_cause_valid,
+  input  logic [2:0]       intake_cause_tag,
+  input  logic [3:0]       intake_cause,
+  input  logic             busy_drop_valid,
+  input  logic [2:0]       busy_drop_tag,
+  input  logic             track_done_valid,
+  input  logic [2:0]       track_done_tag,
+  input  logic             run_drop_valid,
+
+  input  logic [2:0]       fit_tag,
+  input  logic             fit_busy,
+  input  logic             fit_stop_valid,
+  input  logic             fit_cut,
+  input  logic             fit_solution_valid,
+  input  logic [2:0]       fit_passes,
+  input  logic [3:0]       fit_observable,
+  input  logic [3:0][31:0] fit_unknown,
+  input  logic [8:0]       fit_inliers,
+  input  logic [8:0]       fit_records,
+
+  output logic             launch_valid,
+  output logic [2:0]       launch_tag,
+  output logic [7:0]       store_read_address,
+  input  logic             store_read_valid,
+  input  logic             store_read_inlier,
+  output logic             record_read_enable,
+  output logic [7:0]       record_read_address,
+  // the top bits of the record word are spare
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [47:0]      record_read_data,
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  output logic             packet_end_valid,
+  output logic [2:0]       packet_end_tag,
+  output logic [7:0]       packet_done_flags,
+  output logic             status_valid,
+  output logic [55:0]      status_core,
+
+  output logic             m_axis_tvalid,
+  output logic [63:0]      m_axis_tdata,
+  output logic             m_axis_tlast
+);
+
+  // the intake gives frame_end_valid this many cycles after the frame's last beat
+  localparam int END_OFFSET = 1;
+  localparam int QUEUE_DEPTH = 6;
+  localparam int TAGS = 8;
+
+  // launch_valid is high in cycle end + 2799 and the header is on the port one cycle later
+  localparam logic [11:0] LAUNCH_LEAD = 12'(LAUNCH_CYCLES - 2 - END_OFFSET);
+  localparam logic [11:0] FINISH_OFFSET = 12'(LAUNCH_CYCLES - 2);
+  localparam logic [11:0] FINISH_AT_LAUNCH = 12'(LAUNCH_CYCLES - 1);
+
+  // packet positions counted from the launch cycle
+  localparam logic [8:0] LAST_FIT_POSITION = 9'd5;
+  localparam logic [8:0] FIRST_READ_POSITION = 9'd3;
+  localparam logic [8:0] LAST_READ_POSITION = 9'd258;
+  localparam logic [8:0] FIRST_RECORD_POSITION = 9'd6;
+  localparam logic [8:0] LAST_POSITION = 9'd261;
+
+  // cycle counter
+  logic [11:0] cycle_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cycle_q <= '0;
+    end else begin
+      cycle_q <= cycle_q + 12'd1;
+    end
+  end
+
+  // launch queue
+  logic [QUEUE_DEPTH-1:0][11:0] queue_due_q;
+  logic [QUEUE_DEPTH-1:0][2:0]  queue_tag_q;
+  logic [QUEUE_DEPTH-1:0][15:0] queue_number_q;
+  logic [QUEUE_DEPTH-1:0][4:0]  queue_cause_q;
+  logic [QUEUE_DEPTH-1:0]       queue_frozen_q;
+  logic [TAGS-1:0][4:0]         cause_q;
+  logic [2:0]  write_pointer_q;
+  logic [2:0]  read_pointer_q;
+  logic [2:0]  queue_count_q;
+  logic [15:0] frames_ended_q;
+  logic        queue_full;
+  logic        enqueue;
+  logic        end_dropped;
+  logic        pop;
+
+  assign queue_full = queue_count_q == 3'(QUEUE_DEPTH);
+  assign enqueue = frame_end_valid & ~queue_full;
+  assign end_dropped = frame_end_valid & queue_full;
+  assign pop = (queue_count_q != 3'd0) & (queue_due_q[read_pointer_q] == cycle_q);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      queue_due_q <= '0;
+      queue_tag_q <= '0;
+      queue_number_q <= '0;
+    end else if (enqueue) begin
+      queue_due_q[write_pointer_q] <= cycle_q + LAUNCH_LEAD;
+      queue_tag_q[write_pointer_q] <= frame_end_tag;
+      queue_number_q[write_pointer_q] <= frames_ended_q;
+    end
+  end
+
+  // a frame start reuses the tag of a frame still waiting, which then keeps a copy of its causes
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      queue_cause_q <= '0;
+      queue_frozen_q <= '0;
+    end else begin
+      for (int i = 0; i < QUEUE_DEPTH; i++) begin
+        if (enqueue && write_pointer_q == 3'(i)) begin
+          queue_cause_q[i] <= '0;
+          queue_frozen_q[i] <= 1'b0;
+        end else if (frame_start_valid && queue_tag_q[i] == frame_start_tag && !queue_frozen_q[i]) begin
+          queue_cause_q[i] <= cause_q[frame_start_tag];
+          queue_frozen_q[i] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_pointer_q <= '0;
+      read_pointer_q <= '0;
+      queue_count_q <= '0;
+      frames_ended_q <= '0;
+    end else begin
+      if (enqueue) begin
+        write_pointer_q <= (write_pointer_q == 3'(QUEUE_DEPTH - 1)) ? 3'd0 : write_pointer_q + 3'd1;
+      end
+      if (pop) begin
+        read_pointer_q <= (read_pointer_q == 3'(QUEUE_DEPTH - 1)) ? 3'd0 : read_pointer_q + 3'd1;
+      end
+      if (enqueue && !pop) begin
+        queue_count_q <= queue_count_q + 3'd1;
+      end else if (pop && !enqueue) begin
+        queue_count_q <= queue_count_q - 3'd1;
+      end
+      if (frame_end_valid) begin
+        frames_ended_q <= frames_ended_q + 16'd1;
+      end
+    end
+  end
+
+  // launch
+  logic        launch_valid_q;
+  logic [2:0]  launch_tag_q;
+  logic [11:0] launch_due_q;
+  logic [15:0] launch_number_q;
+  logic [4:0]  launch_cause_q;
+  logic [4:0]  pop_cause;
+  logic [4:0]  pop_cause_open;
+
+  assign pop_cause_open = cause_q[queue_tag_q[read_pointer_q]];
+  assign pop_cause = queue_frozen_q[read_pointer_q] ? queue_cause_q[read_pointer_q] : pop_cause_open;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      launch_tag_q <= '0;
+      launch_due_q <= '0;
+      launch_number_q <= '0;
+      launch_cause_q <= '0;
+    end else if (pop) begin
+      launch_tag_q <= queue_tag_q[read_pointer_q];
+      launch_due_q <= queue_due_q[read_pointer_q];
+      launch_number_q <= queue_number_q[read_pointer_q];
+      launch_cause_q <= pop_cause;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      launch_valid_q <= 1'b0;
+    end else begin
+      launch_valid_q <= pop;
+    end
+  end
+
+  assign launch_valid = launch_valid_q;
+  assign launch_tag = launch_tag_q;
+
+  // causes by tag, and the tracking and packet ends of frames that hold a slot until their release
+  logic [TAGS-1:0]      tracked_q;
+  logic [TAGS-1:0]      packet_done_q;
+  logic [TAGS-1:0]      no_packet_q;
+  logic [TAGS-1:0]      tracked_now;
+  logic [TAGS-1:0]      packet_ended;
+  logic [TAGS-1:0]      packet_missing;
+  logic [TAGS-1:0]      released;
+
+  for (genvar tag = 0; tag < TAGS; tag++) begin : g_tag
+    logic       started;
+    logic [4:0] cause_set;
+
+    assign started = frame_start_valid & (frame_start_tag == 3'(tag));
+    assign cause_set[3:0] = (intake_cause_valid && intake_cause_tag == 3'(tag)) ? intake_cause : 4'd0;
+    assign cause_set[4] = busy_drop_valid & (busy_drop_tag == 3'(tag));
+    assign tracked_now[tag] = track_done_valid & (track_done_tag == 3'(tag));
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        cause_q[tag] <= '0;
+        tracked_q[tag] <= 1'b0;
+        packet_done_q[tag] <= 1'b0;
+        no_packet_q[tag] <= 1'b0;
+      end else begin
+        cause_q[tag] <= (started ? 5'd0 : cause_q[tag]) | cause_set;
+        tracked_q[tag] <= (tracked_q[tag] & ~released[tag]) | tracked_now[tag];
+        packet_done_q[tag] <= (packet_done_q[tag] & ~released[tag]) | packet_ended[tag];
+        no_packet_q[tag] <= (no_packet_q[tag] & ~released[tag]) | packet_missing[tag];
+      end
+    end
+  end
+
+  // a frame end without a launch takes its tracking end as packet end
+  assign packet_done_flags = packet_done_q | (no_packet_q & tracked_now);
+
+  // runs dropped in the frame being tracked
+  logic [9:0] run_count_q;
+  logic [2:0] run_tag_q;
+  logic       run_launched;
+  logic [9:0] run_base;
+
+  // a launch reads the count and a new frame of the same tag restarts it
+  assign run_launched = (launch_valid_q & (run_tag_q == launch_tag_q)) | (frame_start_valid & (run_tag_q == frame_start_tag));
+  assign run_base = run_launched ? 10'd0 : run_count_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      run_count_q <= '0;
+      run_tag_q <= '0;
+    end else if (run_drop_valid && fit_tag != run_tag_q) begin
+      run_count_q <= 10'd1;
+      run_tag_q <= fit_tag;
+    end else if (run_drop_valid) begin
+      run_count_q <= (run_base == 10'h3ff) ? run_base : run_base + 10'd1;
+    end else begin
+      run_count_q <= run_base;
+    end
+  end
+
+  // fit stop cycle
+  logic        stop_valid_q;
+  logic [2:0]  stop_tag_q;
+  logic [11:0] stop_cycle_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stop_valid_q <= 1'b0;
+      stop_tag_q <= '0;
+      stop_cycle_q <= '0;
+    end else if (fit_stop_valid) begin
+      stop_valid_q <= 1'b1;
+      stop_tag_q <= fit_tag;
+      stop_cycle_q <= cycle_q;
+    end else if (launch_valid_q && stop_tag_q == launch_tag_q) begin
+      stop_valid_q <= 1'b0;
+    end else if (frame_start_valid && stop_tag_q == frame_start_tag) begin
+      stop_valid_q <= 1'b0;
+    end
+  end
+
+  // header fields at the launch
+  logic        packet_active_q;
+  logic        fit_match;
+  logic [7:0]  launch_causes;
+  logic        launch_invalid;
+  logic        port_free;
+  logic        launch_full;
+  logic        launch_unsent;
+  logic [11:0] launch_finish;
+  logic [2:0]  launch_passes;
+  logic [8:0]  launch_records;
+  logic [9:0]  launch_runs;
+  logic [63:0] header;
+
+  logic        launch_slot;
+  logic        fit_ran;
+
+  // a frame without a slot is never tracked, and one not tracked by the launch runs no fit
+  assign fit_match = fit_tag == launch_tag_q;
+  assign launch_slot = ~launch_cause_q[CAUSE_NO_SLOT];
+  assign launch_causes[4:0] = launch_cause_q;
+  assign launch_causes[CAUSE_TRACK_LATE] = launch_slot & ~(tracked_q[launch_tag_q] | tracked_now[launch_tag_q]);
+  assign fit_ran = fit_match & launch_slot & ~launch_causes[CAUSE_TRACK_LATE];
+  assign launch_causes[CAUSE_FIT_CUT] = fit_ran & (fit_cut | fit_busy);
+  assign launch_causes[CAUSE_FIT_INVALID] = fit_ran & ~(fit_cut | fit_busy | fit_solution_valid);
+  assign launch_invalid = |launch_causes[5:0];
+  assign port_free = ~packet_active_q;
+  assign launch_full = launch_valid_q & port_free & ~launch_invalid;
+  assign launch_unsent = launch_valid_q & ~port_free;
+
+  always_comb begin
+    if (fit_ran && (fit_busy || fit_stop_valid)) begin
+      launch_finish = FINISH_AT_LAUNCH;
+    end else if (fit_ran && stop_valid_q && stop_tag_q == launch_tag_q) begin
+      launch_finish = stop_cycle_q - launch_due_q + FINISH_OFFSET;
+    end else begin
+      launch_finish = 12'd0;
+    end
+  end
+
+  assign launch_passes = fit_ran ? fit_passes : 3'd0;
+  assign launch_records = (fit_match && !launch_invalid) ? fit_records : 9'd0;
+  assign launch_runs = (run_tag_q == launch_tag_q) ? run_count_q : 10'd0;
+
+  assign header = {BEAT_HEADER, launch_tag_q, launch_causes, ~launch_invalid, launch_passes, launch_records,
+                   launch_runs, launch_number_q, 12'd0};
+
+  // status snapshot
+  logic [7:0]  runs_total_q;
+  logic        unanswered_q;
+  logic [15:0] status_frames_q;
+  logic [7:0]  status_invalid_q;
+  logic [7:0]  status_causes_q;
+  logic [7:0]  status_runs_q;
+  logic [11:0] status_finish_q;
+  logic [2:0]  status_passes_q;
+  logic        status_unanswered_q;
+  logic        status_valid_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      runs_total_q <= '0;
+      unanswered_q <= 1'b0;
+      status_valid_q <= 1'b0;
+    end else begin
+      if (run_drop_valid && runs_total_q != 8'hff) begin
+        runs_total_q <= runs_total_q + 8'd1;
+      end
+      if (end_dropped || launch_unsent) begin
+        unanswered_q <= 1'b1;
+      end
+      status_valid_q <= launch_valid_q;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      status_frames_q <= '0;
+      status_invalid_q <= '0;
+      status_causes_q <= '0;
+      status_runs_q <= '0;
+      status_finish_q <= '0;
+      status_passes_q <= '0;
+      status_unanswered_q <= 1'b0;
+    end else if (launch_valid_q) begin
+      status_frames_q <= frames_ended_q;
+      if (launch_invalid && status_invalid_q != 8'hff) begin
+        status_invalid_q <= status_invalid_q + 8'd1;
+      end
+      status_causes_q <= launch_causes;
+      status_runs_q <= runs_total_q;
+      status_finish_q <= launch_finish;
+      status_passes_q <= launch_passes;
+      status_unanswered_q <= unanswered_q | launch_unsent;
+    end
+  end
+
+  assign status_valid = status_valid_q;
+  assign status_core = {status_frames_q, status_invalid_q, status_causes_q, status_runs_q, status_finish_q,
+                        status_passes_q, status_unanswered_q};
+
+  // packet sequencing
+  logic [8:0] position_q;
+  logic [8:0] remaining_q;
+  logic [2:0] packet_tag_q;
+  logic       packet_passed_q;
+  logic       read_enable_q;
+  logic [7:0] read_address_q;
+  logic       store_valid_q;
+  logic       store_inlier_q;
+  logic       packet_last;
+
+  assign packet_last = packet_active_q & (position_q == LAST_POSITION);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      packet_active_q <= 1'b0;
+      position_q <= '0;
+      packet_tag_q <= '0;
+      packet_passed_q <= 1'b0;
+    end else if (launch_full) begin
+      packet_active_q <= 1'b1;
+      position_q <= 9'd1;
+      packet_tag_q <= launch_tag_q;
+      packet_passed_q <= launch_passes != 3'd0;
+    end else if (packet_active_q) begin
+      position_q <= position_q + 9'd1;
+      if (packet_last) begin
+        packet_active_q <= 1'b0;
+      end
+    end
+  end
+
+  // record and flag reads run three cycles ahead of their beat
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_enable_q <= 1'b0;
+      read_address_q <= '0;
+      store_valid_q <= 1'b0;
+      store_inlier_q <= 1'b0;
+    end else begin
+      read_enable_q <= packet_active_q & (position_q >= FIRST_READ_POSITION) & (position_q <= LAST_READ_POSITION);
+      read_address_q <= 8'(position_q - FIRST_READ_POSITION);
+      store_valid_q <= store_read_valid;
+      store_inlier_q <= store_read_inlier;
+    end
+  end
+
+  assign record_read_enable = read_enable_q;
+  assign record_read_address = read_address_q;
+  assign store_read_address = read_address_q;
+
+  // beats
+  logic [2:0]  fit_beat;
+  logic [7:0]  record_address;
+  logic        record_present;
+  logic        record_inlier;
+  logic [63:0] fit_beat_data;
+  logic [63:0] record_data;
+  logic        beat_valid;
+  logic        beat_last;
+  logic [63:0] beat_data;
+  logic        tvalid_q;
+  logic        tlast_q;
+  logic [63:0] tdata_q;
+
+  assign fit_beat = 3'(position_q - 9'd1);
+  assign record_address = 8'(position_q - FIRST_RECORD_POSITION);
+  assign record_present = store_valid_q & (remaining_q != 9'd0);
+  assign record_inlier = store_inlier_q & packet_passed_q;
+
+  always_comb begin
+    if (fit_beat == 3'd0) begin
+      fit_beat_data = {BEAT_FIT, 3'd0, fit_observable, fit_solution_valid, status_passes_q, status_finish_q,
+                       fit_inliers, 30'd0};
+    end else begin
+      fit_beat_data = {BEAT_FIT, fit_beat, 27'd0, fit_unknown[2'(fit_beat - 3'd1)]};
+    end
+  end
+
+  assign record_data = {BEAT_RECORD, record_address, record_inlier, record_read_data[37:27], record_read_data[26:16],
+                        record_read_data[15:0], 15'd0};
+
+  always_comb begin
+    beat_valid = 1'b0;
+    beat_last = 1'b0;
+    beat_data = '0;
+    if (launch_valid_q && port_free) begin
+      beat_valid = 1'b1;
+      beat_last = launch_invalid;
+      beat_data = header;
+    end else if (packet_active_q && position_q <= LAST_FIT_POSITION) begin
+      beat_valid = 1'b1;
+      beat_last = (position_q == LAST_FIT_POSITION) & (remaining_q == 9'd0);
+      beat_data = fit_beat_data;
+    end else if (packet_active_q && record_present) begin
+      beat_valid = 1'b1;
+      beat_last = remaining_q == 9'd1;
+      beat_data = record_data;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      remaining_q <= '0;
+    end else if (launch_full) begin
+      remaining_q <= launch_records;
+    end else if (packet_active_q && position_q >= FIRST_RECORD_POSITION && record_present) begin
+      remaining_q <= remaining_q - 9'd1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tvalid_q <= 1'b0;
+      tlast_q <= 1'b0;
+      tdata_q <= '0;
+    end else begin
+      tvalid_q <= beat_valid;
+      tlast_q <= beat_last;
+      tdata_q <= beat_data;
+    end
+  end
+
+  assign m_axis_tvalid = tvalid_q;
+  assign m_axis_tlast = tlast_q;
+  assign m_axis_tdata = tdata_q;
+
+  // slot release at the later of packet end and tracking end, for frames that hold a slot
+  // releases of two tags can meet in one cycle, so the flags stay until their pulse is sent
+  logic [TAGS-1:0] end_request;
+  logic [2:0]      end_choice;
+  logic            end_slot;
+  logic            packet_end_valid_q;
+  logic [2:0]      packet_end_tag_q;
+
+  assign end_slot = ~(intake_cause_valid & intake_cause[CAUSE_NO_SLOT]);
+
+  always_comb begin
+    packet_ended = '0;
+    packet_missing = '0;
+    if (end_dropped && end_slot) begin
+      packet_missing[frame_end_tag] = 1'b1;
+    end
+    if (launch_valid_q && !launch_full && launch_slot) begin
+      packet_ended[launch_tag_q] = 1'b1;
+    end
+    if (packet_last) begin
+      packet_ended[packet_tag_q] = 1'b1;
+    end
+  end
+
+  assign end_request = (packet_done_q | no_packet_q) & (tracked_q | tracked_now);
+
+  always_comb begin
+    end_choice = '0;
+    for (int tag = TAGS - 1; tag >= 0; tag--) begin
+      if (end_request[tag]) begin
+        end_choice = 3'(tag);
+      end
+    end
+  end
+
+  assign released = (|end_request) ? (TAGS'(1) << end_choice) : '0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      packet_end_valid_q <= 1'b0;
+      packet_end_tag_q <= '0;
+    end else begin
+      packet_end_valid_q <= |end_request;
+      packet_end_tag_q <= end_choice;
+    end
+  end
+
+  assign packet_end_valid = packet_end_valid_q;
+  assign packet_end_tag = packet_end_tag_q;
+
+endmodule

@@ -1,0 +1,323 @@
+module ltl_sobel (
+  input  logic               clk,
+  input  logic               rst_n,
+  input  logic               scan_en,
+
+  input  logic [11:0]        frame_width,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [11:0]        frame_height,
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  input  logic               window_valid,
+  input  logic [15:0]        window_top,
+  input  logic [15:0]        window_middle,
+  input  logic [15:0]        window_bottom,
+  input  logic [10:0]        window_x,
+  input  logic [10:0]        window_y,
+  input  logic               window_frame_start,
+  input  logic               window_drop,
+  input  logic [2:0]         window_tag,
+  input  logic               window_last,
+
+  output logic               gradient_valid,
+  output logic signed [11:0] gradient_x_sum,
+  output logic signed [11:0] gradient_y_sum,
+  output logic [10:0]        gradient_x,
+  output logic [10:0]        gradient_y,
+  output logic               gradient_frame_start,
+  output logic               gradient_drop,
+  output logic [2:0]         gradient_tag
+);
+
+  // columns of the arriving beat
+  logic [1:0][9:0]        new_sum;
+  logic [1:0][8:0]        new_difference;
+
+  // history of the two latest beats
+  logic [1:0][9:0]        latest_sum;
+  logic [1:0][8:0]        latest_difference;
+  logic [10:0]            latest_x;
+  logic [10:0]            latest_y;
+  logic                   latest_drop;
+  logic [2:0]             latest_tag;
+  logic [9:0]             before_sum;
+  logic [8:0]             before_difference;
+
+  logic                   flush_pending;
+  logic                   marker_pending;
+  logic [10:0]            right_border_x;
+
+  logic                   emit_normal;
+  logic                   emit;
+  logic                   emit_valid;
+
+  // window stage, columns x-1 to x+2 of the pair at x
+  logic                   window_stage_valid;
+  logic                   window_stage_marker;
+  logic [3:0][9:0]        column_sum;
+  logic [3:0][8:0]        column_difference;
+  logic                   left_border;
+  logic                   right_border;
+  logic [10:0]            window_stage_x;
+  logic [10:0]            window_stage_y;
+  logic                   window_stage_drop;
+  logic [2:0]             window_stage_tag;
+
+  // lane stage
+  logic                   lane_stage_valid;
+  logic                   lane_stage_marker;
+  logic signed [10:0]     gradient_x_left;
+  logic signed [10:0]     gradient_x_right;
+  logic signed [10:0]     gradient_y_left;
+  logic signed [10:0]     gradient_y_right;
+  logic [10:0]            lane_stage_x;
+  logic [10:0]            lane_stage_y;
+  logic                   lane_stage_drop;
+  logic [2:0]             lane_stage_tag;
+
+  // sum stage
+  logic                   sum_stage_valid;
+  logic                   sum_stage_marker;
+  logic signed [11:0]     sum_stage_x_sum;
+  logic signed [11:0]     sum_stage_y_sum;
+  logic [10:0]            sum_stage_x;
+  logic [10:0]            sum_stage_y;
+  logic                   sum_stage_drop;
+  logic [2:0]             sum_stage_tag;
+
+  logic                   history_clk;
+  logic                   window_stage_clk;
+  logic                   lane_stage_clk;
+  logic                   sum_stage_clk;
+  logic                   output_clk;
+
+  always_comb begin
+    for (int lane = 0; lane < 2; lane++) begin
+      new_sum[lane] = {2'b00, window_top[8*lane +: 8]} + {1'b0, window_middle[8*lane +: 8], 1'b0}
+                    + {2'b00, window_bottom[8*lane +: 8]};
+      new_difference[lane] = {1'b0, window_bottom[8*lane +: 8]} - {1'b0, window_top[8*lane +: 8]};
+    end
+  end
+
+  // a pair is complete when the next beat of its line arrives, or one cycle
+  // after the line's last beat, which is never followed by a pair in that cycle
+  assign emit_normal = window_valid & (window_x != '0);
+  assign emit = emit_normal | flush_pending;
+  assign emit_valid = emit & (latest_y[10:1] != '0);
+
+  ltl_clock_gate u_history_gate (
+    .clk         (clk),
+    .enable      (window_valid),
+    .test_enable (scan_en),
+    .gated_clk   (history_clk)
+  );
+
+  always_ff @(posedge history_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      latest_sum <= '0;
+      latest_difference <= '0;
+      latest_x <= '0;
+      latest_y <= '0;
+      latest_drop <= 1'b0;
+      latest_tag <= '0;
+      before_sum <= '0;
+      before_difference <= '0;
+    end else begin
+      latest_sum <= new_sum;
+      latest_difference <= new_difference;
+      latest_x <= window_x;
+      latest_y <= window_y;
+      latest_drop <= window_drop;
+      latest_tag <= window_tag;
+      before_sum <= latest_sum[1];
+      before_difference <= latest_difference[1];
+    end
+  end
+
+  // the frame-start marker leaves one slot after its beat, a slot that never
+  // carries a valid pair, so the projection swaps its copy between frames
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      flush_pending <= 1'b0;
+      marker_pending <= 1'b0;
+      right_border_x <= '0;
+    end else begin
+      flush_pending <= window_valid & window_last;
+      marker_pending <= window_valid & window_frame_start;
+      if (window_valid & window_frame_start) begin
+        right_border_x <= 11'(frame_width - 12'd2);
+      end
+    end
+  end
+
+  // window stage
+  ltl_clock_gate u_window_gate (
+    .clk         (clk),
+    .enable      (emit_valid),
+    .test_enable (scan_en),
+    .gated_clk   (window_stage_clk)
+  );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      window_stage_valid <= 1'b0;
+      window_stage_marker <= 1'b0;
+    end else begin
+      window_stage_valid <= emit_valid;
+      window_stage_marker <= marker_pending;
+    end
+  end
+
+  always_ff @(posedge window_stage_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      column_sum <= '0;
+      column_difference <= '0;
+      left_border <= 1'b0;
+      right_border <= 1'b0;
+      window_stage_x <= '0;
+      window_stage_y <= '0;
+      window_stage_drop <= 1'b0;
+      window_stage_tag <= '0;
+    end else begin
+      column_sum[0] <= before_sum;
+      column_sum[1] <= latest_sum[0];
+      column_sum[2] <= latest_sum[1];
+      column_sum[3] <= emit_normal ? new_sum[0] : '0;
+      column_difference[0] <= before_difference;
+      column_difference[1] <= latest_difference[0];
+      column_difference[2] <= latest_difference[1];
+      column_difference[3] <= emit_normal ? new_difference[0] : '0;
+      left_border <= latest_x == '0;
+      right_border <= latest_x == right_border_x;
+      window_stage_x <= latest_x;
+      window_stage_y <= latest_y - 11'd1;
+      window_stage_drop <= latest_drop;
+      window_stage_tag <= latest_tag;
+    end
+  end
+
+  // lane stage
+  ltl_clock_gate u_lane_gate (
+    .clk         (clk),
+    .enable      (window_stage_valid),
+    .test_enable (scan_en),
+    .gated_clk   (lane_stage_clk)
+  );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lane_stage_valid <= 1'b0;
+      lane_stage_marker <= 1'b0;
+    end else begin
+      lane_stage_valid <= window_stage_valid;
+      lane_stage_marker <= window_stage_marker;
+    end
+  end
+
+  always_ff @(posedge lane_stage_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      gradient_x_left <= '0;
+      gradient_x_right <= '0;
+      gradient_y_left <= '0;
+      gradient_y_right <= '0;
+      lane_stage_x <= '0;
+      lane_stage_y <= '0;
+      lane_stage_drop <= 1'b0;
+      lane_stage_tag <= '0;
+    end else begin
+      if (left_border) begin
+        gradient_x_left <= '0;
+        gradient_y_left <= '0;
+      end else begin
+        gradient_x_left <= $signed({1'b0, column_sum[2]}) - $signed({1'b0, column_sum[0]});
+        gradient_y_left <= 11'($signed(column_difference[0])) + 11'($signed({column_difference[1], 1'b0}))
+                         + 11'($signed(column_difference[2]));
+      end
+      if (right_border) begin
+        gradient_x_right <= '0;
+        gradient_y_right <= '0;
+      end else begin
+        gradient_x_right <= $signed({1'b0, column_sum[3]}) - $signed({1'b0, column_sum[1]});
+        gradient_y_right <= 11'($signed(column_difference[1])) + 11'($signed({column_difference[2], 1'b0}))
+                          + 11'($signed(column_difference[3]));
+      end
+      lane_stage_x <= window_stage_x;
+      lane_stage_y <= window_stage_y;
+      lane_stage_drop <= window_stage_drop;
+      lane_stage_tag <= window_stage_tag;
+    end
+  end
+
+  // sum stage
+  ltl_clock_gate u_sum_gate (
+    .clk         (clk),
+    .enable      (lane_stage_valid),
+    .test_enable (scan_en),
+    .gated_clk   (sum_stage_clk)
+  );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sum_stage_valid <= 1'b0;
+      sum_stage_marker <= 1'b0;
+    end else begin
+      sum_stage_valid <= lane_stage_valid;
+      sum_stage_marker <= lane_stage_marker;
+    end
+  end
+
+  always_ff @(posedge sum_stage_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sum_stage_x_sum <= '0;
+      sum_stage_y_sum <= '0;
+      sum_stage_x <= '0;
+      sum_stage_y <= '0;
+      sum_stage_drop <= 1'b0;
+      sum_stage_tag <= '0;
+    end else begin
+      sum_stage_x_sum <= 12'(gradient_x_left) + 12'(gradient_x_right);
+      sum_stage_y_sum <= 12'(gradient_y_left) + 12'(gradient_y_right);
+      sum_stage_x <= lane_stage_x;
+      sum_stage_y <= lane_stage_y;
+      sum_stage_drop <= lane_stage_drop;
+      sum_stage_tag <= lane_stage_tag;
+    end
+  end
+
+  // output stage, which also pads the path to the accumulators
+  ltl_clock_gate u_output_gate (
+    .clk         (clk),
+    .enable      (sum_stage_valid),
+    .test_enable (scan_en),
+    .gated_clk   (output_clk)
+  );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      gradient_valid <= 1'b0;
+      gradient_frame_start <= 1'b0;
+    end else begin
+      gradient_valid <= sum_stage_valid;
+      gradient_frame_start <= sum_stage_marker;
+    end
+  end
+
+  always_ff @(posedge output_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      gradient_x_sum <= '0;
+      gradient_y_sum <= '0;
+      gradient_x <= '0;
+      gradient_y <= '0;
+      gradient_drop <= 1'b0;
+      gradient_tag <= '0;
+    end else begin
+      gradient_x_sum <= sum_stage_x_sum;
+      gradient_y_sum <= sum_stage_y_sum;
+      gradient_x <= sum_stage_x;
+      gradient_y <= sum_stage_y;
+      gradient_drop <= sum_stage_drop;
+      gradient_tag <= sum_stage_tag;
+    end
+  end
+
+endmodule

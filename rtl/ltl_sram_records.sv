@@ -1,0 +1,50 @@
+module ltl_sram_records (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_mode,
+  input  logic        write_enable,
+  input  logic [7:0]  write_address,
+  input  logic [47:0] write_data,
+  input  logic        read_enable,
+  input  logic [7:0]  read_address,
+  output logic [47:0] read_data
+);
+
+  logic [47:0] macro_read_data;
+  logic [7:0]  address;
+  logic        read_only;
+
+  // write wins
+  assign read_only = read_enable & ~write_enable;
+  assign address = write_enable ? write_address : read_address;
+
+  RM_IHPSG13_1P_256x48_c2_bm_bist u_macro (
+    .A_CLK       (clk),
+    .A_MEN       ((write_enable | read_enable) & ~scan_mode),
+    .A_WEN       (write_enable),
+    .A_REN       (read_only),
+    .A_ADDR      (address),
+    .A_DIN       (write_data),
+    .A_DLY       (1'b1),
+    .A_DOUT      (macro_read_data),
+    .A_BM        ({48{1'b1}}),
+    .A_BIST_CLK  (1'b0),
+    .A_BIST_EN   (1'b0),
+    .A_BIST_MEN  (1'b0),
+    .A_BIST_WEN  (1'b0),
+    .A_BIST_REN  (1'b0),
+    .A_BIST_ADDR (8'd0),
+    .A_BIST_DIN  (48'd0),
+    .A_BIST_BM   (48'd0)
+  );
+
+  // read data flop at the macro pins
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_data <= '0;
+    end else begin
+      read_data <= macro_read_data;
+    end
+  end
+
+endmodule
