@@ -1,0 +1,58 @@
+{
+  "top": "ltl",
+  "files": [
+    "rtl/ltl_pkg.sv",
+    "rtl/ltl_sync.sv",
+    "rtl/ltl_reset_sync.sv",
+    "rtl/ltl_clock_gate.sv",
+    "rtl/ltl_sram_line.sv",
+    "rtl/ltl_sram_profile.sv",
+    "rtl/ltl_sram_records.sv",
+    "rtl/ltl_intake.sv",
+    "rtl/ltl_line_buffer.sv",
+    "rtl/ltl_sobel.sv",
+    "rtl/ltl_projection.sv",
+    "rtl/ltl_profile_accum.sv",
+    "rtl/ltl_tracker.sv",
+    "rtl/ltl_fit_multiplier.sv",
+    "rtl/ltl_fit_divider.sv",
+    "rtl/ltl_fit_store.sv",
+    "rtl/ltl_fit.sv",
+    "rtl/ltl_result_out.sv",
+    "rtl/ltl_ring.sv",
+    "rtl/ltl.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 8.51, "target_ns": 8.51},
+    {"port": "ring_clk", "period_ns": 40.0, "target_ns": 40.0}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": false}],
+  "bench": {
+    "top": "ltl_tb",
+    "files": ["tb/ltl_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "timescale": "1ns/1ps",
+    "seconds": 15,
+    "plusargs": [
+      "+test=workload",
+      "+test=sequencing",
+      "+test=template",
+      "+test=late",
+      "+test=leads",
+      "+test=protocol",
+      "+test=reset_core",
+      "+test=reset_ring",
+      "+test=reset_random +verilator+rand+reset+2 +verilator+seed+5"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/ltl_model.py",
+  "macros": ["RM_IHPSG13_1P_512x32_c2_bm_bist", "RM_IHPSG13_2P_512x32_c2_bm_bist", "RM_IHPSG13_1P_256x48_c2_bm_bist"],
+  "platform": "ihp-sg13g2",
+  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/ltl_func.sdc"]},
+  "goal": {"figure": "bench_result_latency_cycles", "claimed": 2800},
+  "lineage": {"kind": "own", "documents": []}
+}
