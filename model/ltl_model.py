@@ -585,7 +585,9 @@ class Segment:
             else:
                 unanswered.append(frame.end)
             frame_close = frame.end + CLOSE_DELAY
-            gate = previous_back.packet_end + PACKET_GAP if previous_back is not None else 0
+            gate = 0
+            if previous_back is not None:
+                gate = max(previous_back.packet_end + PACKET_GAP, previous_back.tracking_end + 1)
             if frame.slot:
                 last_walk = self.back_end(frame, holds, last_walk, gate)
                 drops_timeline.extend((walk_end, dropped) for walk_end, dropped in frame.walks)
