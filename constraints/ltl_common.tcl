@@ -1,0 +1,70 @@
+# clock uncertainty
+set_clock_uncertainty -setup 0.26 [get_clocks clk]
+set_clock_uncertainty -setup 1.2 [get_clocks ring_clk]
+set_clock_uncertainty -hold 0.05 [get_clocks {clk ring_clk}]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# port drivers and loads
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.010 [all_outputs]
+set_load 0.025 [get_ports {m_axis_*}]
+
+# port budgets from the mean clock arrival
+source /opt/signoff/sdc.tcl
+set core_clock [at_mean_arrival clk]
+set ring_clock [at_mean_arrival ring_clk]
+
+# pixel stream
+set_input_delay {*}$core_clock -max 3.4 [get_ports {s_axis_*}]
+set_input_delay {*}$core_clock -min 0.0 [get_ports {s_axis_*}]
+
+# results
+set_output_delay {*}$core_clock -max 4.3 [get_ports {m_axis_*}]
+set_output_delay {*}$core_clock -min 0.0 [get_ports {m_axis_*}]
+
+# register ring
+set_input_delay {*}$ring_clock -max 18.0 [get_ports {ring_si ring_shift ring_capture ring_update}]
+set_input_delay {*}$ring_clock -min 0.0 [get_ports {ring_si ring_shift ring_capture ring_update}]
+set_output_delay {*}$ring_clock -max 18.0 [get_ports ring_so]
+set_output_delay {*}$ring_clock -min 0.0 [get_ports ring_so]
+
+# scan chains
+# the ring domain holds under a tenth of the flops, so the stitching gives it the last chain only
+# in the functional mode scan_en holds every chain still, and these delays time paths only while the chains shift
+set core_chains [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set_input_delay {*}$core_clock -max 18.0 $core_chains
+set_input_delay {*}$core_clock -min 0.0 $core_chains
+set core_chains [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_output_delay {*}$core_clock -max 18.0 $core_chains
+set_output_delay {*}$core_clock -min 0.0 $core_chains
+set_input_delay {*}$ring_clock -max 18.0 [get_ports {scan_in[7]}]
+set_input_delay {*}$ring_clock -min 0.0 [get_ports {scan_in[7]}]
+set_output_delay {*}$ring_clock -max 18.0 [get_ports {scan_out[7]}]
+set_output_delay {*}$ring_clock -min 0.0 [get_ports {scan_out[7]}]
+
+# asynchronous resets
+# each reset may assert at any time and is released through its own synchronizer, so its ports get a delay bound and no hold check
+set_max_delay 8.51 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
+set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
+
+# handshake synchronizers
+# the first stage samples a request or an acknowledge of the other clock
+# one core period bounds the wire, which keeps the handshake well inside the two stages
+set_max_delay 8.51 -ignore_clock_latency -to [get_pins {*stage1_q*/D}]
+set_false_path -hold -to [get_pins {*stage1_q*/D}]
+
+# ring contents into the core
+# the ring holds its contents from the request until the acknowledge
+# the core reads them two synchronizer stages after the request, so one core period bounds the wire
+set_max_delay 8.51 -ignore_clock_latency -from [get_cells {*ring_q*}] -to [get_clocks clk]
+set_false_path -hold -from [get_cells {*ring_q*}] -to [get_clocks clk]
+
+# status snapshot into the ring
+# the core holds the snapshot still for the whole handshake before the ring captures it, so one core period bounds the wire
+set_max_delay 8.51 -ignore_clock_latency -from [get_clocks clk] -to [get_cells {*ring_q*}]
+set_false_path -hold -from [get_clocks clk] -to [get_cells {*ring_q*}]

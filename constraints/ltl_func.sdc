@@ -1,0 +1,10 @@
+# clocks
+create_clock -name clk -period 8.510 [get_ports clk]
+create_clock -name ring_clk -period 40.0 [get_ports ring_clk]
+
+# test controls
+# both are held at 0 in functional operation, which also selects the synchronized resets
+set_case_analysis 0 [get_ports scan_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+source [file join [file dirname [info script]] ltl_common.tcl]

@@ -1,0 +1,28 @@
+source flow/settings.tcl
+
+read_lef $tech_lef
+read_lef $cell_lef
+foreach lef $macro_lefs {
+  read_lef $lef
+}
+read_def $::env(PICTURE_DEF)
+
+# the viewer writes no image until its console has printed a line
+puts "picture of $::env(PICTURE_DEF)"
+
+# cells, macros and blockages without the grid and wires
+gui::fit
+gui::set_display_controls "*" visible false
+gui::set_display_controls "Layers/*" visible true
+gui::set_display_controls "Layers/TopMetal1" visible false
+gui::set_display_controls "Layers/Metal5" visible false
+gui::set_display_controls "Instances/*" visible true
+gui::set_display_controls "Misc/Instances/*" visible false
+gui::set_display_controls "Misc/Instances/Blockages" visible true
+gui::set_display_controls "Misc/Scale bar" visible true
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set dbu [$block getDbUnitsPerMicron]
+set area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] { expr {$value / double($dbu)} }]
+save_image -area $area -resolution $picture_resolution [file normalize $::env(PICTURE)]
+exit

@@ -1,0 +1,75 @@
+# build folder
+set results build/ltl
+
+# kit views
+# the cells and the technology come from the flow platform, which is what sign-off reads
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set tech_lef $platform/lef/sg13g2_tech.lef
+set cell_lef $platform/lef/sg13g2_stdcell.lef
+set rc_settings $platform/setRC.tcl
+set macros {RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist}
+set macro_lefs [lmap macro $macros { string cat $sram_kit/lef/$macro.lef }]
+set corners {slow fast typical}
+dict set liberty slow [list $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib {*}[lmap macro $macros { string cat $sram_kit/lib/${macro}_slow_1p08V_125C.lib }]]
+dict set liberty fast [list $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib {*}[lmap macro $macros { string cat $sram_kit/lib/${macro}_fast_1p32V_m55C.lib }]]
+dict set liberty typical [list $platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib {*}[lmap macro $macros { string cat $sram_kit/lib/${macro}_typ_1p20V_25C.lib }]]
+
+# cells
+# flops are mapped without scan and swapped for these twins after the floorplan
+set scan_twins {
+  sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+}
+set synthesis_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_sdf* sg13g2_dl*}
+set layout_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+set scan_out_gate sg13g2_and2_1
+set scan_port_buffer sg13g2_buf_2
+
+# synthesis
+set sdc_func constraints/ltl_func.sdc
+set clock_gate sg13g2_slgcp_1
+
+# floorplan
+set utilization 0.52
+set utilization_tolerance 0.005
+set utilization_growth 0.06
+set aspect 1.7
+set aspect_tolerance 0.005
+set core_margin 10.08
+set site CoreSite
+set min_channel 60.0
+set pin_edge_halo 10.0
+set records_halo 20.0
+set records_clearance 150.0
+set records_lift 60.0
+set pin_pitch 2.52
+set horizontal_pin_layer Metal3
+set vertical_pin_layer Metal2
+# pins from south to north on the west and east edges, and from west to east on the north edge
+set west_pins {s_axis_tvalid s_axis_tuser s_axis_tlast s_axis_tdata[*]}
+set east_pins {m_axis_tvalid m_axis_tlast m_axis_tdata[*]}
+set north_pins {scan_in[*] scan_en scan_mode ring_rst_n ring_clk ring_si ring_shift ring_capture ring_update ring_so clk rst_n scan_out[*]}
+set min_routing_layer Metal1
+set max_routing_layer Metal5
+
+# power grid
+set rail_width 0.44
+set top_strap_width 2.2
+set top_strap_pitch 75.6
+set sram_strap_width 1.6
+set sram_strap_pitch 20.0
+
+# scan
+set scan_chains 8
+set scan_band 30.0
+
+# placement
+set place_density 0.62
+set tracker_reach 15.0
+set tracker_padding 1
+
+# picture
+set picture_resolution 2.0
