@@ -234,7 +234,7 @@ type and drops the partial one.
      - 0
 
 Fit beats 1 to 4 carry ``[63:62]`` = 1, ``[61:59]`` = beat index *j*, ``[58:32]`` = 0 and ``[31:0]`` = unknown *j-1* of the
-reported pass, signed with 16 fraction bits. The unknowns are defined in the specification, section Fit engine. With no
+reported pass, signed, in bins with 16 fraction bits. The unknowns are defined in the specification, section Fit engine. With no
 completed pass all four are 0.
 
 .. list-table:: Record beat

@@ -336,3 +336,61 @@ Memories
 
 Each wrapper ties ``*_DLY`` high and every BIST input low, forces ``MEN`` low while ``scan_mode`` is high, and registers the
 read data at the macro pins.
+
+Size
+----
+
+The first synthesis (run ``r01``) counted 58,882 cells at ``FIT_LANES`` = 2, of them 12,784 registers, for 1.069 mm2 of cell
+area, so the planned size is corrected to about 59,000 cells. The fit engine alone takes about 31,000 of them. Its flop store
+(256 entries of 14 bits), the 32x48 multiplier and the 14 solver registers of 48 bits dominate, and the registers are kept one for
+one as written so that the netlist can be compared with the RTL register by register. Three and four lanes measured 34,685 and
+36,259 cells for the fit engine alone, against 32,608 at two, so two lanes stay. Scan replacement adds 17.4% to the cell area.
+
+Floorplan
+---------
+
+The outline follows from the netlist and the 52% starting utilization, counted as cell area after scan replacement plus macro
+area over core area::
+
+    core area = (1,254,879 + 992,330) um2 / 0.52 = 4,321,556 um2
+    die       = 2,737.92 x 1,611.54 um (aspect 1.699), core margin 10.08 um
+
+The macros stand in two rows along the core's north and south edges, with their pin edges facing the middle band. From west to
+east the north row holds ``u_line0``, ``u_line1``, ``u_profile0`` and ``u_profile1`` in R0, and the south row holds ``u_line2``,
+``u_line3``, ``u_profile2`` and ``u_profile3`` in MX. A row is 2,204.26 um of macro width, which leaves three channels of
+170.88 um. The channels and a 10 um halo round each macro are hard blockages, so no cell stands in them. ``u_records`` stands in
+the middle band 150 um from the east core edge, R0, clear of the result pins, with a 20 um halo. Logic follows the data from
+west to east: intake and Sobel between the line banks, projection in the centre, each accumulator at its profile's pin edge, the
+tracker between the profiles, and the fit engine and result output in the east.
+
+Pins sit at a 2.52 um pitch. The pixel stream is at mid-height on the west edge (Metal3), the results at mid-height on the east
+edge (Metal3), and the ring, clocks, resets and scan ports on the north edge (Metal2) in the channel between ``u_line1`` and
+``u_profile0``, where the clock roots enter. Signals route on Metal1 to Metal5.
+
+Cells within 15 um of a tracker register keep one free site on each side, so the J-lead change has room beside the loop.
+
+Clock structure
+---------------
+
+``clk`` and ``ring_clk`` each have one tree from their north pin. Leaves carry at most eight sinks (the library's fanout limit),
+and leaves near the tracker at most six, so that flops added by a later change can join them. The SRAM read paths take 5.3 to
+6.9 ns of the 8.51 ns period at the slow corner, and the macro inputs need up to 1.4 ns of hold, so the SRAM clock pins are
+planned about 0.6 ns ahead of the surrounding registers: the read data gains that time, and the input hold is met with fewer
+buffers. Clock gates (``sg13g2_slgcp_1`` behind ``ltl_clock_gate``) sit on the configuration copies, the Sobel and projection
+pipeline, the fit store and the fit datapath, and are open in scan shift through their test enable (``scan_en``).
+
+Power grid
+----------
+
+Metal1 rails follow the rows. Metal5 straps cross the macros' Metal4 supply columns, and TopMetal1 straps at a 75.6 um pitch
+carry the block's supply pins. TopMetal2 is left to the chip. The static drop on each rail must stay within 3%, measured from
+feed points at the crossings of the TopMetal1 straps with the chip's TopMetal2 grid, as the integration notes give them. The
+block is the only level of this design, so the whole 3% is its own.
+
+Test structures
+---------------
+
+Every flop is a scan flop. Eight chains are stitched by location after global placement and split between the domains by flop
+count: 11,940 flops on ``clk`` make seven chains of 1,705 or 1,706 and 844 flops on ``ring_clk`` make one. No chain crosses a
+domain and none ends on a synchronizer's first stage. ``scan_out`` is the last flop of each chain gated by ``scan_mode``, so it is
+low in functional operation.
