@@ -323,14 +323,16 @@ module ltl_ring
 
   logic [1:0] transfer_q;
   logic [1:0] check_count_q;
-  logic       front_hold_q;
+  logic [3:0] front_pending_q;
+  logic       front_hold;
   logic       commit_allowed;
   logic       copy;
   logic       commit;
   staged_t    candidate_q;
   staged_t    staged_q;
 
-  assign commit_allowed = ~front_hold_q & ~frame_start_valid;
+  assign front_hold = front_pending_q != 4'd0;
+  assign commit_allowed = ~front_hold & ~frame_start_valid;
   assign copy = (transfer_q == TRANSFER_IDLE) & request_core;
   assign commit = request_core & commit_allowed &
                   (((transfer_q == TRANSFER_CHECK) & (check_count_q == 2'd2)) | (transfer_q == TRANSFER_WAIT));
@@ -379,14 +381,15 @@ module ltl_ring
     end
   end
 
-  // the projection copies the staged geometry some cycles after the frame start, so commits wait for it
+  // the projection copies the staged geometry some cycles after each frame start, and frames cut short can start again
+  // before that, so commits wait until every outstanding start has been loaded
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      front_hold_q <= 1'b0;
-    end else if (frame_start_valid) begin
-      front_hold_q <= 1'b1;
-    end else if (front_loaded) begin
-      front_hold_q <= 1'b0;
+      front_pending_q <= 4'd0;
+    end else if (frame_start_valid && !front_loaded && front_pending_q != 4'd15) begin
+      front_pending_q <= front_pending_q + 4'd1;
+    end else if (front_loaded && !frame_start_valid && front_pending_q != 4'd0) begin
+      front_pending_q <= front_pending_q - 4'd1;
     end
   end
 
@@ -515,7 +518,7 @@ module ltl_ring
   // checks
   always_ff @(posedge clk) begin
     copy_while_requested : assert (!copy || request_core);
-    commit_outside_frame_start : assert (!commit || (!front_hold_q && !frame_start_valid));
+    commit_outside_frame_start : assert (!commit || (!front_hold && !frame_start_valid));
     load_into_free_slot : assert (!(slot_load[0] && slot_busy_q[0]) && !(slot_load[1] && slot_busy_q[1]));
   end
 
