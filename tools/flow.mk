@@ -12,3 +12,7 @@ layout_step = $(LAYOUT) -exit -no_splash -threads $(THREADS) -log $(2) $(1) > /d
 
 # picture of a layout, with its log
 draw = QT_QPA_PLATFORM=offscreen $(VIEWER) -gui -no_splash -log $(1) flow/picture.tcl > /dev/null
+
+# merge of the routed layout with the cells' and memories' layouts
+STREAM := klayout
+stream = $(STREAM) -zz -r flow/gds.py -rd design=$(1) -rd stream=$(2)
