@@ -20,6 +20,16 @@ gui::set_display_controls "Instances/*" visible true
 gui::set_display_controls "Misc/Instances/*" visible false
 gui::set_display_controls "Misc/Instances/Blockages" visible true
 gui::set_display_controls "Misc/Scale bar" visible true
+
+# signal and clock wires of a routed layout, without the grid
+if {[info exists ::env(PICTURE_WIRES)]} {
+  gui::set_display_controls "Instances/Physical/*" visible false
+  gui::set_display_controls "Layers/Metal5" visible true
+  gui::set_display_controls "Nets/*" visible true
+  gui::set_display_controls "Shape Types/*" visible true
+  gui::set_display_controls "Nets/Power" visible false
+  gui::set_display_controls "Nets/Ground" visible false
+}
 set block [ord::get_db_block]
 set die [$block getDieArea]
 set dbu [$block getDbUnitsPerMicron]

@@ -59,6 +59,11 @@ set max_routing_layer Metal5
 set rail_width 0.44
 set top_strap_width 2.2
 set top_strap_pitch 75.6
+# under 1.4 um, where Metal5 would need two cuts in each via
+set core_strap_width 1.2
+set core_strap_pitch 75.6
+set core_strap_rows 4
+set rail_via_pitch 15.36
 set sram_strap_width 1.6
 set sram_strap_pitch 20.0
 
@@ -66,10 +71,53 @@ set sram_strap_pitch 20.0
 set scan_chains 8
 set scan_band 30.0
 
+# modes from the clock tree on
+set sdc_modes {func constraints/ltl_func.sdc shift constraints/ltl_shift.sdc}
+# the constraints' 50 ps and a margin of 0.1 ns
+set sram_hold_uncertainty 0.15
+
 # placement
 set place_density 0.62
 set tracker_reach 15.0
 set tracker_padding 1
+
+# clock tree, and the trees of scan enable and resets
+# the library limits fanout to 8, and each clock leaf keeps two places of it for later flops
+set fanout_limit 8
+set clock_leaf_fanout 6
+set tree_fanout 8
+set tree_leaf_buffer sg13g2_buf_4
+set tree_branch_buffer sg13g2_buf_8
+# memory clocks lead the registers within this reach by memory_clock_lead at the slow corner
+set memory_clock_lead 0.6
+set memory_neighbourhood 200.0
+set memory_clock_buffers {sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_8 sg13g2_buf_16}
+set memory_clock_tries 8
+# first guesses of the buffer's delay and of the wire, in ns and ns per um
+set memory_buffer_delay 0.15
+set memory_wire_delay 0.0005
+
+# timing repair
+set setup_margin 0.05
+set hold_margin 0.03
+
+# routing
+# global routing keeps this share of each layer's tracks free, most on the crowded lower layers
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set antenna_diode sg13g2_antennanp
+set antenna_margin 30
+set fill_cells {sg13g2_fill_1 sg13g2_fill_2}
+set extraction_rules $platform/IHP_rcx_patterns.rules
+# detailed routing starts only within these misses at global route
+set route_setup_limit 0.1
+set route_hold_limit 0.05
+
+# supply feed points and static drop
+set top_supply_layer TopMetal1
+set chip_grid_pitch 75.6
+set ir_scene func_fast
+set ir_voltage 1.32
+set ir_activity 0.2
 
 # picture
 set picture_resolution 2.0
