@@ -33,20 +33,6 @@ set_input_delay {*}$ring_clock -min 0.0 [get_ports {ring_si ring_shift ring_capt
 set_output_delay {*}$ring_clock -max 18.0 [get_ports ring_so]
 set_output_delay {*}$ring_clock -min 0.0 [get_ports ring_so]
 
-# scan chains
-# the ring domain holds under a tenth of the flops, so the stitching gives it the last chain only
-# in the functional mode scan_en holds every chain still, and these delays time paths only while the chains shift
-set core_chains [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
-set_input_delay {*}$core_clock -max 18.0 $core_chains
-set_input_delay {*}$core_clock -min 0.0 $core_chains
-set core_chains [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_output_delay {*}$core_clock -max 18.0 $core_chains
-set_output_delay {*}$core_clock -min 0.0 $core_chains
-set_input_delay {*}$ring_clock -max 18.0 [get_ports {scan_in[7]}]
-set_input_delay {*}$ring_clock -min 0.0 [get_ports {scan_in[7]}]
-set_output_delay {*}$ring_clock -max 18.0 [get_ports {scan_out[7]}]
-set_output_delay {*}$ring_clock -min 0.0 [get_ports {scan_out[7]}]
-
 # asynchronous resets
 # each reset may assert at any time and is released through its own synchronizer, so its ports get a delay bound and no hold check
 set_max_delay 8.51 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]

@@ -8,3 +8,8 @@ set_case_analysis 0 [get_ports scan_mode]
 set_case_analysis 0 [get_ports scan_en]
 
 source [file join [file dirname [info script]] ltl_common.tcl]
+
+# scan data
+# scan_en is held at 0, so no chain head ever takes scan_in; the bound keeps these inputs timed without a port budget
+set_max_delay 8.51 -ignore_clock_latency -from [get_ports {scan_in[*]}]
+set_false_path -hold -from [get_ports {scan_in[*]}]
