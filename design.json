@@ -45,7 +45,9 @@
       "+test=protocol",
       "+test=reset_core",
       "+test=reset_ring",
-      "+test=reset_random +verilator+rand+reset+2 +verilator+seed+5"
+      "+test=reset_random +verilator+rand+reset+2 +verilator+seed+5",
+      "+test=fit",
+      "+test=queue"
     ]
   },
   "spec": "doc/spec.rst",

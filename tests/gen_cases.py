@@ -1,3 +1,4 @@
+import argparse
 import math
 import os
 import shutil
@@ -141,6 +142,7 @@ class Builder:
         self.staged = model.DEFAULT
         self.last_tuser = -10 ** 6
         self.transfer_free = 20
+        self.last_pairs = False
 
     def note(self, text):
         self.notes.append(text)
@@ -211,7 +213,7 @@ class Builder:
         beats = sorted(tuple(b) for b in self.beats)
         return model.Case(beats=beats, transfers=sorted(self.transfers), controls=sorted(self.controls), end=end or 0)
 
-    def write(self, tail=3100):
+    def write(self, root, tail=3100):
         beats = sorted(tuple(b) for b in self.beats)
         cycles = [b[0] for b in beats]
         assert len(set(cycles)) == len(cycles), "two pixel beats in one cycle"
@@ -224,8 +226,9 @@ class Builder:
         else:
             last = ends[0][0]
         result = model.run(self.case(end=last))
-        assert not any(frame.last_pair_updates for frame in result.frames), "a case depends on the last-pair timing"
-        folder = os.path.join(CASES, self.name)
+        if not self.last_pairs:
+            assert not any(frame.last_pair_updates for frame in result.frames), "a case depends on the last-pair timing"
+        folder = os.path.join(root, self.name)
         if os.path.isdir(folder):
             shutil.rmtree(folder)
         os.makedirs(folder)
@@ -425,7 +428,152 @@ def write_leads():
     builder.note("offset stays near zero and the pitch unknown moves.")
     image = render(576, 16, plan.leads(pitch=8.04), builder.rng)
     builder.next_frame(config, image, start=builder.cycle + 3400)
+
+    plan, config = border_template()
+    builder.note("A 128 x 64 frame with a vertical row whose window ends at the line's last pair (x = 126), and")
+    builder.note("leads that run into the right border: the gradient of column 127 is zero, so the tips alone")
+    builder.note("make the runs. The pass limit field is 0, which counts as one pass.")
+    builder.last_pairs = True
+    image = render(128, 64, plan.leads(), builder.rng)
+    builder.next_frame(config, image, start=builder.cycle + 3400)
+
+    config = drops_template()
+    builder.note("A 1,040 x 16 frame of bars two pixels wide and two apart, seen by four identical rows with a")
+    builder.note("lead count of 0: every run is dropped, and the frame's count saturates at 1,023.")
+    first, last = builder.next_frame(config, bars_image(config.width, builder.rng), start=builder.cycle + 3400)
+    frame = model.run(builder.case()).frames[-1]
+    assert frame.dropped_runs > 1023, frame.dropped_runs
     builder.control(builder.last_end + model.LAUNCH_DELAY + 400, 3)
+    return builder
+
+
+def border_template():
+    plan = RowPlan(origin=(100, 58), direction=(0, -1), tip_offset=9.5 + 2.5 * 8, count=6, lead_length=40)
+    row = plan.row((64, 32), 2, 60, (96, 126))
+    return plan, template(128, 64, [row], passes=0)
+
+
+def drops_template(width=1040):
+    row = Row(x_min=2, x_max=width - 4, lead_count=0, y_min=4, y_max=5, k0=0, cos=ONE, sin=0,
+              origin_x=0, origin_y=5, a=0, h=0)
+    return template(width, 16, [row] * 4)
+
+
+def bars_image(width, rng):
+    image = np.full((16, width), float(DARK))
+    columns = np.arange(width) % 4 < 2
+    image[5:, columns] = BRIGHT
+    image += rng.integers(-NOISE, NOISE + 1, size=image.shape)
+    return np.clip(np.rint(image), 0, 255).astype(np.int64)
+
+
+def wide_template(outlier, passes=7):
+    plan = RowPlan(origin=(32, 5), direction=(1, 0), tip_offset=17.5, count=64, pitch=18.75, k0=0, lead_length=6)
+    row = plan.row((640, 8), 4, 5, (24, 1256))
+    return plan, template(1280, 16, [row], pitch_bins=18.75 / 2, outlier=outlier, passes=passes)
+
+
+def mixed_rows():
+    top = RowPlan(origin=(8, 5), direction=(1, 0), tip_offset=9.5 + 5.5 * 8, count=12, lead_length=8)
+    bottom = RowPlan(origin=(250, 58), direction=(-1, 0), tip_offset=9.5 + 7.5 * 8, count=16, lead_length=8)
+    tilted = RowPlan(origin=(140, 12), direction=unit((8, 1)), tip_offset=9.5 + 3.5 * 8, count=8, lead_length=20)
+    return top, bottom, tilted
+
+
+def mixed_template(outlier, passes=2):
+    top, bottom, tilted = mixed_rows()
+    centre = (128, 32)
+    rows = [top.row(centre, 4, 5, (4, 120)), Row(), bottom.row(centre, 58, 59, (128, 250)),
+            tilted.row(centre, 11, 24, (136, 250))]
+    return template(256, 64, rows, outlier=outlier, passes=passes)
+
+
+def mixed_image(displacement, rng):
+    leads = []
+    for index, plan in zip((0, 2, 3), mixed_rows()):
+        leads += plan.leads(displacement=displacement.get(index, {}))
+    return render(256, 64, leads, rng)
+
+
+def write_fit():
+    builder = Builder("fit", 21)
+    builder.note("Fit cases. A 1,280 x 16 frame with one 64-lead row whose centre lead is lead 0, at a pitch of")
+    builder.note("18.75 pixels, so the lead columns and products of the outer leads are near their largest, and")
+    builder.note("lead 20 is moved by 3 pixels so that a second pass is solved without it. The pass limit field")
+    builder.note("is 7, which counts as 4.")
+    plan, wide = wide_template(8)
+    image = render(1280, 16, plan.leads(displacement={20: 3.0}), builder.rng)
+    builder.cycle = builder.stage(wide, 600)
+    builder.next_frame(wide, image)
+    frame = model.run(builder.case()).frames[-1]
+    assert frame.fit.passes >= 2 and {60, 61, 62, 63} <= frame.fit.inliers, frame.fit
+
+    builder.note("A 256 x 64 frame with three rows: a top row of 12 leads, a bottom row of 16 leads facing it")
+    builder.note("with two leads moved by 2 pixels, and row 3 tilted by atan(1/8) (cos = 16,257). The pass limit")
+    builder.note("is 2, the two moved leads are outliers of the second pass, and the frame uses the first")
+    builder.note("back-end slot, since every earlier frame has released its own.")
+    displacement = {2: {3: 2.0, 9: 2.0}}
+    mixed = mixed_template(12)
+    builder.next_frame(mixed, mixed_image(displacement, builder.rng), start=builder.last_end + 6000)
+    frame = model.run(builder.case()).frames[-1]
+    outliers = [address for address in frame.records if address >> 6 == 2 and address not in frame.fit.inliers]
+    assert frame.fit.passes == 2 and 3 * 64 in frame.records, frame.fit
+    assert len(outliers) == 2 and 2 * 64 + 14 in frame.fit.inliers, frame.fit
+    builder.note("The same template once more, on an image without moved leads.")
+    builder.next_frame(mixed, mixed_image({}, builder.rng), start=builder.last_end + 6000)
+    builder.control(builder.last_end + model.LAUNCH_DELAY + 400, 3)
+    return builder
+
+
+def write_queue():
+    builder = Builder("queue", 22)
+    plan, small = small_template()
+    last_row = replace(small, rows=(Row(), Row(), Row(), small.rows[0]))
+    image = lambda: small_image(plan, builder.rng)  # noqa: E731
+    builder.note("Launch queue, back-end slots and status counters, on 64 x 16 frames whose one row is row 3.")
+    builder.note("Frame 1 is followed at once by frame 2 (tag 2), whose row 3 updates meet the profile that")
+    builder.note("frame 1 still holds: they are dropped, with cause 4 on row 3 alone.")
+    builder.cycle = builder.stage(last_row, 600)
+    builder.next_frame(last_row, image())
+    builder.next_frame(last_row, image(), start=builder.last_end + 4000)
+    builder.next_frame(last_row, image())
+    frame = model.run(builder.case()).frames[-1]
+    assert frame.number == 2 and 4 in frame.causes, frame.causes
+    builder.note("Frame 3 is normal.")
+    builder.next_frame(last_row, image(), start=builder.last_end + 9000)
+
+    builder.note("Frames of one beat, each cut by the next s_axis_tuser: H and G take both back-end slots, N1 to")
+    builder.note("N5 get none, and H's launch frees its slot while N5 is open. W then starts with that slot and")
+    builder.note("ends one cycle later, when six launches are waiting, so its end gets no packet and W frees")
+    builder.note("the slot at its tracking end (W is frame 11, tag 3). Two normal frames close together then show")
+    builder.note("both slots free.")
+    first = builder.last_end + 9000
+    starts = [first, first + 1] + [first + 101 + index for index in range(5)]
+    for cycle in starts:
+        builder.beats.append([cycle, 1, 0, 0x1414])
+    cut = first + 1 + model.LAUNCH_DELAY + 8
+    builder.beats.append([cut, 1, 0, 0x1414])
+    builder.last_tuser = cut
+    builder.frame(last_row, image(), start=cut + 1)
+    frames = model.run(builder.case()).frames
+    window = frames[-2]
+    assert window.start == cut and window.slot and not window.queued and window.number % 8 == 3, window
+    builder.next_frame(last_row, image(), start=builder.last_end + 9000)
+    builder.next_frame(last_row, image(), start=builder.last_end + 100)
+    frames = model.run(builder.case()).frames
+    assert frames[-1].slot and frames[-2].slot
+
+    count = 140
+    builder.note(f"{count} frames of one beat, 470 cycles apart, each cut by the next, and a last normal frame:")
+    builder.note("the invalid-frame count in the status passes 128.")
+    first = builder.last_end + 9000
+    for index in range(count):
+        builder.beats.append([first + 470 * index, 1, 0, 0x1414])
+    builder.last_tuser = first + 470 * (count - 1)
+    builder.frame(last_row, image(), start=first + 470 * count)
+    builder.control(builder.last_end + model.LAUNCH_DELAY + 400, 3)
+    result = model.run(builder.case())
+    assert (result.snapshots[-1][1] >> 40) & 0xFF >= 128
     return builder
 
 
@@ -754,6 +902,16 @@ def write_reset_ring():
         tuser = start + model.TRANSFER_GUARD[1] + 12
         image = small_image(plan if staged is first else other_plan, builder.rng)
         builder.frame(staged, image, start=tuser)
+    builder.note("U again, for an update edge with a clk edge less than 1 ns after it: the core sees the")
+    builder.note("request for one cycle, copies the ring and drops the copy at its check (template A stays).")
+    start = settle(max(builder.transfer_free, builder.last_tuser - model.TRANSFER_GUARD[0] + 1))
+    while not request_glimpsed(builder.update_edge(start)):
+        start = settle(start + 1)
+    builder.transfer(first, start)
+    builder.transfer_free = start + 3700
+    builder.ring_control(builder.update_edge(start), 2, 3)
+    builder.frame(staged, small_image(plan if staged is first else other_plan, builder.rng),
+                  start=start + model.TRANSFER_GUARD[1] + 12)
     builder.staged = staged
     builder.note("A last transfer of template A gets an extra ring_update one edge after U (ignored, counted),")
     builder.note("a capture shows the count, a ring reset alone in the middle of a frame clears the ring")
@@ -770,6 +928,12 @@ def write_reset_ring():
     builder.ring_control(model.first_ring_edge_after(first_beat + 200), 2, 3)
     builder.control(settle(builder.last_end + model.LAUNCH_DELAY + 400), 3)
     return builder
+
+
+def request_glimpsed(edge):
+    ring = model.ring_time(edge)
+    cycle = math.ceil(ring / model.CLK_PERIOD_NS + 0.5)
+    return model.clk_time(cycle) - ring <= 0.8
 
 
 def write_reset_random():
@@ -800,14 +964,21 @@ def write_reset_random():
 
 
 WRITERS = ["workload", "reset_core", "reset_ring", "reset_random", "protocol", "sequencing", "template", "leads",
-           "late"]
+           "late", "fit", "queue"]
 
 
-def main(names):
-    for name in names or WRITERS:
+def main(arguments):
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--out", default=CASES, help="folder that receives one folder a case")
+    parser.add_argument("names", nargs="*", help="cases to write, all by default")
+    options = parser.parse_args(arguments)
+    unknown = [name for name in options.names if name not in WRITERS]
+    if unknown:
+        parser.error(f"no such case: {' '.join(unknown)}")
+    for name in options.names or WRITERS:
         builder = globals()["write_" + name]()
-        result, last = builder.write()
-        folder = os.path.join(CASES, name)
+        result, last = builder.write(options.out)
+        folder = os.path.join(options.out, name)
         size = sum(os.path.getsize(os.path.join(folder, f)) for f in os.listdir(folder))
         print(f"{name:13s} {last:7d} cycles {len(builder.beats):6d} beats {len(result.beats):5d} results "
               f"{len(result.status):2d} captures {size / 1024:7.1f} KiB")
