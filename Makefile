@@ -1,4 +1,6 @@
 include tools/flow.mk
+include tests/ci.mk
+include tests/checks.mk
 
 BUILD := build/ltl
 STAMPS := $(BUILD)/stamps
@@ -7,11 +9,18 @@ CONSTRAINTS := constraints/ltl_func.sdc constraints/ltl_shift.sdc constraints/lt
 SETTINGS := flow/settings.tcl flow/stage.tcl tools/flow.mk
 
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan place check-floorplan check-floorplan-fails FORCE
+.PHONY: synth floorplan place cts route eco gds final handoff check-floorplan check-floorplan-fails tracker-leaves signoff \
+  signoff-run FORCE
 
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/2_floorplan.odb
 place: $(BUILD)/5_3_place.odb $(BUILD)/place.png check-floorplan
+cts: $(BUILD)/6_cts.odb
+route: $(BUILD)/7_2_route.odb
+eco: $(BUILD)/final.def
+gds: $(BUILD)/final.gds $(BUILD)/final.png
+final: gds $(BUILD)/power_sources.toml check-floorplan
+	@grep -h '^summary' $(addprefix $(BUILD)/,$(addsuffix .log,6_cts 7_1_global_route 7_2_route 8_eco)) | tee $(BUILD)/summary.txt
 
 # content stamps
 # a stage is redone when the sum over its inputs and the stamp of the stage before it changes, whatever the dates say
@@ -37,6 +46,20 @@ $(STAMPS)/place: $(STAMPS)/scan_chains flow/place.tcl FORCE
 	$(stamp)
 $(STAMPS)/picture: $(STAMPS)/place flow/picture.tcl FORCE
 	$(stamp)
+$(STAMPS)/cts: $(STAMPS)/place flow/cts.tcl FORCE
+	$(stamp)
+$(STAMPS)/global_route: $(STAMPS)/cts flow/route.tcl FORCE
+	$(stamp)
+$(STAMPS)/route: $(STAMPS)/global_route flow/route.tcl FORCE
+	$(stamp)
+$(STAMPS)/eco: $(STAMPS)/route flow/eco.tcl FORCE
+	$(stamp)
+$(STAMPS)/gds: $(STAMPS)/eco flow/gds.py FORCE
+	$(stamp)
+$(STAMPS)/final_picture: $(STAMPS)/eco flow/picture.tcl FORCE
+	$(stamp)
+$(STAMPS)/handoff: $(STAMPS)/eco flow/handoff.tcl $(CONSTRAINTS) FORCE
+	$(stamp)
 
 # synthesis
 $(BUILD)/synth.v: $(STAMPS)/synth
@@ -57,8 +80,45 @@ $(BUILD)/5_2_scan_chains.odb: $(STAMPS)/scan_chains | $(BUILD)/5_1_global_place.
 $(BUILD)/5_3_place.odb: $(STAMPS)/place | $(BUILD)/5_2_scan_chains.odb
 	PLACE_STEP=detail $(call layout_step,flow/place.tcl,$(BUILD)/5_3_place.log)
 
+$(BUILD)/6_cts.odb: $(STAMPS)/cts | $(BUILD)/5_3_place.odb
+	$(call layout_step,flow/cts.tcl,$(BUILD)/6_cts.log)
+$(BUILD)/7_1_global_route.odb: $(STAMPS)/global_route | $(BUILD)/6_cts.odb
+	ROUTE_STEP=global $(call layout_step,flow/route.tcl,$(BUILD)/7_1_global_route.log)
+$(BUILD)/7_2_route.odb: $(STAMPS)/route | $(BUILD)/7_1_global_route.odb
+	ROUTE_STEP=detail $(call layout_step,flow/route.tcl,$(BUILD)/7_2_route.log)
+$(BUILD)/final.def $(BUILD)/power_sources.toml &: $(STAMPS)/eco | $(BUILD)/7_2_route.odb
+	$(call layout_step,flow/eco.tcl,$(BUILD)/8_eco.log)
+
 $(BUILD)/place.png: $(STAMPS)/picture | $(BUILD)/5_3_place.odb
 	PICTURE_DEF=$(BUILD)/5_3_place.def PICTURE=$@ $(call draw,$(BUILD)/picture.log)
+$(BUILD)/final.png: $(STAMPS)/final_picture | $(BUILD)/final.def
+	PICTURE_DEF=$(BUILD)/final.def PICTURE=$@ PICTURE_WIRES=1 $(call draw,$(BUILD)/final_picture.log)
+
+# stream out
+$(BUILD)/final.gds: $(STAMPS)/gds | $(BUILD)/final.def
+	$(call stream,$(BUILD)/final.def,$@) > $(BUILD)/gds.log 2>&1
+
+# hand-off views
+HANDOFF := $(BUILD)/handoff
+HANDOFF_CORNERS := slow fast typical
+HANDOFF_VIEWS := $(addprefix $(HANDOFF)/,ltl.gds ltl.lef ltl.v $(foreach corner,$(HANDOFF_CORNERS),ltl_$(corner).spef \
+  ltl_$(corner).lib) ltl_func.sdc ltl_shift.sdc ltl_common.tcl)
+
+handoff: $(HANDOFF_VIEWS)
+	@status=0; for view in $^; do test -s $$view || { echo "handoff: $$view is missing or empty"; status=1; }; done; \
+	test $$status -eq 0 && echo "handoff: $(words $^) views in $(HANDOFF)"
+
+$(HANDOFF)/ltl.gds: $(STAMPS)/gds | $(BUILD)/final.gds
+	@mkdir -p $(@D)
+	cp $(BUILD)/final.gds $@
+$(HANDOFF)/ltl.lef $(HANDOFF)/ltl.v &: $(STAMPS)/handoff | $(BUILD)/final.def
+	HANDOFF_STEP=abstract $(call layout_step,flow/handoff.tcl,$(BUILD)/handoff_abstract.log)
+# each corner in a session of its own
+$(HANDOFF)/ltl_%.spef $(HANDOFF)/ltl_%.lib: $(STAMPS)/handoff | $(BUILD)/final.def
+	HANDOFF_STEP=$* $(call layout_step,flow/handoff.tcl,$(BUILD)/handoff_$*.log)
+$(HANDOFF)/%: constraints/%
+	@mkdir -p $(@D)
+	cp $< $@
 
 # floorplan and scan targets
 check-floorplan: $(BUILD)/5_3_place.odb
@@ -74,3 +134,42 @@ check-floorplan-fails:
 	cat $(BUILD)/floorplan_bad.txt; test $$status -eq 1
 	@for finding in $(BAD_FINDINGS); do grep -q "^FAIL $$finding:" $(BUILD)/floorplan_bad.txt || { echo "missing finding $$finding"; exit 1; }; done
 	@echo "the floorplan check fails on the bad case as it should"
+
+# clock leaves near the tracker
+# the tracker change adds its flops to these leaves, which keep two places under the fanout limit of 8 for them
+TRACKER_LEAF_SINKS := 6
+
+tracker-leaves: $(BUILD)/6_cts.odb
+	@awk -v limit=$(TRACKER_LEAF_SINKS) ' \
+	  NR > 1 && NF == 5 && $$3 ~ /^[0-9]+$$/ { leaves++; fullest = $$3 > fullest ? $$3 : fullest; \
+	    if ($$3 > limit) { print "FAIL " $$1 ": " $$3 " sinks"; over++ } } \
+	  / leaves within / { listed = $$1 } \
+	  END { if (!leaves || leaves != listed) { print "tracker leaves: " leaves + 0 " rows in the report, which lists " listed + 0; exit 1 } \
+	    printf "tracker leaves: %s, %d leaves, the fullest with %d sinks against %d\n", over ? "FAIL" : "PASS", leaves, fullest, limit; \
+	    exit over > 0 }' $(BUILD)/tracker_leaves.rpt
+
+# sign-off from a clean build
+# every step runs whatever failed before it, and the summary at the end lists each one
+SIGNOFF_OUT := build/signoff/ltl
+SIGNOFF_ARGS :=
+SIGNOFF_STEPS := final handoff check-floorplan check-floorplan-fails tracker-leaves scan-shift-final four-state-final signoff-run
+# the steps after the layout take it as it is, so that a stage that failed is not run again for each of them
+SIGNOFF_KEEP := $(addprefix -o $(BUILD)/,5_3_place.odb 6_cts.odb final.def final.gds power_sources.toml)
+
+signoff:
+	rm -rf $(BUILD) $(CHECK_OUT) $(SIGNOFF_OUT) $(SIGNOFF_OUT).log $(SIGNOFF_OUT)_steps.txt
+	@mkdir -p $(dir $(SIGNOFF_OUT))
+	@for step in $(SIGNOFF_STEPS); do \
+	  echo "== $$step"; \
+	  keep="$(SIGNOFF_KEEP)"; test $$step = final && keep=""; \
+	  if $(MAKE) --no-print-directory $$keep $$step; then result=PASS; else result=FAIL; fi; \
+	  echo "$$step $$result" >> $(SIGNOFF_OUT)_steps.txt; \
+	done
+	@echo "== summary"; cat $(SIGNOFF_OUT)_steps.txt; tail -n 1 $(SIGNOFF_OUT).log 2>/dev/null; \
+	! grep -q ' FAIL$$' $(SIGNOFF_OUT)_steps.txt
+
+# the verdict decides, so that OPEN passes with its pending rows and a run that ends without one fails
+signoff-run:
+	@mkdir -p $(dir $(SIGNOFF_OUT))
+	signoff run signoff/ltl.toml --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) 2>&1 | tee $(SIGNOFF_OUT).log
+	@tail -n 1 $(SIGNOFF_OUT).log | grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)'

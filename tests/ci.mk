@@ -1,0 +1,50 @@
+include tools/equiv.mk
+
+.PHONY: ci cases-check gpl equivalence
+
+ci:
+	bash tests/ci.sh
+
+# generated cases
+# every folder of tests/cases that the generator writes must be what it writes now, and no other folder may stand there
+cases-check:
+	@generated=$$(mktemp -d) && trap 'rm -rf "$$generated"' EXIT && \
+	python3 tests/gen_cases.py --out "$$generated" && \
+	status=0 && \
+	for folder in "$$generated"/*/; do \
+	  name=$$(basename "$$folder"); \
+	  diff -r -q "$$folder" "tests/cases/$$name" || status=1; \
+	done && \
+	for folder in tests/cases/*/; do \
+	  name=$$(basename "$$folder"); \
+	  [ -d "$$generated/$$name" ] || { echo "tests/cases/$$name is not written by tests/gen_cases.py"; status=1; }; \
+	done && \
+	if [ $$status -eq 0 ]; then echo "tests/cases matches its generator"; else echo "tests/cases differs from its generator"; fi && \
+	exit $$status
+
+# layout through global placement
+# the chains are stitched right after global placement, so the checks read that database and the constraints as written
+LAYOUT_CHECK_STAGE := 5_2_scan_chains
+LAYOUT_CHECK_CONSTRAINTS := constraints/ltl_func.sdc constraints/ltl_shift.sdc
+
+gpl: build/ltl/5_1_global_place.odb build/ltl/5_2_scan_chains.odb
+	@status=0; \
+	for sdc in $(LAYOUT_CHECK_CONSTRAINTS); do \
+	  log=$(BUILD)/$(LAYOUT_CHECK_STAGE).check_$$(basename $$sdc .sdc).log; \
+	  CHECK_STAGE=$(LAYOUT_CHECK_STAGE) CHECK_SDC=$$sdc $(call layout_step,tests/check_layout.tcl,$$log) || status=1; \
+	  grep -E '^(PASS|FAIL|    |layout check)' $$log; \
+	done; \
+	exit $$status
+
+# equivalence of the placed netlist with the text
+equivalence: build/ltl/5_3_place.odb
+	rm -rf $(BUILD)/equiv
+	mkdir -p $(BUILD)/equiv
+	NETLIST_STAGE=5_3_place NETLIST_FOLDER=$(BUILD)/equiv $(call layout_step,tests/write_netlist.tcl,$(BUILD)/equiv/netlist.log)
+	$(call equivalence_reference,ltl,$(BUILD)/equiv/liberty.txt,$(BUILD)/equiv/reference.v,$(RTL))
+	$(call equivalence_job,$(BUILD)/equiv/liberty.txt,$(BUILD)/equiv/job.yaml)
+	$(call equivalence_check,$(BUILD),equiv/job.yaml,equiv/check.out) || { tail -n 20 $(BUILD)/equiv/check.out; exit 1; }
+	tail -n 1 $(BUILD)/equiv/check.out
+
+# the first target of the Makefile stays the default
+.DEFAULT_GOAL :=
