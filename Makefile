@@ -173,3 +173,8 @@ signoff-run:
 	@mkdir -p $(dir $(SIGNOFF_OUT))
 	signoff run signoff/ltl.toml --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) 2>&1 | tee $(SIGNOFF_OUT).log
 	@tail -n 1 $(SIGNOFF_OUT).log | grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)'
+
+# picture for the README
+# the routed picture, shrunk to a size that reads on a page
+doc/layout.png: $(BUILD)/final.png
+	convert $< -resize 800x -colors 32 $@

@@ -58,3 +58,83 @@ the macros (0.992 mm2). A record of each run that decided something is in the fi
      - 
      - 1.318
      - ``r02-placement.rst``
+   * - r05
+     - 6d13ff7
+     - detailed route, Metal5 straps 1.6 um
+     - +1.278
+     - 0
+     - +0.059
+     - 0
+     - 5693
+     - 1.381
+     - ``r05-route.rst``
+   * - r06
+     - 6d13ff7
+     - ECO stage, Metal5 straps 1.2 um
+     - +1.378
+     - 0
+     - +0.066
+     - 0
+     - 0
+     - 1.370
+     - ``r05-route.rst``
+   * - r07
+     - 6d13ff7
+     - clock tree, leaves of six everywhere (stopped by the leaf check)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``r05-route.rst``
+   * - r08
+     - 6d13ff7
+     - ECO stage, leaf split fallback
+     - +1.289
+     - 0
+     - +0.026
+     - 0
+     - 0
+     - 1.375
+     - ``r05-route.rst``
+   * - r09
+     - 6d13ff7
+     - ECO stage, repair keeps logic, scan_en tree kept
+     - +1.237
+     - 0
+     - +0.018
+     - 0
+     - 0
+     - 1.401
+     - ``r05-route.rst``
+   * - s01
+     - 6d13ff7
+     - sign-off on a layout between r08 and r09
+     - -11.41
+     - -76.6
+     - 
+     - 0
+     - 0
+     - 
+     - ``s01-signoff.rst``
+   * - r10
+     - a64ec17
+     - ECO stage, scan data bounded in func
+     - +1.041
+     - 0
+     - +0.066
+     - 0
+     - 0
+     - 1.405
+     - ``s01-signoff.rst``
+   * - s02
+     - a64ec17
+     - sign-off on r10, both modes, three corners
+     - +0.788
+     - 0
+     - +0.063
+     - 0
+     - 0
+     - 1.405
+     - ``s01-signoff.rst``
