@@ -394,3 +394,9 @@ Every flop is a scan flop. Eight chains are stitched by location after global pl
 count: 11,940 flops on ``clk`` make seven chains of 1,705 or 1,706 and 844 flops on ``ring_clk`` make one. No chain crosses a
 domain and none ends on a synchronizer's first stage. ``scan_out`` is the last flop of each chain gated by ``scan_mode``, so it is
 low in functional operation.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit f1d078e, with the die outline 2,737.92 x 1,611.54 um (4,412,268 um2 of die). From then on an RTL
+change needs its reason from a report, a review or a failing test, and coverage runs in CI.
