@@ -138,3 +138,23 @@ the macros (0.992 mm2). A record of each run that decided something is in the fi
      - 0
      - 1.405
      - ``s01-signoff.rst``
+   * - s03
+     - a393c89
+     - sign-off on r10 with the crossing entry fixed
+     - +0.788
+     - 0
+     - +0.063
+     - 0
+     - 0 of 7 deck parts done, 2 unfinished
+     - 1.405
+     - ``s03-signoff.rst``
+   * - r11
+     - a393c89
+     - ``make signoff`` from a clean clone, flow and own checks
+     - +1.041
+     - 0
+     - +0.066
+     - 0
+     - 0
+     - 1.405
+     - ``s03-signoff.rst``

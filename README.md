@@ -13,7 +13,8 @@ band, the logic following the data from west to east.
 
 ## Targets and results
 
-Timing figures come from sign-off run s02 on the layout of run r10 (commit a64ec17), with extracted parasitics and 5% OCV.
+Figures come from sign-off runs s02 and s03 on the layout of run r10 (commits a64ec17 and a393c89), with extracted parasitics
+and 5% OCV. A clean-clone `make signoff` (run r11) rebuilt the same layout to the picosecond.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -26,10 +27,11 @@ Timing figures come from sign-off run s02 on the layout of run r10 (commit a64ec
 | Throughput | 2 pixels a clock | 2.000 | bench, s02 |
 | Outline | aspect 1.7, 52% start utilization | 2,737.92 x 1,611.54 um (1.699), 51.96% | r04 |
 | Static IR drop | 3% per rail | 0.05% (VDD), 0.05% (VSS), from the TopMetal2 crossings | s02 |
-| Routing | Metal1 to Metal5, DRC and LVS clean | no router violation, LVS clean, DRC pending | s02 |
+| Routing | Metal1 to Metal5, DRC and LVS clean | no router violation, LVS clean; DRC clean in 7 of 9 deck parts, 2 unfinished | s03 |
 | Cells | about 33,000 (requirements), 66,000 (specification's limits) | 58,882 synthesized | r01 |
-| Coverage | 90% of lines and branches | 99.4% and 98.6% | s02 |
-| Mutants | 26 of 30, 14 of 20 | 28 of 30, 14 of 20 | s02 |
+| Coverage | 90% of lines and branches | 99.4% and 98.6% | s03 |
+| Mutants | 26 of 30, 14 of 20 | 28 of 30, 14 of 20 | s03 |
+| Scan shift, own check | every chain | 8 chains, 12,791 flops, pass | r11 |
 
 ## Status
 
@@ -37,20 +39,24 @@ The RTL is frozen at commit f1d078e; a later RTL change needs a reason from a re
 
 Closed: the specification and its review, the reference model, the RTL, the testbench (eleven runs, all matching the model
 cycle for cycle), coverage and mutants, the flow to a routed and filled GDS with scan, clock trees, an ECO stage and the
-hand-off views, and sign-off run s02 in both modes at the slow, typical and fast corners on every check that had finished:
-timing, electrical, clocks, power, IR drop, routing, antennas, placement, macros, LVS, equivalence with the synthesized
-netlist and with the RTL, gate-level simulation and structure.
+hand-off views, CI (9 of 9 steps on a clean clone in about 8 minutes), and in sign-off run s03 every check that finished, in both
+modes at the slow, typical and fast corners: timing, electrical, clocks, crossings, power, IR drop, routing, antennas,
+placement, macros, LVS, equivalence with the synthesized netlist and with the RTL, gate-level simulation, structure, coverage and
+mutants. The project's own checks (scan shift, four-state reset, floorplan and scan targets, tracker clock leaves) pass on the
+routed netlist of run r11.
 
 Open:
 
-- The design is not signed off yet. In s02 the crossings check failed on a scan data entry of the configuration that matched no
-  crossing; the entry is removed and run s03 repeats the whole sign-off. The DRC deck had not finished when these figures were
-  taken.
+- The design is not signed off. Two parts of the DRC deck's extra rules had not finished after an hour in s03 when the work
+  landed, so the drc check, the verdict and `runs/signoff.csv` are missing. The other seven deck parts found no violation.
 - The block is 58,882 cells against the requirements' 33,000 (`signoff/pending`), because the fit engine alone is about 31,000.
-- The J-lead change (ECO) is not started. The base revision keeps its reserves: 1.818 ns on the tracker loop, free sites near the
-  tracker and clock leaves of at most six sinks.
+  The specification's limits give 66,000.
+- The J-lead change (ECO) is not started. The base revision keeps its reserves: 1.818 ns on the tracker loop, free sites near
+  the tracker and clock leaves of at most six sinks.
 - The header's dropped-run count of a frame whose tracking is still running at its launch (cause 5, header-only) counts drops as
   they happen, while the specification counts them at each row's walk end. No case covers it.
+- Six control mutants survive (the bar of 14 of 20 is met exactly); none changes a port in a way the bench can show. They are
+  listed in the mutants report of the sign-off run.
 
 ## Using it
 
