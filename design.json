@@ -47,7 +47,8 @@
       "+test=reset_ring",
       "+test=reset_random +verilator+rand+reset+2 +verilator+seed+5",
       "+test=fit",
-      "+test=queue"
+      "+test=queue",
+      "+test=drop_timing"
     ]
   },
   "spec": "doc/spec.rst",

@@ -113,6 +113,17 @@ def test_split_and_stray_runs_are_dropped():
     assert records[2] == (216, 1, 1000)
 
 
+def test_header_counts_only_walks_ended_by_the_launch():
+    segment = model.Segment(0, 1 << 40, lambda cycle: model.DEFAULT)
+    frame = model.Frame(number=1, start=0, config=model.DEFAULT, end=1000, causes={5})
+    frame.launch = 3800
+    frame.fit = model.FitResult()
+    frame.walks = [(3270, 4), (3800, 3), (3801, 5)]
+    segment.emit_packet(frame, valid=False)
+    assert segment.beats == [(3800, 1, frame.header)]
+    assert (frame.header >> 28) & 0x3FF == 7
+
+
 # projection
 
 def test_projection_floors_bins_and_gradients():

@@ -577,6 +577,78 @@ def write_queue():
     return builder
 
 
+def drop_timing_template(width=232):
+    plan, config = row_template(width, 6)
+    drop = Row(x_min=2, x_max=width - 4, lead_count=0, y_min=13, y_max=14, k0=0, cos=ONE, sin=0,
+               origin_x=0, origin_y=14, a=0, h=0)
+    return plan, replace(config, rows=(config.rows[0], drop, drop, drop))
+
+
+def bottom_bars(image, rng, first_line=14):
+    bars = image.copy()
+    columns = np.arange(image.shape[1]) % 4 < 2
+    noise = rng.integers(-NOISE, NOISE + 1, size=(image.shape[0] - first_line, int(columns.sum())))
+    bars[first_line:, columns] = BRIGHT + noise
+    return bars
+
+
+def write_drop_timing():
+    builder = Builder("drop_timing", 23)
+    plan, config = drop_timing_template()
+    width = config.width
+    image = lambda: render(width, 16, plan.leads(), builder.rng)  # noqa: E731
+    builder.note(f"Counts of dropped runs at a launch that falls inside a walk, on {width} x 16 frames. Row 0 holds")
+    builder.note("six leads, and rows 1 to 3 take lines 13 and 14 with a lead count of 0, so every run they find")
+    builder.note("is dropped.")
+    builder.note("Frame 0 is normal and finds no run in rows 1 to 3.")
+    builder.cycle = builder.stage(config, 600)
+    builder.next_frame(config, image())
+
+    builder.note("Frame 1 follows at once with bars two pixels wide and two apart on its last two lines, one")
+    builder.note("run every second bin in rows 1 to 3. It waits for the packet end of frame 0 before tracking,")
+    builder.note("and its launch falls early in the walk of row 3 (cause 5, with cause 2). The header counts")
+    builder.note("the runs of rows 1 and 2 only, and so does the status snapshot taken at that launch.")
+    builder.next_frame(config, bottom_bars(image(), builder.rng))
+    result = model.run(builder.case())
+    frame = result.frames[-1]
+    assert frame.causes == {2, 5}, frame.causes
+    walks = [(start, row, walk_end, dropped)
+             for (start, row), (walk_end, dropped) in zip(frame.walk_starts, frame.walks)]
+    straddling = [walk for walk in walks if walk[0] < frame.launch < walk[2] and walk[3] > 0]
+    assert len(straddling) == 1, (frame.launch, walks)
+    start, row, walk_end, dropped = straddling[0]
+    assert config.leads(row) == 0
+    reached = 2 * (frame.launch - start)
+    ends = [last for first, last, peak in model.find_runs(frame.profiles[row], config.high, config.low)]
+    assert len(ends) == dropped
+    assert sum(1 for end in ends if end < reached - 32) >= 8 and sum(1 for end in ends if end > reached + 32) >= 8, \
+        (reached, ends)
+    counted = sum(d for end, d in frame.walks if end <= frame.launch)
+    assert 0 < counted < frame.dropped_runs and (frame.header >> 28) & 0x3FF == counted
+    offset = frame.launch - start
+    builder.note(f"Its launch at cycle {frame.launch} comes {offset} cycles after the walk of row {row} starts, near")
+    builder.note(f"bin {reached} at two bins a clock, while the {dropped} runs of that row end in bins {ends[0]} to "
+                 f"{ends[-1]}.")
+
+    builder.note("A status capture follows that launch, before the next one.")
+    capture = settle(frame.launch + 400)
+    builder.control(capture, 3)
+    builder.note("A last normal frame starts after everything has drained, and a capture after its launch shows")
+    builder.note("the totals.")
+    builder.next_frame(config, image(), start=max(walk_end, capture + 400))
+    builder.control(builder.last_end + model.LAUNCH_DELAY + 400, 3)
+
+    result = model.run(builder.case())
+    frames = result.frames
+    assert [sorted(f.causes) for f in frames] == [[], [2, 5], []], [f.causes for f in frames]
+    assert frames[0].full and frames[2].full and frames[1].sent
+    launch, value, _ = [s for s in result.snapshots if s[0] <= capture][-1]
+    assert launch == frame.launch
+    assert (value >> 24) & 0xFF == counted
+    assert (result.snapshots[-1][1] >> 24) & 0xFF == sum(f.dropped_runs for f in frames) < 255
+    return builder
+
+
 def row_template(width, count, outlier=32):
     plan = RowPlan(origin=(8, 5), direction=(1, 0), tip_offset=9.5 + (count - 1) * 4.0, count=count, lead_length=6)
     return plan, template(width, 16, [plan.row((width / 2, 8), 4, 5, (4, width - 8))], outlier=outlier)
@@ -964,7 +1036,7 @@ def write_reset_random():
 
 
 WRITERS = ["workload", "reset_core", "reset_ring", "reset_random", "protocol", "sequencing", "template", "leads",
-           "late", "fit", "queue"]
+           "late", "fit", "queue", "drop_timing"]
 
 
 def main(arguments):
