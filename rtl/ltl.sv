@@ -386,7 +386,9 @@ module ltl
   logic [2:0]  fit_frame_start_tag;
   logic        fit_track_done_valid;
   logic [2:0]  fit_track_done_tag;
-  logic        run_drop_valid;
+  logic        walk_end_valid;
+  logic [2:0]  walk_end_tag;
+  logic [9:0]  walk_end_dropped;
   logic [7:0]  packet_done_flags;
 
   ltl_tracker u_tracker (
@@ -419,7 +421,9 @@ module ltl
     .fit_frame_start_tag   (fit_frame_start_tag),
     .fit_track_done_valid  (fit_track_done_valid),
     .fit_track_done_tag    (fit_track_done_tag),
-    .run_drop_valid        (run_drop_valid)
+    .walk_end_valid        (walk_end_valid),
+    .walk_end_tag          (walk_end_tag),
+    .walk_end_dropped      (walk_end_dropped)
   );
 
   // record store
@@ -522,7 +526,9 @@ module ltl
     .busy_drop_tag         (busy_drop_first_tag),
     .track_done_valid      (fit_track_done_valid),
     .track_done_tag        (fit_track_done_tag),
-    .run_drop_valid        (run_drop_valid),
+    .walk_end_valid        (walk_end_valid),
+    .walk_end_tag          (walk_end_tag),
+    .walk_end_dropped      (walk_end_dropped),
     .fit_tag               (fit_tag),
     .fit_busy              (fit_busy),
     .fit_stop_valid        (fit_stop_valid),

@@ -15,7 +15,9 @@ module ltl_result_out
   input  logic [2:0]       busy_drop_tag,
   input  logic             track_done_valid,
   input  logic [2:0]       track_done_tag,
-  input  logic             run_drop_valid,
+  input  logic             walk_end_valid,
+  input  logic [2:0]       walk_end_tag,
+  input  logic [9:0]       walk_end_dropped,
 
   input  logic [2:0]       fit_tag,
   input  logic             fit_busy,
@@ -227,25 +229,29 @@ module ltl_result_out
   // a frame end without a launch takes its tracking end as packet end
   assign packet_done_flags = packet_done_q | (no_packet_q & tracked_now);
 
-  // runs dropped in the frame being tracked
-  logic [9:0] run_count_q;
-  logic [2:0] run_tag_q;
-  logic       run_launched;
-  logic [9:0] run_base;
+  // runs dropped in the frame being tracked, added at each walk end
+  logic [9:0]  run_count_q;
+  logic [2:0]  run_tag_q;
+  logic        run_launched;
+  logic [9:0]  run_base;
+  logic [10:0] run_sum;
+  logic [9:0]  run_added;
 
   // a launch reads the count and a new frame of the same tag restarts it
   assign run_launched = (launch_valid_q & (run_tag_q == launch_tag_q)) | (frame_start_valid & (run_tag_q == frame_start_tag));
   assign run_base = run_launched ? 10'd0 : run_count_q;
+  assign run_sum = 11'(run_count_q) + 11'(walk_end_dropped);
+  assign run_added = run_sum[10] ? 10'h3ff : run_sum[9:0];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       run_count_q <= '0;
       run_tag_q <= '0;
-    end else if (run_drop_valid && fit_tag != run_tag_q) begin
-      run_count_q <= 10'd1;
-      run_tag_q <= fit_tag;
-    end else if (run_drop_valid) begin
-      run_count_q <= (run_base == 10'h3ff) ? run_base : run_base + 10'd1;
+    end else if (walk_end_valid && (walk_end_tag != run_tag_q || run_launched)) begin
+      run_count_q <= walk_end_dropped;
+      run_tag_q <= walk_end_tag;
+    end else if (walk_end_valid) begin
+      run_count_q <= run_added;
     end else begin
       run_count_q <= run_base;
     end
@@ -284,6 +290,7 @@ module ltl_result_out
   logic [2:0]  launch_passes;
   logic [8:0]  launch_records;
   logic [9:0]  launch_runs;
+  logic        launch_walk;
   logic [63:0] header;
 
   logic        launch_slot;
@@ -314,13 +321,25 @@ module ltl_result_out
 
   assign launch_passes = fit_ran ? fit_passes : 3'd0;
   assign launch_records = (fit_match && !launch_invalid) ? fit_records : 9'd0;
-  assign launch_runs = (run_tag_q == launch_tag_q) ? run_count_q : 10'd0;
+
+  // a walk that ends with the launch still counts in its header
+  assign launch_walk = walk_end_valid & (walk_end_tag == launch_tag_q);
+
+  always_comb begin
+    if (run_tag_q == launch_tag_q) begin
+      launch_runs = launch_walk ? run_added : run_count_q;
+    end else begin
+      launch_runs = launch_walk ? walk_end_dropped : 10'd0;
+    end
+  end
 
   assign header = {BEAT_HEADER, launch_tag_q, launch_causes, ~launch_invalid, launch_passes, launch_records,
                    launch_runs, launch_number_q, 12'd0};
 
   // status snapshot
   logic [7:0]  runs_total_q;
+  logic [10:0] runs_total_sum;
+  logic [7:0]  runs_total_next;
   logic        unanswered_q;
   logic [15:0] status_frames_q;
   logic [7:0]  status_invalid_q;
@@ -331,15 +350,16 @@ module ltl_result_out
   logic        status_unanswered_q;
   logic        status_valid_q;
 
+  assign runs_total_sum = 11'(runs_total_q) + (walk_end_valid ? 11'(walk_end_dropped) : 11'd0);
+  assign runs_total_next = (runs_total_sum[10:8] != 3'd0) ? 8'hff : runs_total_sum[7:0];
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       runs_total_q <= '0;
       unanswered_q <= 1'b0;
       status_valid_q <= 1'b0;
     end else begin
-      if (run_drop_valid && runs_total_q != 8'hff) begin
-        runs_total_q <= runs_total_q + 8'd1;
-      end
+      runs_total_q <= runs_total_next;
       if (end_dropped || launch_unsent) begin
         unanswered_q <= 1'b1;
       end
@@ -362,7 +382,7 @@ module ltl_result_out
         status_invalid_q <= status_invalid_q + 8'd1;
       end
       status_causes_q <= launch_causes;
-      status_runs_q <= runs_total_q;
+      status_runs_q <= runs_total_next;
       status_finish_q <= launch_finish;
       status_passes_q <= launch_passes;
       status_unanswered_q <= unanswered_q | launch_unsent;

@@ -38,7 +38,9 @@ module ltl_tracker
   output logic [2:0]        fit_frame_start_tag,
   output logic              fit_track_done_valid,
   output logic [2:0]        fit_track_done_tag,
-  output logic              run_drop_valid
+  output logic              walk_end_valid,
+  output logic [2:0]        walk_end_tag,
+  output logic [9:0]        walk_end_dropped
 );
 
   // back-end frames, entry 0 is the frame being tracked
@@ -497,6 +499,7 @@ module ltl_tracker
   logic       lead_taken;
   logic       last_lead_valid;
   logic [5:0] last_lead;
+  logic [9:0] walk_dropped;
 
   assign lead_in_range = ~lead_index[10] & (lead_index[9:6] == 4'd0) & ({1'b0, lead_index[5:0]} < lead_count);
   assign lead_repeated = last_lead_valid & (last_lead == lead_index[5:0]);
@@ -509,7 +512,8 @@ module ltl_tracker
       record_write_enable <= 1'b0;
       record_write_address <= '0;
       record_write_data <= '0;
-      run_drop_valid <= 1'b0;
+      walk_dropped <= '0;
+      walk_end_valid <= 1'b0;
     end else begin
       if (walk_start) begin
         last_lead_valid <= 1'b0;
@@ -520,9 +524,20 @@ module ltl_tracker
       record_write_enable <= lead_taken;
       record_write_address <= {walk_row, lead_index[5:0]};
       record_write_data <= {10'd0, lead_centre, lead_width, lead_peak};
-      run_drop_valid <= lead_valid & ~lead_taken;
+
+      // the count leaves at S + 519, one cycle after the check of the walk's last run
+      if (walk_start) begin
+        walk_dropped <= '0;
+      end else if (lead_valid && !lead_taken) begin
+        walk_dropped <= walk_dropped + 10'd1;
+      end
+      walk_end_valid <= walk_active & (walk_count == 10'd518);
     end
   end
+
+  // a walk holds its frame at the head of the sequence until after its end
+  assign walk_end_tag = frame_tag[0];
+  assign walk_end_dropped = walk_dropped;
 
   assign record_valid = record_write_enable;
   assign record_address = record_write_address;
