@@ -36,14 +36,17 @@ puts [format "floorplan: cells %.0f um2 as synthesized, %.0f um2 after scan repl
 puts [format "floorplan: macros %.0f um2, core (%.0f + %.0f) / %.2f = %.0f um2" $macro_area $scan_area $macro_area $utilization $core_area]
 
 # outline
-# the die is the core and its margin, so the die height h solves (aspect h - 2 margin) (h - 2 margin) = core area
+# the die height h solves (aspect h - 2 margin) (h - 2 margin) = core area, which set the outline at RTL freeze;
+# later netlists keep that outline, and the floorplan check holds their utilization to the target
 set row_site [[lindex [[ord::get_db] getLibs] 0] findSite $site]
 set site_width [expr {[$row_site getWidth] / double($dbu)}]
 set row_height [expr {[$row_site getHeight] / double($dbu)}]
 set span [expr {2.0 * $core_margin * ($aspect + 1.0)}]
 set die_height [expr {($span + sqrt($span * $span - 4.0 * $aspect * (4.0 * $core_margin * $core_margin - $core_area))) / (2.0 * $aspect)}]
-set rows [expr {round(($die_height - 2.0 * $core_margin) / $row_height)}]
-set sites [expr {round(($aspect * $die_height - 2.0 * $core_margin) / $site_width)}]
+puts [format "floorplan: this netlist alone would give %d rows of %d sites" \
+  [expr {round(($die_height - 2.0 * $core_margin) / $row_height)}] [expr {round(($aspect * $die_height - 2.0 * $core_margin) / $site_width)}]]
+set rows $frozen_rows
+set sites $frozen_sites
 initialize_floorplan -site $site -rows $rows -sites $sites -core_space $core_margin
 set core [$block getCoreArea]
 set die [$block getDieArea]
