@@ -7,7 +7,7 @@ the routed netlist, SPEF and the constraints of both modes. ``make handoff`` reb
 Placement and pins
 ------------------
 
-The block is 2,737.92 um wide and 1,611.54 um tall. Its pins lie on the die edge at a 2.52 um pitch, in the order below, each
+The block is 2,738.88 um wide and 1,611.54 um tall. Its pins lie on the die edge at a 2.52 um pitch, in the order below, each
 group centred on the given point.
 
 .. list-table::

@@ -344,21 +344,26 @@ The first synthesis (run ``r01``) counted 58,882 cells at ``FIT_LANES`` = 2, of 
 area, so the planned size is corrected to about 59,000 cells. The fit engine alone takes about 31,000 of them. Its flop store
 (256 entries of 14 bits), the 32x48 multiplier and the 14 solver registers of 48 bits dominate, and the registers are kept one for
 one as written so that the netlist can be compared with the RTL register by register. Three and four lanes measured 34,685 and
-36,259 cells for the fit engine alone, against 32,608 at two, so two lanes stay. Scan replacement adds 17.4% to the cell area.
+36,259 cells for the fit engine alone, against 32,608 at two, so two lanes stay. Scan replacement adds 17.3% to the cell area.
+The frozen RTL synthesizes to 59,095 cells with 12,791 registers, and with the dropped-run fix that followed the freeze to 59,208
+cells with 12,801 registers (1.073 mm2).
 
 Floorplan
 ---------
 
-The outline follows from the netlist and the 52% starting utilization, counted as cell area after scan replacement plus macro
-area over core area::
+The outline follows from the netlist of the RTL freeze and the 52% starting utilization, counted as cell area after scan
+replacement plus macro area over core area::
 
-    core area = (1,254,879 + 992,330) um2 / 0.52 = 4,321,556 um2
-    die       = 2,737.92 x 1,611.54 um (aspect 1.699), core margin 10.08 um
+    core area = (1,256,588 + 992,330) um2 / 0.52 = 4,324,843 um2
+    die       = 2,738.88 x 1,611.54 um (aspect 1.700), core margin 10.08 um, 421 rows of 5,664 sites
+
+Later netlists keep this outline, and their starting utilization is checked against the 52% target within half a point. The
+netlist with the dropped-run fix starts at 52.03%.
 
 The macros stand in two rows along the core's north and south edges, with their pin edges facing the middle band. From west to
 east the north row holds ``u_line0``, ``u_line1``, ``u_profile0`` and ``u_profile1`` in R0, and the south row holds ``u_line2``,
 ``u_line3``, ``u_profile2`` and ``u_profile3`` in MX. A row is 2,204.26 um of macro width, which leaves three channels of
-170.88 um. The channels and a 10 um halo round each macro are hard blockages, so no cell stands in them. ``u_records`` stands in
+171.36 um. The channels and a 10 um halo round each macro are hard blockages, so no cell stands in them. ``u_records`` stands in
 the middle band 150 um from the east core edge, R0, clear of the result pins, with a 20 um halo. Logic follows the data from
 west to east: intake and Sobel between the line banks, projection in the centre, each accumulator at its profile's pin edge, the
 tracker between the profiles, and the fit engine and result output in the east.
@@ -391,12 +396,16 @@ Test structures
 ---------------
 
 Every flop is a scan flop. Eight chains are stitched by location after global placement and split between the domains by flop
-count: 11,940 flops on ``clk`` make seven chains of 1,705 or 1,706 and 844 flops on ``ring_clk`` make one. No chain crosses a
+count: 11,957 flops on ``clk`` make seven chains of 1,708 or 1,709 and 844 flops on ``ring_clk`` make one. No chain crosses a
 domain and none ends on a synchronizer's first stage. ``scan_out`` is the last flop of each chain gated by ``scan_mode``, so it is
 low in functional operation.
 
 RTL freeze
 ----------
 
-The RTL is frozen at commit f1d078e, with the die outline 2,737.92 x 1,611.54 um (4,412,268 um2 of die). From then on an RTL
+The RTL is frozen at commit f1d078e, with the die outline 2,738.88 x 1,611.54 um (4,413,815 um2 of die). From then on an RTL
 change needs its reason from a report, a review or a failing test, and coverage runs in CI.
+
+One change followed. The bench run ``drop_timing`` showed the header and the status counting dropped runs as the tracker
+dropped them, so a launch inside a walk read 138 runs where the rule above counts 114. Commit d954591 counts each walk's runs at
+its end. The outline did not change.
