@@ -1,0 +1,76 @@
+Verification
+============
+
+The reference model (``model/ltl_model.py``) computes every result beat, its cycle and every status word from the input
+stream, the ring transfers, the resets and the captures. ``tests/gen_cases.py`` builds the stimulus of each bench run from
+the model and writes the expected beats and status words next to it. The top-level testbench (``tb/ltl_tb.sv``) drives one case
+folder and fails on any beat that differs in cycle or data, any missing beat and any status word that differs. The same runs
+are used on the RTL, on the synthesized and routed netlists (gate-level simulation) and for the mutants.
+
+Bench runs
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it covers
+   * - ``workload``
+     - gapless frames back to back with three templates, the worst case of three rows of 64 leads closing at the frame end,
+       throughput and latency figures, the activity for power
+   * - ``reset_core``
+     - core resets mid-frame, mid-transfer and mid-packet, and a frame in the first accepted cycle after each reset
+   * - ``reset_ring``
+     - ring resets of minimum length at each edge of a transfer
+   * - ``reset_random``
+     - both resets from a random state, alone and together at minimum length in mid-traffic
+   * - ``protocol``
+     - beats outside frames, cut frames, long and short lines
+   * - ``sequencing``
+     - frames at and just below the minimum spacing, rows closing early and late
+   * - ``template``
+     - a template transferred during the frame before its use, shifts and captures inside the hold window
+   * - ``leads``
+     - lead index rules, dropped runs and the saturating dropped-run count
+   * - ``late``
+     - four rows closing at the frame end, the launch stopping the fit, frames without a slot, an overflowing launch queue
+   * - ``fit``
+     - fit arithmetic at its largest operands, outlier passes and the pass limit
+   * - ``queue``
+     - back-end slots, updates dropped on a held profile and the status counters
+   * - ``drop_timing``
+     - a launch that falls inside a walk with dropped runs, for the header and the status
+
+Coverage and mutants
+--------------------
+
+Coverage and mutants are measured by the sign-off command on the RTL. The runs reach 99.4% of lines and 98.6% of branches.
+Of the mutants drawn over the whole design, 28 of 30 are detected, and of those drawn in the control logic, 14 of 20.
+
+Each surviving mutant was built by hand and run through the whole bench, and its effect was traced in the RTL. Seven of the
+eight cannot change any port in functional operation. The eighth has not been reached by any legal input found so far.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Why no run detects it
+   * - ``u_profile1.read_data`` not reset
+     - The register loads the macro output on every edge, so it differs only in the first cycle after reset, when nothing reads
+       it and the accumulator is still clearing its profile.
+   * - ``u_sobel.gradient_valid`` not reset
+     - A stale valid in the first cycle after a reset gives an update of value 0 to bin 0, which the accumulators drop while they
+       clear their profiles. The cause bit that it sets is cleared by the next frame start.
+   * - two mutants of ``u_line_buffer.bank_enable``
+     - They add a read of the bank that the current beat does not select, and no output uses its data.
+   * - ``u_fit.walk_step_q`` loaded with 4 at a frame start or cut
+     - The walk is idle then, every use of the step is gated by the walk's active flag, and the walk's start loads 0.
+   * - ``u_fit.g_factor[0].from_writeback`` inverted
+     - No operation writes factor 0 through the writeback, and the divider writes it after the last writeback and before the
+       commit that reads it.
+   * - ``~scan_mode`` stuck at 1 in ``u_records``
+     - ``scan_mode`` is low in functional operation, so the logic is unchanged.
+   * - ``u_fit.u_multiplier.fits`` stuck at 1
+     - It matters only when a solver product exceeds 2^47. Record sets that the tracker can produce reached at most 2^45.9 in
+       about 300,000 random and hill-climbing trials, and only sets whose line position is independent of the lead index
+       exceeded 2^47. This is a search, not a proof, so the mutant is listed as open.
