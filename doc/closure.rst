@@ -3,8 +3,8 @@ Loop closure
 
 Two loops of the block can't take another cycle. Each is closed in one cycle at the slow corner (1.08 V, 125 C) with the
 sign-off parasitics, OCV and uncertainty. ``flow/report_loops.tcl`` reports both on the output folder of a sign-off run
-(``SIGNOFF_OUT=build/signoff/ltl openroad -exit flow/report_loops.tcl``). The figures below come from sign-off run s02 on the
-layout of run r10 (commit a64ec17).
+(``SIGNOFF_OUT=build/signoff/ltl openroad -exit flow/report_loops.tcl``). The figures below come from sign-off run s05 on the
+layout of run r14 (commit d71a793).
 
 Profile accumulator
 -------------------
@@ -21,9 +21,9 @@ band, and the profile clock pins lead their registers by about 0.5 ns, which the
    * - Path
      - Slack (ns)
    * - Worst path into the sum registers (from the registered forwarding select)
-     - 1.761
+     - 1.653
    * - Sum register to sum register
-     - 2.803
+     - 2.528
 
 Edge tracker
 ------------
@@ -39,8 +39,8 @@ J-lead change, which adds about 80 gates to this loop, and the cells near the tr
    * - Path
      - Slack (ns)
    * - Worst path into the run state (from the walk's row select through the read word)
-     - 1.818
+     - 2.099
    * - Run state to run state
-     - 3.726
+     - 3.942
 
 The worst path into the run state starts at the row select, not in the loop. The reserve of 1.5 ns holds on both.
