@@ -158,3 +158,33 @@ the macros (0.992 mm2). A record of each run that decided something is in the fi
      - 0
      - 1.405
      - ``s03-signoff.rst``
+   * - r12
+     - 99e995d
+     - ``make signoff`` from a clean clone, flow and own checks
+     - +1.041
+     - 0
+     - +0.066
+     - 0
+     - 0
+     - 1.405
+     - ``r13-drop-count.rst``
+   * - r13
+     - d954591
+     - routed, dropped runs counted at the walk end, die derived (2,739.84 um)
+     - +0.977
+     - 0
+     - +0.022
+     - 0
+     - 0
+     - 1.414
+     - ``r13-drop-count.rst``
+   * - r14
+     - 64522b6
+     - routed in the outline of the RTL freeze
+     - +0.994
+     - 0
+     - +0.017
+     - 0
+     - 0
+     - 1.414
+     - ``r13-drop-count.rst``
