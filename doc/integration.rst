@@ -55,3 +55,11 @@ Test
 In scan shift, ``scan_mode`` and ``scan_en`` are high and both clocks run at 25 MHz. Chains 0 to 6 shift on ``clk`` and chain 7
 on ``ring_clk``. Their lengths are in ``build/ltl/chains.txt`` of a build. ``scan_out`` is low while ``scan_mode`` is low, and
 the SRAMs are disabled while it is high.
+
+Fill and density
+----------------
+
+The rows carry filler cells without decoupling capacitance, and the block has no metal fill. The kit's density rules were not
+checked on the block, so the chip's metal fill must cover its area, TopMetal1 included, and the density check belongs to the
+chip. The kit's latch-up and other extra rules passed on the frozen layout except the latch-up part, which was not finished
+(``runs/s04-signoff.rst``).
