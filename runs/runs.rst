@@ -188,3 +188,33 @@ the macros (0.992 mm2). A record of each run that decided something is in the fi
      - 0
      - 1.414
      - ``r13-drop-count.rst``
+   * - s04
+     - 99e995d
+     - sign-off on r12, extra rules: five of six parts clean, latch-up unfinished
+     - +0.788
+     - 0
+     - +0.063
+     - 0
+     - 0 in 8 of 9 deck parts
+     - 1.405
+     - ``s04-signoff.rst``
+   * - s05
+     - d71a793
+     - ``make signoff`` from a clean clone, layout r14 and own checks; stopped in the extra rules
+     - +0.714
+     - 0
+     - +0.065
+     - 0
+     - 0 in the finished parts
+     - 1.414
+     - ``s04-signoff.rst``
+   * - s06
+     - 5a91b48
+     - whole sign-off on r14 without the extra rules, SIGNOFF PASS
+     - +0.714
+     - 0
+     - +0.065
+     - 0
+     - 0
+     - 1.414
+     - ``s04-signoff.rst``
