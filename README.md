@@ -6,57 +6,59 @@ the lead tips with an edge tracker and fits offset, rotation and pitch of the le
 least-squares passes. The result packet leaves exactly 2,800 cycles after the frame's last pixel. The block is one flat level,
 `ltl`, with nine SRAM macros and about 59,000 cells.
 
-![Routed layout, run r10](doc/layout.png)
+![Routed layout, run r14](doc/layout.png)
 
-The routed block of run r10: line banks west and profile memories east in the two macro rows, the record memory in the middle
+The routed block of run r14: line banks west and profile memories east in the two macro rows, the record memory in the middle
 band, the logic following the data from west to east.
 
 ## Targets and results
 
-Figures come from sign-off runs s02 and s03 on the layout of run r10 (commits a64ec17 and a393c89), with extracted parasitics
-and 5% OCV. A clean-clone `make signoff` (run r11) rebuilt the same layout to the picosecond.
+Figures come from sign-off run s06 on the layout of run r14 (commit 5a91b48, layout from commit d71a793), with extracted
+parasitics and 5% OCV, unless the last column names another run. Run s06 ended with SIGNOFF PASS.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup | 117.5 MHz (8.51 ns), slow corner | +0.788 ns worst slack, func | s02 |
-| Hold | slow and fast corners, 50 ps uncertainty | +0.063 ns worst slack, fast corner | s02 |
-| Scan shift | 25 MHz | setup +3.096 ns, hold +0.061 ns | s02 |
-| Tracker loop reserve | 1.5 ns | 1.818 ns | s02 (`doc/closure.rst`) |
-| Result latency | 2,800 cycles | 2,800 on every workload frame | bench, s02 |
-| Fit finish, worst case | at most 2,800 cycles | 2,510 (three rows at the end, 64 leads, four passes) | bench, s02 |
-| Throughput | 2 pixels a clock | 2.000 | bench, s02 |
-| Outline | aspect 1.7, 52% start utilization | 2,737.92 x 1,611.54 um (1.699), 51.96% | r04 |
-| Static IR drop | 3% per rail | 0.05% (VDD), 0.05% (VSS), from the TopMetal2 crossings | s02 |
-| Routing | Metal1 to Metal5, DRC and LVS clean | no router violation, LVS clean; DRC clean in 7 of 9 deck parts, 2 unfinished | s03 |
-| Cells | about 33,000 (requirements), 66,000 (specification's limits) | 58,882 synthesized | r01 |
-| Coverage | 90% of lines and branches | 99.4% and 98.6% | s03 |
-| Mutants | 26 of 30, 14 of 20 | 28 of 30, 14 of 20 | s03 |
-| Scan shift, own check | every chain | 8 chains, 12,791 flops, pass | r11 |
+| Core clock, setup | 117.5 MHz (8.51 ns), slow corner | +0.714 ns worst slack, func | s06 |
+| Hold | slow and fast corners, 50 ps uncertainty | +0.065 ns worst slack (shift, fast corner), +0.077 ns in func | s06 |
+| Scan shift | 25 MHz | setup +2.652 ns, hold +0.065 ns | s06 |
+| Tracker loop reserve | 1.5 ns | 2.099 ns | s06 (`doc/closure.rst`) |
+| Result latency | 2,800 cycles | 2,800 on every workload frame | bench, s06 |
+| Fit finish, worst case | at most 2,800 cycles | 2,510 (three rows at the end, 64 leads, four passes) | bench, s06 |
+| Throughput | 2 pixels a clock | 2.000 | bench, s06 |
+| Outline | aspect 1.7, 52% start utilization | 2,738.88 x 1,611.54 um (1.700), 52.03% | s05 (own check) |
+| Static IR drop | 3% per rail | 0.056% (VDD), 0.063% (VSS), from the TopMetal2 crossings | s06 |
+| Routing | Metal1 to Metal5, DRC and LVS clean | no router violation; DRC main rules and LVS clean | s06 |
+| DRC extra rules | not required at release above 10,000 cells | five of six parts clean on layout r12, latch-up part unfinished | s04 |
+| Power | | 46.2 mW on the workload, typical corner | s06 |
+| Cells | about 33,000 (requirements), 66,000 (specification's limits) | 59,208 synthesized | r14 |
+| Coverage | 90% of lines and branches | 99.4% and 98.6% | s06 |
+| Mutants | 26 of 30, 14 of 20 | 28 of 30, 14 of 20 | s06 |
+| Scan shift, own check | every chain | 8 chains, 12,801 flops, pass | s05 |
 
 ## Status
 
-The RTL is frozen at commit f1d078e; a later RTL change needs a reason from a report, a review or a failing test.
+The RTL was frozen at commit f1d078e. One change followed with its reason, a failing bench run (commit d954591, dropped runs
+counted at each walk's end). A later RTL change needs a reason from a report, a review or a failing test.
 
-Closed: the specification and its review, the reference model, the RTL, the testbench (eleven runs, all matching the model
+Closed: the specification and its review, the reference model, the RTL, the testbench (twelve runs, all matching the model
 cycle for cycle), coverage and mutants, the flow to a routed and filled GDS with scan, clock trees, an ECO stage and the
-hand-off views, CI (9 of 9 steps on a clean clone in about 8 minutes), and in sign-off run s03 every check that finished, in both
-modes at the slow, typical and fast corners: timing, electrical, clocks, crossings, power, IR drop, routing, antennas,
-placement, macros, LVS, equivalence with the synthesized netlist and with the RTL, gate-level simulation, structure, coverage and
-mutants. The project's own checks (scan shift, four-state reset, floorplan and scan targets, tracker clock leaves) pass on the
-routed netlist of run r11.
+hand-off views, CI (9 of 9 steps on a clean clone in about 8 minutes), and a whole sign-off (s06) with SIGNOFF PASS in both
+modes at the slow, typical and fast corners. The project's own checks (scan shift, four-state reset, floorplan and scan
+targets, tracker clock leaves) passed on the routed netlist of the same layout in s05.
 
 Open:
 
-- The design is not signed off. Two parts of the DRC deck's extra rules had not finished after an hour in s03 when the work
-  landed, so the drc check, the verdict and `runs/signoff.csv` are missing. The other seven deck parts found no violation.
-- The block is 58,882 cells against the requirements' 33,000 (`signoff/pending`), because the fit engine alone is about 31,000.
+- The sign-off configuration leaves the DRC deck's extra rules out, as the command's release bar does for a design of over
+  10,000 cells, because their latch-up part runs for hours on one core. On the layout of the frozen RTL, five of the six extra
+  parts were clean and the latch-up part had not finished after 3 h 37 min (`runs/s04-signoff.rst`). The density rules are
+  not checked, since the block has no metal fill.
+- The block is 59,208 cells against the requirements' 33,000 (`signoff/pending`), because the fit engine alone is about 31,000.
   The specification's limits give 66,000.
-- The J-lead change (ECO) is not started. The base revision keeps its reserves: 1.818 ns on the tracker loop, free sites near
+- The J-lead change (ECO) is not started. The base revision keeps its reserves: 2.099 ns on the tracker loop, free sites near
   the tracker and clock leaves of at most six sinks.
-- The header's dropped-run count of a frame whose tracking is still running at its launch (cause 5, header-only) counts drops as
-  they happen, while the specification counts them at each row's walk end. No case covers it.
-- Six control mutants survive (the bar of 14 of 20 is met exactly); none changes a port in a way the bench can show. They are
-  listed in the mutants report of the sign-off run.
+- Six control mutants survive (the bar of 14 of 20 is met exactly), and two others. Seven of the eight cannot change a port in
+  functional operation. The multiplier's range flag was not reached by any record set found in a search, which is no proof
+  (`doc/verification.rst`).
 
 ## Using it
 
@@ -75,4 +77,5 @@ equivalence tools that the flow calls, their versions and the step each runs are
 
 `build/` may be a link to a folder elsewhere. Documents are in `doc/`: the specification with its floorplan and clocking
 (`spec.rst`), the interface (`interface.rst`), the design review (`design_review.rst`), the integration notes
-(`integration.rst`) and the loop closure notes (`closure.rst`). Runs are recorded in `runs/`.
+(`integration.rst`), the loop closure notes (`closure.rst`) and the verification notes (`verification.rst`). Runs are
+recorded in `runs/`, and the figures of the last recorded sign-off run in `runs/signoff.csv`.
