@@ -218,3 +218,13 @@ the macros (0.992 mm2). A record of each run that decided something is in the fi
      - 0
      - 1.414
      - ``s04-signoff.rst``
+   * - s07
+     - 961bb42
+     - ``make signoff`` from a clean clone, lock compared, SIGNOFF PASS
+     - +0.714
+     - 0
+     - +0.065
+     - 0
+     - 0
+     - 1.414
+     - ``s04-signoff.rst``

@@ -61,3 +61,8 @@ signoff/ltl.toml --only lock`` passed (2 of 2 items) on the same commit. s06 rec
 
 Not checked: the kit's extra rules on layout r14, and the density rules, since the block carries no metal fill (the chip's fill
 covers it). The extra rules on the nearly equal layout r12 are as given above.
+
+s07 ran ``make signoff`` from a fresh clone of commit 961bb42, beside the project's workspace so that the lock was compared.
+Every step passed: the flow rebuilt layout r14 to the same figures, the hand-off views, the floorplan check and its failure on
+the bad case, the tracker leaves, the scan shift, the four-state check, and the sign-off with ``SIGNOFF PASS ltl: 29 passed``
+(lock included). Its figures equal those of s06, and the ``runs/signoff.csv`` that it wrote equals the committed one.

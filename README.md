@@ -13,27 +13,28 @@ band, the logic following the data from west to east.
 
 ## Targets and results
 
-Figures come from sign-off run s06 on the layout of run r14 (commit 5a91b48, layout from commit d71a793), with extracted
-parasitics and 5% OCV, unless the last column names another run. Run s06 ended with SIGNOFF PASS.
+Figures come from sign-off run s07, a `make signoff` from a clean clone of commit 961bb42, with extracted parasitics and 5%
+OCV, unless the last column names another run. It rebuilt layout r14, passed the project's own checks and ended with SIGNOFF
+PASS, with the same figures as run s06 on that layout.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup | 117.5 MHz (8.51 ns), slow corner | +0.714 ns worst slack, func | s06 |
-| Hold | slow and fast corners, 50 ps uncertainty | +0.065 ns worst slack (shift, fast corner), +0.077 ns in func | s06 |
-| Scan shift | 25 MHz | setup +2.652 ns, hold +0.065 ns | s06 |
-| Tracker loop reserve | 1.5 ns | 2.099 ns | s06 (`doc/closure.rst`) |
-| Result latency | 2,800 cycles | 2,800 on every workload frame | bench, s06 |
-| Fit finish, worst case | at most 2,800 cycles | 2,510 (three rows at the end, 64 leads, four passes) | bench, s06 |
-| Throughput | 2 pixels a clock | 2.000 | bench, s06 |
+| Core clock, setup | 117.5 MHz (8.51 ns), slow corner | +0.714 ns worst slack, func | s07 |
+| Hold | slow and fast corners, 50 ps uncertainty | +0.065 ns worst slack (shift, fast corner), +0.077 ns in func | s07 |
+| Scan shift | 25 MHz | setup +2.652 ns, hold +0.065 ns | s07 |
+| Tracker loop reserve | 1.5 ns | 2.099 ns | s05 (`doc/closure.rst`) |
+| Result latency | 2,800 cycles | 2,800 on every workload frame | bench, s07 |
+| Fit finish, worst case | at most 2,800 cycles | 2,510 (three rows at the end, 64 leads, four passes) | bench, s07 |
+| Throughput | 2 pixels a clock | 2.000 | bench, s07 |
 | Outline | aspect 1.7, 52% start utilization | 2,738.88 x 1,611.54 um (1.700), 52.03% | s05 (own check) |
-| Static IR drop | 3% per rail | 0.056% (VDD), 0.063% (VSS), from the TopMetal2 crossings | s06 |
-| Routing | Metal1 to Metal5, DRC and LVS clean | no router violation; DRC main rules and LVS clean | s06 |
+| Static IR drop | 3% per rail | 0.056% (VDD), 0.063% (VSS), from the TopMetal2 crossings | s07 |
+| Routing | Metal1 to Metal5, DRC and LVS clean | no router violation; DRC main rules and LVS clean | s07 |
 | DRC extra rules | not required at release above 10,000 cells | five of six parts clean on layout r12, latch-up part unfinished | s04 |
-| Power | | 46.2 mW on the workload, typical corner | s06 |
+| Power | | 46.2 mW on the workload, typical corner | s07 |
 | Cells | about 33,000 (requirements), 66,000 (specification's limits) | 59,208 synthesized | r14 |
-| Coverage | 90% of lines and branches | 99.4% and 98.6% | s06 |
-| Mutants | 26 of 30, 14 of 20 | 28 of 30, 14 of 20 | s06 |
-| Scan shift, own check | every chain | 8 chains, 12,801 flops, pass | s05 |
+| Coverage | 90% of lines and branches | 99.4% and 98.6% | s07 |
+| Mutants | 26 of 30, 14 of 20 | 28 of 30, 14 of 20 | s07 |
+| Scan shift, own check | every chain | 8 chains, 12,801 flops, pass | s07 |
 
 ## Status
 
@@ -42,9 +43,9 @@ counted at each walk's end). A later RTL change needs a reason from a report, a 
 
 Closed: the specification and its review, the reference model, the RTL, the testbench (twelve runs, all matching the model
 cycle for cycle), coverage and mutants, the flow to a routed and filled GDS with scan, clock trees, an ECO stage and the
-hand-off views, CI (9 of 9 steps on a clean clone in about 8 minutes), and a whole sign-off (s06) with SIGNOFF PASS in both
-modes at the slow, typical and fast corners. The project's own checks (scan shift, four-state reset, floorplan and scan
-targets, tracker clock leaves) passed on the routed netlist of the same layout in s05.
+hand-off views, CI (9 of 9 steps on a clean clone in about 10 minutes), and `make signoff` from a clean clone (s07): SIGNOFF
+PASS in both modes at the slow, typical and fast corners, with the lock compared, and the project's own checks (scan shift,
+four-state reset, floorplan and scan targets, tracker clock leaves) passed on the routed netlist.
 
 Open:
 
