@@ -26,7 +26,7 @@ PASS, with the same figures as run s06 on that layout.
 | Result latency | 2,800 cycles | 2,800 on every workload frame | bench, s07 |
 | Fit finish, worst case | at most 2,800 cycles | 2,510 (three rows at the end, 64 leads, four passes) | bench, s07 |
 | Throughput | 2 pixels a clock | 2.000 | bench, s07 |
-| Outline | aspect 1.7, 52% start utilization | 2,738.88 x 1,611.54 um (1.700), 52.03% | s05 (own check) |
+| Outline | aspect 1.7, 52% start utilization | 2,738.88 x 1,611.54 um (1.700), 52.03% | s07 (own check) |
 | Static IR drop | 3% per rail | 0.056% (VDD), 0.063% (VSS), from the TopMetal2 crossings | s07 |
 | Routing | Metal1 to Metal5, DRC and LVS clean | no router violation; DRC main rules and LVS clean | s07 |
 | DRC extra rules | not required at release above 10,000 cells | five of six parts clean on layout r12, latch-up part unfinished | s04 |
