@@ -646,6 +646,34 @@ def write_drop_timing():
     assert launch == frame.launch
     assert (value >> 24) & 0xFF == counted
     assert (result.snapshots[-1][1] >> 24) & 0xFF == sum(f.dropped_runs for f in frames) < 255
+
+    builder.note("Once everything has drained, frame 3 repeats the bars of frame 1 and its walks and fit end well")
+    builder.note("before its launch. Eight one-beat frames then start a few hundred cycles before that launch, so")
+    builder.note("the last of them, frame 11, takes the tag of frame 3 while frame 3 waits for its launch. The")
+    builder.note("header of frame 3 must still count its dropped runs and its fit beat must still give its finish")
+    builder.note("cycle.")
+    builder.next_frame(config, bottom_bars(image(), builder.rng), start=builder.last_end + 2 * model.LAUNCH_DELAY)
+    pending = model.run(builder.case()).frames[-1]
+    burst = pending.launch - 200
+    for index in range(8):
+        builder.beats.append([burst + index, 1, 0, 0x1414])
+    builder.last_tuser = burst + 7
+    builder.note("A normal frame 12 starts later and cuts frame 11, and a capture after its launch shows the totals.")
+    builder.next_frame(config, image(), start=burst + 6000)
+    builder.control(settle(builder.last_end + model.LAUNCH_DELAY + 400), 3)
+
+    frames = model.run(builder.case()).frames
+    assert len(frames) == 13
+    pending, reuse = frames[3], frames[11]
+    assert pending.number % 8 == reuse.number % 8 and pending.causes == set()
+    assert max(end for end, dropped in pending.walks) < reuse.start and 0 < pending.fit.stop < reuse.start
+    assert reuse.start < pending.launch, (reuse.start, pending.launch)
+    assert (pending.header >> 28) & 0x3FF == pending.dropped_runs > 0
+    assert pending.fit.stop - pending.end > 0
+    builder.note(f"Frame 3 ends its last walk at cycle {max(end for end, dropped in pending.walks)}, stops its fit "
+                 f"at cycle {pending.fit.stop} and launches at cycle {pending.launch}, with {pending.dropped_runs} "
+                 f"dropped runs.")
+    builder.note(f"Frame 11 starts at cycle {reuse.start}.")
     return builder
 
 
