@@ -237,8 +237,32 @@ module ltl_result_out
   logic [10:0] run_sum;
   logic [9:0]  run_added;
 
+  // tags of the frames whose launches are waiting
+  logic [TAGS-1:0] tag_waiting;
+  logic [3:0]      waiting_slot;
+
+  always_comb begin
+    tag_waiting = '0;
+    waiting_slot = '0;
+    for (int k = 0; k < QUEUE_DEPTH; k++) begin
+      waiting_slot = 4'(read_pointer_q) + 4'(k);
+      if (waiting_slot >= 4'(QUEUE_DEPTH)) begin
+        waiting_slot = waiting_slot - 4'(QUEUE_DEPTH);
+      end
+      if (3'(k) < queue_count_q) begin
+        tag_waiting[queue_tag_q[waiting_slot[2:0]]] = 1'b1;
+      end
+    end
+  end
+
+  // a new frame of the same tag restarts the count and the stop only when no launch of that tag is waiting,
+  // since a frame start can reuse the tag of a frame that has finished tracking but not launched
+  logic restart_tag;
+
+  assign restart_tag = frame_start_valid & ~tag_waiting[frame_start_tag];
+
   // a launch reads the count and a new frame of the same tag restarts it
-  assign run_launched = (launch_valid_q & (run_tag_q == launch_tag_q)) | (frame_start_valid & (run_tag_q == frame_start_tag));
+  assign run_launched = (launch_valid_q & (run_tag_q == launch_tag_q)) | (restart_tag & (run_tag_q == frame_start_tag));
   assign run_base = run_launched ? 10'd0 : run_count_q;
   assign run_sum = 11'(run_count_q) + 11'(walk_end_dropped);
   assign run_added = run_sum[10] ? 10'h3ff : run_sum[9:0];
@@ -273,7 +297,7 @@ module ltl_result_out
       stop_cycle_q <= cycle_q;
     end else if (launch_valid_q && stop_tag_q == launch_tag_q) begin
       stop_valid_q <= 1'b0;
-    end else if (frame_start_valid && stop_tag_q == frame_start_tag) begin
+    end else if (restart_tag && stop_tag_q == frame_start_tag) begin
       stop_valid_q <= 1'b0;
     end
   end
