@@ -406,6 +406,8 @@ RTL freeze
 The RTL is frozen at commit f1d078e, with the die outline 2,738.88 x 1,611.54 um (4,413,815 um2 of die). From then on an RTL
 change needs its reason from a report, a review or a failing test, and coverage runs in CI.
 
-One change followed. The bench run ``drop_timing`` showed the header and the status counting dropped runs as the tracker
-dropped them, so a launch inside a walk read 138 runs where the rule above counts 114. Commit d954591 counts each walk's runs at
-its end. The outline did not change.
+Two changes followed, each for a failing bench run. The run ``drop_timing`` showed the header and the status counting dropped
+runs as the tracker dropped them, so a launch inside a walk read 138 runs where the rule above counts 114, and commit d954591
+counts each walk's runs at its end. The same run, extended, showed a frame start that reuses the tag of a frame waiting for its
+launch clearing that frame's dropped-run count and fit stop. The result output now clears them only when no launch of that tag
+is waiting. The outline did not change.
