@@ -279,6 +279,8 @@ These rules settle the cases that the sections above leave open. The reference m
 - The invalid-frame count grows at each launch of a frame with any of causes 0 to 5, sent or not. A status snapshot is taken
   only at a launch that is sent, and includes the events of that cycle.
 - Runs dropped by the tracker are counted when the row's walk ends (*S* + 520), for the header and for the status.
+- Tags repeat every eight frame starts. A frame start that takes the tag of a frame whose launch is still waiting changes
+  nothing of that frame, which keeps its causes, dropped-run count and fit stop cycle until its launch.
 - A shift or capture inside the hold window after an update either finds the transfer already committed with the contents from
   before the shift, or cancels it. A torn copy is not possible, because the ring drops its request on the edge that shifts.
 
