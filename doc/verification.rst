@@ -39,7 +39,8 @@ Bench runs
    * - ``queue``
      - back-end slots, updates dropped on a held profile and the status counters
    * - ``drop_timing``
-     - a launch that falls inside a walk with dropped runs, for the header and the status
+     - a launch that falls inside a walk with dropped runs, for the header and the status, and a frame start that reuses
+       the tag of a frame waiting for its launch
 
 Coverage and mutants
 --------------------

@@ -228,3 +228,13 @@ the macros (0.992 mm2). A record of each run that decided something is in the fi
      - 0
      - 1.414
      - ``s04-signoff.rst``
+   * - r15
+     - d808521
+     - routed, a reused frame tag keeps a waiting frame's counts
+     - +1.074
+     - 0
+     - +0.038
+     - 0
+     - 0
+     - 1.413
+     - ``r15-tag-reuse.rst``

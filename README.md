@@ -57,8 +57,6 @@ Open:
   The specification's limits give 66,000.
 - The J-lead change (ECO) is not started. The base revision keeps its reserves: 2.099 ns on the tracker loop, free sites near
   the tracker and clock leaves of at most six sinks.
-- A frame start that reuses the tag of a frame whose walks have not all ended restarts the dropped-run count held for that tag.
-  Whether a legal input sequence reaches this before that frame's launch is not settled, and no bench run covers it.
 - Six control mutants survive (the bar of 14 of 20 is met exactly), and two others. Seven of the eight cannot change a port in
   functional operation. The multiplier's range flag was not reached by any record set found in a search, which is no proof
   (`doc/verification.rst`).
