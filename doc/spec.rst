@@ -347,7 +347,7 @@ area, so the planned size is corrected to about 59,000 cells. The fit engine alo
 (256 entries of 14 bits), the 32x48 multiplier and the 14 solver registers of 48 bits dominate, and the registers are kept one for
 one as written so that the netlist can be compared with the RTL register by register. Three and four lanes measured 34,685 and
 36,259 cells for the fit engine alone, against 32,608 at two, so two lanes stay. Scan replacement adds 17.3% to the cell area.
-The frozen RTL synthesizes to 59,095 cells with 12,791 registers, and with the dropped-run fix that followed the freeze to 59,208
+The frozen RTL synthesizes to 59,095 cells with 12,791 registers, and with the two fixes that followed the freeze to 59,361
 cells with 12,801 registers (1.073 mm2).
 
 Floorplan
@@ -360,7 +360,7 @@ replacement plus macro area over core area::
     die       = 2,738.88 x 1,611.54 um (aspect 1.700), core margin 10.08 um, 421 rows of 5,664 sites
 
 Later netlists keep this outline, and their starting utilization is checked against the 52% target within half a point. The
-netlist with the dropped-run fix starts at 52.03%.
+current netlist starts at 52.05%.
 
 The macros stand in two rows along the core's north and south edges, with their pin edges facing the middle band. From west to
 east the north row holds ``u_line0``, ``u_line1``, ``u_profile0`` and ``u_profile1`` in R0, and the south row holds ``u_line2``,
