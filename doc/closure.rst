@@ -3,8 +3,8 @@ Loop closure
 
 Two loops of the block can't take another cycle. Each is closed in one cycle at the slow corner (1.08 V, 125 C) with the
 sign-off parasitics, OCV and uncertainty. ``flow/report_loops.tcl`` reports both on the output folder of a sign-off run
-(``SIGNOFF_OUT=build/signoff/ltl openroad -exit flow/report_loops.tcl``). The figures below come from sign-off run s05 on the
-layout of run r14 (commit d71a793).
+(``SIGNOFF_OUT=build/signoff/ltl openroad -exit flow/report_loops.tcl``). The figures below come from sign-off run s08 on the
+layout of run r15 (commit d808521).
 
 Profile accumulator
 -------------------
@@ -21,9 +21,9 @@ band, and the profile clock pins lead their registers by about 0.5 ns, which the
    * - Path
      - Slack (ns)
    * - Worst path into the sum registers (from the registered forwarding select)
-     - 1.653
+     - 1.686
    * - Sum register to sum register
-     - 2.528
+     - 2.692
 
 Edge tracker
 ------------
@@ -39,8 +39,8 @@ J-lead change, which adds about 80 gates to this loop, and the cells near the tr
    * - Path
      - Slack (ns)
    * - Worst path into the run state (from the walk's row select through the read word)
-     - 2.099
+     - 1.743
    * - Run state to run state
-     - 3.942
+     - 3.659
 
 The worst path into the run state starts at the row select, not in the loop. The reserve of 1.5 ns holds on both.
