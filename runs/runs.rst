@@ -238,3 +238,13 @@ the macros (0.992 mm2). A record of each run that decided something is in the fi
      - 0
      - 1.413
      - ``r15-tag-reuse.rst``
+   * - s08
+     - d808521
+     - ``make signoff`` from a clean clone on r15, lock compared, SIGNOFF PASS
+     - +0.766
+     - 0
+     - +0.066
+     - 0
+     - 0
+     - 1.413
+     - ``s04-signoff.rst``

@@ -66,3 +66,8 @@ s07 ran ``make signoff`` from a fresh clone of commit 961bb42, beside the projec
 Every step passed: the flow rebuilt layout r14 to the same figures, the hand-off views, the floorplan check and its failure on
 the bad case, the tracker leaves, the scan shift, the four-state check, and the sign-off with ``SIGNOFF PASS ltl: 29 passed``
 (lock included). Its figures equal those of s06, and the ``runs/signoff.csv`` that it wrote equals the committed one.
+
+s08 ran ``make signoff`` the same way from commit d808521, with the reused-tag fix (layout r15). Every step passed, and the
+sign-off ended with ``SIGNOFF PASS ltl: 29 passed`` (lock included): setup +0.766 ns (func, slow corner), hold +0.066 ns (fast
+corner, both modes), IR drop 0.051% and 0.050%, 44.7 mW on the workload, coverage 99.4% and 98.6%, mutants 28 of 30 and 14 of
+20, 212 tracker leaves of at most six sinks, and the scan shift through 12,801 flops. It recorded ``runs/signoff.csv``.

@@ -2,16 +2,16 @@ name,figure,value
 ltl,bench_fit_done_cycles,2510
 ltl,bench_pixels_per_cycle,2
 ltl,bench_result_latency_cycles,2800
-ltl,cell_area_um2,1.41443e+06
+ltl,cell_area_um2,1.41282e+06
 ltl,core_area_um2,4.32652e+06
 ltl,die_area_um2,4.41381e+06
-ltl,excepted_endpoints,28360
+ltl,excepted_endpoints,28358
 ltl,exceptions,14
-ltl,hold_slack_ns,0.065386
+ltl,hold_slack_ns,0.065819
 ltl,max_delays_ns,8.51
 ltl,period_ns,8.51
-ltl,power_mw,46.1947
-ltl,setup_slack_ns,0.713516
-ltl,synth_cells,59199
-ltl,timed_endpoints,78084
-ltl,wire_length_um,4.21226e+06
+ltl,power_mw,44.6924
+ltl,setup_slack_ns,0.765846
+ltl,synth_cells,59352
+ltl,timed_endpoints,78083
+ltl,wire_length_um,4.21467e+06

@@ -6,44 +6,45 @@ the lead tips with an edge tracker and fits offset, rotation and pitch of the le
 least-squares passes. The result packet leaves exactly 2,800 cycles after the frame's last pixel. The block is one flat level,
 `ltl`, with nine SRAM macros and about 59,000 cells.
 
-![Routed layout, run r14](doc/layout.png)
+![Routed layout, run r15](doc/layout.png)
 
-The routed block of run r14: line banks west and profile memories east in the two macro rows, the record memory in the middle
+The routed block of run r15: line banks west and profile memories east in the two macro rows, the record memory in the middle
 band, the logic following the data from west to east.
 
 ## Targets and results
 
-Figures come from sign-off run s07, a `make signoff` from a clean clone of commit 961bb42, with extracted parasitics and 5%
-OCV, unless the last column names another run. It rebuilt layout r14, passed the project's own checks and ended with SIGNOFF
-PASS, with the same figures as run s06 on that layout.
+Figures come from sign-off run s08, a `make signoff` from a clean clone of commit d808521, with extracted parasitics and 5%
+OCV, unless the last column names another run. It rebuilt layout r15, passed the project's own checks and ended with SIGNOFF
+PASS, with the lock compared.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup | 117.5 MHz (8.51 ns), slow corner | +0.714 ns worst slack, func | s07 |
-| Hold | slow and fast corners, 50 ps uncertainty | +0.065 ns worst slack (shift, fast corner), +0.077 ns in func | s07 |
-| Scan shift | 25 MHz | setup +2.652 ns, hold +0.065 ns | s07 |
-| Tracker loop reserve | 1.5 ns | 2.099 ns | s05 (`doc/closure.rst`) |
-| Result latency | 2,800 cycles | 2,800 on every workload frame | bench, s07 |
-| Fit finish, worst case | at most 2,800 cycles | 2,510 (three rows at the end, 64 leads, four passes) | bench, s07 |
-| Throughput | 2 pixels a clock | 2.000 | bench, s07 |
-| Outline | aspect 1.7, 52% start utilization | 2,738.88 x 1,611.54 um (1.700), 52.03% | s07 (own check) |
-| Static IR drop | 3% per rail | 0.056% (VDD), 0.063% (VSS), from the TopMetal2 crossings | s07 |
-| Routing | Metal1 to Metal5, DRC and LVS clean | no router violation; DRC main rules and LVS clean | s07 |
+| Core clock, setup | 117.5 MHz (8.51 ns), slow corner | +0.766 ns worst slack, func | s08 |
+| Hold | slow and fast corners, 50 ps uncertainty | +0.066 ns worst slack (func and shift, fast corner) | s08 |
+| Scan shift | 25 MHz | setup +2.634 ns, hold +0.066 ns | s08 |
+| Tracker loop reserve | 1.5 ns | 1.743 ns | s08 (`doc/closure.rst`) |
+| Result latency | 2,800 cycles | 2,800 on every workload frame | bench, s08 |
+| Fit finish, worst case | at most 2,800 cycles | 2,510 (three rows at the end, 64 leads, four passes) | bench, s08 |
+| Throughput | 2 pixels a clock | 2.000 | bench, s08 |
+| Outline | aspect 1.7, 52% start utilization | 2,738.88 x 1,611.54 um (1.700), 52.05% | s08 (own check) |
+| Static IR drop | 3% per rail | 0.051% (VDD), 0.050% (VSS), from the TopMetal2 crossings | s08 |
+| Routing | Metal1 to Metal5, DRC and LVS clean | no router violation; DRC main rules and LVS clean | s08 |
 | DRC extra rules | not required at release above 10,000 cells | five of six parts clean on layout r12, latch-up part unfinished | s04 |
-| Power | | 46.2 mW on the workload, typical corner | s07 |
-| Cells | about 33,000 (requirements), 66,000 (specification's limits) | 59,208 synthesized | r14 |
-| Coverage | 90% of lines and branches | 99.4% and 98.6% | s07 |
-| Mutants | 26 of 30, 14 of 20 | 28 of 30, 14 of 20 | s07 |
-| Scan shift, own check | every chain | 8 chains, 12,801 flops, pass | s07 |
+| Power | | 44.7 mW on the workload, typical corner | s08 |
+| Cells | about 33,000 (requirements), 66,000 (specification's limits) | 59,361 synthesized | r15 |
+| Coverage | 90% of lines and branches | 99.4% and 98.6% | s08 |
+| Mutants | 26 of 30, 14 of 20 | 28 of 30, 14 of 20 | s08 |
+| Scan shift, own check | every chain | 8 chains, 12,801 flops, pass | s08 |
 
 ## Status
 
-The RTL was frozen at commit f1d078e. One change followed with its reason, a failing bench run (commit d954591, dropped runs
-counted at each walk's end). A later RTL change needs a reason from a report, a review or a failing test.
+The RTL was frozen at commit f1d078e. Two changes followed, each for a failing bench run: dropped runs counted at each walk's
+end (commit d954591), and a reused frame tag that keeps a waiting frame's counts (commit 269236a). A later RTL change needs a
+reason from a report, a review or a failing test.
 
 Closed: the specification and its review, the reference model, the RTL, the testbench (twelve runs, all matching the model
 cycle for cycle), coverage and mutants, the flow to a routed and filled GDS with scan, clock trees, an ECO stage and the
-hand-off views, CI (9 of 9 steps on a clean clone in about 10 minutes), and `make signoff` from a clean clone (s07): SIGNOFF
+hand-off views, CI (9 of 9 steps on a clean clone in about 10 minutes), and `make signoff` from a clean clone (s08): SIGNOFF
 PASS in both modes at the slow, typical and fast corners, with the lock compared, and the project's own checks (scan shift,
 four-state reset, floorplan and scan targets, tracker clock leaves) passed on the routed netlist.
 
@@ -53,9 +54,9 @@ Open:
   10,000 cells, because their latch-up part runs for hours on one core. On the layout of the frozen RTL, five of the six extra
   parts were clean and the latch-up part had not finished after 3 h 37 min (`runs/s04-signoff.rst`). The density rules are
   not checked, since the block has no metal fill.
-- The block is 59,208 cells against the requirements' 33,000 (`signoff/pending`), because the fit engine alone is about 31,000.
+- The block is 59,361 cells against the requirements' 33,000 (`signoff/pending`), because the fit engine alone is about 31,000.
   The specification's limits give 66,000.
-- The J-lead change (ECO) is not started. The base revision keeps its reserves: 2.099 ns on the tracker loop, free sites near
+- The J-lead change (ECO) is not started. The base revision keeps its reserves: 1.743 ns on the tracker loop, free sites near
   the tracker and clock leaves of at most six sinks.
 - Six control mutants survive (the bar of 14 of 20 is met exactly), and two others. Seven of the eight cannot change a port in
   functional operation. The multiplier's range flag was not reached by any record set found in a search, which is no proof
