@@ -61,5 +61,4 @@ Fill and density
 
 The rows carry filler cells without decoupling capacitance, and the block has no metal fill. The kit's density rules were not
 checked on the block, so the chip's metal fill must cover its area, TopMetal1 included, and the density check belongs to the
-chip. The kit's latch-up and other extra rules passed on the frozen layout except the latch-up part, which was not finished
-(``runs/s04-signoff.rst``).
+chip. The kit's extra rules, latch-up included, passed on the layout of the frozen RTL (``runs/s04-signoff.rst``).

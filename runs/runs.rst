@@ -190,12 +190,12 @@ the macros (0.992 mm2). A record of each run that decided something is in the fi
      - ``r13-drop-count.rst``
    * - s04
      - 99e995d
-     - sign-off on r12, extra rules: five of six parts clean, latch-up unfinished
+     - sign-off on r12 with every extra rule, SIGNOFF PASS (lock not compared)
      - +0.788
      - 0
      - +0.063
      - 0
-     - 0 in 8 of 9 deck parts
+     - 0
      - 1.405
      - ``s04-signoff.rst``
    * - s05

@@ -9,7 +9,11 @@ Front end, back end, wells and five of the six extra parts found no violation. T
     KLayout DRC run for maximum ruleSet completed in 10037.41 seconds
 
 The sixth part holds the latch-up rules LU.c and LU.c1. It was still running after 3 h 37 min of CPU when the layout of the
-dropped-run fix was ready, and it was left running beside the later runs.
+dropped-run fix was ready, and it was left running beside the later runs. It finished clean after 4 h 27 min, and s04 ended
+with ``SIGNOFF PASS ltl: 28 passed`` with every extra rule run (the lock was not compared in that clone)::
+
+    Number of DRC errors for maximum rule set: 0
+    KLayout DRC run for maximum ruleSet completed in 16027.33 seconds
 
 s05 is ``make signoff`` in a fresh clone of commit d71a793, which has the dropped-run fix and the kept outline. The flow rebuilt
 layout r14 to the same figures (setup +0.994 ns, hold +0.017 ns, 1,414,428 um2 of cells). The project's own checks passed on it:

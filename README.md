@@ -29,7 +29,7 @@ PASS, with the lock compared.
 | Outline | aspect 1.7, 52% start utilization | 2,738.88 x 1,611.54 um (1.700), 52.05% | s08 (own check) |
 | Static IR drop | 3% per rail | 0.051% (VDD), 0.050% (VSS), from the TopMetal2 crossings | s08 |
 | Routing | Metal1 to Metal5, DRC and LVS clean | no router violation; DRC main rules and LVS clean | s08 |
-| DRC extra rules | not required at release above 10,000 cells | five of six parts clean on layout r12, latch-up part unfinished | s04 |
+| DRC extra rules | not required at release above 10,000 cells | all six parts clean on layout r12 (frozen RTL), not run on r15 | s04 |
 | Power | | 44.7 mW on the workload, typical corner | s08 |
 | Cells | about 33,000 (requirements), 66,000 (specification's limits) | 59,361 synthesized | r15 |
 | Coverage | 90% of lines and branches | 99.4% and 98.6% | s08 |
@@ -51,9 +51,9 @@ four-state reset, floorplan and scan targets, tracker clock leaves) passed on th
 Open:
 
 - The sign-off configuration leaves the DRC deck's extra rules out, as the command's release bar does for a design of over
-  10,000 cells, because their latch-up part runs for hours on one core. On the layout of the frozen RTL, five of the six extra
-  parts were clean and the latch-up part had not finished after 3 h 37 min (`runs/s04-signoff.rst`). The density rules are
-  not checked, since the block has no metal fill.
+  10,000 cells, because their latch-up part takes 4 h 27 min on one core. They were run in full on the layout of the frozen RTL
+  (run s04, SIGNOFF PASS with every extra part clean), not on layout r15, which differs from it by the two RTL fixes. The
+  density rules are not checked, since the block has no metal fill.
 - The block is 59,361 cells against the requirements' 33,000 (`signoff/pending`), because the fit engine alone is about 31,000.
   The specification's limits give 66,000.
 - The J-lead change (ECO) is not started. The base revision keeps its reserves: 1.743 ns on the tracker loop, free sites near
