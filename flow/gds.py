@@ -57,5 +57,8 @@ for cell in list(layout.top_cells()):
     if cell.cell_index() != top.cell_index():
         layout.delete_cell_rec(cell.cell_index())
 
-layout.write(stream)
+# no time stamps, so that a rebuild gives the same bytes
+options = pya.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+layout.write(stream, options)
 print(f"gds: {stream} with top cell {top.name}, {len(used)} kinds of cells")

@@ -73,3 +73,9 @@ max = 2800
 [[goal]]
 figure = "bench_pixels_per_cycle"
 min = 2.0
+
+# outline of the RTL freeze, 52% starting utilization at an aspect of 1.7
+[[goal]]
+figure = "die_area_um2"
+min = 4370000
+max = 4414000
