@@ -3,7 +3,8 @@ Arenaria-LTL interface
 
 This manual gives everything that can be seen at the ports of ``ltl``: the pixel stream, the result packet, the register ring
 with its status, the resets and the frame sequencing rules. A testbench written from it and from the reference model needs no
-knowledge of the inside.
+knowledge of the inside. It covers both revisions of the block, which differ only in the J-lead edge filter (section J-lead
+revision).
 
 Ports
 -----
@@ -183,7 +184,8 @@ type and drops the partial one.
    * - ``[46:38]``
      - records in the packet (0 to 256)
    * - ``[37:28]``
-     - runs dropped by the tracker in this frame, saturating at 1,023
+     - runs dropped by the tracker in this frame, saturating at 1,023 (runs removed by the J-lead edge filter are not
+       counted)
    * - ``[27:12]``
      - frame number since core reset, 16 bits, wrapping
    * - ``[11:0]``
@@ -323,9 +325,14 @@ both are held by earlier frames gets none, is not accumulated and is answered wi
      - unsigned, bins with 4 fraction bits
      - 32 (2 bins)
    * - 2
-     - ``[31:24]``
-     - tracker control, bit 24 reserved for the J-lead edge filter, bits 25 to 31 reserved
-     - enables
+     - ``[24]``
+     - J-lead edge filter enable in the J-lead revision, reserved and without effect in the base revision
+     - 1 = on
+     - 0
+   * - 2
+     - ``[31:25]``
+     - tracker control, reserved
+     -
      - 0
    * - 3
      - ``[15:0]``
@@ -391,7 +398,7 @@ Bits not listed are reserved. They shift like the others and read back as writte
      - causes of the last launched frame
      - core
    * - ``[31:24]``
-     - runs dropped by the tracker since core reset, saturating
+     - runs dropped by the tracker since core reset, saturating (runs removed by the J-lead edge filter are not counted)
      - core
    * - ``[23:12]``
      - fit finish cycle of the last launched frame
@@ -438,6 +445,38 @@ Three rules keep the worst case (three rows closing at the frame end, 64 leads e
 A frame that breaks rule 1 is marked with cause 2. Rules 2 and 3 are enforced by structure. A profile update that finds its
 profile still held by the previous frame is dropped and gives cause 4. A late fourth row delays the tracker, so the fit may be
 stopped by the launch (cause 6) or tracking may not have finished (cause 5). In every case the header leaves at 2,800 cycles.
+
+J-lead revision
+---------------
+
+The J-lead revision adds the J-lead edge filter of the specification (section J-lead edge filter) to the tracker. Its ports,
+ring map, packet, status and timing are those given above. With word 2 bit 24 low it gives every beat and status word of the
+base revision, in the same cycle. In the base revision the bit is reserved.
+
+The bit is taken at a frame start like every other back-end field. A transfer that changes it takes effect with the first
+frame that starts after the transfer has been committed, and every row of that frame uses it. Frames that started earlier keep
+the value of their own start.
+
+With the bit set, the filter is seen in the records of a full packet. Each record beat gives its run's lead position *P* in
+units of 1/64 lead, from its centre field and the fields of the frame's configuration (row centre position ``a``, row centre
+lead ``k0`` and pitch inverse)::
+
+    P = (k0 * 2^20 + ((centre << 3) - a) * pitch_inverse + 2^20) >>> 15
+
+and ``P >>> 6`` is the record's lead index. The records of one row leave in the order in which the tracker wrote them, so the
+last accepted run before a record is the row's previous record in the packet. The following then holds for each row:
+
+- Two consecutive records of the row are at least 16 apart in *P* (a quarter pitch). A record exactly 16 after the previous
+  one is legal.
+- The row's first record has no such limit, since each row's walk starts with no accepted run.
+- A run less than 16 after the previous record leaves no record and is not counted in header ``[37:28]`` or status
+  ``[31:24]``. It does not become the reference for the next run, which is measured from the previous record again.
+- A run that the filter keeps is subject to the lead index rules of the base revision. Runs dropped by those rules are
+  counted as before and are never the reference.
+
+Neither the launch cycle nor any other cycle of the packet changes. Runs removed by the filter leave no trace at the ports
+beyond the missing record, so a testbench compares the records and counts with the reference model, which reports for every
+run of every row walk its *P*, its distance from the last accepted run and whether it was filtered.
 
 Requests that meet
 ------------------

@@ -6,8 +6,9 @@ west edge at two a clock. Two Sobel lanes turn them into gradients, a projection
 four lead-row profiles, and the profiles are accumulated in SRAM. When a row has been fully scanned, an edge tracker turns its
 profile into tip records. A fit engine then solves offset, rotation and pitch in up to four outlier-rejecting least-squares
 passes. The result packet leaves on the east edge exactly 2,800 core cycles after the frame's last pixel. The block is one flat
-level, ``ltl``, in IHP SG13G2, with nine SRAM macros. What is seen at the ports is in the interface manual, and the reference
-model (``model/ltl_model.py``) follows this document bit for bit and cycle for cycle.
+level, ``ltl``, in IHP SG13G2, with nine SRAM macros. It is delivered in two revisions, the base revision and the J-lead
+revision, which adds an edge filter to the tracker. What is seen at the ports is in the interface manual, and the reference
+model (``model/ltl_model.py``) follows this document bit for bit and cycle for cycle in either revision.
 
 Clocks and modes
 ----------------
@@ -123,12 +124,77 @@ clock and keeps 1.5 ns of slack at the slow corner for the J-lead change.
 
 A run gives ``centre2 = first + last`` (half bins, so one pixel), ``width = last - first + 1`` and its peak. Its lead index is::
 
-    d = (centre2 << 3) - a                    bins with 4 fraction bits
-    k = (k0 * 2^20 + d * pitch_inverse + 2^20) >>> 21
+    d        = (centre2 << 3) - a                       bins with 4 fraction bits
+    lead_sum = k0 * 2^20 + d * pitch_inverse + 2^20
+    k        = lead_sum >>> 21
 
 A run whose *k* lies outside 0 to lead count - 1, or equals the last *k* written in this row, is dropped and counted. Since *k*
 never decreases along a row, every record has its own address, row x 64 + *k*, in ``u_records`` (256x48, bits ``[37:27]``
 centre2, ``[26:16]`` width, ``[15:0]`` peak) and in the fit store.
+
+J-lead edge filter
+~~~~~~~~~~~~~~~~~~
+
+J-lead packages with a formed shoulder show a second edge beside each lead tip. In the J-lead revision the tracker drops an
+edge that lies closer than a quarter of the template pitch to the last accepted one, when the J-lead edge filter enable (ring
+word 2 bit 24) is set in the frame's configuration. In the base revision the bit is reserved and has no effect.
+
+Positions are compared in units of 1/64 lead, taken from the sum that gives the lead index::
+
+    P = lead_sum >>> 15                         so k = P >>> 6
+
+One lead is the template pitch as pitch inverse gives it, so a quarter pitch is 16. Both positions are floored to 1/64 lead
+before they are compared. The last accepted run is the last run of the current row walk that was written as a record, and
+its position is ``P_last``. A run is filtered when the enable is set, a record has already been written in this walk, and
+``P - P_last < 16``. The filter is applied before the range and duplicate rules.
+
+.. list-table:: Outcome of a run
+   :header-rows: 1
+
+   * - Run
+     - Record written
+     - Counted as dropped
+     - Becomes the last accepted run
+   * - filtered
+     - no
+     - no
+     - no
+   * - *k* outside 0 to lead count - 1
+     - no
+     - yes
+     - no
+   * - *k* equal to the last *k* written in this row
+     - no
+     - yes
+     - no
+   * - any other
+     - yes
+     - no
+     - yes
+
+A run exactly a quarter pitch from the last accepted one (``P - P_last = 16``) is not closer, so it is kept and goes on to the
+range and duplicate rules. Every walk starts with no last accepted run, and runs before a row's first record are never
+filtered. Since ``centre2`` grows along a row and pitch inverse is unsigned, ``P`` never decreases within a walk, so
+``P - P_last`` is never negative.
+
+Filtered runs are counted neither in the frame's dropped-run count of the header nor in the status count. Both keep their
+meaning of runs dropped by the range and duplicate rules, and a J-lead frame, in which every lead shows a shoulder, does not
+saturate them.
+
+The enable travels with the other back-end fields, from the ring through the staged configuration to the frame's back-end slot
+at its start. Every row of a frame uses the value in the frame's own slot, so a change through the ring takes effect with the
+first frame that starts after the transfer has been committed. Frames that started earlier, gapless ones included, keep the
+value of their own start.
+
+The filter acts in the tracker's check stage, in the same cycle as the range and duplicate rules, and adds no cycle. Records
+are written in the same cycles, and every cycle in section Cycle timing, the 2,800-cycle launch among them, holds in both
+revisions. With the enable low, the J-lead revision is cycle-exact to the base revision at every port.
+
+In the RTL the lead stage also registers ``lead_sum[20:15]``, the fraction of ``P``, beside *k*, and the check stage keeps the
+last accepted run's fraction beside the last *k*, loaded when a record is written. A run is close when the enable is set, a
+record has been written in the walk, *k* lies in 0 to 127 and the 13-bit difference ``{k[6:0], fraction} - {0, last k, last
+fraction}`` is below 16. A run with a larger *k* is at least 4,097 beyond any record, and *k* is never negative after a record,
+so this is exact. The bin loop is not changed.
 
 Fit engine
 ~~~~~~~~~~
@@ -413,3 +479,48 @@ runs as the tracker dropped them, so a launch inside a walk read 138 runs where 
 counts each walk's runs at its end. The same run, extended, showed a frame start that reuses the tag of a frame waiting for its
 launch clearing that frame's dropped-run count and fit stop. The result output now clears them only when no launch of that tag
 is waiting. The outline did not change.
+
+Revisions
+---------
+
+Both revisions are delivered because the J-lead edge filter awaits the customer's approval of the J-lead template. They share
+the ports, the ring map, the packet and every cycle, and differ only in the filter.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - ``REVISION``
+     - RTL
+     - Layout
+     - Build
+     - Sign-off
+   * - base
+     - ``ltl`` (default)
+     - ``rtl/`` as frozen
+     - full flow in ``build/ltl/``
+     - ``make final``
+     - ``make signoff``
+   * - J-lead
+     - ``jlead``
+     - ``rtl/`` with ``eco/jlead.patch``, in ``build/jlead/src/``
+     - functional ECO on the base revision's final database, in ``build/jlead/``
+     - ``make final REVISION=jlead``
+     - ``make signoff REVISION=jlead``
+
+The base revision's RTL and scripts stay as they were frozen, so that make rebuilds its database unchanged. The J-lead RTL is
+held as a patch, ``eco/jlead.patch``, which make applies to a copy of the sources in ``build/jlead/src/``. Each module stays in
+its own file there. The reference model takes the revision (``ltl`` or ``jlead``) as an argument.
+
+The J-lead layout starts from the base revision's final routed database, the one that gives its GDS, so make builds the base
+revision first. Floorplan, pins,
+macros and clock tree are frozen, and at most 300 instances may be added or moved. Each new flop joins an existing clock leaf
+and the nearest scan chain of its domain. The J-lead revision has its own sign-off configuration with the base revision's
+limits and a table of what is frozen. ``make signoff REVISION=jlead`` rebuilds both from a clean build and signs off the
+J-lead database.
+
+The plan puts the change at 16 flops and some 80 to 120 gates, an estimate until the ECO has run. Twelve flops are in the
+tracker (the two fractions of 6 bits). The other four hold the enable in the ring unit's candidate, staged and two slot
+registers, which synthesis removes from the base revision because nothing reads the bit there. These four are clocked through
+the candidate, staged and slot clock gates, so they join leaves of those gates' trees. The tracker's flops join the leaves
+kept at six sinks near the tracker and use the free sites beside it.
