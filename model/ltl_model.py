@@ -43,6 +43,16 @@ SNAPSHOT_GUARD = 200
 BINS = 1024
 MASK48 = (1 << 48) - 1
 
+# revisions
+BASE = "ltl"
+JLEAD = "jlead"
+REVISIONS = (BASE, JLEAD)
+
+# J-lead edge filter, enabled by bit 0 of the tracker control field
+JLEAD_FILTER = 0x01
+POSITION_SHIFT = 15
+QUARTER_PITCH = 16
+
 
 # decisions where the specification is silent, kept here only
 FIRST_FRAME_NUMBER = 0
@@ -123,6 +133,9 @@ class Config:
 
     def leads(self, row):
         return min(self.rows[row].lead_count, LEAD_COUNT_LIMIT)
+
+    def jlead_filter(self):
+        return bool(self.control & JLEAD_FILTER)
 
 
 DEFAULT = Config()
@@ -227,6 +240,12 @@ def lead_index(centre2, row, pitch_inverse):
     return (row.k0 * (1 << 20) + d * pitch_inverse + (1 << 20)) >> 21
 
 
+# lead position in 1/64 lead, the lead index being its top bits
+def lead_position(centre2, row, pitch_inverse):
+    d = (centre2 << 3) - row.a
+    return (row.k0 * (1 << 20) + d * pitch_inverse + (1 << 20)) >> POSITION_SHIFT
+
+
 def find_runs(profile, high, low):
     runs = []
     in_run = False
@@ -246,20 +265,74 @@ def find_runs(profile, high, low):
     return runs
 
 
-def walk_row(profile, config, row_index):
+@dataclass(frozen=True)
+class RunReport:
+    first: int
+    last: int
+    peak: int
+    position: int
+    lead: int
+    distance: int
+    outcome: str
+
+
+@dataclass
+class RowWalk:
+    row: int
+    start: int
+    records: dict
+    dropped: int
+    runs: list
+
+
+def track_row(profile, config, row_index, revision=BASE):
+    """one row walk: its records, its dropped-run count and a report of every run"""
+    if revision not in REVISIONS:
+        raise ModelError(f"no such revision: {revision}")
     row = config.rows[row_index]
+    filtering = revision == JLEAD and config.jlead_filter()
     records = {}
     dropped = 0
     last_k = None
+    last_position = None
+    runs = []
     for first, last, peak in find_runs(profile, config.high, config.low):
         centre2 = first + last
         k = lead_index(centre2, row, config.pitch_inverse)
-        if k < 0 or k >= config.leads(row_index) or k == last_k:
+        position = lead_position(centre2, row, config.pitch_inverse)
+        distance = None if last_position is None else position - last_position
+        if filtering and distance is not None and distance < QUARTER_PITCH:
+            outcome = "filtered"
+        elif k < 0 or k >= config.leads(row_index):
+            outcome = "range"
+        elif k == last_k:
+            outcome = "duplicate"
+        else:
+            outcome = "record"
+        runs.append(RunReport(first, last, peak, position, k, distance, outcome))
+        if outcome in ("range", "duplicate"):
             dropped += 1
-            continue
-        records[row_index * 64 + k] = (centre2, last - first + 1, peak)
-        last_k = k
-    return records, dropped
+        elif outcome == "record":
+            records[row_index * 64 + k] = (centre2, last - first + 1, peak)
+            last_k = k
+            last_position = position
+    return RowWalk(row=row_index, start=None, records=records, dropped=dropped, runs=runs)
+
+
+def walk_row(profile, config, row_index, revision=BASE):
+    walk = track_row(profile, config, row_index, revision)
+    return walk.records, walk.dropped
+
+
+def walk_table(frame):
+    """the runs of every row walk of a frame, one line a run"""
+    lines = ["row  start    first  last  peak    P     k    P-P_last  outcome"]
+    for walk in frame.row_walks:
+        for run in walk.runs:
+            distance = "-" if run.distance is None else str(run.distance)
+            lines.append(f"{walk.row:3d}  {walk.start:7d}  {run.first:5d}  {run.last:4d}  {run.peak:6d}  "
+                         f"{run.position:5d}  {run.lead:4d}  {distance:>8s}  {run.outcome}")
+    return lines
 
 
 def columns(address, record, config):
@@ -398,6 +471,7 @@ class Frame:
     last_pair_updates: int = 0
     closes: list = field(default_factory=list)
     walks: list = field(default_factory=list)
+    row_walks: list = field(default_factory=list)
     records: dict = field(default_factory=dict)
     dropped_runs: int = 0
     tracking_end: int = None
@@ -547,10 +621,11 @@ def accumulate(bins, values):
 # core domain between two core resets
 
 class Segment:
-    def __init__(self, accept_from, stop_at, staged_at):
+    def __init__(self, accept_from, stop_at, staged_at, revision=BASE):
         self.accept_from = accept_from
         self.stop_at = stop_at
         self.staged_at = staged_at
+        self.revision = revision
         self.beats = []
         self.snapshots = []
         self.frames = []
@@ -658,6 +733,7 @@ class Segment:
         frame.closes = sorted(closes)
         frame.walks = []
         frame.walk_starts = []
+        frame.row_walks = []
         for close, r in frame.closes:
             if not filling[r]:
                 continue
@@ -667,10 +743,12 @@ class Segment:
             start = max(start, gate)
             last_walk = start
             holds[r].append((close, start + PROFILE_CLEAR_AFTER_START))
-            records, dropped = walk_row(profiles[r], config, r)
-            frame.records.update(records)
-            frame.dropped_runs += dropped
-            frame.walks.append((start + WALK_CYCLES, dropped))
+            walk = track_row(profiles[r], config, r, self.revision)
+            walk.start = start
+            frame.row_walks.append(walk)
+            frame.records.update(walk.records)
+            frame.dropped_runs += walk.dropped
+            frame.walks.append((start + WALK_CYCLES, walk.dropped))
             frame.walk_starts.append((start, r))
         frame.profiles = profiles
         return last_walk
@@ -810,7 +888,9 @@ def staged_timeline(case, plan, resets):
     return staged_at
 
 
-def run(case):
+def run(case, revision=BASE):
+    if revision not in REVISIONS:
+        raise ModelError(f"no such revision: {revision}")
     plan = ring_plan(case)
     tusers = [beat[0] for beat in case.beats if beat[1]]
     for transfer in plan:
@@ -829,7 +909,7 @@ def run(case):
         bounds.append((cycle + length, None))
     beats, snapshots, frames = [], [], []
     for release, stop in bounds:
-        segment = Segment(release + READY_CYCLE - 1, stop if stop is not None else 1 << 40, staged_at)
+        segment = Segment(release + READY_CYCLE - 1, stop if stop is not None else 1 << 40, staged_at, revision)
         segment.run(case.beats)
         beats.extend(segment.beats)
         snapshots.extend((cycle, value, release) for cycle, value in segment.snapshots)
