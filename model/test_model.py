@@ -1,7 +1,33 @@
+import os
+
 import numpy as np
+import pytest
 
 import ltl_model as model
 from ltl_model import Config, Row
+
+
+CASES = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
+CASE_NAMES = sorted(name for name in os.listdir(CASES) if os.path.isdir(os.path.join(CASES, name)))
+
+
+def load_case(name):
+    """a committed case as the model reads it, with its expected beats and status words"""
+    def words(file_name):
+        values = []
+        with open(os.path.join(CASES, name, file_name)) as lines:
+            for line in lines:
+                if set(line.strip()) == {"f"}:
+                    break
+                values.append(int(line, 16))
+        return values
+    beats = [(word >> 24, word >> 17 & 1, word >> 16 & 1, word & 0xFFFF) for word in words("pixels.hex")]
+    transfers = [(word >> 768, word & ((1 << 768) - 1)) for word in words("ring.hex")]
+    controls = [(word >> 40, word >> 32 & 0xFF, word & 0xFFFFFFFF) for word in words("control.hex")]
+    end = [cycle for cycle, kind, _ in controls if kind == 6][0]
+    expect = [(word >> 68, word >> 64 & 1, word & ((1 << 64) - 1)) for word in words("expect.hex")]
+    case = model.Case(beats=beats, transfers=transfers, controls=controls, end=end)
+    return case, expect, words("status.hex")
 
 
 def centred_row(**fields):
@@ -249,3 +275,209 @@ def test_beats_before_ready_are_ignored():
     case = model.Case(beats=[(530 + i, int(i == 0), int(i % 32 == 31), 0) for i in range(512)])
     frames = model.run(case).frames
     assert len(frames) == 1 and frames[0].end == 1041
+
+
+# J-lead edge filter
+# the row below puts lead k at centre2 = 64 k - 32, so P = 32 + centre2 and a quarter pitch is 16 half bins
+
+def filter_row(**fields):
+    values = dict(x_min=0, x_max=2047, lead_count=8, y_min=2, y_max=13, k0=0, cos=16384, sin=0,
+                  origin_x=0, origin_y=0, a=0, h=0)
+    values.update(fields)
+    return Row(**values)
+
+
+def filter_config(control=model.JLEAD_FILTER, rows=None, **fields):
+    values = dict(width=512, height=16, high=1000, low=500, pitch=512, pitch_inverse=4096, control=control)
+    values.update(fields)
+    return config_with(rows or [filter_row()], **values)
+
+
+def run_profile(runs):
+    """a profile with one run of 2000 for each (first, last) pair"""
+    profile = np.zeros(1024, dtype=np.int64)
+    for first, last in runs:
+        profile[first:last + 1] = 2000
+    return profile
+
+
+def outcomes(walk):
+    return [(run.position, run.distance, run.outcome) for run in walk.runs]
+
+
+def test_lead_position_carries_the_lead_index():
+    for row in (centred_row(), centred_row(k0=5, a=1234), filter_row(), filter_row(k0=9, a=77)):
+        for pitch_inverse in (4096, 8192, 8738, 65535):
+            for centre2 in range(0, 2047, 7):
+                position = model.lead_position(centre2, row, pitch_inverse)
+                assert position >> 6 == model.lead_index(centre2, row, pitch_inverse)
+
+
+def test_filter_drops_runs_closer_than_a_quarter_pitch():
+    config = filter_config()
+    # a record at P = 60 (lead 0), then a run 15, 16 or 17 later, which is lead 1
+    for second, distance, outcome in (((21, 22), 15, "filtered"), ((22, 22), 16, "record"),
+                                      ((22, 23), 17, "record")):
+        walk = model.track_row(run_profile([(14, 14), second]), config, 0, model.JLEAD)
+        assert outcomes(walk)[0] == (60, None, "record")
+        assert outcomes(walk)[1] == (60 + distance, distance, outcome)
+        assert walk.dropped == 0
+        assert sorted(walk.records) == ([0] if outcome == "filtered" else [0, 1])
+
+
+def test_run_at_a_quarter_pitch_goes_on_to_the_duplicate_rule():
+    config = filter_config()
+    walk = model.track_row(run_profile([(0, 0), (8, 8), (12, 12)]), config, 0, model.JLEAD)
+    assert outcomes(walk) == [(32, None, "record"), (48, 16, "duplicate"), (56, 24, "duplicate")]
+    assert walk.dropped == 2 and sorted(walk.records) == [0]
+
+
+def test_filtered_run_leaves_the_last_accepted_run():
+    config = filter_config()
+    # 12 after the record, then 20 after the record and 8 after the filtered run
+    walk = model.track_row(run_profile([(14, 14), (20, 20), (24, 24)]), config, 0, model.JLEAD)
+    assert outcomes(walk) == [(60, None, "record"), (72, 12, "filtered"), (80, 20, "record")]
+    assert sorted(walk.records) == [0, 1]
+    assert walk.records[1] == (48, 1, 2000)
+
+
+def test_filtered_run_is_not_counted_even_where_the_range_rule_would_drop_it():
+    config = filter_config(rows=[filter_row(lead_count=2)])
+    # lead 1 near its end, then lead 2 (out of range) 10 later, then lead 2 again 40 later
+    walk = model.track_row(run_profile([(46, 46), (51, 51), (66, 66)]), config, 0, model.JLEAD)
+    assert outcomes(walk) == [(124, None, "record"), (134, 10, "filtered"), (164, 40, "range")]
+    assert walk.dropped == 1
+
+
+def test_last_accepted_run_stays_after_a_range_drop():
+    config = filter_config(rows=[filter_row(lead_count=2)])
+    # lead 1, lead 2 dropped by range 40 later, then lead 2 again 10 after the dropped run
+    walk = model.track_row(run_profile([(30, 30), (50, 50), (55, 55)]), config, 0, model.JLEAD)
+    assert outcomes(walk) == [(92, None, "record"), (132, 40, "range"), (142, 50, "range")]
+    assert walk.dropped == 2
+
+
+def test_last_accepted_run_stays_after_a_duplicate_drop():
+    config = filter_config()
+    # lead 1, lead 1 again 30 later (duplicate), then lead 2 only 10 after the duplicate
+    walk = model.track_row(run_profile([(30, 30), (45, 45), (50, 50)]), config, 0, model.JLEAD)
+    assert outcomes(walk) == [(92, None, "record"), (122, 30, "duplicate"), (132, 40, "record")]
+    assert walk.dropped == 1 and sorted(walk.records) == [1, 2]
+
+
+def test_no_run_is_filtered_before_the_first_record_of_a_row():
+    config = filter_config(rows=[filter_row(a=8 * 80)])
+    # lead -1 dropped by range, then lead 0 only 12 later, then a run 4 after that record
+    walk = model.track_row(run_profile([(20, 20), (26, 26), (28, 28)]), config, 0, model.JLEAD)
+    assert outcomes(walk) == [(-8, None, "range"), (4, None, "record"), (8, 4, "filtered")]
+    assert walk.dropped == 1 and sorted(walk.records) == [0]
+
+
+def test_filter_needs_the_jlead_revision_and_its_bit():
+    profile = run_profile([(14, 14), (20, 20), (24, 24), (37, 37), (46, 46), (51, 51)])
+    base = model.track_row(profile, filter_config(control=0), 0, model.BASE)
+    assert [run.outcome for run in base.runs] == ["record", "record", "duplicate", "duplicate", "duplicate", "record"]
+    jlead = model.track_row(profile, filter_config(), 0, model.JLEAD)
+    assert [run.outcome for run in jlead.runs] == ["record", "filtered", "record", "duplicate", "duplicate", "record"]
+    for control, revision in ((0, model.JLEAD), (model.JLEAD_FILTER, model.BASE), (0xFE, model.JLEAD)):
+        walk = model.track_row(profile, filter_config(control=control), 0, revision)
+        assert walk.records == base.records and walk.dropped == base.dropped
+        assert [run.outcome for run in walk.runs] == [run.outcome for run in base.runs]
+        assert [run.distance for run in walk.runs] == [run.distance for run in base.runs]
+    assert model.walk_row(profile, filter_config(), 0) == (base.records, base.dropped)
+    with pytest.raises(model.ModelError):
+        model.track_row(profile, filter_config(), 0, "other")
+
+
+def test_filter_enable_is_ring_bit_88():
+    image = model.encode(Config(control=model.JLEAD_FILTER))
+    assert image ^ model.encode(model.DEFAULT) == 1 << 88
+    assert model.decode(image).jlead_filter()
+    assert not model.DEFAULT.jlead_filter()
+
+
+# J-lead revision over whole frames
+
+def bar_image(width, bins):
+    image = np.full((16, width), 20, dtype=np.int64)
+    for first, last in bins:
+        image[8:, 2 * first:2 * last + 2] = 200
+    return image
+
+
+def frame_beats(image, start):
+    beats = []
+    height, width = image.shape
+    cycle = start
+    for y in range(height):
+        for i in range(width // 2):
+            data = int(image[y, 2 * i]) | int(image[y, 2 * i + 1]) << 8
+            beats.append((cycle, int(y == 0 and i == 0), int(i == width // 2 - 1), data))
+            cycle += 1
+    return beats, cycle - 1
+
+
+# a lead, a shoulder 14 later (same lead), a lead near the end of lead 3, a shoulder 12 later that is lead 4, lead 5
+BARS = [(40, 40), (47, 47), (109, 109), (115, 115), (150, 150)]
+
+
+def bar_case(first_control, second_control):
+    """two frames of two equal rows, the template transferred before each"""
+    rows = [filter_row(), filter_row()]
+    first = filter_config(control=first_control, rows=rows)
+    second = filter_config(control=second_control, rows=rows)
+    beats, end = frame_beats(bar_image(512, BARS), 3800)
+    more, last = frame_beats(bar_image(512, BARS), end + 3400)
+    launch = last + model.LAUNCH_DELAY
+    case = model.Case(beats=beats + more, transfers=[(20, model.encode(first)), (3700, model.encode(second))],
+                      controls=[(launch + 400, 3, 0), (launch + 800, 6, 0)], end=launch + 800)
+    return case, (end + model.LAUNCH_DELAY, launch)
+
+
+def header_drops(result, launch):
+    return [(data >> 28) & 0x3FF for cycle, _, data in result.beats if cycle == launch][0]
+
+
+def record_addresses(result, launch):
+    return [(data >> 54) & 0xFF for cycle, _, data in result.beats
+            if launch < cycle <= launch + model.PACKET_CYCLES and data >> 62 == 2]
+
+
+def test_jlead_frames_lose_the_shoulders_without_counting_them():
+    case, launches = bar_case(0, model.JLEAD_FILTER)
+    base = model.run(case)
+    jlead = model.run(case, model.JLEAD)
+    for launch in launches:
+        assert record_addresses(base, launch) == [1, 3, 4, 5, 65, 67, 68, 69]
+        assert header_drops(base, launch) == 2
+    assert [beat for beat in jlead.beats if beat[0] < launches[1]] == [beat for beat in base.beats if beat[0] < launches[1]]
+    # the second frame is the first to start after the transfer that sets the bit
+    assert record_addresses(jlead, launches[0]) == [1, 3, 4, 5, 65, 67, 68, 69]
+    assert record_addresses(jlead, launches[1]) == [1, 3, 5, 65, 67, 69]
+    assert header_drops(jlead, launches[1]) == 0
+    assert (base.status[0] >> 24) & 0xFF == 4
+    assert (jlead.status[0] >> 24) & 0xFF == 2
+    second = jlead.frames[1]
+    assert second.dropped_runs == 0
+    assert [walk.row for walk in second.row_walks] == [0, 1]
+    for walk in second.row_walks:
+        assert [(run.lead, run.distance, run.outcome) for run in walk.runs] == [
+            (1, None, "record"), (1, 14, "filtered"), (3, 138, "record"), (4, 12, "filtered"), (5, 82, "record")]
+    assert model.walk_table(second)[1].split()[-1] == "record"
+
+
+def test_jlead_revision_with_the_bit_low_gives_every_committed_case():
+    for name in CASE_NAMES:
+        case, expect, status = load_case(name)
+        result = model.run(case, model.JLEAD)
+        assert result.beats == expect, name
+        assert result.status == status, name
+
+
+def test_base_revision_ignores_the_bit():
+    for name in CASE_NAMES:
+        case, expect, status = load_case(name)
+        case.transfers = [(start, image | 1 << 88) for start, image in case.transfers]
+        result = model.run(case, model.BASE)
+        assert result.beats == expect, name
+        assert result.status == status, name
