@@ -278,7 +278,7 @@ def test_beats_before_ready_are_ignored():
 
 
 # J-lead edge filter
-# the row below puts lead k at centre2 = 64 k - 32, so P = 32 + centre2 and a quarter pitch is 16 half bins
+# the row below puts lead k at centre2 = 64 k, so P = 32 + centre2 and a quarter pitch is 16 half bins
 
 def filter_row(**fields):
     values = dict(x_min=0, x_max=2047, lead_count=8, y_min=2, y_max=13, k0=0, cos=16384, sin=0,
