@@ -1,26 +1,36 @@
+# revision: ltl, the base, or jlead, the functional change on its layout, each in a build folder of its own
+REVISION := ltl
+BASE := build/ltl
+JLEAD := build/jlead
+BUILD := build/$(REVISION)
+
 include tools/flow.mk
+include tools/eco.mk
 include tests/ci.mk
 include tests/checks.mk
 
-BUILD := build/ltl
-STAMPS := $(BUILD)/stamps
+STAMPS := $(BASE)/stamps
+
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 CONSTRAINTS := constraints/ltl_func.sdc constraints/ltl_shift.sdc constraints/ltl_common.tcl
 SETTINGS := flow/settings.tcl flow/stage.tcl tools/flow.mk
 
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan place cts route eco gds final handoff check-floorplan check-floorplan-fails tracker-leaves signoff \
-  signoff-run FORCE
+.PHONY: synth floorplan place cts route eco gds final final-ltl final-jlead handoff check-floorplan check-floorplan-fails tracker-leaves signoff \
+  signoff-run base-sums base-sums-fails FORCE
 
-synth: $(BUILD)/synth.v
-floorplan: $(BUILD)/2_floorplan.odb
-place: $(BUILD)/5_3_place.odb $(BUILD)/place.png check-floorplan
-cts: $(BUILD)/6_cts.odb
-route: $(BUILD)/7_2_route.odb
-eco: $(BUILD)/final.def
-gds: $(BUILD)/final.gds $(BUILD)/final.png
-final: gds $(BUILD)/power_sources.toml check-floorplan
-	@grep -h '^summary' $(addprefix $(BUILD)/,$(addsuffix .log,6_cts 7_1_global_route 7_2_route 8_eco)) | tee $(BUILD)/summary.txt
+synth: $(BASE)/synth.v
+floorplan: $(BASE)/2_floorplan.odb
+place: $(BASE)/5_3_place.odb $(BASE)/place.png check-floorplan
+cts: $(BASE)/6_cts.odb
+route: $(BASE)/7_2_route.odb
+eco: $(BASE)/final.def
+gds: $(BASE)/final.gds $(BASE)/final.png
+final: final-$(REVISION)
+final-ltl: gds $(BASE)/power_sources.toml check-floorplan
+	@grep -h '^summary' $(addprefix $(BASE)/,$(addsuffix .log,6_cts 7_1_global_route 7_2_route 8_eco)) | tee $(BASE)/summary.txt
+final-jlead: $(JLEAD)/final.gds $(JLEAD)/final.png check-floorplan
+	@grep -h '^summary' $(JLEAD)/8_jlead.log | tee $(JLEAD)/summary.txt
 
 # content stamps
 # a stage is redone when the sum over its inputs and the stamp of the stage before it changes, whatever the dates say
@@ -62,41 +72,80 @@ $(STAMPS)/handoff: $(STAMPS)/eco flow/handoff.tcl $(CONSTRAINTS) FORCE
 	$(stamp)
 
 # synthesis
-$(BUILD)/synth.v: $(STAMPS)/synth
-	rm -rf $(BUILD)/synth_stages
-	$(call synthesize,$@,$(BUILD)/synth_stages,$(RTL)) > $(BUILD)/1_synth.log 2>&1
+$(BASE)/synth.v: $(STAMPS)/synth
+	rm -rf $(BASE)/synth_stages
+	$(call synthesize,$@,$(BASE)/synth_stages,$(RTL)) > $(BASE)/1_synth.log 2>&1
 
 # layout stages
-$(BUILD)/2_floorplan.odb: $(STAMPS)/floorplan | $(BUILD)/synth.v
-	$(call layout_step,flow/floorplan.tcl,$(BUILD)/2_floorplan.log)
-$(BUILD)/3_scan.odb: $(STAMPS)/scan | $(BUILD)/2_floorplan.odb
-	SCAN_STEP=replace $(call layout_step,flow/scan.tcl,$(BUILD)/3_scan.log)
-$(BUILD)/4_pdn.odb: $(STAMPS)/pdn | $(BUILD)/3_scan.odb
-	$(call layout_step,flow/pdn.tcl,$(BUILD)/4_pdn.log)
-$(BUILD)/5_1_global_place.odb: $(STAMPS)/global_place | $(BUILD)/4_pdn.odb
-	PLACE_STEP=global $(call layout_step,flow/place.tcl,$(BUILD)/5_1_global_place.log)
-$(BUILD)/5_2_scan_chains.odb: $(STAMPS)/scan_chains | $(BUILD)/5_1_global_place.odb
-	SCAN_STEP=stitch $(call layout_step,flow/scan.tcl,$(BUILD)/5_2_scan_chains.log)
-$(BUILD)/5_3_place.odb: $(STAMPS)/place | $(BUILD)/5_2_scan_chains.odb
-	PLACE_STEP=detail $(call layout_step,flow/place.tcl,$(BUILD)/5_3_place.log)
+$(BASE)/2_floorplan.odb: $(STAMPS)/floorplan | $(BASE)/synth.v
+	$(call layout_step,flow/floorplan.tcl,$(BASE)/2_floorplan.log)
+$(BASE)/3_scan.odb: $(STAMPS)/scan | $(BASE)/2_floorplan.odb
+	SCAN_STEP=replace $(call layout_step,flow/scan.tcl,$(BASE)/3_scan.log)
+$(BASE)/4_pdn.odb: $(STAMPS)/pdn | $(BASE)/3_scan.odb
+	$(call layout_step,flow/pdn.tcl,$(BASE)/4_pdn.log)
+$(BASE)/5_1_global_place.odb: $(STAMPS)/global_place | $(BASE)/4_pdn.odb
+	PLACE_STEP=global $(call layout_step,flow/place.tcl,$(BASE)/5_1_global_place.log)
+$(BASE)/5_2_scan_chains.odb: $(STAMPS)/scan_chains | $(BASE)/5_1_global_place.odb
+	SCAN_STEP=stitch $(call layout_step,flow/scan.tcl,$(BASE)/5_2_scan_chains.log)
+$(BASE)/5_3_place.odb: $(STAMPS)/place | $(BASE)/5_2_scan_chains.odb
+	PLACE_STEP=detail $(call layout_step,flow/place.tcl,$(BASE)/5_3_place.log)
 
-$(BUILD)/6_cts.odb: $(STAMPS)/cts | $(BUILD)/5_3_place.odb
-	$(call layout_step,flow/cts.tcl,$(BUILD)/6_cts.log)
-$(BUILD)/7_1_global_route.odb: $(STAMPS)/global_route | $(BUILD)/6_cts.odb
-	ROUTE_STEP=global $(call layout_step,flow/route.tcl,$(BUILD)/7_1_global_route.log)
-$(BUILD)/7_2_route.odb: $(STAMPS)/route | $(BUILD)/7_1_global_route.odb
-	ROUTE_STEP=detail $(call layout_step,flow/route.tcl,$(BUILD)/7_2_route.log)
-$(BUILD)/final.def $(BUILD)/power_sources.toml &: $(STAMPS)/eco | $(BUILD)/7_2_route.odb
-	$(call layout_step,flow/eco.tcl,$(BUILD)/8_eco.log)
+$(BASE)/6_cts.odb: $(STAMPS)/cts | $(BASE)/5_3_place.odb
+	$(call layout_step,flow/cts.tcl,$(BASE)/6_cts.log)
+$(BASE)/7_1_global_route.odb: $(STAMPS)/global_route | $(BASE)/6_cts.odb
+	ROUTE_STEP=global $(call layout_step,flow/route.tcl,$(BASE)/7_1_global_route.log)
+$(BASE)/7_2_route.odb: $(STAMPS)/route | $(BASE)/7_1_global_route.odb
+	ROUTE_STEP=detail $(call layout_step,flow/route.tcl,$(BASE)/7_2_route.log)
+$(BASE)/final.def $(BASE)/power_sources.toml &: $(STAMPS)/eco | $(BASE)/7_2_route.odb
+	$(call layout_step,flow/eco.tcl,$(BASE)/8_eco.log)
 
-$(BUILD)/place.png: $(STAMPS)/picture | $(BUILD)/5_3_place.odb
-	PICTURE_DEF=$(BUILD)/5_3_place.def PICTURE=$@ $(call draw,$(BUILD)/picture.log)
-$(BUILD)/final.png: $(STAMPS)/final_picture | $(BUILD)/final.def
-	PICTURE_DEF=$(BUILD)/final.def PICTURE=$@ PICTURE_WIRES=1 $(call draw,$(BUILD)/final_picture.log)
+$(BASE)/place.png: $(STAMPS)/picture | $(BASE)/5_3_place.odb
+	PICTURE_DEF=$(BASE)/5_3_place.def PICTURE=$@ $(call draw,$(BASE)/picture.log)
+$(BASE)/final.png: $(STAMPS)/final_picture | $(BASE)/final.def
+	PICTURE_DEF=$(BASE)/final.def PICTURE=$@ PICTURE_WIRES=1 $(call draw,$(BASE)/final_picture.log)
 
 # stream out
-$(BUILD)/final.gds: $(STAMPS)/gds | $(BUILD)/final.def
-	$(call stream,$(BUILD)/final.def,$@) > $(BUILD)/gds.log 2>&1
+$(BASE)/final.gds: $(STAMPS)/gds | $(BASE)/final.def
+	$(call stream,$(BASE)/final.def,$@) > $(BASE)/gds.log 2>&1
+
+# J-lead revision
+# the frozen text with the change's patch, in a copy, and a functional change of the base revision's final database
+JLEAD_STAMPS := $(JLEAD)/stamps
+JLEAD_RTL := $(addprefix $(JLEAD)/src/,$(RTL))
+
+$(JLEAD_STAMPS)/src: eco/jlead.patch $(RTL) tb/ltl_tb.sv FORCE
+	$(stamp)
+$(JLEAD_STAMPS)/synth: $(JLEAD_STAMPS)/src tools/synth.tcl $(CONSTRAINTS) $(SETTINGS) FORCE
+	$(stamp)
+$(JLEAD_STAMPS)/patch: eco/ltl_jlead_logic.sv tools/synth_patch.tcl tools/eco.mk $(SETTINGS) FORCE
+	$(stamp)
+$(JLEAD_STAMPS)/eco: $(STAMPS)/eco $(JLEAD_STAMPS)/synth $(JLEAD_STAMPS)/patch flow/jlead_eco.tcl FORCE
+	$(stamp)
+$(JLEAD_STAMPS)/gds: $(JLEAD_STAMPS)/eco flow/gds.py FORCE
+	$(stamp)
+$(JLEAD_STAMPS)/final_picture: $(JLEAD_STAMPS)/eco flow/picture.tcl FORCE
+	$(stamp)
+
+$(JLEAD_RTL) $(JLEAD)/src/tb/ltl_tb.sv &: $(JLEAD_STAMPS)/src
+	rm -rf $(JLEAD)/src
+	mkdir -p $(JLEAD)/src
+	cp -r rtl tb $(JLEAD)/src/
+	patch -d $(JLEAD)/src -p1 -s --no-backup-if-mismatch < eco/jlead.patch
+
+# the revision's own synthesis is the reference of its equivalence, and names its new registers
+$(JLEAD)/synth.v: $(JLEAD_STAMPS)/synth | $(JLEAD_RTL)
+	rm -rf $(JLEAD)/synth_stages
+	$(call synthesize,$@,$(JLEAD)/synth_stages,$(JLEAD_RTL)) > $(JLEAD)/1_synth.log 2>&1
+$(JLEAD)/patch.v: $(JLEAD_STAMPS)/patch
+	$(call synthesize_patch,$@,eco/ltl_jlead_logic.sv) > $(JLEAD)/1_patch.log 2>&1
+
+$(JLEAD)/final.def $(JLEAD)/chains.txt &: $(JLEAD_STAMPS)/eco | $(BASE)/final.def $(JLEAD)/synth.v $(JLEAD)/patch.v
+	ECO_RESULTS=$(JLEAD) ECO_SYNTH=$(JLEAD)/synth.v ECO_PATCH=$(JLEAD)/patch.v \
+	  $(call layout_step,flow/jlead_eco.tcl,$(JLEAD)/8_jlead.log)
+$(JLEAD)/final.gds: $(JLEAD_STAMPS)/gds | $(JLEAD)/final.def
+	$(call stream,$(JLEAD)/final.def,$@) > $(JLEAD)/gds.log 2>&1
+$(JLEAD)/final.png: $(JLEAD_STAMPS)/final_picture | $(JLEAD)/final.def
+	PICTURE_DEF=$(JLEAD)/final.def PICTURE=$@ PICTURE_WIRES=1 $(call draw,$(JLEAD)/final_picture.log)
 
 # hand-off views
 HANDOFF := $(BUILD)/handoff
@@ -121,8 +170,17 @@ $(HANDOFF)/%: constraints/%
 	cp $< $@
 
 # floorplan and scan targets
-check-floorplan: $(BUILD)/5_3_place.odb
-	python3 flow/check_floorplan.py --start $(BUILD)/3_scan.def --placed $(BUILD)/5_3_place.def --chains $(BUILD)/chains.txt
+# the J-lead layout is held to the targets with the base revision's start, since its floorplan is the base's
+FLOORPLAN_START := $(BASE)/3_scan.def
+FLOORPLAN_PLACED_ltl := $(BASE)/5_3_place
+FLOORPLAN_PLACED_jlead := $(JLEAD)/final
+# the change's sixteen flops join their nearest chains, which may part the chains' lengths by as many
+FLOORPLAN_ADDED_ltl := 0
+FLOORPLAN_ADDED_jlead := 16
+
+check-floorplan: $(FLOORPLAN_PLACED_$(REVISION)).def
+	python3 flow/check_floorplan.py --start $(FLOORPLAN_START) --placed $< --chains $(BUILD)/chains.txt \
+	  --added $(FLOORPLAN_ADDED_$(REVISION))
 
 # the bad case must fail on exactly these findings, not on a crash
 BAD_FINDINGS := start_utilization macro_orientation keepout_channel pins_west chain_count chain_domains chain_ends top_metal
@@ -136,11 +194,14 @@ check-floorplan-fails:
 	@echo "the floorplan check fails on the bad case as it should"
 
 # clock leaves near the tracker
-# the tracker change adds its flops to these leaves, which keep two places under the fanout limit of 8 for them
-TRACKER_LEAF_SINKS := 6
+# the base layout keeps two places under the fanout limit of 8 on each, and the J-lead change may fill them
+TRACKER_LEAF_SINKS_ltl := 6
+TRACKER_LEAF_SINKS_jlead := 8
+TRACKER_LEAVES_ltl := $(BASE)/6_cts.odb
+TRACKER_LEAVES_jlead := $(JLEAD)/final.def
 
-tracker-leaves: $(BUILD)/6_cts.odb
-	@awk -v limit=$(TRACKER_LEAF_SINKS) ' \
+tracker-leaves: $(TRACKER_LEAVES_$(REVISION))
+	@awk -v limit=$(TRACKER_LEAF_SINKS_$(REVISION)) ' \
 	  NR > 1 && NF == 5 && $$3 ~ /^[0-9]+$$/ { leaves++; fullest = $$3 > fullest ? $$3 : fullest; \
 	    if ($$3 > limit) { print "FAIL " $$1 ": " $$3 " sinks"; over++ } } \
 	  / leaves within / { listed = $$1 } \
@@ -148,16 +209,35 @@ tracker-leaves: $(BUILD)/6_cts.odb
 	    printf "tracker leaves: %s, %d leaves, the fullest with %d sinks against %d\n", over ? "FAIL" : "PASS", leaves, fullest, limit; \
 	    exit over > 0 }' $(BUILD)/tracker_leaves.rpt
 
+# base layout sums
+# the J-lead change starts from the base revision's database, so the base layout must rebuild to the sums recorded in runs/
+BASE_SUMS := runs/base-layout.sha256
+
+base-sums: $(BASE)/final.def $(BASE)/final.gds
+	sha256sum --check --strict $(BASE_SUMS)
+
+# a sum file with one digit changed must fail
+base-sums-fails: $(BASE)/final.def $(BASE)/final.gds
+	@mkdir -p $(BUILD)
+	@sed '1s/^./$(if $(filter 0,$(shell head -c 1 $(BASE_SUMS))),1,0)/' $(BASE_SUMS) > $(BUILD)/base_sums_bad.sha256
+	@! sha256sum --check --strict $(BUILD)/base_sums_bad.sha256 > /dev/null 2>&1 && \
+	echo "the base sum check fails on a changed sum as it should"
+
 # sign-off from a clean build
 # every step runs whatever failed before it, and the summary at the end lists each one
-SIGNOFF_OUT := build/signoff/ltl
+# the J-lead revision rebuilds the base revision first, whose layout it changes
+SIGNOFF_CONFIG_ltl := signoff/ltl.toml
+SIGNOFF_CONFIG_jlead := signoff/ltl_eco.toml
+SIGNOFF_OUT := build/signoff/$(REVISION)
 SIGNOFF_ARGS :=
-SIGNOFF_STEPS := final handoff check-floorplan check-floorplan-fails tracker-leaves scan-shift-final four-state-final signoff-run
+SIGNOFF_STEPS := final base-sums base-sums-fails handoff check-floorplan check-floorplan-fails tracker-leaves \
+  scan-shift-final four-state-final signoff-run
 # the steps after the layout take it as it is, so that a stage that failed is not run again for each of them
-SIGNOFF_KEEP := $(addprefix -o $(BUILD)/,5_3_place.odb 6_cts.odb final.def final.gds power_sources.toml)
+SIGNOFF_KEEP := $(addprefix -o $(BASE)/,5_3_place.odb 6_cts.odb final.def final.gds power_sources.toml) \
+  $(if $(filter jlead,$(REVISION)),$(addprefix -o $(JLEAD)/,synth.v final.def chains.txt final.gds final.png))
 
 signoff:
-	rm -rf $(BUILD) $(CHECK_OUT) $(SIGNOFF_OUT) $(SIGNOFF_OUT).log $(SIGNOFF_OUT)_steps.txt
+	rm -rf $(BASE) $(JLEAD) $(CHECK_OUT) $(SIGNOFF_OUT) $(SIGNOFF_OUT).log $(SIGNOFF_OUT)_steps.txt
 	@mkdir -p $(dir $(SIGNOFF_OUT))
 	@for step in $(SIGNOFF_STEPS); do \
 	  echo "== $$step"; \
@@ -169,9 +249,9 @@ signoff:
 	! grep -q ' FAIL$$' $(SIGNOFF_OUT)_steps.txt
 
 # the verdict decides, so that OPEN passes with its pending rows and a run that ends without one fails
-signoff-run:
+signoff-run: $(if $(filter jlead,$(REVISION)),$(JLEAD_RTL) $(JLEAD)/src/tb/ltl_tb.sv)
 	@mkdir -p $(dir $(SIGNOFF_OUT))
-	signoff run signoff/ltl.toml --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) 2>&1 | tee $(SIGNOFF_OUT).log
+	signoff run $(SIGNOFF_CONFIG_$(REVISION)) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) 2>&1 | tee $(SIGNOFF_OUT).log
 	@tail -n 1 $(SIGNOFF_OUT).log | grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)'
 
 # picture for the README

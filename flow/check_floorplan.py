@@ -237,7 +237,7 @@ def driver(placed, pins, net):
     return None
 
 
-def check_chains(report, settings, placed, pins, chains_path):
+def check_chains(report, settings, placed, pins, chains_path, added=0):
     net_of = {}
     for net, members in placed["nets"].items():
         for member in members:
@@ -305,7 +305,8 @@ def check_chains(report, settings, placed, pins, chains_path):
     lengths = defaultdict(list)
     for index, chain in chains.items():
         lengths[domains[index]].append(len(chain))
-    even = all(max(values) - min(values) <= 1 for values in lengths.values())
+    # a functional change stitches each new flop into the nearest chain, so the chains may part by that many more
+    even = all(max(values) - min(values) <= 1 + added for values in lengths.values())
     report.item("chain_lengths", even, ", ".join(f"{domain} {sorted(set(values))}" for domain, values in sorted(lengths.items(), key=str)))
 
 
@@ -322,6 +323,7 @@ def main():
     parser.add_argument("--start", required=True, help="DEF after scan replacement, before placement")
     parser.add_argument("--placed", required=True, help="placed DEF")
     parser.add_argument("--chains", required=True, help="chain order written by the scan stitching")
+    parser.add_argument("--added", type=int, default=0, help="flops that a functional change added to the chains")
     arguments = parser.parse_args()
     try:
         settings = read_settings(arguments.settings)
@@ -334,7 +336,7 @@ def main():
         rows, found = check_macros(report, settings, placed, sizes, pins)
         check_keepouts(report, settings, placed, sizes, rows, found)
         check_pins(report, settings, placed, rows)
-        check_chains(report, settings, placed, pins, arguments.chains)
+        check_chains(report, settings, placed, pins, arguments.chains, arguments.added)
         check_layers(report, settings, placed)
     except Exception as error:
         print(f"FAIL check: could not run ({type(error).__name__}: {error})")

@@ -1,5 +1,5 @@
-CHECK_LAYOUT := build/ltl
-CHECK_OUT := build/checks
+CHECK_LAYOUT := $(BUILD)
+CHECK_OUT := build/checks/$(REVISION)
 CHECK_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 CHECK_CHAINS := $(CHECK_LAYOUT)/chains.txt
 export CHECK_THREADS := 4

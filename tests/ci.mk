@@ -30,7 +30,7 @@ LAYOUT_CHECK_CONSTRAINTS := constraints/ltl_func.sdc constraints/ltl_shift.sdc
 gpl: build/ltl/5_1_global_place.odb build/ltl/5_2_scan_chains.odb
 	@status=0; \
 	for sdc in $(LAYOUT_CHECK_CONSTRAINTS); do \
-	  log=$(BUILD)/$(LAYOUT_CHECK_STAGE).check_$$(basename $$sdc .sdc).log; \
+	  log=$(BASE)/$(LAYOUT_CHECK_STAGE).check_$$(basename $$sdc .sdc).log; \
 	  CHECK_STAGE=$(LAYOUT_CHECK_STAGE) CHECK_SDC=$$sdc $(call layout_step,tests/check_layout.tcl,$$log) || status=1; \
 	  grep -E '^(PASS|FAIL|    |layout check)' $$log; \
 	done; \
@@ -38,13 +38,13 @@ gpl: build/ltl/5_1_global_place.odb build/ltl/5_2_scan_chains.odb
 
 # equivalence of the placed netlist with the text
 equivalence: build/ltl/5_3_place.odb
-	rm -rf $(BUILD)/equiv
-	mkdir -p $(BUILD)/equiv
-	NETLIST_STAGE=5_3_place NETLIST_FOLDER=$(BUILD)/equiv $(call layout_step,tests/write_netlist.tcl,$(BUILD)/equiv/netlist.log)
-	$(call equivalence_reference,ltl,$(BUILD)/equiv/liberty.txt,$(BUILD)/equiv/reference.v,$(RTL))
-	$(call equivalence_job,$(BUILD)/equiv/liberty.txt,$(BUILD)/equiv/job.yaml)
-	$(call equivalence_check,$(BUILD),equiv/job.yaml,equiv/check.out) || { tail -n 20 $(BUILD)/equiv/check.out; exit 1; }
-	tail -n 1 $(BUILD)/equiv/check.out
+	rm -rf $(BASE)/equiv
+	mkdir -p $(BASE)/equiv
+	NETLIST_STAGE=5_3_place NETLIST_FOLDER=$(BASE)/equiv $(call layout_step,tests/write_netlist.tcl,$(BASE)/equiv/netlist.log)
+	$(call equivalence_reference,ltl,$(BASE)/equiv/liberty.txt,$(BASE)/equiv/reference.v,$(RTL))
+	$(call equivalence_job,$(BASE)/equiv/liberty.txt,$(BASE)/equiv/job.yaml)
+	$(call equivalence_check,$(BASE),equiv/job.yaml,equiv/check.out) || { tail -n 20 $(BASE)/equiv/check.out; exit 1; }
+	tail -n 1 $(BASE)/equiv/check.out
 
 # the first target of the Makefile stays the default
 .DEFAULT_GOAL :=
