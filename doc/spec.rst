@@ -362,22 +362,26 @@ Frame timeline and latency
    * - Close delay of the last rows
      - 20
      - 20
+   * - First walk start after the close (queue and walk start registers)
+     - 2
+     - 22
    * - Tracker, three rows closing at the end, 520 each
      - 1,560
-     - 1,580
+     - 1,582
    * - Pass 1 sums and solve
      - 16 + 120
-     - 1,716
+     - 1,718
    * - Passes 2 to 4, (128 + 16) + 120 each
      - 792
-     - 2,508
+     - 2,510
    * - Margin to the launch
-     - 292
+     - 290
      - 2,800
 
-The packet ends at launch + 261 = 3,061, and the next frame's tracking may start two cycles later. Rule 1 follows from
-this: a next frame whose fourth row closed early waits for the packet end, delays its last three rows by at most 262 cycles, and
-still finishes inside the 292-cycle margin. Rule 3 follows from the profiles being clear by cycle 1,580.
+The workload run measures the fit end of this case at 2,510 cycles. The packet ends at launch + 261 = 3,061, and the next
+frame's tracking may start two cycles later. Rule 1 follows from this: a next frame whose fourth row closed early waits for
+the packet end, delays its last three rows by at most 262 cycles, and still finishes inside the 290-cycle margin. Rule 3
+follows from the profiles being clear by cycle 1,582.
 
 Memories
 --------
