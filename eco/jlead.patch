@@ -59,15 +59,17 @@
        record_write_enable <= 1'b0;
        record_write_address <= '0;
        record_write_data <= '0;
-@@ -520,6 +537,7 @@
-       end else if (lead_taken) begin
+@@ -521,6 +538,9 @@
          last_lead_valid <= 1'b1;
          last_lead <= lead_index[5:0];
-+        last_fraction <= lead_fraction;
        end
++      if (lead_taken) begin
++        last_fraction <= lead_fraction;
++      end
        record_write_enable <= lead_taken;
        record_write_address <= {walk_row, lead_index[5:0]};
-@@ -528,7 +546,7 @@
+       record_write_data <= {10'd0, lead_centre, lead_width, lead_peak};
+@@ -528,7 +548,7 @@
        // the count leaves at S + 519, one cycle after the check of the walk's last run
        if (walk_start) begin
          walk_dropped <= '0;
