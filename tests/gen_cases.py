@@ -143,6 +143,7 @@ class Builder:
         self.last_tuser = -10 ** 6
         self.transfer_free = 20
         self.last_pairs = False
+        self.revision = model.BASE
 
     def note(self, text):
         self.notes.append(text)
@@ -217,7 +218,7 @@ class Builder:
         beats = sorted(tuple(b) for b in self.beats)
         cycles = [b[0] for b in beats]
         assert len(set(cycles)) == len(cycles), "two pixel beats in one cycle"
-        probe = model.run(self.case())
+        probe = model.run(self.case(), self.revision)
         last = max([b[0] for b in probe.beats] + [c[0] for c in self.controls] + [self.cycle]) + tail
         ends = [c for c in self.controls if c[1] == 6]
         if not ends:
@@ -225,7 +226,7 @@ class Builder:
             self.control(last, 6, 0)
         else:
             last = ends[0][0]
-        result = model.run(self.case(end=last))
+        result = model.run(self.case(end=last), self.revision)
         if not self.last_pairs:
             assert not any(frame.last_pair_updates for frame in result.frames), "a case depends on the last-pair timing"
         folder = os.path.join(root, self.name)
@@ -299,19 +300,18 @@ def worst_case_image(displacement, seed):
     return render(1600, 16, leads, np.random.default_rng(seed))
 
 
-def frame_records(config, image):
+def frame_records(config, image, revision=model.BASE):
     probe = Builder("probe", 0)
     probe.transfer(config, 20)
     probe.frame(config, image, start=3800)
-    return model.run(probe.case()).frames[0]
+    return model.run(probe.case(), revision).frames[0]
 
 
-def four_pass_pattern(make_config, make_image, seed, rows=(0, 1, 2)):
+def four_pass_pattern(make_config, make_image, seed, rows=(0, 1, 2), revision=model.BASE, moves=(2, 2, 1, -2)):
     """search lead displacements and a threshold that make the fit run four passes"""
     import random
     chooser = random.Random(seed)
-    nominal = frame_records(make_config(32), make_image({}, seed)).records
-    shift = {2: 2, 1: 1, -2: -2}
+    nominal = frame_records(make_config(32), make_image({}, seed), revision).records
     candidates = [a for a in sorted(nominal) if (a >> 6) in rows and 1 <= (a & 63) <= 62]
     for trial in range(5000):
         pattern = {}
@@ -323,9 +323,9 @@ def four_pass_pattern(make_config, make_image, seed, rows=(0, 1, 2)):
                 break
             if any(neighbour in pattern for neighbour in (address - 1, address + 1)):
                 continue
-            pattern[address] = chooser.choice([2, 2, 1, -2])
+            pattern[address] = chooser.choice(list(moves))
             centre2, width, peak = records[address]
-            records[address] = (centre2 + shift[pattern[address]], width, peak)
+            records[address] = (centre2 + pattern[address], width, peak)
         outlier = chooser.randint(4, 15)
         fit = model.run_fit(records, make_config(outlier), 0, 10 ** 6)
         if fit.passes != 4:
@@ -334,7 +334,7 @@ def four_pass_pattern(make_config, make_image, seed, rows=(0, 1, 2)):
         for address, pixels in pattern.items():
             displacement.setdefault(address >> 6, {})[address & 63] = pixels
         config = make_config(outlier)
-        frame = frame_records(config, make_image(displacement, seed))
+        frame = frame_records(config, make_image(displacement, seed), revision)
         check = model.run_fit(frame.records, config, 0, 10 ** 6)
         if check.passes == 4 and len(frame.records) == len(nominal):
             return config, displacement
