@@ -10,6 +10,10 @@ from ltl_model import Config, Row
 CASES = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
 CASE_NAMES = sorted(name for name in os.listdir(CASES) if os.path.isdir(os.path.join(CASES, name)))
 
+# cases that set the J-lead enable and expect the J-lead revision
+JLEAD_CASES = ["jlead"]
+BASE_CASES = [name for name in CASE_NAMES if name not in JLEAD_CASES]
+
 
 def load_case(name):
     """a committed case as the model reads it, with its expected beats and status words"""
@@ -467,15 +471,25 @@ def test_jlead_frames_lose_the_shoulders_without_counting_them():
 
 
 def test_jlead_revision_with_the_bit_low_gives_every_committed_case():
-    for name in CASE_NAMES:
+    for name in BASE_CASES:
         case, expect, status = load_case(name)
         result = model.run(case, model.JLEAD)
         assert result.beats == expect, name
         assert result.status == status, name
 
 
+def test_jlead_cases_need_the_filter():
+    for name in JLEAD_CASES:
+        case, expect, status = load_case(name)
+        assert any(model.decode(image).jlead_filter() for start, image in case.transfers), name
+        jlead = model.run(case, model.JLEAD)
+        assert jlead.beats == expect and jlead.status == status, name
+        base = model.run(case, model.BASE)
+        assert base.beats != expect and base.status != status, name
+
+
 def test_base_revision_ignores_the_bit():
-    for name in CASE_NAMES:
+    for name in BASE_CASES:
         case, expect, status = load_case(name)
         case.transfers = [(start, image | 1 << 88) for start, image in case.transfers]
         result = model.run(case, model.BASE)

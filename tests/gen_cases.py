@@ -1063,8 +1063,211 @@ def write_reset_random():
     return builder
 
 
+# J-lead shoulders
+# summed down a window's columns, the gradient leaves only the window's two top lines against its two bottom lines, so
+# with the last lines dark each row sees just the bars that cross the top of its own window, and the rows share columns
+
+JLEAD_PITCH_BINS = 12
+JLEAD_FIRST_BIN = 8
+JLEAD_BANDS = {3: (0, 2, 2, 3), 0: (5, 7, 6, 14), 1: (8, 10, 9, 14), 2: (11, 12, 12, 14)}
+
+# shoulders as bins after the lead's first bin, with the lead two bins wide
+SHOULDERS = {
+    "none": (),
+    "close": ((3, 3),),
+    "quarter": ((3, 4),),
+    "beyond": ((4, 4),),
+    "far": ((4, 5),),
+    "double": ((3, 3), (5, 5)),
+}
+
+
+def jlead_feature(origin_x, row, first, last):
+    top, bottom, low, high = JLEAD_BANDS[row]
+    along = first + last - 0.5
+    return Lead((origin_x - along, bottom), (-1, 0), width=2.0 * (last - first + 1), length=bottom - top + 1)
+
+
+def jlead_row(row, origin_x, count, k_offset=0):
+    top, bottom, low, high = JLEAD_BANDS[row]
+    centre2 = 2 * JLEAD_FIRST_BIN + 1 + JLEAD_PITCH_BINS * (count - 1)
+    return Row(x_min=4, x_max=origin_x, lead_count=count + k_offset, y_min=low, y_max=high,
+               k0=count - 1 + 2 * k_offset, cos=-ONE, sin=0, origin_x=origin_x, origin_y=bottom, a=8 * centre2 - 1,
+               h=round((bottom - 8) / 2))
+
+
+def jlead_leads(origin_x, row, kinds, displacement=None):
+    """lead k is kinds[k]; crossing moves the lead 4 bins on, stray moves it 4 bins back behind a stray edge"""
+    displacement = displacement or {}
+    leads = []
+    for k, kind in enumerate(kinds):
+        first = JLEAD_FIRST_BIN + JLEAD_PITCH_BINS * k + displacement.get(k, 0) // 2
+        if kind == "crossing":
+            first += 4
+            kind = "close"
+        elif kind == "stray":
+            first -= 4
+            leads.append(jlead_feature(origin_x, row, first - 2, first - 2))
+            kind = "none"
+        leads.append(jlead_feature(origin_x, row, first, first + 1))
+        for begin, end in SHOULDERS[kind]:
+            leads.append(jlead_feature(origin_x, row, first + begin, first + end))
+    return leads
+
+
+SHOULDER_ROWS = {
+    0: ["none", "close", "quarter", "beyond", "double", "none", "crossing", "none", "far", "close", "quarter", "none"],
+    1: ["quarter", "close", "double", "far", "beyond", "none", "close", "crossing", "none", "quarter", "close", "none"],
+    2: ["stray", "beyond", "close", "quarter", "none", "double", "far", "close", "crossing", "beyond", "quarter",
+        "close"],
+    3: ["close", "quarter", "none", "double", "beyond", "close", "far", "none", "quarter", "close", "beyond",
+        "crossing"],
+}
+
+
+SHOULDER_WIDTH = 480
+
+
+def shoulder_template(control):
+    origin_x = SHOULDER_WIDTH - 12
+    rows = [jlead_row(row, origin_x, 12, k_offset=11 if row == 1 else 0) for row in range(4)]
+    config = template(SHOULDER_WIDTH, 16, rows, pitch_bins=JLEAD_PITCH_BINS)
+    return replace(config, control=control)
+
+
+def shoulder_image(rng):
+    leads = []
+    for row, kinds in SHOULDER_ROWS.items():
+        leads += jlead_leads(SHOULDER_WIDTH - 12, row, kinds)
+    return render(SHOULDER_WIDTH, 16, leads, rng)
+
+
+def jlead_worst_kinds(row):
+    cycle = ["close", "none", "quarter", "close", "double", "beyond"]
+    return [cycle[(k + 2 * row) % len(cycle)] for k in range(64)]
+
+
+JLEAD_WORST_WIDTH = 1600
+
+
+def jlead_worst_template(outlier):
+    rows = [jlead_row(row, JLEAD_WORST_WIDTH - 12, 64) for row in range(3)]
+    config = template(JLEAD_WORST_WIDTH, 16, rows, pitch_bins=JLEAD_PITCH_BINS, outlier=outlier)
+    return replace(config, control=model.JLEAD_FILTER)
+
+
+def jlead_worst_image(displacement, seed):
+    leads = []
+    for row in range(3):
+        leads += jlead_leads(JLEAD_WORST_WIDTH - 12, row, jlead_worst_kinds(row), displacement.get(row, {}))
+    return render(JLEAD_WORST_WIDTH, 16, leads, np.random.default_rng(seed))
+
+
+def close_runs(frame):
+    """runs within half a pitch of the last record, counted by row"""
+    counts = {}
+    for walk in frame.row_walks:
+        row = counts.setdefault(walk.row, [0, 0, 0])
+        for run in walk.runs:
+            if run.outcome == "filtered":
+                row[0] += 1
+            elif run.distance == model.QUARTER_PITCH:
+                row[1] += 1
+            elif run.distance is not None and model.QUARTER_PITCH < run.distance < 2 * model.QUARTER_PITCH:
+                row[2] += 1
+    return counts
+
+
+def write_jlead():
+    builder = Builder("jlead", 24)
+    builder.revision = model.JLEAD
+    low = shoulder_template(0)
+    high = shoulder_template(model.JLEAD_FILTER)
+    worst, displacement = four_pass_pattern(jlead_worst_template, jlead_worst_image, 9, revision=model.JLEAD,
+                                            moves=(2, -2, 4, -4))
+    builder.note("J-lead edge filter, played on the J-lead revision. The template pitch is 12 bins (pitch inverse")
+    builder.note("10,923), so one half bin of centre2 is 2.67/64 lead and a quarter pitch is 6 half bins. Every row")
+    builder.note("runs with cos = -1. The first line of its window and the line above it cross only its own bars, and")
+    builder.note("the window ends on the dark last lines, so each profile sees only its own row's bars. Leads are two")
+    builder.note("bins wide, and a shoulder is a bar one or two bins wide that follows its lead by one or two empty")
+    builder.note("bins: close 13/64 lead after it (filtered), quarter exactly 16/64 (kept, then a duplicate), beyond")
+    builder.note("18/64 and far 21/64 (kept, then duplicates), and double, a close shoulder followed by one 24/64")
+    builder.note("after the lead and 10/64 after the first shoulder (the filtered run is not the reference). A")
+    builder.note("crossing lead is moved 4 bins on, so that its close shoulder falls in the next lead's range (on the")
+    builder.note("last lead of row 3, beyond the lead count). Row 1 numbers its leads from 11, so its first run lies")
+    builder.note("where row 0's last record was, and row 2 starts with a stray edge at k = -1 that is dropped by the")
+    builder.note("range rule 13/64 before its first lead, which is moved 4 bins back.")
+    builder.note("")
+    builder.note("Four gapless frames, each template transferred during the frame before its use, so that every")
+    builder.note("transfer commits while the frame before is still arriving and before its rows 0 to 2 are walked:")
+    builder.note("frame 0 is a 480 x 16 shoulder frame with the enable low, frame 1 the same with it high, frame 2")
+    builder.note("the same with it low again, and frame 3 the worst case with it high: rows 0 to 2 hold 64 leads")
+    builder.note("each and close at the frame end, five leads in six have shoulders, and displaced leads make the")
+    builder.note(f"fit run four passes (outlier threshold {worst.outlier}, pixels by row and lead {displacement}).")
+
+    builder.cycle = builder.stage(low, 600)
+    starts = []
+    for config, image in ((low, shoulder_image(builder.rng)), (high, shoulder_image(builder.rng)),
+                          (low, shoulder_image(builder.rng)), (worst, jlead_worst_image(displacement, 9))):
+        first, last = builder.next_frame(config, image, gapless=True)
+        starts.append((first, last, builder.last_transfer))
+    builder.control(builder.last_end + model.LAUNCH_DELAY + 400, 3)
+    builder.note("A status capture after the last packet checks the dropped-run count, which leaves out the")
+    builder.note("filtered runs.")
+
+    result = model.run(builder.case(), model.JLEAD)
+    frames = result.frames
+    assert len(frames) == 4 and all(not frame.causes and frame.full for frame in frames), \
+        [frame.causes for frame in frames]
+    assert all(later[0] == earlier[1] + 1 for earlier, later in zip(starts, starts[1:])), starts
+    builder.note("")
+    for index in range(1, 4):
+        transfer = starts[index][2]
+        commit = transfer + model.TRANSFER_EFFECT
+        previous = frames[index - 1]
+        later = [walk.start for walk in previous.row_walks if walk.start > commit]
+        assert previous.start < commit < starts[index][0] and len(later) >= 3, (commit, previous.row_walks)
+        builder.note(f"The transfer for frame {index} starts at cycle {transfer} and commits by cycle {commit}, inside")
+        builder.note(f"frame {index - 1} (cycles {previous.start} to {previous.end}), whose walks of rows 0 to 2 start "
+                     f"later, at {', '.join(str(start) for start in later)}.")
+    for frame in frames:
+        filtered = sum(run.outcome == "filtered" for walk in frame.row_walks for run in walk.runs)
+        assert (filtered > 0) == frame.config.jlead_filter(), (frame.number, filtered)
+    worst_frame = frames[3]
+    assert worst_frame.fit.passes == 4 and len(worst_frame.records) == 192, worst_frame.fit
+    assert 0 < worst_frame.fit.stop - worst_frame.end < model.LAUNCH_DELAY
+
+    builder.note("")
+    builder.note("Runs within half a pitch of the row's last record, in the frames with the enable high:")
+    builder.note("")
+    builder.note("frame  row  filtered  kept at 16  kept at 17 to 31")
+    totals = [0, 0, 0]
+    for frame in frames:
+        if not frame.config.jlead_filter():
+            continue
+        for row, values in sorted(close_runs(frame).items()):
+            assert all(values), (frame.number, row, values)
+            totals = [total + value for total, value in zip(totals, values)]
+            builder.note(f"{frame.number:5d}  {row:3d}  {values[0]:8d}  {values[1]:10d}  {values[2]:16d}")
+    builder.note(f"total       {totals[0]:8d}  {totals[1]:10d}  {totals[2]:16d}")
+
+    base = model.run(builder.case(), model.BASE)
+    assert len(base.beats) == len(result.beats)
+    differing = sum(1 for ours, theirs in zip(result.beats, base.beats) if ours != theirs)
+    assert differing > 0 and result.status != base.status
+    builder.note("")
+    builder.note(f"On the base revision {differing} of the {len(result.beats)} result beats and the status word")
+    builder.note("differ, so the case fails there.")
+    builder.note("")
+    builder.note("Row walks of frame 1:")
+    builder.note("")
+    frame = frames[1]
+    builder.notes.extend(model.walk_table(frame))
+    return builder
+
+
 WRITERS = ["workload", "reset_core", "reset_ring", "reset_random", "protocol", "sequencing", "template", "leads",
-           "late", "fit", "queue", "drop_timing"]
+           "late", "fit", "queue", "drop_timing", "jlead"]
 
 
 def main(arguments):
