@@ -20,11 +20,24 @@ mapfile -t rtl < <(python3 -c 'import json,sys; print("\n".join(json.load(open(s
 mapfile -t bench < <(python3 -c 'import json,sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["files"]))' "$design")
 mapfile -t runs < <(python3 -c 'import json,sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' "$design")
 
-# a case folder that no run of design.json names runs alone
+# a case folder that no run of design.json names runs alone, unless the design file of another revision names it
+mapfile -t elsewhere < <(python3 -c '
+import json, os, sys
+for path in sys.argv[2:]:
+    if os.path.realpath(path) == os.path.realpath(sys.argv[1]):
+        continue
+    for run in json.load(open(path))["bench"]["plusargs"]:
+        for word in run.split():
+            if word.startswith("+test="):
+                print("\n".join(word[len("+test="):].split("+")))
+' "$design" eco/*.json)
 for folder in "$cases"/*/; do
   [ -d "$folder" ] || continue
   name=$(basename "$folder")
   named=0
+  for other in "${elsewhere[@]}"; do
+    [ "$other" = "$name" ] && named=1
+  done
   for run in "${runs[@]}"; do
     case " $run " in
       *" +test=$name "*) named=1 ;;
