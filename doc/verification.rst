@@ -41,6 +41,25 @@ Bench runs
    * - ``drop_timing``
      - a launch that falls inside a walk with dropped runs, for the header and the status, and a frame start that reuses
        the tag of a frame waiting for its launch
+   * - ``jlead``
+     - J-lead revision only: shoulders below, at and above a quarter pitch in every row, a filtered run followed by one
+       measured from the record before it, close runs before a walk's first record, shoulders that cross into the next
+       lead or beyond the lead count, the enable changed between gapless frames, and the worst case with the filter on
+
+The run ``jlead`` belongs to the J-lead revision, whose design file ``eco/jlead.json`` builds the bench on the patched
+sources in ``build/jlead/src/``. To stay at twelve runs it plays ``reset_core`` and ``protocol`` in one run, each from its
+own reset. Every other case keeps the enable low, so it expects the same beats on both revisions, and the base revision's
+``design.json`` does not run ``jlead``, which fails there by design.
+
+The case has four gapless frames: three 480 x 16 shoulder frames with the enable low, high and low again, then the worst
+case with the enable high, in which rows 0 to 2 hold 64 leads each, close at the frame end and need four fit passes. Each
+template is transferred during the frame before its use, so the enable changes while the earlier frame's rows are still
+to be walked, and those walks must keep the value of their own frame. The template pitch is 12 bins, so a quarter pitch is
+6 half bins of the run centre, and each shoulder is a narrow bar one or two empty bins after its lead. The case holds 115
+filtered runs, 40 kept exactly a quarter pitch after the last record and 78 kept 17/64 to 31/64 lead after it, which
+the duplicate rule then drops. The run measures the latency of 2,800 cycles and a fit finish of 2,510 cycles on the
+worst-case frame. On the base revision its headers, fit beats, three records and the status word differ, since the
+shoulders are dropped there as duplicates and counted.
 
 Coverage and mutants
 --------------------
