@@ -2,7 +2,9 @@ include tools/flow.mk
 include tests/ci.mk
 include tests/checks.mk
 
-BUILD := build/ltl
+# the base revision builds in build/ltl, and the J-lead revision in build/jlead (make REVISION=jlead)
+REVISION := ltl
+BUILD := build/$(REVISION)
 STAMPS := $(BUILD)/stamps
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 CONSTRAINTS := constraints/ltl_func.sdc constraints/ltl_shift.sdc constraints/ltl_common.tcl
@@ -58,8 +60,6 @@ $(STAMPS)/gds: $(STAMPS)/eco flow/gds.py FORCE
 	$(stamp)
 $(STAMPS)/final_picture: $(STAMPS)/eco flow/picture.tcl FORCE
 	$(stamp)
-$(STAMPS)/handoff: $(STAMPS)/eco flow/handoff.tcl $(CONSTRAINTS) FORCE
-	$(stamp)
 
 # synthesis
 $(BUILD)/synth.v: $(STAMPS)/synth
@@ -99,26 +99,45 @@ $(BUILD)/final.gds: $(STAMPS)/gds | $(BUILD)/final.def
 	$(call stream,$(BUILD)/final.def,$@) > $(BUILD)/gds.log 2>&1
 
 # hand-off views
+# each revision hands off the routed layout in its own build folder as it stands, and only the base revision's is built here
 HANDOFF := $(BUILD)/handoff
 HANDOFF_CORNERS := slow fast typical
-HANDOFF_VIEWS := $(addprefix $(HANDOFF)/,ltl.gds ltl.lef ltl.v $(foreach corner,$(HANDOFF_CORNERS),ltl_$(corner).spef \
-  ltl_$(corner).lib) ltl_func.sdc ltl_shift.sdc ltl_common.tcl)
+HANDOFF_MODES := func shift
+HANDOFF_VIEWS := $(addprefix $(HANDOFF)/,ltl.gds ltl.lef ltl.v ltl_pins.csv \
+  $(foreach corner,$(HANDOFF_CORNERS),ltl_$(corner).spef ltl_$(corner).lib) $(foreach mode,$(HANDOFF_MODES),ltl_$(mode).sdc))
+HANDOFF_LAYOUT := $(addprefix $(BUILD)/,final.odb final.def final.gds)
+handoff_env = HANDOFF_BUILD=$(BUILD) HANDOFF_STEP=$(1)
+# the timing views come from the extraction and timer that sign-off runs, on the routed DEF
+HANDOFF_TIMER := openroad
+timing_step = $(HANDOFF_TIMER) -exit -no_splash -threads $(THREADS) -log $(2) $(1) > /dev/null
 
 handoff: $(HANDOFF_VIEWS)
 	@status=0; for view in $^; do test -s $$view || { echo "handoff: $$view is missing or empty"; status=1; }; done; \
 	test $$status -eq 0 && echo "handoff: $(words $^) views in $(HANDOFF)"
 
-$(HANDOFF)/ltl.gds: $(STAMPS)/gds | $(BUILD)/final.gds
+# the stamp follows the layout's own bytes
+$(STAMPS)/handoff: flow/handoff.tcl $(CONSTRAINTS) flow/settings.tcl FORCE
+	@for file in $(HANDOFF_LAYOUT); do \
+	  test -s $$file || { echo "handoff: $$file is missing, so the revision has no layout"; exit 1; }; \
+	done
+	@mkdir -p $(@D)
+	@sha256sum $(HANDOFF_LAYOUT) $(filter-out FORCE,$^) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+ifeq ($(REVISION),ltl)
+$(STAMPS)/handoff: | $(BUILD)/final.def $(BUILD)/final.gds
+endif
+
+$(HANDOFF)/ltl.gds: $(STAMPS)/handoff
 	@mkdir -p $(@D)
 	cp $(BUILD)/final.gds $@
-$(HANDOFF)/ltl.lef $(HANDOFF)/ltl.v &: $(STAMPS)/handoff | $(BUILD)/final.def
-	HANDOFF_STEP=abstract $(call layout_step,flow/handoff.tcl,$(BUILD)/handoff_abstract.log)
+$(HANDOFF)/ltl.lef $(HANDOFF)/ltl.v $(HANDOFF)/ltl_pins.csv &: $(STAMPS)/handoff
+	$(call handoff_env,abstract) $(call layout_step,flow/handoff.tcl,$(BUILD)/handoff_abstract.log)
 # each corner in a session of its own
-$(HANDOFF)/ltl_%.spef $(HANDOFF)/ltl_%.lib: $(STAMPS)/handoff | $(BUILD)/final.def
-	HANDOFF_STEP=$* $(call layout_step,flow/handoff.tcl,$(BUILD)/handoff_$*.log)
-$(HANDOFF)/%: constraints/%
-	@mkdir -p $(@D)
-	cp $< $@
+$(HANDOFF)/ltl_%.spef $(HANDOFF)/ltl_%.lib: $(STAMPS)/handoff
+	$(call handoff_env,$*) $(call timing_step,flow/handoff.tcl,$(BUILD)/handoff_$*.log)
+# each mode from the parasitics of every corner
+$(HANDOFF)/ltl_%.sdc: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/ltl_$(corner).spef)
+	$(call handoff_env,$*) $(call timing_step,flow/handoff.tcl,$(BUILD)/handoff_$*.log)
 
 # floorplan and scan targets
 check-floorplan: $(BUILD)/5_3_place.odb
