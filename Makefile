@@ -11,7 +11,8 @@ CONSTRAINTS := constraints/ltl_func.sdc constraints/ltl_shift.sdc constraints/lt
 SETTINGS := flow/settings.tcl flow/stage.tcl tools/flow.mk
 
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan place cts route eco gds final handoff check-floorplan check-floorplan-fails tracker-leaves signoff \
+.PHONY: synth floorplan place cts route eco gds final handoff handoff-check handoff-check-fails handoff-timing \
+  handoff-timing-fails handoff-pins handoff-pins-fails check-floorplan check-floorplan-fails tracker-leaves signoff \
   signoff-run FORCE
 
 synth: $(BUILD)/synth.v
@@ -139,6 +140,63 @@ $(HANDOFF)/ltl_%.spef $(HANDOFF)/ltl_%.lib: $(STAMPS)/handoff
 $(HANDOFF)/ltl_%.sdc: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/ltl_$(corner).spef)
 	$(call handoff_env,$*) $(call timing_step,flow/handoff.tcl,$(BUILD)/handoff_$*.log)
 
+# hand-off timing against sign-off
+# the views are timed as sign-off times the layout, and compared with the figures of its report on the same final.def
+HANDOFF_SIGNOFF = build/signoff/$(REVISION)/report.json
+HANDOFF_CHECK := $(BUILD)/handoff_check
+HANDOFF_TOLERANCE := 0.005
+handoff_timing = python3 tests/handoff/check_timing.py --handoff $(HANDOFF) --build $(BUILD) --signoff $(HANDOFF_SIGNOFF) \
+  --tolerance $(HANDOFF_TOLERANCE)
+
+handoff-check: handoff-timing handoff-pins
+
+handoff-check-fails: handoff-timing-fails handoff-pins-fails
+
+handoff-timing: $(HANDOFF_VIEWS)
+	$(handoff_timing) --out $(HANDOFF_CHECK)/timing
+
+# a copy of the functional constraints with the pixel stream's valid given 1 ns more of input budget must fail on setup
+BAD_PORT := s_axis_tvalid
+BAD_BUDGET := 3.400000
+BAD_CHANGED := 4.400000
+
+handoff-timing-fails: $(HANDOFF_VIEWS)
+	@mkdir -p $(HANDOFF_CHECK)/bad_sdc
+	sed '/ -max .*{$(BAD_PORT)}\]$$/s/^set_input_delay $(BAD_BUDGET) /set_input_delay $(BAD_CHANGED) /' \
+	  $(HANDOFF)/ltl_func.sdc > $(HANDOFF_CHECK)/bad_sdc/ltl_func.sdc
+	@test "$$(diff $(HANDOFF)/ltl_func.sdc $(HANDOFF_CHECK)/bad_sdc/ltl_func.sdc | grep -c '^>')" -eq 1 || \
+	  { echo "the bad copy does not change exactly one budget"; exit 1; }
+	@status=0; $(handoff_timing) --modes func --sdc-dir $(HANDOFF_CHECK)/bad_sdc --out $(HANDOFF_CHECK)/timing_bad \
+	  > $(HANDOFF_CHECK)/timing_bad.txt || status=$$?; \
+	cat $(HANDOFF_CHECK)/timing_bad.txt; test $$status -eq 1
+	@grep -q '^FAIL func setup slow:' $(HANDOFF_CHECK)/timing_bad.txt && grep -q '^HANDOFF TIMING FAIL' $(HANDOFF_CHECK)/timing_bad.txt || \
+	  { echo "the changed budget did not fail as expected"; exit 1; }
+	@echo "the hand-off timing check fails on the changed budget as it should"
+
+# pin order against the integration notes
+SRAM_LEF_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
+handoff_pins = python3 tests/handoff/pin_order.py --notes doc/integration.rst --def $(BUILD)/final.def \
+  --lef-dir $(SRAM_LEF_DIR)
+
+handoff-pins: $(HANDOFF)/ltl_pins.csv
+	$(handoff_pins) --pins $<
+
+# a copy with two pixel pins swapped and one result pin on the wrong layer must fail on exactly these findings
+BAD_PINS_SWAP := s_axis_tdata[3] s_axis_tdata[4]
+BAD_PINS_LAYER := m_axis_tvalid Metal2
+BAD_PIN_FINDINGS := order_west step_west layer_east
+
+handoff-pins-fails: $(HANDOFF)/ltl_pins.csv
+	@mkdir -p $(HANDOFF_CHECK)
+	python3 tests/handoff/break_pins.py --pins $< --swap $(foreach port,$(BAD_PINS_SWAP),'$(port)') \
+	  --layer $(BAD_PINS_LAYER) --output $(HANDOFF_CHECK)/pins_bad.csv
+	@status=0; $(handoff_pins) --pins $(HANDOFF_CHECK)/pins_bad.csv > $(HANDOFF_CHECK)/pins_bad.txt || status=$$?; \
+	cat $(HANDOFF_CHECK)/pins_bad.txt; test $$status -eq 1
+	@test "$$(grep '^FAIL' $(HANDOFF_CHECK)/pins_bad.txt | cut -d: -f1 | sort | xargs)" = \
+	  "$$(printf 'FAIL %s\n' $(BAD_PIN_FINDINGS) | sort | xargs)" || \
+	  { echo "the broken pin order did not fail as expected"; exit 1; }
+	@echo "the pin order check fails on the broken copy as it should"
+
 # floorplan and scan targets
 check-floorplan: $(BUILD)/5_3_place.odb
 	python3 flow/check_floorplan.py --start $(BUILD)/3_scan.def --placed $(BUILD)/5_3_place.def --chains $(BUILD)/chains.txt
@@ -171,7 +229,8 @@ tracker-leaves: $(BUILD)/6_cts.odb
 # every step runs whatever failed before it, and the summary at the end lists each one
 SIGNOFF_OUT := build/signoff/ltl
 SIGNOFF_ARGS :=
-SIGNOFF_STEPS := final handoff check-floorplan check-floorplan-fails tracker-leaves scan-shift-final four-state-final signoff-run
+SIGNOFF_STEPS := final handoff check-floorplan check-floorplan-fails tracker-leaves scan-shift-final four-state-final signoff-run \
+  handoff-check handoff-check-fails
 # the steps after the layout take it as it is, so that a stage that failed is not run again for each of them
 SIGNOFF_KEEP := $(addprefix -o $(BUILD)/,5_3_place.odb 6_cts.odb final.def final.gds power_sources.toml)
 
