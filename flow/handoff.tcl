@@ -56,8 +56,8 @@ if {$step eq "abstract"} {
 }
 
 # timing views
-# these sessions read the routed DEF with the kit's LEF, as sign-off does, so that the parasitics and the resolved port
-# budgets are the ones that it times
+# these sessions read the routed DEF with the kit's LEF, as sign-off does, so the parasitics and the resolved port budgets
+# are the ones that it times
 proc read_layout {} {
   global tech_lef cell_lef macro_lefs results
   read_lef $tech_lef
@@ -129,9 +129,9 @@ if {$step in $corners} {
 }
 
 # constraints of one mode
-# the port budgets count from the mean clock arrival at the registers, which the constraints find on the routed tree;
-# with every corner loaded, each clock's reference register is the one nearest that mean at all of them, so that one file
-# serves every corner
+# the port budgets count from the mean clock arrival at the registers, which the constraints find on the routed tree
+# with every corner loaded, each clock's reference register is the one nearest that mean at all of them, so one file serves
+# every corner
 if {$step in [dict keys $sdc_modes]} {
   define_corners {*}$corners
   foreach corner $corners {
