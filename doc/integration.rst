@@ -2,13 +2,15 @@ Integration notes
 =================
 
 Arenaria-LTL is delivered as one hard block, ``ltl``, with its GDS, LEF, Liberty views at the slow, typical and fast corners,
-the routed netlist, SPEF and the constraints of both modes. ``make handoff`` rebuilds all of them from this repository.
+the routed netlist, SPEF, the constraints of both modes and its pin order. ``make handoff`` writes all of them from the routed
+layout, as described under `Hand-off views`_.
 
 Placement and pins
 ------------------
 
-The block is 2,738.88 um wide and 1,611.54 um tall. Its pins lie on the die edge at a 2.52 um pitch, in the order below, each
-group centred on the given point.
+The block is 2,738.88 um wide and 1,611.54 um tall. Its pins lie on the die edge in the order below, each group centred on the
+given point. The north pins sit on the Metal2 tracks, which are 0.48 um apart, so their steps are 2.40 or 2.88 um and 2.52 um on
+average.
 
 .. list-table::
    :header-rows: 1
@@ -16,23 +18,27 @@ group centred on the given point.
    * - Edge
      - Layer
      - Centre
+     - Step
      - Order (first to last, west to east or south to north)
    * - west
      - Metal3
      - mid-height
+     - 2.52 um
      - ``s_axis_tvalid``, ``s_axis_tuser``, ``s_axis_tlast``, ``s_axis_tdata[0]`` to ``[15]``
    * - east
      - Metal3
      - mid-height
+     - 2.52 um
      - ``m_axis_tvalid``, ``m_axis_tlast``, ``m_axis_tdata[0]`` to ``[63]``
    * - north
      - Metal2
      - channel between ``u_line1`` and ``u_profile0``
+     - 2.40 or 2.88 um
      - ``scan_in[0]`` to ``[7]``, ``scan_en``, ``scan_mode``, ``ring_rst_n``, ``ring_clk``, ``ring_si``, ``ring_shift``,
        ``ring_capture``, ``ring_update``, ``ring_so``, ``clk``, ``rst_n``, ``scan_out[0]`` to ``[7]``
 
-The exact coordinates are in the LEF. The pixel source should abut the west edge, since the input budget is 3.4 ns of the
-8.51 ns period. The result receiver may stand farther away, with 4.3 ns of output budget.
+The exact coordinates are in the LEF and in the pin order file. The pixel source should abut the west edge, since the input
+budget is 3.4 ns of the 8.51 ns period. The result receiver may stand farther away, with 4.3 ns of output budget.
 
 Clocks and resets
 -----------------
@@ -62,3 +68,130 @@ Fill and density
 The rows carry filler cells without decoupling capacitance, and the block has no metal fill. The kit's density rules were not
 checked on the block, so the chip's metal fill must cover its area, TopMetal1 included, and the density check belongs to the
 chip. The kit's extra rules, latch-up included, passed on the layout of the frozen RTL (``runs/s04-signoff.rst``).
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views of one revision from its routed layout into the ``handoff`` folder of its build folder,
+``build/ltl/handoff`` for the base revision and ``build/jlead/handoff`` for the J-lead revision (``make handoff
+REVISION=jlead``). It takes the layout as it stands, and only the base revision's layout is built first where it is missing or
+out of date.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Content
+     - Written from
+   * - ``ltl.gds``
+     - layout merged with the cells and memories
+     - the routed GDS, copied
+   * - ``ltl.lef``
+     - abstract, with every layer that the block uses blocked whole
+     - the routed database
+   * - ``ltl.v``
+     - routed netlist without fill cells
+     - the routed database
+   * - ``ltl_pins.csv``
+     - pin order
+     - the routed database
+   * - ``ltl_slow.spef``, ``ltl_typical.spef``, ``ltl_fast.spef``
+     - parasitics, with capacitance scaled by 1.12, 1 and 0.88
+     - the routed DEF, extracted with the kit's rules as sign-off extracts it
+   * - ``ltl_slow.lib``, ``ltl_typical.lib``, ``ltl_fast.lib``
+     - timing view of the block
+     - the routed DEF with that corner's parasitics and the functional constraints without the port drivers
+   * - ``ltl_func.sdc``, ``ltl_shift.sdc``
+     - constraints of each mode
+     - the routed DEF with the parasitics of all three corners
+
+Constraints
+~~~~~~~~~~~
+
+The constraints in ``constraints/`` take each port budget from the mean clock arrival at the registers, which a helper of the
+sign-off command finds on the routed tree, so they read only where that helper is installed. The hand-off SDC is the timer's own
+account of them once it has read them on the routed layout with propagated clocks, and it reads in any timer with the netlist,
+the SPEF and the kit's Liberty. Each port budget counts from the clock pin of one register (``-reference_pin``), the one whose
+arrival is nearest the mean at all three corners, so that one file serves every corner. Exceptions that name cells by pattern
+are written out cell by cell. The file states its units (ns, pF) and on-chip variation analysis, which the 5% early and late
+derates need. It carries no comments, so the reason for each exception is found in ``constraints/``. Sign-off times recovery,
+removal and clock-gating checks beside setup and hold, and a timer that reads the SDC should do the same.
+
+``make handoff-check`` times the views in OpenSTA, in one session for each mode and corner as sign-off times the layout, and
+compares them with the sign-off report of the same layout (``build/signoff/ltl/report.json``, matched by the SHA-256 of
+``final.def``). It fails when a figure lies more than 5 ps from sign-off's, when a net that drives a load has no parasitics, or
+when there is no report of that layout. These figures are from layout r15 and sign-off run s08 (``runs/h01-handoff.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Worst slack
+     - Views (ns)
+     - Sign-off s08 (ns)
+   * - func
+     - setup, slow corner
+     - +0.7658
+     - +0.7658
+   * - func
+     - setup at an output port, slow corner
+     - +1.8532
+     - +1.8548
+   * - func
+     - hold, fast corner
+     - +0.0658
+     - +0.0658
+   * - func
+     - hold at an output port, fast corner
+     - +0.2548
+     - +0.2562
+   * - shift
+     - setup, slow corner
+     - +2.6344
+     - +2.6344
+   * - shift
+     - setup at an output port, slow corner
+     - +19.4477
+     - +19.4480
+   * - shift
+     - hold, fast corner
+     - +0.0658
+     - +0.0658
+   * - shift
+     - hold at an output port, fast corner
+     - +0.2548
+     - +0.2562
+
+The output ports differ by up to 1.6 ps because sign-off picks the reference register at each corner alone. The layout step's
+own summary of the same layout reads +1.074 ns of setup and +0.038 ns of hold in the functional mode, because it times one
+nominal extraction at both corners and keeps a wider hold margin at the memories. The check prints those figures beside its
+own and does not compare them. ``make handoff-check-fails`` gives the pixel stream's ``s_axis_tvalid`` 4.4 ns of input budget
+in place of 3.4 ns in a copy of ``ltl_func.sdc``, and the check then fails on the functional setup (+0.034 ns, 731 ps from
+sign-off's).
+
+Pin order file
+~~~~~~~~~~~~~~
+
+``ltl_pins.csv`` holds one line for each signal pin, sorted by edge and order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Column
+     - Content
+   * - ``port``
+     - port name, with the bit in brackets
+   * - ``edge``
+     - ``west``, ``north``, ``east`` or ``south``, the die edge that the pin shape touches
+   * - ``layer``
+     - routing layer of the pin shape
+   * - ``x_um``, ``y_um``
+     - centre of the pin shape in the layout's coordinates, in which the die spans 0 to 2,738.88 um in x and 1.26 to
+       1,612.80 um in y
+   * - ``order``
+     - position along the edge, counted from 1 at the south end of the west and east edges and at the west end of the north
+       and south edges
+
+``make handoff-check`` also checks the file against the table under `Placement and pins`_, group by group (edge, layer, order,
+steps and centre), and the die against the outline given there. ``make handoff-check-fails`` shows it failing on a copy with
+two pixel pins swapped and one result pin on Metal2.

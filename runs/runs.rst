@@ -248,3 +248,13 @@ the macros (0.992 mm2). A record of each run that decided something is in the fi
      - 0
      - 1.413
      - ``s04-signoff.rst``
+   * - h01
+     - e976719
+     - hand-off views of r15 timed against the report of s08, pin order checked
+     - +0.766
+     - 0
+     - +0.066
+     - 
+     - 
+     - 1.413
+     - ``h01-handoff.rst``

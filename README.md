@@ -73,8 +73,10 @@ equivalence tools that the flow calls, their versions and the step each runs are
   constraint, supply and macro checks, checks the floorplan and scan targets, proves the placed netlist equal to the RTL and runs
   the early sign-off. It ends with a line `N passed, M failed`.
 - `make final` builds the routed database and GDS in `build/ltl/`, `make handoff` the hand-off views in
-  `build/ltl/handoff/`, and `make signoff` rebuilds everything from a clean build and runs the sign-off command and the
-  project's own checks (scan shift through every chain, four-state reset check, floorplan and clock-leaf checks).
+  `build/ltl/handoff/` (`make handoff REVISION=jlead` those of the J-lead revision in `build/jlead/handoff/`), and `make
+  signoff` rebuilds everything from a clean build and runs the sign-off command and the project's own checks (scan shift
+  through every chain, four-state reset check, floorplan and clock-leaf checks, hand-off timing against sign-off and the pin
+  order against the integration notes).
 - `bash tests/run_bench.sh` runs the testbench in Verilator, and `python3 tests/gen_cases.py` writes the cases from the model.
 
 `build/` may be a link to a folder elsewhere. Documents are in `doc/`: the specification with its floorplan and clocking
