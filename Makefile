@@ -16,8 +16,9 @@ CONSTRAINTS := constraints/ltl_func.sdc constraints/ltl_shift.sdc constraints/lt
 SETTINGS := flow/settings.tcl flow/stage.tcl tools/flow.mk
 
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan place cts route eco gds final final-ltl final-jlead handoff check-floorplan check-floorplan-fails tracker-leaves signoff \
-  signoff-run base-sums base-sums-fails FORCE
+.PHONY: synth floorplan place cts route eco gds final final-ltl final-jlead handoff handoff-check handoff-check-fails \
+  handoff-timing handoff-timing-fails handoff-pins handoff-pins-fails check-floorplan check-floorplan-fails tracker-leaves \
+  signoff signoff-run base-sums base-sums-fails FORCE
 
 synth: $(BASE)/synth.v
 floorplan: $(BASE)/2_floorplan.odb
@@ -67,8 +68,6 @@ $(STAMPS)/eco: $(STAMPS)/route flow/eco.tcl FORCE
 $(STAMPS)/gds: $(STAMPS)/eco flow/gds.py FORCE
 	$(stamp)
 $(STAMPS)/final_picture: $(STAMPS)/eco flow/picture.tcl FORCE
-	$(stamp)
-$(STAMPS)/handoff: $(STAMPS)/eco flow/handoff.tcl $(CONSTRAINTS) FORCE
 	$(stamp)
 
 # synthesis
@@ -148,26 +147,102 @@ $(JLEAD)/final.png: $(JLEAD_STAMPS)/final_picture | $(JLEAD)/final.def
 	PICTURE_DEF=$(JLEAD)/final.def PICTURE=$@ PICTURE_WIRES=1 $(call draw,$(JLEAD)/final_picture.log)
 
 # hand-off views
+# each revision hands off the routed layout of its own build folder
 HANDOFF := $(BUILD)/handoff
 HANDOFF_CORNERS := slow fast typical
-HANDOFF_VIEWS := $(addprefix $(HANDOFF)/,ltl.gds ltl.lef ltl.v $(foreach corner,$(HANDOFF_CORNERS),ltl_$(corner).spef \
-  ltl_$(corner).lib) ltl_func.sdc ltl_shift.sdc ltl_common.tcl)
+HANDOFF_MODES := func shift
+HANDOFF_VIEWS := $(addprefix $(HANDOFF)/,ltl.gds ltl.lef ltl.v ltl_pins.csv \
+  $(foreach corner,$(HANDOFF_CORNERS),ltl_$(corner).spef ltl_$(corner).lib) $(foreach mode,$(HANDOFF_MODES),ltl_$(mode).sdc))
+HANDOFF_LAYOUT := $(addprefix $(BUILD)/,final.odb final.def final.gds)
+handoff_env = HANDOFF_BUILD=$(BUILD) HANDOFF_STEP=$(1)
+# the timing views come from the extraction and timer that sign-off runs, on the routed DEF
+HANDOFF_TIMER := openroad
+timing_step = $(HANDOFF_TIMER) -exit -no_splash -threads $(THREADS) -log $(2) $(1) > /dev/null
 
 handoff: $(HANDOFF_VIEWS)
 	@status=0; for view in $^; do test -s $$view || { echo "handoff: $$view is missing or empty"; status=1; }; done; \
 	test $$status -eq 0 && echo "handoff: $(words $^) views in $(HANDOFF)"
 
-$(HANDOFF)/ltl.gds: $(STAMPS)/gds | $(BUILD)/final.gds
+# the stamp follows the layout's own bytes
+HANDOFF_STAMP := $(BUILD)/stamps/handoff
+
+$(HANDOFF_STAMP): flow/handoff.tcl $(CONSTRAINTS) flow/settings.tcl FORCE
+	@for file in $(HANDOFF_LAYOUT); do \
+	  test -s $$file || { echo "handoff: $$file is missing, so the revision has no layout"; exit 1; }; \
+	done
+	@mkdir -p $(@D)
+	@sha256sum $(HANDOFF_LAYOUT) $(filter-out FORCE,$^) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+$(HANDOFF_STAMP): | $(BUILD)/final.def $(BUILD)/final.gds
+
+$(HANDOFF)/ltl.gds: $(HANDOFF_STAMP)
 	@mkdir -p $(@D)
 	cp $(BUILD)/final.gds $@
-$(HANDOFF)/ltl.lef $(HANDOFF)/ltl.v &: $(STAMPS)/handoff | $(BUILD)/final.def
-	HANDOFF_STEP=abstract $(call layout_step,flow/handoff.tcl,$(BUILD)/handoff_abstract.log)
+$(HANDOFF)/ltl.lef $(HANDOFF)/ltl.v $(HANDOFF)/ltl_pins.csv &: $(HANDOFF_STAMP)
+	$(call handoff_env,abstract) $(call layout_step,flow/handoff.tcl,$(BUILD)/handoff_abstract.log)
 # each corner in a session of its own
-$(HANDOFF)/ltl_%.spef $(HANDOFF)/ltl_%.lib: $(STAMPS)/handoff | $(BUILD)/final.def
-	HANDOFF_STEP=$* $(call layout_step,flow/handoff.tcl,$(BUILD)/handoff_$*.log)
-$(HANDOFF)/%: constraints/%
-	@mkdir -p $(@D)
-	cp $< $@
+$(HANDOFF)/ltl_%.spef $(HANDOFF)/ltl_%.lib: $(HANDOFF_STAMP)
+	$(call handoff_env,$*) $(call timing_step,flow/handoff.tcl,$(BUILD)/handoff_$*.log)
+# each mode from the parasitics of every corner
+$(HANDOFF)/ltl_%.sdc: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/ltl_$(corner).spef)
+	$(call handoff_env,$*) $(call timing_step,flow/handoff.tcl,$(BUILD)/handoff_$*.log)
+
+# hand-off timing against sign-off
+# the views are timed as sign-off times the layout, and compared with the figures of its report on the same final.def
+HANDOFF_SIGNOFF = build/signoff/$(REVISION)/report.json
+HANDOFF_CHECK := $(BUILD)/handoff_check
+HANDOFF_TOLERANCE := 0.005
+handoff_timing = python3 tests/handoff/check_timing.py --handoff $(HANDOFF) --build $(BUILD) --signoff $(HANDOFF_SIGNOFF) \
+  --tolerance $(HANDOFF_TOLERANCE)
+
+handoff-check: handoff-timing handoff-pins
+
+handoff-check-fails: handoff-timing-fails handoff-pins-fails
+
+handoff-timing: $(HANDOFF_VIEWS)
+	$(handoff_timing) --out $(HANDOFF_CHECK)/timing
+
+# a copy of the functional constraints with the pixel stream's valid given 1 ns more of input budget must fail on setup
+BAD_PORT := s_axis_tvalid
+BAD_BUDGET := 3.400000
+BAD_CHANGED := 4.400000
+
+handoff-timing-fails: $(HANDOFF_VIEWS)
+	@mkdir -p $(HANDOFF_CHECK)/bad_sdc
+	sed '/ -max .*{$(BAD_PORT)}\]$$/s/^set_input_delay $(BAD_BUDGET) /set_input_delay $(BAD_CHANGED) /' \
+	  $(HANDOFF)/ltl_func.sdc > $(HANDOFF_CHECK)/bad_sdc/ltl_func.sdc
+	@test "$$(diff $(HANDOFF)/ltl_func.sdc $(HANDOFF_CHECK)/bad_sdc/ltl_func.sdc | grep -c '^>')" -eq 1 || \
+	  { echo "the bad copy does not change exactly one budget"; exit 1; }
+	@status=0; $(handoff_timing) --modes func --sdc-dir $(HANDOFF_CHECK)/bad_sdc --out $(HANDOFF_CHECK)/timing_bad \
+	  > $(HANDOFF_CHECK)/timing_bad.txt || status=$$?; \
+	cat $(HANDOFF_CHECK)/timing_bad.txt; test $$status -eq 1
+	@grep -q '^FAIL func setup slow:' $(HANDOFF_CHECK)/timing_bad.txt && grep -q '^HANDOFF TIMING FAIL' $(HANDOFF_CHECK)/timing_bad.txt || \
+	  { echo "the changed budget did not fail as expected"; exit 1; }
+	@echo "the hand-off timing check fails on the changed budget as it should"
+
+# pin order against the integration notes
+SRAM_LEF_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
+handoff_pins = python3 tests/handoff/pin_order.py --notes doc/integration.rst --def $(BUILD)/final.def \
+  --lef-dir $(SRAM_LEF_DIR)
+
+handoff-pins: $(HANDOFF)/ltl_pins.csv
+	$(handoff_pins) --pins $<
+
+# a copy with two pixel pins swapped and one result pin on the wrong layer must fail on exactly these findings
+BAD_PINS_SWAP := s_axis_tdata[3] s_axis_tdata[4]
+BAD_PINS_LAYER := m_axis_tvalid Metal2
+BAD_PIN_FINDINGS := order_west step_west layer_east
+
+handoff-pins-fails: $(HANDOFF)/ltl_pins.csv
+	@mkdir -p $(HANDOFF_CHECK)
+	python3 tests/handoff/break_pins.py --pins $< --swap $(foreach port,$(BAD_PINS_SWAP),'$(port)') \
+	  --layer $(BAD_PINS_LAYER) --output $(HANDOFF_CHECK)/pins_bad.csv
+	@status=0; $(handoff_pins) --pins $(HANDOFF_CHECK)/pins_bad.csv > $(HANDOFF_CHECK)/pins_bad.txt || status=$$?; \
+	cat $(HANDOFF_CHECK)/pins_bad.txt; test $$status -eq 1
+	@test "$$(grep '^FAIL' $(HANDOFF_CHECK)/pins_bad.txt | cut -d: -f1 | sort | xargs)" = \
+	  "$$(printf 'FAIL %s\n' $(BAD_PIN_FINDINGS) | sort | xargs)" || \
+	  { echo "the broken pin order did not fail as expected"; exit 1; }
+	@echo "the pin order check fails on the broken copy as it should"
 
 # floorplan and scan targets
 # the J-lead layout is held to the targets with the base revision's start, since its floorplan is the base's
@@ -231,7 +306,7 @@ SIGNOFF_CONFIG_jlead := signoff/ltl_eco.toml
 SIGNOFF_OUT := build/signoff/$(REVISION)
 SIGNOFF_ARGS :=
 SIGNOFF_STEPS := final base-sums base-sums-fails handoff check-floorplan check-floorplan-fails tracker-leaves \
-  scan-shift-final four-state-final signoff-run
+  scan-shift-final four-state-final signoff-run handoff-check handoff-check-fails
 # the steps after the layout take it as it is, so that a stage that failed is not run again for each of them
 SIGNOFF_KEEP := $(addprefix -o $(BASE)/,5_3_place.odb 6_cts.odb final.def final.gds power_sources.toml) \
   $(if $(filter jlead,$(REVISION)),$(addprefix -o $(JLEAD)/,synth.v final.def chains.txt final.gds final.png))
