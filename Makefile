@@ -247,14 +247,16 @@ handoff-pins-fails: $(HANDOFF)/ltl_pins.csv
 # floorplan and scan targets
 # the J-lead layout is held to the targets with the base revision's start, since its floorplan is the base's
 FLOORPLAN_START := $(BASE)/3_scan.def
-FLOORPLAN_PLACED_ltl := $(BASE)/5_3_place
-FLOORPLAN_PLACED_jlead := $(JLEAD)/final
+FLOORPLAN_PLACED_ltl := $(BASE)/5_3_place.def
+FLOORPLAN_PLACED_jlead := $(JLEAD)/final.def
+FLOORPLAN_LAYOUT_ltl := $(BASE)/5_3_place.odb
+FLOORPLAN_LAYOUT_jlead := $(JLEAD)/final.def
 # the change's sixteen flops join their nearest chains, which may part the chains' lengths by as many
 FLOORPLAN_ADDED_ltl := 0
 FLOORPLAN_ADDED_jlead := 16
 
-check-floorplan: $(FLOORPLAN_PLACED_$(REVISION)).def
-	python3 flow/check_floorplan.py --start $(FLOORPLAN_START) --placed $< --chains $(BUILD)/chains.txt \
+check-floorplan: $(FLOORPLAN_LAYOUT_$(REVISION))
+	python3 flow/check_floorplan.py --start $(FLOORPLAN_START) --placed $(FLOORPLAN_PLACED_$(REVISION)) --chains $(BUILD)/chains.txt \
 	  --added $(FLOORPLAN_ADDED_$(REVISION))
 
 # the bad case must fail on exactly these findings, not on a crash

@@ -37,6 +37,8 @@ step floorplan make check-floorplan
 step floorplan_bad make check-floorplan-fails
 step equivalence make equivalence
 step early signoff_run build/ci/signoff-early --early build/ltl/5_1_global_place.def
+step jlead_sources make REVISION=jlead build/jlead/src/tb/ltl_tb.sv
+step jlead_function signoff run signoff/ltl_eco.toml -j "$cores" --out build/ci/signoff-jlead --only design,bench
 
 echo "total $((SECONDS - begin)) s"
 echo "$passed passed, $failed failed"
