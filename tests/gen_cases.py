@@ -3,6 +3,7 @@ import math
 import os
 import shutil
 import sys
+import textwrap
 from dataclasses import replace
 
 import numpy as np
@@ -1178,6 +1179,71 @@ def close_runs(frame):
     return counts
 
 
+# edge cases of the filter, each on a template of its own
+# the last bin of a row lies on the line's first two pixels and takes only half of its bar's gradient, so the
+# thresholds of the 2048-pixel frame are lowered to keep it above the high one
+
+FILTER_WIDTH = 2048
+FILTER_PITCH_BINS = 17
+FILTER_HIGH = 950
+FILTER_LOW = 850
+GUARD_WIDTH = 1072
+GUARD_HEIGHT = 8
+GUARD_PITCH_BINS = 4
+
+
+def filter_row(row, origin_x, count, k0, a):
+    top, bottom, low, high = JLEAD_BANDS[row]
+    # the line's last pair is left out, so that no run depends on the last-pair timing
+    return Row(x_min=0, x_max=origin_x - 2, lead_count=count, y_min=low, y_max=high, k0=k0, cos=-ONE, sin=0,
+               origin_x=origin_x, origin_y=bottom, a=a, h=round((bottom - 8) / 2))
+
+
+def filter_template():
+    origin_x = FILTER_WIDTH - 2
+    rows = [filter_row(0, origin_x, 64, 0, 64), filter_row(1, origin_x, 64, 0, 0),
+            filter_row(2, origin_x, 64, 126, 200), filter_row(3, origin_x, 64, 0, 80)]
+    config = template(FILTER_WIDTH, 16, rows, pitch_bins=FILTER_PITCH_BINS, high=FILTER_HIGH, low=FILTER_LOW)
+    return replace(config, control=model.JLEAD_FILTER)
+
+
+def filter_image(rng):
+    origin_x = FILTER_WIDTH - 2
+    bars = [(0, b, b) for b in range(1, 1024, 2)] + [(3, b, b) for b in range(2, 1023, 2)]
+    bars += [(1, 8, 9), (1, 12, 13), (2, 20, 21), (2, 24, 24), (2, 30, 31)]
+    leads = [jlead_feature(origin_x, row, first, last) for row, first, last in bars]
+    return render(FILTER_WIDTH, 16, leads, rng)
+
+
+def guard_template():
+    origin_x = GUARD_WIDTH - 2
+    rows = [Row(), Row(), Row(), filter_row(3, origin_x, 4, 0, 160)]
+    config = template(GUARD_WIDTH, GUARD_HEIGHT, rows, pitch_bins=GUARD_PITCH_BINS)
+    return replace(config, control=model.JLEAD_FILTER)
+
+
+def guard_image(rng):
+    leads = [jlead_feature(GUARD_WIDTH - 2, 3, first, first + 1) for first in (8, 12, 16, 20, 276, 532)]
+    return render(GUARD_WIDTH, GUARD_HEIGHT, leads, rng)
+
+
+def run_clock(run):
+    """the walk's read of this word ends the run; 512 stands for the walk's end"""
+    return (run.last + 1) // 2
+
+
+def outcomes(walk):
+    return [(run.first, run.last, run.position, run.lead, run.outcome) for run in walk.runs]
+
+
+def shortened(frame, head, tail):
+    walks = []
+    for walk in frame.row_walks:
+        runs = walk.runs if len(walk.runs) <= head + tail else walk.runs[:head] + walk.runs[-tail:]
+        walks.append(replace(walk, runs=runs))
+    return model.walk_table(replace(frame, row_walks=walks))
+
+
 def write_jlead():
     builder = Builder("jlead", 24)
     builder.revision = model.JLEAD
@@ -1185,6 +1251,8 @@ def write_jlead():
     high = shoulder_template(model.JLEAD_FILTER)
     worst, displacement = four_pass_pattern(jlead_worst_template, jlead_worst_image, 9, revision=model.JLEAD,
                                             moves=(2, -2, 4, -4))
+    filtering = filter_template()
+    guarded = guard_template()
     builder.note("J-lead edge filter, played on the J-lead revision. The template pitch is 12 bins (pitch inverse")
     builder.note("10,923), so one half bin of centre2 is 2.67/64 lead and a quarter pitch is 6 half bins. Every row")
     builder.note("runs with cos = -1. The first line of its window and the line above it cross only its own bars, and")
@@ -1198,30 +1266,36 @@ def write_jlead():
     builder.note("where row 0's last record was, and row 2 starts with a stray edge at k = -1 that is dropped by the")
     builder.note("range rule 13/64 before its first lead, which is moved 4 bins back.")
     builder.note("")
-    builder.note("Four gapless frames, each template transferred during the frame before its use, so that every")
+    builder.note("Six gapless frames, each template transferred during the frame before its use, so that every")
     builder.note("transfer commits while the frame before is still arriving and before its rows 0 to 2 are walked:")
     builder.note("frame 0 is a 480 x 16 shoulder frame with the enable low, frame 1 the same with it high, frame 2")
     builder.note("the same with it low again, and frame 3 the worst case with it high: rows 0 to 2 hold 64 leads")
     builder.note("each and close at the frame end, five leads in six have shoulders, and displaced leads make the")
     builder.note(f"fit run four passes (outlier threshold {worst.outlier}, pixels by row and lead {displacement}).")
+    builder.note("Frames 4 and 5, with the enable high, hold edge cases of the filter's arithmetic and of its check")
+    builder.note("stage, described below.")
 
     builder.cycle = builder.stage(low, 600)
     starts = []
     for config, image in ((low, shoulder_image(builder.rng)), (high, shoulder_image(builder.rng)),
-                          (low, shoulder_image(builder.rng)), (worst, jlead_worst_image(displacement, 9))):
+                          (low, shoulder_image(builder.rng)), (worst, jlead_worst_image(displacement, 9)),
+                          (filtering, filter_image(builder.rng)), (guarded, guard_image(builder.rng))):
         first, last = builder.next_frame(config, image, gapless=True)
         starts.append((first, last, builder.last_transfer))
+    shoulder_end = starts[3][1]
+    builder.control(shoulder_end + model.LAUNCH_DELAY + 400, 3)
     builder.control(builder.last_end + model.LAUNCH_DELAY + 400, 3)
-    builder.note("A status capture after the last packet checks the dropped-run count, which leaves out the")
-    builder.note("filtered runs.")
+    builder.note("A status capture after the packet of frame 3 checks the dropped-run count of the shoulder frames,")
+    builder.note("which leaves out the filtered runs. A second one after the last packet finds the count saturated,")
+    builder.note("so the headers of frames 4 and 5 check their own counts.")
 
     result = model.run(builder.case(), model.JLEAD)
     frames = result.frames
-    assert len(frames) == 4 and all(not frame.causes and frame.full for frame in frames), \
+    assert len(frames) == 6 and all(not frame.causes and frame.full for frame in frames), \
         [frame.causes for frame in frames]
     assert all(later[0] == earlier[1] + 1 for earlier, later in zip(starts, starts[1:])), starts
     builder.note("")
-    for index in range(1, 4):
+    for index in range(1, 6):
         transfer = starts[index][2]
         commit = transfer + model.TRANSFER_EFFECT
         previous = frames[index - 1]
@@ -1232,17 +1306,21 @@ def write_jlead():
                      f"later, at {', '.join(str(start) for start in later)}.")
     for frame in frames:
         filtered = sum(run.outcome == "filtered" for walk in frame.row_walks for run in walk.runs)
-        assert (filtered > 0) == frame.config.jlead_filter(), (frame.number, filtered)
+        assert (filtered > 0) == (frame.config.jlead_filter() and frame.config != guarded), (frame.number, filtered)
     worst_frame = frames[3]
     assert worst_frame.fit.passes == 4 and len(worst_frame.records) == 192, worst_frame.fit
     assert 0 < worst_frame.fit.stop - worst_frame.end < model.LAUNCH_DELAY
+    shoulder_drops = sum(frame.dropped_runs for frame in frames[:4])
+    assert [(value >> 24) & 0xFF for value in result.status] == [shoulder_drops, 255], result.status
+    for frame in frames[4:]:
+        assert (frame.header >> 28) & 0x3FF == frame.dropped_runs < 1023, frame.dropped_runs
 
     builder.note("")
-    builder.note("Runs within half a pitch of the row's last record, in the frames with the enable high:")
+    builder.note("Runs within half a pitch of the row's last record, in the shoulder frames with the enable high:")
     builder.note("")
     builder.note("frame  row  filtered  kept at 16  kept at 17 to 31")
     totals = [0, 0, 0]
-    for frame in frames:
+    for frame in frames[:4]:
         if not frame.config.jlead_filter():
             continue
         for row, values in sorted(close_runs(frame).items()):
@@ -1251,18 +1329,99 @@ def write_jlead():
             builder.note(f"{frame.number:5d}  {row:3d}  {values[0]:8d}  {values[1]:10d}  {values[2]:16d}")
     builder.note(f"total       {totals[0]:8d}  {totals[1]:10d}  {totals[2]:16d}")
 
+    # floor tolerance, full-rate walks and the index guard
+    walks = {walk.row: walk for walk in frames[4].row_walks}
+    assert filtering.pitch == 272 and filtering.pitch_inverse == 7710
+    floor_pair = outcomes(walks[1])
+    assert floor_pair == [(8, 9, 63, 0, "record"), (12, 13, 79, 1, "record")], floor_pair
+    assert 4 * 4 < FILTER_PITCH_BINS and walks[1].runs[1].distance == model.QUARTER_PITCH
+    past_last = outcomes(walks[2])
+    assert [(run[3], run[4]) for run in past_last] == [(63, "record"), (64, "filtered"), (64, "range")], past_last
+    assert filtering.leads(2) == 64 and walks[2].runs[2].distance >= model.QUARTER_PITCH
+    full_rate = {}
+    for row in (0, 3):
+        runs = walks[row].runs
+        clocks = [run_clock(run) for run in runs]
+        assert all(run.first == run.last for run in runs)
+        assert all(later == earlier + 1 for earlier, later in zip(clocks, clocks[1:])), clocks
+        pairs = sum(1 for earlier, later in zip(runs, runs[1:])
+                    if (earlier.outcome == "filtered") != (later.outcome == "filtered"))
+        counts = {kind: sum(run.outcome == kind for run in runs) for kind in ("record", "filtered", "duplicate")}
+        assert sum(counts.values()) == len(runs) and pairs > 100, (counts, pairs)
+        full_rate[row] = (len(runs), clocks[0], clocks[-1], counts, pairs)
+    assert [run_clock(run) for run in walks[0].runs[-2:]] == [511, 512]
+    assert [run.outcome for run in walks[0].runs[-2:]] == ["filtered", "duplicate"]
+    assert run_clock(walks[3].runs[-1]) == 511 and walks[3].runs[-1].outcome == "filtered"
+    edge_peak = walks[0].runs[-1].peak
+    assert FILTER_HIGH <= edge_peak < 2 * FILTER_HIGH
+
+    guard_walk = frames[5].row_walks[0]
+    guard_runs = outcomes(guard_walk)
+    assert [(run[3], run[4]) for run in guard_runs] == [(0, "record"), (1, "record"), (2, "record"), (3, "record"),
+                                                      (67, "range"), (131, "range")], guard_runs
+    last_position = guard_walk.runs[3].position
+    short = (guard_walk.runs[4].position - last_position) % (1 << 12)
+    wrapped = ((guard_walk.runs[5].position & ((1 << 13) - 1)) - last_position) % (1 << 13)
+    assert short < model.QUARTER_PITCH and wrapped < model.QUARTER_PITCH
+    assert frames[5].dropped_runs == 2
+
+    p_record, p_close, p_far = (run[2] for run in past_last)
+    rows_count, rows_first, _, rows_kinds, rows_pairs = full_rate[0]
+    even_count, even_first, even_last, even_kinds, even_pairs = full_rate[3]
+    paragraphs = [
+        f"Frame 4 is {FILTER_WIDTH} x 16 on a template of pitch {FILTER_PITCH_BINS} bins ({filtering.pitch}, pitch "
+        f"inverse {filtering.pitch_inverse:,}), so one half bin of centre2 is 1.88/64 lead and a quarter pitch is 4.25 "
+        f"bins. Its thresholds are {FILTER_HIGH} and {FILTER_LOW}, because the last bin of a row lies on the line's "
+        f"first two pixels, where the gradient is half as large (peak {edge_peak}).",
+        f"Row 0 has a one-bin bar on every odd bin, so the reads of words {rows_first} to 511 each end one run and the "
+        f"walk's end closes one more ({rows_count} runs: {rows_kinds['record']} records, {rows_kinds['filtered']} "
+        f"filtered, {rows_kinds['duplicate']} duplicates). Row 3 has one on every even bin from bin 2, so the reads of "
+        f"words {even_first} to {even_last} each end one run ({even_count} runs: {even_kinds['record']} records, "
+        f"{even_kinds['filtered']} filtered, {even_kinds['duplicate']} duplicates). Runs lie 7.5/64 lead apart, so "
+        f"the two runs after each record are filtered and the next ones are duplicates, and a filtered run and a kept "
+        f"one follow each other in consecutive clocks {rows_pairs} times in row 0 and {even_pairs} times in row 3. In "
+        f"row 0 the last read clock (bins 1022 and 1023) ends the run at bin 1021, which is filtered, and starts the "
+        f"run at bin 1023, which the walk's end closes one clock later and which is counted as a duplicate. In row 3 "
+        f"that clock ends the filtered run at bin 1022.",
+        "Row 1 has a = 0, k0 = 0 and bars at bins 8 to 9 (centre2 17, P 63, k 0) and 12 to 13 (centre2 25, P 79). "
+        "They are 4 bins apart, closer than the quarter pitch of 4.25 bins, but the floored positions differ by "
+        "exactly 16, so the second run is kept and written as the record of lead 1.",
+        f"Row 2 has k0 = 126 and a lead count of 64. Its record at bins 20 to 21 is lead 63 (P {p_record}), the run at "
+        f"bin 24 has k = 64 and lies {p_close - p_record}/64 after it, so it is filtered and not counted, and the run "
+        f"at bins 30 to 31, also k = 64 but {p_far - p_record}/64 after the record, is dropped by the range rule.",
+        f"Frame 5 is {GUARD_WIDTH} x {GUARD_HEIGHT} on a template of pitch {GUARD_PITCH_BINS} bins ({guarded.pitch}, "
+        f"pitch inverse {guarded.pitch_inverse:,}), with row 3 alone and a lead count of {guarded.leads(3)}. The "
+        f"records of leads 0 to 3 are followed by runs at k = 67 and k = 131, both with the fraction of the last "
+        f"record. Their differences to it are {short} in 12 bits for the first and {wrapped} in 13 bits, from k[6:0], "
+        f"for the second, so only the 13th bit and the guard that k lies in 0 to 127 keep them from being filtered. "
+        f"Both must be dropped by the range rule and counted.",
+        f"The headers count {frames[4].dropped_runs} and {frames[5].dropped_runs} dropped runs for frames 4 and 5.",
+    ]
+    for paragraph in paragraphs:
+        builder.note("")
+        builder.notes.extend(textwrap.wrap(paragraph, 100))
+
     base = model.run(builder.case(), model.BASE)
     assert len(base.beats) == len(result.beats)
     differing = sum(1 for ours, theirs in zip(result.beats, base.beats) if ours != theirs)
-    assert differing > 0 and result.status != base.status
+    status_differing = sum(1 for ours, theirs in zip(result.status, base.status) if ours != theirs)
+    assert differing > 0 and status_differing > 0
     builder.note("")
-    builder.note(f"On the base revision {differing} of the {len(result.beats)} result beats and the status word")
-    builder.note("differ, so the case fails there.")
+    builder.notes.extend(textwrap.wrap(f"On the base revision {differing} of the {len(result.beats)} result beats and "
+                                       f"{status_differing} of the {len(result.status)} status words differ, so the "
+                                       f"case fails there.", 100))
     builder.note("")
     builder.note("Row walks of frame 1:")
     builder.note("")
-    frame = frames[1]
-    builder.notes.extend(model.walk_table(frame))
+    builder.notes.extend(model.walk_table(frames[1]))
+    builder.note("")
+    builder.note("Row walks of frame 4, rows 0 and 3 cut to their first eight and last four runs:")
+    builder.note("")
+    builder.notes.extend(shortened(frames[4], 8, 4))
+    builder.note("")
+    builder.note("Row walk of frame 5:")
+    builder.note("")
+    builder.notes.extend(model.walk_table(frames[5]))
     return builder
 
 
