@@ -44,22 +44,71 @@ Bench runs
    * - ``jlead``
      - J-lead revision only: shoulders below, at and above a quarter pitch in every row, a filtered run followed by one
        measured from the record before it, close runs before a walk's first record, shoulders that cross into the next
-       lead or beyond the lead count, the enable changed between gapless frames, and the worst case with the filter on
+       lead or beyond the lead count, the enable changed between gapless frames, the worst case with the filter on, a
+       run kept although it lies closer than a quarter pitch before the positions are floored, a run ending in every
+       clock of a walk, and runs just past the last lead and 128 or more leads beyond it
 
 The run ``jlead`` belongs to the J-lead revision, whose design file ``eco/jlead.json`` builds the bench on the patched
 sources in ``build/jlead/src/``. To stay at twelve runs it plays ``reset_core`` and ``protocol`` in one run, each from its
 own reset. Every other case keeps the enable low, so it expects the same beats on both revisions, and the base revision's
 ``design.json`` does not run ``jlead``, which fails there by design.
 
-The case has four gapless frames: three 480 x 16 shoulder frames with the enable low, high and low again, then the worst
-case with the enable high, in which rows 0 to 2 hold 64 leads each, close at the frame end and need four fit passes. Each
+The case has six gapless frames: three 480 x 16 shoulder frames with the enable low, high and low again, the worst case
+with the enable high, in which rows 0 to 2 hold 64 leads each, close at the frame end and need four fit passes, and two
+frames with the enable high on templates of their own, which hold edge cases of the filter's arithmetic and timing. Each
 template is transferred during the frame before its use, so the enable changes while the earlier frame's rows are still
-to be walked, and those walks must keep the value of their own frame. The template pitch is 12 bins, so a quarter pitch is
-6 half bins of the run centre, and each shoulder is a narrow bar one or two empty bins after its lead. The case holds 115
-filtered runs, 40 kept exactly a quarter pitch after the last record and 78 kept 17/64 to 31/64 lead after it, which
-the duplicate rule then drops. The run measures the latency of 2,800 cycles and a fit finish of 2,510 cycles on the
-worst-case frame. On the base revision its headers, fit beats, three records and the status word differ, since the
-shoulders are dropped there as duplicates and counted.
+to be walked, and those walks must keep the value of their own frame. The shoulder template's pitch is 12 bins, so a
+quarter pitch is 6 half bins of the run centre, and each shoulder is a narrow bar one or two empty bins after its lead.
+The shoulder frames hold 115 filtered runs, 40 kept exactly a quarter pitch after the last record and 78 kept 17/64 to
+31/64 lead after it, which the duplicate rule then drops. The run measures the latency of 2,800 cycles and a fit finish
+of 2,510 cycles on the worst-case frame. On the base revision its headers, fit beats, three records and the first of its
+two status words differ, since the shoulders are dropped there as duplicates and counted.
+
+Frame 4 is 2048 x 16 with a pitch of 17 bins (pitch inverse 7,710). In rows 0 and 3 a one-bin bar stands on every second
+bin, so one run ends in every clock of the walk, and filtered and kept runs follow each other in consecutive clocks. In
+row 0 the last read clock ends a filtered run at bin 1021, and the run at bin 1023, which the walk's end closes, is counted
+as a duplicate. Row 1 holds two runs 4 bins apart, closer than the quarter pitch of 4.25 bins, whose floored positions 63
+and 79 differ by exactly 16, so the second is kept as the record of lead 1. Row 2 writes lead 63 and then has two runs at
+*k* = 64, one 13/64 after the record, which is filtered and not counted, and one 37/64 after it, which the range rule
+drops. Frame 5 is 1072 x 8 with a pitch of 4 bins, so that a run can lie 128 leads beyond a record. After the records of
+leads 0 to 3, runs at *k* = 67 and 131 with the last record's fraction must be dropped by the range rule and counted,
+although a 12-bit difference, or a 13-bit difference without the bound on *k*, would put them within a quarter pitch.
+Since the status count saturates in frame 4, the headers of frames 4 and 5 carry their counts (658 and 2).
+
+These cases were checked against faults built into a copy of the J-lead tracker. Each fault was run on the case as it
+stood before frames 4 and 5 were added, on the present case, and on cases that hold one of the new rows alone, to find the
+row that detects it.
+
+.. list-table:: Faults of the J-lead tracker
+   :header-rows: 1
+
+   * - Fault
+     - Frames 0 to 3
+     - Frames 4 and 5
+   * - bound ``k[10:7] == 0`` removed
+     - not detected
+     - detected by frame 5
+   * - difference taken in 12 bits, ``{k[5:0], fraction}``
+     - not detected
+     - detected by frame 5
+   * - bound narrowed to ``k[10:6] == 0``
+     - not detected
+     - detected by frame 4, row 2
+   * - positions compared with all 21 fraction bits of the sum
+     - not detected
+     - detected by frame 4, row 1
+   * - ``P - P_last <= 16`` filtered
+     - detected
+     - detected by frame 4, row 1
+   * - close decision registered one stage early, against the last record before its update
+     - detected
+     - detected by frame 4, rows 0 and 3, and row 2
+   * - dropped-run count incremented one clock late
+     - not detected
+     - detected by frame 4, row 0
+   * - last fraction loaded by every run
+     - detected
+     - detected by frame 4, rows 0 and 3
 
 Coverage and mutants
 --------------------
