@@ -144,7 +144,8 @@ Positions are compared in units of 1/64 lead, taken from the sum that gives the 
     P = lead_sum >>> 15                         so k = P >>> 6
 
 One lead is the template pitch as pitch inverse gives it, so a quarter pitch is 16. Both positions are floored to 1/64 lead
-before they are compared. The last accepted run is the last run of the current row walk that was written as a record, and
+before they are compared, so an edge up to 1/64 lead closer than a quarter pitch can still be kept, and an edge a quarter pitch
+or more away is never filtered. An exact comparison would need the last record's whole sum, about 30 more flops. The last accepted run is the last run of the current row walk that was written as a record, and
 its position is ``P_last``. A run is filtered when the enable is set, a record has already been written in this walk, and
 ``P - P_last < 16``. The filter is applied before the range and duplicate rules.
 
@@ -191,7 +192,7 @@ are written in the same cycles, and every cycle in section Cycle timing, the 2,8
 revisions. With the enable low, the J-lead revision is cycle-exact to the base revision at every port.
 
 In the RTL the lead stage also registers ``lead_sum[20:15]``, the fraction of ``P``, beside *k*, and the check stage keeps the
-last accepted run's fraction beside the last *k*, loaded when a record is written. A run is close when the enable is set, a
+last accepted run's fraction beside the last *k*, loaded by every record write. A run is close when the enable is set, a
 record has been written in the walk, *k* lies in 0 to 127 and the 13-bit difference ``{k[6:0], fraction} - {0, last k, last
 fraction}`` is below 16. A run with a larger *k* is at least 4,097 beyond any record, and *k* is never negative after a record,
 so this is exact. The bin loop is not changed.
