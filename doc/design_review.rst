@@ -127,3 +127,59 @@ check or flow run that covers it. Runs are described in ``tests/cases/<run>/info
      - medium
      - Six waiting launches. A frame that finds both slots held takes none, is not accumulated and is answered with cause 3.
      - ``late``
+
+J-lead change
+-------------
+
+The J-lead edge filter changes the architecture, so it was reviewed in the same way before any gate changed: a reader with
+only the requirements, the specification and the change's plan worked cases through it (J-lead and gull-wing frames, the
+enable changed between gapless frames, cut frames, resets, rows of 0 and 64 leads, the quarter pitch exactly, pitch inverse
+at 0 and at its maximum, and the loop, window and instance budgets). J-1 to J-3 are its findings. J-4 to J-6 are points that
+the documents alone could not settle, answered by the change's layout run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - J-1
+     - Pitch 17 bins (pitch inverse 7,710), a record at centre2 17 (``P`` 63) and a run at centre2 25 (``P`` 79): 4 bins
+       apart, closer than the quarter pitch of 4.25 bins, but the floored difference is 16, so the run is kept and taken as
+       the next lead.
+     - low
+     - Positions stay floored to 1/64 lead, since an exact compare needs about 30 more flops. The specification states the
+       tolerance, which only ever keeps an edge, never drops one a quarter pitch away.
+     - ``jlead`` (the floored pair), model tests
+   * - J-2
+     - Three rows closing at the frame end: the first walk starts two cycles after the close, so the fit ends at 2,510 and
+       not 2,508 as the timeline table gave.
+     - low
+     - No design change. The table counts the two cycles (margin 290). The filter adds no cycle.
+     - ``workload`` and ``jlead`` (fit end 2,510, result at 2,800)
+   * - J-3
+     - One-bin runs in every clock make the check stage's new loop (last record, 13-bit compare, record taken, last record)
+       run at full rate, and the plan gave it no budget or closure note.
+     - low
+     - Its slow-corner slack is reported beside the tracker loop in the loop closure notes.
+     - ``jlead`` (alternating bins), ``flow/report_loops.tcl`` on the J-lead sign-off
+   * - J-4
+     - The four enable registers must join leaves of the candidate, staged and slot clock gates, which kept no reserved places.
+     - low
+     - Each group has leaves under the fanout limit; the change takes the nearest with room.
+     - change run ``8_jlead`` log, sign-off ``frozen`` (clock tree) and ``electrical`` (fanout)
+   * - J-5
+     - Ring bit 88 now reaches a core register, a new crossing.
+     - low
+     - It is one more bit of the ring contents that the core copies on its synchronized request, under the same constraint
+       and crossing scheme as the other bits.
+     - sign-off ``crossings`` and ``exceptions`` of the J-lead revision
+   * - J-6
+     - Near the tracker only one free site on each side is kept, and a scan register is wider, so the new registers might
+       need base cells moved.
+     - low
+     - The new cells are legalized with every base cell locked.
+     - sign-off ``frozen`` (placement) and the goal of no moved cell
