@@ -20,7 +20,11 @@ set tracker [get_cells {u_tracker.in_run* u_tracker.run_first* u_tracker.run_pea
 # the sum register and the port B word, after the registered read and the forwarding mux
 set accumulator [get_cells {g_accum*.u_accum.sum_word* g_accum*.u_accum.old_sum_word*}]
 
-foreach {name cells} [list tracker $tracker accumulator $accumulator] {
+# record check loop
+# the last record's lead, and in the J-lead revision its fraction, decide whether the next run is taken, which loads them again
+set check [get_cells -quiet {u_tracker.last_lead* u_tracker.last_fraction*}]
+
+foreach {name cells} [list tracker $tracker accumulator $accumulator check $check] {
   if {[llength $cells] == 0} {
     error "loops: no register of the $name loop found"
   }
