@@ -84,11 +84,14 @@ module ltl_tb;
   int expected_count = 0;
   int status_count = 0;
 
+  string test_list = "";
   string test_name = "";
   string case_root = "tests/cases";
   real   period_ns = 8.51;
   int    end_cycle = 0;
   bit    case_ready = 1'b0;
+  bit    run_over = 1'b0;
+  realtime origin = 0.0;
 
   // core resets, as windows of clk cycles
   int reset_first[$];
@@ -165,14 +168,6 @@ module ltl_tb;
     string path;
     bit    found;
 
-    if (!$value$plusargs("test=%s", test_name)) begin
-      fail("no +test=<name> given");
-      return;
-    end
-    void'($value$plusargs("cases=%s", case_root));
-    if ($value$plusargs("period_ns=%f", period_ns))
-      if (period_ns < 2.5)
-        fail($sformatf("clock period %f ns is too short for the bench", period_ns));
     folder = {case_root, "/", test_name, "/"};
 
     path = {folder, "pixels.hex"};
@@ -522,15 +517,17 @@ module ltl_tb;
     end
   endtask
 
-  // both resets fall just after time 0 so that every asynchronous reset sees an edge
-  initial begin
+  // both resets fall just after the start so that every asynchronous reset sees an edge
+  initial forever begin
     wait (case_ready);
     core_reset_begins(1);
     #0.5;
     ring_rst_n = 1'b0;
     drive_cycle(1);
-    forever begin
+    while (case_ready) begin
       @(posedge clk);
+      if (!case_ready)
+        break;
       clock_edges++;
       #1.0;
       drive_cycle(clock_edges + 1);
@@ -705,11 +702,14 @@ module ltl_tb;
       end_test();
   endtask
 
-  initial begin
+  // a later test starts on a falling clk edge, which belongs to the test before
+  initial forever begin
     wait (case_ready);
-    forever begin
+    #1.0;
+    while (case_ready) begin
       @(negedge clk);
-      check_cycle(clock_edges + 1);
+      if (case_ready)
+        check_cycle(clock_edges + 1);
     end
   end
 
@@ -862,11 +862,12 @@ module ltl_tb;
       operation_next++;
   endtask
 
-  initial begin
-    ring_image = default_image();
+  initial forever begin
     wait (case_ready);
-    forever begin
+    while (case_ready) begin
       @(posedge ring_clk);
+      if (!case_ready)
+        break;
       ring_edges++;
       ring_edge_cycle = clock_edges;
       ring_edge_taken(ring_edges);
@@ -886,7 +887,7 @@ module ltl_tb;
     ring_edge_time = $realtime;
 
   always @(ring_so)
-    if (case_ready && $realtime > 1.0 && $realtime != ring_edge_time && ring_rst_n === 1'b1)
+    if (case_ready && $realtime - origin > 1.0 && $realtime != ring_edge_time && ring_rst_n === 1'b1)
       fail($sformatf("ring_so changed at %0.3f ns, between ring clock edges", $realtime));
 
   // end of test
@@ -902,36 +903,181 @@ module ltl_tb;
     if (operation_next < operation_cycle.size() || sequence_kind >= 0)
       fail("end of test: a ring operation had not finished");
 
-    $display("beats %0d, headers %0d, captures %0d, frames tracked %0d, headers not tracked %0d",
-             beats_seen, headers_seen, captures, frames_tracked, unchecked_headers);
+    $display("test %s: beats %0d, headers %0d, captures %0d, frames tracked %0d, headers not tracked %0d, errors so far %0d",
+             test_name, beats_seen, headers_seen, captures, frames_tracked, unchecked_headers, errors);
+    case_ready = 1'b0;
+    run_over = 1'b1;
+  endtask
+
+  // figures cover every test of the run
+  task automatic finish_run();
     if (worst_latency >= 0)
       $display("FIGURE result_latency_cycles %0d", worst_latency);
     if (fit_done_cycles >= 0)
       $display("FIGURE fit_done_cycles %0d", fit_done_cycles);
     if (gapless_cycles > 0)
       $display("FIGURE pixels_per_cycle %0.3f", 2.0 * real'(gapless_beats) / real'(gapless_cycles));
-    finish_run();
-  endtask
-
-  task automatic finish_run();
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
-      $display("BENCH FAIL: %0d errors in test %s", errors, test_name);
+      $display("BENCH FAIL: %0d errors in test %s", errors, test_list);
       $error("%0d errors", errors);
     end
     $finish;
   endtask
 
+  // tests of one run, +test=NAME or +test=NAME1+NAME2
+  string test_names[$];
+
+  task automatic split_tests();
+    int first = 0;
+    for (int i = 0; i <= test_list.len(); i++)
+      if (i == test_list.len() || test_list[i] == "+") begin
+        if (i == first)
+          fail($sformatf("empty test name in +test=%s", test_list));
+        else
+          test_names.push_back(test_list.substr(first, i - 1));
+        first = i + 1;
+      end
+  endtask
+
+  // a later test starts where both clocks have their phase of time 0 again, as the case timing assumes
+  function automatic longint aligned_start(realtime now);
+    longint clk_ps = 2 * longint'(period_ns * 500.0);
+    longint ring_ps = 40000;
+    longint a = clk_ps;
+    longint b = ring_ps;
+    longint rest;
+    longint common;
+    while (b != 0) begin
+      rest = a % b;
+      a = b;
+      b = rest;
+    end
+    common = clk_ps / a * ring_ps;
+    if (common > 64'd1_000_000_000)
+      return 0;
+    return (longint'(now * 1000.0) / common + 1) * common;
+  endfunction
+
+  task automatic reset_bench();
+    s_axis_tvalid = 1'b0;
+    s_axis_tdata = '0;
+    s_axis_tuser = 1'b0;
+    s_axis_tlast = 1'b0;
+    ring_si = 1'b0;
+    ring_shift = 1'b0;
+    ring_capture = 1'b0;
+    ring_update = 1'b0;
+    rst_n = 1'b1;
+    ring_rst_n = 1'b1;
+
+    pixel_count = 0;
+    ring_count = 0;
+    control_count = 0;
+    expected_count = 0;
+    status_count = 0;
+    end_cycle = 0;
+    run_over = 1'b0;
+    clock_edges = 0;
+    reset_first.delete();
+    reset_length.delete();
+    operation_cycle.delete();
+    operation_kind.delete();
+    operation_argument.delete();
+    operation_started.delete();
+    transfers.delete();
+    staged_sizes.delete();
+
+    frames.delete();
+    untracked_first.delete();
+    untracked_last.delete();
+    in_frame = 1'b0;
+    frame_tracked = 1'b0;
+    frame_width = 64;
+    frame_height = 16;
+    frame_line = 0;
+    frame_beat = 0;
+    frame_skipping = 1'b0;
+    frame_first = 0;
+    frame_beats = 0;
+    frame_last_beat = 0;
+    frame_gapless = 1'b0;
+    ready_cycle = 0;
+    frames_tracked = 0;
+    pixel_next = 0;
+    reset_was_low = 1'b1;
+
+    expected_next = 0;
+    header_next = 1'b1;
+    beats_seen = 0;
+    headers_seen = 0;
+    unchecked_headers = 0;
+    packet_frame = -1;
+    packet_errors = errors;
+    packet_valid = 1'b0;
+
+    ring_image = default_image();
+    ring_edges = 0;
+    ring_edge_cycle = 0;
+    ring_reset_end = 3;
+    last_update_edge = -1000;
+    last_ring_reset_edge = -1000;
+    operation_next = 0;
+    sequence_kind = -1;
+    sequence_step = 0;
+    sequence_argument = 0;
+    readout_position = -1;
+    status_next = 0;
+    captures = 0;
+    ring_edge_time = -1.0;
+  endtask
+
   initial begin
-    load_case();
-    if (errors == 0)
-      plan_case();
+    realtime deadline;
+    longint  start_ps;
+    int      errors_before;
+
+    if (!$value$plusargs("test=%s", test_list))
+      fail("no +test=<name> given");
+    else
+      split_tests();
+    void'($value$plusargs("cases=%s", case_root));
+    if ($value$plusargs("period_ns=%f", period_ns))
+      if (period_ns < 2.5)
+        fail($sformatf("clock period %f ns is too short for the bench", period_ns));
     if (errors != 0)
       finish_run();
-    case_ready = 1'b1;
-    #((real'(end_cycle) + WATCHDOG_CYCLES) * period_ns);
-    fail($sformatf("watchdog: end of test at cycle %0d not reached", end_cycle));
+
+    // each test from its own reset, as if it ran alone
+    foreach (test_names[part]) begin
+      if (part > 0) begin
+        #100.0;
+        start_ps = aligned_start($realtime);
+        if (start_ps == 0) begin
+          fail($sformatf("clock period %f ns has no common phase with the ring clock within 1 ms", period_ns));
+          finish_run();
+        end
+        #(real'(start_ps) / 1000.0 - $realtime);
+      end
+      reset_bench();
+      test_name = test_names[part];
+      origin = $realtime;
+      errors_before = errors;
+      load_case();
+      if (errors == errors_before)
+        plan_case();
+      if (errors != errors_before)
+        finish_run();
+      case_ready = 1'b1;
+      deadline = origin + (real'(end_cycle) + WATCHDOG_CYCLES) * period_ns;
+      while (!run_over && $realtime < deadline)
+        #(100.0 * period_ns);
+      if (!run_over) begin
+        fail($sformatf("watchdog: end of test %s at cycle %0d not reached", test_name, end_cycle));
+        finish_run();
+      end
+    end
     finish_run();
   end
 

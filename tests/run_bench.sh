@@ -20,15 +20,20 @@ mapfile -t rtl < <(python3 -c 'import json,sys; print("\n".join(json.load(open(s
 mapfile -t bench < <(python3 -c 'import json,sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["files"]))' "$design")
 mapfile -t runs < <(python3 -c 'import json,sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' "$design")
 
+# the tests of a run, +test=NAME or +test=NAME1+NAME2
+tests_of() {
+  echo "$1" | sed -n 's/.*+test=\([^ ]*\).*/\1/p' | tr '+' ' '
+}
+
 # a case folder that no run of design.json names runs alone
 for folder in "$cases"/*/; do
   [ -d "$folder" ] || continue
   name=$(basename "$folder")
   named=0
   for run in "${runs[@]}"; do
-    case " $run " in
-      *" +test=$name "*) named=1 ;;
-    esac
+    for test in $(tests_of "$run"); do
+      [ "$test" = "$name" ] && named=1
+    done
   done
   if [ $named -eq 0 ]; then
     runs+=("+test=$name")
@@ -60,10 +65,14 @@ fi
 passed=0
 failed=0
 for run in "${runs[@]}"; do
-  test=$(echo "$run" | sed -n 's/.*+test=\([^ ]*\).*/\1/p')
+  tests=$(tests_of "$run")
   log="$build/$(echo "$run" | tr -c 'A-Za-z0-9_=+-' '_').log"
-  if [ -z "$test" ] || [ ! -d "$cases/$test" ]; then
-    echo "FAIL $run: no case folder $cases/$test"
+  missing=""
+  for test in $tests; do
+    [ -d "$cases/$test" ] || missing="$missing $cases/$test"
+  done
+  if [ -z "$tests" ] || [ -n "$missing" ]; then
+    echo "FAIL $run: no case folder${missing:- named}"
     failed=$((failed + 1))
     continue
   fi
