@@ -42,7 +42,7 @@
       "+test=template",
       "+test=late",
       "+test=leads",
-      "+test=protocol",
+      "+test=protocol+scan_mode",
       "+test=reset_core",
       "+test=reset_ring",
       "+test=reset_random +verilator+rand+reset+2 +verilator+seed+5",

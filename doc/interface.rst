@@ -426,6 +426,15 @@ reset ends is served after it; one that the core had already acknowledged is los
 A ring reset (``ring_rst_n``) restores the ring to its defaults, clears the ring counters and drops a transfer in flight, which
 the core then discards. The core's configuration, any frame in progress and the result stream are untouched.
 
+Test mode
+---------
+
+``scan_mode`` is low in functional operation. While it is high every SRAM is disabled, and with ``scan_en`` low and
+``rst_n`` high the logic keeps running. A write in that time is lost. A read leaves the macro output, and the read register
+behind it, at the data of the last read before ``scan_mode`` rose. A packet reads the record at address *a* in cycle
+launch + 3 + *a*, so a record beat whose read falls in that time carries the centre, width and peak of the last record read
+before it, with its own row, lead index and inlier flag.
+
 Frame sequencing
 ----------------
 

@@ -40,6 +40,11 @@ HOLD_WINDOW_EDGES = 6
 SNAPSHOT_CROSSING = 118
 SNAPSHOT_GUARD = 200
 
+# records read for a packet, ahead of their beats
+RECORD_READ_LEAD = 3
+SCAN_BEAT_MARGIN = (30, 1)
+PROFILE_ERASE_CYCLES = 514
+
 BINS = 1024
 MASK48 = (1 << 48) - 1
 
@@ -547,10 +552,11 @@ def accumulate(bins, values):
 # core domain between two core resets
 
 class Segment:
-    def __init__(self, accept_from, stop_at, staged_at):
+    def __init__(self, accept_from, stop_at, staged_at, scans=()):
         self.accept_from = accept_from
         self.stop_at = stop_at
         self.staged_at = staged_at
+        self.scans = scans
         self.beats = []
         self.snapshots = []
         self.frames = []
@@ -701,11 +707,24 @@ class Segment:
             last = j == 4 and not records
             self.beats.append((launch + 1 + j, int(last), (1 << 62) | (j << 59) | (fit.u[j - 1] & 0xFFFFFFFF)))
         for address in records:
-            centre2, width, peak = frame.records[address]
+            centre2, width, peak = self.record_read(frame, address)
             beat = (2 << 62) | ((address >> 6) << 60) | ((address & 63) << 54)
             beat |= int(address in fit.inliers) << 53
             beat |= centre2 << 42 | width << 31 | (peak & 0xFFFF) << 15
             self.beats.append((launch + 6 + address, int(address == records[-1]), beat))
+
+    def record_read(self, frame, address):
+        """a read while scan_mode is high leaves the macro output as the last read before it"""
+        first_read = frame.launch + RECORD_READ_LEAD
+        cycle = first_read + address
+        for start, length in self.scans:
+            if start <= cycle < start + length:
+                held = start - 1 - first_read
+                if held not in frame.records:
+                    raise ModelError(f"scan_mode window at {start}: the read before it (address {held}) has no record "
+                                     "of this frame")
+                return frame.records[held]
+        return frame.records[address]
 
     def snapshot(self, frame, ends, invalid, drops, lost):
         fit = frame.fit
@@ -810,6 +829,21 @@ def staged_timeline(case, plan, resets):
     return staged_at
 
 
+def check_scans(case, scans, resets, frames):
+    """scan_mode may rise only where no SRAM but u_records is in use, so that the model can follow it"""
+    for start, length in scans:
+        end = start + length
+        for cycle, cycles in [(1, INITIAL_RESET_CYCLES)] + resets:
+            if start < cycle + cycles + PROFILE_ERASE_CYCLES and end > cycle:
+                raise ModelError(f"scan_mode window at {start} meets the core reset at {cycle} or the profile erase after it")
+        if any(start - SCAN_BEAT_MARGIN[0] <= beat[0] < end + SCAN_BEAT_MARGIN[1] for beat in case.beats):
+            raise ModelError(f"scan_mode window at {start} meets pixel beats or their profile updates")
+        for frame in frames:
+            for walk_start, _ in getattr(frame, "walk_starts", []):
+                if walk_start < end and start < walk_start + WALK_CYCLES:
+                    raise ModelError(f"scan_mode window at {start} meets the walk that starts at {walk_start}")
+
+
 def run(case):
     plan = ring_plan(case)
     tusers = [beat[0] for beat in case.beats if beat[1]]
@@ -822,6 +856,7 @@ def run(case):
             raise ModelError(f"transfers at {previous['start']} and {following['start']} overlap")
     captures = model_ring(case, plan)
     resets = sorted((cycle, argument) for cycle, kind, argument in case.controls if kind == 1)
+    scans = sorted((cycle, argument) for cycle, kind, argument in case.controls if kind == 7)
     staged_at = staged_timeline(case, plan, resets)
     bounds = [(INITIAL_RESET_CYCLES + 1, None)]
     for cycle, length in resets:
@@ -829,11 +864,12 @@ def run(case):
         bounds.append((cycle + length, None))
     beats, snapshots, frames = [], [], []
     for release, stop in bounds:
-        segment = Segment(release + READY_CYCLE - 1, stop if stop is not None else 1 << 40, staged_at)
+        segment = Segment(release + READY_CYCLE - 1, stop if stop is not None else 1 << 40, staged_at, scans)
         segment.run(case.beats)
         beats.extend(segment.beats)
         snapshots.extend((cycle, value, release) for cycle, value in segment.snapshots)
         frames.extend(segment.frames)
+    check_scans(case, scans, resets, frames)
     beats.sort()
     if len({beat[0] for beat in beats}) != len(beats):
         raise ModelError("two result beats in one cycle")

@@ -27,6 +27,7 @@ module ltl_tb;
   localparam int KIND_UPDATE = 4;
   localparam int KIND_SHIFT = 5;
   localparam int KIND_END = 6;
+  localparam int KIND_SCAN_MODE = 7;
 
   localparam logic [23:0] DEFAULT_SIZE = {12'd16, 12'd64};
 
@@ -46,6 +47,7 @@ module ltl_tb;
   logic        ring_shift = 1'b0;
   logic        ring_capture = 1'b0;
   logic        ring_update = 1'b0;
+  logic        scan_mode = 1'b0;
   logic [7:0]  scan_out;
 
   ltl dut (
@@ -66,7 +68,7 @@ module ltl_tb;
     .ring_capture (ring_capture),
     .ring_update  (ring_update),
     .scan_en      (1'b0),
-    .scan_mode    (1'b0),
+    .scan_mode    (scan_mode),
     .scan_in      (8'h00),
     .scan_out     (scan_out)
   );
@@ -96,6 +98,10 @@ module ltl_tb;
   // core resets, as windows of clk cycles
   int reset_first[$];
   int reset_length[$];
+
+  // scan_mode windows, as for the core resets
+  int scan_first[$];
+  int scan_length[$];
 
   // ring operations in start order
   int operation_cycle[$];
@@ -277,6 +283,12 @@ module ltl_tb;
         end
         KIND_RING_RESET, KIND_CAPTURE, KIND_UPDATE, KIND_SHIFT:
           add_operation(cycle, kind, argument);
+        KIND_SCAN_MODE: begin
+          if (argument < 1 || cycle <= 1)
+            fail($sformatf("control.hex line %0d: scan_mode window of %0d cycles at cycle %0d", i + 1, argument, cycle));
+          scan_first.push_back(cycle);
+          scan_length.push_back(argument);
+        end
         KIND_END:
           if (end_cycle != 0)
             fail($sformatf("control.hex line %0d: second end of test", i + 1));
@@ -321,6 +333,13 @@ module ltl_tb;
   function automatic bit core_in_reset(int cycle);
     for (int i = 0; i < reset_first.size(); i++)
       if (cycle >= reset_first[i] && cycle < reset_first[i] + reset_length[i] + 2)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic bit scan_mode_high(int cycle);
+    for (int i = 0; i < scan_first.size(); i++)
+      if (cycle >= scan_first[i] && cycle < scan_first[i] + scan_length[i])
         return 1'b1;
     return 1'b0;
   endfunction
@@ -498,6 +517,7 @@ module ltl_tb;
   task automatic drive_cycle(int cycle);
     bit low = core_reset_low(cycle);
     rst_n = !low;
+    scan_mode = scan_mode_high(cycle);
     if (low && !reset_was_low)
       core_reset_begins(cycle);
     reset_was_low = low;
@@ -650,7 +670,7 @@ module ltl_tb;
     last = m_axis_tlast;
     data = m_axis_tdata;
 
-    if (scan_out !== 8'h00)
+    if (scan_mode === 1'b0 && scan_out !== 8'h00)
       fail($sformatf("cycle %0d: scan_out is %b outside scan mode", cycle, scan_out));
     if (valid !== 1'b0 && valid !== 1'b1)
       fail($sformatf("cycle %0d: m_axis_tvalid is unknown", cycle));
@@ -969,6 +989,7 @@ module ltl_tb;
     ring_shift = 1'b0;
     ring_capture = 1'b0;
     ring_update = 1'b0;
+    scan_mode = 1'b0;
     rst_n = 1'b1;
     ring_rst_n = 1'b1;
 
@@ -982,6 +1003,8 @@ module ltl_tb;
     clock_edges = 0;
     reset_first.delete();
     reset_length.delete();
+    scan_first.delete();
+    scan_length.delete();
     operation_cycle.delete();
     operation_kind.delete();
     operation_argument.delete();

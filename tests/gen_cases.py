@@ -977,6 +977,33 @@ def write_reset_core():
     return builder
 
 
+def write_scan_mode():
+    builder = Builder("scan_mode", 21)
+    config = narrow_template(32)
+    builder.note("scan_mode is raised with scan_en low while only u_records is in use, so every SRAM is disabled")
+    builder.note("and a record read returns the macro's last output. Two 256 x 16 frames with four rows use the")
+    builder.note("records at addresses 0 to 8, 64 to 72, 128 to 137 and 192 to 199.")
+    builder.cycle = builder.stage(config, 600)
+    builder.next_frame(config, narrow_image({}, 3))
+    frame = model.run(builder.case()).frames[-1]
+    first_read = frame.launch + model.RECORD_READ_LEAD
+    assert 8 in frame.records and 196 in frame.records and 199 in frame.records
+    builder.note("In the first packet scan_mode is high while addresses 9 to 69 are read, so records 64 to 69")
+    builder.note("carry the fields of record 8.")
+    builder.control(first_read + 9, 7, 61)
+    quiet = frame.launch + model.PACKET_CYCLES + 200
+    builder.note("It is high again for 400 cycles while the block is idle, which changes nothing.")
+    builder.control(quiet, 7, 400)
+    builder.next_frame(config, narrow_image({}, 4), start=max(quiet + 600, frame.end + model.FRAME_SPACING))
+    frame = model.run(builder.case()).frames[-1]
+    first_read = frame.launch + model.RECORD_READ_LEAD
+    builder.note("In the second packet it rises at the read of address 197 and stays high past the packet end,")
+    builder.note("so records 197 to 199 carry the fields of record 196. A status capture follows.")
+    builder.control(first_read + 197, 7, 70)
+    builder.control(settle(frame.launch + model.PACKET_CYCLES + 400), 3)
+    return builder
+
+
 def write_reset_ring():
     builder = Builder("reset_ring", 14)
     plan, first = small_template()
@@ -1064,7 +1091,7 @@ def write_reset_random():
 
 
 WRITERS = ["workload", "reset_core", "reset_ring", "reset_random", "protocol", "sequencing", "template", "leads",
-           "late", "fit", "queue", "drop_timing"]
+           "late", "fit", "queue", "drop_timing", "scan_mode"]
 
 
 def main(arguments):
