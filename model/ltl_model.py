@@ -867,8 +867,11 @@ def run(case):
         segment = Segment(release + READY_CYCLE - 1, stop if stop is not None else 1 << 40, staged_at, scans)
         segment.run(case.beats)
         beats.extend(segment.beats)
+        # a core reset sends its cleared status fields across as a snapshot of its own
+        snapshots.append((release, 0, release))
         snapshots.extend((cycle, value, release) for cycle, value in segment.snapshots)
         frames.extend(segment.frames)
+    snapshots.sort()
     check_scans(case, scans, resets, frames)
     beats.sort()
     if len({beat[0] for beat in beats}) != len(beats):

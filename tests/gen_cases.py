@@ -967,10 +967,15 @@ def write_reset_core():
     builder.frame(config, image(), start=ready)
     launch = builder.last_end + model.LAUNCH_DELAY
 
-    builder.note("A core reset of 3 cycles in the middle of that frame's packet cuts it without m_axis_tlast.")
+    builder.note("A core reset of 3 cycles in the middle of that frame's packet cuts it without m_axis_tlast, and")
+    builder.note("cuts the crossing of the status snapshot taken at its launch. A status capture after the reset")
+    builder.note("and before the next frame start shows the core fields cleared.")
     reset = launch + 9
     builder.control(reset, 1, 3)
     ready = reset + 3 + model.READY_CYCLE - 1
+    capture = settle(reset + 3 + model.SNAPSHOT_GUARD + 50)
+    assert capture < ready
+    builder.control(capture, 3)
     builder.note("A last 64 x 16 frame with the default configuration starts in the first accepted cycle.")
     builder.frame(model.DEFAULT, default_image(builder.rng), start=ready)
     builder.control(builder.last_end + model.LAUNCH_DELAY + 400, 3)
