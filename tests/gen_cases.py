@@ -521,8 +521,47 @@ def write_fit():
     assert len(outliers) == 2 and 2 * 64 + 14 in frame.fit.inliers, frame.fit
     builder.note("The same template once more, on an image without moved leads.")
     builder.next_frame(mixed, mixed_image({}, builder.rng), start=builder.last_end + 6000)
+
+    builder.note("A 576 x 16 frame of 18 bars crossing line 8, seen by four rows on that line whose directions are")
+    builder.note("nearly parallel or opposite (cos near -16,450 or 16,525, sin near 32,767 or -32,768), so that")
+    builder.note("the bars' sides make the runs and the system is nearly singular. A product of the back")
+    builder.note("substitution exceeds 2^47 and saturates, which changes unknowns 0 and 1.")
+    saturation = saturation_template()
+    builder.next_frame(saturation, saturation_image(builder.rng), start=builder.last_end + 6000)
+    frame = model.run(builder.case()).frames[-1]
+    wrapped = wrapped_fit(frame.records, saturation)
+    assert frame.fit.passes == 1 and wrapped.u != frame.fit.u, (frame.fit, wrapped)
     builder.control(builder.last_end + model.LAUNCH_DELAY + 400, 3)
     return builder
+
+
+def saturation_template():
+    """four rows on line 8 whose directions are nearly parallel or opposite, so the 4 x 4 system is nearly singular"""
+    line = 8
+    rows = [(-16443, 32763, -2047, 122, 15753, 567), (-16487, 32736, 1113, 23, 7130, 575),
+            (16525, -32768, -296, 20, 4579, 3), (-16396, 32767, 467, 127, 3265, 575)]
+    rows = tuple(Row(x_min=2, x_max=572, lead_count=64, y_min=line, y_max=line, k0=k0, cos=cos, sin=sin,
+                     origin_x=origin, origin_y=line, a=a, h=h) for cos, sin, h, k0, a, origin in rows)
+    return Config(width=576, height=16, pass_limit=1, high=1500, low=1000, pitch=64, outlier=32, pitch_inverse=3837,
+                  rows=rows)
+
+
+def saturation_image(rng):
+    image = np.full((16, 576), float(DARK))
+    for x in (11, 63, 79, 133, 187, 197, 205, 231, 243, 269, 299, 316, 337, 363, 475, 501, 541, 565):
+        image[3:13, x:x + 4] = BRIGHT
+    image += rng.integers(-NOISE, NOISE + 1, size=image.shape)
+    return np.clip(np.rint(image), 0, 255).astype(np.int64)
+
+
+def wrapped_fit(records, config):
+    """the fit with products that wrap at 48 bits instead of saturating"""
+    saturating = model.mul
+    model.mul = lambda f, v: model.signed((f * v) >> 16, 48)
+    try:
+        return model.run_fit(records, config, 0, 10 ** 6)
+    finally:
+        model.mul = saturating
 
 
 def write_queue():
