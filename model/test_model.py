@@ -124,6 +124,25 @@ def test_header_counts_only_walks_ended_by_the_launch():
     assert (frame.header >> 28) & 0x3FF == 7
 
 
+def test_record_read_with_scan_mode_high_repeats_the_last_read():
+    records = {3: (100, 2, 900), 4: (116, 2, 910), 64: (120, 3, 920), 70: (140, 2, 930)}
+    frame = model.Frame(number=0, start=0, config=model.DEFAULT, end=1000, records=records)
+    frame.launch = 3800
+    first_read = frame.launch + model.RECORD_READ_LEAD
+    segment = model.Segment(0, 1 << 40, lambda cycle: model.DEFAULT, scans=[(first_read + 4, 61)])
+    assert segment.record_read(frame, 3) == records[3]
+    assert segment.record_read(frame, 4) == records[3]
+    assert segment.record_read(frame, 64) == records[3]
+    assert segment.record_read(frame, 70) == records[70]
+    segment.scans = [(first_read + 60, 6)]
+    try:
+        segment.record_read(frame, 64)
+    except model.ModelError:
+        pass
+    else:
+        raise AssertionError("a held read of an address without a record was not refused")
+
+
 # projection
 
 def test_projection_floors_bins_and_gradients():
@@ -241,6 +260,18 @@ def test_intake_line_errors_and_cut_frames():
     beats = sorted(beats)
     frames = model.intake(beats[:-1] + [beats[-1]], 0, 10 ** 6, staged, 0)
     assert frames[0].causes == {0, 1}
+
+
+def test_capture_after_a_core_reset_shows_the_cleared_status():
+    case = model.Case(controls=[(2000, 1, 3), (2400, 3, 0)])
+    assert model.run(case).status == [0]
+    case = model.Case(controls=[(2000, 1, 3), (2100, 3, 0)])
+    try:
+        model.run(case)
+    except model.ModelError:
+        pass
+    else:
+        raise AssertionError("a capture inside the crossing after a reset was not refused")
 
 
 def test_beats_before_ready_are_ignored():
