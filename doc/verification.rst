@@ -2,10 +2,16 @@ Verification
 ============
 
 The reference model (``model/ltl_model.py``) computes every result beat, its cycle and every status word from the input
-stream, the ring transfers, the resets and the captures. ``tests/gen_cases.py`` builds the stimulus of each bench run from
-the model and writes the expected beats and status words next to it. The top-level testbench (``tb/ltl_tb.sv``) drives one case
-folder and fails on any beat that differs in cycle or data, any missing beat and any status word that differs. The same runs
-are used on the RTL, on the synthesized and routed netlists (gate-level simulation) and for the mutants.
+stream, the ring transfers, the resets, the ``scan_mode`` windows and the captures. ``tests/gen_cases.py`` builds the stimulus
+of each bench test from the model and writes the expected beats and status words next to it. The top-level testbench
+(``tb/ltl_tb.sv``) drives one case folder and fails on any beat that differs in cycle or data, any missing beat and any status
+word that differs. The same runs are used on the RTL, on the synthesized and routed netlists (gate-level simulation) and for
+the mutants.
+
+A run can hold two tests, written ``+test=NAME1+NAME2``. The second test starts from both resets, as if it ran alone, at the
+first time after the first test at which ``clk`` and ``ring_clk`` are back at the phase they had at time 0 (every 34.04 us at
+8.51 ns), so that the cycle numbers and ring edges of its case hold. The run passes only if both tests pass, and its figures
+cover both.
 
 Bench runs
 ----------
@@ -19,13 +25,15 @@ Bench runs
      - gapless frames back to back with three templates, the worst case of three rows of 64 leads closing at the frame end,
        throughput and latency figures, the activity for power
    * - ``reset_core``
-     - core resets mid-frame, mid-transfer and mid-packet, and a frame in the first accepted cycle after each reset
+     - core resets mid-frame, mid-transfer and mid-packet, a frame in the first accepted cycle after each reset, and a status
+       capture between the reset in a packet and the next frame start
    * - ``reset_ring``
      - ring resets of minimum length at each edge of a transfer
    * - ``reset_random``
      - both resets from a random state, alone and together at minimum length in mid-traffic
-   * - ``protocol``
-     - beats outside frames, cut frames, long and short lines
+   * - ``protocol+scan_mode``
+     - beats outside frames, cut frames, long and short lines, then ``scan_mode`` raised while two packets read the records
+       and while the block is idle
    * - ``sequencing``
      - frames at and just below the minimum spacing, rows closing early and late
    * - ``template``
@@ -35,7 +43,8 @@ Bench runs
    * - ``late``
      - four rows closing at the frame end, the launch stopping the fit, frames without a slot, an overflowing launch queue
    * - ``fit``
-     - fit arithmetic at its largest operands, outlier passes and the pass limit
+     - fit arithmetic at its largest operands, outlier passes, the pass limit, and a nearly singular solve whose back
+       substitution saturates the multiplier
    * - ``queue``
      - back-end slots, updates dropped on a held profile and the status counters
    * - ``drop_timing``
@@ -45,11 +54,19 @@ Bench runs
 Coverage and mutants
 --------------------
 
-Coverage and mutants are measured by the sign-off command on the RTL. The runs reach 99.4% of lines and 98.6% of branches.
-Of the mutants drawn over the whole design, 28 of 30 are detected, and of those drawn in the control logic, 14 of 20.
+Coverage and mutants are measured by the sign-off command on the RTL. Run m01 (commit 1de28f4) reached 99.5% of lines and
+98.9% of branches. Of the 30 mutants drawn over the whole design, 29 are detected, and of the 20 drawn in the control logic,
+15, against 28 and 14 before (run s08) and bars of 26 and 14. The RTL did not change, so m01 drew the same 50 mutants as
+s08.
 
-Each surviving mutant was built by hand and run through the whole bench, and its effect was traced in the RTL. Seven of the
-eight cannot change any port in functional operation. The eighth has not been reached by any legal input found so far.
+Two mutants that survived s08 are now detected. A frame of the ``fit`` run sees 18 bars through four rows whose directions are
+nearly parallel or opposite, so the 28 records give a nearly singular system. A product of the back substitution reaches
+2^50.2 and saturates, and with ``u_fit.u_multiplier.fits`` stuck at 1 it wraps, which changes unknowns 0 and 1 of the fit
+beats. In the ``scan_mode`` test a record read with ``scan_mode`` high must repeat the last read, and with ``~scan_mode`` stuck
+at 1 in ``u_records`` the macro is read instead, which changes the record beats.
+
+The six survivors below were each traced in the RTL and simulated with the mutant switched on in the mutated design that the
+sign-off command writes, built with the bench in a scratch folder. All twelve runs pass with each of them, as in m01.
 
 .. list-table::
    :header-rows: 1
@@ -57,21 +74,24 @@ eight cannot change any port in functional operation. The eighth has not been re
    * - Mutant
      - Why no run detects it
    * - ``u_profile1.read_data`` not reset
-     - The register loads the macro output on every edge, so it differs only in the first cycle after reset, when nothing reads
-       it and the accumulator is still clearing its profile.
+     - The register loads the macro output on every edge, so it differs only in the first cycle after a core reset, when it
+       holds the last read data instead of 0. In that cycle the accumulator has no update in its last stage, the profile is
+       being erased with zero data, and the tracker is idle, so nothing reads it.
    * - ``u_sobel.gradient_valid`` not reset
-     - A stale valid in the first cycle after a reset gives an update of value 0 to bin 0, which the accumulators drop while they
-       clear their profiles. The cause bit that it sets is cleared by the next frame start.
+     - The register then loads ``sum_stage_valid`` on every edge, which the same reset holds at 0. A core reset lasts at
+       least two ``clk`` edges (the synchronizer, or the minimum length while ``scan_mode`` is high), so the register is 0
+       from the first edge in reset, as in the design. Its only readers are registers and clock gate enables of the
+       projection, which are in reset until then. The status capture after a core reset added to ``reset_core`` does not
+       detect it, as this predicts.
    * - two mutants of ``u_line_buffer.bank_enable``
-     - They add a read of the bank that the current beat does not select, and no output uses its data.
+     - They add a read of the fourth bank, (*y*-3) mod 4, in every beat of line 2 and later. The read changes only that
+       macro's output and read register, which the line buffer does not select for the beat, and the next beat that uses
+       the bank reads it again. The rule that a beat reads only banks (*y*-1) and (*y*-2) can be checked only at the macro
+       pins. A checker bound to the line macro was refused by the sign-off command's design check (``bench/inside``), so the
+       bench does not check it.
    * - ``u_fit.walk_step_q`` loaded with 4 at a frame start or cut
-     - The walk is idle then, every use of the step is gated by the walk's active flag, and the walk's start loads 0.
+     - The walk is idle then, every use of the step is gated by the walk's active flag or its delayed copies, the lane
+       offsets are loaded again in the walk's first cycle, and the walk's start loads 0.
    * - ``u_fit.g_factor[0].from_writeback`` inverted
-     - No operation writes factor 0 through the writeback, and the divider writes it after the last writeback and before the
-       commit that reads it.
-   * - ``~scan_mode`` stuck at 1 in ``u_records``
-     - ``scan_mode`` is low in functional operation, so the logic is unchanged.
-   * - ``u_fit.u_multiplier.fits`` stuck at 1
-     - It matters only when a solver product exceeds 2^47. Record sets that the tracker can produce reached at most 2^45.9 in
-       about 300,000 random and hill-climbing trials, and only sets whose line position is independent of the lead index
-       exceeded 2^47. This is a search, not a proof, so the mutant is listed as open.
+     - Factor 0 then also takes every writeback to another register. It is read only at the commit, and the solve's fixed
+       schedule writes it from the divider after the last writeback of the solve and before the commit.

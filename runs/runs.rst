@@ -248,3 +248,13 @@ the macros (0.992 mm2). A record of each run that decided something is in the fi
      - 0
      - 1.413
      - ``s04-signoff.rst``
+   * - m01
+     - 1de28f4
+     - function checks on the RTL, mutants 29 of 30 and 15 of 20
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``m01-mutants.rst``

@@ -32,8 +32,8 @@ PASS, with the lock compared.
 | DRC extra rules | not required at release above 10,000 cells | all six parts clean on layout r12 (frozen RTL), not run on r15 | s04 |
 | Power | | 44.7 mW on the workload, typical corner | s08 |
 | Cells | about 33,000 (requirements), 66,000 (specification's limits) | 59,361 synthesized | r15 |
-| Coverage | 90% of lines and branches | 99.4% and 98.6% | s08 |
-| Mutants | 26 of 30, 14 of 20 | 28 of 30, 14 of 20 | s08 |
+| Coverage | 90% of lines and branches | 99.5% and 98.9% | m01 |
+| Mutants | 26 of 30, 14 of 20 | 29 of 30, 15 of 20 | m01 |
 | Scan shift, own check | every chain | 8 chains, 12,801 flops, pass | s08 |
 
 ## Status
@@ -58,9 +58,8 @@ Open:
   The specification's limits give 66,000.
 - The J-lead change (ECO) is not started. The base revision keeps its reserves: 1.743 ns on the tracker loop, free sites near
   the tracker and clock leaves of at most six sinks.
-- Six control mutants survive (the bar of 14 of 20 is met exactly), and two others. Seven of the eight cannot change a port in
-  functional operation. The multiplier's range flag was not reached by any record set found in a search, which is no proof
-  (`doc/verification.rst`).
+- Five control mutants survive (the bar is 14 of 20), and one other. None can change a port under legal inputs, and two of
+  them show only at the line macros' pins, which the bench may not reach (`doc/verification.rst`, run m01).
 
 ## Using it
 
