@@ -42,8 +42,8 @@
       "+test=template",
       "+test=late",
       "+test=leads",
-      "+test=reset_core+protocol",
-      "+test=reset_ring",
+      "+test=protocol+scan_mode",
+      "+test=reset_core+reset_ring",
       "+test=reset_random +verilator+rand+reset+2 +verilator+seed+5",
       "+test=fit",
       "+test=queue",

@@ -258,3 +258,13 @@ the macros (0.992 mm2). A record of each run that decided something is in the fi
      - 
      - 1.413
      - ``h01-handoff.rst``
+   * - m01
+     - 1de28f4
+     - function checks on the RTL, mutants 29 of 30 and 15 of 20
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``m01-mutants.rst``
