@@ -268,3 +268,53 @@ the macros (0.992 mm2). A record of each run that decided something is in the fi
      - 
      - 
      - ``m01-mutants.rst``
+   * - e01
+     - before 5ce0824
+     - J-lead change on r15, fanout repair after routing
+     - +0.495
+     - 0
+     - +0.062
+     - 
+     - 0
+     - 1.415
+     - ``e01-jlead-eco.rst``
+   * - e02
+     - before 5ce0824
+     - J-lead change, patch buffers on full base nets
+     - +0.877
+     - 0
+     - +0.038
+     - 
+     - 1
+     - 1.415
+     - ``e01-jlead-eco.rst``
+   * - e03
+     - 5ce0824
+     - J-lead change, one free site beside each new cell
+     - +1.054
+     - 0
+     - +0.038
+     - 
+     - 0
+     - 1.415
+     - ``e01-jlead-eco.rst``
+   * - p01
+     - 5ce0824
+     - sign-off logic, timing and layout groups on e03, equiv and rtl fail
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``e01-jlead-eco.rst``
+   * - p02
+     - b0d5e9c
+     - sign-off equiv, rtl and frozen on e03, pass
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``e01-jlead-eco.rst``
