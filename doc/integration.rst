@@ -69,13 +69,44 @@ The rows carry filler cells without decoupling capacitance, and the block has no
 checked on the block, so the chip's metal fill must cover its area, TopMetal1 included, and the density check belongs to the
 chip. The kit's extra rules, latch-up included, passed on the layout of the frozen RTL (``runs/s04-signoff.rst``).
 
+Revisions
+---------
+
+Two revisions of the block are delivered, each with its own signed-off database and views, since the J-lead edge filter
+awaits the approval of the J-lead template. The chip takes one of them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Build folder
+     - Sign-off configuration
+     - Content
+   * - base, ``ltl``
+     - ``build/ltl``
+     - ``signoff/ltl.toml``
+     - the frozen RTL
+   * - J-lead, ``jlead``
+     - ``build/jlead``
+     - ``signoff/ltl_eco.toml``
+     - the base layout with the J-lead edge filter added as a functional change
+
+Both have the same outline, pins, pin order, macros, power grid and clock tree, so one floorplan serves either. The J-lead
+layout adds 125 cells, 16 of them registers, in free sites of the base layout, and moves none. Its scan chains 2 and 3 are
+longer (``build/jlead/chains.txt``), so a shift takes up to nine more cycles. Its views are written from its own layout.
+
+The filter is selected on the ring by word 2 bit 24 (ring bit 88), which resets to 0. With the bit at 0 the J-lead revision
+behaves exactly as the base revision, cycle for cycle. With the bit at 1 it drops an edge closer than a quarter of the template
+pitch to the last accepted one, from the first frame that starts after the transfer has been committed. In the base revision
+the bit is reserved and has no effect.
+
 Hand-off views
 --------------
 
 ``make handoff`` writes the views of one revision from its routed layout into the ``handoff`` folder of its build folder,
 ``build/ltl/handoff`` for the base revision and ``build/jlead/handoff`` for the J-lead revision (``make handoff
-REVISION=jlead``). It takes the layout as it stands, and only the base revision's layout is built first where it is missing or
-out of date.
+REVISION=jlead``). The revision's layout is built first where it is missing or out of date, the base layout before the
+J-lead layout.
 
 .. list-table::
    :header-rows: 1
