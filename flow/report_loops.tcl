@@ -11,6 +11,8 @@ sta::set_path_divider [lindex [exec grep -m1 DIVIDER $out/parasitics/$corner.spe
 read_spef $out/parasitics/$corner.spef
 sta::set_path_divider /
 source constraints/ltl_func.sdc
+# clocks through the routed tree, as sign-off times them
+set_propagated_clock [all_clocks]
 
 # tracker loop
 # the run state that each bin decides from the state the previous bin left
