@@ -1,10 +1,11 @@
 Loop closure
 ============
 
-Two loops of the block can't take another cycle. Each is closed in one cycle at the slow corner (1.08 V, 125 C) with the
-sign-off parasitics, OCV and uncertainty. ``flow/report_loops.tcl`` reports both on the output folder of a sign-off run
-(``SIGNOFF_OUT=build/signoff/ltl openroad -exit flow/report_loops.tcl``). The figures below come from sign-off run s08 on the
-layout of run r15 (commit d808521).
+Two loops of the block can't take another cycle, and the J-lead change adds a third one to watch. Each is closed in one cycle
+at the slow corner (1.08 V, 125 C) with the sign-off parasitics, OCV, uncertainty and clocks propagated through the routed
+tree. ``flow/report_loops.tcl`` reports them on the output folder of a sign-off run (``SIGNOFF_OUT=build/signoff/ltl openroad
+-exit flow/report_loops.tcl``). The base revision's figures come from sign-off run s09 (layout r15), and the J-lead
+revision's from s10 (layout e03). Both runs are named with their commits in the README.
 
 Profile accumulator
 -------------------
@@ -13,34 +14,65 @@ Each accumulator reads its word on port A, registers the SRAM output at the pins
 word or one of the two forwarded sums, adds the pair's value to the selected 16-bit half with saturation, and writes the word on
 port B and into the sum register. The forwarding select is decided at issue and registered, so the loop holds only the select
 mux, the saturating adder and the wires to the macro's pin edge. The accumulators stand at their profile's pin edge in the middle
-band, and the profile clock pins lead their registers by about 0.5 ns, which the SRAM input path does not need.
+band, and the profile clock pins lead their registers by about 0.5 ns, which the SRAM input path does not need. The J-lead
+change does not touch this loop.
 
 .. list-table::
    :header-rows: 1
 
    * - Path
-     - Slack (ns)
+     - Base, s09 (ns)
+     - J-lead, s10 (ns)
    * - Worst path into the sum registers (from the registered forwarding select)
-     - 1.686
+     - 1.612
+     - 1.612
    * - Sum register to sum register
-     - 2.692
+     - 2.513
+     - 2.513
 
 Edge tracker
 ------------
 
 The tracker decides two bins a clock, each from the run state (``in_run``, ``run_first``, ``run_peak``) that the previous bin left.
 The lead index, the range and duplicate checks and the record write run in a pipeline after the loop, so the loop holds two
-compare-and-select steps and the 4:1 row select of the read word. The plan keeps at least 1.5 ns in the base revision for the
-J-lead change, which adds about 80 gates to this loop, and the cells near the tracker keep free sites for it.
+compare-and-select steps and the 4:1 row select of the read word. The plan kept at least 1.5 ns in the base revision for the
+J-lead change. The change put its filter in the check stage instead, so the bin loop keeps its logic. Its worst path into the
+run state starts at the walk's row select, whose register also drives the patch logic's row mux in the J-lead revision, and
+that load costs the path 0.08 ns.
 
 .. list-table::
    :header-rows: 1
 
    * - Path
-     - Slack (ns)
+     - Base, s09 (ns)
+     - J-lead, s10 (ns)
    * - Worst path into the run state (from the walk's row select through the read word)
-     - 1.743
+     - 1.654
+     - 1.572
    * - Run state to run state
-     - 3.659
+     - 3.561
+     - 3.561
 
-The worst path into the run state starts at the row select, not in the loop. The reserve of 1.5 ns holds on both.
+The reserve of 1.5 ns holds in both revisions.
+
+Record check
+~~~~~~~~~~~~
+
+The check stage decides whether a run is written as a record from the last record's lead (and, in the J-lead revision, its
+fraction), and a record written loads them again, so this is a loop of one cycle too. Runs can reach it in every cycle. The
+J-lead filter adds the 13-bit difference and its compare to the loop, ahead of the range and duplicate checks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Base, s09 (ns)
+     - J-lead, s10 (ns)
+   * - Worst path into the last record's registers (from the lead index)
+     - 2.509
+     - 1.255
+   * - Last record register to last record register
+     - 4.870
+     - 1.594
+
+Earlier figures of these loops in the run records were taken with ideal clocks and read up to 0.09 ns more.

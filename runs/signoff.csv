@@ -10,7 +10,7 @@ ltl,exceptions,14
 ltl,hold_slack_ns,0.065819
 ltl,max_delays_ns,8.51
 ltl,period_ns,8.51
-ltl,power_mw,44.6924
+ltl,power_mw,44.6633
 ltl,setup_slack_ns,0.765846
 ltl,synth_cells,59352
 ltl,timed_endpoints,78083
