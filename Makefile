@@ -30,7 +30,7 @@ gds: $(BASE)/final.gds $(BASE)/final.png
 final: final-$(REVISION)
 final-ltl: gds $(BASE)/power_sources.toml check-floorplan
 	@grep -h '^summary' $(addprefix $(BASE)/,$(addsuffix .log,6_cts 7_1_global_route 7_2_route 8_eco)) | tee $(BASE)/summary.txt
-final-jlead: $(JLEAD)/final.gds $(JLEAD)/final.png check-floorplan
+final-jlead: $(BASE)/final.gds $(JLEAD)/final.gds $(JLEAD)/final.png check-floorplan
 	@grep -h '^summary' $(JLEAD)/8_jlead.log | tee $(JLEAD)/summary.txt
 
 # content stamps
