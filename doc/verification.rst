@@ -59,8 +59,9 @@ Bench runs
 
 The run ``jlead`` belongs to the J-lead revision, whose design file ``eco/jlead.json`` builds the bench on the patched
 sources in ``build/jlead/src/``. To stay at twelve runs it plays ``reset_core`` and ``reset_ring`` in one run, each from its
-own reset, beside the base revision's combined ``protocol`` and ``scan_mode`` run. Every other case keeps the enable low, so it expects the same beats on both revisions, and the base revision's
-``design.json`` does not run ``jlead``, which fails there by design.
+own reset, beside the base revision's combined ``protocol`` and ``scan_mode`` run. Every other case keeps the enable
+low, so it expects the same beats on both revisions, and the base revision's ``design.json`` does not run ``jlead``,
+which fails there by design.
 
 The case has six gapless frames: three 480 x 16 shoulder frames with the enable low, high and low again, the worst case
 with the enable high, in which rows 0 to 2 hold 64 leads each, close at the frame end and need four fit passes, and two
@@ -121,6 +122,10 @@ row that detects it.
 
 Coverage and mutants
 --------------------
+
+The J-lead revision's sign-off (run s10, commit b151514) measured them on its own RTL and twelve runs: 99.5% of lines and
+98.9% of branches, 29 of 30 mutants over the whole design and 15 of 20 in the control logic. Its draw holds the same six
+survivors as the base revision's below, and none of them lies in the J-lead change.
 
 Coverage and mutants are measured by the sign-off command on the RTL. Run m01 (commit 1de28f4) reached 99.5% of lines and
 98.9% of branches. Of the 30 mutants drawn over the whole design, 29 are detected, and of the 20 drawn in the control logic,

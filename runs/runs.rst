@@ -318,3 +318,33 @@ the macros (0.992 mm2). A record of each run that decided something is in the fi
      - 
      - 
      - ``e01-jlead-eco.rst``
+   * - b01
+     - 3774465
+     - r15 rebuilt twice from clean clones, same DEF and GDS sums
+     - +1.074
+     - 0
+     - +0.038
+     - 0
+     - 0
+     - 1.413
+     - ``b01-base-layout.rst``
+   * - s09
+     - dc8bec5
+     - ``make signoff`` of the base revision from a clean clone, SIGNOFF PASS
+     - +0.766
+     - 0
+     - +0.066
+     - 0
+     - 0
+     - 1.413
+     - ``s09-signoff.rst``
+   * - s10
+     - b151514
+     - ``make signoff REVISION=jlead``, SIGNOFF PASS, base sums not checked
+     - +0.766
+     - 0
+     - +0.066
+     - 0
+     - 0
+     - 1.415
+     - ``s09-signoff.rst``

@@ -1,9 +1,67 @@
 s09 and s10: release sign-off of both revisions
 ===============================================
 
-s09 is ``make signoff`` in a fresh clone of commit dc8bec5 (base revision), and s10 is ``make signoff REVISION=jlead`` in a
-fresh clone of commit b151514 (J-lead revision), each with ``SIGNOFF_ARGS="--record -j 4"`` and the lock compared. Each rebuilt
-the base layout from a clean build and matched its recorded sums, and s10 then made the J-lead change on it (layout e03).
+s09 is ``make signoff`` in a fresh clone of commit dc8bec5 (base revision), and s10 and s11 are ``make signoff
+REVISION=jlead`` in fresh clones of commits b151514 and 94a930d (J-lead revision), each with ``SIGNOFF_ARGS="--record -j 4"``
+and the lock compared. Each rebuilt the base layout from a clean build, and s10 and s11 then made the J-lead change on it
+(layout e03, the same DEF and GDS sums as e03's two earlier builds).
+
+s09 passed every step, the sign-off command's verdict among them::
+
+    base-sums PASS
+    ...
+    signoff-run PASS
+    handoff-check PASS
+    handoff-check-fails PASS
+    SIGNOFF PASS ltl: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+s10 ended with ``SIGNOFF PASS ltl_eco: 30 passed; not applicable: rebuilt, levels, faults, record``, and every own check
+passed but one: the base sums could not be checked, because the J-lead build did not stream the base layout's GDS::
+
+    build/ltl/final.def: OK
+    sha256sum: build/ltl/final.gds: No such file or directory
+
+The J-lead build now streams it too (commit 94a930d), and s11 repeated the run on that commit. In s10 the frozen check found
+no change of placement, pins, pin order, outline or clock tree beyond the sixteen new registers, and the goals held::
+
+    cells_added pass 125 (at most 300)
+    cells_moved pass 0 (at most 0)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - s09, base
+     - s10, J-lead
+   * - Setup WNS, func, slow (ns)
+     - +0.766
+     - +0.766
+   * - Hold WNS, fast, both modes (ns)
+     - +0.066
+     - +0.066
+   * - Setup WNS, shift, slow (ns)
+     - +2.634
+     - +2.634
+   * - IR drop, VDD and VSS
+     - 0.051%, 0.050%
+     - 0.051%, 0.050%
+   * - Power, workload, typical corner
+     - 44.7 mW
+     - 44.7 mW
+   * - Cells synthesized, placed
+     - 59,352, 73,976
+     - 59,536, 74,101
+   * - Coverage, lines and branches
+     - 99.5%, 98.9%
+     - 99.5%, 98.9%
+   * - Mutants, all and control
+     - 29 of 30, 15 of 20
+     - 29 of 30, 15 of 20
+   * - Hand-off views against sign-off
+     - within 1.6 ps
+     - within 1.6 ps
+
+The worst setup path is the fit engine's in both, which the change does not touch.
 
 Worst paths of s09
 ------------------
