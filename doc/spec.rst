@@ -419,7 +419,10 @@ area, so the planned size is corrected to about 59,000 cells. The fit engine alo
 one as written so that the netlist can be compared with the RTL register by register. Three and four lanes measured 34,685 and
 36,259 cells for the fit engine alone, against 32,608 at two, so two lanes stay. Scan replacement adds 17.3% to the cell area.
 The frozen RTL synthesizes to 59,095 cells with 12,791 registers, and with the two fixes that followed the freeze to 59,361
-cells with 12,801 registers (1.073 mm2).
+cells with 12,801 registers (1.073 mm2), of which the sign-off command counts 59,352. The requirements estimate about 33,000
+cells as placed. The routed base layout holds 73,976 cells without fill, since scan replacement, the clock, enable and reset
+trees and timing repair add about 14,600, and the J-lead layout holds 74,101. The size stays open against the requirements'
+estimate, and the specification's limit of 66,000 synthesized cells is met.
 
 Floorplan
 ---------

@@ -4,81 +4,95 @@ Arenaria-LTL is the lead-tip locator and pitch fitter of a pick-and-place vision
 camera frame at two pixels a clock, forms Sobel gradients, projects them onto up to four lead-row profiles held in SRAM, finds
 the lead tips with an edge tracker and fits offset, rotation and pitch of the lead comb in up to four outlier-rejecting
 least-squares passes. The result packet leaves exactly 2,800 cycles after the frame's last pixel. The block is one flat level,
-`ltl`, with nine SRAM macros and about 59,000 cells.
+`ltl`, with nine SRAM macros and about 59,000 synthesized cells.
 
-![Routed layout, run r15](doc/layout.png)
+Two revisions are delivered. The base revision is the frozen RTL. The J-lead revision adds an edge filter for J-lead packages,
+behind ring word 2 bit 24, as a functional change of the base revision's routed database: 125 cells added, none moved, with
+floorplan, pins, macros and clock tree unchanged.
 
-The routed block of run r15: line banks west and profile memories east in the two macro rows, the record memory in the middle
-band, the logic following the data from west to east.
+![Routed layout of the base revision, run r15](doc/layout.png)
+
+The routed base layout (r15): line banks west and profile memories east in the two macro rows, the record memory in the middle
+band, the logic following the data from west to east. The J-lead layout (e03) differs from it only by its 125 cells near the
+tracker.
+
+## Release 1.0
+
+Release 1.0 is the design and flow of commit 94a930d, the last commit that changes an input of either layout or of a check.
+Its figures come from two release sign-off runs from clean clones, s09 for the base revision (commit dc8bec5, whose design and
+flow are the same) and s11 for the J-lead revision (commit 94a930d), each with the lock compared. Both ended with
+SIGNOFF PASS in both modes at the slow, typical and fast corners, and every own check of the project passed on the same
+layouts. The commits after those runs change documents and records only.
 
 ## Targets and results
 
-Figures come from sign-off run s08, a `make signoff` from a clean clone of commit d808521, with extracted parasitics and 5%
-OCV, unless the last column names another run. It rebuilt layout r15, passed the project's own checks and ended with SIGNOFF
-PASS, with the lock compared.
+Setup is at the slow corner (1.08 V, 125 C) and hold at the fast corner, with extracted parasitics and 5% OCV.
 
-| Target | Specification | Measured | Run |
+| Target | Specification | Base `ltl`, s09 | J-lead, s11 |
 |---|---|---|---|
-| Core clock, setup | 117.5 MHz (8.51 ns), slow corner | +0.766 ns worst slack, func | s08 |
-| Hold | slow and fast corners, 50 ps uncertainty | +0.066 ns worst slack (func and shift, fast corner) | s08 |
-| Scan shift | 25 MHz | setup +2.634 ns, hold +0.066 ns | s08 |
-| Tracker loop reserve | 1.5 ns | 1.743 ns | s08 (`doc/closure.rst`) |
-| Result latency | 2,800 cycles | 2,800 on every workload frame | bench, s08 |
-| Fit finish, worst case | at most 2,800 cycles | 2,510 (three rows at the end, 64 leads, four passes) | bench, s08 |
-| Throughput | 2 pixels a clock | 2.000 | bench, s08 |
-| Outline | aspect 1.7, 52% start utilization | 2,738.88 x 1,611.54 um (1.700), 52.05% | s08 (own check) |
-| Static IR drop | 3% per rail | 0.051% (VDD), 0.050% (VSS), from the TopMetal2 crossings | s08 |
-| Routing | Metal1 to Metal5, DRC and LVS clean | no router violation; DRC main rules and LVS clean | s08 |
-| DRC extra rules | not required at release above 10,000 cells | all six parts clean on layout r12 (frozen RTL), not run on r15 | s04 |
-| Power | | 44.7 mW on the workload, typical corner | s08 |
-| Cells | about 33,000 (requirements), 66,000 (specification's limits) | 59,361 synthesized | r15 |
-| Coverage | 90% of lines and branches | 99.5% and 98.9% | m01 |
-| Mutants | 26 of 30, 14 of 20 | 29 of 30, 15 of 20 | m01 |
-| Scan shift, own check | every chain | 8 chains, 12,801 flops, pass | s08 |
+| Core clock, setup | 117.5 MHz (8.51 ns) | +0.766 ns worst slack, func | +0.766 ns worst slack, func |
+| Hold | 50 ps uncertainty | +0.066 ns (func and shift) | +0.066 ns (func and shift) |
+| Scan shift | 25 MHz | setup +2.634 ns, hold +0.066 ns | setup +2.634 ns, hold +0.066 ns |
+| Tracker loop reserve | 1.5 ns | 1.654 ns | 1.572 ns |
+| Record check loop | one cycle | 2.509 ns | 1.255 ns |
+| Result latency | 2,800 cycles | 2,800 on every workload frame | 2,800, also with the filter on |
+| Fit finish, worst case | at most 2,800 cycles | 2,510 | 2,510 |
+| Throughput | 2 pixels a clock | 2.000 | 2.000 |
+| Outline | aspect 1.7, 52% start utilization, die area goal | 2,738.88 x 1,611.54 um (1.700), 52.05%, goal met | same outline (frozen) |
+| Static IR drop | 3% per rail | 0.051% (VDD), 0.050% (VSS) | 0.051% (VDD), 0.050% (VSS) |
+| Routing, DRC, LVS | Metal1 to Metal5, clean | clean | clean |
+| DRC extra rules | not in the release bar above 10,000 cells | @X01@ | @X02@ |
+| Power | | 44.7 mW on the workload, typical corner | 44.7 mW on the workload, typical corner |
+| Cells | about 33,000 as placed (requirements), 66,000 limit | 59,352 synthesized, 73,976 placed | 59,536 synthesized, 74,101 placed |
+| Change size | at most 300 instances added or moved | | 125 added, 0 moved |
+| Coverage | 90% of lines and branches | 99.5% and 98.9% | 99.5% and 98.9% |
+| Mutants | 26 of 30, 14 of 20 | 29 of 30, 15 of 20 | 29 of 30, 15 of 20 |
+| Scan shift, own check | every chain | 8 chains, 12,801 flops | 8 chains, 12,817 flops |
+| Hand-off views against sign-off | within 5 ps | 1.6 ps at most | 1.6 ps at most |
+
+Placed cells count the standard cells of the final layout without fill (the kit needs no tap cells), the clock tree, scan and
+repair buffers included. The loop figures are in `doc/closure.rst`.
 
 ## Status
 
-The RTL was frozen at commit f1d078e. Two changes followed, each for a failing bench run: dropped runs counted at each walk's
-end (commit d954591), and a reused frame tag that keeps a waiting frame's counts (commit 269236a). A later RTL change needs a
-reason from a report, a review or a failing test.
-
-Closed: the specification and its review, the reference model, the RTL, the testbench (twelve runs, all matching the model
-cycle for cycle), coverage and mutants, the flow to a routed and filled GDS with scan, clock trees, an ECO stage and the
-hand-off views, CI (9 of 9 steps on a clean clone in about 10 minutes), and `make signoff` from a clean clone (s08): SIGNOFF
-PASS in both modes at the slow, typical and fast corners, with the lock compared, and the project's own checks (scan shift,
-four-state reset, floorplan and scan targets, tracker clock leaves) passed on the routed netlist.
+Closed, for both revisions: the specification and its reviews (the plan's and the J-lead change's), the reference model, the
+RTL (frozen at commit f1d078e, with two later fixes, each for a failing bench run, and the J-lead change held as a patch in
+`eco/`), the testbench (twelve runs a revision, all matching the model cycle for cycle), coverage and mutants, the flow to a
+routed and filled GDS with scan and clock trees, the J-lead change as a scripted stage on the base database, the hand-off views
+with their checks, CI (11 of 11 steps on a clean clone of commit 5317e59 in 726 s), and `make signoff` of each revision from a
+clean clone. The base layout rebuilds to the sums recorded in `runs/base-layout.sha256` (`runs/b01-base-layout.rst`).
 
 Open:
 
-- The sign-off configuration leaves the DRC deck's extra rules out, as the command's release bar does for a design of over
-  10,000 cells, because their latch-up part takes 4 h 27 min on one core. They were run in full on the layout of the frozen RTL
-  (run s04, SIGNOFF PASS with every extra part clean), not on layout r15, which differs from it by the two RTL fixes. The
-  density rules are not checked, since the block has no metal fill.
-- The block is 59,361 cells against the requirements' 33,000 (`signoff/pending`), because the fit engine alone is about 31,000.
-  The specification's limits give 66,000.
-- The J-lead change (ECO) is not started. The base revision keeps its reserves: 1.743 ns on the tracker loop, free sites near
-  the tracker and clock leaves of at most six sinks.
-- Five control mutants survive (the bar is 14 of 20), and one other. None can change a port under legal inputs, and two of
-  them show only at the line macros' pins, which the bench may not reach (`doc/verification.rst`, run m01).
+- Size: the requirements estimate about 33,000 cells as placed. The specification plans about 59,000 synthesized at two fit
+  lanes, the fewest that the requirements accept, since the fit engine alone is about 31,000, and the base revision is placed
+  with 73,976. The row `size-requirement` in `signoff/pending` says so; the specification's limit of 66,000 is met.
+- @EXTRAS_OPEN@
+- Density rules are not checked, since the block has no metal fill; the integration notes leave fill and density to the chip.
+- Mutant survivors, each argued in `doc/verification.rst`: six in the base revision that cannot change a port in functional
+  operation (two of them extra reads of an unused line bank, which the bench may not watch at the macro's pins).
+- The J-lead filter compares positions floored to 1/64 lead, so an edge up to 1/64 lead closer than a quarter pitch can be kept
+  (review finding J-1, tested in `jlead`).
 
 ## Using it
 
 The sign-off command `signoff` must be installed, with the IHP SG13G2 kit (`$PDK_ROOT`), OpenROAD and its flow scripts
-(`$FLOW_HOME`), Verilator, KLayout, ImageMagick and Python 3 with numpy and pytest. The synthesis, layout, simulation and
-equivalence tools that the flow calls, their versions and the step each runs are listed in `tools/README.rst`.
+(`$FLOW_HOME`), OpenSTA, Verilator, KLayout, ImageMagick and Python 3 with numpy and pytest. The synthesis, layout, simulation
+and equivalence tools that the flow calls, their versions and the step each runs are listed in `tools/README.rst`.
 
 - `bash .ci/run` is the test command. It runs the model tests, checks the generated cases against their generator, runs the
   bench and the mutants under the sign-off command and again in Verilator, builds the flow through placement with its
-  constraint, supply and macro checks, checks the floorplan and scan targets, proves the placed netlist equal to the RTL and runs
-  the early sign-off. It ends with a line `N passed, M failed`.
-- `make final` builds the routed database and GDS in `build/ltl/`, `make handoff` the hand-off views in
-  `build/ltl/handoff/` (`make handoff REVISION=jlead` those of the J-lead revision in `build/jlead/handoff/`), and `make
-  signoff` rebuilds everything from a clean build and runs the sign-off command and the project's own checks (scan shift
-  through every chain, four-state reset check, floorplan and clock-leaf checks, hand-off timing against sign-off and the pin
-  order against the integration notes).
+  constraint, supply and macro checks, checks the floorplan and scan targets, proves the placed netlist equal to the RTL, runs
+  the early sign-off and plays the J-lead revision's bench. It ends with a line `N passed, M failed`.
+- `make final` builds the base revision's routed database and GDS in `build/ltl/`, and `make final REVISION=jlead` the J-lead
+  revision's in `build/jlead/`, from the base database. `make handoff` (with `REVISION=jlead` for the J-lead revision) writes
+  the hand-off views into the build folder's `handoff/`.
+- `make signoff` and `make signoff REVISION=jlead` rebuild everything from a clean build and run the sign-off command and the
+  project's own checks: the base layout's sums, scan shift through every chain, four-state reset check, floorplan and
+  clock-leaf checks, hand-off timing against sign-off and the pin order against the integration notes.
 - `bash tests/run_bench.sh` runs the testbench in Verilator, and `python3 tests/gen_cases.py` writes the cases from the model.
 
-`build/` may be a link to a folder elsewhere. Documents are in `doc/`: the specification with its floorplan and clocking
-(`spec.rst`), the interface (`interface.rst`), the design review (`design_review.rst`), the integration notes
+`build/` may be a link to a folder elsewhere. Documents are in `doc/`: the specification with its floorplan, clocking and
+revisions (`spec.rst`), the interface (`interface.rst`), the design review (`design_review.rst`), the integration notes
 (`integration.rst`), the loop closure notes (`closure.rst`) and the verification notes (`verification.rst`). Runs are
-recorded in `runs/`, and the figures of the last recorded sign-off run in `runs/signoff.csv`.
+recorded in `runs/`, and the figures of the recorded sign-off runs in `runs/signoff.csv`.
