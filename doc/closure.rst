@@ -5,7 +5,7 @@ Two loops of the block can't take another cycle, and the J-lead change adds a th
 at the slow corner (1.08 V, 125 C) with the sign-off parasitics, OCV, uncertainty and clocks propagated through the routed
 tree. ``flow/report_loops.tcl`` reports them on the output folder of a sign-off run (``SIGNOFF_OUT=build/signoff/ltl openroad
 -exit flow/report_loops.tcl``). The base revision's figures come from sign-off run s09 (layout r15), and the J-lead
-revision's from s10 (layout e03). Both runs are named with their commits in the README.
+revision's from s11 (layout e03). Both runs are named with their commits in the README.
 
 Profile accumulator
 -------------------
@@ -22,7 +22,7 @@ change does not touch this loop.
 
    * - Path
      - Base, s09 (ns)
-     - J-lead, s10 (ns)
+     - J-lead, s11 (ns)
    * - Worst path into the sum registers (from the registered forwarding select)
      - 1.612
      - 1.612
@@ -45,7 +45,7 @@ that load costs the path 0.08 ns.
 
    * - Path
      - Base, s09 (ns)
-     - J-lead, s10 (ns)
+     - J-lead, s11 (ns)
    * - Worst path into the run state (from the walk's row select through the read word)
      - 1.654
      - 1.572
@@ -67,7 +67,7 @@ J-lead filter adds the 13-bit difference and its compare to the loop, ahead of t
 
    * - Path
      - Base, s09 (ns)
-     - J-lead, s10 (ns)
+     - J-lead, s11 (ns)
    * - Worst path into the last record's registers (from the lead index)
      - 2.509
      - 1.255

@@ -348,3 +348,13 @@ the macros (0.992 mm2). A record of each run that decided something is in the fi
      - 0
      - 1.415
      - ``s09-signoff.rst``
+   * - s11
+     - 94a930d
+     - ``make signoff REVISION=jlead`` from a clean clone, every step and SIGNOFF PASS
+     - +0.766
+     - 0
+     - +0.066
+     - 0
+     - 0
+     - 1.415
+     - ``s09-signoff.rst``

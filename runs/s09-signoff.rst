@@ -21,7 +21,16 @@ passed but one: the base sums could not be checked, because the J-lead build did
     build/ltl/final.def: OK
     sha256sum: build/ltl/final.gds: No such file or directory
 
-The J-lead build now streams it too (commit 94a930d), and s11 repeated the run on that commit. In s10 the frozen check found
+The J-lead build now streams it too (commit 94a930d), and s11 repeated the run on that commit. It passed every step,
+``base-sums`` among them, and gave the same figures as s10::
+
+    base-sums PASS
+    ...
+    signoff-run PASS
+    handoff-check PASS
+    handoff-check-fails PASS
+    SIGNOFF PASS ltl_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+ In s10 the frozen check found
 no change of placement, pins, pin order, outline or clock tree beyond the sixteen new registers, and the goals held::
 
     cells_added pass 125 (at most 300)
@@ -32,7 +41,7 @@ no change of placement, pins, pin order, outline or clock tree beyond the sixtee
 
    * - Figure
      - s09, base
-     - s10, J-lead
+     - s10 and s11, J-lead
    * - Setup WNS, func, slow (ns)
      - +0.766
      - +0.766

@@ -28,7 +28,7 @@ layouts. The commits after those runs change documents and records only.
 
 Setup is at the slow corner (1.08 V, 125 C) and hold at the fast corner, with extracted parasitics and 5% OCV.
 
-| Target | Specification | Base `ltl`, s09 | J-lead, s11 |
+| Target | Specification | Base `ltl`, s09 (commit dc8bec5) | J-lead, s11 (commit 94a930d) |
 |---|---|---|---|
 | Core clock, setup | 117.5 MHz (8.51 ns) | +0.766 ns worst slack, func | +0.766 ns worst slack, func |
 | Hold | 50 ps uncertainty | +0.066 ns (func and shift) | +0.066 ns (func and shift) |
@@ -69,8 +69,8 @@ Open:
   with 73,976. The row `size-requirement` in `signoff/pending` says so; the specification's limit of 66,000 is met.
 - @EXTRAS_OPEN@
 - Density rules are not checked, since the block has no metal fill; the integration notes leave fill and density to the chip.
-- Mutant survivors, each argued in `doc/verification.rst`: six in the base revision that cannot change a port in functional
-  operation (two of them extra reads of an unused line bank, which the bench may not watch at the macro's pins).
+- Mutant survivors, each argued in `doc/verification.rst`: the same six in both revisions, none of which can change a port in
+  functional operation (two of them extra reads of an unused line bank, which the bench may not watch at the macro's pins).
 - The J-lead filter compares positions floored to 1/64 lead, so an edge up to 1/64 lead closer than a quarter pitch can be kept
   (review finding J-1, tested in `jlead`).
 
