@@ -58,7 +58,12 @@ e03 legalizes the new cells with one free site on each side, and routes clean.
      - 1
      - 0
 
-The stage takes 15 to 20 seconds on eight threads, and two clean builds of e03 gave the same DEF and GDS. The ring's four
+The stage takes 15 to 20 seconds on eight threads, and every clean build of e03 (two here, and those of sign-off runs s10
+and s11) gave the same DEF and GDS::
+
+    03196d81b98e80c67b6136bbeffe5ff28abbf96066c1b3bd88f48bad93eb932d  build/jlead/final.def
+    57e1eef42267c5a9264f1855a44a6d5fec21e1af959415416891e30a3f35fea4  build/jlead/final.gds
+ The ring's four
 enable registers joined leaves of 5 to 7 sinks, and the twelve tracker registers leaves of 6 to 8. The chains grew from
 1,708 and 1,709 flops to up to 1,718.
 
