@@ -521,13 +521,14 @@ held as a patch, ``eco/jlead.patch``, which make applies to a copy of the source
 its own file there. The reference model takes the revision (``ltl`` or ``jlead``) as an argument.
 
 The J-lead layout starts from the base revision's final routed database, the one that gives its GDS, so make builds the base
-revision first. Floorplan, pins,
-macros and clock tree are frozen, and at most 300 instances may be added or moved. Each new flop joins an existing clock leaf
+revision first. Floorplan, pins, macros and clock tree are frozen, and at most 300 instances may be added or moved. Each new flop joins an existing clock leaf
 and the nearest scan chain of its domain. The J-lead revision has its own sign-off configuration with the base revision's
 limits and a table of what is frozen. ``make signoff REVISION=jlead`` rebuilds both from a clean build and signs off the
 J-lead database.
 
-The plan puts the change at 16 flops and some 80 to 120 gates, an estimate until the ECO has run. Twelve flops are in the
+The plan put the change at 16 flops and some 80 to 120 gates. The change stage (``flow/jlead_eco.tcl``, run e03) added 125
+cells: the 16 flops, 106 gates of the patch logic (``eco/ltl_jlead_logic.sv``, synthesized alone) and 3 buffers that keep the
+base nets it loads within the fanout limit. It moved no base cell. Twelve flops are in the
 tracker (the two fractions of 6 bits). The other four hold the enable in the ring unit's candidate, staged and two slot
 registers, which synthesis removes from the base revision because nothing reads the bit there. These four are clocked through
 the candidate, staged and slot clock gates, so they join leaves of those gates' trees. The tracker's flops join the leaves

@@ -59,7 +59,7 @@ Closed, for both revisions: the specification and its reviews (the plan's and th
 RTL (frozen at commit f1d078e, with two later fixes, each for a failing bench run, and the J-lead change held as a patch in
 `eco/`), the testbench (twelve runs a revision, all matching the model cycle for cycle), coverage and mutants, the flow to a
 routed and filled GDS with scan and clock trees, the J-lead change as a scripted stage on the base database, the hand-off views
-with their checks, CI (11 of 11 steps on a clean clone of commit 5317e59 in 726 s), and `make signoff` of each revision from a
+with their checks, CI (11 of 11 steps on a clean clone of commit 6a0ff8d in 636 s), and `make signoff` of each revision from a
 clean clone. The base layout rebuilds to the sums recorded in `runs/base-layout.sha256` (`runs/b01-base-layout.rst`).
 
 Open:
