@@ -358,3 +358,23 @@ the macros (0.992 mm2). A record of each run that decided something is in the fi
      - 0
      - 1.415
      - ``s09-signoff.rst``
+   * - x01
+     - 717e211
+     - DRC extra rules alone on r15: all parts clean but latch-up, which had not ended at the landing
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 1.413
+     - ``x01-extra-rules.rst``
+   * - x02
+     - 9b16183
+     - DRC extra rules alone on e03: all parts clean but latch-up, which had not ended at the landing
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 1.415
+     - ``x01-extra-rules.rst``

@@ -1,0 +1,41 @@
+x01 and x02: the DRC deck's extra rules on both final layouts
+=============================================================
+
+The release bar of the sign-off command leaves the kit's extra rules out above 10,000 cells, and both sign-off
+configurations do the same, so the extra rules ran as runs of their own, each with its own output folder and configuration
+(``signoff/ltl_extra.toml`` and ``signoff/ltl_eco_extra.toml``, which differ from the sign-off configurations only in
+``extra_rules = true``)::
+
+    signoff run signoff/ltl_extra.toml --only drc -j 8 --out ...        x01, base layout r15, commit 717e211
+    signoff run signoff/ltl_eco_extra.toml --only drc -j 4 --out ...    x02, J-lead layout e03, commit 9b16183
+
+Both started early in the session, beside the other work, on copies of the layouts whose sums are recorded in
+``runs/base-layout.sha256`` (base) and in ``runs/e01-jlead-eco.rst`` (J-lead: DEF 03196d81b98e, GDS 57e1eef42267). The deck
+runs the main rules in three parts and the extra rules in six, each part of the extra rules on one core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - x01, base
+     - x02, J-lead
+   * - Main rules (front, back, wells)
+     - no marker, 8 min each
+     - no marker, 10 min each
+   * - Extra parts 1, 2, 3, 5
+     - 0 errors each, 9 to 21 min
+     - 0 errors each, 10 to 20 min
+   * - Extra part 0
+     - 0 errors, 3 h 22 min
+     - 0 errors, 3 h 24 min
+   * - Extra part 4 (latch-up rules LU.c and LU.c1)
+     - still running at the landing, after 5 h 22 min
+     - still running at the landing, after 4 h 51 min
+   * - Verdict of the run
+     - none, the run had not ended
+     - none, the run had not ended
+
+Every part that ended found no violation. The latch-up part of both runs had not ended when the release landed, and the
+landing stops it, so the latch-up rules LU.c and LU.c1 stay unchecked on both final layouts. The part runs on one core, here
+beside the session's other runs for over five hours, and the runs could start only once each layout was fixed. The same part
+ran clean in 4 h 27 min on the layout of the frozen RTL (run s04), which differs from r15 by the two later RTL fixes.
