@@ -68,8 +68,9 @@ Open:
   lanes, the fewest that the requirements accept, since the fit engine alone is about 31,000, and the base revision is placed
   with 73,976. The row `size-requirement` in `signoff/pending` says so; the specification's limit of 66,000 is met.
 - The DRC deck's extra rules stay out of both sign-off configurations, as the command's release bar leaves them out above
-  10,000 cells. Run on their own, every part that ended was clean, but the latch-up part on the base layout (x01) and the J-lead layout (x02) had not ended
-  when this release landed (`runs/x01-extra-rules.rst`), so the latch-up rules are unchecked there.
+  10,000 cells. Run on their own, every part that ended was clean, but the latch-up part on the base layout (x01) and on the
+  J-lead layout (x02) had not ended when this release landed (`runs/x01-extra-rules.rst`), so the latch-up rules are
+  unchecked on both final layouts. They passed on the layout of the frozen RTL (run s04).
 - Density rules are not checked, since the block has no metal fill; the integration notes leave fill and density to the chip.
 - Mutant survivors, each argued in `doc/verification.rst`: the same six in both revisions, none of which can change a port in
   functional operation (two of them extra reads of an unused line bank, which the bench may not watch at the macro's pins).
