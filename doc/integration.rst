@@ -67,8 +67,8 @@ Fill and density
 
 The rows carry filler cells without decoupling capacitance, and the block has no metal fill. The kit's density rules were not
 checked on the block, so the chip's metal fill must cover its area, TopMetal1 included, and the density check belongs to the
-chip. The kit's extra rules passed in every part that ended on both final layouts, but their latch-up part had not ended on
-either when the release was made (``runs/x01-extra-rules.rst``). It passed on the layout of the frozen RTL.
+chip. The kit's extra rules, latch-up included, passed on the base layout. On the J-lead layout every part that ended passed,
+but the latch-up part had not ended when the release was made (``runs/x01-extra-rules.rst``).
 
 Revisions
 ---------

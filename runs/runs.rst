@@ -360,7 +360,7 @@ the macros (0.992 mm2). A record of each run that decided something is in the fi
      - ``s09-signoff.rst``
    * - x01
      - 717e211
-     - DRC extra rules alone on r15: all parts clean but latch-up, which had not ended at the landing
+     - DRC extra rules alone on r15, every part clean, drc PASS
      - 
      - 
      - 

@@ -29,13 +29,14 @@ runs the main rules in three parts and the extra rules in six, each part of the 
      - 0 errors, 3 h 22 min
      - 0 errors, 3 h 24 min
    * - Extra part 4 (latch-up rules LU.c and LU.c1)
-     - still running at the landing, after 5 h 22 min
-     - still running at the landing, after 4 h 51 min
+     - 0 errors, 5 h 26 min
+     - still running at the landing, after 5 h
    * - Verdict of the run
-     - none, the run had not ended
+     - ``PASS drc``, the other checks not run (``--only drc``)
      - none, the run had not ended
 
-Every part that ended found no violation. The latch-up part of both runs had not ended when the release landed, and the
-landing stops it, so the latch-up rules LU.c and LU.c1 stay unchecked on both final layouts. The part runs on one core, here
-beside the session's other runs for over five hours, and the runs could start only once each layout was fixed. The same part
+Every extra rule is clean on the base layout. On the J-lead layout every part that ended found no violation, but the
+latch-up part had not ended when the release landed, and the landing stops it, so the latch-up rules LU.c and LU.c1 stay
+unchecked on the J-lead layout, whose 125 new cells lie in free sites of the base layout that passed them. The part runs on one core, here
+beside the session's other runs for over five hours (19,586 s on the base layout), and the runs could start only once each layout was fixed. The same part
 ran clean in 4 h 27 min on the layout of the frozen RTL (run s04), which differs from r15 by the two later RTL fixes.

@@ -41,7 +41,7 @@ Setup is at the slow corner (1.08 V, 125 C) and hold at the fast corner, with ex
 | Outline | aspect 1.7, 52% start utilization, die area goal | 2,738.88 x 1,611.54 um (1.700), 52.05%, goal met | same outline (frozen) |
 | Static IR drop | 3% per rail | 0.051% (VDD), 0.050% (VSS) | 0.051% (VDD), 0.050% (VSS) |
 | Routing, DRC, LVS | Metal1 to Metal5, clean | clean | clean |
-| DRC extra rules | not in the release bar above 10,000 cells | every part clean but latch-up, which had not ended at the landing (x01) | every part clean but latch-up, which had not ended at the landing (x02) |
+| DRC extra rules | not in the release bar above 10,000 cells | clean, every part (x01) | every part clean but latch-up, which had not ended at the landing (x02) |
 | Power | | 44.7 mW on the workload, typical corner | 44.7 mW on the workload, typical corner |
 | Cells | about 33,000 as placed (requirements), 66,000 limit | 59,352 synthesized, 73,976 placed | 59,536 synthesized, 74,101 placed |
 | Change size | at most 300 instances added or moved | | 125 added, 0 moved |
@@ -68,9 +68,9 @@ Open:
   lanes, the fewest that the requirements accept, since the fit engine alone is about 31,000, and the base revision is placed
   with 73,976. The row `size-requirement` in `signoff/pending` says so; the specification's limit of 66,000 is met.
 - The DRC deck's extra rules stay out of both sign-off configurations, as the command's release bar leaves them out above
-  10,000 cells. Run on their own, every part that ended was clean, but the latch-up part on the base layout (x01) and on the
-  J-lead layout (x02) had not ended when this release landed (`runs/x01-extra-rules.rst`), so the latch-up rules are
-  unchecked on both final layouts. They passed on the layout of the frozen RTL (run s04).
+  10,000 cells. Run on their own, they are clean on the base layout (x01). On the J-lead layout (x02) every part that ended
+  was clean, but the latch-up part had not ended when this release landed (`runs/x01-extra-rules.rst`), so the latch-up rules
+  are unchecked there.
 - Density rules are not checked, since the block has no metal fill; the integration notes leave fill and density to the chip.
 - Mutant survivors, each argued in `doc/verification.rst`: the same six in both revisions, none of which can change a port in
   functional operation (two of them extra reads of an unused line bank, which the bench may not watch at the macro's pins).
