@@ -53,7 +53,7 @@ $(STAMPS)/global_place: $(STAMPS)/pdn flow/place.tcl FORCE
 	$(stamp)
 $(STAMPS)/scan_chains: $(STAMPS)/global_place flow/scan.tcl FORCE
 	$(stamp)
-$(STAMPS)/place: $(STAMPS)/scan_chains flow/place.tcl FORCE
+$(STAMPS)/place: $(STAMPS)/scan_chains flow/place.tcl flow/spares.tcl FORCE
 	$(stamp)
 $(STAMPS)/picture: $(STAMPS)/place flow/picture.tcl FORCE
 	$(stamp)

@@ -243,7 +243,13 @@ def check_chains(report, settings, placed, pins, chains_path, added=0):
         for member in members:
             net_of[member] = net
     twins = settings["scan_twins"][1::2]
-    flops = {name for name, (master, _) in placed["components"].items() if master in twins}
+    # a spare flop joins a chain only when a change gives it a clock, so flops clocked from a tie cell stay out
+    flops = set()
+    for name, (master, _) in placed["components"].items():
+        if master in twins:
+            clock = driver(placed, pins, net_of.get((name, "CLK")))
+            if not (clock and clock[0] != "PIN" and placed["components"][clock[0]][0].startswith("sg13g2_tie")):
+                flops.add(name)
     chains = defaultdict(list)
     for line in open(chains_path):
         index, domain, position, name = line.split()

@@ -31,6 +31,9 @@ set scan_port_buffer sg13g2_buf_2
 # synthesis
 set sdc_func constraints/ltl_func.sdc
 set clock_gate sg13g2_slgcp_1
+# the J-lead patch lies in the record check loop, so it is mapped for a period with a fifth of it at each port, which makes
+# it 1.2 ns deep at the slow corner where a mapping for area alone is 2.2 ns deep
+set patch_period 3.0
 
 # floorplan
 set utilization 0.52
@@ -82,7 +85,23 @@ set sram_hold_uncertainty 0.15
 # placement
 set place_density 0.62
 set tracker_reach 15.0
-set tracker_padding 1
+
+# spare cells
+# each cluster holds the gates that the J-lead patch maps to, one scan flop and the ties of their inputs
+set spare_prefix spare_
+set spare_cluster {
+  sg13g2_nand2_1 3 sg13g2_nor2_1 3 sg13g2_inv_1 2 sg13g2_a21oi_1 2 sg13g2_o21ai_1 2
+  sg13g2_xnor2_1 1 sg13g2_xor2_1 1 sg13g2_mux2_1 1 sg13g2_buf_2 1 sg13g2_sdfrbpq_1 1
+}
+set spare_tie sg13g2_tielo
+set spare_buffer sg13g2_buf_2
+set spare_pitch 150.0
+set spare_clearance 10.0
+# the bank holds 2.7 times the gates and 1.5 times the flops that the J-lead patch takes (153 and 16)
+set spare_bank_groups {u_tracker.lead_index* u_tracker.last_lead* u_tracker.lead_valid* u_tracker.record_write_enable*}
+set spare_bank_size {6 4}
+set spare_bank_pitch 30.0
+set spare_padding 1
 
 # clock tree, and the trees of scan enable and resets
 # the library limits fanout to 8, and each clock leaf keeps two places of it for later flops
