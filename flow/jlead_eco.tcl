@@ -2,6 +2,8 @@ source flow/stage.tcl
 set ::clock_tree_built 1
 
 # base layout in, J-lead revision out
+# the change is wired from the base layout's spare cells, so every cell, fill included, keeps its place and only the metal
+# layers and their vias change
 set base $results
 open_modes final
 routing_layers
@@ -33,8 +35,20 @@ proc distance {first second} {
   expr {abs([lindex $first 0] - [lindex $second 0]) + abs([lindex $first 1] - [lindex $second 1])}
 }
 
+proc mean_place {places} {
+  set count [llength $places]
+  list [expr {round([tcl::mathop::+ {*}[lmap place $places { lindex $place 0 }]] / double($count))}] \
+    [expr {round([tcl::mathop::+ {*}[lmap place $places { lindex $place 1 }]] / double($count))}]
+}
+
 proc sinks {net} {
   llength [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? 1 : [continue]} }]
+}
+
+# the base layout's cells, to prove at the end that none was added, moved or changed
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
 
 # registers of the base layout by name
@@ -54,27 +68,68 @@ proc register_net {name} {
   [[register $name] findITerm Q] getNet
 }
 
-# positions before the change, to count what moved
-set before {}
+# free spare cells by master
+# a spare is free while no output pin is connected
+set free {}
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [$inst getLocation]
+  if {![string match $spare_prefix* [$inst getName]]} {
+    continue
+  }
+  set outputs [lmap iterm [$inst getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }]
+  if {[string match sg13g2_tie* [[$inst getMaster] getName]] || [llength [lmap iterm $outputs { expr {[$iterm getNet] ne "NULL" ? 1 : [continue]} }]]} {
+    continue
+  }
+  dict lappend free [[$inst getMaster] getName] $inst
 }
-set base_count [dict size $before]
-set added {}
+puts "eco: free spares [join [lmap {master insts} $free { string cat "$master [llength $insts]" }] {, }]"
 
-# fill comes out now and goes back after the new cells are placed
-remove_fillers
+# a spare leaves its ties, and every net it touches is routed again
+set touched {}
+set used {}
+proc take_spare {inst role} {
+  global free touched used
+  set master [[$inst getMaster] getName]
+  dict set free $master [lsearch -all -inline -not -exact [dict get $free $master] $inst]
+  $inst setDoNotTouch 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      dict set touched [$iterm getNet] 1
+      $iterm disconnect
+    }
+  }
+  lappend used [list $inst $role]
+  return $inst
+}
+proc nearest_spare {master point} {
+  global free
+  if {![dict exists $free $master] || ![llength [dict get $free $master]]} {
+    error "eco: no free spare $master is left"
+  }
+  set best {}
+  foreach inst [dict get $free $master] {
+    set gap [distance [place_of $inst] $point]
+    if {$best eq {} || $gap < [lindex $best 1]} {
+      set best [list $inst $gap]
+    }
+  }
+  lindex $best 0
+}
+proc connect {iterm net} {
+  global touched
+  if {[$iterm getNet] ne "NULL"} {
+    dict set touched [$iterm getNet] 1
+    $iterm disconnect
+  }
+  $iterm connect $net
+  dict set touched $net 1
+}
+
 global_route -start_incremental
 
 # new registers
-# each takes its name from the revision's own synthesis, joins the nearest clock leaf of its group with a place left under
-# the fanout limit, and takes its reset from the nearest reset leaf of the same group with room
-set file [open $::env(ECO_SYNTH)]
-set synthesis [read $file]
-close $file
-set flop_master [[register u_tracker.lead_index\[0\]] getMaster]
-set port_buffer_master sg13g2_buf_2
-set eco_padding 1
+# each is a spare flop near the base register that it works beside, and joins the nearest clock leaf of its group with a
+# place left under the fanout limit, and the nearest reset leaf of the same group with room
+set flop_master [[[register u_tracker.lead_index\[0\]] getMaster] getName]
 
 proc group_nets {prefix pin} {
   set nets {}
@@ -96,51 +151,44 @@ proc nearest_with_room {nets point} {
     if {[sinks $net] >= $fanout_limit} {
       continue
     }
-    set x [expr {[tcl::mathop::+ {*}[lmap place $places { lindex $place 0 }]] / [llength $places]}]
-    set y [expr {[tcl::mathop::+ {*}[lmap place $places { lindex $place 1 }]] / [llength $places]}]
-    set gap [distance [list $x $y] $point]
+    set gap [distance [mean_place $places] $point]
     if {$best eq {} || $gap < [lindex $best 1]} {
-      set best [list $net $gap $x $y]
+      set best [list $net $gap]
     }
   }
   if {$best eq {}} {
     error "eco: no net with room near $point"
   }
-  return $best
+  lindex $best 0
 }
 
 proc add_register {name group near} {
-  global block flop_master synthesis added
+  global block flop_master
   if {[dict exists $::registers $name]} {
     error "eco: register $name is already in the base layout"
   }
-  if {![regexp "\\\\([string map {[ \\[ ] \\] . \\.} $name]\\\$_\[A-Z0-9_\]+) " $synthesis -> instance]} {
-    error "eco: register $name is not in the revision's synthesis"
-  }
-  set inst [odb::dbInst_create $block $flop_master [escaped $instance]]
+  set inst [take_spare [nearest_spare $flop_master $near] $name]
   set output [odb::dbNet_create $block [escaped $name]]
-  [$inst findITerm Q] connect $output
-  lassign [nearest_with_room [group_nets $group CLK] $near] clock - x y
-  [$inst findITerm CLK] connect $clock
-  lassign [nearest_with_room [group_nets $group RESET_B] [list $x $y]] reset
-  [$inst findITerm RESET_B] connect $reset
-  $inst setLocation [expr {round($x)}] [expr {round($y)}]
-  $inst setPlacementStatus PLACED
+  connect [$inst findITerm Q] $output
+  set point [place_of $inst]
+  set clock [nearest_with_room [group_nets $group CLK] $point]
+  connect [$inst findITerm CLK] $clock
+  set reset [nearest_with_room [group_nets $group RESET_B] $point]
+  connect [$inst findITerm RESET_B] $reset
   dict set ::registers $name $inst
-  lappend added $inst
-  puts "eco: register $name on leaf [$clock getName] ([sinks $clock] sinks), reset [$reset getName]"
+  puts "eco: register $name is [$inst getName], on leaf [$clock getName] ([sinks $clock] sinks), reset [$reset getName]"
   return $inst
 }
 
 # edge filter enable, carried like every back-end field from the ring to each slot
 set enable_source [register_net u_ring.ring_q\[88\]]
 set candidate [add_register u_ring.candidate_q\[160\] u_ring.candidate_q [place_of [register u_ring.ring_q\[88\]]]]
-[$candidate findITerm D] connect $enable_source
+connect [$candidate findITerm D] $enable_source
 set staged [add_register u_ring.staged_q\[160\] u_ring.staged_q [place_of $candidate]]
-[$staged findITerm D] connect [register_net u_ring.candidate_q\[160\]]
+connect [$staged findITerm D] [register_net u_ring.candidate_q\[160\]]
 foreach slot {0 1} {
   set back [add_register u_ring.g_slot\[$slot\].back_q\[288\] u_ring.g_slot\[$slot\].back_q [place_of [register u_tracker.walk_slot]]]
-  [$back findITerm D] connect [register_net u_ring.staged_q\[160\]]
+  connect [$back findITerm D] [register_net u_ring.staged_q\[160\]]
 }
 
 # fraction of the lead position and the last record's fraction
@@ -150,7 +198,7 @@ for {set bit 0} {$bit < 6} {incr bit} {
 }
 
 # patch logic
-# the patch netlist is the synthesis of the change's logic, and its ports meet the base layout at these nets
+# the patch netlist is the synthesis of the change's logic onto the spare gates, and its ports meet the base layout at these nets
 set taken [[[register u_tracker.record_write_enable] findITerm D] getNet]
 set lead_valid [register_net u_tracker.lead_valid]
 set run_valid [odb::dbNet_create $block eco_net_run_valid]
@@ -186,17 +234,18 @@ for {set bit 0} {$bit < 6} {incr bit} {
   dict set ports last_fraction\[$bit\] [register_net u_tracker.last_fraction\[$bit\]]
   foreach {port name} {lead_fraction_next lead_fraction last_fraction_next last_fraction} {
     set data [odb::dbNet_create $block eco_net_${name}_$bit]
-    [[register u_tracker.$name\[$bit\]] findITerm D] connect $data
+    connect [[register u_tracker.$name\[$bit\]] findITerm D] $data
     dict set ports $port\[$bit\] $data
   }
 }
 
+# the patch's cells and their pins
 set file [open $::env(ECO_PATCH)]
 set patch [read $file]
 close $file
-set patch_cells {}
+set cells {}
 foreach {- master name body} [regexp -all -inline {\n\s*(sg13g2_\w+)\s+(\S+)\s*\(([^;]*)\);} $patch] {
-  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] eco_cell_[string trim $name _]]
+  set pins {}
   foreach {- pin signal} [regexp -all -inline {\.(\w+)\(\s*([^()]*?)\s*\)} $body] {
     if {[dict exists $ports $signal]} {
       set net [dict get $ports $signal]
@@ -211,10 +260,90 @@ foreach {- master name body} [regexp -all -inline {\n\s*(sg13g2_\w+)\s+(\S+)\s*\
     if {$net eq "NULL"} {
       error "eco: patch port $signal of $name is not connected in the layout"
     }
-    [$inst findITerm $pin] connect $net
+    lappend pins $pin $net
+  }
+  dict set cells [string trim $name _] [list $master $pins]
+}
+
+# places of the patch cells
+# each cell starts at the mean place of the base cells and other patch cells that it shares nets with, repeated until the
+# places settle; the cells are then given the nearest free spares of their masters, the closest pairs first, and the
+# places are found again from the spares taken, twice over
+set patch_nets {}
+dict for {name cell} $cells {
+  foreach {pin net} [lindex $cell 1] {
+    dict lappend patch_nets $net $name
+  }
+}
+set fixed {}
+dict for {net members} $patch_nets {
+  dict set fixed $net [lmap iterm [$net getITerms] { place_of [$iterm getInst] }]
+}
+proc settle {places rounds} {
+  global cells patch_nets fixed
+  for {set round 0} {$round < $rounds} {incr round} {
+    dict for {name cell} $cells {
+      set points {}
+      foreach {pin net} [lindex $cell 1] {
+        lappend points {*}[dict get $fixed $net]
+        foreach other [dict get $patch_nets $net] {
+          if {$other ne $name && [dict exists $places $other]} {
+            lappend points [dict get $places $other]
+          }
+        }
+      }
+      dict set places $name [mean_place $points]
+    }
+  }
+  return $places
+}
+proc assign {places} {
+  global cells free
+  set pairs {}
+  dict for {name cell} $cells {
+    set master [lindex $cell 0]
+    if {![dict exists $free $master]} {
+      error "eco: no spare $master in the base layout"
+    }
+    foreach inst [dict get $free $master] {
+      lappend pairs [list $name $inst [distance [place_of $inst] [dict get $places $name]]]
+    }
+  }
+  set given {}
+  set taken {}
+  foreach pair [lsort -integer -index 2 $pairs] {
+    lassign $pair name inst
+    if {[dict exists $given $name] || [dict exists $taken $inst]} {
+      continue
+    }
+    dict set given $name $inst
+    dict set taken $inst 1
+  }
+  if {[dict size $given] != [dict size $cells]} {
+    error "eco: [expr {[dict size $cells] - [dict size $given]}] patch cells found no free spare"
+  }
+  return $given
+}
+set places [settle {} 30]
+for {set round 0} {$round < 3} {incr round} {
+  set given [assign $places]
+  set spare_places [dict map {name inst} $given { place_of $inst }]
+  set places [settle $spare_places 1]
+}
+set wire 0
+dict for {name inst} $given {
+  set wire [expr {$wire + [distance [place_of $inst] [dict get $places $name]]}]
+}
+puts [format "eco: %d patch cells on spares, %.0f um from their ideal places on average" [dict size $given] \
+  [expr {$wire / double($dbu) / [dict size $given]}]]
+
+set patch_cells {}
+dict for {name inst} $given {
+  take_spare $inst $name
+  foreach {pin net} [lindex [dict get $cells $name] 1] {
+    connect [$inst findITerm $pin] $net
   }
   lappend patch_cells $inst
-  lappend added $inst
 }
 
 # outputs of the patch that must be driven
@@ -226,8 +355,8 @@ foreach signal [dict keys $ports] {
 }
 
 # loads of the base nets within the fanout limit
-# where the patch takes a base net over the limit, a buffer drives the patch's pins on it, and if the net is still over,
-# the base loads with the most setup slack move behind that buffer too
+# where the patch takes a base net over the limit, a spare buffer drives the patch's pins on it, and if the net is still
+# over, the base loads with the most setup slack move behind that buffer too
 proc pin_slack {iterm} {
   set name [plain [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]
   if {[catch {get_property [get_pins $name] slack_max} slack] || $slack eq "INF"} {
@@ -240,34 +369,33 @@ foreach net [lsort -unique [dict values $ports]] {
   if {[sinks $net] <= $fanout_limit} {
     continue
   }
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $port_buffer_master] eco_cell_port_buffer_$port_buffers]
+  set patch_loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] && ([$iterm getInst] in $patch_cells) ? $iterm : [continue]} }]
+  set buffer [take_spare [nearest_spare $spare_buffer [mean_place [lmap iterm $patch_loads { place_of [$iterm getInst] }]]] \
+    "buffer of [plain [$net getName]]"]
   set output [odb::dbNet_create $block eco_net_port_buffer_$port_buffers]
-  [$buffer findITerm X] connect $output
+  connect [$buffer findITerm X] $output
   set base_loads {}
   foreach iterm [lmap iterm [$net getITerms] { set iterm }] {
     if {![$iterm isInputSignal]} {
       continue
     }
-    if {[lsearch -exact $patch_cells [$iterm getInst]] >= 0} {
-      $iterm disconnect
-      $iterm connect $output
+    if {[$iterm getInst] in $patch_cells} {
+      connect $iterm $output
     } else {
       lappend base_loads [list $iterm [pin_slack $iterm]]
     }
   }
-  [$buffer findITerm A] connect $net
+  connect [$buffer findITerm A] $net
   foreach load [lsort -real -decreasing -index 1 $base_loads] {
     if {[sinks $net] <= $fanout_limit} {
       break
     }
-    [lindex $load 0] disconnect
-    [lindex $load 0] connect $output
+    connect [lindex $load 0] $output
     puts "eco: [plain [[[lindex $load 0] getInst] getName]] moves behind the patch's buffer on [plain [$net getName]]"
   }
   lappend patch_cells $buffer
-  lappend added $buffer
   incr port_buffers
-  puts "eco: [plain [$net getName]] reaches the patch through a buffer, [sinks $net] sinks left on it"
+  puts "eco: [plain [$net getName]] reaches the patch through [$buffer getName], [sinks $net] sinks left on it"
 }
 
 # the run goes on only past the filter
@@ -275,69 +403,16 @@ foreach net [lsort -unique [dict values $ports]] {
 set moved_loads 0
 foreach iterm [lmap iterm [$lead_valid getITerms] { set iterm }] {
   set inst [$iterm getInst]
-  if {![$iterm isInputSignal] || [lsearch -exact $patch_cells $inst] >= 0 || [[$iterm getMTerm] getName] eq "SCD"} {
+  if {![$iterm isInputSignal] || $inst in $patch_cells || [[$iterm getMTerm] getName] eq "SCD"} {
     continue
   }
-  $iterm disconnect
-  $iterm connect $run_valid
+  connect $iterm $run_valid
   incr moved_loads
 }
 if {$moved_loads == 0} {
   error "eco: the valid of the check stage had no functional load"
 }
 puts "eco: $moved_loads loads of [$lead_valid getName] now take the filtered valid"
-
-# places of the patch cells
-# each patch cell starts at the mean place of the cells it connects to, repeated until the places settle
-set anchors {}
-foreach inst $patch_cells {
-  set points {}
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
-      continue
-    }
-    foreach other [$net getITerms] {
-      set neighbour [$other getInst]
-      if {$neighbour ne $inst} {
-        lappend points $neighbour
-      }
-    }
-  }
-  dict set anchors $inst [lsort -unique $points]
-}
-foreach inst $patch_cells {
-  $inst setLocation {*}[place_of [register u_tracker.lead_valid]]
-}
-for {set round 0} {$round < 30} {incr round} {
-  foreach inst $patch_cells {
-    set places [lmap neighbour [dict get $anchors $inst] { place_of $neighbour }]
-    set x [expr {round([tcl::mathop::+ {*}[lmap place $places { lindex $place 0 }]] / double([llength $places]))}]
-    set y [expr {round([tcl::mathop::+ {*}[lmap place $places { lindex $place 1 }]] / double([llength $places]))}]
-    $inst setLocation $x $y
-  }
-}
-foreach inst $patch_cells {
-  $inst setPlacementStatus PLACED
-}
-
-# legal places for the new cells only
-# every cell of the base layout is locked while the new ones are legalized, and each new cell keeps a free site on either
-# side, since the router found no clean access to a patch pin packed against a base register
-foreach inst $added {
-  dpl::set_padding_inst $inst $eco_padding $eco_padding
-}
-set statuses {}
-foreach inst [$block getInsts] {
-  if {[lsearch -exact $added $inst] < 0} {
-    dict set statuses $inst [$inst getPlacementStatus]
-    $inst setPlacementStatus LOCKED
-  }
-}
-detailed_placement
-dict for {inst status} $statuses {
-  $inst setPlacementStatus $status
-}
 
 # scan chains
 # each new register joins the nearest chain of its clock, ahead of the nearest chain register
@@ -348,7 +423,10 @@ foreach line [split [string trim [read $file]] \n] {
   dict lappend chains $chain [list $domain $name]
 }
 close $file
-foreach inst [lmap inst $added { expr {[is_register $inst] ? $inst : [continue]} }] {
+foreach {inst role} [concat {*}$used] {
+  if {![is_register $inst]} {
+    continue
+  }
   set point [place_of $inst]
   set best {}
   dict for {chain members} $chains {
@@ -357,8 +435,7 @@ foreach inst [lmap inst $added { expr {[is_register $inst] ? $inst : [continue]}
       if {$domain ne "clk"} {
         continue
       }
-      set next [$block findInst $name]
-      set gap [distance [place_of $next] $point]
+      set gap [distance [place_of [$block findInst $name]] $point]
       if {$best eq {} || $gap < [lindex $best 2]} {
         set best [list $chain $index $gap]
       }
@@ -368,15 +445,14 @@ foreach inst [lmap inst $added { expr {[is_register $inst] ? $inst : [continue]}
   set next [$block findInst [lindex [dict get $chains $chain] $index 1]]
   set scan_in [[$next findITerm SCD] getNet]
   set scan_enable [[$next findITerm SCE] getNet]
-  [$next findITerm SCD] disconnect
-  [$next findITerm SCD] connect [[$inst findITerm Q] getNet]
-  [$inst findITerm SCD] connect $scan_in
+  connect [$next findITerm SCD] [[$inst findITerm Q] getNet]
+  connect [$inst findITerm SCD] $scan_in
   if {[sinks $scan_enable] >= $fanout_limit} {
-    lassign [nearest_with_room [group_nets {} SCE] $point] scan_enable
+    set scan_enable [nearest_with_room [group_nets {} SCE] $point]
   }
-  [$inst findITerm SCE] connect $scan_enable
+  connect [$inst findITerm SCE] $scan_enable
   dict set chains $chain [linsert [dict get $chains $chain] $index [list clk [$inst getName]]]
-  puts "eco: [plain [$inst getName]] joins chain $chain at position $index"
+  puts "eco: [$inst getName] joins chain $chain at position $index"
 }
 set file [open $results/chains.txt w]
 dict for {chain members} $chains {
@@ -389,28 +465,45 @@ dict for {chain members} $chains {
 close $file
 
 # routing of the touched nets
-global_connect
+# their old wires go, and the router lays them again around the fixed cells and fill
+foreach net [dict keys $touched] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco: [dict size $touched] nets routed again"
 global_route -end_incremental
-filler_placement $fill_cells
-global_connect
 check_placement
 detailed_route -output_drc $results/8_jlead.drc.rpt -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer
 
-# the database is written before extraction, which drops the router's patches
-proc write_layout {} {
-  global results
-  write_db $results/final.odb
-  write_def $results/final.def
-  write_verilog $results/final.v
+# every cell as it was
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name]} {
+    lappend changed "$name added"
+  } elseif {[dict get $before $name] ne [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+    lappend changed "$name moved or changed"
+  }
 }
-write_layout
+if {[llength [$block getInsts]] != [dict size $before]} {
+  lappend changed "[expr {[dict size $before] - [llength [$block getInsts]]}] cells removed"
+}
+if {[llength $changed]} {
+  error "eco: the base layers changed: [join [lrange $changed 0 9] {, }]"
+}
+
+# the database is written before extraction, which drops the router's patches
+write_db $results/final.odb
+write_def $results/final.def
+write_verilog $results/final.v
 define_process_corner -ext_model_index 0 nominal
 extract_parasitics -ext_model_file $extraction_rules
 write_spef $results/8_jlead.spef
 read_spef $results/8_jlead.spef
 
-# post-route repair
-# only where a scene fails or a limit is broken, as on the base layout, and every cell it adds counts against the budget
+# no cell can be added, so a miss is reported and left to sign-off
 proc misses {} {
   set count 0
   foreach scene {func_slow func_fast shift_slow shift_fast} {
@@ -420,45 +513,9 @@ proc misses {} {
   }
   expr {$count + [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}
 }
-set found [misses]
-puts "eco: $found failing scenes and limit violations after routing"
+puts "eco: [misses] failing scenes and limit violations after routing"
 report_check_types -max_slew -max_capacitance -max_fanout -violators
-set report $results/8_jlead.drc.rpt
-if {$found} {
-  set count [llength [$block getInsts]]
-  remove_fillers
-  global_route -start_incremental
-  repair_design
-  repair_timing -setup -setup_margin 0 -skip_pin_swap -skip_gate_cloning
-  repair_timing -hold -hold_margin 0
-  foreach inst [$block getInsts] {
-    if {![dict exists $before [$inst getName]] && [lsearch -exact $added $inst] < 0} {
-      lappend added $inst
-    }
-  }
-  set statuses {}
-  foreach inst [$block getInsts] {
-    if {[lsearch -exact $added $inst] < 0} {
-      dict set statuses $inst [$inst getPlacementStatus]
-      $inst setPlacementStatus LOCKED
-    }
-  }
-  detailed_placement
-  dict for {inst status} $statuses {
-    $inst setPlacementStatus $status
-  }
-  global_route -end_incremental
-  filler_placement $fill_cells
-  global_connect
-  check_placement
-  set report $results/8_jlead_repair.drc.rpt
-  detailed_route -output_drc $report -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer
-  write_layout
-  extract_parasitics -ext_model_file $extraction_rules
-  write_spef $results/8_jlead.spef
-  read_spef $results/8_jlead.spef
-}
-set violations [router_violations $report]
+set violations [router_violations $results/8_jlead.drc.rpt]
 set antennas [check_antennas -report_file $results/8_jlead_antenna.rpt]
 
 # clock leaves near the tracker, after the change
@@ -487,35 +544,26 @@ foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} {
     continue
   }
-  set registers [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] && [is_register [$iterm getInst]] ? [$iterm getInst] : [continue]} }]
-  if {![llength [lmap inst $registers { expr {[near_tracker $inst] ? 1 : [continue]} }]]} {
+  set members [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] && [is_register [$iterm getInst]] ? [$iterm getInst] : [continue]} }]
+  if {![llength [lmap inst $members { expr {[near_tracker $inst] ? 1 : [continue]} }]]} {
     continue
   }
-  set own [llength [lmap inst $registers { expr {[string first u_tracker. [plain [$inst getName]]] == 0 ? 1 : [continue]} }]]
+  set own [llength [lmap inst $members { expr {[string first u_tracker. [plain [$inst getName]]] == 0 ? 1 : [continue]} }]]
   puts $file [format "%-40s %-16s %6d %8d %6d" [$net getName] [[[[$net getFirstOutput] getInst] getMaster] getName] \
-    [llength $registers] $own [expr {$fanout_limit - [llength $registers]}]]
+    [llength $members] $own [expr {$fanout_limit - [llength $members]}]]
   incr leaves
-  set worst [expr {max($worst, [llength $registers])}]
+  set worst [expr {max($worst, [llength $members])}]
 }
 puts $file "$leaves leaves within $tracker_reach um of a tracker register, the fullest with $worst sinks"
 close $file
 
-# what changed
-set moved 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] ne [$inst getLocation]} {
-    incr moved
-  }
-}
-set new_cells [llength $added]
-puts "eco: $new_cells cells added ([llength [lmap inst $added { expr {[is_register $inst] ? 1 : [continue]} }]] registers), $moved base cells moved"
-
-# new cells for the records
-set file [open $results/added_cells.txt w]
-foreach inst $added {
-  puts $file "[plain [$inst getName]] [[$inst getMaster] getName] [$inst getLocation]"
+# spares taken, for the records
+set file [open $results/spares_used.txt w]
+foreach {inst role} [concat {*}$used] {
+  puts $file "[$inst getName] [[$inst getMaster] getName] [$inst getLocation] [plain $role]"
 }
 close $file
+set registers_taken [llength [lmap {inst role} [concat {*}$used] { expr {[is_register $inst] ? 1 : [continue]} }]]
+puts "eco: [llength $used] spares taken ($registers_taken registers), no cell added or moved"
 
-report_stage 8_jlead [list router_violations $violations antenna_nets $antennas cells_added $new_cells cells_moved $moved]
+report_stage 8_jlead [list router_violations $violations antenna_nets $antennas spares_used [llength $used] cells_added 0 cells_moved 0]
