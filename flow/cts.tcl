@@ -153,7 +153,7 @@ foreach pin [memory_clock_pins] {
 # clock tree
 # every leaf drives at most clock_leaf_fanout registers, under the fanout limit, so that new flops of a later change can join the leaves
 estimate_parasitics -placement
-clock_tree_synthesis -sink_clustering_size $clock_leaf_fanout -balance_levels
+clock_tree_synthesis -sink_clustering_size $clock_leaf_fanout -balance_levels -buf_list $clock_tree_buffers
 
 # memories ahead of their registers
 # each memory clock pin gets a buffer in front of its pin edge, fed from the tree buffer whose arrival comes nearest the target
@@ -192,9 +192,10 @@ proc iterm_place {iterm} {
 }
 
 estimate_parasitics -placement
+# spare flops have no clock until a change connects one
 set registers {}
 foreach inst [$block getInsts] {
-  if {[is_register $inst] && ![[$inst getMaster] isBlock]} {
+  if {[is_register $inst] && ![[$inst getMaster] isBlock] && ![string match $spare_prefix* [$inst getName]]} {
     lappend registers [list [$inst findITerm CLK] {*}[$inst getLocation]]
   }
 }

@@ -87,14 +87,16 @@ set place_density 0.62
 set tracker_reach 15.0
 
 # spare cells
-# each cluster holds the gates that the J-lead patch maps to, one scan flop and the ties of their inputs
+# each cluster holds the gates that the J-lead patch maps to, a buffer for long wires and fanout, a delay cell for hold, one
+# scan flop and the ties of their inputs
 set spare_prefix spare_
 set spare_cluster {
   sg13g2_nand2_1 3 sg13g2_nor2_1 3 sg13g2_inv_1 2 sg13g2_a21oi_1 2 sg13g2_o21ai_1 2
-  sg13g2_xnor2_1 1 sg13g2_xor2_1 1 sg13g2_mux2_1 1 sg13g2_buf_2 1 sg13g2_sdfrbpq_1 1
+  sg13g2_xnor2_1 1 sg13g2_xor2_1 1 sg13g2_mux2_1 1 sg13g2_buf_4 1 sg13g2_dlygate4sd3_1 1 sg13g2_sdfrbpq_1 1
 }
 set spare_tie sg13g2_tielo
-set spare_buffer sg13g2_buf_2
+set spare_buffer sg13g2_buf_4
+set spare_delay sg13g2_dlygate4sd3_1
 set spare_pitch 150.0
 set spare_clearance 10.0
 # the bank holds 2.7 times the gates and 1.5 times the flops that the J-lead patch takes (153 and 16)
@@ -107,6 +109,8 @@ set spare_padding 1
 # the library limits fanout to 8, and each clock leaf keeps two places of it for later flops
 set fanout_limit 8
 set clock_leaf_fanout 6
+# the trees are built of buffers, which the memory clock step walks; left to choose, the builder took inverters in one build
+set clock_tree_buffers {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set tree_fanout 8
 set tree_leaf_buffer sg13g2_buf_4
 set tree_branch_buffer sg13g2_buf_8
