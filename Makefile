@@ -260,7 +260,8 @@ check-floorplan: $(FLOORPLAN_LAYOUT_$(REVISION))
 	  --added $(FLOORPLAN_ADDED_$(REVISION))
 
 # the bad case must fail on exactly these findings, not on a crash
-BAD_FINDINGS := start_utilization macro_orientation keepout_channel pins_west chain_count chain_domains chain_ends top_metal
+BAD_FINDINGS := start_utilization macro_orientation keepout_channel pins_west chain_count chain_domains chain_ends chain_links \
+  top_metal
 
 check-floorplan-fails:
 	@mkdir -p $(BUILD)

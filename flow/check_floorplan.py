@@ -292,8 +292,11 @@ def check_chains(report, settings, placed, pins, chains_path, added=0):
             ends.append(index)
         previous = ("PIN", f"scan_in[{index}]")
         for _, _, name in chain:
-            source = upstream(name, "SCD", ("sg13g2_buf", "sg13g2_dlygate"))
-            if source != previous and source != (previous[0], "Q"):
+            # repair may split a scan net with an inverter pair, so a link may pass an even number of inverters
+            source, inverters = upstream(name, "SCD", ("sg13g2_buf", "sg13g2_dlygate")), 0
+            while source and source[0] != "PIN" and placed["components"][source[0]][0].startswith("sg13g2_inv"):
+                source, inverters = upstream(source[0], "A", ("sg13g2_buf", "sg13g2_dlygate")), inverters + 1
+            if inverters % 2 or source != previous and source != (previous[0], "Q"):
                 broken.append(name)
             previous = (name, "Q")
         gate = upstream("PIN", f"scan_out[{index}]", ("sg13g2_buf",))
