@@ -139,7 +139,7 @@ $(JLEAD)/patch.v: $(JLEAD_STAMPS)/patch
 	$(call synthesize_patch,$@,eco/ltl_jlead_logic.sv) > $(JLEAD)/1_patch.log 2>&1
 
 $(JLEAD)/final.def $(JLEAD)/chains.txt &: $(JLEAD_STAMPS)/eco | $(BASE)/final.def $(JLEAD)/synth.v $(JLEAD)/patch.v
-	ECO_RESULTS=$(JLEAD) ECO_PATCH=$(JLEAD)/patch.v \
+	ECO_RESULTS=$(JLEAD) ECO_SYNTH=$(JLEAD)/synth.v ECO_PATCH=$(JLEAD)/patch.v \
 	  $(call layout_step,flow/jlead_eco.tcl,$(JLEAD)/8_jlead.log)
 $(JLEAD)/final.gds: $(JLEAD_STAMPS)/gds | $(JLEAD)/final.def
 	$(call stream,$(JLEAD)/final.def,$@) > $(JLEAD)/gds.log 2>&1

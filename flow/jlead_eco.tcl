@@ -46,9 +46,10 @@ proc sinks {net} {
 }
 
 # the base layout's cells, to prove at the end that none was added, moved or changed
+# the taken spare flops are renamed, so cells are known by their database id
 set before {}
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  dict set before [$inst getId] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
 
 # registers of the base layout by name
@@ -97,7 +98,7 @@ proc take_spare {inst role} {
       $iterm disconnect
     }
   }
-  lappend used [list $inst $role]
+  lappend used [list $inst $role [$inst getName]]
   return $inst
 }
 proc nearest_spare {master point} {
@@ -127,8 +128,12 @@ proc connect {iterm net} {
 global_route -start_incremental
 
 # new registers
-# each is a spare flop near the base register that it works beside, and joins the nearest clock leaf of its group with a
-# place left under the fanout limit, and the nearest reset leaf of the same group with room
+# each is a spare flop near the base register that it works beside, renamed as the revision's own synthesis names the
+# register, which changes no mask; it joins the nearest clock leaf of its group with a place left under the fanout limit,
+# and the nearest reset leaf of the same group with room
+set file [open $::env(ECO_SYNTH)]
+set synthesis [read $file]
+close $file
 set flop_master [[[register u_tracker.lead_index\[0\]] getMaster] getName]
 
 proc group_nets {prefix pin} {
@@ -163,11 +168,15 @@ proc nearest_with_room {nets point} {
 }
 
 proc add_register {name group near} {
-  global block flop_master
+  global block flop_master synthesis
   if {[dict exists $::registers $name]} {
     error "eco: register $name is already in the base layout"
   }
+  if {![regexp "\\\\([string map {[ \\[ ] \\] . \\.} $name]\\\$_\[A-Z0-9_\]+) " $synthesis -> instance]} {
+    error "eco: register $name is not in the revision's synthesis"
+  }
   set inst [take_spare [nearest_spare $flop_master $near] $name]
+  $inst rename [escaped $instance]
   set output [odb::dbNet_create $block [escaped $name]]
   connect [$inst findITerm Q] $output
   set point [place_of $inst]
@@ -176,7 +185,7 @@ proc add_register {name group near} {
   set reset [nearest_with_room [group_nets $group RESET_B] $point]
   connect [$inst findITerm RESET_B] $reset
   dict set ::registers $name $inst
-  puts "eco: register $name is [$inst getName], on leaf [$clock getName] ([sinks $clock] sinks), reset [$reset getName]"
+  puts "eco: register $name is spare [lindex $::used end 2], on leaf [$clock getName] ([sinks $clock] sinks), reset [$reset getName]"
   return $inst
 }
 
@@ -423,7 +432,7 @@ foreach line [split [string trim [read $file]] \n] {
   dict lappend chains $chain [list $domain $name]
 }
 close $file
-foreach {inst role} [concat {*}$used] {
+foreach {inst role spare} [concat {*}$used] {
   if {![is_register $inst]} {
     continue
   }
@@ -480,11 +489,11 @@ detailed_route -output_drc $results/8_jlead.drc.rpt -bottom_routing_layer $min_r
 # every cell as it was
 set changed {}
 foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name]} {
-    lappend changed "$name added"
-  } elseif {[dict get $before $name] ne [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
-    lappend changed "$name moved or changed"
+  set id [$inst getId]
+  if {![dict exists $before $id]} {
+    lappend changed "[$inst getName] added"
+  } elseif {[dict get $before $id] ne [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+    lappend changed "[$inst getName] moved or changed"
   }
 }
 if {[llength [$block getInsts]] != [dict size $before]} {
@@ -559,11 +568,11 @@ close $file
 
 # spares taken, for the records
 set file [open $results/spares_used.txt w]
-foreach {inst role} [concat {*}$used] {
-  puts $file "[$inst getName] [[$inst getMaster] getName] [$inst getLocation] [plain $role]"
+foreach {inst role spare} [concat {*}$used] {
+  puts $file "$spare [[$inst getMaster] getName] [$inst getLocation] [plain $role]"
 }
 close $file
-set registers_taken [llength [lmap {inst role} [concat {*}$used] { expr {[is_register $inst] ? 1 : [continue]} }]]
+set registers_taken [llength [lmap {inst role spare} [concat {*}$used] { expr {[is_register $inst] ? 1 : [continue]} }]]
 puts "eco: [llength $used] spares taken ($registers_taken registers), no cell added or moved"
 
 report_stage 8_jlead [list router_violations $violations antenna_nets $antennas spares_used [llength $used] cells_added 0 cells_moved 0]
