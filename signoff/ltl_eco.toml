@@ -16,13 +16,17 @@ extra_rules = false
 # a change of the metal layers alone: every cell of the base layout, fill included, stays as it is, and pins, outline and
 # clock tree with it
 # the change's sixteen registers are spare flops of the base layout, renamed as the revision's synthesis names them, that now
-# join existing clock leaves, so the tree's sinks change by exactly these
+# join existing clock leaves, so the tree's sinks change by exactly these, each under its spare and its register name
 [frozen]
 start = "build/ltl/final.def"
 keep = ["base_layers", "pins", "pin_order", "outline", "clock_tree"]
-except = ["u_ring.candidate_q[160]*", "u_ring.staged_q[160]*", "u_ring.g_slot[0].back_q[288]*", "u_ring.g_slot[1].back_q[288]*",
-  "u_tracker.lead_fraction*", "u_tracker.last_fraction*"]
-reason = "the sixteen registers of the change are spare flops that join existing clock leaves of their groups"
+except = ["u_ring.candidate_q[160]*", "u_ring.staged_q[160]*", "u_ring.g_slot[0].back_q[288]*",
+  "u_ring.g_slot[1].back_q[288]*", "u_tracker.lead_fraction*", "u_tracker.last_fraction*", "spare_014_sdfrbpq_1_0",
+  "spare_015_sdfrbpq_1_0", "spare_016_sdfrbpq_1_0", "spare_033_sdfrbpq_1_0", "spare_129_sdfrbpq_1_0",
+  "spare_130_sdfrbpq_1_0", "spare_131_sdfrbpq_1_0", "spare_132_sdfrbpq_1_0", "spare_133_sdfrbpq_1_0",
+  "spare_134_sdfrbpq_1_0", "spare_135_sdfrbpq_1_0", "spare_136_sdfrbpq_1_0", "spare_137_sdfrbpq_1_0",
+  "spare_141_sdfrbpq_1_0", "spare_142_sdfrbpq_1_0", "spare_147_sdfrbpq_1_0"]
+reason = "the sixteen registers of the change are spare flops, listed under their old and new names, that join existing clock leaves of their groups"
 
 # the requirements allow at most 300 instances added or moved, and a change of the metal layers adds and moves none
 [[goal]]
