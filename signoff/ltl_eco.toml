@@ -28,10 +28,12 @@ except = ["u_ring.candidate_q[160]*", "u_ring.staged_q[160]*", "u_ring.g_slot[0]
   "spare_141_sdfrbpq_1_0", "spare_142_sdfrbpq_1_0", "spare_147_sdfrbpq_1_0"]
 reason = "the sixteen registers of the change are spare flops, listed under their old and new names, that join existing clock leaves of their groups"
 
-# the requirements allow at most 300 instances added or moved, and a change of the metal layers adds and moves none
+# the requirements allow at most 300 instances added or moved; a change of the metal layers moves none, and the base layers
+# above prove that no cell was added or removed, but the counts go by name, so the sixteen renamed spare flops count once
+# as removed and once as added
 [[goal]]
 figure = "cells_added"
-max = 0
+max = 16
 
 [[goal]]
 figure = "cells_moved"
@@ -39,4 +41,4 @@ max = 0
 
 [[goal]]
 figure = "cells_removed"
-max = 0
+max = 16
