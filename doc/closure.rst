@@ -4,8 +4,8 @@ Loop closure
 Two loops of the block can't take another cycle, and the J-lead change adds a third one to watch. Each is closed in one cycle
 at the slow corner (1.08 V, 125 C) with the sign-off parasitics, OCV, uncertainty and clocks propagated through the routed
 tree. ``flow/report_loops.tcl`` reports them on the output folder of a sign-off run (``SIGNOFF_OUT=build/signoff/ltl openroad
--exit flow/report_loops.tcl``). The base revision's figures come from sign-off run s09 (layout r15), and the J-lead
-revision's from s11 (layout e03). Both runs are named with their commits in the README.
+-exit flow/report_loops.tcl``). The base revision's figures come from sign-off run s12 (layout r18), and the J-lead
+revision's from s13 (layout e06, the same layout as s14). Both runs are named with their commits in the README.
 
 Profile accumulator
 -------------------
@@ -21,14 +21,14 @@ change does not touch this loop.
    :header-rows: 1
 
    * - Path
-     - Base, s09 (ns)
-     - J-lead, s11 (ns)
+     - Base, s12 (ns)
+     - J-lead, s13 (ns)
    * - Worst path into the sum registers (from the registered forwarding select)
-     - 1.612
-     - 1.612
+     - 1.586
+     - 1.586
    * - Sum register to sum register
-     - 2.513
-     - 2.513
+     - 2.478
+     - 2.478
 
 Edge tracker
 ------------
@@ -37,21 +37,21 @@ The tracker decides two bins a clock, each from the run state (``in_run``, ``run
 The lead index, the range and duplicate checks and the record write run in a pipeline after the loop, so the loop holds two
 compare-and-select steps and the 4:1 row select of the read word. The plan kept at least 1.5 ns in the base revision for the
 J-lead change. The change put its filter in the check stage instead, so the bin loop keeps its logic. Its worst path into the
-run state starts at the walk's row select, whose register also drives the patch logic's row mux in the J-lead revision, and
-that load costs the path 0.08 ns.
+run state starts at the walk's row select, whose register also drives the patch's row select in the J-lead revision, wired
+to a spare cell in the bank beside the check stage, and that load costs the path 0.05 ns.
 
 .. list-table::
    :header-rows: 1
 
    * - Path
-     - Base, s09 (ns)
-     - J-lead, s11 (ns)
+     - Base, s12 (ns)
+     - J-lead, s13 (ns)
    * - Worst path into the run state (from the walk's row select through the read word)
-     - 1.654
-     - 1.572
+     - 1.656
+     - 1.606
    * - Run state to run state
-     - 3.561
-     - 3.561
+     - 3.650
+     - 3.650
 
 The reserve of 1.5 ns holds in both revisions.
 
@@ -60,19 +60,23 @@ Record check
 
 The check stage decides whether a run is written as a record from the last record's lead (and, in the J-lead revision, its
 fraction), and a record written loads them again, so this is a loop of one cycle too. Runs can reach it in every cycle. The
-J-lead filter adds the 13-bit difference and its compare to the loop, ahead of the range and duplicate checks.
+J-lead filter adds the 13-bit difference and its compare to the loop, ahead of the range and duplicate checks. In the J-lead
+revision these are spare gates of the bank, mapped for a 3 ns period, so that the loop keeps 1.957 ns where a mapping for
+area on spares spread over the tracker's region missed it by 2.8 ns (``runs/r16-spares.rst``).
 
 .. list-table::
    :header-rows: 1
 
    * - Path
-     - Base, s09 (ns)
-     - J-lead, s11 (ns)
+     - Base, s12 (ns)
+     - J-lead, s13 (ns)
    * - Worst path into the last record's registers (from the lead index)
-     - 2.509
-     - 1.255
+     - 2.508
+     - 1.957
    * - Last record register to last record register
-     - 4.870
-     - 1.594
+     - 5.040
+     - 2.371
 
-Earlier figures of these loops in the run records were taken with ideal clocks and read up to 0.09 ns more.
+Release 1.0 gave 1.654 and 1.572 ns for the tracker loop and 2.509 and 1.255 ns for the record check loop (runs s09 and
+s11), when the change was 125 new cells beside the tracker. Earlier figures of these loops in the run records were taken with
+ideal clocks and read up to 0.09 ns more.

@@ -183,3 +183,105 @@ the documents alone could not settle, answered by the change's layout run.
      - low
      - The new cells are legalized with every base cell locked.
      - sign-off ``frozen`` (placement) and the goal of no moved cell
+
+Spare cells and the change of the metal layers
+----------------------------------------------
+
+Release 1.1 adds spare cells to the base layout and makes the J-lead revision a change of the metal layers alone, which
+changes the physical plan, so it was reviewed in the same way: a reader with only the requirements, the specification and
+the interface manual worked the spare plan through the J-lead change's needs by gate type, the fanout limit, clock leaves,
+scan, hold, ties, antennas, naming and what sign-off must compare. S-1 to S-14 are the findings. Where the reader could not
+see the layout (S-1, S-2, S-10, S-12), the change run answered.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - S-1
+     - The patch reads the lead sum's bits 15 to 20, which the base revision does not keep, so the routed base may hold no
+       net for the patch to tap.
+     - high
+     - No design change. The patch computes those bits again from the tracker's product registers, which the base keeps.
+       The specification now says so, and the change stage stops on any port net that the base layout lacks.
+     - change stage ``8_jlead``, sign-off ``equiv`` and ``rtl`` of the J-lead revision
+   * - S-2
+     - The four enable registers must join leaves of the candidate, staged and slot clock gates, which keep no places below
+       the fanout limit, and a change of the metal layers can't add a leaf.
+     - high
+     - No design change for this change: each group had leaves of five to seven sinks, and the stage stops where none has
+       room. For later changes only the leaves near the tracker keep places, which the integration notes do not promise
+       elsewhere.
+     - change stage log, sign-off ``frozen`` (clock tree) and ``electrical`` (fanout)
+   * - S-3
+     - The nearest chain of a ring-side register may be the ``ring_clk`` chain, and a new scan hop may miss hold in shift.
+     - medium
+     - A register joins only a chain of its own clock (now stated). The new hops are timed in the shift mode at the fast
+       corner, and the scan shift simulation reads the J-lead chains.
+     - floorplan check ``chain_domains``, scan shift on the final netlist, sign-off ``slack`` (shift)
+   * - S-4
+     - Taken spare flops keep spare names, so checks and constraints that find registers by name miss them.
+     - medium
+     - The change renames each taken flop as the revision's synthesis names the register, which changes no mask.
+     - sign-off ``equiv``, ``crossings``, ``constrained`` and ``frozen`` of the J-lead revision
+   * - S-5
+     - Comparing cells does not compare the mask layers, and a fresh rebuild of the base need not be the released one.
+     - medium
+     - No own layer comparison. Sign-off's frozen check keeps the base layers (the same cells in the same places, fill
+       too) against the base DEF, its DRC step checks that the GDS is the database's, and the base rebuild must match the
+       recorded sums.
+     - sign-off ``frozen`` (base layers) and ``drc``, ``make base-sums``
+   * - S-6
+     - The size section still gave the release 1.0 change of 125 added cells.
+     - medium
+     - Size section and cell counts brought up to date for both revisions.
+     - sign-off runs s12 and s13
+   * - S-7
+     - The spares raise the utilization over the floorplan's 52% within half a point, and their share of the area was
+       misquoted.
+     - low
+     - The starting utilization counts the synthesized netlist alone, with spares, tree and repair buffers on top, as now
+       stated. The share is given against the final standard-cell area.
+     - floorplan check ``start_utilization``
+   * - S-8
+     - The bank was said to hold 408 gates, counting the flops twice.
+     - low
+     - Counts corrected (384 logic gates, 2.6 times the change's 146).
+     - specification, Spare cells
+   * - S-9
+     - With 1x gates and one BUF2 a cluster, no hold or drive fix can be made after the masks.
+     - medium
+     - Each cluster now holds a BUF4 and a delay cell. The change's own paths are timed on the spares it takes.
+     - sign-off ``slack`` of the J-lead revision, loop closure notes
+   * - S-10
+     - The number of leaves kept at six near the tracker is not given, so room for the twelve tracker registers is unproven.
+     - low
+     - The clock-leaf report lists them (226 leaves within 15 um of a tracker register, none over six sinks), and the J-lead
+       layout fills none over eight.
+     - ``make tracker-leaves`` on both revisions
+   * - S-11
+     - The grid count can't be reproduced without the grid's origin, and the bank had no clearance rule.
+     - low
+     - Origin stated; the stage stops if a bank point comes within 10 um of a macro or blockage.
+     - spare stage log (129 grid and 24 bank clusters)
+   * - S-12
+     - The plan gives no count of the buffers that the change needs against the bank's.
+     - low
+     - Four spare buffers were taken, of 24 in the bank.
+     - change stage log
+   * - S-13
+     - Only the gates were marked dont-touch, and unclocked spare flops meet the scan and timing checks.
+     - low
+     - Ties are marked too. Flops stay free, since the tree builder stops on a marked flop. Tie-clocked spare flops are left
+       out of the chain cover, and sign-off's structure and clock checks pass with them.
+     - floorplan check ``chain_cover``, sign-off ``structure`` and ``clocks``
+   * - S-14
+     - The clusters hold no antenna diode, and the plan has no tie-high cell.
+     - low
+     - A change of the metal layers can mend an antenna only by the router's layer changes; the J-lead change needed none. A
+       constant 1 comes from a spare inverter on its tie, as now stated.
+     - sign-off ``antenna`` of the J-lead revision

@@ -420,9 +420,9 @@ one as written so that the netlist can be compared with the RTL register by regi
 36,259 cells for the fit engine alone, against 32,608 at two, so two lanes stay. Scan replacement adds 17.3% to the cell area.
 The frozen RTL synthesizes to 59,095 cells with 12,791 registers, and with the two fixes that followed the freeze to 59,361
 cells with 12,801 registers (1.073 mm2), of which the sign-off command counts 59,352. The requirements estimate about 33,000
-cells as placed. The routed base layout holds 73,976 cells without fill, since scan replacement, the clock, enable and reset
-trees and timing repair add about 14,600, and the J-lead layout holds 74,101. The size stays open against the requirements'
-estimate, and the specification's limit of 66,000 synthesized cells is met.
+cells as placed. The routed base layout holds 76,890 cells without fill, since scan replacement, the clock, enable and reset
+trees and timing repair add about 14,000 and the spare cells 3,519, and the J-lead layout holds the same cells. The size stays
+open against the requirements' estimate, and the specification's limit of 66,000 synthesized cells is met.
 
 Floorplan
 ---------
@@ -448,7 +448,31 @@ Pins sit at a 2.52 um pitch. The pixel stream is at mid-height on the west edge 
 edge (Metal3), and the ring, clocks, resets and scan ports on the north edge (Metal2) in the channel between ``u_line1`` and
 ``u_profile0``, where the clock roots enter. Signals route on Metal1 to Metal5.
 
-Cells within 15 um of a tracker register keep one free site on each side, so the J-lead change has room beside the loop.
+Spare cells
+-----------
+
+The base layout carries spare cells, so that a change after the masks are made needs new metal masks only. A cluster holds
+three NAND2, three NOR2, two inverters, two AOI21, two OAI21, one XNOR2, one XOR2 and one MUX2 (the gate mix that the J-lead
+patch maps to), a BUF4 for long wires and fanout, a delay cell (``sg13g2_dlygate4sd3_1``) for hold, and one scan flop
+(``sg13g2_sdfrbpq_1``). Their 40 inputs sit on five tie-low cells of at most eight loads each, so a cluster has 23 cells and
+268.5 um2.
+
+Clusters stand at the points of a 150 um grid that starts half a pitch inside the core's lower left corner, where a point lies
+at least 10 um from the core edge, the macros and the blockages (129 clusters). A bank of 6 x 4 clusters at a 30 um pitch (24
+clusters, 180 x 120 um between the outer points) is centred on the tracker's check stage, where the J-lead change lands. Its
+centre is the mean of the centres of four register groups of that stage (lead index, last lead, lead valid, record write
+enable) after global placement, 1,441 x 499 um in the current layout, and the stage fails if a bank point comes within 10 um
+of a macro or blockage. The bank holds 384 logic gates and 24 flops, 2.6 times the gates and 1.5 times the flops of the J-lead
+change, and at least 1.8 times its need of every gate type. In all, the 153 clusters add 3,519 cells and 41,085 um2, 2.8% of
+the final standard-cell area. The starting utilization of the floorplan counts the synthesized netlist alone, so the spares,
+like the clock tree and the repair buffers, come on top of its 52%.
+
+The spares are created after global placement and scan stitching (``flow/spares.tcl``), and legalized with the rest with one
+free site on each side, so that a later change can reach their pins. The gates, buffers, delay cells and ties are marked
+dont-touch, so that repair neither resizes nor removes them. A spare flop has its clock, reset, data and scan pins tied low,
+so it is held in reset, stays off the clock trees and out of the chains, and toggles nothing. A change that takes one connects
+its clock to a leaf of its group, its reset to a reset net of that group, and stitches it into the nearest chain of its clock
+domain. Spare outputs are left open. A constant 1 for a later change comes from a spare inverter on its tie.
 
 Clock structure
 ---------------
@@ -473,7 +497,8 @@ Test structures
 
 Every flop is a scan flop. Eight chains are stitched by location after global placement and split between the domains by flop
 count: 11,957 flops on ``clk`` make seven chains of 1,708 or 1,709 and 844 flops on ``ring_clk`` make one. No chain crosses a
-domain and none ends on a synchronizer's first stage. ``scan_out`` is the last flop of each chain gated by ``scan_mode``, so it is
+domain and none ends on a synchronizer's first stage. The 153 spare flops are scan flops too, outside the chains until a
+change stitches them in. In the J-lead revision sixteen of them lengthen chains 2 and 3 to 1,711 and 1,722 flops. ``scan_out`` is the last flop of each chain gated by ``scan_mode``, so it is
 low in functional operation.
 
 RTL freeze
@@ -512,24 +537,38 @@ the ports, the ring map, the packet and every cycle, and differ only in the filt
    * - J-lead
      - ``jlead``
      - ``rtl/`` with ``eco/jlead.patch``, in ``build/jlead/src/``
-     - functional ECO on the base revision's final database, in ``build/jlead/``
+     - change of the metal layers of the base revision's final database, in ``build/jlead/``
      - ``make final REVISION=jlead``
      - ``make signoff REVISION=jlead``
 
-The base revision's RTL and scripts stay as they were frozen, so that make rebuilds its database unchanged. The J-lead RTL is
-held as a patch, ``eco/jlead.patch``, which make applies to a copy of the sources in ``build/jlead/src/``. Each module stays in
-its own file there. The reference model takes the revision (``ltl`` or ``jlead``) as an argument.
+The base revision's RTL stays as it was frozen, so that make rebuilds its database from the same text. The J-lead RTL is held
+as a patch, ``eco/jlead.patch``, which make applies to a copy of the sources in ``build/jlead/src/``. Each module stays in its
+own file there. The reference model takes the revision (``ltl`` or ``jlead``) as an argument.
 
 The J-lead layout starts from the base revision's final routed database, the one that gives its GDS, so make builds the base
-revision first. Floorplan, pins, macros and clock tree are frozen, and at most 300 instances may be added or moved. Each new flop joins an existing clock leaf
-and the nearest scan chain of its domain. The J-lead revision has its own sign-off configuration with the base revision's
-limits and a table of what is frozen. ``make signoff REVISION=jlead`` rebuilds both from a clean build and signs off the
-J-lead database.
+revision first. The change is wired from the base layout's spare cells alone: every cell, fill included, keeps its master,
+place and orientation, and only the metal layers and their vias change, so the J-lead chip can be made from wafers held before
+metal. Pins, pin order, outline and clock tree are frozen too, and of the 300 instances that may be added or moved none is. The
+J-lead revision has its own sign-off configuration with the base revision's limits, a table of what is frozen (the base
+layers among it) and goals of no cell moved and, since the counts go by name, no cell added or removed beyond the sixteen
+renamed flops. ``make signoff REVISION=jlead`` rebuilds both from a clean build
+and signs off the J-lead database.
 
-The plan put the change at 16 flops and some 80 to 120 gates. The change stage (``flow/jlead_eco.tcl``, run e03) added 125
-cells: the 16 flops, 106 gates of the patch logic (``eco/ltl_jlead_logic.sv``, synthesized alone) and 3 buffers that keep the
-base nets it loads within the fanout limit. It moved no base cell. Twelve flops are in the
-tracker (the two fractions of 6 bits). The other four hold the enable in the ring unit's candidate, staged and two slot
-registers, which synthesis removes from the base revision because nothing reads the bit there. These four are clocked through
-the candidate, staged and slot clock gates, so they join leaves of those gates' trees. The tracker's flops join the leaves
-kept at six sinks near the tracker and use the free sites beside it.
+The patch logic (``eco/ltl_jlead_logic.sv``) is synthesized alone onto the gate and buffer types of the spare clusters, for a
+period of 3 ns with a fifth of it at each port, since it lies in the record check loop. It takes 146 gates (30 NAND2, 28 NOR2,
+24 AOI21, 22 inverters, 18 OAI21, 13 MUX2, 6 XNOR2 and 5 XOR2) and is 1.32 ns deep at the slow corner, where a mapping for
+area alone was 2.2 ns deep. It computes the lead sum's bits 15 to 20 again from the tracker's product registers, since the
+base revision keeps only the bits above them. The change stage (``flow/jlead_eco.tcl``) gives each patch cell the nearest free
+spare of its type, closest pairs first, from the mean place of the cells it connects to, and finds the places again from the
+spares taken, three times over. Each of the 16 registers takes the spare flop nearest the base register that it works beside.
+Twelve are in the tracker (the two fractions of 6 bits). The other four hold the enable in the ring unit's candidate, staged
+and two slot registers, which synthesis removes from the base revision because nothing reads the bit there. Each register's
+clock joins the nearest leaf of its group with a place under the fanout limit, so the four enable registers are clocked
+through the candidate, staged and slot clock gates, and the tracker's flops join the leaves kept at six sinks near the tracker.
+The taken flops are renamed as the revision's own synthesis names the registers, which changes no mask. Where the patch takes
+a base net over the fanout limit, a spare buffer drives the patch's pins on it (four in the current layout). Every net whose
+pins changed loses its wires and is routed again around the fixed cells, and the stage fails if any cell was added, removed,
+moved or changed.
+
+Release 1.0 delivered the J-lead revision as a change of the base layers, 125 new cells beside the tracker, on a base layout
+without spares. It is the design and flow of commit 94a930d and builds from that commit with the commands above.

@@ -123,7 +123,7 @@ row that detects it.
 Coverage and mutants
 --------------------
 
-The J-lead revision's sign-off (run s10, commit b151514) measured them on its own RTL and twelve runs: 99.5% of lines and
+The J-lead revision's sign-off (run s13, commit 0acc4aa) measured them on its own RTL and twelve runs: 99.5% of lines and
 98.9% of branches, 29 of 30 mutants over the whole design and 15 of 20 in the control logic. Its draw holds the same six
 survivors as the base revision's below, and none of them lies in the J-lead change.
 
