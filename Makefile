@@ -336,3 +336,10 @@ signoff-run: $(if $(filter jlead,$(REVISION)),$(JLEAD_RTL) $(JLEAD)/src/tb/ltl_t
 # the routed picture, shrunk to a size that reads on a page
 doc/layout.png: $(BUILD)/final.png
 	convert $< -resize 800x -colors 32 $@
+
+# the J-lead change's spares and nets in the bank beside the tracker's check stage
+PICTURE_BANK_AREA := $(shell sed -n 's/^set picture_bank_area {\(.*\)}$$/\1/p' flow/settings.tcl)
+doc/jlead_bank.png: $(JLEAD)/final.def flow/picture.tcl flow/settings.tcl
+	PICTURE_DEF=$(JLEAD)/final.def PICTURE=$(JLEAD)/bank.png PICTURE_SPARES=1 PICTURE_AREA="$(PICTURE_BANK_AREA)" \
+	  $(call draw,$(JLEAD)/bank_picture.log)
+	convert $(JLEAD)/bank.png -resize 800x -colors 32 $@

@@ -474,6 +474,12 @@ so it is held in reset, stays off the clock trees and out of the chains, and tog
 its clock to a leaf of its group, its reset to a reset net of that group, and stitches it into the nearest chain of its clock
 domain. Spare outputs are left open. A constant 1 for a later change comes from a spare inverter on its tie.
 
+.. figure:: jlead_bank.png
+
+   The bank in the J-lead layout (e06), 1,300 to 1,590 um by 400 to 600 um: spare cells in green, the change's new nets in
+   yellow. The patch takes the bank's western half, toward the lead index and last lead registers. Written by ``make
+   doc/jlead_bank.png``.
+
 Clock structure
 ---------------
 

@@ -30,9 +30,22 @@ if {[info exists ::env(PICTURE_WIRES)]} {
   gui::set_display_controls "Nets/Power" visible false
   gui::set_display_controls "Nets/Ground" visible false
 }
+# spare cells and the change's nets over the cells alone, in a window of the layout
+if {[info exists ::env(PICTURE_SPARES)]} {
+  gui::set_display_controls "Instances/Physical/*" visible false
+  gui::set_display_controls "Misc/Instances/Blockages" visible false
+  select -type Inst -name $spare_prefix* -highlight 0
+  select -type Net -name eco_net_* -highlight 1
+}
+
 set block [ord::get_db_block]
 set die [$block getDieArea]
 set dbu [$block getDbUnitsPerMicron]
 set area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] { expr {$value / double($dbu)} }]
-save_image -area $area -resolution $picture_resolution [file normalize $::env(PICTURE)]
+set resolution $picture_resolution
+if {[info exists ::env(PICTURE_AREA)]} {
+  set area $::env(PICTURE_AREA)
+  set resolution $picture_zoom_resolution
+}
+save_image -area $area -resolution $resolution [file normalize $::env(PICTURE)]
 exit
