@@ -122,5 +122,8 @@ the stage that removes one spare inverter first, and failed as it should::
      - 0, 0
      - 0, 0
 
+b03 built both layouts again in a clean clone of commit 6dc5ec4, whose settings gained the bank picture's window, and gave
+the sums of s12 to s14 (``runs/base-layout.sha256``; J-lead DEF 6b2617b3a4a8, GDS 406ea8f6b93f).
+
 Slack here is the flow's, with one nominal extraction for both corners and no OCV. The sign-off figures of r18 and e06 are in
 ``s12-signoff.rst``.
