@@ -67,8 +67,10 @@ Fill and density
 
 The rows carry filler cells without decoupling capacitance, and the block has no metal fill. The kit's density rules were not
 checked on the block, so the chip's metal fill must cover its area, TopMetal1 included, and the density check belongs to the
-chip. The kit's extra rules, latch-up included, passed on the base layout. On the J-lead layout every part that ended passed,
-but the latch-up part had not ended when the release was made (``runs/x01-extra-rules.rst``).
+chip. The kit's extra rules are not part of either sign-off (``runs/x01-extra-rules.rst``). In release 1.0 they passed on
+the base layout, latch-up included. In release 1.1 every part that ended was clean on both layouts, but the latch-up
+rules (LU.c, LU.c1) and one further part of the extra rules had not been checked on either when the release was made, so
+those rules are open for the chip's own check.
 
 Revisions
 ---------
@@ -86,15 +88,24 @@ awaits the approval of the J-lead template. The chip takes one of them.
    * - base, ``ltl``
      - ``build/ltl``
      - ``signoff/ltl.toml``
-     - the frozen RTL
+     - the frozen RTL, with spare cells in the layout
    * - J-lead, ``jlead``
      - ``build/jlead``
      - ``signoff/ltl_eco.toml``
-     - the base layout with the J-lead edge filter added as a functional change
+     - the base layout with the J-lead edge filter wired from its spare cells by the metal layers alone
 
-Both have the same outline, pins, pin order, macros, power grid and clock tree, so one floorplan serves either. The J-lead
-layout adds 125 cells, 16 of them registers, in free sites of the base layout, and moves none. Its scan chains 2 and 3 are
-longer (``build/jlead/chains.txt``), so a shift takes up to nine more cycles. Its views are written from its own layout.
+Both have the same outline, pins, pin order, macros, power grid, clock tree and cells, fill included, so one floorplan and one
+set of base-layer masks serve either. The base layout carries 153 clusters of spare cells (``doc/spec.rst``, Spare cells), and
+the J-lead layout is the base layout with 171 of its spares wired into the edge filter by the metal layers and vias alone: no
+cell is added, moved or removed. The J-lead chip can therefore be made from base-revision wafers held before Metal1. Its scan
+chains 2 and 3 are longer by 3 and 13 flops (``build/jlead/chains.txt``), so a shift takes up to 13 more cycles. Its views are written
+from its own layout.
+
+The spares left free after the J-lead change remain for later fixes of either revision by the metal layers. They are named
+``spare_NNN_CELL_K`` (cluster, cell type, index) in the netlist and DEF, and a build lists the ones that the J-lead change
+takes, with their new roles, in ``build/jlead/spares_used.txt``. A spare gate has its inputs on tie-low cells and its output
+open. A spare flop has clock, reset, data and scan pins tied low, so it is held in reset and is not in a chain until a change
+connects it. The sixteen flops that the J-lead change takes carry its registers' names in that revision.
 
 The filter is selected on the ring by word 2 bit 24 (ring bit 88), which resets to 0. With the bit at 0 the J-lead revision
 behaves exactly as the base revision, cycle for cycle. With the bit at 1 it drops an edge closer than a quarter of the template
@@ -152,47 +163,48 @@ removal and clock-gating checks beside setup and hold, and a timer that reads th
 ``make handoff-check`` times the views in OpenSTA, in one session for each mode and corner as sign-off times the layout, and
 compares them with the sign-off report of the same layout (``build/signoff/ltl/report.json``, matched by the SHA-256 of
 ``final.def``). It fails when a figure lies more than 5 ps from sign-off's, when a net that drives a load has no parasitics, or
-when there is no report of that layout. These figures are from layout r15 and sign-off run s08 (``runs/h01-handoff.rst``).
+when there is no report of that layout. These figures are from the base layout r18 and sign-off run s12, and the J-lead
+layout e06 and run s13, whose views lie within 0.8 ps of sign-off.
 
 .. list-table::
    :header-rows: 1
 
    * - Mode
      - Worst slack
-     - Views (ns)
-     - Sign-off s08 (ns)
+     - Views, base (ns)
+     - Sign-off s12 (ns)
    * - func
      - setup, slow corner
-     - +0.7658
-     - +0.7658
+     - +0.9993
+     - +0.9997
    * - func
      - setup at an output port, slow corner
-     - +1.8532
-     - +1.8548
+     - +1.7319
+     - +1.7315
    * - func
      - hold, fast corner
-     - +0.0658
-     - +0.0658
+     - +0.0731
+     - +0.0731
    * - func
      - hold at an output port, fast corner
-     - +0.2548
-     - +0.2562
+     - +0.2674
+     - +0.2683
    * - shift
      - setup, slow corner
-     - +2.6344
-     - +2.6344
+     - +2.3717
+     - +2.3717
    * - shift
      - setup at an output port, slow corner
-     - +19.4477
-     - +19.4480
+     - +19.5066
+     - +19.5050
    * - shift
      - hold, fast corner
-     - +0.0658
-     - +0.0658
+     - +0.0731
+     - +0.0731
    * - shift
      - hold at an output port, fast corner
-     - +0.2548
-     - +0.2562
+     - +0.2674
+     - +0.2683
 
 The output ports differ by up to 1.6 ps because sign-off picks the reference register at each corner alone. The layout step's
 own summary of the same layout reads +1.074 ns of setup and +0.038 ns of hold in the functional mode, because it times one

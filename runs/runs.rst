@@ -378,3 +378,133 @@ the macros (0.992 mm2). A record of each run that decided something is in the fi
      - 0
      - 1.415
      - ``x01-extra-rules.rst``
+   * - b02
+     - 94a930d
+     - release 1.0 rebuilt from its commit in a clean clone: base sums as recorded, J-lead sums as in e01
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``r16-spares.rst``
+   * - r16
+     - not committed
+     - base layout with spare clusters on a grid and near the tracker, routed
+     - +0.997
+     - 0
+     - +0.063
+     - 0
+     - 0
+     - 1.444
+     - ``r16-spares.rst``
+   * - e04
+     - not committed
+     - J-lead change of the metal layers on r16, patch mapped for area
+     - -2.769
+     - -55.18
+     - +0.063
+     - 0
+     - 0
+     - 1.444
+     - ``r16-spares.rst``
+   * - r17
+     - 7bc221a
+     - base layout with spare clusters on a grid and a bank at the check stage, routed
+     - +0.650
+     - 0
+     - +0.054
+     - 0
+     - 0
+     - 1.451
+     - ``r16-spares.rst``
+   * - e05
+     - 7bc221a
+     - J-lead change of the metal layers on r17, patch mapped for 3 ns
+     - +0.650
+     - 0
+     - +0.056
+     - 0
+     - 0
+     - 1.451
+     - ``r16-spares.rst``
+   * - r18
+     - a229656
+     - base layout with a BUF4 and a delay cell in each cluster, tree of buffers, routed
+     - +1.105
+     - 0
+     - +0.067
+     - 0
+     - 0
+     - 1.449
+     - ``r16-spares.rst``
+   * - e06
+     - 0acc4aa
+     - J-lead change of the metal layers on r18, taken flops renamed; frozen, equiv, structure, crossings pass
+     - +0.759
+     - 0
+     - +0.068
+     - 0
+     - 0
+     - 1.449
+     - ``r16-spares.rst``
+   * - s12
+     - 0acc4aa
+     - ``make signoff`` from a clean clone on r18, every step and SIGNOFF PASS
+     - +1.000
+     - 0
+     - +0.073
+     - 0
+     - 0
+     - 1.449
+     - ``s12-signoff.rst``
+   * - s13
+     - 0acc4aa
+     - ``make signoff REVISION=jlead`` on e06, every check but the goals' cell counts by name
+     - +0.729
+     - 0
+     - +0.073
+     - 0
+     - 0
+     - 1.449
+     - ``s12-signoff.rst``
+   * - s14
+     - 1f2b4ce
+     - ``make signoff REVISION=jlead`` from a clean clone on e06, every step and SIGNOFF PASS
+     - +0.729
+     - 0
+     - +0.073
+     - 0
+     - 0
+     - 1.449
+     - ``s12-signoff.rst``
+   * - x03
+     - 0acc4aa
+     - DRC extra rules alone on r18: main rules and parts 1, 2, 3, 5 clean, parts 0 and 4 (latch-up) not ended at the landing
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 1.449
+     - ``x01-extra-rules.rst``
+   * - x04
+     - 0acc4aa
+     - DRC extra rules alone on e06: main rules and parts 1, 2, 3, 5 clean, part 0 killed for memory, latch-up part not ended at the landing
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 1.449
+     - ``x01-extra-rules.rst``
+   * - b03
+     - 6dc5ec4
+     - both layouts of release 1.1 rebuilt in a clean clone after the picture step changed, same sums
+     - +1.105
+     - 0
+     - +0.067
+     - 0
+     - 0
+     - 1.449
+     - ``r16-spares.rst``
