@@ -459,7 +459,7 @@ patch maps to), a BUF4 for long wires and fanout, a delay cell (``sg13g2_dlygate
 
 Clusters stand at the points of a 150 um grid that starts half a pitch inside the core's lower left corner, where a point lies
 at least 10 um from the core edge, the macros and the blockages (129 clusters). A bank of 6 x 4 clusters at a 30 um pitch (24
-clusters, 180 x 120 um between the outer points) is centred on the tracker's check stage, where the J-lead change lands. Its
+clusters, 150 x 90 um between the outer points) is centred on the tracker's check stage, where the J-lead change lands. Its
 centre is the mean of the centres of four register groups of that stage (lead index, last lead, lead valid, record write
 enable) after global placement, 1,441 x 499 um in the current layout, and the stage fails if a bank point comes within 10 um
 of a macro or blockage. The bank holds 384 logic gates and 24 flops, 2.6 times the gates and 1.5 times the flops of the J-lead
@@ -484,7 +484,8 @@ Clock structure
 ---------------
 
 ``clk`` and ``ring_clk`` each have one tree from their north pin. Leaves carry at most eight sinks (the library's fanout limit),
-and leaves near the tracker at most six, so that flops added by a later change can join them. The SRAM read paths take 5.3 to
+and leaves near the tracker at most six, so that flops added by a later change can join them. The trees are built of
+buffers alone (``sg13g2_buf_1`` to ``sg13g2_buf_16``). The SRAM read paths take 5.3 to
 6.9 ns of the 8.51 ns period at the slow corner, and the macro inputs need up to 1.4 ns of hold, so the SRAM clock pins are
 planned about 0.6 ns ahead of the surrounding registers: the read data gains that time, and the input hold is met with fewer
 buffers. Clock gates (``sg13g2_slgcp_1`` behind ``ltl_clock_gate``) sit on the configuration copies, the Sobel and projection
