@@ -26,7 +26,8 @@ the project passed on the same layouts. The commits after 1f2b4ce change documen
 bank picture of the specification; a clean build of commit 6dc5ec4 (b03) gave the same sums for both layouts.
 
 Release 1.0 (commit 94a930d) delivered the J-lead revision as 125 new cells on a base layout without spares. It still builds
-from its commit: run b02 rebuilt both of its layouts in a clean clone to the sums it recorded (`runs/r16-spares.rst`).
+from its commit (`git checkout 94a930d`, then `make final REVISION=jlead` or `make signoff`): run b02 rebuilt both of its
+layouts in a clean clone to the sums it recorded (`runs/r16-spares.rst`).
 
 ## Targets and results
 
@@ -102,6 +103,7 @@ and equivalence tools that the flow calls, their versions and the step each runs
 - `make signoff` and `make signoff REVISION=jlead` rebuild everything from a clean build and run the sign-off command and the
   project's own checks: the base layout's sums, scan shift through every chain, four-state reset check, floorplan and
   clock-leaf checks, hand-off timing against sign-off and the pin order against the integration notes.
+- `make doc/layout.png doc/jlead_bank.png` draws the pictures of the README and the specification from the routed layouts.
 - `bash tests/run_bench.sh` runs the testbench in Verilator, and `python3 tests/gen_cases.py` writes the cases from the model.
 
 `build/` may be a link to a folder elsewhere. Documents are in `doc/`: the specification with its floorplan, clocking and
