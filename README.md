@@ -65,8 +65,9 @@ Closed, for both revisions: the specification and its reviews (the plan's, the J
 reference model, the RTL (frozen at commit f1d078e, with two later fixes, each for a failing bench run, and the J-lead change
 held as a patch in `eco/`), the testbench (twelve runs a revision, all matching the model cycle for cycle), coverage and
 mutants, the flow to a routed and filled GDS with scan and clock trees and spare cells, the J-lead change as a scripted
-change of the metal layers on the base database, the hand-off views with their checks, CI (11 of 11 steps on a clean clone of commit 1f2b4ce in 654 s), and `make signoff` of
-each revision from a clean clone. The base layout rebuilds to the sums recorded in `runs/base-layout.sha256`.
+change of the metal layers on the base database, the hand-off views with their checks, CI (11 of 11 steps on a clean
+clone of commit 4e2eb31 in 569 s, and of 1f2b4ce in 654 s), and `make signoff` of each revision from a clean clone. The base
+layout rebuilds to the sums recorded in `runs/base-layout.sha256`.
 
 Open:
 
