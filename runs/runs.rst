@@ -480,7 +480,7 @@ the macros (0.992 mm2). A record of each run that decided something is in the fi
      - ``s12-signoff.rst``
    * - x03
      - 0acc4aa
-     - DRC extra rules alone on r18: main rules and parts 1, 2, 3, 5 clean, parts 0 and 4 (latch-up) not ended at the landing
+     - DRC extra rules alone on r18: every part clean but latch-up, which had not ended at the landing
      - 
      - 
      - 

@@ -68,7 +68,7 @@ place (sign-off ``frozen``, base layers), so the rules that read only the front-
      - 0 errors each
      - 0 errors each, 10 to 20 min
    * - Extra part 0
-     - still running at the landing, started at 12:18
+     - 0 errors, 2 h 53 min
      - killed by the kernel for memory, not checked
    * - Extra part 4 (latch-up rules LU.c and LU.c1)
      - still running at the landing, started at 12:18
@@ -77,5 +77,6 @@ place (sign-off ``frozen``, base layers), so the rules that read only the front-
      - none, the run had not ended
      - none, the run had not ended
 
-So at the landing of release 1.1 the latch-up rules LU.c and LU.c1 and the rules of part 0 are unchecked on both layouts. The latch-up part takes about five and a half hours on one core on this die, and could start only once
+So at the landing of release 1.1 the latch-up rules LU.c and LU.c1 are unchecked on both layouts, and the rules of part 0 on
+the J-lead layout. Part 0 was clean on the base layout, and the J-lead layout differs from it only in metal and vias. The latch-up part takes about five and a half hours on one core on this die, and could start only once
 each layout was fixed, at 11:04 at the earliest, five hours before the landing.

@@ -46,7 +46,7 @@ Setup is at the slow corner (1.08 V, 125 C) and hold at the fast corner, with ex
 | Outline | aspect 1.7, 52% start utilization, die area goal | 2,738.88 x 1,611.54 um (1.700), 52.05%, goal met | same outline (frozen) |
 | Static IR drop | 3% per rail | 0.046% (VDD), 0.061% (VSS) | 0.046% (VDD), 0.061% (VSS) |
 | Routing, DRC, LVS | Metal1 to Metal5, clean | clean | clean |
-| DRC extra rules | not in the release bar above 10,000 cells | main rules and parts 1, 2, 3, 5 clean, part 0 and the latch-up part not ended at the landing (x03) | main rules and parts 1, 2, 3, 5 clean, part 0 killed for memory, latch-up part not ended at the landing (x04) |
+| DRC extra rules | not in the release bar above 10,000 cells | every part clean but latch-up, which had not ended at the landing (x03) | main rules and parts 1, 2, 3, 5 clean, part 0 killed for memory, latch-up part not ended at the landing (x04) |
 | Power | | 44.7 mW on the workload, typical corner | 44.8 mW on the workload, typical corner |
 | Cells | about 33,000 as placed (requirements), 66,000 limit | 59,352 synthesized, 76,890 placed (3,519 spares) | 59,536 synthesized, the same 76,890 placed |
 | Change size | at most 300 instances added or moved | | base layers kept: 0 cells added, moved or removed; 166 spares wired, 16 of them renamed |
@@ -77,8 +77,8 @@ Open:
   is met.
 - The DRC deck's extra rules stay out of both sign-off configurations, as the command's release bar leaves them out above
   10,000 cells. Run on their own on the release 1.1 layouts (x03, x04), every part that ended was clean, but the latch-up
-  part (LU.c and LU.c1, about five and a half hours on one core) had not ended on either layout at the landing, part 0 had
-  not ended on the base layout and was killed for memory on the J-lead layout, so those rules are unchecked on release 1.1 (`runs/x01-extra-rules.rst`). Release
+  part (LU.c and LU.c1, about five and a half hours on one core) had not ended on either layout at the landing, and part 0
+  was killed for memory on the J-lead layout (clean on the base layout), so those rules are unchecked on release 1.1 (`runs/x01-extra-rules.rst`). Release
   1.0's base layout passed them all.
 - Density rules are not checked, since the block has no metal fill; the integration notes leave fill and density to the chip.
 - Mutant survivors, each argued in `doc/verification.rst`: the same six in both revisions, none of which can change a port in
