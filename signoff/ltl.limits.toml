@@ -74,8 +74,12 @@ max = 2800
 figure = "bench_pixels_per_cycle"
 min = 2.0
 
-# outline of the RTL freeze, 52% starting utilization at an aspect of 1.7
+# no larger than the outline of release 1.1; the outline of the recovered netlist at 52% starting utilization joins at its freeze
 [[goal]]
 figure = "die_area_um2"
-min = 4370000
 max = 4414000
+
+# standard-cell area of the final layout at least 10% below release 1.1 (1,449,440 um2, sign-off run s12), spares included
+[[goal]]
+figure = "cell_area_um2"
+max = 1304000
