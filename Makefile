@@ -18,7 +18,7 @@ SETTINGS := flow/settings.tcl flow/stage.tcl tools/flow.mk
 .DELETE_ON_ERROR:
 .PHONY: synth floorplan place cts route eco gds final final-ltl final-jlead handoff handoff-check handoff-check-fails \
   handoff-timing handoff-timing-fails handoff-pins handoff-pins-fails check-floorplan check-floorplan-fails tracker-leaves \
-  signoff signoff-run base-sums base-sums-fails FORCE
+  signoff signoff-run base-sums base-sums-fails area-report FORCE
 
 synth: $(BASE)/synth.v
 floorplan: $(BASE)/2_floorplan.odb
@@ -32,6 +32,13 @@ final-ltl: gds $(BASE)/power_sources.toml check-floorplan
 	@grep -h '^summary' $(addprefix $(BASE)/,$(addsuffix .log,6_cts 7_1_global_route 7_2_route 8_eco)) | tee $(BASE)/summary.txt
 final-jlead: $(BASE)/final.gds $(JLEAD)/final.gds $(JLEAD)/final.png check-floorplan
 	@grep -h '^summary' $(JLEAD)/8_jlead.log | tee $(JLEAD)/summary.txt
+
+# standard-cell area of the final layout by unit and by kind
+area-report: $(BUILD)/area.rpt
+	@cat $<
+$(BUILD)/area.rpt: $(BUILD)/final.def $(BUILD)/synth.v flow/area_report.py
+	python3 flow/area_report.py --netlist $(BUILD)/synth.v --def $(BUILD)/final.def \
+	  --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef > $@
 
 # content stamps
 # a stage is redone when the sum over its inputs and the stamp of the stage before it changes, whatever the dates say
