@@ -6,6 +6,7 @@ BUILD := build/$(REVISION)
 
 include tools/flow.mk
 include tools/eco.mk
+include tools/projection.mk
 include tests/ci.mk
 include tests/checks.mk
 
