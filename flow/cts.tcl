@@ -4,14 +4,6 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set row_height [expr {[[[lindex [[ord::get_db] getLibs] 0] findSite $site] getHeight] / double($dbu)}]
 
-proc is_repeater {inst} {
-  string match sg13g2_buf_* [[$inst getMaster] getName]
-}
-
-proc is_inverter {inst} {
-  string match sg13g2_inv_* [[$inst getMaster] getName]
-}
-
 proc is_register {inst} {
   foreach iterm [$inst getITerms] {
     if {[[$iterm getMTerm] getName] eq "CLK"} {
@@ -53,24 +45,10 @@ proc loads_behind_buffers {net} {
   list $loads $buffers
 }
 
-# groups of at most size members, by halving along the longer side
-proc split_by_place {members size} {
-  if {[llength $members] <= $size} {
-    return [list $members]
-  }
-  set xs [lmap member $members { lindex $member 1 }]
-  set ys [lmap member $members { lindex $member 2 }]
-  set across [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set along [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  set sorted [lsort -integer -index [expr {$across >= $along ? 1 : 2}] $members]
-  set half [expr {[llength $sorted] / 2}]
-  concat [split_by_place [lrange $sorted 0 [expr {$half - 1}]] $size] [split_by_place [lrange $sorted $half end] $size]
-}
-
 # buffer tree
 # the old buffers of the net go, and its loads are grouped by place into levels of at most fanout members, each level driven from the middle of its group
 # a port keeps a single buffer, as every switching port must
-proc buffer_tree {net name fanout leaf_master branch_master} {
+proc buffer_tree {net name leaf_fanout fanout leaf_master branch_master} {
   set block [ord::get_db_block]
   lassign [loads_behind_buffers $net] loads buffers
   foreach buffer $buffers {
@@ -91,7 +69,7 @@ proc buffer_tree {net name fanout leaf_master branch_master} {
   while {[llength $members] > $top} {
     set master [[ord::get_db] findMaster [expr {$level ? $branch_master : $leaf_master}]]
     set next {}
-    foreach group [split_by_place $members $fanout] {
+    foreach group [split_by_place $members [expr {$level ? $fanout : $leaf_fanout}]] {
       set x [expr {round([tcl::mathop::+ {*}[lmap member $group { lindex $member 1 }]] / double([llength $group]))}]
       set y [expr {round([tcl::mathop::+ {*}[lmap member $group { lindex $member 2 }]] / double([llength $group]))}]
       # buffers and their nets take different names, since a netlist reader rejects a cell named like a wire
@@ -136,9 +114,12 @@ proc reset_root {sync} {
 
 # enable and reset trees
 # both modes hold scan_en still by case analysis, so no timing step sees its edges, and its tree keeps the sizes it was built with
-set_dont_touch [get_cells [buffer_tree [[$block findBTerm scan_en] getNet] scan_en $tree_fanout $tree_leaf_buffer $tree_branch_buffer]]
-buffer_tree [reset_root u_core_reset] core_reset $tree_fanout $tree_leaf_buffer $tree_branch_buffer
-buffer_tree [reset_root u_ring_reset] ring_reset $tree_fanout $tree_leaf_buffer $tree_branch_buffer
+set_dont_touch [get_cells [buffer_tree [[$block findBTerm scan_en] getNet] scan_en $tree_leaf_fanout $tree_fanout $scan_leaf_buffer $scan_branch_buffer]]
+# repair would buffer the reset leaves once more against crosstalk, which no limit asks for, so the reset trees keep their
+# build too, and the recovery and removal checks of sign-off time them as they stand
+set_dont_touch [get_cells [buffer_tree [reset_root u_core_reset] core_reset $tree_leaf_fanout $tree_fanout $tree_leaf_buffer $tree_branch_buffer]]
+set_dont_touch [get_cells [buffer_tree [reset_root u_ring_reset] ring_reset $tree_leaf_fanout $tree_fanout $tree_leaf_buffer $tree_branch_buffer]]
+set_dont_touch [get_nets {core_reset_tree_* ring_reset_tree_*}]
 detailed_placement
 
 # memories off the tree

@@ -112,8 +112,13 @@ set clock_leaf_fanout 6
 # the trees are built of buffers, which the memory clock step walks; left to choose, the builder took inverters in one build
 set clock_tree_buffers {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set tree_fanout 8
+# each leaf of the enable and reset trees keeps one place for a flop of a later change
+set tree_leaf_fanout 7
 set tree_leaf_buffer sg13g2_buf_4
 set tree_branch_buffer sg13g2_buf_8
+# scan enable is held in both timed modes, so its tree needs only the slew limit
+set scan_leaf_buffer sg13g2_buf_1
+set scan_branch_buffer sg13g2_buf_4
 # memory clocks lead the registers within this reach by memory_clock_lead at the slow corner
 set memory_clock_lead 0.6
 set memory_neighbourhood 200.0

@@ -1,5 +1,30 @@
 source flow/settings.tcl
 
+proc is_repeater {inst} {
+  string match sg13g2_buf_* [[$inst getMaster] getName]
+}
+
+proc is_inverter {inst} {
+  string match sg13g2_inv_* [[$inst getMaster] getName]
+}
+
+# groups of at most size members, by cutting along the longer side
+# each cut leaves whole groups on one side, so that every group but the last is full
+proc split_by_place {members size} {
+  set count [llength $members]
+  if {$count <= $size} {
+    return [list $members]
+  }
+  set xs [lmap member $members { lindex $member 1 }]
+  set ys [lmap member $members { lindex $member 2 }]
+  set across [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set along [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -integer -index [expr {$across >= $along ? 1 : 2}] $members]
+  set groups [expr {($count + $size - 1) / $size}]
+  set cut [expr {($groups / 2) * $size}]
+  concat [split_by_place [lrange $sorted 0 [expr {$cut - 1}]] $size] [split_by_place [lrange $sorted $cut end] $size]
+}
+
 proc read_corners {} {
   global corners liberty
   define_corners {*}$corners
