@@ -97,7 +97,7 @@ set spare_cluster {
 set spare_tie sg13g2_tielo
 set spare_buffer sg13g2_buf_4
 set spare_delay sg13g2_dlygate4sd3_1
-set spare_pitch 150.0
+set spare_pitch 200.0
 set spare_clearance 10.0
 # the bank holds 2.6 times the logic gates and 1.5 times the flops that the J-lead change takes (146 and 16)
 set spare_bank_groups {u_tracker.lead_index* u_tracker.last_lead* u_tracker.lead_valid* u_tracker.record_write_enable*}
