@@ -42,3 +42,7 @@ max = 0
 [[goal]]
 figure = "cells_removed"
 max = 16
+
+[[goal]]
+figure = "cells_resized"
+max = 0
