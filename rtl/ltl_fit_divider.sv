@@ -11,7 +11,6 @@ module ltl_fit_divider (
 );
 
   // operands, taken in the start cycle
-  logic [47:0] magnitude_q;
   logic        negative_q;
   logic [47:0] divisor_q;
   logic [49:0] divisor3_q;
@@ -19,13 +18,11 @@ module ltl_fit_divider (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      magnitude_q <= '0;
       negative_q <= 1'b0;
       divisor_q <= '0;
       divisor3_q <= '0;
       tag_q <= '0;
     end else if (start) begin
-      magnitude_q <= numerator[47] ? 48'(-numerator) : numerator;
       negative_q <= numerator[47];
       divisor_q <= denominator;
       divisor3_q <= {2'b00, denominator} + {1'b0, denominator, 1'b0};
@@ -37,7 +34,7 @@ module ltl_fit_divider (
   logic        first_q;
   logic [3:0]  count_q;
   logic [47:0] remainder_q;
-  logic [31:0] dividend_q;
+  logic [15:0] dividend_q;
   logic [31:0] quotient_q;
   logic        overflow_q;
   logic        iter_negative_q;
@@ -68,23 +65,17 @@ module ltl_fit_divider (
     end
   endfunction
 
-  logic [47:0] step_remainder;
-  logic [31:0] step_dividend;
+  logic [47:0] magnitude;
   logic [47:0] middle;
   logic [47:0] last;
   logic [1:0]  digit_high;
   logic [1:0]  digit_low;
 
+  assign magnitude = numerator[47] ? 48'(-numerator) : numerator;
+
   always_comb begin
-    if (first_q) begin
-      step_remainder = {16'd0, magnitude_q[47:16]};
-      step_dividend = {magnitude_q[15:0], 16'd0};
-    end else begin
-      step_remainder = remainder_q;
-      step_dividend = dividend_q;
-    end
-    middle = radix4_step(step_remainder, step_dividend[31:30], divisor_q, divisor3_q, digit_high);
-    last = radix4_step(middle, step_dividend[29:28], divisor_q, divisor3_q, digit_low);
+    middle = radix4_step(remainder_q, dividend_q[15:14], divisor_q, divisor3_q, digit_high);
+    last = radix4_step(middle, dividend_q[13:12], divisor_q, divisor3_q, digit_low);
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -104,11 +95,17 @@ module ltl_fit_divider (
       end else if (count_q != '0) begin
         count_q <= count_q - 4'd1;
       end
-      remainder_q <= last;
-      dividend_q <= {step_dividend[27:0], 4'd0};
+      // the numerator goes straight into the iteration, as the remainder of a finished division is never read
+      if (start) begin
+        remainder_q <= {16'd0, magnitude[47:16]};
+        dividend_q <= magnitude[15:0];
+      end else begin
+        remainder_q <= last;
+        dividend_q <= {dividend_q[11:0], 4'd0};
+      end
       if (first_q) begin
         quotient_q <= {28'd0, digit_high, digit_low};
-        overflow_q <= step_remainder >= divisor_q;
+        overflow_q <= remainder_q >= divisor_q;
         iter_negative_q <= negative_q;
         iter_tag_q <= tag_q;
       end else begin
