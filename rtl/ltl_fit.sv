@@ -428,10 +428,10 @@ module ltl_fit
   logic               sums_valid_q;
   logic [1:0]         sums_row_q;
   logic [LANES-1:0]   inlier3_q;
-  logic signed [7:0]  x0_3_q [LANES];
-  logic signed [14:0] y3_q [LANES];
-  logic signed [22:0] cross3_q [LANES];
-  logic [13:0]        square3_q [LANES];
+  logic signed [10:0] add_x0_q;
+  logic signed [16:0] add_y_q;
+  logic [15:0]        add_square_q;
+  logic signed [24:0] add_cross_q;
 
   logic [3:0]          add_count;
   logic signed [10:0]  add_x0;
@@ -441,20 +441,17 @@ module ltl_fit
 
   always_comb begin
     add_count = '0;
-    add_x0 = '0;
-    add_y = '0;
-    add_square = '0;
-    add_cross = '0;
     for (int l = 0; l < LANES; l++) begin
       if (inlier3_q[l]) begin
         add_count = add_count + 4'd1;
-        add_x0 = add_x0 + 11'(x0_3_q[l]);
-        add_y = add_y + 17'(y3_q[l]);
-        add_square = add_square + 16'(square3_q[l]);
-        add_cross = add_cross + 25'(cross3_q[l]);
       end
     end
   end
+
+  assign add_x0 = add_x0_q;
+  assign add_y = add_y_q;
+  assign add_square = add_square_q;
+  assign add_cross = add_cross_q;
 
   logic signed [47:0] file_next [REGISTERS];
   logic [REGISTERS-1:0] file_enable;
@@ -1039,8 +1036,8 @@ module ltl_fit
   logic [LANES-1:0]   last2_q;
   logic [LANES-1:0]   last3_q;
   logic [10:0]        centre1_q [LANES];
-  logic signed [43:0] offset_q [LANES];
-  logic signed [43:0] residual2_q [LANES];
+  logic signed [43:0] offset_q;
+  logic [LANES-1:0]   near2_q;
   logic signed [7:0]  x0_2_q [LANES];
   logic signed [14:0] y2_q [LANES];
 
@@ -1073,6 +1070,40 @@ module ltl_fit
   assign record_inject = record_take;
   assign record_x0 = $signed({1'b0, record_lead, 1'b0}) - $signed({1'b0, row_k0[record_row]});
   assign record_y = $signed({1'b0, record_centre, 3'b000}) - $signed({1'b0, row_position[record_row]});
+
+  // residual test of each lane, the lanes after the first are offset by their lead from lane 0
+  logic [LANES-1:0] near;
+
+  always_comb begin
+    for (int l = 0; l < LANES; l++) begin
+      logic signed [43:0] residual;
+      residual = 44'($signed({1'b0, centre1_q[l], 15'd0})) - offset_q - lane_start[l];
+      near[l] = !residual[43] && residual[42:0] <= 43'({config_active.outlier_threshold, 13'd0});
+    end
+  end
+
+  // lane sums over the inliers
+  logic [LANES-1:0]   inlier;
+  logic signed [10:0] lane_x0;
+  logic signed [16:0] lane_y;
+  logic [15:0]        lane_square;
+  logic signed [24:0] lane_cross;
+
+  always_comb begin
+    lane_x0 = '0;
+    lane_y = '0;
+    lane_square = '0;
+    lane_cross = '0;
+    for (int l = 0; l < LANES; l++) begin
+      inlier[l] = valid2_q[l] && (record2_q || near2_q[l]);
+      if (inlier[l]) begin
+        lane_x0 = lane_x0 + 11'(x0_2_q[l]);
+        lane_y = lane_y + 17'(y2_q[l]);
+        lane_square = lane_square + 16'($unsigned(14'(x0_2_q[l] * x0_2_q[l])));
+        lane_cross = lane_cross + 25'(23'(x0_2_q[l] * y2_q[l]));
+      end
+    end
+  end
 
   // control bits of the lanes stay on the free-running clock
   always_ff @(posedge clk or negedge rst_n) begin
@@ -1115,10 +1146,7 @@ module ltl_fit
       end else begin
         valid2_q <= walk1_q ? valid1_q : '0;
       end
-      for (int l = 0; l < LANES; l++) begin
-        inlier3_q[l] <= valid2_q[l] && (record2_q || (!residual2_q[l][43]
-                        && residual2_q[l][42:0] <= 43'({config_active.outlier_threshold, 13'd0})));
-      end
+      inlier3_q <= inlier;
     end
   end
 
@@ -1130,16 +1158,16 @@ module ltl_fit
       step1_q <= '0;
       step2_q <= '0;
       step3_q <= '0;
+      offset_q <= '0;
+      near2_q <= '0;
+      add_x0_q <= '0;
+      add_y_q <= '0;
+      add_square_q <= '0;
+      add_cross_q <= '0;
       for (int l = 0; l < LANES; l++) begin
         centre1_q[l] <= '0;
-        offset_q[l] <= '0;
-        residual2_q[l] <= '0;
         x0_2_q[l] <= '0;
         y2_q[l] <= '0;
-        x0_3_q[l] <= '0;
-        y3_q[l] <= '0;
-        cross3_q[l] <= '0;
-        square3_q[l] <= '0;
       end
       last1_q <= '0;
       last2_q <= '0;
@@ -1151,11 +1179,11 @@ module ltl_fit
       last1_q <= lane_last;
       for (int l = 0; l < LANES; l++) begin
         centre1_q[l] <= lane_centre[l];
-        if (walk_step_q == '0) begin
-          offset_q[l] <= 44'(file_q[OFFSET0 + int'(walk_row_q)]) + lane_start[l];
-        end else begin
-          offset_q[l] <= offset_q[l] + lane_increment;
-        end
+      end
+      if (walk_step_q == '0) begin
+        offset_q <= 44'(file_q[OFFSET0 + int'(walk_row_q)]);
+      end else begin
+        offset_q <= offset_q + lane_increment;
       end
 
       // residual, or the record of pass 1
@@ -1167,8 +1195,8 @@ module ltl_fit
         y2_q[0] <= record_y;
       end else begin
         row2_q <= row1_q;
+        near2_q <= near;
         for (int l = 0; l < LANES; l++) begin
-          residual2_q[l] <= 44'($signed({1'b0, centre1_q[l], 15'd0})) - offset_q[l];
           x0_2_q[l] <= 8'($signed({1'b0, 7'(int'(step1_q) * LANES + l), 1'b0}) - $signed({1'b0, row_k0[row1_q]}));
           y2_q[l] <= $signed({1'b0, centre1_q[l], 3'b000}) - $signed({1'b0, row_position[row1_q]});
         end
@@ -1178,12 +1206,10 @@ module ltl_fit
       sums_row_q <= row2_q;
       step3_q <= step2_q;
       last3_q <= last2_q;
-      for (int l = 0; l < LANES; l++) begin
-        x0_3_q[l] <= x0_2_q[l];
-        y3_q[l] <= y2_q[l];
-        cross3_q[l] <= 23'(x0_2_q[l] * y2_q[l]);
-        square3_q[l] <= 14'(x0_2_q[l] * x0_2_q[l]);
-      end
+      add_x0_q <= lane_x0;
+      add_y_q <= lane_y;
+      add_square_q <= lane_square;
+      add_cross_q <= lane_cross;
     end
   end
 
