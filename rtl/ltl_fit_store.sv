@@ -74,9 +74,11 @@ module ltl_fit_store #(
 
   assign exchange = swap || last_from_valid;
 
+  // every walk writes all of the current flags before the next exchange reads them, so they take nothing at an
+  // exchange
   ltl_clock_gate u_current_gate (
     .clk         (clk),
-    .enable      (flag_write || exchange),
+    .enable      (flag_write),
     .test_enable (scan_en),
     .gated_clk   (current_clk)
   );
@@ -103,9 +105,7 @@ module ltl_fit_store #(
       current <= '0;
     end else begin
       for (int e = 0; e < 256; e++) begin
-        if (exchange) begin
-          current[e] <= last[e];
-        end else if (flag_hit[e]) begin
+        if (flag_hit[e]) begin
           current[e] <= flag_value[e];
         end
       end
