@@ -501,7 +501,8 @@ module ltl_fit
     assign file_q[i] = 48'(content_q) <<< LOW;
   end
 
-  // factors, later the unknowns, exchanged with the reported unknowns at a commit
+  // factors, later the unknowns
+  // each flush and each solve writes a factor before it reads it, so the factors need no copy back at a commit
   logic result_exchange;
 
   assign result_exchange = commit;
@@ -514,7 +515,7 @@ module ltl_fit
 
     assign from_divider = divide_write && divide_done_tag[1:0] == 2'(j);
     assign from_writeback = writeback_enable && writeback_q[2].dest == 5'(F0 + j);
-    assign factor_enable = commit || from_divider || from_writeback;
+    assign factor_enable = from_divider || from_writeback;
 
     ltl_clock_gate u_gate (
       .clk         (clk),
@@ -528,8 +529,6 @@ module ltl_fit
     always_ff @(posedge factor_clk or negedge rst_n) begin
       if (!rst_n) begin
         content_q <= '0;
-      end else if (commit) begin
-        content_q <= fit_unknown[j];
       end else if (from_divider) begin
         content_q <= divide_done_tag[2] ? '0 : divide_quotient;
       end else begin
