@@ -10,6 +10,7 @@ module ltl_fit_multiplier (
   localparam int DIGITS = 16;
   localparam int ROWS = DIGITS + 2;
   localparam int WIDTH = 80;
+  localparam int LOW = 16;
 
   // scale codes
   localparam logic [1:0] SCALE_FRACTION = 2'd0;
@@ -32,8 +33,10 @@ module ltl_fit_multiplier (
   logic signed [47:0] value_q;
   logic [1:0]         scale_q;
   logic [1:0]         scale_sum_q;
-  logic [WIDTH-1:0]   sum_q;
-  logic [WIDTH-1:0]   carry_q;
+  logic [WIDTH-1:LOW] sum_q;
+  logic [WIDTH-1:LOW] carry_q;
+  logic [LOW-1:0]     low_q;
+  logic               low_carry_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -119,14 +122,23 @@ module ltl_fit_multiplier (
     level6[1] = csa_carry(level5[0], level5[1], level5[2]);
   end
 
+  // the low bits are added here, so the final add keeps only their carry
+  logic [LOW:0] low;
+
+  assign low = (LOW + 1)'(level6[0][LOW-1:0]) + (LOW + 1)'(level6[1][LOW-1:0]);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sum_q <= '0;
       carry_q <= '0;
+      low_q <= '0;
+      low_carry_q <= 1'b0;
       scale_sum_q <= '0;
     end else begin
-      sum_q <= level6[0];
-      carry_q <= level6[1];
+      sum_q <= level6[0][WIDTH-1:LOW];
+      carry_q <= level6[1][WIDTH-1:LOW];
+      low_q <= low[LOW-1:0];
+      low_carry_q <= low[LOW];
       scale_sum_q <= scale_q;
     end
   end
@@ -137,7 +149,7 @@ module ltl_fit_multiplier (
   logic signed [47:0] scaled;
 
   always_comb begin
-    full = sum_q + carry_q;
+    full = {sum_q + carry_q + (WIDTH - LOW)'(low_carry_q), low_q};
     fits = (full[79:63] == '0) || (full[79:63] == '1);
     case (scale_sum_q)
       SCALE_FRACTION: begin
