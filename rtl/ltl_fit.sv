@@ -431,7 +431,7 @@ module ltl_fit
   logic signed [10:0] add_x0_q;
   logic signed [16:0] add_y_q;
   logic [15:0]        add_square_q;
-  logic signed [24:0] add_cross_q;
+  logic signed [22:0] cross3_q [LANES];
 
   logic [3:0]          add_count;
   logic signed [10:0]  add_x0;
@@ -439,11 +439,14 @@ module ltl_fit
   logic [15:0]         add_square;
   logic signed [24:0]  add_cross;
 
+  // the cross products are summed a stage later than the other terms, since the product itself fills its stage
   always_comb begin
     add_count = '0;
+    add_cross = '0;
     for (int l = 0; l < LANES; l++) begin
       if (inlier3_q[l]) begin
         add_count = add_count + 4'd1;
+        add_cross = add_cross + 25'(cross3_q[l]);
       end
     end
   end
@@ -451,7 +454,6 @@ module ltl_fit
   assign add_x0 = add_x0_q;
   assign add_y = add_y_q;
   assign add_square = add_square_q;
-  assign add_cross = add_cross_q;
 
   logic signed [47:0] file_next [REGISTERS];
   logic [REGISTERS-1:0] file_enable;
@@ -1086,20 +1088,17 @@ module ltl_fit
   logic signed [10:0] lane_x0;
   logic signed [16:0] lane_y;
   logic [15:0]        lane_square;
-  logic signed [24:0] lane_cross;
 
   always_comb begin
     lane_x0 = '0;
     lane_y = '0;
     lane_square = '0;
-    lane_cross = '0;
     for (int l = 0; l < LANES; l++) begin
       inlier[l] = valid2_q[l] && (record2_q || near2_q[l]);
       if (inlier[l]) begin
         lane_x0 = lane_x0 + 11'(x0_2_q[l]);
         lane_y = lane_y + 17'(y2_q[l]);
         lane_square = lane_square + 16'($unsigned(14'(x0_2_q[l] * x0_2_q[l])));
-        lane_cross = lane_cross + 25'(23'(x0_2_q[l] * y2_q[l]));
       end
     end
   end
@@ -1162,11 +1161,11 @@ module ltl_fit
       add_x0_q <= '0;
       add_y_q <= '0;
       add_square_q <= '0;
-      add_cross_q <= '0;
       for (int l = 0; l < LANES; l++) begin
         centre1_q[l] <= '0;
         x0_2_q[l] <= '0;
         y2_q[l] <= '0;
+        cross3_q[l] <= '0;
       end
       last1_q <= '0;
       last2_q <= '0;
@@ -1208,7 +1207,9 @@ module ltl_fit
       add_x0_q <= lane_x0;
       add_y_q <= lane_y;
       add_square_q <= lane_square;
-      add_cross_q <= lane_cross;
+      for (int l = 0; l < LANES; l++) begin
+        cross3_q[l] <= 23'(x0_2_q[l] * y2_q[l]);
+      end
     end
   end
 
