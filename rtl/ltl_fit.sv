@@ -478,8 +478,8 @@ module ltl_fit
   // the row 0 sums of A only take whole multiples of 2^16, and the walk offsets stay below 2^41 in magnitude, so
   // neither saturates and those registers keep only the bits that can change
   for (genvar i = 0; i < REGISTERS; i++) begin : g_file
-    localparam int HIGH = i >= OFFSET0 ? 41 : 47;
-    localparam int LOW = i <= A03 ? 16 : 0;
+    localparam int MSB = i >= OFFSET0 ? 41 : 47;
+    localparam int LSB = i <= A03 ? 16 : 0;
 
     logic file_clk;
 
@@ -490,17 +490,17 @@ module ltl_fit
       .gated_clk   (file_clk)
     );
 
-    logic signed [HIGH:LOW] content_q;
+    logic signed [MSB:LSB] content_q;
 
     always_ff @(posedge file_clk or negedge rst_n) begin
       if (!rst_n) begin
         content_q <= '0;
       end else begin
-        content_q <= file_next[i][HIGH:LOW];
+        content_q <= file_next[i][MSB:LSB];
       end
     end
 
-    assign file_q[i] = 48'(content_q) <<< LOW;
+    assign file_q[i] = 48'(content_q) <<< LSB;
   end
 
   // factors, later the unknowns
