@@ -47,19 +47,20 @@ for {set y [expr {[$core yMin] + $pitch / 2}]} {$y < [$core yMax]} {incr y $pitc
 set coarse [llength $points]
 
 # bank beside the tracker's check stage
-# the J-lead change lands there, so a block of clusters stands at the mean place of the check stage's register groups, at a
+# the J-lead change lands there, so a block of clusters stands at the mean place of the check stage's registers, at a
 # pitch that keeps the cells of one patch within a few tens of microns of each other
-set centres {}
+# the mean is taken over registers, not groups, since the single enable registers of the stage stand beside the fit store
+# and the records memory, far from the lead index and last lead registers that the patch works between
+set places {}
 foreach group $spare_bank_groups {
-  set places [lmap cell [get_cells $group] { [$block findInst [get_full_name $cell]] getLocation }]
-  if {![llength $places]} {
+  set members [lmap cell [get_cells $group] { [$block findInst [get_full_name $cell]] getLocation }]
+  if {![llength $members]} {
     error "spares: no register matches $group"
   }
-  lappend centres [list [expr {[tcl::mathop::+ {*}[lmap place $places { lindex $place 0 }]] / double([llength $places])}] \
-    [expr {[tcl::mathop::+ {*}[lmap place $places { lindex $place 1 }]] / double([llength $places])}]]
+  lappend places {*}$members
 }
-set bank_x [expr {[tcl::mathop::+ {*}[lmap centre $centres { lindex $centre 0 }]] / [llength $centres]}]
-set bank_y [expr {[tcl::mathop::+ {*}[lmap centre $centres { lindex $centre 1 }]] / [llength $centres]}]
+set bank_x [expr {round([tcl::mathop::+ {*}[lmap place $places { lindex $place 0 }]] / double([llength $places]))}]
+set bank_y [expr {round([tcl::mathop::+ {*}[lmap place $places { lindex $place 1 }]] / double([llength $places]))}]
 set bank_pitch [expr {round($spare_bank_pitch * $dbu)}]
 lassign $spare_bank_size columns rows
 for {set row 0} {$row < $rows} {incr row} {
