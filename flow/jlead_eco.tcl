@@ -115,13 +115,17 @@ proc nearest_spare {master point} {
   }
   lindex $best 0
 }
+# the reset trees are dont-touch against repair, so a net of theirs is opened for the new pin alone
 proc connect {iterm net} {
   global touched
   if {[$iterm getNet] ne "NULL"} {
     dict set touched [$iterm getNet] 1
     $iterm disconnect
   }
+  set kept [$net isDoNotTouch]
+  $net setDoNotTouch 0
   $iterm connect $net
+  $net setDoNotTouch $kept
   dict set touched $net 1
 }
 
