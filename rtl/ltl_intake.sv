@@ -64,7 +64,6 @@ module ltl_intake
   // close delay line
   localparam int CLOSE_STAGES = CLOSE_DELAY;
 
-  logic [CLOSE_STAGES-1:0]      close_rows_valid;
   logic [CLOSE_STAGES-1:0][3:0] close_rows;
   logic [CLOSE_STAGES-1:0]      close_frame;
   logic [CLOSE_STAGES-1:0][2:0] close_tag;
@@ -300,17 +299,14 @@ module ltl_intake
   // close events, CLOSE_DELAY cycles after the closing beat
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      close_rows_valid <= '0;
       close_rows <= '0;
       close_frame <= '0;
       close_tag <= '0;
     end else begin
-      close_rows_valid[0] <= rows_closing != '0;
       close_rows[0] <= rows_closing;
       close_frame[0] <= frame_end_now;
       close_tag[0] <= frame_tag;
       for (int stage = 1; stage < CLOSE_STAGES; stage++) begin
-        close_rows_valid[stage] <= close_rows_valid[stage-1];
         close_rows[stage] <= close_rows[stage-1];
         close_frame[stage] <= close_frame[stage-1];
         close_tag[stage] <= close_tag[stage-1];
@@ -318,7 +314,7 @@ module ltl_intake
     end
   end
 
-  assign row_close_valid = close_rows_valid[CLOSE_STAGES-1];
+  assign row_close_valid = close_rows[CLOSE_STAGES-1] != '0;
   assign row_close_rows = close_rows[CLOSE_STAGES-1];
   assign row_close_tag = close_tag[CLOSE_STAGES-1];
   assign frame_close_valid = close_frame[CLOSE_STAGES-1];
