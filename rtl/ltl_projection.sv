@@ -33,9 +33,17 @@ module ltl_projection
   typedef logic signed [20:0] partial_t;
   typedef logic signed [16:0] along_t;
   typedef logic signed [15:0] across_t;
+  typedef logic signed [15:0] direction_t;
 
-  // geometry copy for the frame in the pipeline entry
-  row_geometry_t [3:0]            geometry;
+  typedef struct packed {
+    logic [10:0] x_min;
+    logic [10:0] x_max;
+    logic [10:0] y_min;
+    logic [10:0] y_max;
+  } row_window_t;
+
+  // window copy for the frame in the pipeline entry
+  row_window_t [3:0]              geometry;
   logic                           geometry_clk;
   logic                           init_pending;
 
@@ -43,13 +51,17 @@ module ltl_projection
   logic                           operand_valid;
   logic                           operand_init;
   logic [3:0]                     operand_member;
-  operand_t [3:0]                 operand_sin;
-  operand_t [3:0]                 operand_cos;
+  operand_t                       operand_sin;
+  operand_t                       operand_cos;
   logic                           operand_row_start;
   logic [2:0]                     operand_tag;
   logic                           operand_clk;
 
   // partial product stage
+  operand_t [3:0]                 factor_sin;
+  operand_t [3:0]                 factor_cos;
+  direction_t [3:0]               coefficient_sin;
+  direction_t [3:0]               coefficient_cos;
   logic                           partial_valid;
   logic                           partial_init;
   logic [3:0]                     partial_member;
@@ -68,7 +80,9 @@ module ltl_projection
   logic [2:0]                     product_tag;
   logic                           product_clk;
 
-  // row positions, with their own copy of the direction
+  // row positions
+  direction_t [3:0]               direction_cos;
+  direction_t [3:0]               direction_sin;
   along_t [3:0]                   step_along;
   across_t [3:0]                  step_across;
   position_t [3:0]                line_position;
@@ -90,7 +104,12 @@ module ltl_projection
     if (!rst_n) begin
       geometry <= '0;
     end else begin
-      geometry <= staged_front.rows;
+      for (int row = 0; row < ROWS; row++) begin
+        geometry[row].x_min <= staged_front.rows[row].x_min;
+        geometry[row].x_max <= staged_front.rows[row].x_max;
+        geometry[row].y_min <= staged_front.rows[row].y_min;
+        geometry[row].y_max <= staged_front.rows[row].y_max;
+      end
     end
   end
 
@@ -137,21 +156,32 @@ module ltl_projection
       operand_row_start <= 1'b0;
       operand_tag <= '0;
     end else begin
-      for (int row = 0; row < ROWS; row++) begin
-        if (init_pending) begin
-          operand_sin[row] <= -$signed({1'b0, geometry[row].origin_y});
-          operand_cos[row] <= -$signed({1'b0, geometry[row].origin_x});
-        end else begin
-          operand_sin[row] <= -gradient_x_sum;
-          operand_cos[row] <= gradient_y_sum;
-        end
-      end
+      operand_sin <= -gradient_x_sum;
+      operand_cos <= gradient_y_sum;
       operand_row_start <= gradient_x == '0;
       operand_tag <= gradient_tag;
     end
   end
 
   // partial sums over the high and the low byte of sin and cos
+  // the start position takes origin and direction straight from the staged configuration, which the ring keeps
+  // unchanged until front_loaded has been counted
+  always_comb begin
+    for (int row = 0; row < ROWS; row++) begin
+      if (operand_init) begin
+        factor_sin[row] = -$signed({1'b0, staged_front.rows[row].origin_y});
+        factor_cos[row] = -$signed({1'b0, staged_front.rows[row].origin_x});
+        coefficient_sin[row] = staged_front.rows[row].sin;
+        coefficient_cos[row] = staged_front.rows[row].cos;
+      end else begin
+        factor_sin[row] = operand_sin;
+        factor_cos[row] = operand_cos;
+        coefficient_sin[row] = direction_sin[row];
+        coefficient_cos[row] = direction_cos[row];
+      end
+    end
+  end
+
   ltl_clock_gate u_partial_gate (
     .clk         (clk),
     .enable      (operand_valid | operand_init),
@@ -179,10 +209,10 @@ module ltl_projection
       partial_tag <= '0;
     end else begin
       for (int row = 0; row < ROWS; row++) begin
-        partial_high[row] <= partial_t'(operand_sin[row]) * partial_t'($signed(geometry[row].sin[15:8]))
-                           + partial_t'(operand_cos[row]) * partial_t'($signed(geometry[row].cos[15:8]));
-        partial_low[row] <= partial_t'(operand_sin[row]) * partial_t'($signed({1'b0, geometry[row].sin[7:0]}))
-                          + partial_t'(operand_cos[row]) * partial_t'($signed({1'b0, geometry[row].cos[7:0]}));
+        partial_high[row] <= partial_t'(factor_sin[row]) * partial_t'($signed(coefficient_sin[row][15:8]))
+                           + partial_t'(factor_cos[row]) * partial_t'($signed(coefficient_cos[row][15:8]));
+        partial_low[row] <= partial_t'(factor_sin[row]) * partial_t'($signed({1'b0, coefficient_sin[row][7:0]}))
+                          + partial_t'(factor_cos[row]) * partial_t'($signed({1'b0, coefficient_cos[row][7:0]}));
       end
       partial_row_start <= operand_row_start;
       partial_tag <= operand_tag;
@@ -223,22 +253,24 @@ module ltl_projection
     end
   end
 
-  // direction copy for the position stage, taken as the start position passes
+  // direction copy, taken as the start position leaves the operand stage
+  // the last pair of the previous frame is then in the position stage, and the first pair of the new frame is two
+  // lines away
   ltl_clock_gate u_direction_gate (
     .clk         (clk),
-    .enable      (product_init),
+    .enable      (operand_init),
     .test_enable (scan_en),
     .gated_clk   (direction_clk)
   );
 
   always_ff @(posedge direction_clk or negedge rst_n) begin
     if (!rst_n) begin
-      step_along <= '0;
-      step_across <= '0;
+      direction_cos <= '0;
+      direction_sin <= '0;
     end else begin
       for (int row = 0; row < ROWS; row++) begin
-        step_along[row] <= {geometry[row].cos, 1'b0};
-        step_across[row] <= geometry[row].sin;
+        direction_cos[row] <= staged_front.rows[row].cos;
+        direction_sin[row] <= staged_front.rows[row].sin;
       end
     end
   end
@@ -246,6 +278,8 @@ module ltl_projection
   // row positions advance by sin a gradient line and by 2 cos a pair
   always_comb begin
     for (int row = 0; row < ROWS; row++) begin
+      step_along[row] = {direction_cos[row], 1'b0};
+      step_across[row] = direction_sin[row];
       if (product_row_start) begin
         position[row] = line_position[row] + position_t'(step_across[row]);
       end else begin
