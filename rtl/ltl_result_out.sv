@@ -60,7 +60,6 @@ module ltl_result_out
 
   // launch_valid is high in cycle end + 2799 and the header is on the port one cycle later
   localparam logic [11:0] LAUNCH_LEAD = 12'(LAUNCH_CYCLES - 2 - END_OFFSET);
-  localparam logic [11:0] FINISH_OFFSET = 12'(LAUNCH_CYCLES - 2);
   localparam logic [11:0] FINISH_AT_LAUNCH = 12'(LAUNCH_CYCLES - 1);
 
   // packet positions counted from the launch cycle
@@ -159,7 +158,6 @@ module ltl_result_out
   // launch
   logic        launch_valid_q;
   logic [2:0]  launch_tag_q;
-  logic [11:0] launch_due_q;
   logic [15:0] launch_number_q;
   logic [4:0]  launch_cause_q;
   logic [4:0]  pop_cause;
@@ -171,12 +169,10 @@ module ltl_result_out
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       launch_tag_q <= '0;
-      launch_due_q <= '0;
       launch_number_q <= '0;
       launch_cause_q <= '0;
     end else if (pop) begin
       launch_tag_q <= queue_tag_q[read_pointer_q];
-      launch_due_q <= queue_due_q[read_pointer_q];
       launch_number_q <= queue_number_q[read_pointer_q];
       launch_cause_q <= pop_cause;
     end
@@ -333,11 +329,12 @@ module ltl_result_out
   assign launch_full = launch_valid_q & port_free & ~launch_invalid;
   assign launch_unsent = launch_valid_q & ~port_free;
 
+  // the finish is taken only with launch_valid_q, so it counts back from the launch cycle itself
   always_comb begin
     if (fit_ran && (fit_busy || fit_stop_valid)) begin
       launch_finish = FINISH_AT_LAUNCH;
     end else if (fit_ran && stop_valid_q && stop_tag_q == launch_tag_q) begin
-      launch_finish = stop_cycle_q - launch_due_q + FINISH_OFFSET;
+      launch_finish = stop_cycle_q - cycle_q + FINISH_AT_LAUNCH;
     end else begin
       launch_finish = 12'd0;
     end
