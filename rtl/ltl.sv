@@ -377,7 +377,9 @@ module ltl
   // tracker
   logic        record_write_enable;
   logic [7:0]  record_write_address;
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [47:0] record_write_data;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic        record_valid;
   logic [7:0]  record_address;
   logic [10:0] record_centre;
@@ -431,13 +433,14 @@ module ltl
   logic [7:0]  record_read_address;
   logic [47:0] record_read_data;
 
+  // the spare top bits of each record are tied to zero here rather than taken from constant tracker flops
   ltl_sram_records u_records (
     .clk           (clk),
     .rst_n         (core_rst_n),
     .scan_mode     (scan_mode),
     .write_enable  (record_write_enable),
     .write_address (record_write_address),
-    .write_data    (record_write_data),
+    .write_data    ({10'd0, record_write_data[37:0]}),
     .read_enable   (record_read_enable),
     .read_address  (record_read_address),
     .read_data     (record_read_data)
