@@ -239,8 +239,6 @@ module ltl_tracker
   logic [3:0] data_enable;
   logic [8:0] data_address;
   logic [3:0] release_pulse;
-  logic signed [15:0] threshold_high;
-  logic signed [15:0] threshold_low;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -255,16 +253,12 @@ module ltl_tracker
       data_enable <= '0;
       data_address <= '0;
       release_pulse <= '0;
-      threshold_high <= '0;
-      threshold_low <= '0;
     end else begin
       if (walk_start) begin
         walk_active <= 1'b1;
         walk_count <= '0;
         walk_row <= merged_row[0];
         walk_slot <= next_frame_slot[0];
-        threshold_high <= back_config[next_frame_slot[0]].threshold_high;
-        threshold_low <= back_config[next_frame_slot[0]].threshold_low;
       end else if (walk_active) begin
         walk_count <= walk_count + 10'd1;
         if (walk_count == 10'd519) begin
@@ -303,6 +297,8 @@ module ltl_tracker
 
   // bin loop, two bins a clock
   logic               data_valid;
+  logic signed [15:0] threshold_high;
+  logic signed [15:0] threshold_low;
   logic [31:0]        word;
   logic signed [15:0] value_even;
   logic signed [15:0] value_odd;
@@ -312,7 +308,10 @@ module ltl_tracker
   logic               below_odd;
   logic               odd_over_even;
 
+  // the slot holds still from the frame start to its tracking end, so the walk reads its thresholds in place
   assign data_valid = |data_enable;
+  assign threshold_high = back_config[walk_slot].threshold_high;
+  assign threshold_low = back_config[walk_slot].threshold_low;
   assign word = track_read_data[walk_row];
   assign value_even = word[15:0];
   assign value_odd = word[31:16];
