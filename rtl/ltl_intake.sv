@@ -50,9 +50,7 @@ module ltl_intake
   logic        skipping;
   logic [9:0]  beat_count;
   logic [10:0] line_count;
-  logic [9:0]  beats_last;
-  logic [10:0] lines_last;
-  logic [3:0][11:0] close_line;
+  logic [3:0][10:0] row_last_line;
   logic [3:0]  open_rows;
   logic [2:0]  frame_tag;
   logic [2:0]  next_tag;
@@ -76,11 +74,11 @@ module ltl_intake
   logic        accept;
   logic        skip_beat;
   logic        use_staged;
-  logic [9:0]  staged_beats_last;
-  logic [10:0] staged_lines_last;
-  logic [3:0][11:0] staged_close_line;
+  logic [11:0] current_width;
+  logic [11:0] current_height;
   logic [9:0]  current_beats_last;
   logic [10:0] current_lines_last;
+  logic [3:0][10:0] current_last_line;
   logic [3:0][11:0] current_close_line;
   logic [9:0]  beat_index;
   logic [10:0] line_index;
@@ -116,18 +114,18 @@ module ltl_intake
   // the frame takes the staged configuration in the cycle of frame_start_valid,
   // together with the back-end copy, and uses it directly until it is registered
   assign use_staged = start | frame_start_valid;
-  assign staged_beats_last = 10'(staged_front.width[11:1] - 11'd1);
-  assign staged_lines_last = 11'(staged_front.height - 12'd1);
 
   always_comb begin
     for (int row = 0; row < ROWS; row++) begin
-      staged_close_line[row] = {1'b0, staged_front.rows[row].y_max} + 12'd1;
+      current_last_line[row] = use_staged ? staged_front.rows[row].y_max : row_last_line[row];
+      current_close_line[row] = {1'b0, current_last_line[row]} + 12'd1;
     end
   end
 
-  assign current_beats_last = use_staged ? staged_beats_last : beats_last;
-  assign current_lines_last = use_staged ? staged_lines_last : lines_last;
-  assign current_close_line = use_staged ? staged_close_line : close_line;
+  assign current_width = use_staged ? staged_front.width : frame_width;
+  assign current_height = use_staged ? staged_front.height : frame_height;
+  assign current_beats_last = 10'(current_width[11:1] - 11'd1);
+  assign current_lines_last = 11'(current_height - 12'd1);
 
   assign beat_index = start ? '0 : beat_count;
   assign line_index = start ? '0 : line_count;
@@ -198,15 +196,13 @@ module ltl_intake
   // frame configuration
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      beats_last <= '0;
-      lines_last <= '0;
-      close_line <= '0;
+      row_last_line <= '0;
       frame_width <= '0;
       frame_height <= '0;
     end else if (frame_start_valid) begin
-      beats_last <= staged_beats_last;
-      lines_last <= staged_lines_last;
-      close_line <= staged_close_line;
+      for (int row = 0; row < ROWS; row++) begin
+        row_last_line[row] <= staged_front.rows[row].y_max;
+      end
       frame_width <= staged_front.width;
       frame_height <= staged_front.height;
     end
