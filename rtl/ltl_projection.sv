@@ -75,7 +75,8 @@ module ltl_projection
   logic                           product_valid;
   logic                           product_init;
   logic [3:0]                     product_member;
-  position_t [3:0]                product_sum;
+  position_t [3:0]                partial_sum;
+  logic [3:0][12:0]               product_sum;
   logic                           product_row_start;
   logic [2:0]                     product_tag;
   logic                           product_clk;
@@ -239,6 +240,14 @@ module ltl_projection
     end
   end
 
+  // a pair needs only the bits of its value, and the start position is summed again in the position stage
+  // from the partial sums, which the empty slot behind it leaves unchanged
+  always_comb begin
+    for (int row = 0; row < ROWS; row++) begin
+      partial_sum[row] = (position_t'(partial_high[row]) <<< 8) + position_t'(partial_low[row]);
+    end
+  end
+
   always_ff @(posedge product_clk or negedge rst_n) begin
     if (!rst_n) begin
       product_sum <= '0;
@@ -246,7 +255,7 @@ module ltl_projection
       product_tag <= '0;
     end else begin
       for (int row = 0; row < ROWS; row++) begin
-        product_sum[row] <= (position_t'(partial_high[row]) <<< 8) + position_t'(partial_low[row]);
+        product_sum[row] <= partial_sum[row][26:14];
       end
       product_row_start <= partial_row_start;
       product_tag <= partial_tag;
@@ -303,7 +312,7 @@ module ltl_projection
     end else begin
       for (int row = 0; row < ROWS; row++) begin
         if (product_init) begin
-          line_position[row] <= product_sum[row];
+          line_position[row] <= partial_sum[row];
         end else begin
           if (product_row_start) begin
             line_position[row] <= position[row];
@@ -338,7 +347,7 @@ module ltl_projection
     end else begin
       for (int row = 0; row < ROWS; row++) begin
         update_bin[row] <= position[row][24:15];
-        update_value[row] <= product_sum[row][26:14];
+        update_value[row] <= product_sum[row];
       end
       update_tag <= product_tag;
     end
