@@ -64,7 +64,9 @@ module ltl_intake
 
   logic [CLOSE_STAGES-1:0][3:0] close_rows;
   logic [CLOSE_STAGES-1:0]      close_frame;
-  logic [CLOSE_STAGES-1:0][2:0] close_tag;
+  logic [CLOSE_STAGES-1:0]      close_start;
+  logic [2:0]                   close_tag;
+  logic [2:0]                   close_next_tag;
 
   // beat decode
   logic        beat;
@@ -297,23 +299,35 @@ module ltl_intake
     if (!rst_n) begin
       close_rows <= '0;
       close_frame <= '0;
-      close_tag <= '0;
+      close_start <= '0;
     end else begin
       close_rows[0] <= rows_closing;
       close_frame[0] <= frame_end_now;
-      close_tag[0] <= frame_tag;
+      close_start[0] <= start;
       for (int stage = 1; stage < CLOSE_STAGES; stage++) begin
         close_rows[stage] <= close_rows[stage-1];
         close_frame[stage] <= close_frame[stage-1];
-        close_tag[stage] <= close_tag[stage-1];
+        close_start[stage] <= close_start[stage-1];
       end
+    end
+  end
+
+  // the tag of a close event is frame_tag at its beat, so a copy of the tag counters runs on the delayed starts
+  // instead of a tag in every stage
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      close_tag <= '0;
+      close_next_tag <= '0;
+    end else if (close_start[CLOSE_STAGES-1]) begin
+      close_tag <= close_next_tag;
+      close_next_tag <= close_next_tag + 3'd1;
     end
   end
 
   assign row_close_valid = close_rows[CLOSE_STAGES-1] != '0;
   assign row_close_rows = close_rows[CLOSE_STAGES-1];
-  assign row_close_tag = close_tag[CLOSE_STAGES-1];
+  assign row_close_tag = close_tag;
   assign frame_close_valid = close_frame[CLOSE_STAGES-1];
-  assign frame_close_tag = close_tag[CLOSE_STAGES-1];
+  assign frame_close_tag = close_tag;
 
 endmodule
