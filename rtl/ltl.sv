@@ -219,16 +219,16 @@ module ltl
   logic               gradient_valid;
   logic signed [11:0] gradient_x_sum;
   logic signed [11:0] gradient_y_sum;
-  logic [10:0]        gradient_x;
-  logic [10:0]        gradient_y;
+  logic [3:0]         gradient_member;
+  logic               gradient_row_start;
   logic               gradient_frame_start;
-  logic               gradient_drop;
   logic [2:0]         gradient_tag;
 
   ltl_sobel u_sobel (
     .clk                  (clk),
     .rst_n                (core_rst_n),
     .scan_en              (scan_en),
+    .staged_front         (staged_front),
     .frame_width          (frame_width),
     .frame_height         (frame_height),
     .window_valid         (window_valid),
@@ -244,10 +244,9 @@ module ltl
     .gradient_valid       (gradient_valid),
     .gradient_x_sum       (gradient_x_sum),
     .gradient_y_sum       (gradient_y_sum),
-    .gradient_x           (gradient_x),
-    .gradient_y           (gradient_y),
+    .gradient_member      (gradient_member),
+    .gradient_row_start   (gradient_row_start),
     .gradient_frame_start (gradient_frame_start),
-    .gradient_drop        (gradient_drop),
     .gradient_tag         (gradient_tag)
   );
 
@@ -265,10 +264,9 @@ module ltl
     .gradient_valid       (gradient_valid),
     .gradient_x_sum       (gradient_x_sum),
     .gradient_y_sum       (gradient_y_sum),
-    .gradient_x           (gradient_x),
-    .gradient_y           (gradient_y),
+    .gradient_member      (gradient_member),
+    .gradient_row_start   (gradient_row_start),
     .gradient_frame_start (gradient_frame_start),
-    .gradient_drop        (gradient_drop),
     .gradient_tag         (gradient_tag),
     .front_loaded         (front_loaded),
     .update_valid         (update_valid),

@@ -12,10 +12,9 @@ module ltl_projection
   input  logic                    gradient_valid,
   input  logic signed [11:0]      gradient_x_sum,
   input  logic signed [11:0]      gradient_y_sum,
-  input  logic [10:0]             gradient_x,
-  input  logic [10:0]             gradient_y,
+  input  logic [3:0]              gradient_member,
+  input  logic                    gradient_row_start,
   input  logic                    gradient_frame_start,
-  input  logic                    gradient_drop,
   input  logic [2:0]              gradient_tag,
 
   output logic                    front_loaded,
@@ -35,16 +34,6 @@ module ltl_projection
   typedef logic signed [15:0] across_t;
   typedef logic signed [15:0] direction_t;
 
-  typedef struct packed {
-    logic [10:0] x_min;
-    logic [10:0] x_max;
-    logic [10:0] y_min;
-    logic [10:0] y_max;
-  } row_window_t;
-
-  // window copy for the frame in the pipeline entry
-  row_window_t [3:0]              geometry;
-  logic                           geometry_clk;
   logic                           init_pending;
 
   // operand stage
@@ -94,26 +83,6 @@ module ltl_projection
   logic                           position_clk;
   logic                           update_clk;
 
-  ltl_clock_gate u_geometry_gate (
-    .clk         (clk),
-    .enable      (gradient_frame_start),
-    .test_enable (scan_en),
-    .gated_clk   (geometry_clk)
-  );
-
-  always_ff @(posedge geometry_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      geometry <= '0;
-    end else begin
-      for (int row = 0; row < ROWS; row++) begin
-        geometry[row].x_min <= staged_front.rows[row].x_min;
-        geometry[row].x_max <= staged_front.rows[row].x_max;
-        geometry[row].y_min <= staged_front.rows[row].y_min;
-        geometry[row].y_max <= staged_front.rows[row].y_max;
-      end
-    end
-  end
-
   // the slot after the marker carries no pair, so it computes the frame's
   // start position -(origin_x cos + origin_y sin) on the row multipliers
   always_ff @(posedge clk or negedge rst_n) begin
@@ -142,11 +111,7 @@ module ltl_projection
     end else begin
       operand_valid <= gradient_valid;
       operand_init <= init_pending;
-      for (int row = 0; row < ROWS; row++) begin
-        operand_member[row] <= gradient_valid & ~gradient_drop
-                             & (gradient_x >= geometry[row].x_min) & (gradient_x <= geometry[row].x_max)
-                             & (gradient_y >= geometry[row].y_min) & (gradient_y <= geometry[row].y_max);
-      end
+      operand_member <= {4{gradient_valid}} & gradient_member;
     end
   end
 
@@ -159,7 +124,7 @@ module ltl_projection
     end else begin
       operand_sin <= -gradient_x_sum;
       operand_cos <= gradient_y_sum;
-      operand_row_start <= gradient_x == '0;
+      operand_row_start <= gradient_row_start;
       operand_tag <= gradient_tag;
     end
   end

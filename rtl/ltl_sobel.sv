@@ -1,7 +1,13 @@
-module ltl_sobel (
+module ltl_sobel
+  import ltl_pkg::*;
+(
   input  logic               clk,
   input  logic               rst_n,
   input  logic               scan_en,
+
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  front_config_t      staged_front,
+  /* verilator lint_on UNUSEDSIGNAL */
 
   input  logic [11:0]        frame_width,
   /* verilator lint_off UNUSEDSIGNAL */
@@ -22,12 +28,18 @@ module ltl_sobel (
   output logic               gradient_valid,
   output logic signed [11:0] gradient_x_sum,
   output logic signed [11:0] gradient_y_sum,
-  output logic [10:0]        gradient_x,
-  output logic [10:0]        gradient_y,
+  output logic [3:0]         gradient_member,
+  output logic               gradient_row_start,
   output logic               gradient_frame_start,
-  output logic               gradient_drop,
   output logic [2:0]         gradient_tag
 );
+
+  typedef struct packed {
+    logic [10:0] x_min;
+    logic [10:0] x_max;
+    logic [10:0] y_min;
+    logic [10:0] y_max;
+  } row_window_t;
 
   // columns of the arriving beat
   logic [1:0][9:0]        new_sum;
@@ -51,6 +63,12 @@ module ltl_sobel (
   logic                   emit;
   logic                   emit_valid;
 
+  // row windows of the frame in the window stage
+  row_window_t [3:0]      geometry;
+  logic                   geometry_clk;
+  logic [10:0]            pair_y;
+  logic [3:0]             pair_member;
+
   // window stage, columns x-1 to x+2 of the pair at x
   logic                   window_stage_valid;
   logic                   window_stage_marker;
@@ -58,9 +76,7 @@ module ltl_sobel (
   logic [3:0][8:0]        column_difference;
   logic                   left_border;
   logic                   right_border;
-  logic [10:0]            window_stage_x;
-  logic [10:0]            window_stage_y;
-  logic                   window_stage_drop;
+  logic [3:0]             window_stage_member;
   logic [2:0]             window_stage_tag;
 
   // lane stage
@@ -70,9 +86,8 @@ module ltl_sobel (
   logic signed [10:0]     gradient_x_right;
   logic signed [10:0]     gradient_y_left;
   logic signed [10:0]     gradient_y_right;
-  logic [10:0]            lane_stage_x;
-  logic [10:0]            lane_stage_y;
-  logic                   lane_stage_drop;
+  logic [3:0]             lane_stage_member;
+  logic                   lane_stage_row_start;
   logic [2:0]             lane_stage_tag;
 
   // sum stage
@@ -80,9 +95,8 @@ module ltl_sobel (
   logic                   sum_stage_marker;
   logic signed [11:0]     sum_stage_x_sum;
   logic signed [11:0]     sum_stage_y_sum;
-  logic [10:0]            sum_stage_x;
-  logic [10:0]            sum_stage_y;
-  logic                   sum_stage_drop;
+  logic [3:0]             sum_stage_member;
+  logic                   sum_stage_row_start;
   logic [2:0]             sum_stage_tag;
 
   logic                   history_clk;
@@ -150,6 +164,39 @@ module ltl_sobel (
     end
   end
 
+  // row membership of each pair, judged here so that only the row flags travel to the projection
+  // the copy is taken as the marker leaves the history stage, which the pairs of the previous frame have passed, and the
+  // ring keeps its staged configuration unchanged until the marker has reached the projection
+  ltl_clock_gate u_geometry_gate (
+    .clk         (clk),
+    .enable      (marker_pending),
+    .test_enable (scan_en),
+    .gated_clk   (geometry_clk)
+  );
+
+  always_ff @(posedge geometry_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      geometry <= '0;
+    end else begin
+      for (int row = 0; row < ROWS; row++) begin
+        geometry[row].x_min <= staged_front.rows[row].x_min;
+        geometry[row].x_max <= staged_front.rows[row].x_max;
+        geometry[row].y_min <= staged_front.rows[row].y_min;
+        geometry[row].y_max <= staged_front.rows[row].y_max;
+      end
+    end
+  end
+
+  assign pair_y = latest_y - 11'd1;
+
+  always_comb begin
+    for (int row = 0; row < ROWS; row++) begin
+      pair_member[row] = ~latest_drop
+                       & (latest_x >= geometry[row].x_min) & (latest_x <= geometry[row].x_max)
+                       & (pair_y >= geometry[row].y_min) & (pair_y <= geometry[row].y_max);
+    end
+  end
+
   // window stage
   ltl_clock_gate u_window_gate (
     .clk         (clk),
@@ -174,9 +221,7 @@ module ltl_sobel (
       column_difference <= '0;
       left_border <= 1'b0;
       right_border <= 1'b0;
-      window_stage_x <= '0;
-      window_stage_y <= '0;
-      window_stage_drop <= 1'b0;
+      window_stage_member <= '0;
       window_stage_tag <= '0;
     end else begin
       column_sum[0] <= before_sum;
@@ -189,9 +234,7 @@ module ltl_sobel (
       column_difference[3] <= emit_normal ? new_difference[0] : '0;
       left_border <= latest_x == '0;
       right_border <= latest_x == right_border_x;
-      window_stage_x <= latest_x;
-      window_stage_y <= latest_y - 11'd1;
-      window_stage_drop <= latest_drop;
+      window_stage_member <= pair_member;
       window_stage_tag <= latest_tag;
     end
   end
@@ -220,9 +263,8 @@ module ltl_sobel (
       gradient_x_right <= '0;
       gradient_y_left <= '0;
       gradient_y_right <= '0;
-      lane_stage_x <= '0;
-      lane_stage_y <= '0;
-      lane_stage_drop <= 1'b0;
+      lane_stage_member <= '0;
+      lane_stage_row_start <= 1'b0;
       lane_stage_tag <= '0;
     end else begin
       if (left_border) begin
@@ -241,9 +283,8 @@ module ltl_sobel (
         gradient_y_right <= 11'($signed(column_difference[1])) + 11'($signed({column_difference[2], 1'b0}))
                           + 11'($signed(column_difference[3]));
       end
-      lane_stage_x <= window_stage_x;
-      lane_stage_y <= window_stage_y;
-      lane_stage_drop <= window_stage_drop;
+      lane_stage_member <= window_stage_member;
+      lane_stage_row_start <= left_border;
       lane_stage_tag <= window_stage_tag;
     end
   end
@@ -270,16 +311,14 @@ module ltl_sobel (
     if (!rst_n) begin
       sum_stage_x_sum <= '0;
       sum_stage_y_sum <= '0;
-      sum_stage_x <= '0;
-      sum_stage_y <= '0;
-      sum_stage_drop <= 1'b0;
+      sum_stage_member <= '0;
+      sum_stage_row_start <= 1'b0;
       sum_stage_tag <= '0;
     end else begin
       sum_stage_x_sum <= 12'(gradient_x_left) + 12'(gradient_x_right);
       sum_stage_y_sum <= 12'(gradient_y_left) + 12'(gradient_y_right);
-      sum_stage_x <= lane_stage_x;
-      sum_stage_y <= lane_stage_y;
-      sum_stage_drop <= lane_stage_drop;
+      sum_stage_member <= lane_stage_member;
+      sum_stage_row_start <= lane_stage_row_start;
       sum_stage_tag <= lane_stage_tag;
     end
   end
@@ -306,16 +345,14 @@ module ltl_sobel (
     if (!rst_n) begin
       gradient_x_sum <= '0;
       gradient_y_sum <= '0;
-      gradient_x <= '0;
-      gradient_y <= '0;
-      gradient_drop <= 1'b0;
+      gradient_member <= '0;
+      gradient_row_start <= 1'b0;
       gradient_tag <= '0;
     end else begin
       gradient_x_sum <= sum_stage_x_sum;
       gradient_y_sum <= sum_stage_y_sum;
-      gradient_x <= sum_stage_x;
-      gradient_y <= sum_stage_y;
-      gradient_drop <= sum_stage_drop;
+      gradient_member <= sum_stage_member;
+      gradient_row_start <= sum_stage_row_start;
       gradient_tag <= sum_stage_tag;
     end
   end
