@@ -333,15 +333,32 @@ module ltl
 
   // accumulators
   logic [3:0] held_valid;
-  logic [3:0][2:0] held_tag;
+  logic [2:0] held_tag;
   logic [3:0] busy_drop_valid;
-  logic [3:0][2:0] busy_drop_tag;
+  logic [2:0] busy_drop_tag;
+  logic [8:0] erase_address;
   logic [3:0] track_read_enable;
   logic [3:0][8:0] track_read_address;
   logic [3:0][31:0] track_read_data;
   logic [3:0] track_clear_enable;
   logic [3:0][8:0] track_clear_address;
   logic [3:0] track_release;
+
+  // the four profiles erase together after a core reset, and their events carry the tags that all rows see, so the
+  // erase address and the event tags are kept once for all of them
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      erase_address <= '0;
+      held_tag <= '0;
+      busy_drop_tag <= '0;
+    end else begin
+      if (erase_address != 9'd511) begin
+        erase_address <= erase_address + 9'd1;
+      end
+      held_tag <= row_close_tag;
+      busy_drop_tag <= update_tag;
+    end
+  end
 
   for (genvar row = 0; row < ROWS; row++) begin : g_accum
     ltl_profile_accum u_accum (
@@ -353,10 +370,9 @@ module ltl
       .update_tag          (update_tag),
       .close_valid         (row_close_valid & row_close_rows[row]),
       .close_tag           (row_close_tag),
+      .erase_address       (erase_address),
       .held_valid          (held_valid[row]),
-      .held_tag            (held_tag[row]),
       .busy_drop_valid     (busy_drop_valid[row]),
-      .busy_drop_tag       (busy_drop_tag[row]),
       .track_read_enable   (track_read_enable[row]),
       .track_read_address  (track_read_address[row]),
       .track_read_data     (track_read_data[row]),
@@ -402,7 +418,7 @@ module ltl
     .frame_close_valid     (frame_close_valid),
     .frame_close_tag       (frame_close_tag),
     .held_valid            (held_valid),
-    .held_tag              (held_tag),
+    .held_tag              ({4{held_tag}}),
     .track_read_enable     (track_read_enable),
     .track_read_address    (track_read_address),
     .track_read_data       (track_read_data),
@@ -501,17 +517,9 @@ module ltl
   logic       busy_drop_any;
   logic [2:0] busy_drop_first_tag;
 
-  // one profile reports a busy drop a cycle at most for one tag
-  always_comb begin
-    busy_drop_any = 1'b0;
-    busy_drop_first_tag = '0;
-    for (int row = ROWS - 1; row >= 0; row--) begin
-      if (busy_drop_valid[row]) begin
-        busy_drop_any = 1'b1;
-        busy_drop_first_tag = busy_drop_tag[row];
-      end
-    end
-  end
+  // every profile reports a busy drop for the one tag of the update
+  assign busy_drop_any = |busy_drop_valid;
+  assign busy_drop_first_tag = busy_drop_any ? busy_drop_tag : 3'd0;
 
   ltl_result_out u_result_out (
     .clk                   (clk),

@@ -9,10 +9,9 @@ module ltl_profile_accum (
 
   input  logic               close_valid,
   input  logic [2:0]         close_tag,
+  input  logic [8:0]         erase_address,
   output logic               held_valid,
-  output logic [2:0]         held_tag,
   output logic               busy_drop_valid,
-  output logic [2:0]         busy_drop_tag,
 
   input  logic               track_read_enable,
   input  logic [8:0]         track_read_address,
@@ -38,7 +37,6 @@ module ltl_profile_accum (
 
   profile_state_t state;
   logic [2:0]     fill_tag;
-  logic [8:0]     erase_address;
 
   // ownership
   logic update_taken;
@@ -51,11 +49,9 @@ module ltl_profile_accum (
     if (!rst_n) begin
       state <= PROFILE_ERASING;
       fill_tag <= '0;
-      erase_address <= '0;
     end else begin
       case (state)
         PROFILE_ERASING: begin
-          erase_address <= erase_address + 9'd1;
           if (erase_address == 9'd511) begin
             state <= PROFILE_CLEAR;
           end
@@ -83,14 +79,10 @@ module ltl_profile_accum (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       held_valid <= 1'b0;
-      held_tag <= '0;
       busy_drop_valid <= 1'b0;
-      busy_drop_tag <= '0;
     end else begin
       held_valid <= (state == PROFILE_FILLING) & close_valid & (close_tag == fill_tag);
-      held_tag <= close_tag;
       busy_drop_valid <= update_dropped;
-      busy_drop_tag <= update_tag;
     end
   end
 
