@@ -29,7 +29,6 @@ module ltl_projection
 
   typedef logic signed [POSITION_BITS-1:0] position_t;
   typedef logic signed [11:0] operand_t;
-  typedef logic signed [20:0] partial_t;
   typedef logic signed [16:0] along_t;
   typedef logic signed [15:0] across_t;
   typedef logic signed [15:0] direction_t;
@@ -46,7 +45,7 @@ module ltl_projection
   logic [2:0]                     operand_tag;
   logic                           operand_clk;
 
-  // partial product stage
+  // multiply stage
   operand_t [3:0]                 factor_sin;
   operand_t [3:0]                 factor_cos;
   direction_t [3:0]               coefficient_sin;
@@ -54,8 +53,7 @@ module ltl_projection
   logic                           partial_valid;
   logic                           partial_init;
   logic [3:0]                     partial_member;
-  partial_t [3:0]                 partial_high;
-  partial_t [3:0]                 partial_low;
+  position_t [3:0]                partial_sum;
   logic                           partial_row_start;
   logic [2:0]                     partial_tag;
   logic                           partial_clk;
@@ -64,7 +62,6 @@ module ltl_projection
   logic                           product_valid;
   logic                           product_init;
   logic [3:0]                     product_member;
-  position_t [3:0]                partial_sum;
   logic [3:0][12:0]               product_sum;
   logic                           product_row_start;
   logic [2:0]                     product_tag;
@@ -129,7 +126,7 @@ module ltl_projection
     end
   end
 
-  // partial sums over the high and the low byte of sin and cos
+  // gradient of the pair on the row normal, or the start position in the slot after the marker
   // the start position takes origin and direction straight from the staged configuration, which the ring keeps
   // unchanged until front_loaded has been counted
   always_comb begin
@@ -169,23 +166,20 @@ module ltl_projection
 
   always_ff @(posedge partial_clk or negedge rst_n) begin
     if (!rst_n) begin
-      partial_high <= '0;
-      partial_low <= '0;
+      partial_sum <= '0;
       partial_row_start <= 1'b0;
       partial_tag <= '0;
     end else begin
       for (int row = 0; row < ROWS; row++) begin
-        partial_high[row] <= partial_t'(factor_sin[row]) * partial_t'($signed(coefficient_sin[row][15:8]))
-                           + partial_t'(factor_cos[row]) * partial_t'($signed(coefficient_cos[row][15:8]));
-        partial_low[row] <= partial_t'(factor_sin[row]) * partial_t'($signed({1'b0, coefficient_sin[row][7:0]}))
-                          + partial_t'(factor_cos[row]) * partial_t'($signed({1'b0, coefficient_cos[row][7:0]}));
+        partial_sum[row] <= position_t'(factor_sin[row]) * position_t'(coefficient_sin[row])
+                          + position_t'(factor_cos[row]) * position_t'(coefficient_cos[row]);
       end
       partial_row_start <= operand_row_start;
       partial_tag <= operand_tag;
     end
   end
 
-  // product sum
+  // product stage
   ltl_clock_gate u_product_gate (
     .clk         (clk),
     .enable      (partial_valid | partial_init),
@@ -205,14 +199,8 @@ module ltl_projection
     end
   end
 
-  // a pair needs only the bits of its value, and the start position is summed again in the position stage
-  // from the partial sums, which the empty slot behind it leaves unchanged
-  always_comb begin
-    for (int row = 0; row < ROWS; row++) begin
-      partial_sum[row] = (position_t'(partial_high[row]) <<< 8) + position_t'(partial_low[row]);
-    end
-  end
-
+  // a pair needs only the bits of its value, and the start position is taken from the partial sum in the position
+  // stage, since the empty slot behind it leaves that register unchanged
   always_ff @(posedge product_clk or negedge rst_n) begin
     if (!rst_n) begin
       product_sum <= '0;
