@@ -60,7 +60,7 @@ module ltl
   // intake to line buffer
   logic        pixel_valid;
   logic [15:0] pixel_data;
-  logic [10:0] pixel_x;
+  logic [10:1] pixel_x;
   logic [10:0] pixel_y;
   logic        pixel_last;
   logic        pixel_frame_start;
@@ -179,7 +179,7 @@ module ltl
   logic [15:0] window_top;
   logic [15:0] window_middle;
   logic [15:0] window_bottom;
-  logic [10:0] window_x;
+  logic [10:1] window_x;
   logic [10:0] window_y;
   logic        window_last;
   logic        window_frame_start;

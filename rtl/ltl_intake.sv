@@ -14,7 +14,7 @@ module ltl_intake
 
   output logic          pixel_valid,
   output logic [15:0]   pixel_data,
-  output logic [10:0]   pixel_x,
+  output logic [10:1]   pixel_x,
   output logic [10:0]   pixel_y,
   output logic          pixel_frame_start,
   output logic          pixel_drop,
@@ -283,7 +283,7 @@ module ltl_intake
       pixel_frame_start <= start;
       if (accept) begin
         pixel_data <= s_axis_tdata;
-        pixel_x <= {beat_index, 1'b0};
+        pixel_x <= beat_index;
         pixel_y <= line_index;
         pixel_tag <= start ? next_tag : frame_tag;
         pixel_last <= line_end;

@@ -4,7 +4,7 @@ module ltl_line_buffer (
 
   input  logic             pixel_valid,
   input  logic [15:0]      pixel_data,
-  input  logic [10:0]      pixel_x,
+  input  logic [10:1]      pixel_x,
   input  logic [10:0]      pixel_y,
   input  logic             pixel_frame_start,
   input  logic             pixel_drop,
@@ -22,7 +22,7 @@ module ltl_line_buffer (
   output logic [15:0]      window_top,
   output logic [15:0]      window_middle,
   output logic [15:0]      window_bottom,
-  output logic [10:0]      window_x,
+  output logic [10:1]      window_x,
   output logic [10:0]      window_y,
   output logic             window_frame_start,
   output logic             window_drop,
@@ -44,7 +44,7 @@ module ltl_line_buffer (
   // read pipeline, two stages to the registered macro output
   logic [1:0]       stage_valid;
   logic [1:0][15:0] stage_data;
-  logic [1:0][10:0] stage_x;
+  logic [1:0][10:1] stage_x;
   logic [1:0][10:0] stage_y;
   logic [1:0]       stage_frame_start;
   logic [1:0]       stage_drop;

@@ -18,7 +18,7 @@ module ltl_sobel
   input  logic [15:0]        window_top,
   input  logic [15:0]        window_middle,
   input  logic [15:0]        window_bottom,
-  input  logic [10:0]        window_x,
+  input  logic [10:1]        window_x,
   input  logic [10:0]        window_y,
   input  logic               window_frame_start,
   input  logic               window_drop,
@@ -48,7 +48,7 @@ module ltl_sobel
   // history of the two latest beats
   logic [1:0][9:0]        latest_sum;
   logic [1:0][8:0]        latest_difference;
-  logic [10:0]            latest_x;
+  logic [10:1]            latest_x;
   logic [10:0]            latest_y;
   logic                   latest_drop;
   logic [2:0]             latest_tag;
@@ -192,7 +192,7 @@ module ltl_sobel
   always_comb begin
     for (int row = 0; row < ROWS; row++) begin
       pair_member[row] = ~latest_drop
-                       & (latest_x >= geometry[row].x_min) & (latest_x <= geometry[row].x_max)
+                       & ({latest_x, 1'b0} >= geometry[row].x_min) & ({latest_x, 1'b0} <= geometry[row].x_max)
                        & (pair_y >= geometry[row].y_min) & (pair_y <= geometry[row].y_max);
     end
   end
@@ -233,7 +233,7 @@ module ltl_sobel
       column_difference[2] <= latest_difference[1];
       column_difference[3] <= emit_normal ? new_difference[0] : '0;
       left_border <= latest_x == '0;
-      right_border <= latest_x == right_border_x;
+      right_border <= {latest_x, 1'b0} == right_border_x;
       window_stage_member <= pair_member;
       window_stage_tag <= latest_tag;
     end
