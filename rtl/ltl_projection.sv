@@ -38,6 +38,7 @@ module ltl_projection
   // operand stage
   logic                           operand_valid;
   logic                           operand_init;
+  logic [3:0]                     operand_select;
   logic [3:0]                     operand_member;
   operand_t                       operand_sin;
   operand_t                       operand_cos;
@@ -104,10 +105,13 @@ module ltl_projection
     if (!rst_n) begin
       operand_valid <= 1'b0;
       operand_init <= 1'b0;
+      operand_select <= '0;
       operand_member <= '0;
     end else begin
       operand_valid <= gradient_valid;
       operand_init <= init_pending;
+      // one select a row, since each drives all the multiplier inputs of its row
+      operand_select <= {4{init_pending}};
       operand_member <= {4{gradient_valid}} & gradient_member;
     end
   end
@@ -131,7 +135,7 @@ module ltl_projection
   // unchanged until front_loaded has been counted
   always_comb begin
     for (int row = 0; row < ROWS; row++) begin
-      if (operand_init) begin
+      if (operand_select[row]) begin
         factor_sin[row] = -$signed({1'b0, staged_front.rows[row].origin_y});
         factor_cos[row] = -$signed({1'b0, staged_front.rows[row].origin_x});
         coefficient_sin[row] = staged_front.rows[row].sin;
