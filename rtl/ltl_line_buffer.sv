@@ -36,8 +36,9 @@ module ltl_line_buffer (
   logic        upper_lines;
   logic [9:0]  beat_index;
 
-  // beats written into each bank in its current line
-  logic [3:0][10:0] bank_length;
+  // last beat written into each bank in its current line
+  // a bank is read only for lines 2 and up, after the frame has written it, so its reset value is never used
+  logic [3:0][9:0] bank_last;
   logic        top_present;
   logic        middle_present;
 
@@ -77,15 +78,15 @@ module ltl_line_buffer (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      bank_length <= '0;
+      bank_last <= '0;
     end else if (pixel_valid) begin
-      bank_length[write_bank] <= {1'b0, beat_index} + 11'd1;
+      bank_last[write_bank] <= beat_index;
     end
   end
 
   // pixels past the end of a shorter upper line read as zero
-  assign top_present = upper_lines & ({1'b0, beat_index} < bank_length[top_bank]);
-  assign middle_present = upper_lines & ({1'b0, beat_index} < bank_length[middle_bank]);
+  assign top_present = upper_lines & (beat_index <= bank_last[top_bank]);
+  assign middle_present = upper_lines & (beat_index <= bank_last[middle_bank]);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
