@@ -68,6 +68,7 @@ module ltl
   logic [2:0]  pixel_tag;
   logic [11:0] frame_width;
   logic [11:0] frame_height;
+  logic [9:0]  wait_count;
 
   // frame events
   logic       frame_start_valid;
@@ -93,6 +94,7 @@ module ltl
     .s_axis_tlast       (s_axis_tlast),
     .staged_front       (staged_front),
     .slot_available     (slot_available),
+    .wait_count         (wait_count),
     .pixel_valid        (pixel_valid),
     .pixel_data         (pixel_data),
     .pixel_x            (pixel_x),
@@ -336,7 +338,6 @@ module ltl
   logic [2:0] held_tag;
   logic [3:0] busy_drop_valid;
   logic [2:0] busy_drop_tag;
-  logic [8:0] erase_address;
   logic [3:0] track_read_enable;
   logic [3:0][8:0] track_read_address;
   logic [3:0][31:0] track_read_data;
@@ -344,17 +345,12 @@ module ltl
   logic [3:0][8:0] track_clear_address;
   logic [3:0] track_release;
 
-  // the four profiles erase together after a core reset, and their events carry the tags that all rows see, so the
-  // erase address and the event tags are kept once for all of them
+  // the events of every profile carry the tags that all rows see, so they are registered once
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      erase_address <= '0;
       held_tag <= '0;
       busy_drop_tag <= '0;
     end else begin
-      if (erase_address != 9'd511) begin
-        erase_address <= erase_address + 9'd1;
-      end
       held_tag <= row_close_tag;
       busy_drop_tag <= update_tag;
     end
@@ -370,7 +366,8 @@ module ltl
       .update_tag          (update_tag),
       .close_valid         (row_close_valid & row_close_rows[row]),
       .close_tag           (row_close_tag),
-      .erase_address       (erase_address),
+      // the intake's wait count runs from 0 past 511 from the core reset on, the erase of every profile
+      .erase_address       (wait_count[8:0]),
       .held_valid          (held_valid[row]),
       .busy_drop_valid     (busy_drop_valid[row]),
       .track_read_enable   (track_read_enable[row]),

@@ -12,6 +12,8 @@ module ltl_intake
   input  front_config_t staged_front,
   input  logic          slot_available,
 
+  output logic [9:0]    wait_count,
+
   output logic          pixel_valid,
   output logic [15:0]   pixel_data,
   output logic [10:1]   pixel_x,
@@ -42,7 +44,6 @@ module ltl_intake
   // ready flop adds one, so a beat on the port in cycle READY_CYCLE is taken
   localparam int READY_COUNT = READY_CYCLE - 4;
 
-  logic [9:0]  wait_count;
   logic        ready;
 
   // frame state
