@@ -38,7 +38,6 @@ module ltl_projection
   // operand stage
   logic                           operand_valid;
   logic                           operand_init;
-  logic [3:0]                     operand_select;
   logic [3:0]                     operand_member;
   operand_t                       operand_sin;
   operand_t                       operand_cos;
@@ -47,23 +46,22 @@ module ltl_projection
   logic                           operand_clk;
 
   // multiply stage
-  operand_t [3:0]                 factor_sin;
-  operand_t [3:0]                 factor_cos;
-  direction_t [3:0]               coefficient_sin;
-  direction_t [3:0]               coefficient_cos;
   logic                           partial_valid;
   logic                           partial_init;
   logic [3:0]                     partial_member;
-  position_t [3:0]                partial_sum;
+  operand_t                       partial_sin;
+  operand_t                       partial_cos;
   logic                           partial_row_start;
   logic [2:0]                     partial_tag;
   logic                           partial_clk;
 
   // product stage
+  operand_t [3:0]                 factor_sin;
+  operand_t [3:0]                 factor_cos;
   logic                           product_valid;
   logic                           product_init;
   logic [3:0]                     product_member;
-  logic [3:0][12:0]               product_sum;
+  position_t [3:0]                product_sum;
   logic                           product_row_start;
   logic [2:0]                     product_tag;
   logic                           product_clk;
@@ -71,6 +69,8 @@ module ltl_projection
   // row positions
   direction_t [3:0]               direction_cos;
   direction_t [3:0]               direction_sin;
+  logic [3:0][10:0]               start_x;
+  logic [3:0][10:0]               start_y;
   along_t [3:0]                   step_along;
   across_t [3:0]                  step_across;
   position_t [3:0]                line_position;
@@ -105,13 +105,10 @@ module ltl_projection
     if (!rst_n) begin
       operand_valid <= 1'b0;
       operand_init <= 1'b0;
-      operand_select <= '0;
       operand_member <= '0;
     end else begin
       operand_valid <= gradient_valid;
       operand_init <= init_pending;
-      // one select a row, since each drives all the multiplier inputs of its row
-      operand_select <= {4{init_pending}};
       operand_member <= {4{gradient_valid}} & gradient_member;
     end
   end
@@ -127,25 +124,6 @@ module ltl_projection
       operand_cos <= gradient_y_sum;
       operand_row_start <= gradient_row_start;
       operand_tag <= gradient_tag;
-    end
-  end
-
-  // gradient of the pair on the row normal, or the start position in the slot after the marker
-  // the start position takes origin and direction straight from the staged configuration, which the ring keeps
-  // unchanged until front_loaded has been counted
-  always_comb begin
-    for (int row = 0; row < ROWS; row++) begin
-      if (operand_select[row]) begin
-        factor_sin[row] = -$signed({1'b0, staged_front.rows[row].origin_y});
-        factor_cos[row] = -$signed({1'b0, staged_front.rows[row].origin_x});
-        coefficient_sin[row] = staged_front.rows[row].sin;
-        coefficient_cos[row] = staged_front.rows[row].cos;
-      end else begin
-        factor_sin[row] = operand_sin;
-        factor_cos[row] = operand_cos;
-        coefficient_sin[row] = direction_sin[row];
-        coefficient_cos[row] = direction_cos[row];
-      end
     end
   end
 
@@ -170,16 +148,28 @@ module ltl_projection
 
   always_ff @(posedge partial_clk or negedge rst_n) begin
     if (!rst_n) begin
-      partial_sum <= '0;
+      partial_sin <= '0;
+      partial_cos <= '0;
       partial_row_start <= 1'b0;
       partial_tag <= '0;
     end else begin
-      for (int row = 0; row < ROWS; row++) begin
-        partial_sum[row] <= position_t'(factor_sin[row]) * position_t'(coefficient_sin[row])
-                          + position_t'(factor_cos[row]) * position_t'(coefficient_cos[row]);
-      end
+      partial_sin <= operand_sin;
+      partial_cos <= operand_cos;
       partial_row_start <= operand_row_start;
       partial_tag <= operand_tag;
+    end
+  end
+
+  // gradient of the pair on the row normal, or the start position in the slot after the marker
+  always_comb begin
+    for (int row = 0; row < ROWS; row++) begin
+      if (partial_init) begin
+        factor_sin[row] = -$signed({1'b0, start_y[row]});
+        factor_cos[row] = -$signed({1'b0, start_x[row]});
+      end else begin
+        factor_sin[row] = partial_sin;
+        factor_cos[row] = partial_cos;
+      end
     end
   end
 
@@ -203,8 +193,6 @@ module ltl_projection
     end
   end
 
-  // a pair needs only the bits of its value, and the start position is taken from the partial sum in the position
-  // stage, since the empty slot behind it leaves that register unchanged
   always_ff @(posedge product_clk or negedge rst_n) begin
     if (!rst_n) begin
       product_sum <= '0;
@@ -212,16 +200,17 @@ module ltl_projection
       product_tag <= '0;
     end else begin
       for (int row = 0; row < ROWS; row++) begin
-        product_sum[row] <= partial_sum[row][26:14];
+        product_sum[row] <= position_t'(factor_sin[row]) * position_t'(direction_sin[row])
+                          + position_t'(factor_cos[row]) * position_t'(direction_cos[row]);
       end
       product_row_start <= partial_row_start;
       product_tag <= partial_tag;
     end
   end
 
-  // direction copy, taken as the start position leaves the operand stage
-  // the last pair of the previous frame is then in the position stage, and the first pair of the new frame is two
-  // lines away
+  // direction and origin copy, taken as the start position leaves the operand stage
+  // the last pair of the previous frame is then in the position stage, the first pair of the new frame is two lines
+  // away, and the ring keeps its staged configuration unchanged until front_loaded has been counted
   ltl_clock_gate u_direction_gate (
     .clk         (clk),
     .enable      (operand_init),
@@ -233,10 +222,14 @@ module ltl_projection
     if (!rst_n) begin
       direction_cos <= '0;
       direction_sin <= '0;
+      start_x <= '0;
+      start_y <= '0;
     end else begin
       for (int row = 0; row < ROWS; row++) begin
         direction_cos[row] <= staged_front.rows[row].cos;
         direction_sin[row] <= staged_front.rows[row].sin;
+        start_x[row] <= staged_front.rows[row].origin_x;
+        start_y[row] <= staged_front.rows[row].origin_y;
       end
     end
   end
@@ -269,7 +262,7 @@ module ltl_projection
     end else begin
       for (int row = 0; row < ROWS; row++) begin
         if (product_init) begin
-          line_position[row] <= partial_sum[row];
+          line_position[row] <= product_sum[row];
         end else begin
           if (product_row_start) begin
             line_position[row] <= position[row];
@@ -304,7 +297,7 @@ module ltl_projection
     end else begin
       for (int row = 0; row < ROWS; row++) begin
         update_bin[row] <= position[row][24:15];
-        update_value[row] <= product_sum[row];
+        update_value[row] <= product_sum[row][26:14];
       end
       update_tag <= product_tag;
     end
