@@ -65,7 +65,6 @@ module ltl
   logic        pixel_last;
   logic        pixel_frame_start;
   logic        pixel_drop;
-  logic [2:0]  pixel_tag;
   logic [11:0] frame_width;
   logic [11:0] frame_height;
   logic [9:0]  wait_count;
@@ -102,7 +101,6 @@ module ltl
     .pixel_last         (pixel_last),
     .pixel_frame_start  (pixel_frame_start),
     .pixel_drop         (pixel_drop),
-    .pixel_tag          (pixel_tag),
     .frame_width        (frame_width),
     .frame_height       (frame_height),
     .frame_start_valid  (frame_start_valid),
@@ -186,7 +184,6 @@ module ltl
   logic        window_last;
   logic        window_frame_start;
   logic        window_drop;
-  logic [2:0]  window_tag;
 
   ltl_line_buffer u_line_buffer (
     .clk                (clk),
@@ -198,7 +195,6 @@ module ltl
     .pixel_last         (pixel_last),
     .pixel_frame_start  (pixel_frame_start),
     .pixel_drop         (pixel_drop),
-    .pixel_tag          (pixel_tag),
     .bank_enable        (line_enable),
     .bank_write         (line_write),
     .bank_address       (line_address),
@@ -213,8 +209,7 @@ module ltl
     .window_y           (window_y),
     .window_last        (window_last),
     .window_frame_start (window_frame_start),
-    .window_drop        (window_drop),
-    .window_tag         (window_tag)
+    .window_drop        (window_drop)
   );
 
   // sobel to projection
@@ -224,7 +219,6 @@ module ltl
   logic [3:0]         gradient_member;
   logic               gradient_row_start;
   logic               gradient_frame_start;
-  logic [2:0]         gradient_tag;
 
   ltl_sobel u_sobel (
     .clk                  (clk),
@@ -242,14 +236,12 @@ module ltl
     .window_last          (window_last),
     .window_frame_start   (window_frame_start),
     .window_drop          (window_drop),
-    .window_tag           (window_tag),
     .gradient_valid       (gradient_valid),
     .gradient_x_sum       (gradient_x_sum),
     .gradient_y_sum       (gradient_y_sum),
     .gradient_member      (gradient_member),
     .gradient_row_start   (gradient_row_start),
-    .gradient_frame_start (gradient_frame_start),
-    .gradient_tag         (gradient_tag)
+    .gradient_frame_start (gradient_frame_start)
   );
 
   // projection to accumulators
@@ -269,7 +261,6 @@ module ltl
     .gradient_member      (gradient_member),
     .gradient_row_start   (gradient_row_start),
     .gradient_frame_start (gradient_frame_start),
-    .gradient_tag         (gradient_tag),
     .front_loaded         (front_loaded),
     .update_valid         (update_valid),
     .update_bin           (update_bin),

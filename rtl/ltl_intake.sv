@@ -20,7 +20,6 @@ module ltl_intake
   output logic [10:0]   pixel_y,
   output logic          pixel_frame_start,
   output logic          pixel_drop,
-  output logic [2:0]    pixel_tag,
   output logic          pixel_last,
   output logic [11:0]   frame_width,
   output logic [11:0]   frame_height,
@@ -277,7 +276,6 @@ module ltl_intake
       pixel_data <= '0;
       pixel_x <= '0;
       pixel_y <= '0;
-      pixel_tag <= '0;
       pixel_last <= 1'b0;
     end else begin
       pixel_valid <= accept;
@@ -286,7 +284,6 @@ module ltl_intake
         pixel_data <= s_axis_tdata;
         pixel_x <= beat_index;
         pixel_y <= line_index;
-        pixel_tag <= start ? next_tag : frame_tag;
         pixel_last <= line_end;
       end
     end

@@ -8,7 +8,6 @@ module ltl_line_buffer (
   input  logic [10:0]      pixel_y,
   input  logic             pixel_frame_start,
   input  logic             pixel_drop,
-  input  logic [2:0]       pixel_tag,
   input  logic             pixel_last,
 
   output logic [3:0]       bank_enable,
@@ -26,7 +25,6 @@ module ltl_line_buffer (
   output logic [10:0]      window_y,
   output logic             window_frame_start,
   output logic             window_drop,
-  output logic [2:0]       window_tag,
   output logic             window_last
 );
 
@@ -49,7 +47,6 @@ module ltl_line_buffer (
   logic [1:0][10:0] stage_y;
   logic [1:0]       stage_frame_start;
   logic [1:0]       stage_drop;
-  logic [1:0][2:0]  stage_tag;
   logic [1:0]       stage_last;
   logic [1:0]       stage_top_present;
   logic [1:0]       stage_middle_present;
@@ -96,7 +93,6 @@ module ltl_line_buffer (
       stage_y <= '0;
       stage_frame_start <= '0;
       stage_drop <= '0;
-      stage_tag <= '0;
       stage_last <= '0;
       stage_top_present <= '0;
       stage_middle_present <= '0;
@@ -107,7 +103,6 @@ module ltl_line_buffer (
       stage_x <= {stage_x[0], pixel_x};
       stage_y <= {stage_y[0], pixel_y};
       stage_drop <= {stage_drop[0], pixel_drop};
-      stage_tag <= {stage_tag[0], pixel_tag};
       stage_last <= {stage_last[0], pixel_last};
       stage_top_present <= {stage_top_present[0], top_present};
       stage_middle_present <= {stage_middle_present[0], middle_present};
@@ -130,7 +125,6 @@ module ltl_line_buffer (
       window_x <= '0;
       window_y <= '0;
       window_drop <= 1'b0;
-      window_tag <= '0;
       window_last <= 1'b0;
     end else begin
       window_valid <= stage_valid[1];
@@ -141,7 +135,6 @@ module ltl_line_buffer (
       window_x <= stage_x[1];
       window_y <= stage_y[1];
       window_drop <= stage_drop[1];
-      window_tag <= stage_tag[1];
       window_last <= stage_last[1];
     end
   end

@@ -15,7 +15,6 @@ module ltl_projection
   input  logic [3:0]              gradient_member,
   input  logic                    gradient_row_start,
   input  logic                    gradient_frame_start,
-  input  logic [2:0]              gradient_tag,
 
   output logic                    front_loaded,
 
@@ -42,7 +41,6 @@ module ltl_projection
   operand_t                       operand_sin;
   operand_t                       operand_cos;
   logic                           operand_row_start;
-  logic [2:0]                     operand_tag;
   logic                           operand_clk;
 
   // multiply stage
@@ -52,7 +50,6 @@ module ltl_projection
   operand_t                       partial_sin;
   operand_t                       partial_cos;
   logic                           partial_row_start;
-  logic [2:0]                     partial_tag;
   logic                           partial_clk;
 
   // product stage
@@ -64,6 +61,7 @@ module ltl_projection
   position_t [3:0]                product_sum;
   logic                           product_row_start;
   logic [2:0]                     product_tag;
+  logic [2:0]                     product_next_tag;
   logic                           product_clk;
 
   // row positions
@@ -118,12 +116,10 @@ module ltl_projection
       operand_sin <= '0;
       operand_cos <= '0;
       operand_row_start <= 1'b0;
-      operand_tag <= '0;
     end else begin
       operand_sin <= -gradient_x_sum;
       operand_cos <= gradient_y_sum;
       operand_row_start <= gradient_row_start;
-      operand_tag <= gradient_tag;
     end
   end
 
@@ -151,12 +147,22 @@ module ltl_projection
       partial_sin <= '0;
       partial_cos <= '0;
       partial_row_start <= 1'b0;
-      partial_tag <= '0;
     end else begin
       partial_sin <= operand_sin;
       partial_cos <= operand_cos;
       partial_row_start <= operand_row_start;
-      partial_tag <= operand_tag;
+    end
+  end
+
+  // frame tags, counted by the markers as the intake counts them by the frame starts, since every start sends one
+  // marker down the pipeline ahead of its pairs
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      product_tag <= '0;
+      product_next_tag <= '0;
+    end else if (product_init) begin
+      product_tag <= product_next_tag;
+      product_next_tag <= product_next_tag + 3'd1;
     end
   end
 
@@ -197,14 +203,12 @@ module ltl_projection
     if (!rst_n) begin
       product_sum <= '0;
       product_row_start <= 1'b0;
-      product_tag <= '0;
     end else begin
       for (int row = 0; row < ROWS; row++) begin
         product_sum[row] <= position_t'(factor_sin[row]) * position_t'(direction_sin[row])
                           + position_t'(factor_cos[row]) * position_t'(direction_cos[row]);
       end
       product_row_start <= partial_row_start;
-      product_tag <= partial_tag;
     end
   end
 

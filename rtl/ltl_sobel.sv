@@ -22,7 +22,6 @@ module ltl_sobel
   input  logic [10:0]        window_y,
   input  logic               window_frame_start,
   input  logic               window_drop,
-  input  logic [2:0]         window_tag,
   input  logic               window_last,
 
   output logic               gradient_valid,
@@ -30,8 +29,7 @@ module ltl_sobel
   output logic signed [11:0] gradient_y_sum,
   output logic [3:0]         gradient_member,
   output logic               gradient_row_start,
-  output logic               gradient_frame_start,
-  output logic [2:0]         gradient_tag
+  output logic               gradient_frame_start
 );
 
   typedef struct packed {
@@ -51,7 +49,6 @@ module ltl_sobel
   logic [10:1]            latest_x;
   logic [10:0]            latest_y;
   logic                   latest_drop;
-  logic [2:0]             latest_tag;
   logic [9:0]             before_sum;
   logic [8:0]             before_difference;
 
@@ -77,7 +74,6 @@ module ltl_sobel
   logic                   left_border;
   logic                   right_border;
   logic [3:0]             window_stage_member;
-  logic [2:0]             window_stage_tag;
 
   // lane stage
   logic                   lane_stage_valid;
@@ -88,7 +84,6 @@ module ltl_sobel
   logic signed [10:0]     gradient_y_right;
   logic [3:0]             lane_stage_member;
   logic                   lane_stage_row_start;
-  logic [2:0]             lane_stage_tag;
 
   // sum stage
   logic                   sum_stage_valid;
@@ -97,7 +92,6 @@ module ltl_sobel
   logic signed [11:0]     sum_stage_y_sum;
   logic [3:0]             sum_stage_member;
   logic                   sum_stage_row_start;
-  logic [2:0]             sum_stage_tag;
 
   logic                   history_clk;
   logic                   window_stage_clk;
@@ -133,7 +127,6 @@ module ltl_sobel
       latest_x <= '0;
       latest_y <= '0;
       latest_drop <= 1'b0;
-      latest_tag <= '0;
       before_sum <= '0;
       before_difference <= '0;
     end else begin
@@ -142,7 +135,6 @@ module ltl_sobel
       latest_x <= window_x;
       latest_y <= window_y;
       latest_drop <= window_drop;
-      latest_tag <= window_tag;
       before_sum <= latest_sum[1];
       before_difference <= latest_difference[1];
     end
@@ -222,7 +214,6 @@ module ltl_sobel
       left_border <= 1'b0;
       right_border <= 1'b0;
       window_stage_member <= '0;
-      window_stage_tag <= '0;
     end else begin
       column_sum[0] <= before_sum;
       column_sum[1] <= latest_sum[0];
@@ -235,7 +226,6 @@ module ltl_sobel
       left_border <= latest_x == '0;
       right_border <= {latest_x, 1'b0} == right_border_x;
       window_stage_member <= pair_member;
-      window_stage_tag <= latest_tag;
     end
   end
 
@@ -265,7 +255,6 @@ module ltl_sobel
       gradient_y_right <= '0;
       lane_stage_member <= '0;
       lane_stage_row_start <= 1'b0;
-      lane_stage_tag <= '0;
     end else begin
       if (left_border) begin
         gradient_x_left <= '0;
@@ -285,7 +274,6 @@ module ltl_sobel
       end
       lane_stage_member <= window_stage_member;
       lane_stage_row_start <= left_border;
-      lane_stage_tag <= window_stage_tag;
     end
   end
 
@@ -313,13 +301,11 @@ module ltl_sobel
       sum_stage_y_sum <= '0;
       sum_stage_member <= '0;
       sum_stage_row_start <= 1'b0;
-      sum_stage_tag <= '0;
     end else begin
       sum_stage_x_sum <= 12'(gradient_x_left) + 12'(gradient_x_right);
       sum_stage_y_sum <= 12'(gradient_y_left) + 12'(gradient_y_right);
       sum_stage_member <= lane_stage_member;
       sum_stage_row_start <= lane_stage_row_start;
-      sum_stage_tag <= lane_stage_tag;
     end
   end
 
@@ -347,13 +333,11 @@ module ltl_sobel
       gradient_y_sum <= '0;
       gradient_member <= '0;
       gradient_row_start <= 1'b0;
-      gradient_tag <= '0;
     end else begin
       gradient_x_sum <= sum_stage_x_sum;
       gradient_y_sum <= sum_stage_y_sum;
       gradient_member <= sum_stage_member;
       gradient_row_start <= sum_stage_row_start;
-      gradient_tag <= sum_stage_tag;
     end
   end
 
