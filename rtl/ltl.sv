@@ -67,7 +67,9 @@ module ltl
   logic        pixel_drop;
   logic [11:0] frame_width;
   logic [11:0] frame_height;
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [9:0]  wait_count;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   // frame events
   logic       frame_start_valid;

@@ -76,7 +76,7 @@ module ltl_intake
   logic        accept;
   logic        skip_beat;
   logic        use_staged;
-  logic [11:0] current_width;
+  logic [11:1] current_width;
   logic [11:0] current_height;
   logic [9:0]  current_beats_last;
   logic [10:0] current_lines_last;
@@ -124,9 +124,9 @@ module ltl_intake
     end
   end
 
-  assign current_width = use_staged ? staged_front.width : frame_width;
+  assign current_width = use_staged ? staged_front.width[11:1] : frame_width[11:1];
   assign current_height = use_staged ? staged_front.height : frame_height;
-  assign current_beats_last = 10'(current_width[11:1] - 11'd1);
+  assign current_beats_last = 10'(current_width - 11'd1);
   assign current_lines_last = 11'(current_height - 12'd1);
 
   assign beat_index = start ? '0 : beat_count;
