@@ -28,7 +28,6 @@ module ltl_projection
 
   typedef logic signed [POSITION_BITS-1:0] position_t;
   typedef logic signed [11:0] operand_t;
-  typedef logic signed [16:0] along_t;
   typedef logic signed [15:0] across_t;
   typedef logic signed [15:0] direction_t;
 
@@ -69,10 +68,9 @@ module ltl_projection
   direction_t [3:0]               direction_sin;
   logic [3:0][10:0]               start_x;
   logic [3:0][10:0]               start_y;
-  along_t [3:0]                   step_along;
   across_t [3:0]                  step_across;
   position_t [3:0]                line_position;
-  position_t [3:0]                pair_position;
+  logic [3:0][POSITION_BITS-1:1] pair_position;
   position_t [3:0]                position;
   logic [3:0]                     bin_inside;
   logic                           direction_clk;
@@ -239,14 +237,14 @@ module ltl_projection
   end
 
   // row positions advance by sin a gradient line and by 2 cos a pair
+  // bit 0 of a pair position never reaches a higher bit or a bin, so it is not kept
   always_comb begin
     for (int row = 0; row < ROWS; row++) begin
-      step_along[row] = {direction_cos[row], 1'b0};
       step_across[row] = direction_sin[row];
       if (product_row_start) begin
         position[row] = line_position[row] + position_t'(step_across[row]);
       end else begin
-        position[row] = pair_position[row] + position_t'(step_along[row]);
+        position[row] = {pair_position[row] + (POSITION_BITS-1)'(direction_cos[row]), 1'b0};
       end
       bin_inside[row] = position[row][POSITION_BITS-1:25] == '0;
     end
@@ -271,7 +269,7 @@ module ltl_projection
           if (product_row_start) begin
             line_position[row] <= position[row];
           end
-          pair_position[row] <= position[row];
+          pair_position[row] <= position[row][POSITION_BITS-1:1];
         end
       end
     end

@@ -32,9 +32,10 @@ module ltl_sobel
   output logic               gradient_frame_start
 );
 
+  // pairs start at even x, so bit 0 of x_max is not needed
   typedef struct packed {
     logic [10:0] x_min;
-    logic [10:0] x_max;
+    logic [10:1] x_max;
     logic [10:0] y_min;
     logic [10:0] y_max;
   } row_window_t;
@@ -172,7 +173,7 @@ module ltl_sobel
     end else begin
       for (int row = 0; row < ROWS; row++) begin
         geometry[row].x_min <= staged_front.rows[row].x_min;
-        geometry[row].x_max <= staged_front.rows[row].x_max;
+        geometry[row].x_max <= staged_front.rows[row].x_max[10:1];
         geometry[row].y_min <= staged_front.rows[row].y_min;
         geometry[row].y_max <= staged_front.rows[row].y_max;
       end
@@ -184,7 +185,7 @@ module ltl_sobel
   always_comb begin
     for (int row = 0; row < ROWS; row++) begin
       pair_member[row] = ~latest_drop
-                       & ({latest_x, 1'b0} >= geometry[row].x_min) & ({latest_x, 1'b0} <= geometry[row].x_max)
+                       & ({latest_x, 1'b0} >= geometry[row].x_min) & (latest_x <= geometry[row].x_max)
                        & (pair_y >= geometry[row].y_min) & (pair_y <= geometry[row].y_max);
     end
   end
