@@ -338,7 +338,7 @@ module ltl
   logic [3:0][8:0] track_clear_address;
   logic [3:0] track_release;
 
-  // the events of every profile carry the tags that all rows see, so they are registered once
+  // event tags shared by the four profiles
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       held_tag <= '0;

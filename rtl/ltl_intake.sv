@@ -310,8 +310,7 @@ module ltl_intake
     end
   end
 
-  // the tag of a close event is frame_tag at its beat, so a copy of the tag counters runs on the delayed starts
-  // instead of a tag in every stage
+  // a copy of the tag counters runs on the delayed starts and gives each close event the frame_tag of its beat
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       close_tag <= '0;

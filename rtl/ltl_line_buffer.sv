@@ -35,7 +35,7 @@ module ltl_line_buffer (
   logic [9:0]  beat_index;
 
   // last beat written into each bank in its current line
-  // a bank is read only for lines 2 and up, after the frame has written it, so its reset value is never used
+  // a bank is read only from line 2 on, after the frame has written it, and its reset value is never used
   logic [3:0][9:0] bank_last;
   logic        top_present;
   logic        middle_present;

@@ -237,7 +237,7 @@ module ltl_projection
   end
 
   // row positions advance by sin a gradient line and by 2 cos a pair
-  // bit 0 of a pair position never reaches a higher bit or a bin, so it is not kept
+  // bit 0 of a pair position reaches neither a higher bit nor a bin and is not kept
   always_comb begin
     for (int row = 0; row < ROWS; row++) begin
       step_across[row] = direction_sin[row];

@@ -329,7 +329,7 @@ module ltl_result_out
   assign launch_full = launch_valid_q & port_free & ~launch_invalid;
   assign launch_unsent = launch_valid_q & ~port_free;
 
-  // the finish is taken only with launch_valid_q, so it counts back from the launch cycle itself
+  // the finish is taken only with launch_valid_q and counts back from the launch cycle itself
   always_comb begin
     if (fit_ran && (fit_busy || fit_stop_valid)) begin
       launch_finish = FINISH_AT_LAUNCH;

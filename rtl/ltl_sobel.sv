@@ -32,7 +32,7 @@ module ltl_sobel
   output logic               gradient_frame_start
 );
 
-  // pairs start at even x, so bit 0 of x_max is not needed
+  // pairs start at even x and never need bit 0 of x_max
   typedef struct packed {
     logic [10:0] x_min;
     logic [10:1] x_max;

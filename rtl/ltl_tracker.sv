@@ -308,7 +308,7 @@ module ltl_tracker
   logic               below_odd;
   logic               odd_over_even;
 
-  // the slot holds still from the frame start to its tracking end, so the walk reads its thresholds in place
+  // the walk reads its thresholds in the slot, which holds still from the frame start to its tracking end
   assign data_valid = |data_enable;
   assign threshold_high = back_config[walk_slot].threshold_high;
   assign threshold_low = back_config[walk_slot].threshold_low;
