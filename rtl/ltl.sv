@@ -60,14 +60,16 @@ module ltl
   // intake to line buffer
   logic        pixel_valid;
   logic [15:0] pixel_data;
-  logic [10:0] pixel_x;
+  logic [10:1] pixel_x;
   logic [10:0] pixel_y;
   logic        pixel_last;
   logic        pixel_frame_start;
   logic        pixel_drop;
-  logic [2:0]  pixel_tag;
   logic [11:0] frame_width;
   logic [11:0] frame_height;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [9:0]  wait_count;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   // frame events
   logic       frame_start_valid;
@@ -93,6 +95,7 @@ module ltl
     .s_axis_tlast       (s_axis_tlast),
     .staged_front       (staged_front),
     .slot_available     (slot_available),
+    .wait_count         (wait_count),
     .pixel_valid        (pixel_valid),
     .pixel_data         (pixel_data),
     .pixel_x            (pixel_x),
@@ -100,7 +103,6 @@ module ltl
     .pixel_last         (pixel_last),
     .pixel_frame_start  (pixel_frame_start),
     .pixel_drop         (pixel_drop),
-    .pixel_tag          (pixel_tag),
     .frame_width        (frame_width),
     .frame_height       (frame_height),
     .frame_start_valid  (frame_start_valid),
@@ -179,12 +181,11 @@ module ltl
   logic [15:0] window_top;
   logic [15:0] window_middle;
   logic [15:0] window_bottom;
-  logic [10:0] window_x;
+  logic [10:1] window_x;
   logic [10:0] window_y;
   logic        window_last;
   logic        window_frame_start;
   logic        window_drop;
-  logic [2:0]  window_tag;
 
   ltl_line_buffer u_line_buffer (
     .clk                (clk),
@@ -196,7 +197,6 @@ module ltl
     .pixel_last         (pixel_last),
     .pixel_frame_start  (pixel_frame_start),
     .pixel_drop         (pixel_drop),
-    .pixel_tag          (pixel_tag),
     .bank_enable        (line_enable),
     .bank_write         (line_write),
     .bank_address       (line_address),
@@ -211,24 +211,22 @@ module ltl
     .window_y           (window_y),
     .window_last        (window_last),
     .window_frame_start (window_frame_start),
-    .window_drop        (window_drop),
-    .window_tag         (window_tag)
+    .window_drop        (window_drop)
   );
 
   // sobel to projection
   logic               gradient_valid;
   logic signed [11:0] gradient_x_sum;
   logic signed [11:0] gradient_y_sum;
-  logic [10:0]        gradient_x;
-  logic [10:0]        gradient_y;
+  logic [3:0]         gradient_member;
+  logic               gradient_row_start;
   logic               gradient_frame_start;
-  logic               gradient_drop;
-  logic [2:0]         gradient_tag;
 
   ltl_sobel u_sobel (
     .clk                  (clk),
     .rst_n                (core_rst_n),
     .scan_en              (scan_en),
+    .staged_front         (staged_front),
     .frame_width          (frame_width),
     .frame_height         (frame_height),
     .window_valid         (window_valid),
@@ -240,15 +238,12 @@ module ltl
     .window_last          (window_last),
     .window_frame_start   (window_frame_start),
     .window_drop          (window_drop),
-    .window_tag           (window_tag),
     .gradient_valid       (gradient_valid),
     .gradient_x_sum       (gradient_x_sum),
     .gradient_y_sum       (gradient_y_sum),
-    .gradient_x           (gradient_x),
-    .gradient_y           (gradient_y),
-    .gradient_frame_start (gradient_frame_start),
-    .gradient_drop        (gradient_drop),
-    .gradient_tag         (gradient_tag)
+    .gradient_member      (gradient_member),
+    .gradient_row_start   (gradient_row_start),
+    .gradient_frame_start (gradient_frame_start)
   );
 
   // projection to accumulators
@@ -265,11 +260,9 @@ module ltl
     .gradient_valid       (gradient_valid),
     .gradient_x_sum       (gradient_x_sum),
     .gradient_y_sum       (gradient_y_sum),
-    .gradient_x           (gradient_x),
-    .gradient_y           (gradient_y),
+    .gradient_member      (gradient_member),
+    .gradient_row_start   (gradient_row_start),
     .gradient_frame_start (gradient_frame_start),
-    .gradient_drop        (gradient_drop),
-    .gradient_tag         (gradient_tag),
     .front_loaded         (front_loaded),
     .update_valid         (update_valid),
     .update_bin           (update_bin),
@@ -335,15 +328,26 @@ module ltl
 
   // accumulators
   logic [3:0] held_valid;
-  logic [3:0][2:0] held_tag;
+  logic [2:0] held_tag;
   logic [3:0] busy_drop_valid;
-  logic [3:0][2:0] busy_drop_tag;
+  logic [2:0] busy_drop_tag;
   logic [3:0] track_read_enable;
   logic [3:0][8:0] track_read_address;
   logic [3:0][31:0] track_read_data;
   logic [3:0] track_clear_enable;
   logic [3:0][8:0] track_clear_address;
   logic [3:0] track_release;
+
+  // event tags shared by the four profiles
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      held_tag <= '0;
+      busy_drop_tag <= '0;
+    end else begin
+      held_tag <= row_close_tag;
+      busy_drop_tag <= update_tag;
+    end
+  end
 
   for (genvar row = 0; row < ROWS; row++) begin : g_accum
     ltl_profile_accum u_accum (
@@ -355,10 +359,10 @@ module ltl
       .update_tag          (update_tag),
       .close_valid         (row_close_valid & row_close_rows[row]),
       .close_tag           (row_close_tag),
+      // the intake's wait count runs from 0 past 511 from the core reset on, the erase of every profile
+      .erase_address       (wait_count[8:0]),
       .held_valid          (held_valid[row]),
-      .held_tag            (held_tag[row]),
       .busy_drop_valid     (busy_drop_valid[row]),
-      .busy_drop_tag       (busy_drop_tag[row]),
       .track_read_enable   (track_read_enable[row]),
       .track_read_address  (track_read_address[row]),
       .track_read_data     (track_read_data[row]),
@@ -377,7 +381,9 @@ module ltl
   // tracker
   logic        record_write_enable;
   logic [7:0]  record_write_address;
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [47:0] record_write_data;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic        record_valid;
   logic [7:0]  record_address;
   logic [10:0] record_centre;
@@ -402,7 +408,7 @@ module ltl
     .frame_close_valid     (frame_close_valid),
     .frame_close_tag       (frame_close_tag),
     .held_valid            (held_valid),
-    .held_tag              (held_tag),
+    .held_tag              ({4{held_tag}}),
     .track_read_enable     (track_read_enable),
     .track_read_address    (track_read_address),
     .track_read_data       (track_read_data),
@@ -431,13 +437,14 @@ module ltl
   logic [7:0]  record_read_address;
   logic [47:0] record_read_data;
 
+  // the spare top bits of each record are tied to zero here rather than taken from constant tracker flops
   ltl_sram_records u_records (
     .clk           (clk),
     .rst_n         (core_rst_n),
     .scan_mode     (scan_mode),
     .write_enable  (record_write_enable),
     .write_address (record_write_address),
-    .write_data    (record_write_data),
+    .write_data    ({10'd0, record_write_data[37:0]}),
     .read_enable   (record_read_enable),
     .read_address  (record_read_address),
     .read_data     (record_read_data)
@@ -500,17 +507,9 @@ module ltl
   logic       busy_drop_any;
   logic [2:0] busy_drop_first_tag;
 
-  // one profile reports a busy drop a cycle at most for one tag
-  always_comb begin
-    busy_drop_any = 1'b0;
-    busy_drop_first_tag = '0;
-    for (int row = ROWS - 1; row >= 0; row--) begin
-      if (busy_drop_valid[row]) begin
-        busy_drop_any = 1'b1;
-        busy_drop_first_tag = busy_drop_tag[row];
-      end
-    end
-  end
+  // every profile reports a busy drop for the one tag of the update
+  assign busy_drop_any = |busy_drop_valid;
+  assign busy_drop_first_tag = busy_drop_any ? busy_drop_tag : 3'd0;
 
   ltl_result_out u_result_out (
     .clk                   (clk),

@@ -12,13 +12,14 @@ module ltl_intake
   input  front_config_t staged_front,
   input  logic          slot_available,
 
+  output logic [9:0]    wait_count,
+
   output logic          pixel_valid,
   output logic [15:0]   pixel_data,
-  output logic [10:0]   pixel_x,
+  output logic [10:1]   pixel_x,
   output logic [10:0]   pixel_y,
   output logic          pixel_frame_start,
   output logic          pixel_drop,
-  output logic [2:0]    pixel_tag,
   output logic          pixel_last,
   output logic [11:0]   frame_width,
   output logic [11:0]   frame_height,
@@ -42,7 +43,6 @@ module ltl_intake
   // ready flop adds one, so a beat on the port in cycle READY_CYCLE is taken
   localparam int READY_COUNT = READY_CYCLE - 4;
 
-  logic [9:0]  wait_count;
   logic        ready;
 
   // frame state
@@ -50,9 +50,7 @@ module ltl_intake
   logic        skipping;
   logic [9:0]  beat_count;
   logic [10:0] line_count;
-  logic [9:0]  beats_last;
-  logic [10:0] lines_last;
-  logic [3:0][11:0] close_line;
+  logic [3:0][10:0] row_last_line;
   logic [3:0]  open_rows;
   logic [2:0]  frame_tag;
   logic [2:0]  next_tag;
@@ -64,10 +62,11 @@ module ltl_intake
   // close delay line
   localparam int CLOSE_STAGES = CLOSE_DELAY;
 
-  logic [CLOSE_STAGES-1:0]      close_rows_valid;
   logic [CLOSE_STAGES-1:0][3:0] close_rows;
   logic [CLOSE_STAGES-1:0]      close_frame;
-  logic [CLOSE_STAGES-1:0][2:0] close_tag;
+  logic [CLOSE_STAGES-1:0]      close_start;
+  logic [2:0]                   close_tag;
+  logic [2:0]                   close_next_tag;
 
   // beat decode
   logic        beat;
@@ -77,11 +76,11 @@ module ltl_intake
   logic        accept;
   logic        skip_beat;
   logic        use_staged;
-  logic [9:0]  staged_beats_last;
-  logic [10:0] staged_lines_last;
-  logic [3:0][11:0] staged_close_line;
+  logic [11:1] current_width;
+  logic [11:0] current_height;
   logic [9:0]  current_beats_last;
   logic [10:0] current_lines_last;
+  logic [3:0][10:0] current_last_line;
   logic [3:0][11:0] current_close_line;
   logic [9:0]  beat_index;
   logic [10:0] line_index;
@@ -117,18 +116,18 @@ module ltl_intake
   // the frame takes the staged configuration in the cycle of frame_start_valid,
   // together with the back-end copy, and uses it directly until it is registered
   assign use_staged = start | frame_start_valid;
-  assign staged_beats_last = 10'(staged_front.width[11:1] - 11'd1);
-  assign staged_lines_last = 11'(staged_front.height - 12'd1);
 
   always_comb begin
     for (int row = 0; row < ROWS; row++) begin
-      staged_close_line[row] = {1'b0, staged_front.rows[row].y_max} + 12'd1;
+      current_last_line[row] = use_staged ? staged_front.rows[row].y_max : row_last_line[row];
+      current_close_line[row] = {1'b0, current_last_line[row]} + 12'd1;
     end
   end
 
-  assign current_beats_last = use_staged ? staged_beats_last : beats_last;
-  assign current_lines_last = use_staged ? staged_lines_last : lines_last;
-  assign current_close_line = use_staged ? staged_close_line : close_line;
+  assign current_width = use_staged ? staged_front.width[11:1] : frame_width[11:1];
+  assign current_height = use_staged ? staged_front.height : frame_height;
+  assign current_beats_last = 10'(current_width - 11'd1);
+  assign current_lines_last = 11'(current_height - 12'd1);
 
   assign beat_index = start ? '0 : beat_count;
   assign line_index = start ? '0 : line_count;
@@ -199,15 +198,13 @@ module ltl_intake
   // frame configuration
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      beats_last <= '0;
-      lines_last <= '0;
-      close_line <= '0;
+      row_last_line <= '0;
       frame_width <= '0;
       frame_height <= '0;
     end else if (frame_start_valid) begin
-      beats_last <= staged_beats_last;
-      lines_last <= staged_lines_last;
-      close_line <= staged_close_line;
+      for (int row = 0; row < ROWS; row++) begin
+        row_last_line[row] <= staged_front.rows[row].y_max;
+      end
       frame_width <= staged_front.width;
       frame_height <= staged_front.height;
     end
@@ -279,16 +276,14 @@ module ltl_intake
       pixel_data <= '0;
       pixel_x <= '0;
       pixel_y <= '0;
-      pixel_tag <= '0;
       pixel_last <= 1'b0;
     end else begin
       pixel_valid <= accept;
       pixel_frame_start <= start;
       if (accept) begin
         pixel_data <= s_axis_tdata;
-        pixel_x <= {beat_index, 1'b0};
+        pixel_x <= beat_index;
         pixel_y <= line_index;
-        pixel_tag <= start ? next_tag : frame_tag;
         pixel_last <= line_end;
       end
     end
@@ -300,28 +295,36 @@ module ltl_intake
   // close events, CLOSE_DELAY cycles after the closing beat
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      close_rows_valid <= '0;
       close_rows <= '0;
       close_frame <= '0;
-      close_tag <= '0;
+      close_start <= '0;
     end else begin
-      close_rows_valid[0] <= rows_closing != '0;
       close_rows[0] <= rows_closing;
       close_frame[0] <= frame_end_now;
-      close_tag[0] <= frame_tag;
+      close_start[0] <= start;
       for (int stage = 1; stage < CLOSE_STAGES; stage++) begin
-        close_rows_valid[stage] <= close_rows_valid[stage-1];
         close_rows[stage] <= close_rows[stage-1];
         close_frame[stage] <= close_frame[stage-1];
-        close_tag[stage] <= close_tag[stage-1];
+        close_start[stage] <= close_start[stage-1];
       end
     end
   end
 
-  assign row_close_valid = close_rows_valid[CLOSE_STAGES-1];
+  // a copy of the tag counters runs on the delayed starts and gives each close event the frame_tag of its beat
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      close_tag <= '0;
+      close_next_tag <= '0;
+    end else if (close_start[CLOSE_STAGES-1]) begin
+      close_tag <= close_next_tag;
+      close_next_tag <= close_next_tag + 3'd1;
+    end
+  end
+
+  assign row_close_valid = close_rows[CLOSE_STAGES-1] != '0;
   assign row_close_rows = close_rows[CLOSE_STAGES-1];
-  assign row_close_tag = close_tag[CLOSE_STAGES-1];
+  assign row_close_tag = close_tag;
   assign frame_close_valid = close_frame[CLOSE_STAGES-1];
-  assign frame_close_tag = close_tag[CLOSE_STAGES-1];
+  assign frame_close_tag = close_tag;
 
 endmodule

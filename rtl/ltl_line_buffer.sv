@@ -4,11 +4,10 @@ module ltl_line_buffer (
 
   input  logic             pixel_valid,
   input  logic [15:0]      pixel_data,
-  input  logic [10:0]      pixel_x,
+  input  logic [10:1]      pixel_x,
   input  logic [10:0]      pixel_y,
   input  logic             pixel_frame_start,
   input  logic             pixel_drop,
-  input  logic [2:0]       pixel_tag,
   input  logic             pixel_last,
 
   output logic [3:0]       bank_enable,
@@ -22,11 +21,10 @@ module ltl_line_buffer (
   output logic [15:0]      window_top,
   output logic [15:0]      window_middle,
   output logic [15:0]      window_bottom,
-  output logic [10:0]      window_x,
+  output logic [10:1]      window_x,
   output logic [10:0]      window_y,
   output logic             window_frame_start,
   output logic             window_drop,
-  output logic [2:0]       window_tag,
   output logic             window_last
 );
 
@@ -36,19 +34,19 @@ module ltl_line_buffer (
   logic        upper_lines;
   logic [9:0]  beat_index;
 
-  // beats written into each bank in its current line
-  logic [3:0][10:0] bank_length;
+  // last beat written into each bank in its current line
+  // a bank is read only from line 2 on, after the frame has written it, and its reset value is never used
+  logic [3:0][9:0] bank_last;
   logic        top_present;
   logic        middle_present;
 
   // read pipeline, two stages to the registered macro output
   logic [1:0]       stage_valid;
   logic [1:0][15:0] stage_data;
-  logic [1:0][10:0] stage_x;
+  logic [1:0][10:1] stage_x;
   logic [1:0][10:0] stage_y;
   logic [1:0]       stage_frame_start;
   logic [1:0]       stage_drop;
-  logic [1:0][2:0]  stage_tag;
   logic [1:0]       stage_last;
   logic [1:0]       stage_top_present;
   logic [1:0]       stage_middle_present;
@@ -77,15 +75,15 @@ module ltl_line_buffer (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      bank_length <= '0;
+      bank_last <= '0;
     end else if (pixel_valid) begin
-      bank_length[write_bank] <= {1'b0, beat_index} + 11'd1;
+      bank_last[write_bank] <= beat_index;
     end
   end
 
   // pixels past the end of a shorter upper line read as zero
-  assign top_present = upper_lines & ({1'b0, beat_index} < bank_length[top_bank]);
-  assign middle_present = upper_lines & ({1'b0, beat_index} < bank_length[middle_bank]);
+  assign top_present = upper_lines & (beat_index <= bank_last[top_bank]);
+  assign middle_present = upper_lines & (beat_index <= bank_last[middle_bank]);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -95,7 +93,6 @@ module ltl_line_buffer (
       stage_y <= '0;
       stage_frame_start <= '0;
       stage_drop <= '0;
-      stage_tag <= '0;
       stage_last <= '0;
       stage_top_present <= '0;
       stage_middle_present <= '0;
@@ -106,7 +103,6 @@ module ltl_line_buffer (
       stage_x <= {stage_x[0], pixel_x};
       stage_y <= {stage_y[0], pixel_y};
       stage_drop <= {stage_drop[0], pixel_drop};
-      stage_tag <= {stage_tag[0], pixel_tag};
       stage_last <= {stage_last[0], pixel_last};
       stage_top_present <= {stage_top_present[0], top_present};
       stage_middle_present <= {stage_middle_present[0], middle_present};
@@ -129,7 +125,6 @@ module ltl_line_buffer (
       window_x <= '0;
       window_y <= '0;
       window_drop <= 1'b0;
-      window_tag <= '0;
       window_last <= 1'b0;
     end else begin
       window_valid <= stage_valid[1];
@@ -140,7 +135,6 @@ module ltl_line_buffer (
       window_x <= stage_x[1];
       window_y <= stage_y[1];
       window_drop <= stage_drop[1];
-      window_tag <= stage_tag[1];
       window_last <= stage_last[1];
     end
   end

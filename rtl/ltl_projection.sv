@@ -12,11 +12,9 @@ module ltl_projection
   input  logic                    gradient_valid,
   input  logic signed [11:0]      gradient_x_sum,
   input  logic signed [11:0]      gradient_y_sum,
-  input  logic [10:0]             gradient_x,
-  input  logic [10:0]             gradient_y,
+  input  logic [3:0]              gradient_member,
+  input  logic                    gradient_row_start,
   input  logic                    gradient_frame_start,
-  input  logic                    gradient_drop,
-  input  logic [2:0]              gradient_tag,
 
   output logic                    front_loaded,
 
@@ -30,69 +28,54 @@ module ltl_projection
 
   typedef logic signed [POSITION_BITS-1:0] position_t;
   typedef logic signed [11:0] operand_t;
-  typedef logic signed [20:0] partial_t;
-  typedef logic signed [16:0] along_t;
   typedef logic signed [15:0] across_t;
+  typedef logic signed [15:0] direction_t;
 
-  // geometry copy for the frame in the pipeline entry
-  row_geometry_t [3:0]            geometry;
-  logic                           geometry_clk;
   logic                           init_pending;
 
   // operand stage
   logic                           operand_valid;
   logic                           operand_init;
   logic [3:0]                     operand_member;
-  operand_t [3:0]                 operand_sin;
-  operand_t [3:0]                 operand_cos;
+  operand_t                       operand_sin;
+  operand_t                       operand_cos;
   logic                           operand_row_start;
-  logic [2:0]                     operand_tag;
   logic                           operand_clk;
 
-  // partial product stage
+  // multiply stage
   logic                           partial_valid;
   logic                           partial_init;
   logic [3:0]                     partial_member;
-  partial_t [3:0]                 partial_high;
-  partial_t [3:0]                 partial_low;
+  operand_t                       partial_sin;
+  operand_t                       partial_cos;
   logic                           partial_row_start;
-  logic [2:0]                     partial_tag;
   logic                           partial_clk;
 
   // product stage
+  operand_t [3:0]                 factor_sin;
+  operand_t [3:0]                 factor_cos;
   logic                           product_valid;
   logic                           product_init;
   logic [3:0]                     product_member;
   position_t [3:0]                product_sum;
   logic                           product_row_start;
   logic [2:0]                     product_tag;
+  logic [2:0]                     product_next_tag;
   logic                           product_clk;
 
-  // row positions, with their own copy of the direction
-  along_t [3:0]                   step_along;
+  // row positions
+  direction_t [3:0]               direction_cos;
+  direction_t [3:0]               direction_sin;
+  logic [3:0][10:0]               start_x;
+  logic [3:0][10:0]               start_y;
   across_t [3:0]                  step_across;
   position_t [3:0]                line_position;
-  position_t [3:0]                pair_position;
+  logic [3:0][POSITION_BITS-1:1] pair_position;
   position_t [3:0]                position;
   logic [3:0]                     bin_inside;
   logic                           direction_clk;
   logic                           position_clk;
   logic                           update_clk;
-
-  ltl_clock_gate u_geometry_gate (
-    .clk         (clk),
-    .enable      (gradient_frame_start),
-    .test_enable (scan_en),
-    .gated_clk   (geometry_clk)
-  );
-
-  always_ff @(posedge geometry_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      geometry <= '0;
-    end else begin
-      geometry <= staged_front.rows;
-    end
-  end
 
   // the slot after the marker carries no pair, so it computes the frame's
   // start position -(origin_x cos + origin_y sin) on the row multipliers
@@ -122,11 +105,7 @@ module ltl_projection
     end else begin
       operand_valid <= gradient_valid;
       operand_init <= init_pending;
-      for (int row = 0; row < ROWS; row++) begin
-        operand_member[row] <= gradient_valid & ~gradient_drop
-                             & (gradient_x >= geometry[row].x_min) & (gradient_x <= geometry[row].x_max)
-                             & (gradient_y >= geometry[row].y_min) & (gradient_y <= geometry[row].y_max);
-      end
+      operand_member <= {4{gradient_valid}} & gradient_member;
     end
   end
 
@@ -135,23 +114,13 @@ module ltl_projection
       operand_sin <= '0;
       operand_cos <= '0;
       operand_row_start <= 1'b0;
-      operand_tag <= '0;
     end else begin
-      for (int row = 0; row < ROWS; row++) begin
-        if (init_pending) begin
-          operand_sin[row] <= -$signed({1'b0, geometry[row].origin_y});
-          operand_cos[row] <= -$signed({1'b0, geometry[row].origin_x});
-        end else begin
-          operand_sin[row] <= -gradient_x_sum;
-          operand_cos[row] <= gradient_y_sum;
-        end
-      end
-      operand_row_start <= gradient_x == '0;
-      operand_tag <= gradient_tag;
+      operand_sin <= -gradient_x_sum;
+      operand_cos <= gradient_y_sum;
+      operand_row_start <= gradient_row_start;
     end
   end
 
-  // partial sums over the high and the low byte of sin and cos
   ltl_clock_gate u_partial_gate (
     .clk         (clk),
     .enable      (operand_valid | operand_init),
@@ -173,23 +142,42 @@ module ltl_projection
 
   always_ff @(posedge partial_clk or negedge rst_n) begin
     if (!rst_n) begin
-      partial_high <= '0;
-      partial_low <= '0;
+      partial_sin <= '0;
+      partial_cos <= '0;
       partial_row_start <= 1'b0;
-      partial_tag <= '0;
     end else begin
-      for (int row = 0; row < ROWS; row++) begin
-        partial_high[row] <= partial_t'(operand_sin[row]) * partial_t'($signed(geometry[row].sin[15:8]))
-                           + partial_t'(operand_cos[row]) * partial_t'($signed(geometry[row].cos[15:8]));
-        partial_low[row] <= partial_t'(operand_sin[row]) * partial_t'($signed({1'b0, geometry[row].sin[7:0]}))
-                          + partial_t'(operand_cos[row]) * partial_t'($signed({1'b0, geometry[row].cos[7:0]}));
-      end
+      partial_sin <= operand_sin;
+      partial_cos <= operand_cos;
       partial_row_start <= operand_row_start;
-      partial_tag <= operand_tag;
     end
   end
 
-  // product sum
+  // frame tags, counted by the markers as the intake counts them by the frame starts, since every start sends one
+  // marker down the pipeline ahead of its pairs
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      product_tag <= '0;
+      product_next_tag <= '0;
+    end else if (product_init) begin
+      product_tag <= product_next_tag;
+      product_next_tag <= product_next_tag + 3'd1;
+    end
+  end
+
+  // gradient of the pair on the row normal, or the start position in the slot after the marker
+  always_comb begin
+    for (int row = 0; row < ROWS; row++) begin
+      if (partial_init) begin
+        factor_sin[row] = -$signed({1'b0, start_y[row]});
+        factor_cos[row] = -$signed({1'b0, start_x[row]});
+      end else begin
+        factor_sin[row] = partial_sin;
+        factor_cos[row] = partial_cos;
+      end
+    end
+  end
+
+  // product stage
   ltl_clock_gate u_product_gate (
     .clk         (clk),
     .enable      (partial_valid | partial_init),
@@ -213,43 +201,50 @@ module ltl_projection
     if (!rst_n) begin
       product_sum <= '0;
       product_row_start <= 1'b0;
-      product_tag <= '0;
     end else begin
       for (int row = 0; row < ROWS; row++) begin
-        product_sum[row] <= (position_t'(partial_high[row]) <<< 8) + position_t'(partial_low[row]);
+        product_sum[row] <= position_t'(factor_sin[row]) * position_t'(direction_sin[row])
+                          + position_t'(factor_cos[row]) * position_t'(direction_cos[row]);
       end
       product_row_start <= partial_row_start;
-      product_tag <= partial_tag;
     end
   end
 
-  // direction copy for the position stage, taken as the start position passes
+  // direction and origin copy, taken as the start position leaves the operand stage
+  // the last pair of the previous frame is then in the position stage, the first pair of the new frame is two lines
+  // away, and the ring keeps its staged configuration unchanged until front_loaded has been counted
   ltl_clock_gate u_direction_gate (
     .clk         (clk),
-    .enable      (product_init),
+    .enable      (operand_init),
     .test_enable (scan_en),
     .gated_clk   (direction_clk)
   );
 
   always_ff @(posedge direction_clk or negedge rst_n) begin
     if (!rst_n) begin
-      step_along <= '0;
-      step_across <= '0;
+      direction_cos <= '0;
+      direction_sin <= '0;
+      start_x <= '0;
+      start_y <= '0;
     end else begin
       for (int row = 0; row < ROWS; row++) begin
-        step_along[row] <= {geometry[row].cos, 1'b0};
-        step_across[row] <= geometry[row].sin;
+        direction_cos[row] <= staged_front.rows[row].cos;
+        direction_sin[row] <= staged_front.rows[row].sin;
+        start_x[row] <= staged_front.rows[row].origin_x;
+        start_y[row] <= staged_front.rows[row].origin_y;
       end
     end
   end
 
   // row positions advance by sin a gradient line and by 2 cos a pair
+  // bit 0 of a pair position reaches neither a higher bit nor a bin and is not kept
   always_comb begin
     for (int row = 0; row < ROWS; row++) begin
+      step_across[row] = direction_sin[row];
       if (product_row_start) begin
         position[row] = line_position[row] + position_t'(step_across[row]);
       end else begin
-        position[row] = pair_position[row] + position_t'(step_along[row]);
+        position[row] = {pair_position[row] + (POSITION_BITS-1)'(direction_cos[row]), 1'b0};
       end
       bin_inside[row] = position[row][POSITION_BITS-1:25] == '0;
     end
@@ -274,7 +269,7 @@ module ltl_projection
           if (product_row_start) begin
             line_position[row] <= position[row];
           end
-          pair_position[row] <= position[row];
+          pair_position[row] <= position[row][POSITION_BITS-1:1];
         end
       end
     end

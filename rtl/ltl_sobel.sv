@@ -1,7 +1,13 @@
-module ltl_sobel (
+module ltl_sobel
+  import ltl_pkg::*;
+(
   input  logic               clk,
   input  logic               rst_n,
   input  logic               scan_en,
+
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  front_config_t      staged_front,
+  /* verilator lint_on UNUSEDSIGNAL */
 
   input  logic [11:0]        frame_width,
   /* verilator lint_off UNUSEDSIGNAL */
@@ -12,22 +18,27 @@ module ltl_sobel (
   input  logic [15:0]        window_top,
   input  logic [15:0]        window_middle,
   input  logic [15:0]        window_bottom,
-  input  logic [10:0]        window_x,
+  input  logic [10:1]        window_x,
   input  logic [10:0]        window_y,
   input  logic               window_frame_start,
   input  logic               window_drop,
-  input  logic [2:0]         window_tag,
   input  logic               window_last,
 
   output logic               gradient_valid,
   output logic signed [11:0] gradient_x_sum,
   output logic signed [11:0] gradient_y_sum,
-  output logic [10:0]        gradient_x,
-  output logic [10:0]        gradient_y,
-  output logic               gradient_frame_start,
-  output logic               gradient_drop,
-  output logic [2:0]         gradient_tag
+  output logic [3:0]         gradient_member,
+  output logic               gradient_row_start,
+  output logic               gradient_frame_start
 );
+
+  // pairs start at even x and never need bit 0 of x_max
+  typedef struct packed {
+    logic [10:0] x_min;
+    logic [10:1] x_max;
+    logic [10:0] y_min;
+    logic [10:0] y_max;
+  } row_window_t;
 
   // columns of the arriving beat
   logic [1:0][9:0]        new_sum;
@@ -36,10 +47,9 @@ module ltl_sobel (
   // history of the two latest beats
   logic [1:0][9:0]        latest_sum;
   logic [1:0][8:0]        latest_difference;
-  logic [10:0]            latest_x;
+  logic [10:1]            latest_x;
   logic [10:0]            latest_y;
   logic                   latest_drop;
-  logic [2:0]             latest_tag;
   logic [9:0]             before_sum;
   logic [8:0]             before_difference;
 
@@ -51,6 +61,12 @@ module ltl_sobel (
   logic                   emit;
   logic                   emit_valid;
 
+  // row windows of the frame in the window stage
+  row_window_t [3:0]      geometry;
+  logic                   geometry_clk;
+  logic [10:0]            pair_y;
+  logic [3:0]             pair_member;
+
   // window stage, columns x-1 to x+2 of the pair at x
   logic                   window_stage_valid;
   logic                   window_stage_marker;
@@ -58,10 +74,7 @@ module ltl_sobel (
   logic [3:0][8:0]        column_difference;
   logic                   left_border;
   logic                   right_border;
-  logic [10:0]            window_stage_x;
-  logic [10:0]            window_stage_y;
-  logic                   window_stage_drop;
-  logic [2:0]             window_stage_tag;
+  logic [3:0]             window_stage_member;
 
   // lane stage
   logic                   lane_stage_valid;
@@ -70,20 +83,16 @@ module ltl_sobel (
   logic signed [10:0]     gradient_x_right;
   logic signed [10:0]     gradient_y_left;
   logic signed [10:0]     gradient_y_right;
-  logic [10:0]            lane_stage_x;
-  logic [10:0]            lane_stage_y;
-  logic                   lane_stage_drop;
-  logic [2:0]             lane_stage_tag;
+  logic [3:0]             lane_stage_member;
+  logic                   lane_stage_row_start;
 
   // sum stage
   logic                   sum_stage_valid;
   logic                   sum_stage_marker;
   logic signed [11:0]     sum_stage_x_sum;
   logic signed [11:0]     sum_stage_y_sum;
-  logic [10:0]            sum_stage_x;
-  logic [10:0]            sum_stage_y;
-  logic                   sum_stage_drop;
-  logic [2:0]             sum_stage_tag;
+  logic [3:0]             sum_stage_member;
+  logic                   sum_stage_row_start;
 
   logic                   history_clk;
   logic                   window_stage_clk;
@@ -119,7 +128,6 @@ module ltl_sobel (
       latest_x <= '0;
       latest_y <= '0;
       latest_drop <= 1'b0;
-      latest_tag <= '0;
       before_sum <= '0;
       before_difference <= '0;
     end else begin
@@ -128,7 +136,6 @@ module ltl_sobel (
       latest_x <= window_x;
       latest_y <= window_y;
       latest_drop <= window_drop;
-      latest_tag <= window_tag;
       before_sum <= latest_sum[1];
       before_difference <= latest_difference[1];
     end
@@ -147,6 +154,39 @@ module ltl_sobel (
       if (window_valid & window_frame_start) begin
         right_border_x <= 11'(frame_width - 12'd2);
       end
+    end
+  end
+
+  // row membership of each pair, judged here so that only the row flags travel to the projection
+  // the copy is taken as the marker leaves the history stage, which the pairs of the previous frame have passed, and the
+  // ring keeps its staged configuration unchanged until the marker has reached the projection
+  ltl_clock_gate u_geometry_gate (
+    .clk         (clk),
+    .enable      (marker_pending),
+    .test_enable (scan_en),
+    .gated_clk   (geometry_clk)
+  );
+
+  always_ff @(posedge geometry_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      geometry <= '0;
+    end else begin
+      for (int row = 0; row < ROWS; row++) begin
+        geometry[row].x_min <= staged_front.rows[row].x_min;
+        geometry[row].x_max <= staged_front.rows[row].x_max[10:1];
+        geometry[row].y_min <= staged_front.rows[row].y_min;
+        geometry[row].y_max <= staged_front.rows[row].y_max;
+      end
+    end
+  end
+
+  assign pair_y = latest_y - 11'd1;
+
+  always_comb begin
+    for (int row = 0; row < ROWS; row++) begin
+      pair_member[row] = ~latest_drop
+                       & ({latest_x, 1'b0} >= geometry[row].x_min) & (latest_x <= geometry[row].x_max)
+                       & (pair_y >= geometry[row].y_min) & (pair_y <= geometry[row].y_max);
     end
   end
 
@@ -174,10 +214,7 @@ module ltl_sobel (
       column_difference <= '0;
       left_border <= 1'b0;
       right_border <= 1'b0;
-      window_stage_x <= '0;
-      window_stage_y <= '0;
-      window_stage_drop <= 1'b0;
-      window_stage_tag <= '0;
+      window_stage_member <= '0;
     end else begin
       column_sum[0] <= before_sum;
       column_sum[1] <= latest_sum[0];
@@ -188,11 +225,8 @@ module ltl_sobel (
       column_difference[2] <= latest_difference[1];
       column_difference[3] <= emit_normal ? new_difference[0] : '0;
       left_border <= latest_x == '0;
-      right_border <= latest_x == right_border_x;
-      window_stage_x <= latest_x;
-      window_stage_y <= latest_y - 11'd1;
-      window_stage_drop <= latest_drop;
-      window_stage_tag <= latest_tag;
+      right_border <= {latest_x, 1'b0} == right_border_x;
+      window_stage_member <= pair_member;
     end
   end
 
@@ -220,10 +254,8 @@ module ltl_sobel (
       gradient_x_right <= '0;
       gradient_y_left <= '0;
       gradient_y_right <= '0;
-      lane_stage_x <= '0;
-      lane_stage_y <= '0;
-      lane_stage_drop <= 1'b0;
-      lane_stage_tag <= '0;
+      lane_stage_member <= '0;
+      lane_stage_row_start <= 1'b0;
     end else begin
       if (left_border) begin
         gradient_x_left <= '0;
@@ -241,10 +273,8 @@ module ltl_sobel (
         gradient_y_right <= 11'($signed(column_difference[1])) + 11'($signed({column_difference[2], 1'b0}))
                           + 11'($signed(column_difference[3]));
       end
-      lane_stage_x <= window_stage_x;
-      lane_stage_y <= window_stage_y;
-      lane_stage_drop <= window_stage_drop;
-      lane_stage_tag <= window_stage_tag;
+      lane_stage_member <= window_stage_member;
+      lane_stage_row_start <= left_border;
     end
   end
 
@@ -270,17 +300,13 @@ module ltl_sobel (
     if (!rst_n) begin
       sum_stage_x_sum <= '0;
       sum_stage_y_sum <= '0;
-      sum_stage_x <= '0;
-      sum_stage_y <= '0;
-      sum_stage_drop <= 1'b0;
-      sum_stage_tag <= '0;
+      sum_stage_member <= '0;
+      sum_stage_row_start <= 1'b0;
     end else begin
       sum_stage_x_sum <= 12'(gradient_x_left) + 12'(gradient_x_right);
       sum_stage_y_sum <= 12'(gradient_y_left) + 12'(gradient_y_right);
-      sum_stage_x <= lane_stage_x;
-      sum_stage_y <= lane_stage_y;
-      sum_stage_drop <= lane_stage_drop;
-      sum_stage_tag <= lane_stage_tag;
+      sum_stage_member <= lane_stage_member;
+      sum_stage_row_start <= lane_stage_row_start;
     end
   end
 
@@ -306,17 +332,13 @@ module ltl_sobel (
     if (!rst_n) begin
       gradient_x_sum <= '0;
       gradient_y_sum <= '0;
-      gradient_x <= '0;
-      gradient_y <= '0;
-      gradient_drop <= 1'b0;
-      gradient_tag <= '0;
+      gradient_member <= '0;
+      gradient_row_start <= 1'b0;
     end else begin
       gradient_x_sum <= sum_stage_x_sum;
       gradient_y_sum <= sum_stage_y_sum;
-      gradient_x <= sum_stage_x;
-      gradient_y <= sum_stage_y;
-      gradient_drop <= sum_stage_drop;
-      gradient_tag <= sum_stage_tag;
+      gradient_member <= sum_stage_member;
+      gradient_row_start <= sum_stage_row_start;
     end
   end
 
