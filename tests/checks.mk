@@ -105,7 +105,7 @@ projection-proof: $(PROJECTION_NETLIST) $(PROJECTION_RTL)
 # a copy of the netlist with the gate nearest to one partial product's data input swapped for its twin, a NAND2 for a NOR2
 # or an AND2 for an OR2, must fail on that partial product
 PROJECTION_BAD := $(CHECK_OUT)/projection_swapped
-PROJECTION_BAD_REGISTER := u_projection.partial_high[10]
+PROJECTION_BAD_REGISTER := u_projection.product_sum[10]
 
 projection-proof-fails: $(PROJECTION_NETLIST) $(PROJECTION_RTL)
 	@rm -rf $(PROJECTION_BAD)
