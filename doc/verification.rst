@@ -168,3 +168,54 @@ sign-off command writes, built with the bench in a scratch folder. All twelve ru
    * - ``u_fit.g_factor[0].from_writeback`` inverted
      - Factor 0 then also takes every writeback to another register. It is read only at the commit, and the solve's fixed
        schedule writes it from the divider after the last writeback of the solve and before the commit.
+
+Equivalence
+-----------
+
+The sign-off command's rtl check compares the synthesized netlist with the RTL. Where its proof does not close, it
+compares the remaining points over 20,000 random cycles and says so in a note. On release 1.1 that note left about 204
+compare points to the random cycles, most of them the projection's partial products (``u_projection.partial_high[*]`` and
+``partial_low[*]``, each a sum of two products of a 12-bit operand and one byte of the row's direction). Those points
+were simulated, not proved.
+
+``make projection-proof`` proves every register of the projection unit on the netlist of the revision built
+(``build/ltl/synth.v``, or ``build/jlead/synth.v`` with ``REVISION=jlead``). The unit's flip-flops and clock gates, with
+their input cones up to the registers and ports around them, are cut out of the synthesized netlist and out of a
+word-level reference of the RTL, and the equivalence checker compares the two cuts register by register from any state,
+with ``scan_en`` held at 0. The registers at the cut become inputs named after them. Where the netlist holds a register
+that resets to 1 in a flip-flop that resets to 0, and so holds its complement, the reference reads that input through an
+inverter. The target fails unless the checker's report pairs every register of the cut one to one and leaves no compare
+point open, undecided or on one side only. A missing report, a time-out or a refused job fails it too. Glitches on the
+gated clocks and the reset are left to the crossing check, as in the equivalence of the placed netlist.
+
+The final netlist is not cut, because its scan chains join the unit's flip-flops to those around it. The sign-off
+command's equiv check proves it equal to the synthesized netlist, so the two proofs together cover the final netlist.
+
+``make projection-proof-fails`` copies the netlist, swaps the gate nearest to the data input of
+``u_projection.product_sum[10]`` that has a twin with the same pins (a NAND2 for a NOR2, or an AND2 for an OR2), and runs
+the same proof on the copy. It passes only if the proof fails at the register that it changed.
+
+.. list-table:: Projection proof
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1 (synthesis of e66ffe6)
+     - Release 1.2 RTL (synthesis of run r21)
+   * - Registers paired and proved (flip-flops and clock gates)
+     - 1,274 (1,267 and 7)
+     - 742 (736 and 6)
+   * - Compare points of the netlist (outputs, register inputs)
+     - 3,922 (100, 3,822)
+     - 2,326 (100, 2,226)
+   * - Compare points open, undecided or on one side
+     - 0
+     - 0
+   * - Time of the checker, of the target at eight threads
+     - 1.6 s, 19.4 s
+     - 1.8 s, 20.3 s
+   * - Gate swapped by the failing copy
+     - ``_084174_``, NAND2 to NOR2, two gates before ``partial_high[10]``: 11 points differ
+     - ``_088690_``, NAND2 to NOR2, two gates before ``product_sum[10]``: 16 points differ, ``product_sum[10]`` to
+       ``[25]``
+
+The J-lead revision's netlist of release 1.1 gave the same figures as its base, with ``_084849_`` swapped.
