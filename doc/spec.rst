@@ -84,9 +84,11 @@ origin, direction (``cos``, ``sin`` with 14 fraction bits) and window::
 
 The pair updates row *r* when ``x_min <= x <= x_max``, ``y_min <= y <= y_max`` and ``0 <= bin <= 1023``. Rows may overlap, and
 a pair then updates every row that contains it. Both pixels of a beat go into the bin of the left pixel, so each profile takes
-at most one update a clock. ``g`` fits 13 bits signed. The projection takes its own copy of the row geometry when the first
-beat of a frame reaches it, so the last beats of the previous frame still use their own template; the ring unit holds a
-transfer back while that copy is being taken.
+at most one update a clock. ``g`` fits 13 bits signed. Each frame's row geometry is copied from the staged configuration
+as the frame's start marker passes down the pipeline, so the last beats of the previous frame still use their own template.
+The Sobel stage copies the row windows as the marker leaves its history stage and judges each pair's row membership there,
+and the projection copies origin and direction as the marker's start position leaves its operand stage. The ring unit
+holds a transfer back until the projection reports the copy taken (``front_loaded``).
 
 Profile accumulator
 ~~~~~~~~~~~~~~~~~~~
@@ -414,15 +416,120 @@ Size
 ----
 
 The first synthesis (run ``r01``) counted 58,882 cells at ``FIT_LANES`` = 2, of them 12,784 registers, for 1.069 mm2 of cell
-area, so the planned size is corrected to about 59,000 cells. The fit engine alone takes about 31,000 of them. Its flop store
-(256 entries of 14 bits), the 32x48 multiplier and the 14 solver registers of 48 bits dominate, and the registers are kept one for
-one as written so that the netlist can be compared with the RTL register by register. Three and four lanes measured 34,685 and
-36,259 cells for the fit engine alone, against 32,608 at two, so two lanes stay. Scan replacement adds 17.3% to the cell area.
-The frozen RTL synthesizes to 59,095 cells with 12,791 registers, and with the two fixes that followed the freeze to 59,361
-cells with 12,801 registers (1.073 mm2), of which the sign-off command counts 59,352. The requirements estimate about 33,000
-cells as placed. The routed base layout holds 76,890 cells without fill, since scan replacement, the clock, enable and reset
-trees and timing repair add about 14,000 and the spare cells 3,519, and the J-lead layout holds the same cells. The size stays
-open against the requirements' estimate, and the specification's limit of 66,000 synthesized cells is met.
+area. Three and four lanes measured 34,685 and 36,259 cells for the fit engine alone, against 32,608 at two, so two lanes
+stay. Registers are kept one for one as written, so that the netlist can be compared with the RTL register by register.
+Release 1.1 synthesized to 59,361 cells with 12,801 registers (1.074 mm2) and placed 76,890 cells and 1,449,440 um2 of
+standard cells (run s12). The requirements estimate about 33,000 cells as placed, and the size stays open against that
+estimate. The specification's limit of 66,000 synthesized cells is met.
+
+Release 1.2 must place at most 1,304,000 um2 of standard cells, spares included, 10% under release 1.1, with the ports, the
+ring map, the packet, the reference model and every cycle unchanged. The nine macros, the clocks and modes, full scan, the
+clock gates, both one-cycle loops and the 2,800-cycle latency with the worst-case fit inside it stay as they are.
+
+Area budget
+~~~~~~~~~~~
+
+Run ``a01`` (``make area-report`` on a clean rebuild of release 1.1) divides the area by unit and by kind. Synthesized
+registers are 627,156 um2 and their scan replacement 186,054 um2, 56% together, so a register saved in the RTL is worth
+about 72 um2 in the layout with its share of the trees. Synthesized logic is 446,771 um2, of which the fit engine holds
+265,182 and the projection 89,619. The layout adds the clock tree (49,963 um2), the scan enable and reset trees (36,638 and
+19,136 um2), repair buffers and inverters (55,836 um2), hold buffers (4,750 um2), ties (10,872 um2) and spare cells
+(41,085 um2).
+
+Area recovery in release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each change below keeps the function and every cycle at the ports. Layout changes leave the netlist's function as it is,
+which the equivalence checks prove. RTL changes remove registers that hold nothing that the function reads, copies of one
+value, and bits that are always zero or never read, and each gives the same value at every port in every cycle. Savings of
+RTL changes are measured by synthesis of the whole design after each change (run ``a02`` for the fit engine, ``a03`` for the
+other units), and savings of layout changes in the layout runs named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 16 54
+
+   * - Change
+     - Saving (um2)
+     - Why the function and every cycle stay the same
+   * - Scan enable and reset trees built in full groups, seven loads a leaf and eight a branch, scan enable leaves of 1x
+       buffers, reset trees kept from repair
+     - 25,500 (r19)
+     - The trees only repeat their root. Halving by place had left groups of 3 to 7 loads. Scan enable is held in both
+       timed modes, and the reset trees are timed by the recovery and removal checks as built. Each leaf keeps one place
+       for a later flop.
+   * - One tie for each group of up to eight constant pins, placed at the group's middle and kept from repair
+     - 9,500 (r19)
+     - Constant pins stay constant. Repair had given each memory pin its own tie, which the fanout limit does not ask for.
+   * - Spare grid at a 200 um pitch, bank centred on the mean of the check stage's registers
+     - 12,900 (r19)
+     - Spares are not connected. The J-lead change takes its cells from the bank, which keeps its 24 clusters.
+   * - Clock leaves of up to seven sinks (six near the tracker), driven by 2x or 4x buffers
+     - measured in r21
+     - The tree changes only the clock's arrival, which sign-off times. Every leaf keeps a place, and leaves near the
+       tracker keep two, for the twelve flops that the J-lead change adds there.
+   * - Fit divider: the numerator's magnitude goes straight into the remainder at the start, and the dividend keeps its
+       16 live bits (-64 registers)
+     - 2,950 (a02)
+     - The first step read the high 32 bits of the magnitude, which the remainder now holds in that cycle; the remainder of
+       a finished division is never read; the low 16 dividend bits were always zero.
+   * - Fit register file: A00 to A03 keep bits 47 to 16, the four offsets bits 41 to 0 (-88)
+     - 9,535 (a02)
+     - A00 to A03 only take sums of products shifted by 16, so their low 16 bits are always zero. An offset is a base
+       below 2^26 plus four products below 2^39 and 2^38, so it never needs more than 42 bits and never saturates.
+   * - Fit walk: the residual test in the second stage (one flag a lane for 44 bits), one offset for both lanes plus a
+       fixed lead step (-169)
+     - 12,078 (a02)
+     - The threshold comes from the fit's own back-end slot, which holds still while the fit runs. The unknown u0 changes
+       only at a commit or a frame start, never during a walk, so the shared offset equals each lane's old offset.
+   * - Fit store: the current flags are written by the walk alone, not copied from the last flags at an exchange
+     - 2,669 (a02)
+     - Every walk writes all 256 current flags before the next exchange reads them.
+   * - Fit factors: no copy of the reported unknowns back into the factors at a commit
+     - within noise (a02)
+     - Each flush and each solve writes a factor before reading it, and a commit always follows a full solve.
+   * - Fit multiplier: the low 16 bits of the carry-save pair added in the reduction stage, only their carry kept (-6)
+     - 3,706 (a02)
+     - The split add gives the same 80-bit value for every input.
+   * - Projection: one copy of origin and direction, taken with the start position, instead of a geometry copy and a
+       direction copy; one 29-bit product sum a row; the pair value alone registered; the frame tag counted from the
+       markers (-382)
+     - about 23,000 (a03)
+     - The ring commits nothing between a frame start and ``front_loaded``, so the staged configuration is the one that
+       the old copy took. Every frame start sends exactly one marker ahead of its pairs. The product sum cannot overflow.
+   * - Sobel: row membership judged in the window stage, so x, y and the drop flag no longer travel four stages (-73)
+     - 1,557 (a03)
+     - The window copy is taken while the ring holds the staged configuration, and the flags equal the old comparison for
+       every pair.
+   * - Intake: close valid from the row mask, frame lengths from the registered width and height, close tags from a
+       delayed copy of the tag counters (-68)
+     - about 2,300 (a03)
+     - Each register removed equalled a function of registers kept, in every cycle after reset.
+   * - Profile accumulators: one erase counter and one copy of the event tags for the four, erase addresses from the
+       intake's wait count (-54)
+     - about 5,300 (a03)
+     - The four copies were identical, and the wait count runs 0 to 517 after every core reset as the erase did.
+   * - Result output: launch due cycle from the cycle counter (-12); tracker: thresholds read from the frame's slot
+       (-32); record bits 47 to 38, never read, tied to zero at the store (-10)
+     - 3,637 (a03)
+     - The launch takes the finish one cycle after the due cycle. The slot is fixed from frame start to the end of
+       tracking. The tied bits are never read.
+   * - Line buffer: the last beat of each bank's line; beat index without its constant pixel bit (-21)
+     - about 1,300 (a03)
+     - A bank is read only after its frame has written it, and pairs start at even x.
+
+Looked at and not taken:
+
+- The ring's candidate copy (621 registers). A commit can wait past the six-edge hold window while frame starts keep the
+  projection's copy pending, and the host may then shift the ring, so the candidate must hold the update's contents.
+- Sharing the staged configuration and the two back-end slots through pointers. The worst case still holds three back-end
+  copies and the candidate, so no register is saved.
+- Lane 0 of the fit walk read from ``u_records`` (about 84,000 um2). While ``scan_mode`` is high the memory returns its last
+  read, and a fit pass in such a window, which the model allows, would then use stale centres, so the function would
+  change.
+- Power and area recovery by setup repair on the routed layout. It gave 12,000 um2 for 0.8 ns of the worst slack and the
+  tracker loop's reserve.
+- Synthesis at high effort: 7,500 um2 less logic, with the estimated worst slack 1 ns further from the clock.
 
 Floorplan
 ---------
