@@ -18,7 +18,7 @@ read_sdc -read_dir /opt/signoff $sdc_func
 # clock gates of the text
 set_dont_touch [get_cells -hierarchical -filter "ref_name == $clock_gate"]
 
-synthesize -stages $stages
+synthesize -effort high -stages $stages
 report_results
 report_cell_usage
 write_netlist $netlist
