@@ -268,6 +268,15 @@ def check_chains(report, settings, placed, pins, chains_path, added=0):
             inst, pin = found[0], "CLK" if master.startswith("sg13g2_slgcp") else "A"
         return None
 
+    def upstream_even(inst, pin):
+        """The source behind buffers, delay cells and inverter pairs, which repair may put on a scan net, or None after an
+        odd number of inverters."""
+        through = ("sg13g2_buf", "sg13g2_dlygate")
+        source, inverters = upstream(inst, pin, through), 0
+        while source and source[0] != "PIN" and placed["components"][source[0]][0].startswith("sg13g2_inv"):
+            source, inverters = upstream(source[0], "A", through), inverters + 1
+        return None if inverters % 2 else source
+
     report.item("chain_count", sorted(chains) == list(range(int(settings["scan_chains"]))),
                 f"{len(chains)} chains against {settings['scan_chains']}")
     listed = [name for chain in chains.values() for _, _, name in chain]
@@ -292,17 +301,14 @@ def check_chains(report, settings, placed, pins, chains_path, added=0):
             ends.append(index)
         previous = ("PIN", f"scan_in[{index}]")
         for _, _, name in chain:
-            # repair may split a scan net with an inverter pair, so a link may pass an even number of inverters
-            source, inverters = upstream(name, "SCD", ("sg13g2_buf", "sg13g2_dlygate")), 0
-            while source and source[0] != "PIN" and placed["components"][source[0]][0].startswith("sg13g2_inv"):
-                source, inverters = upstream(source[0], "A", ("sg13g2_buf", "sg13g2_dlygate")), inverters + 1
-            if inverters % 2 or source != previous and source != (previous[0], "Q"):
+            source = upstream_even(name, "SCD")
+            if source != previous and source != (previous[0], "Q"):
                 broken.append(name)
             previous = (name, "Q")
         gate = upstream("PIN", f"scan_out[{index}]", ("sg13g2_buf",))
         gated = gate and gate[0] != "PIN" and placed["components"][gate[0]][0].startswith("sg13g2_and2")
-        if chain and not (gated and upstream(gate[0], "A", ("sg13g2_buf",)) == (chain[-1][2], "Q")
-                          and upstream(gate[0], "B", ("sg13g2_buf",)) == ("PIN", "scan_mode")):
+        if chain and not (gated and upstream_even(gate[0], "A") == (chain[-1][2], "Q")
+                          and upstream_even(gate[0], "B") == ("PIN", "scan_mode")):
             broken.append(f"scan_out[{index}]")
     report.item("chain_domains", not mixed and not crossing,
                 f"{len(mixed)} chains with two domains, {len(crossing)} flops off their chain's clock" + (f", such as {crossing[0]}" if crossing else ""))
