@@ -133,8 +133,10 @@ foreach pin [memory_clock_pins] {
 
 # clock tree
 # every leaf drives at most clock_leaf_fanout registers, under the fanout limit, so that new flops of a later change can join the leaves
+# leaves of up to six nearby sinks need no more than a 4x buffer, which the builder otherwise raised to 8x and 16x
 estimate_parasitics -placement
-clock_tree_synthesis -sink_clustering_size $clock_leaf_fanout -balance_levels -buf_list $clock_tree_buffers
+clock_tree_synthesis -sink_clustering_size $clock_leaf_fanout -balance_levels -buf_list $clock_tree_buffers \
+  -sink_clustering_buffer $clock_leaf_buffers
 
 # memories ahead of their registers
 # each memory clock pin gets a buffer in front of its pin edge, fed from the tree buffer whose arrival comes nearest the target

@@ -109,13 +109,15 @@ set spare_padding 1
 # the library limits fanout to 8, and each clock leaf keeps two places of it for later flops
 set fanout_limit 8
 set clock_leaf_fanout 6
+set clock_leaf_buffers {sg13g2_buf_2 sg13g2_buf_4}
 # the trees are built of buffers, which the memory clock step walks; left to choose, the builder took inverters in one build
 set clock_tree_buffers {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set tree_fanout 8
 # each leaf of the enable and reset trees keeps one place for a flop of a later change
 set tree_leaf_fanout 7
-set tree_leaf_buffer sg13g2_buf_4
-set tree_branch_buffer sg13g2_buf_8
+# the reset leaves drive seven pins within a few tens of microns, and the recovery checks of both modes have over 4 ns in hand
+set tree_leaf_buffer sg13g2_buf_2
+set tree_branch_buffer sg13g2_buf_4
 # scan enable is held in both timed modes, so its tree needs only the slew limit
 set scan_leaf_buffer sg13g2_buf_1
 set scan_branch_buffer sg13g2_buf_4
