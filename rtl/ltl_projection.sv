@@ -305,4 +305,10 @@ module ltl_projection
     end
   end
 
+  // checks
+  // a transfer may commit in the copy's own cycle, which the copy does not see, but never in the cycle before it
+  direction_copy_of_frame_start : assert property (
+    @(posedge clk) disable iff (!rst_n) operand_init |-> $stable(staged_front.rows)
+  );
+
 endmodule

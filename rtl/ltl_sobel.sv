@@ -342,4 +342,9 @@ module ltl_sobel
     end
   end
 
+  // checks
+  window_copy_of_frame_start : assert property (
+    @(posedge clk) disable iff (!rst_n) marker_pending |-> $stable(staged_front.rows)
+  );
+
 endmodule
