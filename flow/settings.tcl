@@ -41,9 +41,9 @@ set utilization_tolerance 0.005
 set utilization_growth 0.06
 set aspect 1.7
 set aspect_tolerance 0.005
-# outline frozen with the RTL at commit f1d078e, in rows and sites of the core
-set frozen_rows 421
-set frozen_sites 5664
+# outline frozen with the RTL at commit bd668c0, in rows and sites of the core
+set frozen_rows 413
+set frozen_sites 5555
 set core_margin 10.08
 set site CoreSite
 set min_channel 60.0
