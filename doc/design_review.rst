@@ -285,3 +285,72 @@ see the layout (S-1, S-2, S-10, S-12), the change run answered.
      - A change of the metal layers can mend an antenna only by the router's layer changes; the J-lead change needed none. A
        constant 1 comes from a spare inverter on its tie, as now stated.
      - sign-off ``antenna`` of the J-lead revision
+
+Area recovery of release 1.2
+----------------------------
+
+The plan of release 1.2 changes RTL in most units and the trees, ties and spares of the layout, so it was reviewed in the
+same way: a reader with only the requirements, the specification with the plan, the interface manual and the RTL changes
+worked the cases below through it and recomputed its figures. R-1 to R-4 are the findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R-1
+     - The reset trees were built of 4x leaves and 8x branches and marked dont-touch, so repair could no longer size
+       them down as in release 1.1: at seven loads a leaf they come to about 30,300 um2, 11,000 um2 more than before,
+       and the plan's row saves about 9,700 um2, not 25,500.
+     - medium
+     - Reset leaves are 2x and branches 4x buffers, chosen for the slew limit and the recovery checks, which keep over
+       4 ns in hand. The row is measured again in run r22.
+     - run r22, sign-off ``slack`` (recovery, removal) and ``electrical`` (slew)
+   * - R-2
+     - ``front_loaded`` now rises two cycles before the projection copies direction and origin, so a waiting transfer
+       can commit at the very edge of the copy. The copy still takes the old configuration, but with no cycle to
+       spare, and the plan's reason and the projection text said otherwise.
+     - low
+     - The text gives the real order. Assertions in the projection and the Sobel stage fail if the staged configuration
+       changes in the cycle before either copy; a copy of the RTL with the Sobel's assertion enabled in every cycle
+       failed the ``drop_timing`` run, so the check is live. The model keeps frame starts 3,550 cycles or more from a
+       transfer's first shift, so no bench case can commit near a frame start, and none was added.
+     - assertions ``direction_copy_of_frame_start`` and ``window_copy_of_frame_start`` in every bench run
+   * - R-3
+     - The specification's spare cells, test structures and clock structure sections still gave release 1.1's grid,
+       counts and bank centre, and the plan's clock leaves of seven disagreed with the settings.
+     - low
+     - Sections updated to the frozen flow. Clock leaves stay at six, since seven left a leaf near the tracker that could
+       not be split.
+     - floorplan check, spare stage log
+   * - R-4
+     - Register counts in the plan disagreed with the RTL's declared widths (fit walk, multiplier, projection, Sobel,
+       intake), and the Sobel's new window copy was counted under the projection.
+     - low
+     - The table counts registers from the synthesized netlists of release 1.1 and of the RTL freeze, unit by unit.
+     - ``make area-report``, run r22
+
+Worked without a fault:
+
+- A ring update while a frame start takes its copies: the intake, the back-end slot, the Sobel and the projection take the
+  same staged value, also for two frame starts one cycle apart.
+- A frame launching while the next frame's configuration is staged: thresholds, the J-lead enable and the fit's
+  configuration come from the frame's own slot, which is not loaded again before its packet ends.
+- A pass summing both lanes at the last address (leads 62 and 63 of row 3), with lanes that hold no record and the
+  previous pass's flags: empty lanes give flag 0 and add nothing, and a swap fills the last flags only from a walk that
+  wrote all 256.
+- A core reset in the middle of the ring handshake or of a fit pass: every new register resets, an open request is served
+  after the reset as before, and the profile erase still takes cycles 0 to 511.
+- The J-lead patch on the changed units: it applies with line offsets alone, and every line and register that it reads or
+  changes is unchanged, ``candidate_q[160]``, ``staged_q[160]`` and ``back_q[288]`` included.
+- Room for the change's flops: clock leaves keep two places, reset and scan enable leaves one, and the bank's 24 clusters
+  hold 1.85 times the change's need of its scarcest gate type (MUX2).
+- Savings recomputed: ties (9,486 um2), spare grid (12,889 um2), accumulators, divider and register file held.
+
+Not checked by the review: the timing of the changed paths (the tracker's thresholds through the slot select into the bin
+loop, the intake's close line behind the port input, the fit's residual test in one stage), which the layout runs and
+sign-off time, and the length of the tie nets, which sign-off's electrical checks cover.

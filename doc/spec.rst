@@ -441,9 +441,10 @@ Area recovery in release 1.2
 
 Each change below keeps the function and every cycle at the ports. Layout changes leave the netlist's function as it is,
 which the equivalence checks prove. RTL changes remove registers that hold nothing that the function reads, copies of one
-value, and bits that are always zero or never read, and each gives the same value at every port in every cycle. Savings of
-RTL changes are measured by synthesis of the whole design after each change (run ``a02`` for the fit engine, ``a03`` for the
-other units), and savings of layout changes in the layout runs named.
+value, and bits that are always zero or never read, and each gives the same value at every port in every cycle. RTL
+savings are measured by synthesis of the whole design after each change (run ``a02`` for the fit engine, ``a03`` for the
+other units), with register counts from the synthesized netlists of release 1.1 and of the RTL freeze. Layout savings
+are measured in run ``r22`` on the frozen RTL against run ``a01``.
 
 .. list-table::
    :header-rows: 1
@@ -452,33 +453,38 @@ other units), and savings of layout changes in the layout runs named.
    * - Change
      - Saving (um2)
      - Why the function and every cycle stay the same
-   * - Scan enable and reset trees built in full groups, seven loads a leaf and eight a branch, scan enable leaves of 1x
-       buffers, reset trees kept from repair
-     - 25,500 (r19)
-     - The trees only repeat their root. Halving by place had left groups of 3 to 7 loads. Scan enable is held in both
-       timed modes, and the reset trees are timed by the recovery and removal checks as built. Each leaf keeps one place
-       for a later flop.
+   * - Scan enable tree in full groups, seven loads a leaf and eight a branch, leaves of 1x and branches of 4x buffers
+     - 20,432 (r22)
+     - The tree only repeats its root, and scan enable is held in both timed modes, so it needs only the slew limit.
+       Halving by place had left groups of 3 to 7 loads. Each leaf keeps one place for a later flop.
+   * - Reset trees in full groups, leaves of 2x and branches of 4x buffers, kept from repair
+     - 286 in the trees, and about 650 repair buffers on their leaves (r22)
+     - The trees only repeat their root, and the recovery and removal checks time them as built, with over 4 ns in
+       hand. Repair had added buffers before the reset pins against crosstalk, which no limit asks for.
    * - One tie for each group of up to eight constant pins, placed at the group's middle and kept from repair
-     - 9,500 (r19)
+     - 9,493 (r22)
      - Constant pins stay constant. Repair had given each memory pin its own tie, which the fanout limit does not ask for.
    * - Spare grid at a 200 um pitch, bank centred on the mean of the check stage's registers
-     - 12,900 (r19)
+     - 14,769 (r22)
      - Spares are not connected. The J-lead change takes its cells from the bank, which keeps its 24 clusters.
-   * - Clock leaves of up to seven sinks (six near the tracker), driven by 2x or 4x buffers
-     - measured in r21
-     - The tree changes only the clock's arrival, which sign-off times. Every leaf keeps a place, and leaves near the
-       tracker keep two, for the twelve flops that the J-lead change adds there.
+   * - Clock leaves driven by 2x or 4x buffers
+     - 4,304 in the clock tree, with fewer registers (r22)
+     - The tree changes only the clock's arrival, which sign-off times. Leaves keep six sinks, two places under the limit.
+   * - Synthesis at high effort
+     - 8,677 (synthesis)
+     - The netlist is proved equal to the RTL as before.
    * - Fit divider: the numerator's magnitude goes straight into the remainder at the start, and the dividend keeps its
        16 live bits (-64 registers)
      - 2,950 (a02)
-     - The first step read the high 32 bits of the magnitude, which the remainder now holds in that cycle; the remainder of
-       a finished division is never read; the low 16 dividend bits were always zero.
+     - The first step read the high 32 bits of the magnitude, which the remainder now holds in that cycle. The remainder
+       of a finished division is never read, and the low 16 dividend bits were always zero.
    * - Fit register file: A00 to A03 keep bits 47 to 16, the four offsets bits 41 to 0 (-88)
      - 9,535 (a02)
      - A00 to A03 only take sums of products shifted by 16, so their low 16 bits are always zero. An offset is a base
-       below 2^26 plus four products below 2^39 and 2^38, so it never needs more than 42 bits and never saturates.
+       below 2^26 plus three products below 2^39 and one below 2^38, so it never needs more than 42 bits and never
+       saturates.
    * - Fit walk: the residual test in the second stage (one flag a lane for 44 bits), one offset for both lanes plus a
-       fixed lead step (-169)
+       fixed lead step (-160)
      - 12,078 (a02)
      - The threshold comes from the fit's own back-end slot, which holds still while the fit runs. The unknown u0 changes
        only at a commit or a frame start, never during a walk, so the shared offset equals each lane's old offset.
@@ -488,21 +494,23 @@ other units), and savings of layout changes in the layout runs named.
    * - Fit factors: no copy of the reported unknowns back into the factors at a commit
      - within noise (a02)
      - Each flush and each solve writes a factor before reading it, and a commit always follows a full solve.
-   * - Fit multiplier: the low 16 bits of the carry-save pair added in the reduction stage, only their carry kept (-6)
+   * - Fit multiplier: the low 16 bits of the carry-save pair added in the reduction stage, only their carry kept (-15)
      - 3,706 (a02)
      - The split add gives the same 80-bit value for every input.
    * - Projection: one copy of origin and direction, taken with the start position, instead of a geometry copy and a
        direction copy; one 29-bit product sum a row; the pair value alone registered; the frame tag counted from the
-       markers (-382)
+       markers (-531)
      - about 23,000 (a03)
-     - The ring commits nothing between a frame start and ``front_loaded``, so the staged configuration is the one that
-       the old copy took. Every frame start sends exactly one marker ahead of its pairs. The product sum cannot overflow.
-   * - Sobel: row membership judged in the window stage, so x, y and the drop flag no longer travel four stages (-73)
+     - The copy is taken at the first edge at which a waiting transfer can land, so it still sees the staged
+       configuration of the frame's start (asserted in every run). Every frame start sends exactly one marker ahead of
+       its pairs. The product sum cannot overflow.
+   * - Sobel: row membership judged in the window stage, from a copy of the row windows, so x, y and the drop flag no
+       longer travel four stages (+83)
      - 1,557 (a03)
-     - The window copy is taken while the ring holds the staged configuration, and the flags equal the old comparison for
-       every pair.
+     - The window copy is taken while the ring holds a transfer back (asserted in every run), and the flags equal the old
+       comparison for every pair.
    * - Intake: close valid from the row mask, frame lengths from the registered width and height, close tags from a
-       delayed copy of the tag counters (-68)
+       delayed copy of the tag counters (-72)
      - about 2,300 (a03)
      - Each register removed equalled a function of registers kept, in every cycle after reset.
    * - Profile accumulators: one erase counter and one copy of the event tags for the four, erase addresses from the
@@ -510,13 +518,49 @@ other units), and savings of layout changes in the layout runs named.
      - about 5,300 (a03)
      - The four copies were identical, and the wait count runs 0 to 517 after every core reset as the erase did.
    * - Result output: launch due cycle from the cycle counter (-12); tracker: thresholds read from the frame's slot
-       (-32); record bits 47 to 38, never read, tied to zero at the store (-10)
+       (-32); record bits 47 to 38, never read, tied to zero at the store (-10); x_max bit 0 of the staged and candidate
+       copies, no longer read (-8)
      - 3,637 (a03)
      - The launch takes the finish one cycle after the due cycle. The slot is fixed from frame start to the end of
-       tracking. The tied bits are never read.
-   * - Line buffer: the last beat of each bank's line; beat index without its constant pixel bit (-21)
+       tracking. The other bits are never read.
+   * - Line buffer: the last beat of each bank's line; beat index without its constant pixel bit (-16)
      - about 1,300 (a03)
      - A bank is read only after its frame has written it, and pairs start at even x.
+
+The frozen RTL synthesizes to 55,166 cells with 11,822 registers (999,063 um2 of standard cells), against 59,361 cells and
+12,801 registers (1,073,597 um2) in release 1.1. The base layout of run r22 places 1,299,593 um2, 10.3% less than release
+1.1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind (um2)
+     - Release 1.1 (a01)
+     - Release 1.2 (r22)
+   * - Synthesized registers and their scan replacement
+     - 813,210
+     - 751,114
+   * - Synthesized logic, less what repair removed and resized
+     - 417,002
+     - 391,078
+   * - Clock tree
+     - 49,963
+     - 45,659
+   * - Scan enable and reset trees
+     - 55,774
+     - 35,056
+   * - Repair and hold buffers and inverters, port buffers, diodes, other
+     - 61,534
+     - 48,991
+   * - Ties
+     - 10,872
+     - 1,379
+   * - Spare cells
+     - 41,085
+     - 26,316
+   * - Total
+     - 1,449,443
+     - 1,299,593
 
 Looked at and not taken:
 
@@ -535,18 +579,19 @@ Floorplan
 ---------
 
 The outline follows from the netlist of the RTL freeze and the 52% starting utilization, counted as cell area after scan
-replacement plus macro area over core area::
+replacement plus macro area over core area. Release 1.2's freeze gives::
 
-    core area = (1,256,588 + 992,330) um2 / 0.52 = 4,324,843 um2
-    die       = 2,738.88 x 1,611.54 um (aspect 1.700), core margin 10.08 um, 421 rows of 5,664 sites
+    core area = (1,170,662 + 992,330) um2 / 0.52 = 4,159,600 um2
+    die       = 2,686.56 x 1,581.30 um (aspect 1.699), core margin 10.08 um, 413 rows of 5,555 sites
 
-Later netlists keep this outline, and their starting utilization is checked against the 52% target within half a point. The
-current netlist starts at 52.05%.
+against 2,738.88 x 1,611.54 um (421 rows of 5,664 sites) in releases 1.0 and 1.1. Later netlists keep this outline, and their
+starting utilization is checked against the 52% target within half a point. The frozen netlist starts at 51.96%.
 
 The macros stand in two rows along the core's north and south edges, with their pin edges facing the middle band. From west to
 east the north row holds ``u_line0``, ``u_line1``, ``u_profile0`` and ``u_profile1`` in R0, and the south row holds ``u_line2``,
 ``u_line3``, ``u_profile2`` and ``u_profile3`` in MX. A row is 2,204.26 um of macro width, which leaves three channels of
-171.36 um. The channels and a 10 um halo round each macro are hard blockages, so no cell stands in them. ``u_records`` stands in
+153.60 um (171.36 um at release 1.1's outline). The channels and a 10 um halo round each macro are hard blockages, so no
+cell stands in them. ``u_records`` stands in
 the middle band 150 um from the east core edge, R0, clear of the result pins, with a 20 um halo. Logic follows the data from
 west to east: intake and Sobel between the line banks, projection in the centre, each accumulator at its profile's pin edge, the
 tracker between the profiles, and the fit engine and result output in the east.
@@ -564,15 +609,17 @@ patch maps to), a BUF4 for long wires and fanout, a delay cell (``sg13g2_dlygate
 (``sg13g2_sdfrbpq_1``). Their 40 inputs sit on five tie-low cells of at most eight loads each, so a cluster has 23 cells and
 268.5 um2.
 
-Clusters stand at the points of a 150 um grid that starts half a pitch inside the core's lower left corner, where a point lies
-at least 10 um from the core edge, the macros and the blockages (129 clusters). A bank of 6 x 4 clusters at a 30 um pitch (24
+Clusters stand at the points of a 200 um grid that starts half a pitch inside the core's lower left corner, where a point lies
+at least 10 um from the core edge, the macros and the blockages (74 clusters). A bank of 6 x 4 clusters at a 30 um pitch (24
 clusters, 150 x 90 um between the outer points) is centred on the tracker's check stage, where the J-lead change lands. Its
-centre is the mean of the centres of four register groups of that stage (lead index, last lead, lead valid, record write
-enable) after global placement, 1,441 x 499 um in the current layout, and the stage fails if a bank point comes within 10 um
-of a macro or blockage. The bank holds 384 logic gates and 24 flops, 2.6 times the gates and 1.5 times the flops of the J-lead
-change, and at least 1.8 times its need of every gate type. In all, the 153 clusters add 3,519 cells and 41,085 um2, 2.8% of
-the final standard-cell area. The starting utilization of the floorplan counts the synthesized netlist alone, so the spares,
-like the clock tree and the repair buffers, come on top of its 52%.
+centre is the mean place of the registers of four groups of that stage (lead index, last lead, lead valid, record write
+enable) after global placement, 912 x 549 um in the current layout. The mean is taken over registers, not over groups, since
+the two single enable registers stand beside the fit store, far from the lead index and last lead registers that the patch
+works between. The stage fails if a bank point comes within 10 um of a macro or blockage. The bank holds 360 logic gates, 24
+buffers and 24 flops, 2.5 times the gates and 1.5 times the flops of the J-lead change, and at least 1.85 times its need of
+every gate type. In all, the 98 clusters add 2,254 cells and 26,316 um2, 2.0% of the final standard-cell area (release 1.1
+had 153 clusters on a 150 um grid, 41,085 um2). The starting utilization of the floorplan counts the synthesized netlist
+alone, so the spares, like the clock tree and the repair buffers, come on top of its 52%.
 
 The spares are created after global placement and scan stitching (``flow/spares.tcl``), and legalized with the rest with one
 free site on each side, so that a later change can reach their pins. The gates, buffers, delay cells and ties are marked
@@ -590,9 +637,12 @@ domain. Spare outputs are left open. A constant 1 for a later change comes from 
 Clock structure
 ---------------
 
-``clk`` and ``ring_clk`` each have one tree from their north pin. Leaves carry at most eight sinks (the library's fanout limit),
-and leaves near the tracker at most six, so that flops added by a later change can join them. The trees are built of
-buffers alone (``sg13g2_buf_1`` to ``sg13g2_buf_16``). The SRAM read paths take 5.3 to
+``clk`` and ``ring_clk`` each have one tree from their north pin. Leaves carry at most six sinks, two under the library's
+fanout limit of eight, so that flops added by a later change can join them, and are driven by 2x or 4x buffers. The trees
+are built of buffers alone (``sg13g2_buf_1`` to ``sg13g2_buf_16``). The scan enable and reset trees are built by place in
+full groups of seven loads a leaf and eight a branch, so each of their leaves keeps one place. Scan enable, held in both
+timed modes, has 1x leaves and 4x branches, and the resets have 2x leaves and 4x branches. Repair leaves all three as built.
+The SRAM read paths take 5.3 to
 6.9 ns of the 8.51 ns period at the slow corner, and the macro inputs need up to 1.4 ns of hold, so the SRAM clock pins are
 planned about 0.6 ns ahead of the surrounding registers: the read data gains that time, and the input hold is met with fewer
 buffers. Clock gates (``sg13g2_slgcp_1`` behind ``ltl_clock_gate``) sit on the configuration copies, the Sobel and projection
@@ -618,14 +668,15 @@ low in functional operation.
 RTL freeze
 ----------
 
-The RTL is frozen at commit f1d078e, with the die outline 2,738.88 x 1,611.54 um (4,413,815 um2 of die). From then on an RTL
-change needs its reason from a report, a review or a failing test, and coverage runs in CI.
+The RTL of release 1.2 is frozen at commit bd668c0, with the die outline 2,686.56 x 1,581.30 um (4,248,257 um2 of die). From
+then on an RTL change needs its reason from a report, a review or a failing test, and coverage runs in CI.
 
-Two changes followed, each for a failing bench run. The run ``drop_timing`` showed the header and the status counting dropped
-runs as the tracker dropped them, so a launch inside a walk read 138 runs where the rule above counts 114, and commit d954591
-counts each walk's runs at its end. The same run, extended, showed a frame start that reuses the tag of a frame waiting for its
-launch clearing that frame's dropped-run count and fit stop. The result output now clears them only when no launch of that tag
-is waiting. The outline did not change.
+Releases 1.0 and 1.1 were frozen at commit f1d078e, with the die outline 2,738.88 x 1,611.54 um (4,413,815 um2 of die). Two
+changes followed that freeze, each for a failing bench run. The run ``drop_timing`` showed the header and the status counting
+dropped runs as the tracker dropped them, so a launch inside a walk read 138 runs where the rule above counts 114, and commit
+d954591 counts each walk's runs at its end. The same run, extended, showed a frame start that reuses the tag of a frame
+waiting for its launch clearing that frame's dropped-run count and fit stop. The result output now clears them only when no
+launch of that tag is waiting.
 
 Revisions
 ---------
