@@ -508,3 +508,113 @@ the macros (0.992 mm2). A record of each run that decided something is in the fi
      - 0
      - 1.449
      - ``r16-spares.rst``
+   * - b04
+     - e66ffe6
+     - both layouts of release 1.1 rebuilt from a clean build, same sums as r18 and e06
+     - 
+     - 
+     - 
+     - 0
+     - 0
+     - 1.449
+     - ``r19-area-layout.rst``
+   * - a01
+     - e66ffe6
+     - ``make area-report`` on b04: area by unit and kind
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 1.449
+     - ``a01-area-budget.rst``
+   * - a02
+     - d69dfb0
+     - synthesis after each fit engine change, bench on the RTL, 327 registers fewer
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 1.045
+     - ``a02-rtl-area.rst``
+   * - a03
+     - 6003a75
+     - synthesis after each change of the other units, bench on the RTL, 652 registers fewer
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 1.036
+     - ``a02-rtl-area.rst``
+   * - r19a
+     - 1c4c3fa
+     - route, trees in full groups, scan enable leaves 1x, spare grid 200 um
+     - +1.074
+     - 0
+     - +0.043
+     - 0
+     - 0
+     - 1.416
+     - ``r19-area-layout.rst``
+   * - r19b
+     - e89aea7
+     - route, ties grouped within the fanout limit
+     - +0.998
+     - 0
+     - +0.034
+     - 0
+     - 0
+     - 1.406
+     - ``r19-area-layout.rst``
+   * - r19c
+     - e89aea7
+     - route, reset trees kept from repair; J-lead change stopped on a dont-touch reset net
+     - +1.017
+     - 0
+     - +0.049
+     - 0
+     - 0
+     - 1.410
+     - ``r19-area-layout.rst``
+   * - r20a
+     - b86ccd0
+     - route, fit RTL; J-lead change missed setup by 2.585 ns, bank far from the patch
+     - +1.223
+     - 0
+     - +0.066
+     - 0
+     - 0
+     - 1.380
+     - ``r19-area-layout.rst``
+   * - r20b
+     - ffd6c93
+     - route, bank on the mean of the check stage's registers; J-lead +0.203 ns
+     - +1.176
+     - 0
+     - +0.022
+     - 0
+     - 0
+     - 1.377
+     - ``r19-area-layout.rst``
+   * - r21
+     - 4671312
+     - route, RTL of the other units, clock leaves 2x or 4x; clock leaves of seven stopped at the tree
+     - +0.336
+     - 0
+     - +0.076
+     - 0
+     - 0
+     - 1.321
+     - ``r19-area-layout.rst``
+   * - r22
+     - d4883dd
+     - route, reset leaves 2x, synthesis at high effort, outline of the frozen RTL
+     - +0.866
+     - 0
+     - +0.025
+     - 0
+     - 0
+     - 1.300
+     - ``r19-area-layout.rst``
