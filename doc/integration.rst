@@ -8,7 +8,7 @@ layout, as described under `Hand-off views`_.
 Placement and pins
 ------------------
 
-The block is 2,738.88 um wide and 1,611.54 um tall. Its pins lie on the die edge in the order below, each group centred on the
+The block is 2,686.56 um wide and 1,581.30 um tall. Its pins lie on the die edge in the order below, each group centred on the
 given point. The north pins sit on the Metal2 tracks, which are 0.48 um apart, so their steps are 2.40 or 2.88 um and 2.52 um on
 average.
 
@@ -95,10 +95,10 @@ awaits the approval of the J-lead template. The chip takes one of them.
      - the base layout with the J-lead edge filter wired from its spare cells by the metal layers alone
 
 Both have the same outline, pins, pin order, macros, power grid, clock tree and cells, fill included, so one floorplan and one
-set of base-layer masks serve either. The base layout carries 153 clusters of spare cells (``doc/spec.rst``, Spare cells), and
+set of base-layer masks serve either. The base layout carries 98 clusters of spare cells (``doc/spec.rst``, Spare cells), and
 the J-lead layout is the base layout with 166 of its spares wired into the edge filter by the metal layers and vias alone: no
 cell is added, moved or removed. The J-lead chip can therefore be made from base-revision wafers held before Metal1. Its scan
-chains 2 and 3 are longer by 3 and 13 flops (``build/jlead/chains.txt``), so a shift takes up to 13 more cycles. Its views are written
+chains 1 and 2 are longer by 13 and 3 flops (``build/jlead/chains.txt``), so a shift takes up to 13 more cycles. Its views are written
 from its own layout.
 
 The spares left free after the J-lead change remain for later fixes of either revision by the metal layers. They are named
@@ -111,6 +111,21 @@ The filter is selected on the ring by word 2 bit 24 (ring bit 88), which resets 
 behaves exactly as the base revision, cycle for cycle. With the bit at 1 it drops an edge closer than a quarter of the template
 pitch to the last accepted one, from the first frame that starts after the transfer has been committed. In the base revision
 the bit is reserved and has no effect.
+
+Release 1.2
+-----------
+
+Release 1.2 places 10% less standard-cell area than release 1.1 (``doc/spec.rst``, Size), with the same ports, ring map,
+packet, timing budgets and behaviour, cycle for cycle, in both revisions. For the chip it changes:
+
+- The outline, from 2,738.88 x 1,611.54 um to 2,686.56 x 1,581.30 um (4,248,257 um2 of die, 3.8% less). The pins keep their
+  edges, layers, order and steps. The west and east groups stay centred at mid-height, now 791.91 um, and the north group
+  stays in the channel between ``u_line1`` and ``u_profile0``, which moved west with the narrower channels.
+- The TopMetal1 supply straps keep their 75.6 um pitch, so the chip grid's crossings with them move with the outline.
+- The scan chains: 1,568 or 1,569 flops on ``clk`` and 844 on ``ring_clk``, against 1,708 or 1,709 and 844.
+- The spare cells: 98 clusters, against 153, on a 200 um grid with the same bank of 24 beside the tracker.
+
+The macros, their order, orientation and pin sides, the clock and reset ports and the constraints are unchanged.
 
 Hand-off views
 --------------
@@ -230,8 +245,8 @@ Pin order file
    * - ``layer``
      - routing layer of the pin shape
    * - ``x_um``, ``y_um``
-     - centre of the pin shape in the layout's coordinates, in which the die spans 0 to 2,738.88 um in x and 1.26 to
-       1,612.80 um in y
+     - centre of the pin shape in the layout's coordinates, in which the die spans 0 to 2,686.56 um in x and 1.26 to
+       1,582.56 um in y
    * - ``order``
      - position along the edge, counted from 1 at the south end of the west and east edges and at the west end of the north
        and south edges

@@ -660,9 +660,9 @@ Test structures
 ---------------
 
 Every flop is a scan flop. Eight chains are stitched by location after global placement and split between the domains by flop
-count: 11,957 flops on ``clk`` make seven chains of 1,708 or 1,709 and 844 flops on ``ring_clk`` make one. No chain crosses a
-domain and none ends on a synchronizer's first stage. The 153 spare flops are scan flops too, outside the chains until a
-change stitches them in. In the J-lead revision sixteen of them lengthen chains 2 and 3 to 1,711 and 1,722 flops. ``scan_out`` is the last flop of each chain gated by ``scan_mode``, so it is
+count: 10,978 flops on ``clk`` make seven chains of 1,568 or 1,569 and 844 flops on ``ring_clk`` make one. No chain crosses a
+domain and none ends on a synchronizer's first stage. The 98 spare flops are scan flops too, outside the chains until a
+change stitches them in. In the J-lead revision sixteen of them lengthen chains 1 and 2 to 1,582 and 1,571 flops. ``scan_out`` is the last flop of each chain gated by ``scan_mode``, so it is
 low in functional operation.
 
 RTL freeze
