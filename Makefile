@@ -41,6 +41,14 @@ $(BUILD)/area.rpt: $(BUILD)/final.def $(BUILD)/synth.v flow/area_report.py
 	python3 flow/area_report.py --netlist $(BUILD)/synth.v --def $(BUILD)/final.def \
 	  --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef > $@
 
+# nets that the sign-off extraction would find in pieces, found by the same extraction and routed again
+# arguments: build folder
+mend_wires = WIRES_BUILD=$(1) WIRES_STEP=find $(call timing_step,flow/wires.tcl,$(1)/wires_find.log) && \
+  if [ -s $(1)/wires.txt ]; then \
+    WIRES_BUILD=$(1) WIRES_STEP=mend $(call layout_step,flow/wires.tcl,$(1)/wires_mend.log) && \
+    WIRES_BUILD=$(1) WIRES_STEP=check $(call timing_step,flow/wires.tcl,$(1)/wires_check.log); \
+  fi
+
 # content stamps
 # a stage is redone when the sum over its inputs and the stamp of the stage before it changes, whatever the dates say
 define stamp
@@ -71,7 +79,7 @@ $(STAMPS)/global_route: $(STAMPS)/cts flow/route.tcl FORCE
 	$(stamp)
 $(STAMPS)/route: $(STAMPS)/global_route flow/route.tcl FORCE
 	$(stamp)
-$(STAMPS)/eco: $(STAMPS)/route flow/eco.tcl FORCE
+$(STAMPS)/eco: $(STAMPS)/route flow/eco.tcl flow/wires.tcl FORCE
 	$(stamp)
 $(STAMPS)/gds: $(STAMPS)/eco flow/gds.py FORCE
 	$(stamp)
@@ -105,6 +113,7 @@ $(BASE)/7_2_route.odb: $(STAMPS)/route | $(BASE)/7_1_global_route.odb
 	ROUTE_STEP=detail $(call layout_step,flow/route.tcl,$(BASE)/7_2_route.log)
 $(BASE)/final.def $(BASE)/power_sources.toml &: $(STAMPS)/eco | $(BASE)/7_2_route.odb
 	$(call layout_step,flow/eco.tcl,$(BASE)/8_eco.log)
+	$(call mend_wires,$(BASE))
 
 $(BASE)/place.png: $(STAMPS)/picture | $(BASE)/5_3_place.odb
 	PICTURE_DEF=$(BASE)/5_3_place.def PICTURE=$@ $(call draw,$(BASE)/picture.log)
@@ -126,7 +135,7 @@ $(JLEAD_STAMPS)/synth: $(JLEAD_STAMPS)/src tools/synth.tcl $(CONSTRAINTS) $(SETT
 	$(stamp)
 $(JLEAD_STAMPS)/patch: eco/ltl_jlead_logic.sv tools/synth_patch.tcl tools/eco.mk $(SETTINGS) FORCE
 	$(stamp)
-$(JLEAD_STAMPS)/eco: $(STAMPS)/eco $(JLEAD_STAMPS)/synth $(JLEAD_STAMPS)/patch flow/jlead_eco.tcl FORCE
+$(JLEAD_STAMPS)/eco: $(STAMPS)/eco $(JLEAD_STAMPS)/synth $(JLEAD_STAMPS)/patch flow/jlead_eco.tcl flow/wires.tcl FORCE
 	$(stamp)
 $(JLEAD_STAMPS)/gds: $(JLEAD_STAMPS)/eco flow/gds.py FORCE
 	$(stamp)
@@ -149,6 +158,7 @@ $(JLEAD)/patch.v: $(JLEAD_STAMPS)/patch
 $(JLEAD)/final.def $(JLEAD)/chains.txt &: $(JLEAD_STAMPS)/eco | $(BASE)/final.def $(JLEAD)/synth.v $(JLEAD)/patch.v
 	ECO_RESULTS=$(JLEAD) ECO_SYNTH=$(JLEAD)/synth.v ECO_PATCH=$(JLEAD)/patch.v \
 	  $(call layout_step,flow/jlead_eco.tcl,$(JLEAD)/8_jlead.log)
+	$(call mend_wires,$(JLEAD))
 $(JLEAD)/final.gds: $(JLEAD_STAMPS)/gds | $(JLEAD)/final.def
 	$(call stream,$(JLEAD)/final.def,$@) > $(JLEAD)/gds.log 2>&1
 $(JLEAD)/final.png: $(JLEAD_STAMPS)/final_picture | $(JLEAD)/final.def
