@@ -175,8 +175,14 @@ Equivalence
 The sign-off command's rtl check compares the synthesized netlist with the RTL. Where its proof does not close, it
 compares the remaining points over 20,000 random cycles and says so in a note. On release 1.1 that note left about 204
 compare points to the random cycles, most of them the projection's partial products (``u_projection.partial_high[*]`` and
-``partial_low[*]``, each a sum of two products of a 12-bit operand and one byte of the row's direction). Those points
-were simulated, not proved.
+``partial_low[*]``, each a sum of two products of a 12-bit operand and one byte of the row's direction). On the RTL of
+release 1.2 it leaves 163 of 37,623 compare points, the projection's product sums (``u_projection.product_sum[*]``, each
+the sum of two products of a 12-bit operand and a 16-bit direction), in run s15::
+
+    note: not a full proof: 163 of 37623 compare points rest on 20000 random cycles (u_projection.product_sum[100],
+    u_projection.product_sum[101], u_projection.product_sum[102] and 160 more)
+
+The sign-off command simulates those points and does not prove them.
 
 ``make projection-proof`` proves every register of the projection unit on the netlist of the revision built
 (``build/ltl/synth.v``, or ``build/jlead/synth.v`` with ``REVISION=jlead``). The unit's flip-flops and clock gates, with
