@@ -630,9 +630,9 @@ domain. Spare outputs are left open. A constant 1 for a later change comes from 
 
 .. figure:: jlead_bank.png
 
-   The bank in the J-lead layout (e06), 1,300 to 1,590 um by 400 to 600 um: spare cells in green, the change's new nets in
-   yellow. The patch takes the bank's western half, toward the lead index and last lead registers. Written by ``make
-   doc/jlead_bank.png``.
+   The bank in the J-lead layout of release 1.2 (e07), 770 to 1,060 um by 450 to 650 um: spare cells in green, the
+   change's new nets in yellow. The patch takes the bank's western half, toward the lead index and last lead registers.
+   Written by ``make doc/jlead_bank.png``.
 
 Clock structure
 ---------------
