@@ -715,8 +715,8 @@ revision first. The change is wired from the base layout's spare cells alone: ev
 place and orientation, and only the metal layers and their vias change, so the J-lead chip can be made from wafers held before
 metal. Pins, pin order, outline and clock tree are frozen too, and of the 300 instances that may be added or moved none is. The
 J-lead revision has its own sign-off configuration with the base revision's limits, a table of what is frozen (the base
-layers among it) and goals of no cell moved and, since the counts go by name, no cell added or removed beyond the sixteen
-renamed flops. ``make signoff REVISION=jlead`` rebuilds both from a clean build
+layers among it) and goals of no cell moved or resized and, since the counts go by name, no cell added or removed beyond
+the sixteen renamed flops. ``make signoff REVISION=jlead`` rebuilds both from a clean build
 and signs off the J-lead database.
 
 The patch logic (``eco/ltl_jlead_logic.sv``) is synthesized alone onto the gate and buffer types of the spare clusters, for a
@@ -735,5 +735,9 @@ a base net over the fanout limit, a spare buffer drives the patch's pins on it (
 pins changed loses its wires and is routed again around the fixed cells, and the stage fails if any cell was added, removed,
 moved or changed.
 
+After the change stage, as after the base revision's last stage, nets whose extracted network falls into parts are routed
+again (``flow/wires.tcl``), which changes only metal and vias.
+
 Release 1.0 delivered the J-lead revision as a change of the base layers, 125 new cells beside the tracker, on a base layout
-without spares. It is the design and flow of commit 94a930d and builds from that commit with the commands above.
+without spares. It is the design and flow of commit 94a930d and builds from that commit with the commands above. Release
+1.1, with 153 spare clusters on release 1.0's RTL and outline, is the design and flow of commit 1f2b4ce.

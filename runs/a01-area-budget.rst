@@ -67,8 +67,8 @@ Synthesized netlist by unit
      - 509
      - 4,883
    * - Memory wrappers, reset synchronizers, ports, shared
-     - 300
-     - 14,630
+     - 298
+     - 14,602
      - 547
      - 4,547
    * - Total
@@ -172,3 +172,121 @@ The spare cells are 153 clusters of 23 cells, 129 on a 150 um grid and 24 in a b
 J-lead change took 166 cells of them, almost all from the bank.
 
 The specification's size section (plan for release 1.2) takes its figures from this record.
+
+Release 1.2 against release 1.1
+-------------------------------
+
+``make area-report`` on the base layout of release 1.2 (b05, the layout that s17 signed off) against a01. The J-lead
+layout of each release holds the same cells as its base.
+
+.. list-table:: Synthesized netlist by unit
+   :header-rows: 1
+
+   * - Unit
+     - Registers 1.1
+     - Registers 1.2
+     - Logic 1.1 (um2)
+     - Logic 1.2 (um2)
+   * - Fit engine
+     - 5,967
+     - 5,640
+     - 265,182
+     - 247,168
+   * - Ring and configuration
+     - 2,723
+     - 2,715
+     - 3,821
+     - 3,830
+   * - Projection
+     - 1,267
+     - 736
+     - 89,619
+     - 81,603
+   * - Result output
+     - 559
+     - 547
+     - 21,610
+     - 20,653
+   * - Edge tracker
+     - 462
+     - 420
+     - 24,627
+     - 23,139
+   * - Profile accumulators, with their shared tags
+     - 552
+     - 498
+     - 17,195
+     - 16,152
+   * - Intake
+     - 380
+     - 308
+     - 8,083
+     - 7,595
+   * - Sobel lanes
+     - 378
+     - 461
+     - 7,205
+     - 11,037
+   * - Line buffer
+     - 215
+     - 199
+     - 4,883
+     - 4,351
+   * - Memory wrappers, reset synchronizers, ports, shared
+     - 298
+     - 298
+     - 4,547
+     - 4,377
+   * - Total
+     - 12,801
+     - 11,822
+     - 446,771
+     - 419,905
+
+.. list-table:: Final base layout by kind (um2)
+   :header-rows: 1
+
+   * - Kind
+     - 1.1 (r18)
+     - 1.2 (b05)
+   * - Synthesized registers
+     - 627,156
+     - 579,158
+   * - Scan replacement of the registers
+     - 186,054
+     - 171,956
+   * - Synthesized logic
+     - 446,771
+     - 419,905
+   * - Synthesized cells that repair removed, and resizing
+     - -29,769
+     - -28,827
+   * - Clock tree
+     - 49,963
+     - 45,659
+   * - Scan enable tree
+     - 36,638
+     - 16,206
+   * - Reset trees
+     - 19,136
+     - 18,850
+   * - Repair buffers and inverters
+     - 55,836
+     - 46,955
+   * - Hold buffers
+     - 4,750
+     - 1,080
+   * - Ties
+     - 10,872
+     - 1,379
+   * - Spare cells
+     - 41,085
+     - 26,316
+   * - Port buffers, antenna diodes, other
+     - 948
+     - 956
+   * - Total
+     - 1,449,443
+     - 1,299,593
+
+The cell-area figure of the sign-off runs: s12 and s14 (release 1.1) 1,449,440 um2; s15 1,299,593 um2 on r22; SIGNOFF_AREAS.
