@@ -4,8 +4,9 @@ Loop closure
 Two loops of the block can't take another cycle, and the J-lead change adds a third one to watch. Each is closed in one cycle
 at the slow corner (1.08 V, 125 C) with the sign-off parasitics, OCV, uncertainty and clocks propagated through the routed
 tree. ``flow/report_loops.tcl`` reports them on the output folder of a sign-off run (``SIGNOFF_OUT=build/signoff/ltl openroad
--exit flow/report_loops.tcl``). The base revision's figures come from sign-off run s12 (layout r18), and the J-lead
-revision's from s13 (layout e06, the same layout as s14). Both runs are named with their commits in the README.
+-exit flow/report_loops.tcl``). Release 1.2's figures come from sign-off runs s17 (base) and s16 (J-lead), release 1.1's from
+s12 (base, layout r18) and s13 (J-lead, layout e06, the same layout as s14). The runs are named with their commits in the
+README.
 
 Profile accumulator
 -------------------
@@ -21,12 +22,18 @@ change does not touch this loop.
    :header-rows: 1
 
    * - Path
-     - Base, s12 (ns)
-     - J-lead, s13 (ns)
+     - Base 1.2, s17 (ns)
+     - J-lead 1.2, s16 (ns)
+     - Base 1.1, s12 (ns)
+     - J-lead 1.1, s13 (ns)
    * - Worst path into the sum registers (from the registered forwarding select)
+     - 1.175
+     - J_ACC_IN
      - 1.586
      - 1.586
    * - Sum register to sum register
+     - 2.547
+     - J_ACC_RR
      - 2.478
      - 2.478
 
@@ -44,16 +51,26 @@ to a spare cell in the bank beside the check stage, and that load costs the path
    :header-rows: 1
 
    * - Path
-     - Base, s12 (ns)
-     - J-lead, s13 (ns)
+     - Base 1.2, s17 (ns)
+     - J-lead 1.2, s16 (ns)
+     - Base 1.1, s12 (ns)
+     - J-lead 1.1, s13 (ns)
    * - Worst path into the run state (from the walk's row select through the read word)
+     - 1.337
+     - J_TRK_IN
      - 1.656
      - 1.606
    * - Run state to run state
+     - 3.620
+     - J_TRK_RR
      - 3.650
      - 3.650
 
-The reserve of 1.5 ns holds in both revisions.
+The reserve of 1.5 ns held in release 1.1 and is missed in release 1.2 by 0.163 ns, in the base revision. The loop itself is
+as before, but the walk's row select reaches the 4:1 select of the read word through five repeaters that repair put on its
+fanout, 1.16 ns from the register. The J-lead change does not use the reserve,
+since its filter sits in the check stage, so the loop closes in one cycle in both revisions, and the missed reserve stays
+open.
 
 Record check
 ~~~~~~~~~~~~
@@ -68,12 +85,18 @@ area on spares spread over the tracker's region missed it by 2.8 ns (``runs/r16-
    :header-rows: 1
 
    * - Path
-     - Base, s12 (ns)
-     - J-lead, s13 (ns)
+     - Base 1.2, s17 (ns)
+     - J-lead 1.2, s16 (ns)
+     - Base 1.1, s12 (ns)
+     - J-lead 1.1, s13 (ns)
    * - Worst path into the last record's registers (from the lead index)
+     - 2.341
+     - J_CHK_IN
      - 2.508
      - 1.957
    * - Last record register to last record register
+     - 5.266
+     - J_CHK_RR
      - 5.040
      - 2.371
 

@@ -123,6 +123,17 @@ row that detects it.
 Coverage and mutants
 --------------------
 
+On the RTL of release 1.2 (sign-off run s17, commit 95d87e1) the sign-off command measured 99.5% of lines and 98.9% of
+branches, 28 of 30 mutants detected over the whole design and 15 of 20 in the control logic, against bars of 26 and 14. The
+RTL changed, so s17 drew new mutants. Its survivors are the kinds argued below: ``u_profile1.read_data`` not reset,
+``u_sobel.gradient_valid`` not reset, two mutants of ``u_line_buffer.bank_enable``, one of the constant that loads
+``u_fit.walk_step_q`` at a frame start or cut, and the inverted writeback match of ``u_fit.g_factor[0].from_writeback``,
+and one new one, ``held_tag`` not reset (``rtl/ltl.sv``). ``held_tag``, which release 1.2 shares between the four
+accumulators, loads the close tag in every cycle and is read only together with an accumulator's ``held_valid``, which the
+core reset clears and which is low in the first cycle after the reset ends, so the register's value in reset is never
+read. This was traced in the RTL and not simulated with the mutant switched on, and no bench run can detect it, so no case
+was added for it.
+
 The J-lead revision's sign-off (run s13, commit 0acc4aa) measured them on its own RTL and twelve runs: 99.5% of lines and
 98.9% of branches, 29 of 30 mutants over the whole design and 15 of 20 in the control logic. Its draw holds the same six
 survivors as the base revision's below, and none of them lies in the J-lead change.

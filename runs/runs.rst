@@ -618,3 +618,33 @@ the macros (0.992 mm2). A record of each run that decided something is in the fi
      - 0
      - 1.300
      - ``r19-area-layout.rst``
+   * - s15
+     - 1d5490a
+     - ``make signoff`` from a clean clone on r22: parasitics (one spare tie net in pieces), static drop (old feed points) and the sums step failed
+     - +0.596
+     - 0
+     - +0.058
+     - 0
+     - 0
+     - 1.300
+     - ``s17-signoff.rst``
+   * - b05
+     - 8c81f18
+     - clean build with the split net routed again; the base layout's sums of release 1.2
+     - 
+     - 
+     - 
+     - 0
+     - 0
+     - 1.300
+     - ``s17-signoff.rst``
+   * - s17
+     - 95d87e1
+     - ``make signoff`` from a clean clone on b05, every step and SIGNOFF PASS
+     - +0.596
+     - 0
+     - +0.058
+     - 0
+     - 0
+     - 1.300
+     - ``s17-signoff.rst``
