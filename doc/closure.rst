@@ -28,12 +28,12 @@ change does not touch this loop.
      - J-lead 1.1, s13 (ns)
    * - Worst path into the sum registers (from the registered forwarding select)
      - 1.175
-     - J_ACC_IN
+     - 1.175
      - 1.586
      - 1.586
    * - Sum register to sum register
      - 2.547
-     - J_ACC_RR
+     - 2.547
      - 2.478
      - 2.478
 
@@ -57,16 +57,18 @@ to a spare cell in the bank beside the check stage, and that load costs the path
      - J-lead 1.1, s13 (ns)
    * - Worst path into the run state (from the walk's row select through the read word)
      - 1.337
-     - J_TRK_IN
+     - 1.030
      - 1.656
      - 1.606
    * - Run state to run state
      - 3.620
-     - J_TRK_RR
+     - 3.620
      - 3.650
      - 3.650
 
-The reserve of 1.5 ns held in release 1.1 and is missed in release 1.2 by 0.163 ns, in the base revision. The loop itself is
+The reserve of 1.5 ns held in release 1.1 and is missed in release 1.2, by 0.163 ns in the base revision and by 0.470 ns
+in the J-lead revision, where the patch's row select in the bank loads the walk's row register too, which costs the path
+0.31 ns against 0.05 ns in release 1.1. The loop itself is
 as before, but the walk's row select reaches the 4:1 select of the read word through five repeaters that repair put on its
 fanout, 1.16 ns from the register. The J-lead change does not use the reserve,
 since its filter sits in the check stage, so the loop closes in one cycle in both revisions, and the missed reserve stays
@@ -91,12 +93,12 @@ area on spares spread over the tracker's region missed it by 2.8 ns (``runs/r16-
      - J-lead 1.1, s13 (ns)
    * - Worst path into the last record's registers (from the lead index)
      - 2.341
-     - J_CHK_IN
+     - 1.635
      - 2.508
      - 1.957
    * - Last record register to last record register
      - 5.266
-     - J_CHK_RR
+     - 1.739
      - 5.040
      - 2.371
 

@@ -289,4 +289,4 @@ layout of each release holds the same cells as its base.
      - 1,449,443
      - 1,299,593
 
-The cell-area figure of the sign-off runs: s12 and s14 (release 1.1) 1,449,440 um2; s15 1,299,593 um2 on r22; SIGNOFF_AREAS.
+The cell-area figure of the sign-off runs: s12 and s14 (release 1.1) 1,449,440 um2; s15 1,299,593 um2 on r22; s17 (base) and s16 (J-lead) 1,299,593 um2 on b05 and its change.

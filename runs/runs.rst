@@ -648,3 +648,43 @@ the macros (0.992 mm2). A record of each run that decided something is in the fi
      - 0
      - 1.300
      - ``s17-signoff.rst``
+   * - s16
+     - e641513
+     - ``make signoff REVISION=jlead`` from a clean clone on b05 and its change e07, every step and SIGNOFF PASS
+     - +0.596
+     - 0
+     - +0.059
+     - 0
+     - 0
+     - 1.300
+     - ``s17-signoff.rst``
+   * - x05
+     - e66ffe6
+     - DRC extra rules alone on r18 and e06 again: part 0 clean on both; latch-up part: clean on both (4 h 59 min and 4 h 54 min), ``PASS drc`` on both
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 1.449
+     - ``x01-extra-rules.rst``
+   * - x06
+     - 95d87e1
+     - DRC extra rules alone on b05: main rules and parts 1, 2, 3, 5 clean, parts 0 and 4 stopped unfinished
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 1.300
+     - ``x01-extra-rules.rst``
+   * - x07
+     - e641513
+     - DRC extra rules alone on e07: main rules and parts 1, 2, 3, 5 clean, parts 0 and 4 stopped unfinished
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 1.300
+     - ``x01-extra-rules.rst``

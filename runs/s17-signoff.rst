@@ -51,7 +51,21 @@ Its base layout gave the sums of b05::
     d9e4c64de5529f191dbb713bd192109946ff39199ecc4638b6f2083462fda603  build/ltl/final.def
     8c75d8571af2b8e21514bd6bcae3953be88cafc1237b807749defe2fa9d9c337  build/ltl/final.gds
 
-S16_TEXT
+s16 ran ``make signoff REVISION=jlead`` in a clone of commit e641513, rebuilt the base layout to the same sums, made the
+J-lead change on it (layout e07) and passed every step, the sign-off command's verdict among them::
+
+    PASS  frozen       6 of 6 items passed, 418 s
+            note: clock_tree: frozen.except allows 32 changes
+    ...
+    SIGNOFF PASS ltl_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+
+The goals counted 16 cells added and 16 removed (the spare flops renamed as the revision's registers), 0 moved and 0
+resized, with 389 nets routed again. The J-lead layout's sums::
+
+    1d4c718ba0e7616b28e10cf82aefc27cc42e4eff1272b664d971cb3f07792770  build/jlead/final.def
+    49fffee8ac91f9a74f6249b4f287e8166dbee1829fdd4595c82e66fa09c4ad13  build/jlead/final.gds
+
+Both runs drew the same mutants, and their survivors are those argued in ``doc/verification.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -62,39 +76,39 @@ S16_TEXT
      - s12 / s14, release 1.1
    * - Standard-cell area (um2)
      - 1,299,593
-     - S16_AREA
+     - 1,299,593
      - 1,449,440 / 1,449,440
    * - Setup WNS, func, slow (ns)
      - +0.596
-     - S16_SETUP
+     - +0.596
      - +1.000 / +0.729
    * - Hold WNS, fast, both modes (ns)
      - +0.058
-     - S16_HOLD
+     - +0.059
      - +0.073 / +0.073
    * - Shift setup WNS, slow (ns)
      - +4.283
-     - S16_SHIFT
+     - +4.283
      - +2.372 / +2.372
    * - Static IR drop, worst rail
      - 0.055%
-     - S16_IR
+     - 0.055%
      - 0.061% / 0.061%
    * - Power on the workload (mW)
      - 41.18
-     - S16_POWER
+     - 41.25
      - 44.67 / 44.75
    * - Placed cells without fill, synthesized cells
      - 68,678, 55,157
-     - S16_CELLS
+     - 68,678, 55,518
      - 76,890, 59,352 / 76,890, 59,536
    * - Coverage, lines / branches
      - 99.5% / 98.9%
-     - S16_COV
+     - 99.5% / 98.9%
      - 99.5% / 98.9%
    * - Mutants, all / control
      - 28 of 30 / 15 of 20
-     - S16_MUT
+     - 28 of 30 / 15 of 20
      - 29 of 30 / 15 of 20
 
 Worst paths
@@ -108,6 +122,9 @@ The five worst setup paths of the functional mode at the slow corner in s17 (gro
     0.7310  u_fit.walk_step_q[2]                 -> u_fit.centre1_q[1][5]
     0.7422  u_fit.timer_q[6]                     -> u_fit.u_divider.remainder_q[15]
 
+s16 has the same four worst paths and adds the walk's slot into the tracker's products (+0.7401 ns), which also drives
+the patch in the bank, as in release 1.1.
+
 The walk's step selects one of the 128 entries of a lane in the fit store, and the divider's operands are taken from the
 register file by the solve schedule's index, as in release 1.1, where the divider's step decision was among the worst paths
 too. The three worst hold paths at the fast corner are the register file's writeback (+0.0583 ns), the close frame's copy
@@ -117,8 +134,10 @@ Loops
 -----
 
 ``flow/report_loops.tcl`` on the sign-off parasitics of s17: tracker 1.337 ns into the run state (3.620 ns run state to run
-state), accumulator 1.175 ns (2.547 ns), record check 2.341 ns (5.266 ns). The tracker misses the specification's reserve of
-1.5 ns by 0.163 ns (``doc/closure.rst``).
+state), accumulator 1.175 ns (2.547 ns), record check 2.341 ns (5.266 ns). On s16: tracker 1.030 ns (3.620 ns), accumulator
+1.175 ns (2.547 ns), record check 1.635 ns (1.739 ns). The tracker misses the specification's reserve of 1.5 ns by 0.163 ns
+in the base revision and by 0.470 ns in the J-lead revision, whose patch also loads the walk's row select
+(``doc/closure.rst``).
 
 The DRC deck's extra rules, which both configurations leave out above 10,000 cells, ran on their own (x06, x07 in
 ``x01-extra-rules.rst``).

@@ -77,6 +77,70 @@ place (sign-off ``frozen``, base layers), so the rules that read only the front-
      - none, the run had not ended
      - none, the run had not ended
 
-So at the landing of release 1.1 the latch-up rules LU.c and LU.c1 are unchecked on both layouts, and the rules of part 0 on
+So at the landing of release 1.1 the latch-up rules LU.c and LU.c1 were unchecked on both layouts, and the rules of part 0 on
 the J-lead layout. Part 0 was clean on the base layout, and the J-lead layout differs from it only in metal and vias. The latch-up part takes about five and a half hours on one core on this die, and could start only once
 each layout was fixed, at 11:04 at the earliest, five hours before the landing.
+
+x05: release 1.1 again
+----------------------
+
+Release 1.1's layouts were rebuilt from commit e66ffe6 (b04), to the sums of r18 and e06, and the extra rules ran on copies
+of them from 20:30, each run with its own output folder (``signoff/ltl_extra.toml`` and ``signoff/ltl_eco_extra.toml``,
+``-j 6``), before any other run. The kernel's
+out-of-memory score of these runs was set to 500, and of every later extra-rules run to 1000, so that a shortage would
+stop a later run first.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - x05, base (r18)
+     - x05, J-lead (e06)
+   * - Main rules (front, back, wells)
+     - no marker
+     - no marker
+   * - Extra parts 1, 2, 3, 5
+     - 0 errors each
+     - 0 errors each
+   * - Extra part 0
+     - 0 errors, 3 h 7 min (11,195 s, 5.1 GB)
+     - 0 errors, 3 h 13 min (11,579 s, 5.2 GB)
+   * - Extra part 4 (latch-up rules LU.c and LU.c1)
+     - 0 errors, 4 h 59 min (17,963 s)
+     - 0 errors, 4 h 54 min (17,656 s)
+   * - Verdict of the run
+     - ``PASS drc``, the other checks not run (``--only drc``)
+     - ``PASS drc``, the other checks not run (``--only drc``)
+
+x06 and x07: release 1.2
+------------------------
+
+The base layout of release 1.2 was fixed by its sums at 22:39 (b05), and a first x06 on the r22 layout, started at 21:58,
+was stopped at 22:27, when the machine ran down to 3 GB free beside sign-off run s15; none of its parts had ended. x06 (base,
+b05) and x07 (J-lead e07, the change on b05, whose sums s16 gave again) started at 23:42. At 23:56, with sign-off run
+s16 beside them and 6 GB left, their parts 0 and 4 were stopped, and each run ended there with the front rules and part
+5 of x07 still open. Both were started again at 00:47, and every part but 0 and 4 ended clean; those two were stopped at
+01:51, so each run's verdict is ``FAIL drc`` for the stopped parts alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - x06, base (b05)
+     - x07, J-lead
+   * - Main rules (front, back, wells)
+     - no marker, 10 min each
+     - no marker, 9 to 10 min each
+   * - Extra parts 1, 2, 3, 5
+     - 0 errors each, 11 to 21 min
+     - 0 errors each, 10 to 21 min
+   * - Extra part 0
+     - stopped at 01:51, not ended
+     - stopped at 01:51, not ended
+   * - Extra part 4 (latch-up rules LU.c and LU.c1)
+     - stopped at 01:51, not ended
+     - stopped at 01:51, not ended
+
+Release 1.1 is now clean under every extra rule on both layouts. On release 1.2's layouts part 0 (over three hours on one
+core) and the latch-up part (about five hours) are unchecked, since the layouts were fixed late in the work and neither
+could end before the release was made. Every other extra rule is clean on both.
