@@ -67,10 +67,10 @@ Fill and density
 
 The rows carry filler cells without decoupling capacitance, and the block has no metal fill. The kit's density rules were not
 checked on the block, so the chip's metal fill must cover its area, TopMetal1 included, and the density check belongs to the
-chip. The kit's extra rules are not part of either sign-off (``runs/x01-extra-rules.rst``). In release 1.0 they passed on
-the base layout, latch-up included. In release 1.1 every part that ended was clean on both layouts, and X05_INTEGRATION. In
-release 1.2 the main rules and the extra parts that ended were clean on both layouts, but part 0 and the latch-up rules
-(LU.c, LU.c1) did not run to their end, so those rules are open for the chip's own check.
+chip. The kit's extra rules are not part of either sign-off (``runs/x01-extra-rules.rst``). They passed on release 1.0's
+base layout and on both layouts of release 1.1, latch-up included. In release 1.2 the main rules and every extra part
+that ended were clean on both layouts, but part 0 and the latch-up rules (LU.c, LU.c1) did not run to their end, so those
+rules are open for the chip's own check.
 
 Revisions
 ---------
