@@ -22,7 +22,8 @@ the middle band, the logic following the data from west to east. The spare clust
 Release 1.2 places 10.3% less standard-cell area than release 1.1, with the ports, the ring map, the packet and every cycle
 unchanged, and a smaller outline (2,686.56 x 1,581.30 um). The specification's size section gives the plan and each
 saving, `runs/a01-area-budget.rst` where release 1.1's area went, and `runs/r19-area-layout.rst` the layout runs. The RTL is
-frozen at commit bd668c0. Release 1.2 is the design and flow of commit e641513, and its figures come from sign-off runs
+frozen at commit bd668c0. Release 1.2 is the design and flow of commit e641513, and the commits after it change only
+documents and records. Its figures come from sign-off runs
 from clean clones with the lock compared: s17 for the base revision (commit 95d87e1, whose design and flow are the same)
 and s16 for the J-lead revision (commit e641513). Both ended with SIGNOFF PASS in both modes at the slow, typical and fast
 corners, and every own check of the project passed on the same layouts.
@@ -55,7 +56,7 @@ figures come from s12 and s14.
 | Outline | aspect 1.7, 52% start utilization, no larger than 1.1 | 2,686.56 x 1,581.30 um (1.699), 51.96% | same outline (frozen) | 2,738.88 x 1,611.54 um | same |
 | Static IR drop | 3% per rail | 0.055% (worst rail) | 0.055% (worst rail) | 0.046% / 0.061% | 0.046% / 0.061% |
 | Routing, DRC, LVS | Metal1 to Metal5, clean | clean | clean | clean | clean |
-| DRC extra rules | not in the release bar above 10,000 cells | X_BASE12 | X_JLEAD12 | X_BASE11 | X_JLEAD11 |
+| DRC extra rules | not in the release bar above 10,000 cells | main rules and parts 1, 2, 3, 5 clean; parts 0 and 4 (latch-up) not ended (x06) | main rules and parts 1, 2, 3, 5 clean; parts 0 and 4 (latch-up) not ended (x07) | every part clean, latch-up included (x03, x05) | every part clean, latch-up included (x04, x05) |
 | Power | | 41.2 mW on the workload, typical corner | 41.3 mW | 44.7 mW | 44.8 mW |
 | Cells | about 33,000 as placed (requirements), 66,000 limit | 55,157 synthesized, 68,678 placed (2,254 spares) | 55,518 synthesized, the same 68,678 placed | 59,352 and 76,890 | 59,536 and 76,890 |
 | Change size | at most 300 instances added or moved | | base layers kept, 0 cells added, moved, removed or resized; 166 spares wired, 16 renamed | | 166 spares wired, 16 renamed |
@@ -89,18 +90,20 @@ Open:
   base revision of release 1.2 synthesizes to 55,157 cells and is placed with 68,678, spares included, since the fit engine
   alone is about 31,000 synthesized. The row `size-requirement` in `signoff/pending` says so.
 - The DRC deck's extra rules stay out of both sign-off configurations, as the command's release bar leaves them out above
-  10,000 cells, and ran on their own (`runs/x01-extra-rules.rst`). On release 1.1 every part that ended was clean, part 0
-  of the J-lead layout included (x05), and X05_README. On release 1.2 X06_README, and part 0 and the latch-up part, over
-  three and five hours on one core, were stopped to keep memory for the sign-off runs and could not have ended before the
-  release, so they are unchecked on release 1.2.
+  10,000 cells, and ran on their own (`runs/x01-extra-rules.rst`). Release 1.1 now passes every extra rule on both
+  layouts, since the latch-up part (LU.c, LU.c1) and the J-lead layout's part 0 were run again in x05 and ended clean. On
+  release 1.2 the main rules and parts 1, 2, 3 and 5 are clean on both layouts (x06, x07), but part 0 and the latch-up
+  part, over three and five hours on one core, could not end before the release and were stopped, so they are unchecked
+  on release 1.2.
 - Density rules are not checked, since the block has no metal fill; the integration notes leave fill and density to the chip.
 - Mutant survivors, each argued in `doc/verification.rst`: the six kinds of release 1.1 and one new one, a shared event tag
   of the accumulators without reset, which is read only with a valid flag that the reset clears. The new one was traced in
   the RTL and not simulated with the mutant switched on.
 - The J-lead filter compares positions floored to 1/64 lead, so an edge up to 1/64 lead closer than a quarter pitch can be kept
   (review finding J-1, tested in `jlead`).
-- Spare clocking: only the clock leaves near the tracker keep two places for later flops, and every other leaf keeps one or
-  two; a later change far from the tracker may find a group without a leaf below the fanout limit (review finding S-2).
+- Spare clocking: the clock leaves are built with six sinks, but only those near the tracker are checked to keep two places
+  for later flops after repair; a later change far from the tracker may find a group without a leaf below the fanout limit
+  (review finding S-2). Each leaf of the scan enable and reset trees keeps one place.
 - The lock's die goal keeps only its upper bound, release 1.1's outline. Release 1.2's outline, 2,686.56 x 1,581.30 um
   (4,248,257 um2 of die), is given here to join the limits at the freeze.
 
