@@ -76,7 +76,7 @@ area recovery's), the reference model, the RTL (frozen at commit bd668c0 for rel
 in `eco/`), the locked testbench (twelve runs a revision, all matching the model cycle for cycle), coverage and mutants, the
 flow to a routed and filled GDS with scan and clock trees and spare cells, the J-lead change as a scripted change of the
 metal layers on the base database, the hand-off views with their checks, the projection unit's own proof
-(`make projection-proof`, which closes the product-sum points that the rtl check leaves to random cycles), CI (11 of 11 steps on a clean clone of commit e641513 in 686 s),
+(`make projection-proof`, which closes the product-sum points that the rtl check leaves to random cycles), CI (11 of 11 steps on clean clones of commit e641513 in 686 s and of d231561 in 672 s),
 and `make signoff` of each revision from a clean clone. The base layout rebuilds to the sums recorded in
 `runs/base-layout.sha256`.
 
