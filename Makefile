@@ -321,6 +321,7 @@ base-sums-fails: $(BASE)/final.def $(BASE)/final.gds
 
 # sign-off from a clean build
 # every step runs whatever failed before it, and the summary at the end lists each one
+# the sign-off step is listed with its verdict, so that only SIGNOFF PASS reads as PASS
 # the J-lead revision rebuilds the base revision first, whose layout it changes
 SIGNOFF_CONFIG_ltl := signoff/ltl.toml
 SIGNOFF_CONFIG_jlead := signoff/ltl_eco.toml
@@ -339,6 +340,10 @@ signoff:
 	  echo "== $$step"; \
 	  keep="$(SIGNOFF_KEEP)"; test $$step = final && keep=""; \
 	  if $(MAKE) --no-print-directory $$keep $$step; then result=PASS; else result=FAIL; fi; \
+	  if test $$step = signoff-run && test $$result = PASS; then \
+	    result=$$(tail -n 1 $(SIGNOFF_OUT).log | sed -n 's/^SIGNOFF \([A-Z]*\).*/\1/p'); \
+	    test -n "$$result" || result=FAIL; \
+	  fi; \
 	  echo "$$step $$result" >> $(SIGNOFF_OUT)_steps.txt; \
 	done
 	@echo "== summary"; cat $(SIGNOFF_OUT)_steps.txt; tail -n 1 $(SIGNOFF_OUT).log 2>/dev/null; \

@@ -74,12 +74,18 @@ max = 2800
 figure = "bench_pixels_per_cycle"
 min = 2.0
 
-# no larger than the outline of release 1.1; the outline of the recovered netlist at 52% starting utilization joins at its freeze
+# outline of the release 1.2 freeze, 52% starting utilization at an aspect of 1.7 (4,248,257 um2)
 [[goal]]
 figure = "die_area_um2"
-max = 4414000
+min = 4205000
+max = 4249000
 
 # standard-cell area of the final layout at least 10% below release 1.1 (1,449,440 um2, sign-off run s12), spares included
 [[goal]]
 figure = "cell_area_um2"
 max = 1304000
+
+# power on the workload at least 10% below release 1.2 (41.18 mW base, 41.25 mW J-lead)
+[[goal]]
+figure = "power_mw"
+max = 37.0
