@@ -3,6 +3,7 @@ module ltl_intake
 (
   input  logic          clk,
   input  logic          rst_n,
+  input  logic          scan_en,
 
   input  logic          s_axis_tvalid,
   input  logic [15:0]   s_axis_tdata,
@@ -94,11 +95,22 @@ module ltl_intake
   logic [3:0]  rows_closing;
   logic [3:0]  causes_now;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // gates are open while the reset is held, so that their registers take the reset value in simulation
+  // also where the reset starts low and has no falling edge
+  logic ready_clk;
+
+  ltl_clock_gate u_ready_gate (
+    .clk         (clk),
+    .enable      (~ready | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (ready_clk)
+  );
+
+  always_ff @(posedge ready_clk or negedge rst_n) begin
     if (!rst_n) begin
       wait_count <= '0;
       ready <= 1'b0;
-    end else if (!ready) begin
+    end else begin
       wait_count <= wait_count + 10'd1;
       if (wait_count == 10'(READY_COUNT)) begin
         ready <= 1'b1;
@@ -196,12 +208,21 @@ module ltl_intake
   end
 
   // frame configuration
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic configuration_clk;
+
+  ltl_clock_gate u_configuration_gate (
+    .clk         (clk),
+    .enable      (frame_start_valid | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (configuration_clk)
+  );
+
+  always_ff @(posedge configuration_clk or negedge rst_n) begin
     if (!rst_n) begin
       row_last_line <= '0;
       frame_width <= '0;
       frame_height <= '0;
-    end else if (frame_start_valid) begin
+    end else begin
       for (int row = 0; row < ROWS; row++) begin
         row_last_line[row] <= staged_front.rows[row].y_max;
       end
@@ -269,23 +290,36 @@ module ltl_intake
   assign frame_start_slot_ok = frame_start_valid & slot_available;
 
   // pixel stream
+  logic pixel_clk;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pixel_valid <= 1'b0;
       pixel_frame_start <= 1'b0;
+    end else begin
+      pixel_valid <= accept;
+      pixel_frame_start <= start;
+    end
+  end
+
+  ltl_clock_gate u_pixel_gate (
+    .clk         (clk),
+    .enable      (accept | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (pixel_clk)
+  );
+
+  always_ff @(posedge pixel_clk or negedge rst_n) begin
+    if (!rst_n) begin
       pixel_data <= '0;
       pixel_x <= '0;
       pixel_y <= '0;
       pixel_last <= 1'b0;
     end else begin
-      pixel_valid <= accept;
-      pixel_frame_start <= start;
-      if (accept) begin
-        pixel_data <= s_axis_tdata;
-        pixel_x <= beat_index;
-        pixel_y <= line_index;
-        pixel_last <= line_end;
-      end
+      pixel_data <= s_axis_tdata;
+      pixel_x <= beat_index;
+      pixel_y <= line_index;
+      pixel_last <= line_end;
     end
   end
 
@@ -293,7 +327,31 @@ module ltl_intake
   assign pixel_drop = pixel_frame_start ? ~slot_available : frame_drop;
 
   // close events, CLOSE_DELAY cycles after the closing beat
+  // the delay line holds only zeros once its last event has left, so it is clocked only until then
+  logic                 close_event;
+  logic [4:0]           close_left;
+  logic                 close_clk;
+
+  assign close_event = (rows_closing != '0) | frame_end_now | start;
+
   always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      close_left <= '0;
+    end else if (close_event) begin
+      close_left <= 5'(CLOSE_STAGES);
+    end else if (close_left != '0) begin
+      close_left <= close_left - 5'd1;
+    end
+  end
+
+  ltl_clock_gate u_close_gate (
+    .clk         (clk),
+    .enable      (close_event | (close_left != '0) | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (close_clk)
+  );
+
+  always_ff @(posedge close_clk or negedge rst_n) begin
     if (!rst_n) begin
       close_rows <= '0;
       close_frame <= '0;

@@ -1,6 +1,7 @@
 module ltl_profile_accum (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
 
   input  logic               update_valid,
   input  logic [9:0]         update_bin,
@@ -117,30 +118,60 @@ module ltl_profile_accum (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stage1_valid <= 1'b0;
-      stage1_word <= '0;
-      stage1_half <= 1'b0;
-      stage1_value <= '0;
       stage1_forward_sum <= 1'b0;
       stage1_forward_old <= 1'b0;
       stage2_valid <= 1'b0;
-      stage2_word <= '0;
-      stage2_half <= 1'b0;
-      stage2_value <= '0;
       stage2_forward_sum <= 1'b0;
       stage2_forward_old <= 1'b0;
     end else begin
       stage1_valid <= update_taken;
-      stage1_word <= update_word;
-      stage1_half <= update_bin[0];
-      stage1_value <= update_value;
       stage1_forward_sum <= update_taken & match_one_behind;
       stage1_forward_old <= update_taken & match_two_behind & ~match_one_behind;
       stage2_valid <= stage1_valid;
+      stage2_forward_sum <= stage1_forward_sum;
+      stage2_forward_old <= stage1_forward_old;
+    end
+  end
+
+  // stage data, loaded only with a valid update and read only while its valid bit is set
+  logic stage1_clk;
+  logic stage2_clk;
+
+  ltl_clock_gate u_stage1_gate (
+    .clk         (clk),
+    .enable      (update_taken | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (stage1_clk)
+  );
+
+  ltl_clock_gate u_stage2_gate (
+    .clk         (clk),
+    .enable      (stage1_valid | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (stage2_clk)
+  );
+
+  always_ff @(posedge stage1_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage1_word <= '0;
+      stage1_half <= 1'b0;
+      stage1_value <= '0;
+    end else begin
+      stage1_word <= update_word;
+      stage1_half <= update_bin[0];
+      stage1_value <= update_value;
+    end
+  end
+
+  always_ff @(posedge stage2_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage2_word <= '0;
+      stage2_half <= 1'b0;
+      stage2_value <= '0;
+    end else begin
       stage2_word <= stage1_word;
       stage2_half <= stage1_half;
       stage2_value <= stage1_value;
-      stage2_forward_sum <= stage1_forward_sum;
-      stage2_forward_old <= stage1_forward_old;
     end
   end
 
@@ -174,14 +205,45 @@ module ltl_profile_accum (
 
   assign new_word = stage2_half ? {saturated_sum, base_word[15:0]} : {base_word[31:16], saturated_sum};
 
+  // the older sum follows the sum one cycle later, so it is clocked only after the sum was loaded
+  logic sum_loaded;
+  logic sum_clk;
+  logic old_sum_clk;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      sum_loaded <= 1'b0;
+    end else begin
+      sum_loaded <= stage2_valid;
+    end
+  end
+
+  ltl_clock_gate u_sum_gate (
+    .clk         (clk),
+    .enable      (stage2_valid | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (sum_clk)
+  );
+
+  ltl_clock_gate u_old_sum_gate (
+    .clk         (clk),
+    .enable      (sum_loaded | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (old_sum_clk)
+  );
+
+  always_ff @(posedge sum_clk or negedge rst_n) begin
+    if (!rst_n) begin
       sum_word <= '0;
+    end else begin
+      sum_word <= new_word;
+    end
+  end
+
+  always_ff @(posedge old_sum_clk or negedge rst_n) begin
+    if (!rst_n) begin
       old_sum_word <= '0;
     end else begin
-      if (stage2_valid) begin
-        sum_word <= new_word;
-      end
       old_sum_word <= sum_word;
     end
   end

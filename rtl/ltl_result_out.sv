@@ -3,6 +3,7 @@ module ltl_result_out
 (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
 
   input  logic             frame_start_valid,
   input  logic [2:0]       frame_start_tag,
@@ -101,20 +102,41 @@ module ltl_result_out
   assign end_dropped = frame_end_valid & queue_full;
   assign pop = (queue_count_q != 3'd0) & (queue_due_q[read_pointer_q] == cycle_q);
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      queue_due_q <= '0;
-      queue_tag_q <= '0;
-      queue_number_q <= '0;
-    end else if (enqueue) begin
-      queue_due_q[write_pointer_q] <= cycle_q + LAUNCH_LEAD;
-      queue_tag_q[write_pointer_q] <= frame_end_tag;
-      queue_number_q[write_pointer_q] <= frames_ended_q;
+  // each entry is clocked only when it is written
+  for (genvar entry = 0; entry < QUEUE_DEPTH; entry++) begin : g_entry
+    logic entry_clk;
+
+    ltl_clock_gate u_gate (
+      .clk         (clk),
+      .enable      ((enqueue & (write_pointer_q == 3'(entry))) | ~rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        queue_due_q[entry] <= '0;
+        queue_tag_q[entry] <= '0;
+        queue_number_q[entry] <= '0;
+      end else begin
+        queue_due_q[entry] <= cycle_q + LAUNCH_LEAD;
+        queue_tag_q[entry] <= frame_end_tag;
+        queue_number_q[entry] <= frames_ended_q;
+      end
     end
   end
 
   // a frame start reuses the tag of a frame still waiting, which then keeps a copy of its causes
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic cause_copy_clk;
+
+  ltl_clock_gate u_cause_copy_gate (
+    .clk         (clk),
+    .enable      (enqueue | frame_start_valid | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (cause_copy_clk)
+  );
+
+  always_ff @(posedge cause_copy_clk or negedge rst_n) begin
     if (!rst_n) begin
       queue_cause_q <= '0;
       queue_frozen_q <= '0;
@@ -131,7 +153,16 @@ module ltl_result_out
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic pointer_clk;
+
+  ltl_clock_gate u_pointer_gate (
+    .clk         (clk),
+    .enable      (frame_end_valid | pop | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (pointer_clk)
+  );
+
+  always_ff @(posedge pointer_clk or negedge rst_n) begin
     if (!rst_n) begin
       write_pointer_q <= '0;
       read_pointer_q <= '0;
@@ -166,12 +197,21 @@ module ltl_result_out
   assign pop_cause_open = cause_q[queue_tag_q[read_pointer_q]];
   assign pop_cause = queue_frozen_q[read_pointer_q] ? queue_cause_q[read_pointer_q] : pop_cause_open;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic launch_clk;
+
+  ltl_clock_gate u_launch_gate (
+    .clk         (clk),
+    .enable      (pop | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (launch_clk)
+  );
+
+  always_ff @(posedge launch_clk or negedge rst_n) begin
     if (!rst_n) begin
       launch_tag_q <= '0;
       launch_number_q <= '0;
       launch_cause_q <= '0;
-    end else if (pop) begin
+    end else begin
       launch_tag_q <= queue_tag_q[read_pointer_q];
       launch_number_q <= queue_number_q[read_pointer_q];
       launch_cause_q <= pop_cause;
@@ -197,6 +237,18 @@ module ltl_result_out
   logic [TAGS-1:0]      packet_ended;
   logic [TAGS-1:0]      packet_missing;
   logic [TAGS-1:0]      released;
+  logic [TAGS-1:0]      end_request;
+  logic                 packet_last;
+  logic                 tag_clk;
+
+  // every flag by tag changes only with one of these events
+  ltl_clock_gate u_tag_gate (
+    .clk         (clk),
+    .enable      (frame_start_valid | intake_cause_valid | busy_drop_valid | track_done_valid | (|end_request) |
+                  launch_valid_q | packet_last | end_dropped | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (tag_clk)
+  );
 
   for (genvar tag = 0; tag < TAGS; tag++) begin : g_tag
     logic       started;
@@ -207,7 +259,7 @@ module ltl_result_out
     assign cause_set[4] = busy_drop_valid & (busy_drop_tag == 3'(tag));
     assign tracked_now[tag] = track_done_valid & (track_done_tag == 3'(tag));
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge tag_clk or negedge rst_n) begin
       if (!rst_n) begin
         cause_q[tag] <= '0;
         tracked_q[tag] <= 1'b0;
@@ -263,7 +315,17 @@ module ltl_result_out
   assign run_sum = 11'(run_count_q) + 11'(walk_end_dropped);
   assign run_added = run_sum[10] ? 10'h3ff : run_sum[9:0];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // run count, fit stop and the runs total change only with one of these events
+  logic event_clk;
+
+  ltl_clock_gate u_event_gate (
+    .clk         (clk),
+    .enable      (walk_end_valid | fit_stop_valid | launch_valid_q | frame_start_valid | frame_end_valid | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (event_clk)
+  );
+
+  always_ff @(posedge event_clk or negedge rst_n) begin
     if (!rst_n) begin
       run_count_q <= '0;
       run_tag_q <= '0;
@@ -282,7 +344,7 @@ module ltl_result_out
   logic [2:0]  stop_tag_q;
   logic [11:0] stop_cycle_q;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge event_clk or negedge rst_n) begin
     if (!rst_n) begin
       stop_valid_q <= 1'b0;
       stop_tag_q <= '0;
@@ -374,21 +436,36 @@ module ltl_result_out
   assign runs_total_sum = 11'(runs_total_q) + (walk_end_valid ? 11'(walk_end_dropped) : 11'd0);
   assign runs_total_next = (runs_total_sum[10:8] != 3'd0) ? 8'hff : runs_total_sum[7:0];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge event_clk or negedge rst_n) begin
     if (!rst_n) begin
       runs_total_q <= '0;
       unanswered_q <= 1'b0;
-      status_valid_q <= 1'b0;
     end else begin
       runs_total_q <= runs_total_next;
       if (end_dropped || launch_unsent) begin
         unanswered_q <= 1'b1;
       end
-      status_valid_q <= launch_valid_q;
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      status_valid_q <= 1'b0;
+    end else begin
+      status_valid_q <= launch_valid_q;
+    end
+  end
+
+  logic status_clk;
+
+  ltl_clock_gate u_status_gate (
+    .clk         (clk),
+    .enable      (launch_valid_q | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (status_clk)
+  );
+
+  always_ff @(posedge status_clk or negedge rst_n) begin
     if (!rst_n) begin
       status_frames_q <= '0;
       status_invalid_q <= '0;
@@ -397,7 +474,7 @@ module ltl_result_out
       status_finish_q <= '0;
       status_passes_q <= '0;
       status_unanswered_q <= 1'b0;
-    end else if (launch_valid_q) begin
+    end else begin
       status_frames_q <= frames_ended_q;
       if (launch_invalid && status_invalid_q != 8'hff) begin
         status_invalid_q <= status_invalid_q + 8'd1;
@@ -423,11 +500,20 @@ module ltl_result_out
   logic [7:0] read_address_q;
   logic       store_valid_q;
   logic       store_inlier_q;
-  logic       packet_last;
 
   assign packet_last = packet_active_q & (position_q == LAST_POSITION);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // the packet registers change only at a launch and while a packet is sent
+  logic packet_clk;
+
+  ltl_clock_gate u_packet_gate (
+    .clk         (clk),
+    .enable      (launch_valid_q | packet_active_q | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (packet_clk)
+  );
+
+  always_ff @(posedge packet_clk or negedge rst_n) begin
     if (!rst_n) begin
       packet_active_q <= 1'b0;
       position_q <= '0;
@@ -515,7 +601,7 @@ module ltl_result_out
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge packet_clk or negedge rst_n) begin
     if (!rst_n) begin
       remaining_q <= '0;
     end else if (launch_full) begin
@@ -525,7 +611,17 @@ module ltl_result_out
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // the port registers hold zero between beats, so they are clocked only for a beat and the cycle after it
+  logic beat_clk;
+
+  ltl_clock_gate u_beat_gate (
+    .clk         (clk),
+    .enable      (beat_valid | tvalid_q | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (beat_clk)
+  );
+
+  always_ff @(posedge beat_clk or negedge rst_n) begin
     if (!rst_n) begin
       tvalid_q <= 1'b0;
       tlast_q <= 1'b0;
@@ -543,7 +639,6 @@ module ltl_result_out
 
   // slot release at the later of packet end and tracking end, for frames that hold a slot
   // releases of two tags can meet in one cycle, so the flags stay until their pulse is sent
-  logic [TAGS-1:0] end_request;
   logic [2:0]      end_choice;
   logic            end_slot;
   logic            packet_end_valid_q;
