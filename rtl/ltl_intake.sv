@@ -63,9 +63,12 @@ module ltl_intake
   // close delay line
   localparam int CLOSE_STAGES = CLOSE_DELAY;
 
-  logic [CLOSE_STAGES-1:0][3:0] close_rows;
-  logic [CLOSE_STAGES-1:0]      close_frame;
-  logic [CLOSE_STAGES-1:0]      close_start;
+  logic [3:0]                   close_rows_first;
+  logic                         close_frame_first;
+  logic                         close_start_first;
+  logic [CLOSE_STAGES-1:1][3:0] close_rows;
+  logic [CLOSE_STAGES-1:1]      close_frame;
+  logic [CLOSE_STAGES-1:1]      close_start;
   logic [2:0]                   close_tag;
   logic [2:0]                   close_next_tag;
 
@@ -327,40 +330,51 @@ module ltl_intake
   assign pixel_drop = pixel_frame_start ? ~slot_available : frame_drop;
 
   // close events, CLOSE_DELAY cycles after the closing beat
-  // the delay line holds only zeros once its last event has left, so it is clocked only until then
-  logic                 close_event;
-  logic [4:0]           close_left;
-  logic                 close_clk;
+  // the first stage takes every cycle; the rest of the line holds only zeros once its last event has left,
+  // so it is clocked only until then, from registered terms that leave the gate's enable a short path
+  logic       close_entered;
+  logic [4:0] close_left;
+  logic       close_clk;
 
-  assign close_event = (rows_closing != '0) | frame_end_now | start;
+  assign close_entered = (close_rows_first != '0) | close_frame_first | close_start_first;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      close_rows_first <= '0;
+      close_frame_first <= 1'b0;
+      close_start_first <= 1'b0;
       close_left <= '0;
-    end else if (close_event) begin
-      close_left <= 5'(CLOSE_STAGES);
-    end else if (close_left != '0) begin
-      close_left <= close_left - 5'd1;
+    end else begin
+      close_rows_first <= rows_closing;
+      close_frame_first <= frame_end_now;
+      close_start_first <= start;
+      if (close_entered) begin
+        close_left <= 5'(CLOSE_STAGES - 1);
+      end else if (close_left != '0) begin
+        close_left <= close_left - 5'd1;
+      end
     end
   end
 
   ltl_clock_gate u_close_gate (
     .clk         (clk),
-    .enable      (close_event | (close_left != '0) | ~rst_n),
+    .enable      (close_entered | (close_left != '0) | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (close_clk)
   );
 
   always_ff @(posedge close_clk or negedge rst_n) begin
     if (!rst_n) begin
-      close_rows <= '0;
-      close_frame <= '0;
-      close_start <= '0;
-    end else begin
-      close_rows[0] <= rows_closing;
-      close_frame[0] <= frame_end_now;
-      close_start[0] <= start;
       for (int stage = 1; stage < CLOSE_STAGES; stage++) begin
+        close_rows[stage] <= '0;
+        close_frame[stage] <= 1'b0;
+        close_start[stage] <= 1'b0;
+      end
+    end else begin
+      close_rows[1] <= close_rows_first;
+      close_frame[1] <= close_frame_first;
+      close_start[1] <= close_start_first;
+      for (int stage = 2; stage < CLOSE_STAGES; stage++) begin
         close_rows[stage] <= close_rows[stage-1];
         close_frame[stage] <= close_frame[stage-1];
         close_start[stage] <= close_start[stage-1];

@@ -53,12 +53,13 @@ module ltl_sram_profile (
 
   // read data flop at the macro pins
   // the macro holds its output between reads, so the flop is clocked only in the cycle after a read
+  // and in the first cycle after a reset, when the free flop took the macro's output again
   logic read_taken;
   logic read_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      read_taken <= 1'b0;
+      read_taken <= 1'b1;
     end else begin
       read_taken <= read_enable & ~scan_mode;
     end

@@ -60,6 +60,7 @@ module ltl_tracker
   logic            walk_active;
   logic [9:0]      walk_count;
   logic [1:0]      walk_row;
+  logic [3:0][1:0] word_row;
   logic            walk_slot;
 
   // tracking end of the head frame
@@ -245,6 +246,7 @@ module ltl_tracker
       walk_active <= 1'b0;
       walk_count <= '0;
       walk_row <= '0;
+      word_row <= '0;
       walk_slot <= 1'b0;
       read_enable <= '0;
       read_address <= '0;
@@ -258,6 +260,7 @@ module ltl_tracker
         walk_active <= 1'b1;
         walk_count <= '0;
         walk_row <= merged_row[0];
+        word_row <= {4{merged_row[0]}};
         walk_slot <= next_frame_slot[0];
       end else if (walk_active) begin
         walk_count <= walk_count + 10'd1;
@@ -312,7 +315,15 @@ module ltl_tracker
   assign data_valid = |data_enable;
   assign threshold_high = back_config[walk_slot].threshold_high;
   assign threshold_low = back_config[walk_slot].threshold_low;
-  assign word = track_read_data[walk_row];
+
+  // the read word is selected by copies of the walk's row, one for each byte, placed beside the select
+  // the row register itself drives many loads and would reach the bin loop only through repeaters
+  always_comb begin
+    for (int part = 0; part < 4; part++) begin
+      word[part*8 +: 8] = track_read_data[word_row[part]][part*8 +: 8];
+    end
+  end
+
   assign value_even = word[15:0];
   assign value_odd = word[31:16];
   assign above_even = value_even >= threshold_high;
@@ -541,5 +552,10 @@ module ltl_tracker
   assign record_valid = record_write_enable;
   assign record_address = record_write_address;
   assign record_centre = record_write_data[37:27];
+
+  // checks
+  word_row_copies : assert property (
+    @(posedge clk) disable iff (!rst_n) word_row == {4{walk_row}}
+  );
 
 endmodule
