@@ -17,7 +17,18 @@ proc fanout {net} {
   llength [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? 1 : [continue]} }]
 }
 
+# an inverter that drives only repeaters and inverters is part of the net's buffering
+proc only_repeaters {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ![is_repeater [$iterm getInst]] && ![is_inverter [$iterm getInst]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
 # loads behind the buffers and inverter pairs of a net, and those cells
+# an inverter that feeds logic, such as the reset term of a clock gate's enable, stays as a load of the tree
 proc loads_behind_buffers {net} {
   set loads {}
   set buffers {}
@@ -32,7 +43,7 @@ proc loads_behind_buffers {net} {
       if {[is_repeater $inst]} {
         lappend buffers $inst
         lappend nets [[$inst findITerm X] getNet] $inverted
-      } elseif {[is_inverter $inst]} {
+      } elseif {[is_inverter $inst] && ($inverted || [only_repeaters [[$inst findITerm Y] getNet]])} {
         lappend buffers $inst
         lappend nets [[$inst findITerm Y] getNet] [expr {!$inverted}]
       } elseif {$inverted} {
