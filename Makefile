@@ -19,7 +19,7 @@ SETTINGS := flow/settings.tcl flow/stage.tcl tools/flow.mk
 .DELETE_ON_ERROR:
 .PHONY: synth floorplan place cts route eco gds final final-ltl final-jlead handoff handoff-check handoff-check-fails \
   handoff-timing handoff-timing-fails handoff-pins handoff-pins-fails check-floorplan check-floorplan-fails tracker-leaves \
-  signoff signoff-run base-sums base-sums-fails area-report FORCE
+  signoff signoff-run base-sums base-sums-fails area-report power-report FORCE
 
 synth: $(BASE)/synth.v
 floorplan: $(BASE)/2_floorplan.odb
@@ -40,6 +40,12 @@ area-report: $(BUILD)/area.rpt
 $(BUILD)/area.rpt: $(BUILD)/final.def $(BUILD)/synth.v flow/area_report.py
 	python3 flow/area_report.py --netlist $(BUILD)/synth.v --def $(BUILD)/final.def \
 	  --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef > $@
+
+# power by kind, unit, register group and clock gate, from the power check of a sign-off run
+POWER_SIGNOFF := build/signoff/$(REVISION)
+POWER_RUN := $(REVISION)
+power-report:
+	python3 flow/power_report.py --signoff $(POWER_SIGNOFF) --run $(POWER_RUN)
 
 # nets that the sign-off extraction would find in pieces, found by the same extraction and routed again
 # arguments: build folder
