@@ -33,7 +33,7 @@
     "top": "ltl_tb",
     "files": ["tb/ltl_tb.sv"],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": ["tests/cases", "tests/extra_cases"],
     "timescale": "1ns/1ps",
     "seconds": 15,
     "plusargs": [
@@ -48,7 +48,8 @@
       "+test=reset_random +verilator+rand+reset+2 +verilator+seed+5",
       "+test=fit",
       "+test=queue",
-      "+test=drop_timing"
+      "+test=drop_timing",
+      "+cases=tests/extra_cases +test=fit_threshold+fit_offsets+fit_dividend"
     ]
   },
   "spec": "doc/spec.rst",
