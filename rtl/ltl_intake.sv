@@ -98,14 +98,17 @@ module ltl_intake
   logic [3:0]  rows_closing;
   logic [3:0]  causes_now;
 
-  // gates are open while the reset is held, so that their registers take the reset value in simulation
-  // also where the reset starts low and has no falling edge
+  // gates are open while the reset is asserted, so that their registers take the reset value in simulation also
+  // where the reset starts low and has no falling edge, and in scan shift
+  logic gate_test;
   logic ready_clk;
+
+  assign gate_test = scan_en | ~rst_n;
 
   ltl_clock_gate u_ready_gate (
     .clk         (clk),
-    .enable      (~ready | ~rst_n),
-    .test_enable (scan_en),
+    .enable      (~ready),
+    .test_enable (gate_test),
     .gated_clk   (ready_clk)
   );
 
@@ -215,8 +218,8 @@ module ltl_intake
 
   ltl_clock_gate u_configuration_gate (
     .clk         (clk),
-    .enable      (frame_start_valid | ~rst_n),
-    .test_enable (scan_en),
+    .enable      (frame_start_valid),
+    .test_enable (gate_test),
     .gated_clk   (configuration_clk)
   );
 
@@ -307,8 +310,8 @@ module ltl_intake
 
   ltl_clock_gate u_pixel_gate (
     .clk         (clk),
-    .enable      (accept | ~rst_n),
-    .test_enable (scan_en),
+    .enable      (accept),
+    .test_enable (gate_test),
     .gated_clk   (pixel_clk)
   );
 
@@ -358,8 +361,8 @@ module ltl_intake
 
   ltl_clock_gate u_close_gate (
     .clk         (clk),
-    .enable      (close_entered | (close_left != '0) | ~rst_n),
-    .test_enable (scan_en),
+    .enable      (close_entered | (close_left != '0)),
+    .test_enable (gate_test),
     .gated_clk   (close_clk)
   );
 

@@ -133,21 +133,27 @@ module ltl_profile_accum (
     end
   end
 
+  // gates are open while the reset is asserted, so that their registers take the reset value in simulation also
+  // where the reset starts low and has no falling edge, and in scan shift
+  logic gate_test;
+
+  assign gate_test = scan_en | ~rst_n;
+
   // stage data, loaded only with a valid update and read only while its valid bit is set
   logic stage1_clk;
   logic stage2_clk;
 
   ltl_clock_gate u_stage1_gate (
     .clk         (clk),
-    .enable      (update_taken | ~rst_n),
-    .test_enable (scan_en),
+    .enable      (update_taken),
+    .test_enable (gate_test),
     .gated_clk   (stage1_clk)
   );
 
   ltl_clock_gate u_stage2_gate (
     .clk         (clk),
-    .enable      (stage1_valid | ~rst_n),
-    .test_enable (scan_en),
+    .enable      (stage1_valid),
+    .test_enable (gate_test),
     .gated_clk   (stage2_clk)
   );
 
@@ -220,15 +226,15 @@ module ltl_profile_accum (
 
   ltl_clock_gate u_sum_gate (
     .clk         (clk),
-    .enable      (stage2_valid | ~rst_n),
-    .test_enable (scan_en),
+    .enable      (stage2_valid),
+    .test_enable (gate_test),
     .gated_clk   (sum_clk)
   );
 
   ltl_clock_gate u_old_sum_gate (
     .clk         (clk),
-    .enable      (sum_loaded | ~rst_n),
-    .test_enable (scan_en),
+    .enable      (sum_loaded),
+    .test_enable (gate_test),
     .gated_clk   (old_sum_clk)
   );
 

@@ -102,14 +102,20 @@ module ltl_result_out
   assign end_dropped = frame_end_valid & queue_full;
   assign pop = (queue_count_q != 3'd0) & (queue_due_q[read_pointer_q] == cycle_q);
 
+  // gates are open while the reset is asserted, so that their registers take the reset value in simulation also
+  // where the reset starts low and has no falling edge, and in scan shift
+  logic gate_test;
+
+  assign gate_test = scan_en | ~rst_n;
+
   // each entry is clocked only when it is written
   for (genvar entry = 0; entry < QUEUE_DEPTH; entry++) begin : g_entry
     logic entry_clk;
 
     ltl_clock_gate u_gate (
       .clk         (clk),
-      .enable      ((enqueue & (write_pointer_q == 3'(entry))) | ~rst_n),
-      .test_enable (scan_en),
+      .enable      (enqueue & (write_pointer_q == 3'(entry))),
+      .test_enable (gate_test),
       .gated_clk   (entry_clk)
     );
 
@@ -127,16 +133,7 @@ module ltl_result_out
   end
 
   // a frame start reuses the tag of a frame still waiting, which then keeps a copy of its causes
-  logic cause_copy_clk;
-
-  ltl_clock_gate u_cause_copy_gate (
-    .clk         (clk),
-    .enable      (enqueue | frame_start_valid | ~rst_n),
-    .test_enable (scan_en),
-    .gated_clk   (cause_copy_clk)
-  );
-
-  always_ff @(posedge cause_copy_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       queue_cause_q <= '0;
       queue_frozen_q <= '0;
@@ -153,16 +150,7 @@ module ltl_result_out
     end
   end
 
-  logic pointer_clk;
-
-  ltl_clock_gate u_pointer_gate (
-    .clk         (clk),
-    .enable      (frame_end_valid | pop | ~rst_n),
-    .test_enable (scan_en),
-    .gated_clk   (pointer_clk)
-  );
-
-  always_ff @(posedge pointer_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_pointer_q <= '0;
       read_pointer_q <= '0;
@@ -201,8 +189,8 @@ module ltl_result_out
 
   ltl_clock_gate u_launch_gate (
     .clk         (clk),
-    .enable      (pop | ~rst_n),
-    .test_enable (scan_en),
+    .enable      (pop),
+    .test_enable (gate_test),
     .gated_clk   (launch_clk)
   );
 
@@ -245,8 +233,8 @@ module ltl_result_out
   ltl_clock_gate u_tag_gate (
     .clk         (clk),
     .enable      (frame_start_valid | intake_cause_valid | busy_drop_valid | track_done_valid | (|end_request) |
-                  launch_valid_q | packet_last | end_dropped | ~rst_n),
-    .test_enable (scan_en),
+                  launch_valid_q | packet_last | end_dropped),
+    .test_enable (gate_test),
     .gated_clk   (tag_clk)
   );
 
@@ -315,17 +303,7 @@ module ltl_result_out
   assign run_sum = 11'(run_count_q) + 11'(walk_end_dropped);
   assign run_added = run_sum[10] ? 10'h3ff : run_sum[9:0];
 
-  // run count, fit stop and the runs total change only with one of these events
-  logic event_clk;
-
-  ltl_clock_gate u_event_gate (
-    .clk         (clk),
-    .enable      (walk_end_valid | fit_stop_valid | launch_valid_q | frame_start_valid | frame_end_valid | ~rst_n),
-    .test_enable (scan_en),
-    .gated_clk   (event_clk)
-  );
-
-  always_ff @(posedge event_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       run_count_q <= '0;
       run_tag_q <= '0;
@@ -344,7 +322,7 @@ module ltl_result_out
   logic [2:0]  stop_tag_q;
   logic [11:0] stop_cycle_q;
 
-  always_ff @(posedge event_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stop_valid_q <= 1'b0;
       stop_tag_q <= '0;
@@ -436,22 +414,16 @@ module ltl_result_out
   assign runs_total_sum = 11'(runs_total_q) + (walk_end_valid ? 11'(walk_end_dropped) : 11'd0);
   assign runs_total_next = (runs_total_sum[10:8] != 3'd0) ? 8'hff : runs_total_sum[7:0];
 
-  always_ff @(posedge event_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       runs_total_q <= '0;
       unanswered_q <= 1'b0;
+      status_valid_q <= 1'b0;
     end else begin
       runs_total_q <= runs_total_next;
       if (end_dropped || launch_unsent) begin
         unanswered_q <= 1'b1;
       end
-    end
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      status_valid_q <= 1'b0;
-    end else begin
       status_valid_q <= launch_valid_q;
     end
   end
@@ -460,8 +432,8 @@ module ltl_result_out
 
   ltl_clock_gate u_status_gate (
     .clk         (clk),
-    .enable      (launch_valid_q | ~rst_n),
-    .test_enable (scan_en),
+    .enable      (launch_valid_q),
+    .test_enable (gate_test),
     .gated_clk   (status_clk)
   );
 
@@ -503,17 +475,7 @@ module ltl_result_out
 
   assign packet_last = packet_active_q & (position_q == LAST_POSITION);
 
-  // the packet registers change only at a launch and while a packet is sent
-  logic packet_clk;
-
-  ltl_clock_gate u_packet_gate (
-    .clk         (clk),
-    .enable      (launch_valid_q | packet_active_q | ~rst_n),
-    .test_enable (scan_en),
-    .gated_clk   (packet_clk)
-  );
-
-  always_ff @(posedge packet_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       packet_active_q <= 1'b0;
       position_q <= '0;
@@ -601,7 +563,7 @@ module ltl_result_out
     end
   end
 
-  always_ff @(posedge packet_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       remaining_q <= '0;
     end else if (launch_full) begin
@@ -616,8 +578,8 @@ module ltl_result_out
 
   ltl_clock_gate u_beat_gate (
     .clk         (clk),
-    .enable      (beat_valid | tvalid_q | ~rst_n),
-    .test_enable (scan_en),
+    .enable      (beat_valid | tvalid_q),
+    .test_enable (gate_test),
     .gated_clk   (beat_clk)
   );
 

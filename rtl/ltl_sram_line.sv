@@ -2,7 +2,6 @@ module ltl_sram_line (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_mode,
-  input  logic        scan_en,
   input  logic        enable,
   input  logic        write,
   input  logic [8:0]  address,
@@ -34,27 +33,7 @@ module ltl_sram_line (
   );
 
   // read data flop at the macro pins
-  // the macro holds its output between reads, so the flop is clocked only in the cycle after a read
-  // and in the first cycle after a reset, when the free flop took the macro's output again
-  logic read_taken;
-  logic read_clk;
-
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      read_taken <= 1'b1;
-    end else begin
-      read_taken <= enable & ~write & ~scan_mode;
-    end
-  end
-
-  ltl_clock_gate u_read_gate (
-    .clk         (clk),
-    .enable      (read_taken | ~rst_n),
-    .test_enable (scan_en),
-    .gated_clk   (read_clk)
-  );
-
-  always_ff @(posedge read_clk or negedge rst_n) begin
     if (!rst_n) begin
       read_data <= '0;
     end else begin

@@ -53,10 +53,16 @@ module ltl_sram_records (
     end
   end
 
+  // gates are open while the reset is asserted, so that their registers take the reset value in simulation also
+  // where the reset starts low and has no falling edge, and in scan shift
+  logic gate_test;
+
+  assign gate_test = scan_en | ~rst_n;
+
   ltl_clock_gate u_read_gate (
     .clk         (clk),
-    .enable      (read_taken | ~rst_n),
-    .test_enable (scan_en),
+    .enable      (read_taken),
+    .test_enable (gate_test),
     .gated_clk   (read_clk)
   );
 

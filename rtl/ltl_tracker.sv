@@ -60,7 +60,7 @@ module ltl_tracker
   logic            walk_active;
   logic [9:0]      walk_count;
   logic [1:0]      walk_row;
-  logic [3:0][1:0] word_row;
+  logic [3:0][3:0] word_select;
   logic            walk_slot;
 
   // tracking end of the head frame
@@ -246,7 +246,7 @@ module ltl_tracker
       walk_active <= 1'b0;
       walk_count <= '0;
       walk_row <= '0;
-      word_row <= '0;
+      word_select <= {4{4'b0001}};
       walk_slot <= 1'b0;
       read_enable <= '0;
       read_address <= '0;
@@ -260,7 +260,7 @@ module ltl_tracker
         walk_active <= 1'b1;
         walk_count <= '0;
         walk_row <= merged_row[0];
-        word_row <= {4{merged_row[0]}};
+        word_select <= {4{row_select}};
         walk_slot <= next_frame_slot[0];
       end else if (walk_active) begin
         walk_count <= walk_count + 10'd1;
@@ -316,11 +316,16 @@ module ltl_tracker
   assign threshold_high = back_config[walk_slot].threshold_high;
   assign threshold_low = back_config[walk_slot].threshold_low;
 
-  // the read word is selected by copies of the walk's row, one for each byte, placed beside the select
-  // the row register itself drives many loads and would reach the bin loop only through repeaters
+  // the read word is selected by one-hot copies of the walk's row, one for each byte, placed beside the select
+  // the row register itself drives many loads and would reach the bin loop only through repeaters and a decoder
   always_comb begin
+    word = '0;
     for (int part = 0; part < 4; part++) begin
-      word[part*8 +: 8] = track_read_data[word_row[part]][part*8 +: 8];
+      for (int r = 0; r < 4; r++) begin
+        if (word_select[part][r]) begin
+          word[part*8 +: 8] = word[part*8 +: 8] | track_read_data[r][part*8 +: 8];
+        end
+      end
     end
   end
 
@@ -554,8 +559,8 @@ module ltl_tracker
   assign record_centre = record_write_data[37:27];
 
   // checks
-  word_row_copies : assert property (
-    @(posedge clk) disable iff (!rst_n) word_row == {4{walk_row}}
+  word_select_copies : assert property (
+    @(posedge clk) disable iff (!rst_n) word_select == {4{4'b0001 << walk_row}}
   );
 
 endmodule
