@@ -144,6 +144,7 @@ def main():
     parser.add_argument('--signoff', required=True, help="the sign-off run's build folder (build/signoff/NAME)")
     parser.add_argument('--run', required=True, help='the name of the run, printed with every figure')
     parser.add_argument('--groups', type=int, default=40, help='register groups to list')
+    parser.add_argument('--gates', type=int, default=40, help='clock gates to list, those with most registers first')
     args = parser.parse_args()
 
     report = json.load(open(f'{args.signoff}/report.json'))
@@ -261,14 +262,15 @@ def main():
     out.append(table(['Register group', 'Registers', 'mW', 'uW each', 'Behind a gate', 'Clock pin active'],
                      group_rows))
     gate_rows = []
-    for gate, registers in sorted(gate_registers.items(), key=lambda item: -len(item[1])):
+    for gate, registers in sorted(gate_registers.items(), key=lambda item: (-len(item[1]), item[0]))[:args.gates]:
         master, pins = cells[gate]
         root = register_info[registers[0]][0]
         rate = density.get(f'{gate}.GCLK', 0.0) / density[root]
         below = sum(rows[b][4] for b in tree_under_gate[gate] if b in rows)
         gate_rows.append([f'``{gate.removesuffix(".u_cell")}``', str(len(registers)), f'{100 * rate:.2f}%',
                           mw(rows[gate][4]), mw(below)])
-    out.append(f'Clock gates: {len(gate_registers)}, with {sum(len(r) for r in gate_registers.values())} registers')
+    out.append(f'Clock gates: {len(gate_registers)}, with {sum(len(r) for r in gate_registers.values())} registers; '
+               f'the {min(args.gates, len(gate_registers))} with most registers:')
     out.append('')
     out.append(table(['Gate', 'Registers', 'Open', 'Gate mW', 'Tree below mW'], gate_rows))
     print('\n'.join(out))
