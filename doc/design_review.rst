@@ -354,3 +354,96 @@ Worked without a fault:
 Not checked by the review: the timing of the changed paths (the tracker's thresholds through the slot select into the bin
 loop, the intake's close line behind the port input, the fit's residual test in one stage), which the layout runs and
 sign-off time, and the length of the tie nets, which sign-off's electrical checks cover.
+
+Power recovery of release 1.3
+-----------------------------
+
+The power plan of release 1.3 adds clock gates in four units and copies of the tracker's row register, so it was reviewed
+in the same way: a reader with only the requirements, the specification with the plan and the interface manual worked the
+cases below through it. P-1 to P-9 are the findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - P-1
+     - The clocks and modes section said that every gate is open while ``scan_mode`` is high. Gates built that way would
+       clock the launch queue's entries in a functional ``scan_mode`` window with ``scan_en`` low, so a waiting entry
+       would take another frame's due cycle and tag.
+     - medium
+     - The gates' test enable is ``scan_en`` (or the core reset), never ``scan_mode``. The section now says that with
+       ``scan_mode`` high and ``scan_en`` low the gates follow their enables.
+     - ``protocol+scan_mode``, the gating proof (``scan_mode`` and ``scan_en`` free inputs)
+   * - P-2
+     - The reason for leaving the tracker on the free tree named the wrong pair of loops, and the plan gated the launch
+       registers of the accumulator loop without a slack figure.
+     - medium
+     - The reason is reworded. The accumulator loop's figures with the gated sum registers and the tracker loop's are in
+       the loop closure notes.
+     - ``doc/closure.rst`` from the sign-off runs of release 1.3
+   * - P-3
+     - "A read" was not defined for the read data gates. After a core reset the free flop takes the macro's output again,
+       which a gated flop at 0 would not, and a packet in a ``scan_mode`` window after a reset would send records of 0.
+       The claim that the outputs hold during a write needs ``REN`` low with every write.
+     - medium
+     - The read flag is ``MEN`` and ``REN`` of the edge before, and it resets to 1, so the first edge after a reset clocks
+       the flop as on the free clock. The memories section states that ``REN`` is low with every write.
+     - the gating proof of the memory wrappers, ``reset_core``
+   * - P-4
+     - The launch and status gates were named by one load condition each, but the status fields change on different
+       events (frame end, walk end, launch, the request after a reset).
+     - medium
+     - The table names each group's registers and enable. The snapshot registers load only with ``launch_valid``, as
+       in release 1.2, and the counters that change at other events (frames ended, runs total, unanswered) and the status
+       request stay outside that gate.
+     - the gating proof of the result output, ``queue``, ``reset_core``, ``drop_timing``
+   * - P-5
+     - The close delay line's enable must include the cycle in which an event enters and the edge that shifts the last
+       one out, and the delayed tag counters change at frame starts, which are not close events.
+     - medium
+     - Stage 1 takes every cycle on the free tree. The rest is clocked while stage 1 holds an event and for CLOSE_DELAY - 1
+       cycles after, which shifts the last event out. The tag counters stay on the free tree.
+     - the gating proof of the intake, ``sequencing``, ``template``, ``protocol``
+   * - P-6
+     - "Stage data gated by the stage's valid bit" could be read as the stage's own valid bit, which would miss an update
+       that enters an empty stage.
+     - low
+     - Reworded: stage 1 data with the update entering stage 1, stage 2 data with stage 1's valid bit.
+     - every bench run, the gating proof of the accumulator
+   * - P-7
+     - The reset term fans out to every new gate across the die, over the library's fanout limit of eight, and repair
+       might treat the inverter as part of the reset tree.
+     - low
+     - Stated: the inverter is a load of the reset tree, its output an ordinary signal net that repair buffers. The
+       reset term enters each unit once, as the test enable's OR.
+     - sign-off ``electrical`` (fanout, slew, capacitance)
+   * - P-8
+     - The clock structure and test structures sections were not updated, and the gates' control flops were not counted.
+     - low
+     - Sections updated. Every control flop is on the free tree, and the table counts them.
+     - scan shift simulation of the routed netlist
+   * - P-9
+     - The saving was not derived: no gate's open share was given.
+     - low
+     - Each gate's open share on the workload is in the power report of the layout run (run record p02 and the
+       release's sign-off run).
+     - ``make power-report``
+
+Worked without a fault:
+
+- A gate that closes in the cycle in which a ring update or a frame start writes its group: the only new group written at
+  a frame start is the intake's configuration, whose enable is the frame start itself, and the ring's copies keep their
+  release 1.2 gates.
+- The first cycle after a core reset or a ring reset: every new group is reset and equal to its free value, and no new gate
+  is in the ring domain.
+- Scan shift and capture with gates closed before the mode change: the latch takes the test enable in the low phase before
+  the first shift edge.
+- A fit pass that starts while the tracker changes state: the tracker stays on the free tree, and the result output's gates
+  list walk end, tracking end and busy drop.
+- The J-lead change's sixteen flops: the twelve tracker flops join free leaves and the four enable flops the ring gates of
+  release 1.2. None sits behind a gate of release 1.3.

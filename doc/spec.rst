@@ -31,8 +31,10 @@ Clocks and modes
 
 Hold uncertainty is 50 ps in both domains, and OCV is 5% early and late on cells and nets. Mode ``func`` runs both clocks at the
 periods above. Mode ``shift`` is the scan shift at 25 MHz with ``scan_mode`` and ``scan_en`` high and both clocks at 40 ns.
-Capture uses the functional constraints. With ``scan_mode`` high every SRAM is disabled (``MEN`` low), every clock gate is open
-through its test enable, both synchronized resets follow their ports directly and ``scan_out`` is driven by the chains.
+Capture uses the functional constraints. With ``scan_mode`` high every SRAM is disabled (``MEN`` low), both synchronized
+resets follow their ports directly and ``scan_out`` is driven by the chains. With ``scan_en`` high every clock gate is open
+through its test enable. With ``scan_mode`` high and ``scan_en`` low the gates follow their enables, as in functional
+operation.
 
 The clock period of 8.51 ns rounds 1/117.5 MHz (8.5106 ns) down, so the SDC is 0.6 ps stricter than the target.
 
@@ -122,7 +124,10 @@ For each bin *b* = 0 to 1023 in order, with value *v*::
                     else:          peak = max(peak, v)
 
 A run still open after bin 1023 ends there. A bin that ends a run never starts one. This loop carries two dependent steps a
-clock and keeps 1.5 ns of slack at the slow corner for the J-lead change.
+clock and keeps 1.5 ns of slack at the slow corner for the J-lead change. The read word is selected by four one-hot copies
+of the walk's row (four bits each, one copy for each byte of the word), loaded with the row at the walk's start, so that
+neither the row register's other loads nor a decoder delay the loop. An assertion holds the copies equal to the decoded
+row.
 
 A run gives ``centre2 = first + last`` (half bins, so one pixel), ``width = last - first + 1`` and its peak. Its lead index is::
 
@@ -410,7 +415,9 @@ Memories
      - 256 tip records, row x 64 + lead index
 
 Each wrapper ties ``*_DLY`` high and every BIST input low, forces ``MEN`` low while ``scan_mode`` is high, and registers the
-read data at the macro pins.
+read data at the macro pins. ``REN`` is low with every write, so a macro's output changes only after a read (``MEN`` and
+``REN`` high), and the read data flop is clocked only in the cycle after such a read and in the first cycle after a core
+reset, when it takes the macro's output again as a flop on the free clock would.
 
 Size
 ----
@@ -575,6 +582,187 @@ Looked at and not taken:
   tracker loop's reserve.
 - Synthesis at high effort: 7,500 um2 less logic, with the estimated worst slack 1 ns further from the clock.
 
+Power
+-----
+
+Power is judged on the workload run of the locked bench at the typical corner, with the sign-off command's ``[power]``
+settings (workload, window, corner and mode) as in release 1.2. Release 1.2 dissipates 41.18 mW in the base revision and
+41.25 mW in the J-lead revision (sign-off runs s17 and s16). Release 1.3 must dissipate at most 37.0 mW in both, 10% less,
+with the ports, the ring map, the packet, the reference model and every cycle unchanged. The nine macros, the clocks and
+modes, full scan with every gate open in scan shift, both one-cycle loops, the 2,800-cycle latency with the worst-case fit
+inside it, the outline and floorplan of release 1.2 and at most 1,304,000 um2 of standard cells stay as they are.
+
+Power budget
+~~~~~~~~~~~~
+
+``make power-report`` (``flow/power_report.py``) divides a sign-off run's power by kind, by class of cell, by unit, by
+register group and by clock gate, from the power check's instance table, the workload's toggle counts and the routed
+netlist, in which it traces each register's clock to its gate. Run ``p01`` is the report of sign-off run s17.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class (run p01)
+     - Instances
+     - mW
+   * - Registers on the free tree
+     - 2,503
+     - 12.56
+   * - Memories
+     - 9
+     - 8.01
+   * - Registers behind a clock gate
+     - 9,319
+     - 7.08
+   * - Clock buffers of the free tree
+     - 698
+     - 6.74
+   * - Logic and other buffers
+     - 50,587
+     - 3.79
+   * - Clock buffers below a gate
+     - 3,008
+     - 2.44
+   * - Clock gates
+     - 306
+     - 0.57
+
+A register on the free tree costs 4 to 6 uW, nearly all of it the internal power of its clock pin, whether its value
+changes or not. Behind a closed gate it costs under 0.1 uW. The 2,503 free registers are a fifth of the registers and
+hold 31% of the power, and most of them load a new value in under 2% of the cycles. The fit datapath gate is open in 70% of
+the cycles and the Sobel and projection gates in 76%, which is the share of cycles that carry a frame's pixels on the
+workload. The four line memories take 7.5 mW and are enabled only for a valid beat.
+
+Power recovery in release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each register group below gets a clock gate behind ``ltl_clock_gate`` that drives the whole group, so that the tree below
+the gate stops with it. A gate's enable is either the group's own load condition, in which case the hold multiplexers go, or
+a cheap condition that is true in every cycle in which any register of the group can change, in which case the group's
+logic stays as it was. Either way each register holds exactly the value that it would have held on the free clock whenever
+that value is read, and the ports see the same values in every cycle. Every gate's test enable includes ``scan_en``, so all
+gates are open in scan shift, and every register that an enable is taken from stays on the free tree.
+
+Every new gate is also open while the core reset is asserted, through its test enable, which is ``scan_en`` or the
+inverted core reset (one OR gate for each unit). A register on a gated clock takes its asynchronous reset in
+silicon whatever the gate does, but a simulation that starts with the reset already low has no falling edge to reset it,
+and the randomized reset run of the bench then sees state that no reset cleared. With the gate open, the first clock edge
+applies the reset as on the free clock. The synchronized reset reaches the test enables through one inverter, which the reset
+tree keeps as one of its loads. The inverter's output is an ordinary signal net, which repair buffers for fanout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 26 8 9 33
+
+   * - Group (registers)
+     - Enable
+     - Registers
+     - Their power in 1.2 (mW, p01)
+     - Why the function and every cycle stay the same
+   * - Result output: each launch queue entry's due cycle, tag and frame number (six gates)
+     - enqueue at the entry's index
+     - 186
+     - 0.892
+     - An entry is written only by an enqueue at the write pointer, so its hold multiplexers go.
+   * - Result output: causes, tracked, packet-end and no-packet flags by tag
+     - frame start, intake cause, busy drop, tracking end, a pending release, launch, packet end or a frame end with
+       the queue full
+     - 64
+     - 0.320
+     - These are every term of the flags' next-state logic. Logic kept.
+   * - Result output: launch tag, frame number and causes
+     - a pop
+     - 24
+     - 0.115
+     - Loaded only at a pop, so the hold multiplexers go.
+   * - Result output: status snapshot (frames, invalid count, causes, runs, finish, passes, unanswered)
+     - ``launch_valid``
+     - 56
+     - 0.266
+     - The snapshot is taken only with a launch, as in release 1.2, and the hold multiplexers go. The status request
+       (``status_valid``) stays on the free tree.
+   * - Result output: port registers (``m_axis_tvalid``, ``tlast``, ``tdata``)
+     - a beat or ``m_axis_tvalid``
+     - 66
+     - 0.333
+     - They hold zero between beats, so they change only with a beat and in the cycle after it. Logic kept.
+   * - Accumulators: stage 1 data (word, half, value)
+     - the update entering stage 1
+     - 92
+     - 0.554
+     - Stage data is read only while its valid bit is set, and the valid bit is set only with this load.
+   * - Accumulators: stage 2 data
+     - stage 1's valid bit
+     - 92
+     - 0.623
+     - As stage 1.
+   * - Accumulators: sum word
+     - stage 2's valid bit
+     - 128
+     - 0.588
+     - Loaded only with a valid stage 2, so the hold multiplexers go.
+   * - Accumulators: older sum
+     - the sum loaded at the edge before (one flop)
+     - 128
+     - 0.586
+     - The older sum equals the sum unless the sum was loaded one edge earlier.
+   * - Records memory: read data flops at the macro pins
+     - a read at the edge before, or the first edge after a core reset (one flop)
+     - 38
+     - 0.191
+     - The macros change their outputs only after a read (``MEN`` and ``REN`` high, see Memories).
+   * - Intake: close delay line, stages 2 to 20
+     - an event in stage 1 or a count of the cycles until it has left (5 bits, loaded with CLOSE_DELAY - 1)
+     - 114
+     - 0.580
+     - Stage 1 takes every cycle on the free tree. Once the last event has left, the rest holds only zeros. The delayed
+       tag counters stay on the free tree.
+   * - Intake: frame configuration (row last lines, width, height)
+     - frame start
+     - 66
+     - 0.316
+     - The group's load condition, so the hold multiplexers go.
+   * - Intake: pixel data, position and line end
+     - an accepted beat
+     - 38
+     - 0.229
+     - The group's load condition, so the hold multiplexers go.
+   * - Intake: start-up count and ready flag
+     - not ready
+     - 11
+     - 0.056
+     - The count runs only until ready, which then stays set.
+
+Together these 1,103 registers took 5.65 mW in release 1.2. The gates' control flops (the read flag, four sum flags, the
+5-bit count) and the tracker's sixteen row select copies add 26 registers on the free tree.
+
+Looked at and not taken:
+
+- Gates for the result output's cause copies, pointers, packet sequencing and event registers (122 registers, 0.57 mW in
+  release 1.2), and for the line memories' read data (128 registers, about 0.35 mW with the gates). Their enables keep
+  the groups' logic, so they save no multiplexers, and each gate with its own leaves costs about 70 um2. A layout with
+  them (run p03) placed 1,304,628 um2, over the area limit, and the goal of 37.0 mW is met without them.
+- Gates for the profile memories' read data (128 registers, about 0.55 mW). These flops launch the tracker's bin loop
+  and the accumulator loop, and behind their gates they were clocked 0.3 ns after the tracker's registers, which took
+  the tracker loop to 1.466 ns from the read data (run p05).
+- The tracker outside a row's walk (420 registers, 2.06 mW). The tracker holds the bin loop, which keeps a reserve of
+  1.5 ns for later changes, and the J-lead change joins twelve flops to the tracker's leaves, which are kept at six sinks
+  for them. The changes above reach the goal with about 3.7 mW to spare (run p02), so the tracker stays on the free tree.
+- The fit multiplier and divider outside a solve. They are behind the fit datapath gate, which is open while a frame is in
+  the engine (70% of the cycles on the workload). Their operands flow through a pipeline without valid bits, whose
+  results the fit sequencer takes at fixed cycles, so a finer gate would need a valid bit through each pipeline of the
+  hardest unit for about 1 mW.
+- The projection's position and product registers between frames. They are gated already with the pair pipeline's valid
+  bit and are open only while pairs flow.
+- Line memory enables in frame gaps. The banks are enabled only for a valid beat already. Reading each 32-bit word once
+  for both of its beats would save about a third of the line memories' power, but changes the access pattern that the
+  line buffer's rules are written for.
+- Profile memories for rows that no pair hits, and the records memory. The profiles are read only for a taken update and
+  by the walk, and the records memory only for a packet, so their enables already follow the function.
+- Spares. The spare flops are off the clock trees and take no clock power.
+- A clock tree with fewer levels. The tree builder sets its levels from the sinks' places and balances gated branches
+  against the free tree.
+
 Floorplan
 ---------
 
@@ -646,7 +834,9 @@ The SRAM read paths take 5.3 to
 6.9 ns of the 8.51 ns period at the slow corner, and the macro inputs need up to 1.4 ns of hold, so the SRAM clock pins are
 planned about 0.6 ns ahead of the surrounding registers: the read data gains that time, and the input hold is met with fewer
 buffers. Clock gates (``sg13g2_slgcp_1`` behind ``ltl_clock_gate``) sit on the configuration copies, the Sobel and projection
-pipeline, the fit store and the fit datapath, and are open in scan shift through their test enable (``scan_en``).
+pipeline, the fit store and the fit datapath, and since release 1.3 on the result output, the profile accumulators, the
+memories' read data and the intake (see Power). They are open in scan shift through their test enable (``scan_en``). The
+tree builder balances the branches behind the gates against the free tree, and every gate drives its own leaves.
 
 Power grid
 ----------
@@ -660,7 +850,8 @@ Test structures
 ---------------
 
 Every flop is a scan flop. Eight chains are stitched by location after global placement and split between the domains by flop
-count: 10,978 flops on ``clk`` make seven chains of 1,568 or 1,569 and 844 flops on ``ring_clk`` make one. No chain crosses a
+count: 11,004 flops on ``clk`` make seven chains of 1,572 and 844 flops on ``ring_clk`` make one (10,978 flops and chains
+of 1,568 or 1,569 in release 1.2). No chain crosses a
 domain and none ends on a synchronizer's first stage. The 98 spare flops are scan flops too, outside the chains until a
 change stitches them in. In the J-lead revision sixteen of them lengthen chains 1 and 2 to 1,582 and 1,571 flops. ``scan_out`` is the last flop of each chain gated by ``scan_mode``, so it is
 low in functional operation.
