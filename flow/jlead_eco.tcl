@@ -427,6 +427,43 @@ if {$moved_loads == 0} {
 }
 puts "eco: $moved_loads loads of [$lead_valid getName] now take the filtered valid"
 
+# long patch nets
+# a spare gate of the smallest size drives a short wire only, so a patch net whose loads reach farther than 150 um
+# from its driver is driven through the nearest free spare buffer
+set long_net_reach 150
+set long_buffers 0
+foreach inst [lmap inst $patch_cells { set inst }] {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isOutputSignal] || $net eq "NULL"} {
+      continue
+    }
+    set here [place_of $inst]
+    set reach 0
+    foreach load [$net getITerms] {
+      if {[$load isInputSignal]} {
+        set reach [expr {max($reach, [distance $here [place_of [$load getInst]]])}]
+      }
+    }
+    if {$reach <= $long_net_reach * $dbu} {
+      continue
+    }
+    set buffer [take_spare [nearest_spare $spare_buffer $here] "buffer of [plain [$net getName]]"]
+    set output [odb::dbNet_create $block eco_net_long_buffer_$long_buffers]
+    connect [$buffer findITerm X] $output
+    foreach load [lmap load [$net getITerms] { set load }] {
+      if {[$load isInputSignal]} {
+        connect $load $output
+      }
+    }
+    connect [$buffer findITerm A] $net
+    lappend patch_cells $buffer
+    incr long_buffers
+    puts [format "eco: %s reaches %.0f um, driven through %s" [plain [$net getName]] [expr {$reach / double($dbu)}] \
+      [$buffer getName]]
+  }
+}
+
 # scan chains
 # each new register joins the nearest chain of its clock, ahead of the nearest chain register
 set chains {}
