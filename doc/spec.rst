@@ -859,8 +859,11 @@ low in functional operation.
 RTL freeze
 ----------
 
-The RTL of release 1.2 is frozen at commit bd668c0, with the die outline 2,686.56 x 1,581.30 um (4,248,257 um2 of die). From
-then on an RTL change needs its reason from a report, a review or a failing test, and coverage runs in CI.
+The RTL of release 1.3 is frozen at commit 35ba3ff, on release 1.2's die outline of 2,686.56 x 1,581.30 um (4,248,257 um2
+of die) and floorplan. From then on an RTL change needs its reason from a report, a review or a failing test, and coverage
+runs in CI.
+
+The RTL of release 1.2 was frozen at commit bd668c0 with the same outline.
 
 Releases 1.0 and 1.1 were frozen at commit f1d078e, with the die outline 2,738.88 x 1,611.54 um (4,413,815 um2 of die). Two
 changes followed that freeze, each for a failing bench run. The run ``drop_timing`` showed the header and the status counting
