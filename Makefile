@@ -19,7 +19,7 @@ SETTINGS := flow/settings.tcl flow/stage.tcl tools/flow.mk
 .DELETE_ON_ERROR:
 .PHONY: synth floorplan place cts route eco gds final final-ltl final-jlead handoff handoff-check handoff-check-fails \
   handoff-timing handoff-timing-fails handoff-pins handoff-pins-fails check-floorplan check-floorplan-fails tracker-leaves \
-  signoff signoff-run base-sums base-sums-fails area-report power-report FORCE
+  signoff signoff-run base-sums base-sums-fails area-report power-report clock-report FORCE
 
 synth: $(BASE)/synth.v
 floorplan: $(BASE)/2_floorplan.odb
@@ -41,11 +41,19 @@ $(BUILD)/area.rpt: $(BUILD)/final.def $(BUILD)/synth.v flow/area_report.py
 	python3 flow/area_report.py --netlist $(BUILD)/synth.v --def $(BUILD)/final.def \
 	  --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef > $@
 
+# insertion delay and skew of both clocks at each corner, from a sign-off run's layout and parasitics
+clock-report:
+	@for corner in slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C; do \
+	  SIGNOFF_OUT=$(REPORT_SIGNOFF) CLOCK_CORNER=$$corner $(HANDOFF_TIMER) -exit -no_splash flow/clock_report.tcl \
+	    > $(BUILD)/clock_report_$$corner.log 2>&1 || { tail -n 5 $(BUILD)/clock_report_$$corner.log; exit 1; }; \
+	  grep '^clocks ' $(BUILD)/clock_report_$$corner.log; \
+	done
+
 # power by kind, unit, register group and clock gate, from the power check of a sign-off run
-POWER_SIGNOFF := build/signoff/$(REVISION)
+REPORT_SIGNOFF := build/signoff/$(REVISION)
 POWER_RUN := $(REVISION)
 power-report:
-	python3 flow/power_report.py --signoff $(POWER_SIGNOFF) --run $(POWER_RUN)
+	python3 flow/power_report.py --signoff $(REPORT_SIGNOFF) --run $(POWER_RUN)
 
 # nets that the sign-off extraction would find in pieces, found by the same extraction and routed again
 # arguments: build folder

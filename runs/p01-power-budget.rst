@@ -2,7 +2,7 @@ p01: where release 1.2's power goes
 ===================================
 
 Sign-off run s17 (``make signoff`` on a clean clone of 95d87e1, release 1.2's base revision) gave 41.18 mW on the workload at
-the typical corner. The tables below are the output of ``make power-report POWER_SIGNOFF=<s17's build/signoff/ltl>
+the typical corner. The tables below are the output of ``make power-report REPORT_SIGNOFF=<s17's build/signoff/ltl>
 POWER_RUN=p01`` (``flow/power_report.py``, 30 groups and 30 gates), pasted as written. Every figure is from run s17's
 power check: its instance table, the workload's toggle counts of every pin and the routed netlist. "Clock pin active" is
 the toggle rate of a group's clock pins against the root clock's, so 100% is a register on the free tree and a gated
