@@ -26,6 +26,8 @@ def fail(message):
 
 
 def unit_of(name):
+    if '.' not in name:
+        return '(top level)'
     head = re.split(r'[.\[]', name)[0]
     if head.startswith('u_') or head.startswith('g_'):
         return head

@@ -97,7 +97,7 @@ Power of run p01 on the workload (480815 ns), typical corner
      - Registers mW
      - Registers behind a gate
    * - (top level)
-     - 12.882
+     - 12.992
      - 6
      - 0.023
      - 0%
@@ -191,76 +191,11 @@ Power of run p01 on the workload (480815 ns), typical corner
      - 32
      - 0.162
      - 0%
-   * - u_line0_u_macro_A_CLK_buffer13483
-     - 0.018
-     - 0
-     - 0.000
-     - -
    * - u_core_reset
      - 0.010
      - 2
      - 0.010
      - 0%
-   * - u_line2_u_macro_A_CLK_buffer13485
-     - 0.010
-     - 0
-     - 0.000
-     - -
-   * - u_profile3_u_macro_A_CLK_buffer13493
-     - 0.010
-     - 0
-     - 0.000
-     - -
-   * - u_profile3_u_macro_B_CLK_buffer13494
-     - 0.010
-     - 0
-     - 0.000
-     - -
-   * - u_profile0_u_macro_A_CLK_buffer13487
-     - 0.009
-     - 0
-     - 0.000
-     - -
-   * - u_profile1_u_macro_B_CLK_buffer13490
-     - 0.009
-     - 0
-     - 0.000
-     - -
-   * - u_profile1_u_macro_A_CLK_buffer13489
-     - 0.009
-     - 0
-     - 0.000
-     - -
-   * - u_profile0_u_macro_B_CLK_buffer13488
-     - 0.009
-     - 0
-     - 0.000
-     - -
-   * - u_records_u_macro_A_CLK_buffer13495
-     - 0.005
-     - 0
-     - 0.000
-     - -
-   * - u_profile2_u_macro_B_CLK_buffer13492
-     - 0.005
-     - 0
-     - 0.000
-     - -
-   * - u_profile2_u_macro_A_CLK_buffer13491
-     - 0.005
-     - 0
-     - 0.000
-     - -
-   * - u_line3_u_macro_A_CLK_buffer13486
-     - 0.005
-     - 0
-     - 0.000
-     - -
-   * - u_line1_u_macro_A_CLK_buffer13484
-     - 0.005
-     - 0
-     - 0.000
-     - -
    * - u_ring_reset
      - 0.002
      - 2
