@@ -33,7 +33,7 @@
     "top": "ltl_tb",
     "files": ["tb/ltl_tb.sv"],
     "inc": [],
-    "data": ["tests/cases", "tests/extra_cases"],
+    "data": ["tests/cases"],
     "timescale": "1ns/1ps",
     "seconds": 15,
     "plusargs": [
@@ -49,7 +49,7 @@
       "+test=fit",
       "+test=queue",
       "+test=drop_timing",
-      "+cases=tests/extra_cases +test=fit_threshold+fit_offsets+fit_dividend"
+      "+test=fit_threshold+fit_offsets+fit_dividend"
     ]
   },
   "spec": "doc/spec.rst",

@@ -122,17 +122,3 @@ projection-proof-fails: $(PROJECTION_NETLIST) $(PROJECTION_RTL)
 	grep -q '^PROJECTION PROOF FAIL$$' $(PROJECTION_BAD)/result.txt || \
 	{ echo "the swapped gate did not fail as expected"; exit 1; }
 	@echo "the projection proof fails on the swapped gate as it should"
-
-# fit cases beyond the locked ones, each written against a change of the fit engine that the locked cases let pass
-.PHONY: extra-cases
-
-EXTRA_CASES := tests/extra_cases
-EXTRA_OUT := build/extra_cases
-
-extra-cases:
-	@mkdir -p $(EXTRA_OUT)
-	python3 -c 'import json, os, sys; design = json.load(open(sys.argv[1])); \
-	  names = sorted(name for name in os.listdir(sys.argv[2]) if os.path.isdir(os.path.join(sys.argv[2], name))); \
-	  design["bench"]["plusargs"] = ["+test=" + name for name in names]; \
-	  json.dump(design, open(sys.argv[3], "w"), indent=2)' design.json $(EXTRA_CASES) $(EXTRA_OUT)/design.json
-	DESIGN_JSON=$(EXTRA_OUT)/design.json BENCH_CASES=$(EXTRA_CASES) BENCH_BUILD=$(EXTRA_OUT)/bench bash tests/run_bench.sh

@@ -11,7 +11,7 @@ import gen_cases as cases
 from gen_cases import Builder, frame_records, model, render
 
 HERE = os.path.dirname(os.path.abspath(__file__))
-EXTRA_CASES = os.path.join(HERE, "extra_cases")
+CASES = os.path.join(HERE, "cases")
 
 WIDE_WIDTH = 1280
 SEARCH_TRIALS = 2000
@@ -219,7 +219,7 @@ WRITERS = ["fit_threshold", "fit_offsets", "fit_dividend"]
 
 def main(arguments):
     parser = argparse.ArgumentParser()
-    parser.add_argument("--out", default=EXTRA_CASES, help="folder that receives one folder a case")
+    parser.add_argument("--out", default=CASES, help="folder that receives one folder a case")
     parser.add_argument("names", nargs="*", help="cases to write, all by default")
     options = parser.parse_args(arguments)
     unknown = [name for name in options.names if name not in WRITERS]

@@ -80,12 +80,9 @@ failed=0
 for run in "${runs[@]}"; do
   tests=$(tests_of "$run")
   log="$build/$(echo "$run" | tr -c 'A-Za-z0-9_=+-' '_').log"
-  # a run may name its own case folder
-  folder=$(echo "$run" | sed -n 's/.*+cases=\([^ ]*\).*/\1/p')
-  folder=${folder:-$cases}
   missing=""
   for test in $tests; do
-    [ -d "$folder/$test" ] || missing="$missing $folder/$test"
+    [ -d "$cases/$test" ] || missing="$missing $cases/$test"
   done
   if [ -z "$tests" ] || [ -n "$missing" ]; then
     echo "FAIL $run: no case folder${missing:- named}"
@@ -94,7 +91,7 @@ for run in "${runs[@]}"; do
   fi
   start=$(date +%s%N)
   # shellcheck disable=SC2086
-  "$build/Vltl_tb" $run +cases=$folder +period_ns=$period > "$log" 2>&1
+  "$build/Vltl_tb" $run +cases=$cases +period_ns=$period > "$log" 2>&1
   status=$?
   milliseconds=$(( ($(date +%s%N) - start) / 1000000 ))
   seconds=$(printf '%d.%01d' $((milliseconds / 1000)) $((milliseconds % 1000 / 100)))
