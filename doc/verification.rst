@@ -50,6 +50,10 @@ Bench runs
    * - ``drop_timing``
      - a launch that falls inside a walk with dropped runs, for the header and the status, and a frame start that reuses
        the tag of a frame waiting for its launch
+   * - ``fit_threshold+fit_offsets+fit_dividend``
+     - a pass 1 residual exactly at the outlier threshold (an inlier of pass 2 only because the bound counts), walk offsets
+       of about 2^37.4 from a nearly singular fit whose records all stay inliers, and a first pivot of exactly 2^16, so that
+       bit 0 of the dividend reaches unknown 0
    * - ``jlead``
      - J-lead revision only: shoulders below, at and above a quarter pitch in every row, a filtered run followed by one
        measured from the record before it, close runs before a walk's first record, shoulders that cross into the next
@@ -57,9 +61,45 @@ Bench runs
        run kept although it lies closer than a quarter pitch before the positions are floored, a run ending in every
        clock of a walk, and runs just past the last lead and 128 or more leads beyond it
 
+The three fit cases are written by ``tests/gen_extra_cases.py`` from the model. Each was made for a change of the fit
+engine that the other cases let pass (run a02): ``<`` for ``<=`` in the walk's residual test, walk offsets cut to 37 bits,
+and dividend bit 0 dropped. Each case fails on its own change and passes on the other two, and every earlier run passes on
+all three changes. ``fit_offsets`` and ``fit_dividend`` use templates that are legal but chosen to reach the arithmetic
+(one lead a row, a pitch field of 4,095 with its pitch inverse of 512, and nearly degenerate rows). A well-conditioned fit
+keeps the offsets under about 2^33, so only a nearly singular one reaches the top of the offsets' range.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - Twelve earlier runs
+     - ``fit_threshold``
+     - ``fit_offsets``
+     - ``fit_dividend``
+   * - as written
+     - pass
+     - pass
+     - pass
+     - pass
+   * - residual test with ``<``
+     - pass
+     - fails (59 inliers expected, 58 sent)
+     - pass
+     - pass
+   * - offsets of 37 bits
+     - pass
+     - pass
+     - fails (finish 301 expected, 421 sent)
+     - pass
+   * - dividend bit 0 dropped
+     - pass
+     - pass
+     - pass
+     - fails (unknown 0 is 3,483,297, 3,483,296 sent)
+
 The run ``jlead`` belongs to the J-lead revision, whose design file ``eco/jlead.json`` builds the bench on the patched
-sources in ``build/jlead/src/``. To stay at twelve runs it plays ``reset_core`` and ``reset_ring`` in one run, each from its
-own reset, beside the base revision's combined ``protocol`` and ``scan_mode`` run. Every other case keeps the enable
+sources in ``build/jlead/src/``. It plays ``reset_core`` and ``reset_ring`` in one run, each from its own reset, beside the
+base revision's combined ``protocol`` and ``scan_mode`` run. Every other case keeps the enable
 low, so it expects the same beats on both revisions, and the base revision's ``design.json`` does not run ``jlead``,
 which fails there by design.
 
@@ -131,8 +171,9 @@ RTL changed, so s17 drew new mutants. Its survivors are the kinds argued below: 
 and one new one, ``held_tag`` not reset (``rtl/ltl.sv``). ``held_tag``, which release 1.2 shares between the four
 accumulators, loads the close tag in every cycle and is read only together with an accumulator's ``held_valid``, which the
 core reset clears and which is low in the first cycle after the reset ends, so the register's value in reset is never
-read. This was traced in the RTL and not simulated with the mutant switched on, and no bench run can detect it, so no case
-was added for it.
+read. Both forms of the mutant (the register holding in reset, and loading in every cycle without a reset) were then
+simulated with every run of the bench, the three fit cases included, and every run passes, ``reset_random`` with its
+random start state among them. No case can detect it, so it stays a listed survivor.
 
 The J-lead revision's sign-off (run s13, commit 0acc4aa) measured them on its own RTL and twelve runs: 99.5% of lines and
 98.9% of branches, 29 of 30 mutants over the whole design and 15 of 20 in the control logic. Its draw holds the same six
