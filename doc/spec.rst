@@ -853,7 +853,7 @@ Every flop is a scan flop. Eight chains are stitched by location after global pl
 count: 11,004 flops on ``clk`` make seven chains of 1,572 and 844 flops on ``ring_clk`` make one (10,978 flops and chains
 of 1,568 or 1,569 in release 1.2). No chain crosses a
 domain and none ends on a synchronizer's first stage. The 98 spare flops are scan flops too, outside the chains until a
-change stitches them in. In the J-lead revision sixteen of them lengthen chains 1 and 2 to 1,582 and 1,571 flops. ``scan_out`` is the last flop of each chain gated by ``scan_mode``, so it is
+change stitches them in. In the J-lead revision sixteen of them lengthen chains 1 and 2 to 1,577 and 1,583 flops (1,582 and 1,571 in release 1.2). ``scan_out`` is the last flop of each chain gated by ``scan_mode``, so it is
 low in functional operation.
 
 RTL freeze
@@ -925,7 +925,11 @@ and two slot registers, which synthesis removes from the base revision because n
 clock joins the nearest leaf of its group with a place under the fanout limit, so the four enable registers are clocked
 through the candidate, staged and slot clock gates, and the tracker's flops join the leaves kept at six sinks near the tracker.
 The taken flops are renamed as the revision's own synthesis names the registers, which changes no mask. Where the patch takes
-a base net over the fanout limit, a spare buffer drives the patch's pins on it (four in the current layout). Every net whose
+a base net over the fanout limit, a spare buffer drives the patch's pins on it (four in the current layout), and a patch
+net that reaches farther than 150 um from its driver is driven through the nearest free spare buffer (30 in release 1.3's
+layout, where the check stage's valid register stands 750 um from the lead index). In release 1.3 none of the sixteen
+registers sits behind a gate of the power recovery: the tracker's flops join free leaves, as the tracker stays on the free
+tree, and the four enable flops join the ring's copies behind the gates that release 1.2 already had. Every net whose
 pins changed loses its wires and is routed again around the fixed cells, and the stage fails if any cell was added, removed,
 moved or changed.
 
