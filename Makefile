@@ -7,8 +7,10 @@ BUILD := build/$(REVISION)
 include tools/flow.mk
 include tools/eco.mk
 include tools/projection.mk
+include tools/gating_proof.mk
 include tests/ci.mk
 include tests/checks.mk
+include tests/gating_proof/proof.mk
 
 STAMPS := $(BASE)/stamps
 

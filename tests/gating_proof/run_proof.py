@@ -27,7 +27,9 @@ PACKAGE_OVERRIDES = {"LAUNCH_CYCLES": 8, "READY_CYCLE": 8, "CLOSE_DELAY": 6}
 SOLVERS = {"bmc": "yices", "prove": "z3"}
 
 UNITS = {
-    "ltl_result_out": {"files": ["ltl_pkg.sv", "ltl_clock_gate.sv", "ltl_result_out.sv"], "shift": True},
+    # the bounded check of the result output passed 8 cycles in about 2 minutes and did not reach 24 in 30, so it stops
+    # at 8, where a frame end is already launched under the shortened package; its induction covers every depth
+    "ltl_result_out": {"files": ["ltl_pkg.sv", "ltl_clock_gate.sv", "ltl_result_out.sv"], "shift": True, "cycles": 8},
     "ltl_intake": {"files": ["ltl_pkg.sv", "ltl_clock_gate.sv", "ltl_intake.sv"], "shift": True},
     "ltl_profile_accum": {"files": ["ltl_pkg.sv", "ltl_clock_gate.sv", "ltl_profile_accum.sv"], "shift": True,
                           "unequal": ["stage1_word", "stage1_half", "stage1_value", "stage2_word", "stage2_half",
@@ -329,7 +331,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--unit", required=True, choices=sorted(UNITS))
     parser.add_argument("--check", choices=["bmc", "prove"], default="bmc")
-    parser.add_argument("--cycles", type=int, default=24, help="clock cycles after the reset, for bmc")
+    parser.add_argument("--cycles", type=int, help="clock cycles after the reset, for bmc; 24 unless the unit sets fewer")
     parser.add_argument("--induction", type=int, default=6, help="steps of the induction, for prove")
     parser.add_argument("--old", default="bd668c0", help="commit of release 1.2")
     parser.add_argument("--rtl", default=str(REPOSITORY / "rtl"), help="folder of release 1.3")
@@ -345,6 +347,8 @@ def main():
 
     unit = arguments.unit
     setup = UNITS[unit]
+    if arguments.cycles is None:
+        arguments.cycles = setup.get("cycles", 24)
     name = f"{unit}.{arguments.check}"
     name += (".mutant" if arguments.mutant else "") + (".scan" if arguments.scan_free else "")
     if arguments.sources_only:
