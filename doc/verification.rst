@@ -277,3 +277,56 @@ the same proof on the copy. It passes only if the proof fails at the register th
        ``[25]``
 
 The J-lead revision's netlist of release 1.1 gave the same figures as its base, with ``_084849_`` swapped.
+
+Clock gates of release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make gating-proof`` proves every unit that release 1.3 changed equal at its ports to the same unit of release 1.2 (commit
+bd668c0), with SBY and the smtbmc engine. A miter feeds both versions the same free inputs and asserts every output equal
+in every cycle, together with a few relations between the new control flops and the registers of both versions, which the
+unit's file in ``tests/gating_proof/`` states. The clock gates run on the bench's gate model. Each unit is checked twice:
+bounded from reset, with the package constants that set the intake's start-up count, the close delay and the launch
+cycle shortened in both versions so that these events come within reach, and by induction from any state in which the
+relations hold, with the package as it is, which covers every depth. The memory wrappers' macros are one shared model that
+returns any value on a read and holds its output otherwise, as the kit's models do.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Bounded from reset
+     - Induction
+     - Copy with one enable term out
+   * - ``ltl_result_out``
+     - 8 cycles, pass (189 s)
+     - pass
+     - fails in cycle 1 (``frame_start_valid`` out of the flags' enable)
+   * - ``ltl_intake``
+     - 24 cycles, pass
+     - pass
+     - fails in cycle 12 at ``row_close_valid`` (close count one short)
+   * - ``ltl_profile_accum``
+     - 24 cycles, pass
+     - pass
+     - fails in cycle 4 at ``sram_write_data`` (older sum's gate shut)
+   * - ``ltl_tracker``
+     - 24 cycles, pass
+     - signal by signal under the copies' relation, pass
+     - fails in cycle 1 (one byte's row select held at row 0)
+   * - ``ltl_sram_records``
+     - 24 cycles, pass
+     - pass
+     - fails at the first edge after the reset (read flag reset to 0)
+   * - ``ltl_sram_line``, ``ltl_sram_profile``
+     - 24 cycles, pass
+     - pass
+     - fail in cycle 1 (read flop loaded only with a read)
+
+``make gating-proof-fails`` runs the copies. The result output's bounded check passed 8 cycles in about three minutes and had
+reached 10 of 24 when it was stopped after 30 minutes, so it stops at 8, where the shortened launch is already reached.
+``scan_en`` is held at 0 for the result output, the intake and the accumulators: with it free every gate opens in scan
+shift, as it must, and the gated registers load where release 1.2's held, which only scan shift sees. ``scan_mode`` and the
+reset are free inputs. The tracker's induction closed with neither solver in several minutes, so its copies' relation is
+proved on release 1.3 alone and the two versions are then matched signal by signal. The top level only wires ``scan_en``
+to the units and was not checked as a whole. The equivalence checker was tried first and found no relation between the
+registers (``tools/README.rst``).
