@@ -46,10 +46,9 @@
       "+test=reset_core",
       "+test=reset_ring",
       "+test=reset_random +verilator+rand+reset+2 +verilator+seed+5",
-      "+test=fit",
+      "+test=fit+fit_threshold+fit_offsets+fit_dividend",
       "+test=queue",
-      "+test=drop_timing",
-      "+test=fit_threshold+fit_offsets+fit_dividend"
+      "+test=drop_timing"
     ]
   },
   "spec": "doc/spec.rst",

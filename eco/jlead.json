@@ -45,11 +45,10 @@
       "+test=protocol+scan_mode",
       "+test=reset_core+reset_ring",
       "+test=reset_random +verilator+rand+reset+2 +verilator+seed+5",
-      "+test=fit",
+      "+test=fit+fit_threshold+fit_offsets+fit_dividend",
       "+test=queue",
       "+test=drop_timing",
-      "+test=jlead",
-      "+test=fit_threshold+fit_offsets+fit_dividend"
+      "+test=jlead"
     ]
   },
   "spec": "doc/spec.rst",
