@@ -6,10 +6,11 @@ ci:
 	bash tests/ci.sh
 
 # generated cases
-# every folder of tests/cases that the generator writes must be what it writes now, and no other folder may stand there
+# every folder of tests/cases that the generators write must be what they write now, and no other folder may stand there
 cases-check:
 	@generated=$$(mktemp -d) && trap 'rm -rf "$$generated"' EXIT && \
 	python3 tests/gen_cases.py --out "$$generated" && \
+	python3 tests/gen_extra_cases.py --out "$$generated" > /dev/null && \
 	status=0 && \
 	for folder in "$$generated"/*/; do \
 	  name=$$(basename "$$folder"); \
@@ -17,9 +18,9 @@ cases-check:
 	done && \
 	for folder in tests/cases/*/; do \
 	  name=$$(basename "$$folder"); \
-	  [ -d "$$generated/$$name" ] || { echo "tests/cases/$$name is not written by tests/gen_cases.py"; status=1; }; \
+	  [ -d "$$generated/$$name" ] || { echo "tests/cases/$$name is written by neither generator"; status=1; }; \
 	done && \
-	if [ $$status -eq 0 ]; then echo "tests/cases matches its generator"; else echo "tests/cases differs from its generator"; fi && \
+	if [ $$status -eq 0 ]; then echo "tests/cases matches its generators"; else echo "tests/cases differs from its generators"; fi && \
 	exit $$status
 
 # layout through global placement
