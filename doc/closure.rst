@@ -4,8 +4,9 @@ Loop closure
 Two loops of the block can't take another cycle, and the J-lead change adds a third one to watch. Each is closed in one cycle
 at the slow corner (1.08 V, 125 C) with the sign-off parasitics, OCV, uncertainty and clocks propagated through the routed
 tree. ``flow/report_loops.tcl`` reports them on the output folder of a sign-off run (``SIGNOFF_OUT=build/signoff/ltl openroad
--exit flow/report_loops.tcl``). Release 1.2's figures come from sign-off runs s17 (base) and s16 (J-lead), release 1.1's from
-s12 (base, layout r18) and s13 (J-lead, layout e06, the same layout as s14). The runs are named with their commits in the
+-exit flow/report_loops.tcl``). Release 1.3's figures come from sign-off runs s20 (base) and s21 (J-lead), release 1.2's from
+s17 (base) and s16 (J-lead). Release 1.1 gave 1.586 ns into the sum registers, 1.656 and 1.606 ns into the tracker's run
+state and 2.508 and 1.957 ns into the last record's registers (s12 and s13). The runs are named with their commits in the
 README.
 
 Profile accumulator
@@ -22,20 +23,20 @@ change does not touch this loop.
    :header-rows: 1
 
    * - Path
+     - Base 1.3, s20 (ns)
+     - J-lead 1.3, s21 (ns)
      - Base 1.2, s17 (ns)
      - J-lead 1.2, s16 (ns)
-     - Base 1.1, s12 (ns)
-     - J-lead 1.1, s13 (ns)
    * - Worst path into the sum registers (from the registered forwarding select)
+     - 1.752
+     - 1.752
      - 1.175
      - 1.175
-     - 1.586
-     - 1.586
    * - Sum register to sum register
+     - 2.664
+     - 2.664
      - 2.547
      - 2.547
-     - 2.478
-     - 2.478
 
 Edge tracker
 ------------
@@ -51,28 +52,35 @@ to a spare cell in the bank beside the check stage, and that load costs the path
    :header-rows: 1
 
    * - Path
+     - Base 1.3, s20 (ns)
+     - J-lead 1.3, s21 (ns)
      - Base 1.2, s17 (ns)
      - J-lead 1.2, s16 (ns)
-     - Base 1.1, s12 (ns)
-     - J-lead 1.1, s13 (ns)
-   * - Worst path into the run state (from the walk's row select through the read word)
+   * - Worst path into the run state (1.3: from the profile read data; 1.2: from the walk's row select)
+     - 1.585
+     - 1.585
      - 1.337
      - 1.030
-     - 1.656
-     - 1.606
+   * - From the row select (1.3: its one-hot copies) through the read word
+     - 2.123
+     - 2.123
+     - 1.337
+     - 1.030
    * - Run state to run state
+     - 3.409
+     - 3.409
      - 3.620
      - 3.620
-     - 3.650
-     - 3.650
 
-The reserve of 1.5 ns held in release 1.1 and is missed in release 1.2, by 0.163 ns in the base revision and by 0.470 ns
-in the J-lead revision, where the patch's row select in the bank loads the walk's row register too, which costs the path
-0.31 ns against 0.05 ns in release 1.1. The loop itself is
-as before, but the walk's row select reaches the 4:1 select of the read word through five repeaters that repair put on its
-fanout, 1.16 ns from the register. The J-lead change does not use the reserve,
-since its filter sits in the check stage, so the loop closes in one cycle in both revisions, and the missed reserve stays
-open.
+The reserve of 1.5 ns held in release 1.1, was missed in release 1.2 and holds again in release 1.3, with 1.585 ns in both
+revisions. In release 1.2 the walk's row select reached the 4:1 select of the read word through five repeaters that repair
+put on its fanout, 1.16 ns from the register, and in the J-lead revision the patch's row select in the bank loaded the same
+register. Release 1.3 selects the read word by four one-hot copies of the row, one for each byte, loaded at the walk's
+start (``word_select``), so the decode and the repeaters leave the loop and the patch's load stays on the row register. A
+first layout with two-bit copies (run p05) still kept only 1.363 ns, since the copies were decoded before the select, and
+1.466 ns from the profile memories' read data, which were then gated and clocked 0.29 ns after the tracker. The read
+data stay on the free tree in release 1.3. The worst path now starts at the profile read data, whose flops stand at the
+macro pins, up to a millimetre from the tracker.
 
 Record check
 ~~~~~~~~~~~~
@@ -87,20 +95,25 @@ area on spares spread over the tracker's region missed it by 2.8 ns (``runs/r16-
    :header-rows: 1
 
    * - Path
+     - Base 1.3, s20 (ns)
+     - J-lead 1.3, s21 (ns)
      - Base 1.2, s17 (ns)
      - J-lead 1.2, s16 (ns)
-     - Base 1.1, s12 (ns)
-     - J-lead 1.1, s13 (ns)
-   * - Worst path into the last record's registers (from the lead index)
+   * - Worst path into the last record's registers (from the lead index; base 1.3 from the walk's row)
+     - 2.882
+     - 0.830
      - 2.341
      - 1.635
-     - 2.508
-     - 1.957
    * - Last record register to last record register
+     - 5.272
+     - 1.436
      - 5.266
      - 1.739
-     - 5.040
-     - 2.371
+
+In release 1.3 the check stage's valid register stands 750 um east of the lead index, next to its loads, so the J-lead
+patch meets the filtered valid's loads over long wires, which the change stage drives through spare buffers (runs e08 and
+e09 in ``runs/p02-power-layout.rst``). The loop keeps 0.830 ns, and the J-lead revision's worst path, +0.081 ns into the
+walk's dropped-run count, runs the same way through the base layout's repair buffer on the valid's net.
 
 Release 1.0 gave 1.654 and 1.572 ns for the tracker loop and 2.509 and 1.255 ns for the record check loop (runs s09 and
 s11), when the change was 125 new cells beside the tracker. Earlier figures of these loops in the run records were taken with
