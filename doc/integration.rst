@@ -112,6 +112,54 @@ behaves exactly as the base revision, cycle for cycle. With the bit at 1 it drop
 pitch to the last accepted one, from the first frame that starts after the transfer has been committed. In the base revision
 the bit is reserved and has no effect.
 
+Release 1.3
+-----------
+
+Release 1.3 dissipates 15% less power on the workload than release 1.2 (``doc/spec.rst``, Power), with the same outline,
+floorplan, pins, ports, ring map, packet, timing budgets and behaviour, cycle for cycle, in both revisions. For the chip it
+changes:
+
+- Power: 34.9 mW on the workload at the typical corner in the base revision and 35.0 mW in the J-lead revision, against
+  41.2 and 41.3 mW (sign-off runs s20 and s21 against s17 and s16). The supply pins, the straps and the feed points are
+  unchanged.
+- Clock gates: 31 more ``sg13g2_slgcp_1`` behind ``ltl_clock_gate``, 337 in all, each open in scan shift through
+  ``scan_en``. The launch queue, the status snapshot, the port registers of ``m_axis``, the accumulators' stages and sums,
+  the records memory's read data and most of the intake's registers now stop between their events.
+- The scan chains: 1,572 flops in each of the seven on ``clk`` and 844 on ``ring_clk``.
+- The clock tree's insertion delay and skew, below.
+
+The insertion delay from each clock port to the registers is measured by ``make clock-report`` on each release's sign-off
+layout and parasitics, one corner at a time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``clk``, 1.3 (ns)
+     - ``clk``, 1.2 (ns)
+     - ``ring_clk``, 1.3 (ns)
+     - ``ring_clk``, 1.2 (ns)
+   * - slow (1.08 V, 125 C)
+     - 1.797 to 2.032, skew 0.234
+     - 1.628 to 1.922, skew 0.293
+     - 1.415 to 1.518, skew 0.103
+     - 1.396 to 1.478, skew 0.082
+   * - typical (1.20 V, 25 C)
+     - 1.129 to 1.271, skew 0.142
+     - 1.012 to 1.217, skew 0.205
+     - 0.903 to 0.952, skew 0.049
+     - 0.880 to 0.931, skew 0.050
+   * - fast (1.32 V, -40 C)
+     - 0.746 to 0.848, skew 0.103
+     - 0.665 to 0.818, skew 0.153
+     - 0.602 to 0.632, skew 0.029
+     - 0.583 to 0.624, skew 0.041
+
+The J-lead revision's figures are within 2 ps of the base revision's (``clk`` 1.799 to 2.032 ns, skew 0.232 ns, at the
+slow corner). The memories' clock pins stay ahead of the registers (1.193 to 1.403 ns at the slow corner). The gates and their branches
+add about 0.15 ns to the insertion delay of ``clk``, and the skew between its registers is smaller. The Liberty views give
+the new latencies at the clock ports, which the chip's tree must allow for.
+
 Release 1.2
 -----------
 
