@@ -79,8 +79,8 @@ and 1.466 ns from the profile memories' read data, whose gated clock arrived 0.2
 keeps 1.585 ns, inside the specification's reserve of 1.5 ns, for 34.91 mW. p06 is the layout of the RTL freeze, and its
 sums are the base layout's (``runs/base-layout.sha256``).
 
-The J-lead change on p05 and p06
---------------------------------
+The J-lead change on p05 and p06 (e08, e09)
+--------------------------------------------
 
 On p05 the change took 164 spares and met timing (+0.641 ns). On p06 it missed setup by 0.150 ns: the check stage's valid
 register sits 750 um east of the lead index in this placement, next to its loads, and the patch cell that drives the

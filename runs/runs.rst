@@ -688,3 +688,83 @@ the macros (0.992 mm2). A record of each run that decided something is in the fi
      - 
      - 1.300
      - ``x01-extra-rules.rst``
+   * - p01
+     - 7dba36e
+     - power report of sign-off run s17 (release 1.2): by kind, unit, register group and gate
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 1.300
+     - ``p01-power-budget.rst``
+   * - p02
+     - fa67872
+     - final, gates in four units, 33.26 mW, area over the limit
+     - +0.285
+     - 0
+     - +0.063
+     - 0
+     - 0
+     - 1.305
+     - ``p02-power-layout.rst``
+   * - p03
+     - 8bf2bb5
+     - final, close line gated from registered terms, row copies, read flags reset to 1
+     - +0.484
+     - 0
+     - +0.063
+     - 0
+     - 0
+     - 1.305
+     - ``p02-power-layout.rst``
+   * - p04
+     - 8bf2bb5
+     - global route, tree repair to a 0.3 ns margin (stopped)
+     - +0.759
+     - 0
+     - +0.075
+     - 0
+     - 
+     - 1.307
+     - ``p02-power-layout.rst``
+   * - p05
+     - 161ad21 with the working tree of 35ba3ff but for its last two changes
+     - final, fewer gates, reset term through the test enables, 33.94 mW, tracker loop 1.363 ns
+     - +0.586
+     - 0
+     - +0.044
+     - 0
+     - 0
+     - 1.294
+     - ``p02-power-layout.rst``
+   * - p06
+     - 35ba3ff
+     - final, RTL freeze: profile read data free, one-hot row copies, 34.91 mW, tracker loop 1.585 ns
+     - +0.611
+     - 0
+     - +0.043
+     - 0
+     - 0
+     - 1.296
+     - ``p02-power-layout.rst``
+   * - e08
+     - 35ba3ff
+     - J-lead change on p06, missed setup at the patch cell that drives the filtered valid
+     - -0.150
+     - -0.277
+     - +0.014
+     - 0
+     - 0
+     - 1.296
+     - ``p02-power-layout.rst``
+   * - e09
+     - 8393183
+     - J-lead change on p06 with long patch nets buffered by spares (196 spares)
+     - +0.443
+     - 0
+     - +0.014
+     - 0
+     - 0
+     - 1.296
+     - ``p02-power-layout.rst``
