@@ -747,7 +747,7 @@ Looked at and not taken:
   the tracker loop to 1.466 ns from the read data (run p05).
 - The tracker outside a row's walk (420 registers, 2.06 mW). The tracker holds the bin loop, which keeps a reserve of
   1.5 ns for later changes, and the J-lead change joins twelve flops to the tracker's leaves, which are kept at six sinks
-  for them. The changes above reach the goal with about 3.7 mW to spare (run p02), so the tracker stays on the free tree.
+  for them. The changes above reach the goal with about 2.1 mW to spare (34.91 mW, run p06), so the tracker stays on the free tree.
 - The fit multiplier and divider outside a solve. They are behind the fit datapath gate, which is open while a frame is in
   the engine (70% of the cycles on the workload). Their operands flow through a pipeline without valid bits, whose
   results the fit sequencer takes at fixed cycles, so a finer gate would need a valid bit through each pipeline of the
