@@ -155,5 +155,5 @@ set ir_activity 0.2
 # picture
 set picture_resolution 2.0
 # the J-lead change in the spare bank beside the tracker's check stage, in um
-set picture_bank_area {770 450 1060 650}
+set picture_bank_area {820 360 1110 560}
 set picture_zoom_resolution 0.25
