@@ -818,8 +818,9 @@ domain. Spare outputs are left open. A constant 1 for a later change comes from 
 
 .. figure:: jlead_bank.png
 
-   The bank in the J-lead layout of release 1.2 (e07), 770 to 1,060 um by 450 to 650 um: spare cells in green, the
-   change's new nets in yellow. The patch takes the bank's western half, toward the lead index and last lead registers.
+   The bank in the J-lead layout of release 1.3 (e09), 820 to 1,110 um by 360 to 560 um: spare cells in green, the
+   change's new nets in yellow. The patch takes most of the bank, and its long nets leave it northward and eastward toward
+   the check stage's valid register and the walk's counters.
    Written by ``make doc/jlead_bank.png``.
 
 Clock structure
