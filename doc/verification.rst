@@ -163,7 +163,17 @@ row that detects it.
 Coverage and mutants
 --------------------
 
-On the RTL of release 1.2 (sign-off run s17, commit 95d87e1) the sign-off command measured 99.5% of lines and 98.9% of
+On the RTL of release 1.3 (sign-off run s20, commit ecbd194) the sign-off command measured 99.4% of lines and 98.8% of
+branches, 28 of 30 mutants detected over the whole design and 14 of 20 in the control logic, against bars of 26 and 14,
+and the J-lead revision's run s21 drew the same mutants with the same verdicts. The survivors are the kinds of release 1.2
+below and one new one, ``u_intake.close_entered`` inverted. That term clocks the intake's close delay line while an
+event is in its first stage. Inverted, it holds the line's count of remaining cycles at its top in every cycle without an
+event, so the gate stays open and the line shifts in every cycle, as it did in release 1.2. The line would lose an event
+only after 19 cycles in a row with an event entering it, which no legal stream gives, since frame starts, frame ends and
+row closes are many cycles apart. The mutant changes power alone, which no bench run observes, so it stays a listed
+survivor. The control bar of 14 is met exactly.
+
+On the RTL of release 1.2 (sign-off run s17, commit 95d87e1) it measured 99.5% of lines and 98.9% of
 branches, 28 of 30 mutants detected over the whole design and 15 of 20 in the control logic, against bars of 26 and 14. The
 RTL changed, so s17 drew new mutants. Its survivors are the kinds argued below: ``u_profile1.read_data`` not reset,
 ``u_sobel.gradient_valid`` not reset, two mutants of ``u_line_buffer.bank_enable``, one of the constant that loads
