@@ -38,7 +38,7 @@ Each release builds from its commit and was signed off against the limits of its
 |---|---|---|---|
 | 1.0 | 94a930d | `git checkout 94a930d`, then `make final REVISION=jlead` or `make signoff` (rebuilt in b02 to its sums) | s09, s11 |
 | 1.1 | 1f2b4ce | `git checkout 1f2b4ce`, then the same (rebuilt in b03 and b04 to its sums) | s12, s14 |
-| 1.2 | e641513 | `git checkout e641513`, then the same (rebuilt in s15 to s17 to its sums) | s17, s16 |
+| 1.2 | e641513 | `git checkout e641513`, then the same (rebuilt in s16 and s17 to its sums) | s17, s16 |
 | 1.3 | ecbd194 | this checkout | s20, s21 |
 
 ## Targets and results
@@ -62,17 +62,17 @@ figures come from s17 and s16.
 | Throughput | 2 pixels a clock | 2.000 | 2.000 | 2.000 | 2.000 |
 | Static IR drop | 3% per rail | 0.062% (worst rail) | 0.062% (worst rail) | 0.055% | 0.055% |
 | Routing, DRC, LVS | Metal1 to Metal5, clean | clean | clean | clean | clean |
-| DRC extra rules | not in the release bar above 10,000 cells | started (x10), not ended, see below | not run, see below | every part clean but 0 and 4 (x06); parts 0 and 4 in x08, see below | the same (x07, x09) |
+| DRC extra rules | not in the release bar above 10,000 cells | started (x10), not ended, see below | started (x11), not ended, see below | every part clean but the latch-up part (x06, x08), see below | the same (x07, x09) |
 | Cells | about 33,000 as placed (requirements), 66,000 limit | 54,220 synthesized, 67,555 placed (2,254 spares) | 54,510 synthesized, the same 67,555 placed | 55,157 and 68,678 | 55,518 and 68,678 |
 | Change size | at most 16 cells added or removed by name, none moved or resized | | base layers kept, 16 added and 16 removed (the renamed flops), 0 moved, 0 resized; 196 spares wired | | 16, 16, 0, 0; 166 spares |
 | Coverage | 90% of lines and branches | 99.4% and 98.8% | 99.4% and 98.8% | 99.5% and 98.9% | 99.5% and 98.9% |
 | Mutants | 26 of 30, 14 of 20 | 28 of 30, 14 of 20 | 28 of 30, 14 of 20 | 28 of 30, 15 of 20 | 28 of 30, 15 of 20 |
 | Scan shift, own check | every chain | 8 chains, 11,848 flops | 8 chains, 11,864 flops | 11,822 flops | 11,838 flops |
-| Hand-off views against sign-off | within 5 ps | see `runs/s20-signoff.rst` | see `runs/s20-signoff.rst` | 0.9 ps at most | 0.7 ps at most |
+| Hand-off views against sign-off | within 5 ps | 1.0 ps at most | 1.0 ps at most | 0.9 ps at most | 0.7 ps at most |
 
 Placed cells count the standard cells of the final layout without fill (the kit needs no tap cells), the clock tree, scan and
 repair buffers and the spare cells included. The loop figures are in `doc/closure.rst`, and the sign-off runs in
-`runs/s20-signoff.rst` and `runs/s17-signoff.rst`.
+`runs/s18-signoff.rst` and `runs/s17-signoff.rst`.
 
 ## Status
 
@@ -93,10 +93,11 @@ Open:
   base revision of release 1.3 synthesizes to 54,220 cells and is placed with 67,555, spares included, since the fit engine
   alone is about 31,000 synthesized. The row `size-requirement` in `signoff/pending` says so.
 - The DRC deck's extra rules stay out of both sign-off configurations, as the command's release bar leaves them out above
-  10,000 cells, and run on their own (`runs/x01-extra-rules.rst`). On release 1.2 part 0 and the latch-up part (LU.c,
-  LU.c1) were run again on both layouts (x08, x09), see the run record for how far they came. On release 1.3 the base
-  layout's run (x10) was started when the layout was fixed and stopped when the machine ran out of memory beside the two
-  sign-off runs, and the J-lead layout's was not started, so every extra rule is unchecked on release 1.3.
+  10,000 cells, and run on their own (`runs/x01-extra-rules.rst`). On release 1.2 part 0 was run again on both layouts
+  and is clean (x08, x09), and the latch-up part (LU.c, LU.c1), which takes about five hours on one core, is recorded
+  there with how far it came. On release 1.3 both layouts' runs (x10, x11) were started once the sign-off runs had left
+  memory for them, about two hours before the release, and had not ended when it was made, so the extra rules are
+  unchecked on release 1.3.
 - Density rules are not checked, since the block has no metal fill; the integration notes leave fill and density to the chip.
 - Mutant survivors, each argued in `doc/verification.rst`: the six kinds of release 1.1, the accumulators' shared event tag
   without reset (now simulated in both forms, and no run detects it), and one new one of release 1.3, the close line's
