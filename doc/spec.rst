@@ -736,6 +736,12 @@ tree keeps as one of its loads. The inverter's output is an ordinary signal net,
 Together these 1,103 registers took 5.65 mW in release 1.2. The gates' control flops (the read flag, four sum flags, the
 5-bit count) and the tracker's sixteen row select copies add 26 registers on the free tree.
 
+The frozen layout dissipates 34.91 mW in the base revision and 34.98 mW in the J-lead revision (sign-off runs s20 and
+s21), 15.2% under release 1.2. The result output takes 0.80 mW against 2.64, the accumulators 0.64 against 2.60, the
+intake 0.61 against 1.55 and the records memory's read data 0.03 against 0.21. Sequential power falls by a quarter and
+the clock tree's by a tenth, since the leaves below the new gates stop with them. The new gates add 0.06 mW.
+``runs/s18-signoff.rst`` gives the power by kind and unit of both releases.
+
 Looked at and not taken:
 
 - Gates for the result output's cause copies, pointers, packet sequencing and event registers (122 registers, 0.57 mW in
