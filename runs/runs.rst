@@ -768,3 +768,83 @@ the macros (0.992 mm2). A record of each run that decided something is in the fi
      - 0
      - 1.296
      - ``p02-power-layout.rst``
+   * - s18
+     - 31040ec
+     - make signoff, clean clone: every check but design (13 bench runs, at most 12)
+     - +0.611
+     - 0
+     - +0.043
+     - 0
+     - 0
+     - 1.296
+     - ``s18-signoff.rst``
+   * - s19
+     - 31040ec
+     - make signoff REVISION=jlead, clean clone: every check but design (13 bench runs)
+     - +0.081
+     - 0
+     - +0.044
+     - 0
+     - 0
+     - 1.296
+     - ``s18-signoff.rst``
+   * - s20
+     - ecbd194
+     - make signoff, clean clone: SIGNOFF PASS ltl, 29 passed, 34.91 mW
+     - +0.611
+     - 0
+     - +0.043
+     - 0
+     - 0
+     - 1.296
+     - ``s18-signoff.rst``
+   * - s21
+     - ecbd194
+     - make signoff REVISION=jlead, clean clone: SIGNOFF PASS ltl_eco, 30 passed, 34.98 mW
+     - +0.081
+     - 0
+     - +0.044
+     - 0
+     - 0
+     - 1.296
+     - ``s18-signoff.rst``
+   * - x08
+     - 1b5843c
+     - DRC extra rules on release 1.2 base (b05): part 0 clean (11,652 s), latch-up part see record
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 1.300
+     - ``x01-extra-rules.rst``
+   * - x09
+     - 1b5843c
+     - DRC extra rules on release 1.2 J-lead (e07): part 0 clean (11,707 s), latch-up part see record
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 1.300
+     - ``x01-extra-rules.rst``
+   * - x10
+     - ecbd194
+     - DRC extra rules on release 1.3 base (p06, s20): started, see record
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 1.296
+     - ``x01-extra-rules.rst``
+   * - x11
+     - ecbd194
+     - DRC extra rules on release 1.3 J-lead (e09, s21): started, see record
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 1.296
+     - ``x01-extra-rules.rst``

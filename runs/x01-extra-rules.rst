@@ -144,3 +144,34 @@ s16 beside them and 6 GB left, their parts 0 and 4 were stopped, and each run en
 Release 1.1 is now clean under every extra rule on both layouts. On release 1.2's layouts part 0 (over three hours on one
 core) and the latch-up part (about five hours) are unchecked, since the layouts were fixed late in the work and neither
 could end before the release was made. Every other extra rule is clean on both.
+
+x08 to x11: release 1.2 finished, release 1.3 started
+-----------------------------------------------------
+
+x08 (base, b05) and x09 (J-lead, e07) ran the extra rules on release 1.2's layouts again at 03:37, each with its own output
+folder, from copies of the layouts whose sums match ``runs/base-layout.sha256`` of release 1.2 and the J-lead sums of s16.
+They ran beside the power recovery's layout and sign-off runs, with a higher out-of-memory score than those.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - x08, base 1.2
+     - x09, J-lead 1.2
+   * - Main rules (front, back, wells)
+     - no marker
+     - no marker
+   * - Extra parts 1, 2, 3, 5
+     - 0 errors each
+     - 0 errors each
+   * - Extra part 0
+     - 0 errors, 11,652 s
+     - 0 errors, 11,707 s
+   * - Extra part 4 (latch-up rules LU.c and LU.c1)
+     - running at the release, see below
+     - running at the release, see below
+
+x10 on release 1.3's base layout was first started at 05:18, as soon as its sums were fixed (p06), and was stopped at
+06:04, when the machine ran down to 2 GB free beside the two sign-off runs s18 and s19; none of its parts had ended. x10
+and x11 (J-lead, e09) were started again at 07:41 on the layouts of s20 and s21, whose sums are those of
+``runs/s18-signoff.rst``, once both sign-off runs had ended.
