@@ -83,8 +83,8 @@ three fit cases among them that catch the changes of the fit engine that the ear
 the flow to a routed and filled GDS with scan and clock trees, clock gates and spare cells, the J-lead change as a scripted
 change of the metal layers on the base database, the hand-off views with their checks, the projection unit's own proof
 (`make projection-proof`), the gated units' proof against release 1.2 (`make gating-proof`, bounded from reset and by
-induction), the power goal (34.91 and 34.98 mW against 37.0), the tracker loop's reserve (1.585 ns against 1.5), CI and
-`make signoff` of each revision from a clean clone. The base layout rebuilds to the sums recorded in
+induction), the power goal (34.91 and 34.98 mW against 37.0), the tracker loop's reserve (1.585 ns against 1.5), CI (13 of 13 steps
+on a clean clone of commit 5dcd763 in 877 s) and `make signoff` of each revision from a clean clone. The base layout rebuilds to the sums recorded in
 `runs/base-layout.sha256` (in the working build and in the clean clones of s18 to s21).
 
 Open:
