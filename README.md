@@ -26,7 +26,7 @@ status snapshot and the port registers of the result output, the accumulators' s
 data and most of the intake) are put behind clock gates. The specification's power section gives the plan, each saving and
 why every cycle stays the same, `runs/p01-power-budget.rst` where release 1.2's power went, and
 `runs/p02-power-layout.rst` the layout runs. The RTL is frozen at commit 35ba3ff. Release 1.3 is the design and flow of
-commit ecbd194, and later commits change only documents, records, CI and the area of the bank picture. Its figures come
+commit ecbd194, and later commits change only documents, records and a script that compares two runs' power, CI and the area of the bank picture. Its figures come
 from sign-off runs from clean clones of ecbd194 with the lock compared: s20 for the base revision and s21 for the J-lead
 revision. Both ended with SIGNOFF PASS in both modes at the slow, typical and fast corners, and every own check of the
 project passed on the same layouts. Power is judged on the workload run of the locked bench at the typical corner, with the
