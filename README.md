@@ -127,7 +127,9 @@ and equivalence tools that the flow calls, their versions and the step each runs
   the hand-off views into the build folder's `handoff/`.
 - `make signoff` and `make signoff REVISION=jlead` rebuild everything from a clean build and run the sign-off command and the
   project's own checks: the base layout's sums, scan shift through every chain, four-state reset check, floorplan and
-  clock-leaf checks, hand-off timing against sign-off and the pin order against the integration notes.
+  clock-leaf checks, hand-off timing against sign-off and the pin order against the integration notes. The summary at the
+  end lists each step with PASS or FAIL, and the sign-off step with the command's verdict, so that a run that ends with
+  SIGNOFF OPEN reads OPEN there.
 - `make doc/layout.png doc/jlead_bank.png` draws the pictures of the README and the specification from the routed layouts.
 - `make area-report` (with `REVISION=jlead` for the J-lead revision) divides the final layout's standard-cell area by unit
   and by kind, against the synthesized netlist.
