@@ -842,7 +842,7 @@ The SRAM read paths take 5.3 to
 planned about 0.6 ns ahead of the surrounding registers: the read data gains that time, and the input hold is met with fewer
 buffers. Clock gates (``sg13g2_slgcp_1`` behind ``ltl_clock_gate``) sit on the configuration copies, the Sobel and projection
 pipeline, the fit store and the fit datapath, and since release 1.3 on the result output, the profile accumulators, the
-memories' read data and the intake (see Power). They are open in scan shift through their test enable (``scan_en``). The
+records memory's read data and the intake (see Power). They are open in scan shift through their test enable (``scan_en``). The
 tree builder balances the branches behind the gates against the free tree, and every gate drives its own leaves.
 
 Power grid
