@@ -810,7 +810,7 @@ the macros (0.992 mm2). A record of each run that decided something is in the fi
      - ``s18-signoff.rst``
    * - x08
      - 1b5843c
-     - DRC extra rules on release 1.2 base (b05): part 0 clean (11,652 s), latch-up part see record
+     - DRC extra rules on release 1.2 base (b05): part 0 and the latch-up part clean, PASS drc
      - 
      - 
      - 
@@ -820,7 +820,7 @@ the macros (0.992 mm2). A record of each run that decided something is in the fi
      - ``x01-extra-rules.rst``
    * - x09
      - 1b5843c
-     - DRC extra rules on release 1.2 J-lead (e07): part 0 clean (11,707 s), latch-up part see record
+     - DRC extra rules on release 1.2 J-lead (e07): every part's log without error, command killed for memory, no verdict
      - 
      - 
      - 
@@ -830,7 +830,7 @@ the macros (0.992 mm2). A record of each run that decided something is in the fi
      - ``x01-extra-rules.rst``
    * - x10
      - ecbd194
-     - DRC extra rules on release 1.3 base (p06, s20): started, see record
+     - DRC extra rules on release 1.3 base (p06, s20): started, not ended at the release
      - 
      - 
      - 
@@ -840,7 +840,7 @@ the macros (0.992 mm2). A record of each run that decided something is in the fi
      - ``x01-extra-rules.rst``
    * - x11
      - ecbd194
-     - DRC extra rules on release 1.3 J-lead (e09, s21): started, see record
+     - DRC extra rules on release 1.3 J-lead (e09, s21): started, not ended at the release
      - 
      - 
      - 

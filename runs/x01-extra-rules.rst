@@ -168,10 +168,23 @@ They ran beside the power recovery's layout and sign-off runs, with a higher out
      - 0 errors, 11,652 s
      - 0 errors, 11,707 s
    * - Extra part 4 (latch-up rules LU.c and LU.c1)
-     - running at the release, see below
-     - running at the release, see below
+     - 0 errors, 18,256 s
+     - 0 errors in the part's log, 18,577 s, no verdict (see below)
+   * - Verdict of the sign-off command
+     - ``PASS drc 3 of 3 items passed, 18649 s``
+     - none: the command was killed for memory
 
 x10 on release 1.3's base layout was first started at 05:18, as soon as its sums were fixed (p06), and was stopped at
 06:04, when the machine ran down to 2 GB free beside the two sign-off runs s18 and s19; none of its parts had ended. x10
 and x11 (J-lead, e09) were started again at 07:41 on the layouts of s20 and s21, whose sums are those of
 ``runs/s18-signoff.rst``, once both sign-off runs had ended.
+
+x08 ended with ``PASS drc``, so release 1.2's base layout is now clean under every extra rule, latch-up included. x09's
+sign-off command (the Python process that runs the parts and judges them) was killed by the kernel for memory at about
+07:13, beside the sign-off runs s20 and s21, while its KLayout parts ran on: the logs of extra parts 0 to 5 each end with
+``Number of DRC errors for maximum rule set: 0`` (the latch-up part ``Rule LU.c: 0 error(s)`` and ``Rule LU.c1: 0
+error(s)``), but no verdict was given and the markers were not judged, so on release 1.2's J-lead layout part 0 and the
+latch-up part count as unchecked. That layout keeps the base layout's cells and front-end layers, which x08 passed.
+
+x10 and x11 had not ended when release 1.3 was made, so every extra rule is unchecked on both layouts of release 1.3.
+

@@ -62,7 +62,7 @@ figures come from s17 and s16.
 | Throughput | 2 pixels a clock | 2.000 | 2.000 | 2.000 | 2.000 |
 | Static IR drop | 3% per rail | 0.062% (worst rail) | 0.062% (worst rail) | 0.055% | 0.055% |
 | Routing, DRC, LVS | Metal1 to Metal5, clean | clean | clean | clean | clean |
-| DRC extra rules | not in the release bar above 10,000 cells | started (x10), not ended, see below | started (x11), not ended, see below | every part clean but the latch-up part (x06, x08), see below | the same (x07, x09) |
+| DRC extra rules | not in the release bar above 10,000 cells | started (x10), not ended, see below | started (x11), not ended, see below | every part clean, latch-up included (x06, x08) | parts 0 and 4 without a verdict (x07, x09), see below |
 | Cells | about 33,000 as placed (requirements), 66,000 limit | 54,220 synthesized, 67,555 placed (2,254 spares) | 54,510 synthesized, the same 67,555 placed | 55,157 and 68,678 | 55,518 and 68,678 |
 | Change size | at most 16 cells added or removed by name, none moved or resized | | base layers kept, 16 added and 16 removed (the renamed flops), 0 moved, 0 resized; 196 spares wired | | 16, 16, 0, 0; 166 spares |
 | Coverage | 90% of lines and branches | 99.4% and 98.8% | 99.4% and 98.8% | 99.5% and 98.9% | 99.5% and 98.9% |
@@ -93,9 +93,10 @@ Open:
   base revision of release 1.3 synthesizes to 54,220 cells and is placed with 67,555, spares included, since the fit engine
   alone is about 31,000 synthesized. The row `size-requirement` in `signoff/pending` says so.
 - The DRC deck's extra rules stay out of both sign-off configurations, as the command's release bar leaves them out above
-  10,000 cells, and run on their own (`runs/x01-extra-rules.rst`). On release 1.2 part 0 was run again on both layouts
-  and is clean (x08, x09), and the latch-up part (LU.c, LU.c1), which takes about five hours on one core, is recorded
-  there with how far it came. On release 1.3 both layouts' runs (x10, x11) were started once the sign-off runs had left
+  10,000 cells, and run on their own (`runs/x01-extra-rules.rst`). Release 1.2's base layout is now clean under every
+  extra rule, latch-up included (x08). On its J-lead layout (x09) every part's log reports no error, but the sign-off
+  command that judges them was killed for memory beside the sign-off runs, so part 0 and the latch-up part stay unchecked
+  there. On release 1.3 both layouts' runs (x10, x11) were started once the sign-off runs had left
   memory for them, about two hours before the release, and had not ended when it was made, so the extra rules are
   unchecked on release 1.3.
 - Density rules are not checked, since the block has no metal fill; the integration notes leave fill and density to the chip.
