@@ -97,7 +97,7 @@ Open:
   extra rule, latch-up included (x08). On its J-lead layout (x09) every part's log reports no error, but the sign-off
   command that judges them was killed for memory beside the sign-off runs, so part 0 and the latch-up part stay unchecked
   there. On release 1.3 both layouts' runs (x10, x11) were started once the sign-off runs had left
-  memory for them, about two hours before the release, and had not ended when it was made, so the extra rules are
+  memory for them, about an hour and a half before the release, and had not ended when it was made, so the extra rules are
   unchecked on release 1.3.
 - Density rules are not checked, since the block has no metal fill; the integration notes leave fill and density to the chip.
 - Mutant survivors, each argued in `doc/verification.rst`: the six kinds of release 1.1, the accumulators' shared event tag
