@@ -35,22 +35,22 @@ set_output_delay {*}$ring_clock -min 0.0 [get_ports ring_so]
 
 # asynchronous resets
 # each reset may assert at any time and is released through its own synchronizer, so its ports get a delay bound and no hold check
-set_max_delay 8.51 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
+set_max_delay 7.40 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 
 # handshake synchronizers
 # the first stage samples a request or an acknowledge of the other clock
 # one core period bounds the wire, which keeps the handshake well inside the two stages
-set_max_delay 8.51 -ignore_clock_latency -to [get_pins {*stage1_q*/D}]
+set_max_delay 7.40 -ignore_clock_latency -to [get_pins {*stage1_q*/D}]
 set_false_path -hold -to [get_pins {*stage1_q*/D}]
 
 # ring contents into the core
 # the ring holds its contents from the request until the acknowledge
 # the core reads them two synchronizer stages after the request, so one core period bounds the wire
-set_max_delay 8.51 -ignore_clock_latency -from [get_cells {*ring_q*}] -to [get_clocks clk]
+set_max_delay 7.40 -ignore_clock_latency -from [get_cells {*ring_q*}] -to [get_clocks clk]
 set_false_path -hold -from [get_cells {*ring_q*}] -to [get_clocks clk]
 
 # status snapshot into the ring
 # the core holds the snapshot still for the whole handshake before the ring captures it, so one core period bounds the wire
-set_max_delay 8.51 -ignore_clock_latency -from [get_clocks clk] -to [get_cells {*ring_q*}]
+set_max_delay 7.40 -ignore_clock_latency -from [get_clocks clk] -to [get_cells {*ring_q*}]
 set_false_path -hold -from [get_clocks clk] -to [get_cells {*ring_q*}]

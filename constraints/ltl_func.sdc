@@ -1,5 +1,5 @@
 # clocks
-create_clock -name clk -period 8.510 [get_ports clk]
+create_clock -name clk -period 7.400 [get_ports clk]
 create_clock -name ring_clk -period 40.0 [get_ports ring_clk]
 
 # test controls
@@ -11,5 +11,5 @@ source [file join [file dirname [info script]] ltl_common.tcl]
 
 # scan data
 # scan_en is held at 0, so no chain head ever takes scan_in; the bound keeps these inputs timed without a port budget
-set_max_delay 8.51 -ignore_clock_latency -from [get_ports {scan_in[*]}]
+set_max_delay 7.40 -ignore_clock_latency -from [get_ports {scan_in[*]}]
 set_false_path -hold -from [get_ports {scan_in[*]}]

@@ -9,10 +9,11 @@ ir_drop_pct = 3.0
 top_layer = "Metal5"
 top_supply_layer = "TopMetal1"
 
+# 135 MHz speed grade; release 1.3 is the 117.5 MHz grade (8.51 ns)
 [[timing.clock]]
 name = "clk"
 modes = ["func"]
-period_ns = 8.51
+period_ns = 7.40
 uncertainty_ns = [0.05, 0.26]
 
 [[timing.clock]]
@@ -80,12 +81,13 @@ figure = "die_area_um2"
 min = 4205000
 max = 4249000
 
-# standard-cell area of the final layout at least 10% below release 1.1 (1,449,440 um2, sign-off run s12), spares included
+# standard-cell area of the final layout, spares included: the area goal of release 1.2 (1,304,000 um2) plus 2% for the
+# faster grade's sizing and repair
 [[goal]]
 figure = "cell_area_um2"
-max = 1304000
+max = 1330000
 
-# power on the workload at least 10% below release 1.2 (41.18 mW base, 41.25 mW J-lead)
+# power on the workload: the power goal of release 1.3 (37.0 mW at 117.5 MHz) at the same energy a cycle, 37.0 x 8.51 / 7.40
 [[goal]]
 figure = "power_mw"
-max = 37.0
+max = 42.5

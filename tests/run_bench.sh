@@ -6,7 +6,6 @@ cd "$root" || exit 1
 
 build=${BENCH_BUILD:-build/bench}
 design=${DESIGN_JSON:-design.json}
-period=${PERIOD_NS:-8.51}
 cases=${BENCH_CASES:-tests/cases}
 sram=${PDK_ROOT:?PDK_ROOT is not set}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 
@@ -14,6 +13,9 @@ if [ ! -f "$design" ]; then
   echo "missing $design"
   exit 1
 fi
+
+# the core clock's period: the design file's first clock, unless PERIOD_NS is given
+period=${PERIOD_NS:-$(python3 -c 'import json,sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' "$design")}
 
 # file lists and runs
 mapfile -t rtl < <(python3 -c 'import json,sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$design")
