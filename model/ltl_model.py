@@ -7,7 +7,7 @@ import numpy as np
 FIT_LANES = 2
 
 # clocks of the testbench
-CLK_PERIOD_NS = 8.51
+CLK_PERIOD_NS = 7.40
 RING_PERIOD_NS = 40.0
 RING_FIRST_EDGE_NS = 3.0
 INITIAL_RESET_CYCLES = 10
@@ -33,12 +33,14 @@ BACK_SLOTS = 2
 
 # ring transfer as driven by the testbench
 RING_BITS = 768
-TRANSFER_EFFECT = 3700
-TRANSFER_GUARD = (3550, 3750)
 TRANSFER_QUIET_EDGES = 12
 HOLD_WINDOW_EDGES = 6
-SNAPSHOT_CROSSING = 118
-SNAPSHOT_GUARD = 200
+
+# spans set by the ring clock, in core cycles of the 8.51 ns grade, for which they were first written
+# set_period keeps each as a time at another period, rounded so that a guard or a crossing never shrinks
+FIRST_PERIOD_NS = 8.51
+RING_SPANS = dict(transfer_effect=(3700, 0), transfer_guard_first=(3550, -1), transfer_guard_last=(3750, 1),
+                  transfer_reset_first=(3590, -1), snapshot_crossing=(118, 1), snapshot_guard=(200, 1))
 
 # records read for a packet, ahead of their beats
 RECORD_READ_LEAD = 3
@@ -214,6 +216,34 @@ def decode(image):
 
 
 # clock relations
+
+def period_ps(period_ns):
+    return int(round(period_ns * 1000))
+
+
+def ring_cycles(cycles, rounding=0):
+    """cycles of the 8.51 ns grade as the same time in cycles of the current period, rounded down, to nearest or up"""
+    numerator = cycles * period_ps(FIRST_PERIOD_NS)
+    denominator = period_ps(CLK_PERIOD_NS)
+    if rounding < 0:
+        return numerator // denominator
+    if rounding > 0:
+        return -(-numerator // denominator)
+    return (2 * numerator + denominator) // (2 * denominator)
+
+
+def set_period(period_ns):
+    global CLK_PERIOD_NS, TRANSFER_EFFECT, TRANSFER_GUARD, TRANSFER_RESET_FIRST, SNAPSHOT_CROSSING, SNAPSHOT_GUARD
+    if period_ns < 2.5:
+        raise ModelError(f"core clock period {period_ns} ns is too short for the testbench")
+    CLK_PERIOD_NS = period_ns
+    spans = {name: ring_cycles(*value) for name, value in RING_SPANS.items()}
+    TRANSFER_EFFECT = spans["transfer_effect"]
+    TRANSFER_GUARD = (spans["transfer_guard_first"], spans["transfer_guard_last"])
+    TRANSFER_RESET_FIRST = spans["transfer_reset_first"]
+    SNAPSHOT_CROSSING = spans["snapshot_crossing"]
+    SNAPSHOT_GUARD = spans["snapshot_guard"]
+
 
 def clk_time(cycle):
     return CLK_PERIOD_NS * (cycle - 0.5)
@@ -884,7 +914,7 @@ def staged_timeline(case, plan, resets):
         timeline.append((transfer["start"] + TRANSFER_EFFECT, decode(transfer["image"]), transfer))
     for cycle, length in resets:
         for transfer in plan:
-            if transfer["start"] + 3590 <= cycle <= transfer["start"] + TRANSFER_GUARD[1]:
+            if transfer["start"] + TRANSFER_RESET_FIRST <= cycle <= transfer["start"] + TRANSFER_GUARD[1]:
                 raise ModelError(f"core reset at {cycle} meets the transfer started at {transfer['start']}")
         timeline.append((cycle, DEFAULT))
     timeline.sort(key=lambda item: item[0])
@@ -969,3 +999,6 @@ def run(case, revision=BASE):
             raise ModelError(f"capture at cycle {cycle} follows a reset with no launch since")
         status.append(value | ignored << 4 | inside)
     return Result(beats=beats, status=status, frames=frames, snapshots=snapshots)
+
+
+set_period(CLK_PERIOD_NS)

@@ -15,8 +15,24 @@ JLEAD_CASES = ["jlead"]
 BASE_CASES = [name for name in CASE_NAMES if name not in JLEAD_CASES]
 
 
+DEFAULT_PERIOD_NS = model.CLK_PERIOD_NS
+
+
+@pytest.fixture(autouse=True)
+def default_period():
+    yield
+    model.set_period(DEFAULT_PERIOD_NS)
+
+
+def case_period(name):
+    """a twin's name ends in its period in 10 ps, and the cases without one were written at 8.51 ns"""
+    last = name.rsplit("_", 1)[-1]
+    return int(last) / 100 if last.isdigit() else model.FIRST_PERIOD_NS
+
+
 def load_case(name):
-    """a committed case as the model reads it, with its expected beats and status words"""
+    """a committed case as the model reads it, with its expected beats and status words, at its own period"""
+    model.set_period(case_period(name))
     def words(file_name):
         values = []
         with open(os.path.join(CASES, name, file_name)) as lines:
@@ -269,6 +285,38 @@ def test_ring_map_round_trip():
     assert (image >> (32 * 3)) & 0xFFFF == 8192
 
 
+# core clock period
+
+def small_frame(start):
+    return [(start + i, int(i == 0), int(i % 32 == 31), 0) for i in range(512)]
+
+
+def test_ring_spans_keep_their_time_at_each_period():
+    model.set_period(8.51)
+    assert model.TRANSFER_EFFECT == 3700 and model.TRANSFER_GUARD == (3550, 3750)
+    assert (model.TRANSFER_RESET_FIRST, model.SNAPSHOT_CROSSING, model.SNAPSHOT_GUARD) == (3590, 118, 200)
+    assert model.cycle_of_ring_edge(model.first_ring_edge_after(20) + model.RING_BITS) == 3635
+    model.set_period(7.40)
+    assert model.TRANSFER_EFFECT == 4255 and model.TRANSFER_GUARD == (4082, 4313)
+    assert (model.TRANSFER_RESET_FIRST, model.SNAPSHOT_CROSSING, model.SNAPSHOT_GUARD) == (4128, 136, 230)
+    assert model.cycle_of_ring_edge(model.first_ring_edge_after(20) + model.RING_BITS) == 4174
+    with pytest.raises(model.ModelError):
+        model.set_period(2.0)
+
+
+def test_a_frame_after_a_transfer_waits_longer_at_a_shorter_period():
+    config = Config(high=300, low=200)
+    transfers = [(20, model.encode(config))]
+    model.set_period(8.51)
+    assert model.run(model.Case(beats=small_frame(3800), transfers=transfers)).frames[0].config == config
+    assert model.run(model.Case(beats=small_frame(4200), transfers=transfers)).frames[0].config == config
+    model.set_period(7.40)
+    assert model.run(model.Case(beats=small_frame(3800), transfers=transfers)).frames[0].config == model.DEFAULT
+    with pytest.raises(model.ModelError):
+        model.run(model.Case(beats=small_frame(4200), transfers=transfers))
+    assert model.run(model.Case(beats=small_frame(4400), transfers=transfers)).frames[0].config == config
+
+
 def test_intake_line_errors_and_cut_frames():
     config = Config(width=8, height=16)
     staged = lambda cycle: config  # noqa: E731
@@ -461,10 +509,11 @@ def bar_case(first_control, second_control):
     rows = [filter_row(), filter_row()]
     first = filter_config(control=first_control, rows=rows)
     second = filter_config(control=second_control, rows=rows)
-    beats, end = frame_beats(bar_image(512, BARS), 3800)
+    beats, end = frame_beats(bar_image(512, BARS), 20 + model.TRANSFER_GUARD[1] + 30)
     more, last = frame_beats(bar_image(512, BARS), end + 3400)
     launch = last + model.LAUNCH_DELAY
-    case = model.Case(beats=beats + more, transfers=[(20, model.encode(first)), (3700, model.encode(second))],
+    transfers = [(20, model.encode(first)), (20 + model.TRANSFER_EFFECT, model.encode(second))]
+    case = model.Case(beats=beats + more, transfers=transfers,
                       controls=[(launch + 400, 3, 0), (launch + 800, 6, 0)], end=launch + 800)
     return case, (end + model.LAUNCH_DELAY, launch)
 
