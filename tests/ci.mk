@@ -6,11 +6,16 @@ ci:
 	bash tests/ci.sh
 
 # generated cases
-# every folder of tests/cases that the generators write must be what they write now, and no other folder may stand there
+# every folder of tests/cases that the generators write at either period must be what they write now, and no other
+# folder may stand there
+CASE_PERIODS := 8.51 7.40
+
 cases-check:
 	@generated=$$(mktemp -d) && trap 'rm -rf "$$generated"' EXIT && \
-	python3 tests/gen_cases.py --out "$$generated" && \
-	python3 tests/gen_extra_cases.py --out "$$generated" > /dev/null && \
+	for period in $(CASE_PERIODS); do \
+	  python3 tests/gen_cases.py --out "$$generated" --period $$period && \
+	  python3 tests/gen_extra_cases.py --out "$$generated" --period $$period > /dev/null || exit 1; \
+	done && \
 	status=0 && \
 	for folder in "$$generated"/*/; do \
 	  name=$$(basename "$$folder"); \

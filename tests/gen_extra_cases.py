@@ -220,20 +220,22 @@ WRITERS = ["fit_threshold", "fit_offsets", "fit_dividend"]
 def main(arguments):
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", default=CASES, help="folder that receives one folder a case")
+    parser.add_argument("--period", type=float, default=model.CLK_PERIOD_NS, help="core clock period in ns")
     parser.add_argument("names", nargs="*", help="cases to write, all by default")
     options = parser.parse_args(arguments)
     unknown = [name for name in options.names if name not in WRITERS]
     if unknown:
         parser.error(f"no such case: {' '.join(unknown)}")
+    model.set_period(options.period)
     for name in options.names or WRITERS:
         builder = globals()["write_" + name]()
         result, last = builder.write(options.out)
-        info = os.path.join(options.out, name, "info.txt")
+        info = os.path.join(options.out, builder.name, "info.txt")
         with open(info) as text:
             lines = text.read().replace("tests/gen_cases.py", "tests/gen_extra_cases.py", 1)
         with open(info, "w") as text:
             text.write(lines)
-        print(f"{name:13s} {last:7d} cycles {len(builder.beats):6d} beats {len(result.beats):5d} results "
+        print(f"{builder.name:17s} {last:7d} cycles {len(builder.beats):6d} beats {len(result.beats):5d} results "
               f"{len(result.status):2d} captures")
 
 
