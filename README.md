@@ -141,8 +141,9 @@ and equivalence tools that the flow calls, their versions and the step each runs
   `make projection-proof-fails` shows it failing on a netlist with one gate changed.
 - `make gating-proof` proves each unit that release 1.3 gates equal at its ports to release 1.2's, and `make
   gating-proof-fails` shows each check failing on a copy with one enable term taken out.
-- `bash tests/run_bench.sh` runs the testbench in Verilator, and `python3 tests/gen_cases.py` and
-  `python3 tests/gen_extra_cases.py` write the cases from the model.
+- `bash tests/run_bench.sh` runs the testbench in Verilator on the runs of both revisions' design files (one with
+  `DESIGN_JSON=`), and `python3 tests/gen_cases.py` and `python3 tests/gen_extra_cases.py` write the cases from the model,
+  at 7.40 ns as `<case>_740` and with `--period 8.51` under the plain names of the 8.51 ns cases.
 
 `build/` may be a link to a folder elsewhere. Documents are in `doc/`: the specification with its floorplan, clocking and
 revisions (`spec.rst`), the interface (`interface.rst`), the design review (`design_review.rst`), the integration notes
