@@ -21,7 +21,7 @@ Ports
      - 1
      - in
      -
-     - core clock, 117.5 MHz
+     - core clock, 135 MHz (117.5 MHz in release 1.3 and earlier)
    * - ``rst_n``
      - 1
      - in
@@ -430,7 +430,8 @@ default staged, front and back configuration and clears the four profile SRAMs. 
 counting the first rising edge of ``clk`` with ``rst_n`` high as cycle 1. A transfer whose request is still open when the core
 reset ends is served after it; one that the core had already acknowledged is lost with the rest of the configuration. The ring domain keeps running.
 The core reset also clears the core fields of the status and sends them across as a launch would, cutting a crossing that
-was in progress, so a capture taken 200 cycles or more after the reset ends, and before the next launch, shows them as 0.
+was in progress, so a capture taken 230 cycles (1.7 us) or more after the reset ends, and before the next launch, shows them as 0
+(200 cycles in the 117.5 MHz grade).
 
 A ring reset (``ring_rst_n``) restores the ring to its defaults, clears the ring counters and drops a transfer in flight, which
 the core then discards. The core's configuration, any frame in progress and the result stream are untouched.

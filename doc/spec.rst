@@ -21,7 +21,7 @@ Clocks and modes
      - Setup uncertainty
      - Domain
    * - ``clk``
-     - 8.51 ns (117.5 MHz)
+     - 7.40 ns (135 MHz)
      - 0.26 ns
      - data path, SRAMs, staged, front and back configuration, status snapshot
    * - ``ring_clk``
@@ -36,7 +36,10 @@ resets follow their ports directly and ``scan_out`` is driven by the chains. Wit
 through its test enable. With ``scan_mode`` high and ``scan_en`` low the gates follow their enables, as in functional
 operation.
 
-The clock period of 8.51 ns rounds 1/117.5 MHz (8.5106 ns) down, so the SDC is 0.6 ps stricter than the target.
+The clock period of 7.40 ns rounds 1/135 MHz (7.4074 ns) down, so the SDC is 7 ps stricter than the target. Release 1.3
+and earlier are the 117.5 MHz grade, with 8.51 ns. Every cycle count of this document holds in both grades. A span that the
+ring clock sets, such as a transfer or the status crossing, takes more core cycles at 7.40 ns, and the reference model
+keeps it as a time (see Timing budget).
 
 Data path
 ---------
@@ -390,6 +393,188 @@ The workload run measures the fit end of this case at 2,510 cycles. The packet e
 frame's tracking may start two cycles later. Rule 1 follows from this: a next frame whose fourth row closed early waits for
 the packet end, delays its last three rows by at most 262 cycles, and still finishes inside the 290-cycle margin. Rule 3
 follows from the profiles being clear by cycle 1,582.
+
+Timing budget
+-------------
+
+The core clock's budget is set at the slow corner (1.08 V, 125 C), where every register path of the block is longest.
+Release 1.4 runs it at 7.40 ns, 1.11 ns less than release 1.3, with every cycle unchanged. Run t01 timed release 1.3's
+routed layouts at 7.40 ns: 190 endpoints of the base revision missed, by up to 0.499 ns, all of them in logic of 16 to 38
+levels with under 0.13 ns of wire delay, and the J-lead patch missed by 1.029 ns over wires of more than 1 mm
+(``runs/t01-timing-budget.rst``).
+
+Register paths
+~~~~~~~~~~~~~~
+
+.. list-table:: A register path at the slow corner
+   :header-rows: 1
+
+   * - Part
+     - 7.40 ns grade (ns)
+     - 8.51 ns grade (ns)
+   * - Period
+     - 7.40
+     - 8.51
+   * - Setup uncertainty
+     - 0.26
+     - 0.26
+   * - Setup time of the scan flop
+     - 0.30 to 0.40
+     - 0.30 to 0.40
+   * - Clock derates, 5% late at launch and early at capture on about 1.8 ns of tree, less reconvergence
+     - 0.05 to 0.15
+     - 0.05 to 0.15
+   * - Clock to output of the scan flop
+     - 0.35 to 0.75
+     - 0.35 to 0.75
+   * - Left for logic and wire
+     - about 6.1
+     - about 7.2
+
+At about 0.2 ns a level at the slow corner, that is about 30 levels. The layout's repair aims 0.25 ns above the limit,
+since sign-off's extraction read up to 0.2 ns worse than the flow's in release 1.3.
+
+Ports
+~~~~~
+
+The port budgets stay in nanoseconds, because the camera interface, the correction block and the ring get no faster.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Outside the block
+     - Inside, at 7.40 ns
+     - Inside, at 8.51 ns
+   * - ``s_axis_*`` into the intake's registers
+     - 3.4 ns input delay
+     - 3.4 ns: 7.40 - 3.4 - 0.26 uncertainty - 0.3 setup, of which the port buffer and wire take about 0.2
+     - 4.5 ns
+   * - ``m_axis_*`` from the result output's registers
+     - 4.3 ns output delay, 25 fF
+     - 2.84 ns: 7.40 - 4.3 - 0.26, for clock to output, the port buffer and wire
+     - 3.95 ns
+   * - ``ring_*``, ``scan_*``
+     - 18 ns of the 40 ns ring and shift clocks
+     - unchanged
+     - unchanged
+
+The pixel stream's inputs lose the whole 1.11 ns, so the intake's first stage holds no more than 3.2 ns of logic from
+``s_axis_tvalid``, ``s_axis_tuser`` and ``s_axis_tlast``.
+
+Loops
+~~~~~
+
+Three paths can't take another cycle, since each decides from its own result of the previous cycle. Their budget is the
+register path's, and each keeps a margin at sign-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Loop
+     - What it holds
+     - Margin at 7.40 ns
+   * - Tracker bin loop
+     - two dependent compare-and-select steps and the 4:1 row select of the read word, from the profile read data
+     - 0.3 ns
+   * - Accumulator loop
+     - the forwarding select, the 16-bit add with saturation and the port B word
+     - 0.3 ns
+   * - Record check loop
+     - the range and duplicate checks of the lead index against the last record, and in the J-lead revision the edge
+       filter
+     - base revision 1.8 ns from the lead index to the check stage's registers; J-lead revision 0.15 ns
+
+The J-lead change lands in the record check loop, not in the bin loop, so the bin loop keeps no reserve for it. The
+reserve of release 1.3 (1.5 ns in the bin loop) gave way to one in the record check loop at 7.40 ns. The patch there is
+the 13-bit difference of the lead index and fraction to the last record, its compare and the AND into the taken
+decision, 146 gates that the J-lead flow maps for a 3 ns period, about 1.2 ns at the slow corner. Inside the spare bank
+its wires add up to 0.3 ns, so the base revision keeps 1.8 ns from the lead index to every register that the taken
+decision loads: the last record, its valid, the dropped-run count and the record write enable. Run t01 shows what happens
+without it: those registers stood over 1 mm apart, and the patch took 3.25 ns.
+
+Crossings and resets
+~~~~~~~~~~~~~~~~~~~~
+
+Each bound of one core period follows the period to 7.40 ns: the wire into each synchronizer's first stage, the ring's
+contents into the core, the status snapshot into the ring, both reset ports and the scan inputs. The ring holds its
+contents from the request until the acknowledge has crossed back, and the core copies them only after the request has
+passed both synchronizer stages, so with request and data bound to one core period of each other the copy finds the data
+settled in either grade, and the check three cycles later sees a request that fell before the copy. At the new ratio a ring cycle is 5.4 core cycles (4.7 at 8.51
+ns), so a transfer takes effect 4,255 core cycles after it starts where it took 3,700, and the status crossing takes 136
+core cycles where it took 118. The same time holds in both grades, about 31.5 us and 1.0 us. A capture 230 core cycles
+(1.7 us) after a core reset shows the cleared status. The minimum assertion of each reset stays three periods of its own
+clock, 22.2 ns for ``rst_n``.
+
+Latency
+~~~~~~~
+
+The result leaves 2,800 core cycles after the frame's last pixel in both grades: 20.72 us at 7.40 ns (23.83 us at 8.51
+ns). The worst-case fit of the frame timeline ends at cycle 2,510, 18.57 us, which leaves 290 cycles (2.15 us) to the
+launch. No stage is added to any pipeline, so neither count changes.
+
+Plan
+~~~~
+
+Each fix works at the cause that t01 shows, and its gain is the one expected before the layout. The RTL keeps every port
+cycle, and each changed unit is proved equal at its ports to release 1.3 (see Verification).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path (t01)
+     - Cause
+     - Fix
+     - Expected gain
+   * - Every failing group
+     - release 1.3 was synthesized and repaired for 8.51 ns, so its logic is mapped for area where it had slack
+     - synthesis at 7.40 ns, repair to 0.25 ns above the limit
+     - run q01 (the unchanged RTL, synthesized and laid out at 7.40 ns) reaches +0.109 ns at sign-off with none failing
+   * - Intake, ``s_axis_tvalid`` to the line count, rows, end gap and causes, -0.302 ns
+     - the fixed 3.4 ns input delay leaves 3.2 ns, and the beat decode runs 22 levels deep through the frame state
+     - the intake's first stage restructured so that the port bits only select among next states that registers
+       prepare, without a cycle moved
+     - 0.5 ns
+   * - Fit divider, pass timer to the remainder, -0.435 ns
+     - the timer's compare decides the start that selects the 48-bit remainder's next value
+     - start decided from registers a cycle ahead
+     - 0.5 ns
+   * - Fit walk lanes, launch tag to the lane valid, -0.499 ns
+     - the launch cut compares the launch's tag with the fit's tag in the cycle of the launch
+     - compare registered a cycle ahead, where the launch's tag is known in the result output's queue
+     - 0.6 ns
+   * - Fit register file write-back, -0.199 ns, 252 endpoints under 0.2 ns
+     - the old value is read through the 20-way file select by destination before the 49-bit add and saturation
+     - old value read a stage earlier, with forwarding from a write in the cycle between
+     - 0.6 ns
+   * - Fit multiplier and projection, -0.322 and -0.286 ns
+     - partial-product sums of 31 to 33 levels
+     - sums balanced inside their stages
+     - 0.3 ns
+   * - J-lead check stage, -1.029 ns
+     - the registers that the taken decision loads stand beside their far loads
+     - before the spare bank is placed, the lead valid, dropped-run count and record write enable, with the logic in
+       front of them, are moved next to the lead index and last record, so that the bank, the lead index and every
+       load of the decision lie within about 100 um
+     - 2 ns in the J-lead revision
+   * - Tracker lead product, -0.046 ns
+     - mapped for 8.51 ns
+     - synthesis at 7.40 ns (q01 leaves it outside the 17 endpoints under 0.2 ns)
+     - 0.2 ns
+
+Considered and not planned:
+
+- An input register on the pixel stream, with a stage of the close delay line taken out. The intake's outputs would stay
+  in their cycles, but the frame start's slot decision, the ready cycle after a core reset and the configuration that
+  a frame start takes would each have to be moved a cycle earlier inside the intake, since all three read state of the
+  back end in the cycle of the beat. The restructured first stage keeps the same logic depth from the port without that.
+- Unit regions and macro moves. The failing paths are logic, with under 0.13 ns of wire, so regions would gain little
+  outside the J-lead check stage, and the outline, pin sides and macro places of release 1.3 stay.
+- A shallower clock tree. The library's fanout limit of eight and leaves of six sinks give at least six levels for 11,800
+  sinks, so the insertion delay, and with it the derates' share, would fall by a third at most. The memory clocks keep
+  their lead of 0.6 ns, since the profile read data kept +0.121 ns in t01. No other deliberate skew is planned; one would
+  come only as a scripted change on the routed layout, with its hold figure at the fast corner.
+- A multicycle path. None is needed.
 
 Memories
 --------
