@@ -9,12 +9,50 @@ word that differs. The same runs are used on the RTL, on the synthesized and rou
 the mutants.
 
 A run can hold two tests, written ``+test=NAME1+NAME2``. The second test starts from both resets, as if it ran alone, at the
-first time after the first test at which ``clk`` and ``ring_clk`` are back at the phase they had at time 0 (every 34.04 us at
-8.51 ns), so that the cycle numbers and ring edges of its case hold. The run passes only if both tests pass, and its figures
+first time after the first test at which ``clk`` and ``ring_clk`` are back at the phase they had at time 0 (every 1.48 us at
+7.40 ns, every 34.04 us at 8.51 ns), so that the cycle numbers and ring edges of its case hold. The run passes only if both tests pass, and its figures
 cover both.
 
 Bench runs
 ----------
+
+Every case runs at both clock grades. The seventeen cases of release 1.3 were written by the model at 8.51 ns, and their
+expected output holds only there: a ring transfer runs on ring edges, so at 7.40 ns it lands on other core cycles (4,255
+cycles after its start instead of 3,700), the bench's view of each frame's size follows the transfer that the frame took,
+and a frame that took its template at 8.51 ns takes the previous configuration at 7.40 ns or starts inside the transfer's
+guard. Each of them therefore runs at 8.51 ns, with ``+period_ns=8.51`` in its run ahead of the period that the sign-off
+command appends, and a twin written by the model at 7.40 ns (``NAME_740``, by ``tests/gen_cases.py --period 7.40`` and
+``tests/gen_extra_cases.py --period 7.40``) runs at the new period. A twin keeps its case's frames, results, status words and
+ring images and moves only cycles, except where the longer transfer needed more: the J-lead shoulder frames are 544 pixels
+wide instead of 480 so that a frame holds a transfer, ``template_740`` takes its capture after the last transfer,
+``reset_core_740`` starts its 80-cycle reset 4,105 cycles after the transfer so that it still covers the update edge,
+``reset_random_740`` starts the transfer after both resets 115 cycles after them, and ``late_740`` transfers its two
+back-to-back templates 4,256 cycles apart. Each twin's ``info.txt`` says what moved. The cases check in CI writes both sets
+again and compares them with the committed folders.
+
+The twelve runs of each design file are six groups at 7.40 ns, the workload alone first since its activity gives the power,
+and the same six groups of the 8.51 ns cases. The J-lead file adds ``jlead_740`` and ``jlead`` to the protocol groups.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run at 7.40 ns
+     - Run at 8.51 ns
+   * - ``workload_740``
+     - ``workload``
+   * - ``sequencing_740+template_740+late_740+leads_740``
+     - ``sequencing+template+late+leads``
+   * - ``protocol_740+scan_mode_740`` (J-lead: ``+jlead_740``)
+     - ``protocol+scan_mode`` (J-lead: ``+jlead``)
+   * - ``reset_core_740+reset_ring_740``
+     - ``reset_core+reset_ring``
+   * - ``reset_random_740``, from a random start
+     - ``reset_random``, from a random start
+   * - ``fit_740+fit_threshold_740+fit_offsets_740+fit_dividend_740+queue_740+drop_timing_740``
+     - ``fit+fit_threshold+fit_offsets+fit_dividend+queue+drop_timing``
+
+Both sets together take 27 to 36 s of simulation in the base revision and 32 to 40 s in the J-lead revision, depending on
+the machine's load, against the sign-off command's guide of 40 s. The cases below are described by their 8.51 ns name.
 
 .. list-table::
    :header-rows: 1
