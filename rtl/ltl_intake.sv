@@ -72,6 +72,20 @@ module ltl_intake
   logic [2:0]                   close_tag;
   logic [2:0]                   close_next_tag;
 
+  // compares ahead of the beat
+  logic [11:1] inner_width;
+  logic [11:0] inner_height;
+  logic [3:0][10:0] inner_last_line;
+  logic [3:0][11:0] inner_close_line;
+  logic        inner_at_last_beat;
+  logic        inner_at_last_line;
+  logic [3:0]  inner_row_match;
+  logic        start_at_last_beat;
+  logic        start_line_end;
+  logic        inner_line_end;
+  logic [9:0]  beat_count_next;
+  logic [10:0] line_count_next;
+
   // beat decode
   logic        beat;
   logic        start;
@@ -79,22 +93,13 @@ module ltl_intake
   logic        inner;
   logic        accept;
   logic        skip_beat;
-  logic        use_staged;
-  logic [11:1] current_width;
-  logic [11:0] current_height;
-  logic [9:0]  current_beats_last;
-  logic [10:0] current_lines_last;
-  logic [3:0][10:0] current_last_line;
-  logic [3:0][11:0] current_close_line;
   logic [9:0]  beat_index;
   logic [10:0] line_index;
   logic        at_last_beat;
-  logic        at_last_line;
   logic        line_end;
   logic        length_error;
   logic        frame_last;
   logic        frame_end_now;
-  logic [3:0]  row_match;
   logic [3:0]  rows_closing;
   logic [3:0]  causes_now;
 
@@ -124,6 +129,26 @@ module ltl_intake
     end
   end
 
+  // the stream's inputs arrive late in the cycle, so each compare is made from registers alone, once for a beat inside
+  // the frame and once for a frame start, and tvalid, tuser and tlast only select among the results
+  // a beat in the cycle of frame_start_valid uses the staged configuration, which is registered at the end of that cycle
+  always_comb begin
+    for (int row = 0; row < ROWS; row++) begin
+      inner_last_line[row] = frame_start_valid ? staged_front.rows[row].y_max : row_last_line[row];
+      inner_close_line[row] = {1'b0, inner_last_line[row]} + 12'd1;
+      inner_row_match[row] = ({1'b0, line_count} == inner_close_line[row]);
+    end
+  end
+
+  assign inner_width = frame_start_valid ? staged_front.width[11:1] : frame_width[11:1];
+  assign inner_height = frame_start_valid ? staged_front.height : frame_height;
+  assign inner_at_last_beat = beat_count == 10'(inner_width - 11'd1);
+  assign inner_at_last_line = line_count == 11'(inner_height - 12'd1);
+  assign start_at_last_beat = 10'(staged_front.width[11:1] - 11'd1) == '0;
+  assign beat_count_next = beat_count + 10'd1;
+  assign line_count_next = line_count + 11'd1;
+
+  // beat decode
   assign beat = s_axis_tvalid & ready;
   assign start = beat & s_axis_tuser;
   assign cut = start & in_frame;
@@ -131,45 +156,25 @@ module ltl_intake
   assign accept = start | (inner & ~skipping);
   assign skip_beat = inner & skipping;
 
-  // the frame takes the staged configuration in the cycle of frame_start_valid,
-  // together with the back-end copy, and uses it directly until it is registered
-  assign use_staged = start | frame_start_valid;
-
-  always_comb begin
-    for (int row = 0; row < ROWS; row++) begin
-      current_last_line[row] = use_staged ? staged_front.rows[row].y_max : row_last_line[row];
-      current_close_line[row] = {1'b0, current_last_line[row]} + 12'd1;
-    end
-  end
-
-  assign current_width = use_staged ? staged_front.width[11:1] : frame_width[11:1];
-  assign current_height = use_staged ? staged_front.height : frame_height;
-  assign current_beats_last = 10'(current_width - 11'd1);
-  assign current_lines_last = 11'(current_height - 12'd1);
-
-  assign beat_index = start ? '0 : beat_count;
-  assign line_index = start ? '0 : line_count;
-  assign at_last_beat = beat_index == current_beats_last;
-  assign at_last_line = line_index == current_lines_last;
-  assign line_end = accept & (s_axis_tlast | at_last_beat);
+  // an accepted beat with tuser is a frame start, so tuser alone selects between the two sets
+  assign beat_index = s_axis_tuser ? '0 : beat_count;
+  assign line_index = s_axis_tuser ? '0 : line_count;
+  assign at_last_beat = s_axis_tuser ? start_at_last_beat : inner_at_last_beat;
+  assign start_line_end = s_axis_tlast | start_at_last_beat;
+  assign inner_line_end = s_axis_tlast | inner_at_last_beat;
+  assign line_end = accept & (s_axis_tuser ? start_line_end : inner_line_end);
   assign length_error = accept & (s_axis_tlast ^ at_last_beat);
 
   // a frame of one line starting on its only beat is not supported (H >= 2)
-  assign frame_last = inner & ~skipping & line_end & at_last_line;
+  assign frame_last = inner & ~skipping & line_end & inner_at_last_line;
   assign frame_end_now = frame_last | cut;
-
-  always_comb begin
-    for (int row = 0; row < ROWS; row++) begin
-      row_match[row] = ({1'b0, line_count} == current_close_line[row]);
-    end
-  end
 
   always_comb begin
     rows_closing = '0;
     if (frame_end_now) begin
       rows_closing = open_rows;
     end else if (inner & line_end) begin
-      rows_closing = open_rows & row_match;
+      rows_closing = open_rows & inner_row_match;
     end
   end
 
@@ -189,12 +194,14 @@ module ltl_intake
       open_rows <= '0;
     end else begin
       if (accept) begin
-        if (line_end) begin
+        if (s_axis_tuser) begin
+          beat_count <= start_line_end ? 10'd0 : 10'd1;
+          line_count <= start_line_end ? 11'd1 : 11'd0;
+        end else if (inner_line_end) begin
           beat_count <= '0;
-          line_count <= line_index + 11'd1;
+          line_count <= line_count_next;
         end else begin
-          beat_count <= beat_index + 10'd1;
-          line_count <= line_index;
+          beat_count <= beat_count_next;
         end
         skipping <= at_last_beat & ~s_axis_tlast;
       end else if (skip_beat & s_axis_tlast) begin
