@@ -30,7 +30,9 @@ UNITS = {
     # the bounded check of the result output passed 8 cycles in about 2 minutes and did not reach 24 in 30, so it stops
     # at 8, where a frame end is already launched under the shortened package; its induction covers every depth
     "ltl_result_out": {"files": ["ltl_pkg.sv", "ltl_clock_gate.sv", "ltl_result_out.sv"], "shift": True, "cycles": 8},
-    "ltl_intake": {"files": ["ltl_pkg.sv", "ltl_clock_gate.sv", "ltl_intake.sv"], "shift": True},
+    # the intake's relation names release 1.2's close line; against a later release every register is paired by name
+    "ltl_intake": {"files": ["ltl_pkg.sv", "ltl_clock_gate.sv", "ltl_intake.sv"], "shift": True,
+                   "relation_old": "bd668c0"},
     "ltl_profile_accum": {"files": ["ltl_pkg.sv", "ltl_clock_gate.sv", "ltl_profile_accum.sv"], "shift": True,
                           "unequal": ["stage1_word", "stage1_half", "stage1_value", "stage2_word", "stage2_half",
                                       "stage2_value"]},
@@ -71,6 +73,12 @@ MUTANTS = {
 
 # cycles held in reset at the start
 RESET_CYCLES = 1
+
+
+def same_commit(first, second):
+    names = [subprocess.run(["git", "-C", str(REPOSITORY), "rev-parse", "--verify", f"{name}^{{commit}}"],
+                            check=True, capture_output=True, text=True).stdout.strip() for name in (first, second)]
+    return names[0] == names[1]
 
 
 def old_sources(revision, names, folder):
@@ -381,7 +389,7 @@ def main():
     sources = sorted(old_folder.glob("*.sv")) + sorted(new_folder.glob("*.sv")) + [GATE_MODEL]
 
     relation = HERE / f"{unit}.svh"
-    if arguments.ports_only:
+    if arguments.ports_only or not same_commit(setup.get("relation_old", arguments.old), arguments.old):
         relation = work / "none.svh"
     miter = work / "miter.sv"
     shift = setup.get("shift", False) and not arguments.scan_free
