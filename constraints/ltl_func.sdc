@@ -9,6 +9,11 @@ set_case_analysis 0 [get_ports scan_en]
 
 source [file join [file dirname [info script]] ltl_common.tcl]
 
+# core reset release
+# the testbench and the interface release rst_n at the falling edge of clk, 3.70 ns before the edge counted as cycle 1,
+# so the release must reach the synchronizer, recovery included, within 3.0 ns to be taken by that edge
+set_max_delay 3.0 -ignore_clock_latency -from [get_ports rst_n] -to [get_pins {u_core_reset.release_q*/RESET_B}]
+
 # scan data
 # scan_en is held at 0, so no chain head ever takes scan_in; the bound keeps these inputs timed without a port budget
 set_max_delay 7.40 -ignore_clock_latency -from [get_ports {scan_in[*]}]
