@@ -447,3 +447,95 @@ Worked without a fault:
   list walk end, tracking end and busy drop.
 - The J-lead change's sixteen flops: the twelve tracker flops join free leaves and the four enable flops the ring gates of
   release 1.2. None sits behind a gate of release 1.3.
+
+The 135 MHz grade of release 1.4
+--------------------------------
+
+The timing plan of release 1.4 (specification, section Timing budget) was reviewed by a reader who had only the
+requirements, the specification and the interface manual, working through a pixel beat in the first cycle after a core
+reset, a ring update landing on a frame start at the new ratio of clocks, the worst-case fit finish, a multicycle path
+after a reset, the J-lead patch on the new placement at 7.40 ns and hold where skew moves.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - T-1
+     - The J-lead revision's margin in the record check loop was not derived: the document gave 0.15, 0.18 and 0.3 ns for
+       it, put no derate on the patch, and a change of the metal layers can't be repaired afterwards, while sign-off's
+       extraction read up to 0.2 ns worse than the flow.
+     - high
+     - The reserve is derived once, from the J-lead change laid on a 7.40 ns base layout and timed by the sign-off
+       command before the base layout was fixed, with the derates that sign-off applies.
+     - run q02 with its J-lead change (``runs/q01-135mhz-layout.rst``), ``make loops-check`` in ``make signoff``
+   * - T-2
+     - Nothing held the base revision's reserve: repair and synthesis may use any slack, and sign-off passes a path at
+       0 ns, so a base layout could pass and leave no room for the J-lead change.
+     - high
+     - ``make loops-check`` (``flow/check_loops.tcl``) times every loop on the sign-off run's layout and fails a base
+       layout whose worst path from the lead index to the check stage's registers keeps less than the reserve. It is a
+       step of ``make signoff``, and it failed on release 1.3's layout at 7.40 ns.
+     - ``make loops-check``, run t01's layouts
+   * - T-3
+     - The accumulator loop ends at the profile memories' port B pins, which are clocked 0.6 ns ahead, so its budget there
+       is shorter than a register path's.
+     - medium
+     - The loop check includes the port B data, mask, enable and address pins. Release 1.3's layout kept +0.127 ns there at
+       7.40 ns, under the 0.3 ns margin, and the check failed on it.
+     - ``make loops-check``
+   * - T-4
+     - The register path budget put the 5% derate on the clock only, while it applies to the data path too.
+     - medium
+     - The table gives the logic's share with its derate, and the section states that its figures are derated.
+     - specification, Register paths
+   * - T-5
+     - Three core periods of ``rst_n`` (22.2 ns) and the synchronizer's two edges keep the status request low for 37 ns,
+       under one ring period, so the ring can miss it and the cleared status never crosses.
+     - medium
+     - The minimum assertion of ``rst_n`` is four core periods at 7.40 ns (request low for 44.4 ns). The 7.40 ns cases
+       apply that length, and a case puts a reset of exactly that length inside a status crossing with the ring's
+       acknowledge high.
+     - ``reset_status_740``, ``reset_random_740``
+   * - T-6
+     - Ring and core edges can meet, and no rule said which core edge first sees a ring event at the same instant.
+     - medium
+     - The specification states the model's rule (first core edge after the event, in whole picoseconds), that the
+       testbench's edges never meet (at least 0.1 ns apart at 7.40 ns), and that in the block a commit may move by one
+       cycle, with the frame taking the configuration committed before its start.
+     - model tests of both periods, every 7.40 ns case
+   * - T-7
+     - The first beat at cycle 520 was not guaranteed: the ``rst_n`` path was bound to a whole period, and a release at the
+       falling edge leaves 3.70 ns.
+     - medium
+     - ``rst_n`` to its synchronizer is bound to 3.0 ns, recovery included, in functional mode, and the interface states
+       that ``rst_n`` rises at least 3.0 ns before the edge counted as cycle 1.
+     - sign-off ``slack`` (path delay group), ``reset_core_740``
+   * - T-8
+     - The edge tracker and clock structure sections still gave the 8.51 ns figures (a 1.5 ns reserve in the bin loop,
+       read paths against 8.51 ns).
+     - low
+     - Sections updated.
+     - specification
+   * - T-9
+     - The interface promised the status within 1 us of a launch, and 136 cycles at 7.40 ns is 1.006 us.
+     - low
+     - The lag is given in core cycles and time for both grades.
+     - interface manual, Status
+   * - T-10
+     - The ports and crossings parts gave different bounds for ``ring_rst_n`` and the scan inputs.
+     - low
+     - The ports table lists every bound once, by port and mode.
+     - specification, Ports
+
+Worked without a fault:
+
+- The worst-case fit finish: no stage is added, so the fit still ends at cycle 2,510, and a frame delayed by rule 1 at
+  2,771.
+- A multicycle path's start after a reset: none is added, and every register decided a cycle ahead resets to its idle
+  decision.
+- Hold at the fast corner: the memory clocks' lead and the tree are as in release 1.3, and no deliberate skew is added.

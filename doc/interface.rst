@@ -417,18 +417,22 @@ Bits not listed are reserved. They shift like the others and read back as writte
      - ring
 
 The core fields are snapshot at each launch and cross to the ring domain under a handshake of the same kind as the transfer.
-A capture shows the most recent snapshot that has completed its crossing, which lags the launch by at most 1 us.
+A capture shows the most recent snapshot that has completed its crossing, which lags the launch by at most 136 core cycles (1.01 us) at 135 MHz and 118 (1.0 us) at 117.5 MHz.
 
 Resets
 ------
 
-Each reset is asserted asynchronously and released through a two-stage synchronizer in its own domain. The minimum assertion
-is three periods of the reset's own clock, with that clock running.
+Each reset is asserted asynchronously and released through a two-stage synchronizer in its own domain, with its clock
+running. The minimum assertion of ``ring_rst_n`` is three ring periods. The minimum assertion of ``rst_n`` is four core
+periods (29.6 ns) at 135 MHz and three at 117.5 MHz, so that the status crossing sees it. ``rst_n`` must rise at least
+3.0 ns before the rising edge of ``clk`` that is to count as cycle 1; the testbench releases it at the falling edge.
 
 A core reset (``rst_n``) clears every core pipeline and counter, ends an open packet without ``m_axis_tlast``, restores the
 default staged, front and back configuration and clears the four profile SRAMs. The pixel input ignores beats until cycle 520,
 counting the first rising edge of ``clk`` with ``rst_n`` high as cycle 1. A transfer whose request is still open when the core
-reset ends is served after it; one that the core had already acknowledged is lost with the rest of the configuration. The ring domain keeps running.
+reset ends is served after it; one that the core had already acknowledged is lost with the rest of the configuration. A core
+reset that starts within one ring period after the core's acknowledge may end before the ring has seen it, and the transfer
+is then served again with the same contents; which of the two happens in that window is not defined. The ring domain keeps running.
 The core reset also clears the core fields of the status and sends them across as a launch would, cutting a crossing that
 was in progress, so a capture taken 230 cycles (1.7 us) or more after the reset ends, and before the next launch, shows them as 0
 (200 cycles in the 117.5 MHz grade).

@@ -127,7 +127,7 @@ For each bin *b* = 0 to 1023 in order, with value *v*::
                     else:          peak = max(peak, v)
 
 A run still open after bin 1023 ends there. A bin that ends a run never starts one. This loop carries two dependent steps a
-clock and keeps 1.5 ns of slack at the slow corner for the J-lead change. The read word is selected by four one-hot copies
+clock and keeps a margin of 0.3 ns at the slow corner (see Timing budget). The read word is selected by four one-hot copies
 of the walk's row (four bits each, one copy for each byte of the word), loaded with the row at the walk's start, so that
 neither the row register's other loads nor a decoder delay the loop. An assertion holds the copies equal to the decoded
 row.
@@ -427,11 +427,12 @@ Register paths
    * - Clock to output of the scan flop
      - 0.35 to 0.75
      - 0.35 to 0.75
-   * - Left for logic and wire
+   * - Left for logic and wire, with the 5% late derate on them
      - about 6.1
      - about 7.2
 
-At about 0.2 ns a level at the slow corner, that is about 30 levels. The layout's repair aims 0.25 ns above the limit,
+Without the derate that is 5.8 ns (6.9 ns at 8.51 ns), and at about 0.2 ns a level at the slow corner about 29 levels.
+Every figure of this section is a derated one, as sign-off times it, unless it says otherwise. The layout's repair aims 0.25 ns above the limit,
 since sign-off's extraction read up to 0.2 ns worse than the flow's in release 1.3.
 
 Ports
@@ -454,10 +455,18 @@ The port budgets stay in nanoseconds, because the camera interface, the correcti
      - 4.3 ns output delay, 25 fF
      - 2.84 ns: 7.40 - 4.3 - 0.26, for clock to output, the port buffer and wire
      - 3.95 ns
-   * - ``ring_*``, ``scan_*``
+   * - ``ring_si``, ``ring_shift``, ``ring_capture``, ``ring_update``, ``ring_so``; ``scan_*`` in scan shift
      - 18 ns of the 40 ns ring and shift clocks
-     - unchanged
-     - unchanged
+     - 22 ns, unchanged
+     - 22 ns
+   * - ``rst_n`` to its synchronizer, in functional mode
+     - released at the falling edge of ``clk``
+     - 3.0 ns bound, recovery included
+     - one core period
+   * - ``rst_n`` elsewhere, ``ring_rst_n``, ``scan_in`` in functional mode
+     - asynchronous, or held
+     - one core period, 7.40 ns
+     - 8.51 ns
 
 The pixel stream's inputs lose the whole 1.11 ns, so the intake's first stage holds no more than 3.2 ns of logic from
 ``s_axis_tvalid``, ``s_axis_tuser`` and ``s_axis_tlast``.
@@ -497,14 +506,36 @@ Crossings and resets
 ~~~~~~~~~~~~~~~~~~~~
 
 Each bound of one core period follows the period to 7.40 ns: the wire into each synchronizer's first stage, the ring's
-contents into the core, the status snapshot into the ring, both reset ports and the scan inputs. The ring holds its
-contents from the request until the acknowledge has crossed back, and the core copies them only after the request has
-passed both synchronizer stages, so with request and data bound to one core period of each other the copy finds the data
-settled in either grade, and the check three cycles later sees a request that fell before the copy. At the new ratio a ring cycle is 5.4 core cycles (4.7 at 8.51
-ns), so a transfer takes effect 4,255 core cycles after it starts where it took 3,700, and the status crossing takes 136
-core cycles where it took 118. The same time holds in both grades, about 31.5 us and 1.0 us. A capture 230 core cycles
-(1.7 us) after a core reset shows the cleared status. The minimum assertion of each reset stays three periods of its own
-clock, 22.2 ns for ``rst_n``.
+contents into the core, the status snapshot into the ring, ``ring_rst_n`` and the scan inputs. The ring holds its contents
+from the request until the acknowledge has crossed back, and the core copies them only after the request has passed both
+synchronizer stages, so with request and data bound to one core period of each other the copy finds the data settled in
+either grade, and the check three cycles later sees a request that fell before the copy.
+
+At the new ratio a ring cycle is 5.4 core cycles (4.7 at 8.51 ns), so a transfer takes effect 4,255 core cycles after it
+starts where it took 3,700, and the status crossing takes at most 136 core cycles (1.01 us) where it took 118. The same
+time holds in both grades, about 31.5 us and 1.0 us. A capture 230 core cycles (1.7 us) after a core reset shows the
+cleared status.
+
+The reference model takes a ring event at time *t* as first sampled by the first core edge after *t*, with times in whole
+picoseconds. In the testbench the two clocks never share an edge: ring edges fall at 3 + 40 *k* ns and core edges at 7.40
+(*n* - 0.5) ns, which come no closer than 0.1 ns (5 ps at 8.51 ns). In the block the first synchronizer stage may resolve
+an event near a core edge either way, so a transfer's commit can move by one core cycle against the ring edges. A frame
+takes the configuration committed before its start, whichever cycle that was.
+
+A core reset must outlast a ring period at the ring's side of the status crossing. The reset clears the core's status
+request at once, and the request rises again two synchronizer edges after the release, so a reset of *N* core periods keeps
+it low for *N* + 2 periods. If a ring edge does not see it low, the ring keeps its acknowledge from the crossing before the
+reset, and the cleared status never crosses. At 8.51 ns three periods gave 42.6 ns, longer than the 40 ns ring period, but
+at 7.40 ns three give 37.0 ns. The minimum assertion of ``rst_n`` is therefore four core periods at 7.40 ns (29.6 ns, with
+the request low for 44.4 ns), and stays three at 8.51 ns. ``ring_rst_n`` stays at three ring periods. ``rst_n`` is released
+at the falling edge of ``clk`` (3.70 ns before the rising edge), and its path to the synchronizer is bound to 3.0 ns,
+recovery included, so the rising edge after the release is cycle 1 of the interface's count, and the first beat is taken
+in cycle 520.
+
+A core reset that starts while a transfer is being acknowledged may end before the ring has seen the acknowledge. The
+transfer is then served again after the reset, with the same contents, where it would otherwise be lost. The reference
+model accepts no core reset from 3,590 to 3,750 cycles after a transfer's start at 8.51 ns, and the same time at 7.40 ns
+(4,128 to 4,313 cycles), and the interface leaves the outcome in that window open.
 
 Latency
 ~~~~~~~
@@ -936,8 +967,8 @@ Looked at and not taken:
 - Gates for the profile memories' read data (128 registers, about 0.55 mW). These flops launch the tracker's bin loop
   and the accumulator loop, and behind their gates they were clocked 0.3 ns after the tracker's registers, which took
   the tracker loop to 1.466 ns from the read data (run p05).
-- The tracker outside a row's walk (420 registers, 2.06 mW). The tracker holds the bin loop, which keeps a reserve of
-  1.5 ns for later changes, and the J-lead change joins twelve flops to the tracker's leaves, which are kept at six sinks
+- The tracker outside a row's walk (420 registers, 2.06 mW). The tracker holds the bin loop, which kept a reserve of
+  1.5 ns in release 1.3, and the J-lead change joins twelve flops to the tracker's leaves, which are kept at six sinks
   for them. The changes above reach the goal with about 2.1 mW to spare (34.91 mW, run p06), so the tracker stays on the free tree.
 - The fit multiplier and divider outside a solve. They are behind the fit datapath gate, which is open while a frame is in
   the engine (70% of the cycles on the workload). Their operands flow through a pipeline without valid bits, whose
@@ -1022,9 +1053,9 @@ fanout limit of eight, so that flops added by a later change can join them, and 
 are built of buffers alone (``sg13g2_buf_1`` to ``sg13g2_buf_16``). The scan enable and reset trees are built by place in
 full groups of seven loads a leaf and eight a branch, so each of their leaves keeps one place. Scan enable, held in both
 timed modes, has 1x leaves and 4x branches, and the resets have 2x leaves and 4x branches. Repair leaves all three as built.
-The SRAM read paths take 5.3 to
-6.9 ns of the 8.51 ns period at the slow corner, and the macro inputs need up to 1.4 ns of hold, so the SRAM clock pins are
-planned about 0.6 ns ahead of the surrounding registers: the read data gains that time, and the input hold is met with fewer
+The SRAM read paths take up to
+6.3 ns at the slow corner, which at 7.40 ns leaves about 0.4 ns (run q02), and the macro inputs need up to 1.4 ns of hold, so
+the SRAM clock pins are planned about 0.6 ns ahead of the surrounding registers: the read data gains that time, and the input hold is met with fewer
 buffers. Clock gates (``sg13g2_slgcp_1`` behind ``ltl_clock_gate``) sit on the configuration copies, the Sobel and projection
 pipeline, the fit store and the fit datapath, and since release 1.3 on the result output, the profile accumulators, the
 records memory's read data and the intake (see Power). They are open in scan shift through their test enable (``scan_en``). The
