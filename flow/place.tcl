@@ -8,6 +8,59 @@ if {$::env(PLACE_STEP) eq "global"} {
 }
 
 open_stage 5_2_scan_chains
+
+# check stage
+# the J-lead change decides in one cycle, from the lead index and the last record, whether a run is taken, and that
+# decision loads every register below; the placer leaves the dropped-run count and the record write enable beside their
+# far loads, so these registers and the logic in front of them move next to the lead index before the spare bank is placed
+set block [ord::get_db_block]
+proc db_insts {patterns} {
+  set block [ord::get_db_block]
+  lmap cell [get_cells $patterns] { $block findInst [get_full_name $cell] }
+}
+set anchors [db_insts $check_stage_anchor]
+if {![llength $anchors]} {
+  error "place: no register matches $check_stage_anchor"
+}
+set anchor_x [expr {round([tcl::mathop::+ {*}[lmap inst $anchors { lindex [$inst getLocation] 0 }]] / double([llength $anchors]))}]
+set anchor_y [expr {round([tcl::mathop::+ {*}[lmap inst $anchors { lindex [$inst getLocation] 1 }]] / double([llength $anchors]))}]
+set gathered [db_insts $check_stage_gather]
+if {![llength $gathered]} {
+  error "place: no register matches $check_stage_gather"
+}
+set moved {}
+set front $gathered
+for {set level 0} {$level <= $check_stage_depth && [llength $front]} {incr level} {
+  set next {}
+  foreach inst $front {
+    if {[lsearch -exact $moved $inst] >= 0} {
+      continue
+    }
+    lappend moved $inst
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isInputSignal] || $net eq "NULL" || [[$iterm getMTerm] getName] in {CLK RESET_B SCE SCD}} {
+        continue
+      }
+      foreach driver [$net getITerms] {
+        set cell [$driver getInst]
+        # logic that serves this stage alone follows it
+        if {[$driver isOutputSignal] && [$cell findITerm CLK] eq "NULL" && ![[$cell getMaster] isBlock] &&
+            [llength [lmap load [$net getITerms] { expr {[$load isInputSignal] ? 1 : [continue]} }]] <= $check_stage_fanout} {
+          lappend next $cell
+        }
+      }
+    }
+  }
+  set front $next
+}
+foreach inst $moved {
+  $inst setLocation $anchor_x $anchor_y
+}
+puts [format "place: %d check stage registers and %d cells in front of them moved to %.1f %.1f um" [llength $gathered] \
+  [expr {[llength $moved] - [llength $gathered]}] [expr {$anchor_x / double([$block getDbUnitsPerMicron])}] \
+  [expr {$anchor_y / double([$block getDbUnitsPerMicron])}]]
+
 source flow/spares.tcl
 set_placement_padding -instances $spare_names -left $spare_padding -right $spare_padding
 
@@ -15,7 +68,6 @@ set_placement_padding -instances $spare_names -left $spare_padding -right $spare
 # synthesis leaves a few ties, each behind buffers and inverters to many constant pins, mostly of the memories, and repair
 # would give nearly every pin its own tie, so the pins are grouped by place within the fanout limit, one tie at the middle
 # of each group
-set block [ord::get_db_block]
 set tie_masters [dict create 0 [[ord::get_db] findMaster sg13g2_tielo] 1 [[ord::get_db] findMaster sg13g2_tiehi]]
 set constant_pins [dict create 0 {} 1 {}]
 set netlist_ties 0

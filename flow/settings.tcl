@@ -86,6 +86,18 @@ set sram_hold_uncertainty 0.15
 set place_density 0.62
 set tracker_reach 15.0
 
+# check stage of the tracker, gathered at the mean place of its lead index and last record registers
+set check_stage_anchor {u_tracker.lead_index* u_tracker.last_lead*}
+set check_stage_gather {u_tracker.lead_valid* u_tracker.walk_dropped* u_tracker.record_write_enable*}
+set check_stage_depth 6
+set check_stage_fanout 4
+# registers that the record check's taken decision loads, the J-lead change's last fraction among them
+set check_stage_loads {u_tracker.last_lead* u_tracker.last_fraction* u_tracker.walk_dropped* u_tracker.record_write_enable*}
+
+# one-cycle loops
+# margins at the slow corner at sign-off, and the base revision's reserve from the lead index for the J-lead change
+set loop_margins {tracker 0.3 accumulator 0.3 record_check_reserve 1.8 jlead_record_check 0.15}
+
 # spare cells
 # each cluster holds the gates that the J-lead patch maps to, a buffer for long wires and fanout, a delay cell for hold, one
 # scan flop and the ties of their inputs
@@ -131,7 +143,7 @@ set memory_buffer_delay 0.15
 set memory_wire_delay 0.0005
 
 # timing repair
-set setup_margin 0.05
+set setup_margin 0.25
 set hold_margin 0.03
 
 # routing
