@@ -51,6 +51,12 @@ clock-report:
 	  grep '^clocks ' $(BUILD)/clock_report_$$corner.log; \
 	done
 
+# margins of the one-cycle loops, and the base revision's reserve for the J-lead change, on a sign-off run's layout
+loops-check:
+	SIGNOFF_OUT=$(REPORT_SIGNOFF) LOOP_REVISION=$(REVISION) $(HANDOFF_TIMER) -exit -no_splash -threads $(THREADS) \
+	  flow/check_loops.tcl > $(BUILD)/loops_check.log 2>&1; status=$$?; grep -E '^(PASS|FAIL) loop|rror' $(BUILD)/loops_check.log; \
+	  test $$status -eq 0 && test $$(grep -c '^PASS loop' $(BUILD)/loops_check.log) -eq 3
+
 # power by kind, unit, register group and clock gate, from the power check of a sign-off run
 REPORT_SIGNOFF := build/signoff/$(REVISION)
 POWER_RUN := $(REVISION)
@@ -344,7 +350,7 @@ SIGNOFF_CONFIG_jlead := signoff/ltl_eco.toml
 SIGNOFF_OUT := build/signoff/$(REVISION)
 SIGNOFF_ARGS :=
 SIGNOFF_STEPS := final base-sums base-sums-fails handoff check-floorplan check-floorplan-fails tracker-leaves \
-  scan-shift-final four-state-final signoff-run handoff-check handoff-check-fails
+  scan-shift-final four-state-final signoff-run loops-check handoff-check handoff-check-fails
 # the steps after the layout take it as it is, so that a stage that failed is not run again for each of them
 SIGNOFF_KEEP := $(addprefix -o $(BASE)/,5_3_place.odb 6_cts.odb final.def final.gds power_sources.toml) \
   $(if $(filter jlead,$(REVISION)),$(addprefix -o $(JLEAD)/,synth.v final.def chains.txt final.gds final.png))
