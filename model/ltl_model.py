@@ -245,6 +245,19 @@ def set_period(period_ns):
     SNAPSHOT_GUARD = spans["snapshot_guard"]
 
 
+# a core reset holds the status request low for its own length and the two edges of the reset synchronizer, which must
+# cover one ring period and 2 ns for the ring's synchronizer to see it
+RESET_MARGIN_NS = 2.0
+
+
+def core_reset_minimum():
+    """shortest core reset at the current period, in core cycles"""
+    cycles = 1
+    while (cycles + 2) * period_ps(CLK_PERIOD_NS) <= period_ps(RING_PERIOD_NS + RESET_MARGIN_NS):
+        cycles += 1
+    return cycles
+
+
 def clk_time(cycle):
     return CLK_PERIOD_NS * (cycle - 0.5)
 
@@ -966,6 +979,10 @@ def run(case, revision=BASE):
             raise ModelError(f"transfers at {previous['start']} and {following['start']} overlap")
     captures = model_ring(case, plan)
     resets = sorted((cycle, argument) for cycle, kind, argument in case.controls if kind == 1)
+    for cycle, length in resets:
+        if length < core_reset_minimum():
+            raise ModelError(f"core reset of {length} cycles at {cycle} is shorter than the minimum of "
+                             f"{core_reset_minimum()} at {CLK_PERIOD_NS:.2f} ns")
     scans = sorted((cycle, argument) for cycle, kind, argument in case.controls if kind == 7)
     staged_at = staged_timeline(case, plan, resets)
     bounds = [(INITIAL_RESET_CYCLES + 1, None)]

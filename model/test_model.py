@@ -341,15 +341,32 @@ def test_intake_line_errors_and_cut_frames():
 
 
 def test_capture_after_a_core_reset_shows_the_cleared_status():
-    case = model.Case(controls=[(2000, 1, 3), (2400, 3, 0)])
+    case = model.Case(controls=[(2000, 1, 4), (2400, 3, 0)])
     assert model.run(case).status == [0]
-    case = model.Case(controls=[(2000, 1, 3), (2100, 3, 0)])
+    case = model.Case(controls=[(2000, 1, 4), (2100, 3, 0)])
     try:
         model.run(case)
     except model.ModelError:
         pass
     else:
         raise AssertionError("a capture inside the crossing after a reset was not refused")
+
+
+def test_core_reset_minimum_follows_the_period():
+    model.set_period(8.51)
+    assert model.core_reset_minimum() == 3
+    assert model.run(model.Case(controls=[(2000, 1, 3), (2400, 3, 0)])).status == [0]
+    with pytest.raises(model.ModelError):
+        model.run(model.Case(controls=[(2000, 1, 2), (2400, 3, 0)]))
+    model.set_period(7.40)
+    assert model.core_reset_minimum() == 4
+    with pytest.raises(model.ModelError):
+        model.run(model.Case(controls=[(2000, 1, 3), (2400, 3, 0)]))
+    assert model.run(model.Case(controls=[(2000, 1, 4), (2400, 3, 0)])).status == [0]
+    # four periods at 7.40 ns and three at 8.51 ns are the first to pass 42 ns with the synchronizer's two edges
+    for period, cycles in ((8.51, 3), (7.40, 4), (7.01, 4), (7.00, 5), (10.0, 3), (21.0, 1)):
+        model.set_period(period)
+        assert model.core_reset_minimum() == cycles, period
 
 
 def test_beats_before_ready_are_ignored():

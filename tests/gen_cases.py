@@ -1006,18 +1006,29 @@ def default_image(rng):
     return render(64, 16, [], rng)
 
 
+def minimum_moved(builder, what):
+    shortest = model.core_reset_minimum()
+    if shortest != 3:
+        builder.move(f"{what} {shortest} cycles instead of 3, the minimum at {model.CLK_PERIOD_NS:.2f} ns. With the two "
+                     f"edges of the reset synchronizer, {shortest} cycles hold the status request low for at least "
+                     f"{(shortest + 2) * model.CLK_PERIOD_NS:.1f} ns, more than a ring period and 2 ns, where "
+                     f"{shortest - 1} would give {(shortest + 1) * model.CLK_PERIOD_NS:.1f} ns.")
+
+
 def write_reset_core():
     builder = Builder("reset_core", 13)
     plan, config = small_template()
     image = lambda: small_image(plan, builder.rng)  # noqa: E731
-    builder.note("Frame 0 is normal. A core reset of 3 cycles in the middle of frame 1 drops that frame.")
+    shortest = model.core_reset_minimum()
+    builder.note(f"Frame 0 is normal. A core reset of {shortest} cycles in the middle of frame 1 drops that frame.")
+    minimum_moved(builder, "Both short core resets last")
     builder.cycle = builder.stage(config, 600)
     builder.next_frame(config, image())
     first, last = builder.next_frame(config, image(), start=builder.last_end + model.LAUNCH_DELAY + 400)
     reset = first + 300
-    builder.control(reset, 1, 3)
-    builder.beats = [beat for beat in builder.beats if beat[0] < reset or beat[0] >= reset + 3]
-    ready = reset + 3 + model.READY_CYCLE - 1
+    builder.control(reset, 1, shortest)
+    builder.beats = [beat for beat in builder.beats if beat[0] < reset or beat[0] >= reset + shortest]
+    ready = reset + shortest + model.READY_CYCLE - 1
     builder.note("The configuration is back to its defaults after the reset. A beat with s_axis_tuser one")
     builder.note(f"cycle before the block is ready (cycle {ready - 1}) is ignored, and a 64 x 16 frame starts")
     builder.note(f"exactly in the first cycle that is accepted ({ready}); its frame number restarts at 0.")
@@ -1049,13 +1060,14 @@ def write_reset_core():
     builder.frame(config, image(), start=ready)
     launch = builder.last_end + model.LAUNCH_DELAY
 
-    builder.note("A core reset of 3 cycles in the middle of that frame's packet cuts it without m_axis_tlast, and")
+    builder.note(f"A core reset of {shortest} cycles in the middle of that frame's packet cuts it without "
+                 "m_axis_tlast, and")
     builder.note("cuts the crossing of the status snapshot taken at its launch. A status capture after the reset")
     builder.note("and before the next frame start shows the core fields cleared.")
     reset = launch + 9
-    builder.control(reset, 1, 3)
-    ready = reset + 3 + model.READY_CYCLE - 1
-    capture = settle(reset + 3 + model.SNAPSHOT_GUARD + 50)
+    builder.control(reset, 1, shortest)
+    ready = reset + shortest + model.READY_CYCLE - 1
+    capture = settle(reset + shortest + model.SNAPSHOT_GUARD + 50)
     assert capture < ready
     builder.control(capture, 3)
     builder.note("A last 64 x 16 frame with the default configuration starts in the first accepted cycle.")
@@ -1153,19 +1165,21 @@ def request_glimpsed(edge):
 def write_reset_random():
     builder = Builder("reset_random", 18)
     plan, config = small_template()
+    shortest = model.core_reset_minimum()
     builder.note("Both resets start held from a random state (the testbench randomizes every flop and memory).")
-    builder.note("Two 64 x 16 frames follow, then both resets at their minimum length (3 clk and 3 ring_clk")
+    builder.note(f"Two 64 x 16 frames follow, then both resets at their minimum length ({shortest} clk and 3 ring_clk")
     builder.note("cycles) together in the middle of a frame, which is dropped.")
+    minimum_moved(builder, "The core reset lasts")
     builder.cycle = builder.stage(config, 600)
     builder.next_frame(config, small_image(plan, builder.rng))
     builder.next_frame(config, small_image(plan, builder.rng), start=builder.last_end + 3300 - 511)
     first, last = builder.next_frame(config, small_image(plan, builder.rng),
                                      start=builder.last_end + model.LAUNCH_DELAY + 400)
     reset = settle(first + 200)
-    builder.control(reset, 1, 3)
+    builder.control(reset, 1, shortest)
     builder.control(reset, 2, 3)
     builder.beats = [beat for beat in builder.beats if beat[0] < reset]
-    ready = reset + 3 + model.READY_CYCLE - 1
+    ready = reset + shortest + model.READY_CYCLE - 1
     builder.note("After the resets a default 64 x 16 frame starts in the first accepted cycle, the template")
     builder.note("is transferred again, and two more frames use it.")
     builder.staged = model.DEFAULT
