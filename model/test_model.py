@@ -369,6 +369,21 @@ def test_core_reset_minimum_follows_the_period():
         assert model.core_reset_minimum() == cycles, period
 
 
+def test_minimum_reset_inside_a_status_crossing_clears_the_status():
+    case, expect, status = load_case("reset_status_740")
+    result = model.run(case)
+    assert result.beats == expect and result.status == status == [0]
+    (reset, length), = [(cycle, argument) for cycle, kind, argument in case.controls if kind == 1]
+    capture, = [cycle for cycle, kind, _ in case.controls if kind == 3]
+    launch = result.frames[0].launch
+    assert length == model.core_reset_minimum() == 4
+    assert launch < reset < launch + model.SNAPSHOT_CROSSING
+    assert capture - (reset + length) >= model.SNAPSHOT_GUARD == 230
+    case.controls = [(cycle, kind, 3 if kind == 1 else argument) for cycle, kind, argument in case.controls]
+    with pytest.raises(model.ModelError):
+        model.run(case)
+
+
 def test_beats_before_ready_are_ignored():
     case = model.Case(beats=[(529, 1, 0, 0)] + [(529 + i, 0, int(i % 32 == 31), 0) for i in range(1, 512)])
     assert model.run(case).frames == []
