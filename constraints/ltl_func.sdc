@@ -10,8 +10,8 @@ set_case_analysis 0 [get_ports scan_en]
 source [file join [file dirname [info script]] ltl_common.tcl]
 
 # core reset release
-# the testbench and the interface release rst_n at the falling edge of clk, 3.70 ns before the edge counted as cycle 1,
-# so the release must reach the synchronizer, recovery included, within 3.0 ns to be taken by that edge
+# the interface asks for the release at least 3.0 ns ahead of the rising edge that counts as cycle 1, so the release must
+# reach the synchronizer, recovery included, within 3.0 ns to be taken by that edge
 set_max_delay 3.0 -ignore_clock_latency -from [get_ports rst_n] -to [get_pins {u_core_reset.release_q*/RESET_B}]
 
 # scan data

@@ -499,7 +499,9 @@ after a reset, the J-lead patch on the new placement at 7.40 ns and hold where s
      - medium
      - The minimum assertion of ``rst_n`` is four core periods at 7.40 ns (request low for 44.4 ns). The 7.40 ns cases
        apply that length, and a case puts a reset of exactly that length inside a status crossing with the ring's
-       acknowledge high.
+       acknowledge high. The RTL already asks again after every reset until the ring reports the cleared copy, so even a
+       missed pulse delays the crossing by one handshake instead of losing it: the case and its three-cycle copy pass,
+       and both fail on a copy of the RTL without that second request.
      - ``reset_status_740``, ``reset_random_740``
    * - T-6
      - Ring and core edges can meet, and no rule said which core edge first sees a ring event at the same instant.
@@ -513,7 +515,8 @@ after a reset, the J-lead patch on the new placement at 7.40 ns and hold where s
        falling edge leaves 3.70 ns.
      - medium
      - ``rst_n`` to its synchronizer is bound to 3.0 ns, recovery included, in functional mode, and the interface states
-       that ``rst_n`` rises at least 3.0 ns before the edge counted as cycle 1.
+       that ``rst_n`` rises at least 3.0 ns before the edge counted as cycle 1 (the testbench changes it 1 ns after a
+       rising edge, 6.4 ns ahead of the next).
      - sign-off ``slack`` (path delay group), ``reset_core_740``
    * - T-8
      - The edge tracker and clock structure sections still gave the 8.51 ns figures (a 1.5 ns reserve in the bin loop,

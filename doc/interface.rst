@@ -425,7 +425,7 @@ Resets
 Each reset is asserted asynchronously and released through a two-stage synchronizer in its own domain, with its clock
 running. The minimum assertion of ``ring_rst_n`` is three ring periods. The minimum assertion of ``rst_n`` is four core
 periods (29.6 ns) at 135 MHz and three at 117.5 MHz, so that the status crossing sees it. ``rst_n`` must rise at least
-3.0 ns before the rising edge of ``clk`` that is to count as cycle 1; the testbench releases it at the falling edge.
+3.0 ns before the rising edge of ``clk`` that is to count as cycle 1; the testbench changes it 1 ns after a rising edge.
 
 A core reset (``rst_n``) clears every core pipeline and counter, ends an open packet without ``m_axis_tlast``, restores the
 default staged, front and back configuration and clears the four profile SRAMs. The pixel input ignores beats until cycle 520,

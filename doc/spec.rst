@@ -524,13 +524,18 @@ takes the configuration committed before its start, whichever cycle that was.
 
 A core reset must outlast a ring period at the ring's side of the status crossing. The reset clears the core's status
 request at once, and the request rises again two synchronizer edges after the release, so a reset of *N* core periods keeps
-it low for *N* + 2 periods. If a ring edge does not see it low, the ring keeps its acknowledge from the crossing before the
-reset, and the cleared status never crosses. At 8.51 ns three periods gave 42.6 ns, longer than the 40 ns ring period, but
-at 7.40 ns three give 37.0 ns. The minimum assertion of ``rst_n`` is therefore four core periods at 7.40 ns (29.6 ns, with
-the request low for 44.4 ns), and stays three at 8.51 ns. ``ring_rst_n`` stays at three ring periods. ``rst_n`` is released
-at the falling edge of ``clk`` (3.70 ns before the rising edge), and its path to the synchronizer is bound to 3.0 ns,
-recovery included, so the rising edge after the release is cycle 1 of the interface's count, and the first beat is taken
-in cycle 520.
+it low for at least *N* + 2 periods, less the skew of a release that comes between edges. At 8.51 ns three periods gave
+42.6 ns, longer than the 40 ns ring period, but at 7.40 ns three give 37.0 ns. The minimum assertion of ``rst_n`` is
+therefore four core periods at 7.40 ns (29.6 ns, with the request low for 44.4 ns), and stays three at 8.51 ns, so that a
+ring edge always sees the request fall. A shorter reset would still not lose the cleared status: after every core reset
+the core asks again until the ring reports the cleared copy loaded, so a request that meets the acknowledge from before the
+reset only delays the crossing by one handshake. Case ``reset_status_740`` puts a reset of the minimum length 0.1 ns after
+the ring edge that takes a snapshot, and fails on a copy of the RTL without that second request. ``ring_rst_n`` stays at
+three ring periods.
+
+``rst_n`` must rise at least 3.0 ns before the rising edge that counts as cycle 1 (the testbench changes it 1 ns after a
+rising edge, 6.4 ns ahead of the next), and its path to the synchronizer is bound to 3.0 ns, recovery included, so that
+edge releases the synchronizer, and the first beat is taken in cycle 520.
 
 A core reset that starts while a transfer is being acknowledged may end before the ring has seen the acknowledge. The
 transfer is then served again after the reset, with the same contents, where it would otherwise be lost. The reference
