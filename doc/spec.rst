@@ -494,13 +494,20 @@ register path's, and each keeps a margin at sign-off.
        filter
      - base revision 1.8 ns from the lead index to the check stage's registers; J-lead revision 0.15 ns
 
+The accumulator loop ends at the profile memories' port B pins, whose clock leads the registers by 0.6 ns, so its margin
+is measured at those pins as well as at the sum registers.
+
 The J-lead change lands in the record check loop, not in the bin loop, so the bin loop keeps no reserve for it. The
 reserve of release 1.3 (1.5 ns in the bin loop) gave way to one in the record check loop at 7.40 ns. The patch there is
 the 13-bit difference of the lead index and fraction to the last record, its compare and the AND into the taken
-decision, 146 gates that the J-lead flow maps for a 3 ns period, about 1.2 ns at the slow corner. Inside the spare bank
-its wires add up to 0.3 ns, so the base revision keeps 1.8 ns from the lead index to every register that the taken
-decision loads: the last record, its valid, the dropped-run count and the record write enable. Run t01 shows what happens
-without it: those registers stood over 1 mm apart, and the patch took 3.25 ns.
+decision, 146 spare gates that the J-lead flow maps for a 3 ns period. Its cost is taken from a J-lead change laid on a
+7.40 ns base layout and timed by sign-off, with its derates and extraction, before the base layout was fixed (run q02):
+the worst path into the registers that the taken decision loads (the last record, its valid, the dropped-run count and
+the record write enable) kept +2.582 ns from the lead index in the base revision and +0.938 ns in the J-lead revision, so
+the patch costs 1.64 ns there. The base revision therefore keeps a reserve of 1.8 ns from the lead index to those
+registers, the patch's 1.64 ns and the J-lead revision's margin of 0.15 ns. ``make loops-check`` (``flow/check_loops.tcl``)
+holds both on the sign-off run's layout, and fails a base layout under the reserve. Run t01 shows what happens without
+the reserve's placement: those registers stood over 1 mm apart, and the patch took 3.25 ns.
 
 Crossings and resets
 ~~~~~~~~~~~~~~~~~~~~
@@ -592,7 +599,7 @@ cycle, and each changed unit is proved equal at its ports to release 1.3 (see Ve
      - before the spare bank is placed, the lead valid, dropped-run count and record write enable, with the logic in
        front of them, are moved next to the lead index and last record, so that the bank, the lead index and every
        load of the decision lie within about 100 um
-     - 2 ns in the J-lead revision
+     - 2 ns in the J-lead revision (run q02: from -1.029 to +0.938 ns into the check stage's registers)
    * - Tracker lead product, -0.046 ns
      - mapped for 8.51 ns
      - synthesis at 7.40 ns (q01 leaves it outside the 17 endpoints under 0.2 ns)
