@@ -605,6 +605,16 @@ cycle, and each changed unit is proved equal at its ports to release 1.3 (see Ve
      - synthesis at 7.40 ns (q01 leaves it outside the 17 endpoints under 0.2 ns)
      - 0.2 ns
 
+Outcome. The intake's change was made, and with it the base layout keeps +0.280 ns at sign-off, with the projection, the
+profile read data, the fit divider and the tracker's lead product the nearest paths, all above +0.27 ns (run q03). The fit
+engine's and the projection's changes were worked out but not taken. Synthesis at 7.40 ns alone took every fit path out of
+the list of endpoints under 0.5 ns except the divider's (+0.329 ns), and the projection's nearest path gains at most
+0.014 ns before the profile read data limit the block. The fit's launch cut and divider operands were rewritten so that
+their paths shrank by 1.0 and 0.3 ns in a synthesis estimate, but the fit engine's equivalence to release 1.3 could not be
+proved in 20 minutes of solver time (only the divider alone was proved), so the change would have rested on the bench
+alone, for a gain that the block does not need. The divider's own two-step loop keeps its depth; a faster one would need
+its second step computed for all four first digits, about 28,000 um2.
+
 Considered and not planned:
 
 - An input register on the pixel stream, with a stage of the close delay line taken out. The intake's outputs would stay
@@ -1094,9 +1104,12 @@ low in functional operation.
 RTL freeze
 ----------
 
-The RTL of release 1.3 is frozen at commit 35ba3ff, on release 1.2's die outline of 2,686.56 x 1,581.30 um (4,248,257 um2
-of die) and floorplan. From then on an RTL change needs its reason from a report, a review or a failing test, and coverage
-runs in CI.
+The RTL of release 1.4 is frozen at commit c24d50d, on release 1.3's die outline of 2,686.56 x 1,581.30 um (4,248,257 um2
+of die), floorplan and pin sides. Its one change against release 1.3 is the intake's first stage (see Timing budget),
+proved equal at the intake's ports to release 1.3 (``make timing-proof``). From then on an RTL change needs its reason from
+a report, a review or a failing test, and coverage runs in CI.
+
+The RTL of release 1.3 was frozen at commit 35ba3ff on the same outline.
 
 The RTL of release 1.2 was frozen at commit bd668c0 with the same outline.
 
