@@ -378,3 +378,32 @@ reset are free inputs. The tracker's induction closed with neither solver in sev
 proved on release 1.3 alone and the two versions are then matched signal by signal. The top level only wires ``scan_en``
 to the units and was not checked as a whole. The equivalence checker was tried first and found no relation between the
 registers (``tools/README.rst``).
+
+The intake of release 1.4
+-------------------------
+
+Release 1.4 restructures the intake's first stage for the 7.40 ns period and changes no other unit. ``make timing-proof``
+proves the intake equal at its ports to release 1.3's (commit 7da1185) with ``tests/gating_proof/run_proof.py --old
+7da1185``: from reset over 24 cycles, and by induction over six steps from any state in which the two versions' registers,
+which keep their names, agree. Both pass (64 s and 5 s). The same script with the built-in broken copy fails, as do three
+copies with one fault each in the new compares (the inner width without the frame start's configuration, the start
+compare on the registered width, a one-beat first line), each at a port or register that the fault reaches. Against
+release 1.2 the intake keeps its relation of the gating proof, and ``make gating-proof`` passes on it unchanged.
+
+The fit engine's rewrites that were tried for 7.40 ns, and not taken, could be proved only for the divider alone. The
+fit engine as a whole did not finish its bounded check past the first cycles in 20 minutes (see the specification's
+Timing budget).
+
+Resets at 7.40 ns
+-----------------
+
+The 7.40 ns cases apply the core reset at its minimum of four cycles wherever a case asks for the minimum
+(``reset_core_740``, ``reset_random_740``); the 8.51 ns cases keep three. The model refuses a shorter core reset at either
+period. ``reset_status_740`` (7.40 ns only, in the run of ``reset_core_740`` and ``reset_ring_740``) launches a 64 x 16
+frame's packet at cycle 7,800, lets the ring take the status snapshot at ring edge 1,447 (57,843.0 ns), starts a four-cycle
+core reset 0.1 ns after that edge, and captures the status at cycle 8,052, 230 cycles after the reset, where the core
+fields must read 0. One ring edge sees the status request low. The core's first request after the reset meets the
+acknowledge from before it and is dropped, and the second, which the core makes until the ring reports the cleared copy,
+crosses. A copy of the case with a three-cycle reset also passes, and 68 runs over every start cycle of the crossing with
+both lengths pass. A copy of the RTL without the second request fails both (the capture shows 0x0001000000216200, the
+fields of the packet before the reset), and no other run detects it.
