@@ -377,14 +377,35 @@ proc pin_slack {iterm} {
   }
   return $slack
 }
+# a base net whose worst path keeps under tap_slack also gives the patch its own buffer, so that the patch's wire does not
+# load the base path; the walk's slot register, which starts the lead product, is such a net at 7.40 ns
+set tap_slack 0.5
+proc driver_slack {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set name [plain [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]
+      if {[catch {get_property [get_pins $name] slack_max} slack] || $slack eq "INF"} {
+        return 1e9
+      }
+      return $slack
+    }
+  }
+  return 1e9
+}
 set port_buffers 0
 foreach net [lsort -unique [dict values $ports]] {
-  if {[sinks $net] <= $fanout_limit} {
+  set critical [expr {[driver_slack $net] < $tap_slack}]
+  if {[sinks $net] <= $fanout_limit && !$critical} {
     continue
   }
   set patch_loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] && ([$iterm getInst] in $patch_cells) ? $iterm : [continue]} }]
-  set buffer [take_spare [nearest_spare $spare_buffer [mean_place [lmap iterm $patch_loads { place_of [$iterm getInst] }]]] \
-    "buffer of [plain [$net getName]]"]
+  # the buffer of a critical net stands by its driver, so that the base path sees one short stub
+  if {$critical} {
+    set near [lindex [lmap iterm [$net getITerms] { expr {[$iterm isOutputSignal] ? [place_of [$iterm getInst]] : [continue]} }] 0]
+  } else {
+    set near [mean_place [lmap iterm $patch_loads { place_of [$iterm getInst] }]]
+  }
+  set buffer [take_spare [nearest_spare $spare_buffer $near] "buffer of [plain [$net getName]]"]
   set output [odb::dbNet_create $block eco_net_port_buffer_$port_buffers]
   connect [$buffer findITerm X] $output
   set base_loads {}
