@@ -22,10 +22,10 @@ start = "build/ltl/final.def"
 keep = ["base_layers", "pins", "pin_order", "outline", "clock_tree"]
 except = ["u_ring.candidate_q[160]*", "u_ring.staged_q[160]*", "u_ring.g_slot[0].back_q[288]*",
   "u_ring.g_slot[1].back_q[288]*", "u_tracker.lead_fraction*", "u_tracker.last_fraction*",
-  "spare_004_sdfrbpq_1_0", "spare_017_sdfrbpq_1_0", "spare_074_sdfrbpq_1_0", "spare_075_sdfrbpq_1_0",
-  "spare_076_sdfrbpq_1_0", "spare_077_sdfrbpq_1_0", "spare_078_sdfrbpq_1_0", "spare_080_sdfrbpq_1_0",
-  "spare_081_sdfrbpq_1_0", "spare_082_sdfrbpq_1_0", "spare_083_sdfrbpq_1_0", "spare_086_sdfrbpq_1_0",
-  "spare_087_sdfrbpq_1_0", "spare_088_sdfrbpq_1_0", "spare_092_sdfrbpq_1_0", "spare_093_sdfrbpq_1_0"]
+  "spare_045_sdfrbpq_1_0", "spare_046_sdfrbpq_1_0", "spare_054_sdfrbpq_1_0", "spare_056_sdfrbpq_1_0",
+  "spare_069_sdfrbpq_1_0", "spare_074_sdfrbpq_1_0", "spare_075_sdfrbpq_1_0", "spare_080_sdfrbpq_1_0",
+  "spare_081_sdfrbpq_1_0", "spare_082_sdfrbpq_1_0", "spare_083_sdfrbpq_1_0", "spare_084_sdfrbpq_1_0",
+  "spare_086_sdfrbpq_1_0", "spare_087_sdfrbpq_1_0", "spare_088_sdfrbpq_1_0", "spare_089_sdfrbpq_1_0"]
 reason = "the sixteen registers of the change are spare flops, listed under their old and new names, that join existing clock leaves of their groups"
 
 # the requirements allow at most 300 instances added or moved; a change of the metal layers moves none, and the base layers
