@@ -608,8 +608,10 @@ cycle, and each changed unit is proved equal at its ports to release 1.3 (see Ve
 Outcome. The intake's change was made, and with it the base layout keeps +0.280 ns at sign-off, with the projection, the
 profile read data, the fit divider and the tracker's lead product the nearest paths, all above +0.27 ns (run q03). The fit
 engine's and the projection's changes were worked out but not taken. Synthesis at 7.40 ns alone took every fit path out of
-the list of endpoints under 0.5 ns except the divider's (+0.329 ns), and the projection's nearest path gains at most
-0.014 ns before the profile read data limit the block. The fit's launch cut and divider operands were rewritten so that
+the list of endpoints under 0.5 ns except the divider's (+0.329 ns). The projection's rework added its positions in
+parts with kept carries a cycle ahead, which took its position paths 1.15 to 1.57 ns shorter in a synthesis estimate, but
+left its product sums, the block's worst path in q03, as they were, and a faster product sum cost 22,000 um2 or more; with
+the profile read data 0.014 ns behind, the block would gain nothing. The fit's launch cut and divider operands were rewritten so that
 their paths shrank by 1.0 and 0.3 ns in a synthesis estimate, but the fit engine's equivalence to release 1.3 could not be
 proved in 20 minutes of solver time (only the divider alone was proved), so the change would have rested on the bench
 alone, for a gain that the block does not need. The divider's own two-step loop keeps its depth; a faster one would need
