@@ -38,14 +38,15 @@ average.
        ``ring_capture``, ``ring_update``, ``ring_so``, ``clk``, ``rst_n``, ``scan_out[0]`` to ``[7]``
 
 The exact coordinates are in the LEF and in the pin order file. The pixel source should abut the west edge, since the input
-budget is 3.4 ns of the 8.51 ns period. The result receiver may stand farther away, with 4.3 ns of output budget.
+budget is 3.4 ns of the 7.40 ns period. The result receiver may stand farther away, with 4.3 ns of output budget.
 
 Clocks and resets
 -----------------
 
-``clk`` (117.5 MHz) and ``ring_clk`` (25 MHz) are asynchronous to each other. Both resets are asserted asynchronously and
-released inside the block, so the chip may drive them from any source. Each needs three periods of its own clock, with the
-clock running. The block's Liberty gives the clock latency to the registers at the ports, which the chip's tree must allow for.
+``clk`` (135 MHz, 7.40 ns) and ``ring_clk`` (25 MHz) are asynchronous to each other. Both resets are asserted
+asynchronously and released inside the block, so the chip may drive them from any source. ``rst_n`` needs four core
+periods (29.6 ns) and ``ring_rst_n`` three ring periods, with the clock running, and ``rst_n`` must rise at least 3.0 ns
+before the rising edge of ``clk`` that the interface counts as cycle 1. The block's Liberty gives the clock latency to the registers at the ports, which the chip's tree must allow for.
 
 Power
 -----
@@ -111,6 +112,53 @@ The filter is selected on the ring by word 2 bit 24 (ring bit 88), which resets 
 behaves exactly as the base revision, cycle for cycle. With the bit at 1 it drops an edge closer than a quarter of the template
 pitch to the last accepted one, from the first frame that starts after the transfer has been committed. In the base revision
 the bit is reserved and has no effect.
+
+Release 1.4
+-----------
+
+Release 1.4 runs the core clock at 135 MHz (7.40 ns) in both revisions, with the same outline, floorplan, pins, ports, ring
+map, packet and behaviour, cycle for cycle (``doc/spec.rst``, Timing budget). Release 1.3 stays the 117.5 MHz grade. For the
+chip it changes:
+
+- The clock: ``clk`` at 7.40 ns. ``ring_clk``, the scan shift at 25 MHz and every port budget stay in nanoseconds as they
+  were: 3.4 ns of input delay on the pixel stream, 4.3 ns of output delay and 25 fF on the results, 18 ns on the ring and
+  scan ports. At the slow corner the pixel stream's registers keep +0.922 ns and the results port +0.834 ns inside
+  those budgets (sign-off run s22).
+- The core reset: at least four core periods (29.6 ns), released at least 3.0 ns ahead of the edge counted as cycle 1.
+- The constraints: the period, and each bound of one core period (synchronizers, ring contents, status snapshot,
+  ``ring_rst_n``, ``scan_in``) at 7.40 ns, and ``rst_n`` into its synchronizer bound to 3.0 ns in functional mode. The
+  hand-off SDC and Liberty views are written at 7.40 ns.
+- Power: 40.4 mW on the workload at the typical corner in the base revision, against 34.9 mW at 117.5 MHz, the same energy
+  a cycle within 0.6%. The supply pins, the straps and the feed points are unchanged, and the static drop is 0.073% of VDD.
+- The clock trees' insertion delay and skew, below, from ``make clock-report`` on the sign-off layout of s22. The tree is
+  built as in release 1.3, and the memories' clock pins lead their registers as before.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``clk``, 1.4 (ns)
+     - ``clk``, 1.3 (ns)
+     - ``ring_clk``, 1.4 (ns)
+     - ``ring_clk``, 1.3 (ns)
+   * - slow (1.08 V, 125 C)
+     - 1.925 to 2.173, skew 0.248
+     - 1.797 to 2.032, skew 0.234
+     - 1.332 to 1.394, skew 0.062
+     - 1.415 to 1.518, skew 0.103
+   * - typical (1.20 V, 25 C)
+     - 1.203 to 1.377, skew 0.174
+     - 1.129 to 1.271, skew 0.142
+     - 0.838 to 0.872, skew 0.034
+     - 0.903 to 0.952, skew 0.049
+   * - fast (1.32 V, -40 C)
+     - 0.790 to 0.918, skew 0.128
+     - 0.746 to 0.848, skew 0.103
+     - 0.541 to 0.581, skew 0.040
+     - 0.602 to 0.632, skew 0.029
+
+The memories' clock pins arrive at 1.311 to 1.434 ns at the slow corner. The J-lead revision's figures follow its sign-off
+run, s23.
 
 Release 1.3
 -----------
