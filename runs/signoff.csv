@@ -18,16 +18,16 @@ ltl,wire_length_um,4.01779e+06
 ltl_eco,bench_fit_done_cycles,2510
 ltl_eco,bench_pixels_per_cycle,2
 ltl_eco,bench_result_latency_cycles,2800
-ltl_eco,cell_area_um2,1.29584e+06
+ltl_eco,cell_area_um2,1.30947e+06
 ltl_eco,core_area_um2,4.16262e+06
 ltl_eco,die_area_um2,4.24826e+06
-ltl_eco,excepted_endpoints,26474
-ltl_eco,exceptions,14
-ltl_eco,hold_slack_ns,0.04355
-ltl_eco,max_delays_ns,8.51
-ltl_eco,period_ns,8.51
-ltl_eco,power_mw,34.9833
-ltl_eco,setup_slack_ns,0.081267
-ltl_eco,synth_cells,54510
+ltl_eco,excepted_endpoints,26476
+ltl_eco,exceptions,15
+ltl_eco,hold_slack_ns,0.054846
+ltl_eco,max_delays_ns,10.4
+ltl_eco,period_ns,7.4
+ltl_eco,power_mw,40.487
+ltl_eco,setup_slack_ns,0.15023
+ltl_eco,synth_cells,56053
 ltl_eco,timed_endpoints,72592
-ltl_eco,wire_length_um,4.04295e+06
+ltl_eco,wire_length_um,4.09204e+06
