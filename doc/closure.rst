@@ -4,10 +4,13 @@ Loop closure
 Two loops of the block can't take another cycle, and the J-lead change adds a third one to watch. Each is closed in one cycle
 at the slow corner (1.08 V, 125 C) with the sign-off parasitics, OCV, uncertainty and clocks propagated through the routed
 tree. ``flow/report_loops.tcl`` reports them on the output folder of a sign-off run (``SIGNOFF_OUT=build/signoff/ltl openroad
--exit flow/report_loops.tcl``). Release 1.3's figures come from sign-off runs s20 (base) and s21 (J-lead), release 1.2's from
-s17 (base) and s16 (J-lead). Release 1.1 gave 1.586 ns into the sum registers, 1.656 and 1.606 ns into the tracker's run
-state and 2.508 and 1.957 ns into the last record's registers (s12 and s13). The runs are named with their commits in the
-README.
+-exit flow/report_loops.tcl``), and ``make loops-check`` holds each against its margin at 7.40 ns (0.3 ns for the tracker and
+accumulator loops, the latter at the memories' port B pins too) and the base revision's record check against its reserve for
+the J-lead change (1.8 ns from the lead index). Release 1.4's figures, at 7.40 ns, come from sign-off runs s22 and s24
+(base, the same layout) and s23 (J-lead), release 1.3's, at 8.51 ns, from s20 (base) and s21 (J-lead). Release 1.2 gave
+1.175 ns into the sum registers, 1.337 and 1.030 ns into the tracker's run state and 2.341 and 1.635 ns into the last
+record's registers (s17 and s16), and release 1.1 1.586, 1.656 and 1.606, and 2.508 and 1.957 ns (s12 and s13). The runs
+are named with their commits in the README.
 
 Profile accumulator
 -------------------
@@ -23,20 +26,28 @@ change does not touch this loop.
    :header-rows: 1
 
    * - Path
+     - Base 1.4, s22 (ns)
+     - J-lead 1.4, s23 (ns)
      - Base 1.3, s20 (ns)
      - J-lead 1.3, s21 (ns)
-     - Base 1.2, s17 (ns)
-     - J-lead 1.2, s16 (ns)
    * - Worst path into the sum registers (from the registered forwarding select)
+     - 1.120
+     - 1.119
      - 1.752
      - 1.752
-     - 1.175
-     - 1.175
+   * - Worst path into the memories' port B (from the forwarding select)
+     - 0.888
+     - 0.888
+     - not measured
+     - not measured
    * - Sum register to sum register
+     - 1.862
+     - 1.862
      - 2.664
      - 2.664
-     - 2.547
-     - 2.547
+
+At 7.40 ns the loop's worst path ends at the port B data pins of ``u_profile2``, which are clocked ahead of the registers
+around them: release 1.3's layout, timed at 7.40 ns, kept only +0.127 ns there (run t01).
 
 Edge tracker
 ------------
@@ -52,25 +63,24 @@ to a spare cell in the bank beside the check stage, and that load costs the path
    :header-rows: 1
 
    * - Path
+     - Base 1.4, s22 (ns)
+     - J-lead 1.4, s23 (ns)
      - Base 1.3, s20 (ns)
      - J-lead 1.3, s21 (ns)
-     - Base 1.2, s17 (ns)
-     - J-lead 1.2, s16 (ns)
-   * - Worst path into the run state (1.3: from the profile read data; 1.2: from the walk's row select)
+   * - Worst path into the run state (1.4: from the walk's slot; 1.3: from the profile read data)
+     - 1.057
+     - 0.850
      - 1.585
      - 1.585
-     - 1.337
-     - 1.030
-   * - From the row select (1.3: its one-hot copies) through the read word
-     - 2.123
-     - 2.123
-     - 1.337
-     - 1.030
    * - Run state to run state
+     - 2.560
+     - 2.560
      - 3.409
      - 3.409
-     - 3.620
-     - 3.620
+
+At 7.40 ns the loop needs no reserve for the J-lead change, which lands in the record check loop, and keeps its margin of
+0.3 ns. Its worst path starts at the walk's slot register, which selects the slot's thresholds, and in the J-lead revision
+the patch's load on that register (through a spare buffer beside it) costs the path 0.21 ns.
 
 The reserve of 1.5 ns held in release 1.1, was missed in release 1.2 and holds again in release 1.3, with 1.585 ns in both
 revisions. In release 1.2 the walk's row select reached the 4:1 select of the read word through five repeaters that repair
@@ -95,20 +105,32 @@ area on spares spread over the tracker's region missed it by 2.8 ns (``runs/r16-
    :header-rows: 1
 
    * - Path
+     - Base 1.4, s22 (ns)
+     - J-lead 1.4, s23 (ns)
      - Base 1.3, s20 (ns)
      - J-lead 1.3, s21 (ns)
-     - Base 1.2, s17 (ns)
-     - J-lead 1.2, s16 (ns)
-   * - Worst path into the last record's registers (from the lead index; base 1.3 from the walk's row)
+   * - Worst path into the last record's registers (1.4 from the walk's row; J-lead 1.3 from the lead index)
+     - 1.504
+     - 1.492
      - 2.882
      - 0.830
-     - 2.341
-     - 1.635
+   * - Worst path into every register of the taken decision (base 1.4: from the lead index, against the 1.8 ns reserve)
+     - 3.034
+     - 1.005
+     - 2.230 at 7.40 ns (t01)
+     - -1.029 at 7.40 ns (t01)
    * - Last record register to last record register
+     - 4.403
+     - 2.173
      - 5.272
      - 1.436
-     - 5.266
-     - 1.739
+
+In release 1.4 the registers that the taken decision loads (the last record and its valid, the dropped-run count, the
+record write enable) and the logic in front of them are gathered beside the lead index before the spare bank is placed
+there, so the patch and every load of the decision lie within about 100 um. The J-lead revision's worst path into them,
++1.005 ns, starts at the walk's slot register, whose slot selects the filter's enable. Its worst path overall, +0.150 ns,
+runs from the same register into the lead product, which the patch loads through a spare buffer beside the register; the
+J-lead change made without that buffer left -0.127 ns in the flow's own timing.
 
 In release 1.3 the check stage's valid register stands 750 um east of the lead index, next to its loads, so the J-lead
 patch meets the filtered valid's loads over long wires, which the change stage drives through spare buffers (runs e08 and
