@@ -8,6 +8,7 @@ include tools/flow.mk
 include tools/eco.mk
 include tools/projection.mk
 include tools/gating_proof.mk
+include tools/timing_proof.mk
 include tests/ci.mk
 include tests/checks.mk
 include tests/gating_proof/proof.mk

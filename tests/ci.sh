@@ -39,6 +39,7 @@ step equivalence make equivalence
 step gating make gating-proof
 step gating_bad make gating-proof-fails
 step timing_proof make timing-proof
+step timing_proof_bad make timing-proof-fails
 step early signoff_run build/ci/signoff-early --early build/ltl/5_1_global_place.def
 step jlead_sources make REVISION=jlead build/jlead/src/tb/ltl_tb.sv
 step jlead_function signoff run signoff/ltl_eco.toml -j "$cores" --out build/ci/signoff-jlead --only design,bench

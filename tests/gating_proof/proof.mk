@@ -28,20 +28,3 @@ gating-proof-fails:
 	cat $$(ls $(GATING_PROOF_OUT)/copies/*/result.txt | sort) | tee $(GATING_PROOF_OUT)/copies.txt; \
 	test $$(grep -c ' FAIL ' $(GATING_PROOF_OUT)/copies.txt) -eq $(words $(GATING_PROOF_UNITS)) && \
 	test $$status -eq 0 && echo "every broken copy fails as it should"
-
-# every unit that release 1.4 restructured for 7.40 ns, against release 1.3, from reset and by induction
-TIMING_PROOF_OUT := build/timing_proof
-TIMING_PROOF_UNITS := ltl_intake
-TIMING_PROOF_OLD := 7da1185
-
-.PHONY: timing-proof
-
-timing-proof:
-	@rm -rf $(TIMING_PROOF_OUT)
-	@mkdir -p $(TIMING_PROOF_OUT)
-	@status=0; printf '%s bmc\n%s prove\n' $(foreach unit,$(TIMING_PROOF_UNITS),$(unit) $(unit)) | \
-	  xargs -P $(GATING_PROOF_JOBS) -L 1 sh -c '$(GATING_PROOF_RUN) --unit $$0 --check $$1 --old $(TIMING_PROOF_OLD) \
-	  --build $(TIMING_PROOF_OUT) > /dev/null' || status=1; \
-	cat $$(ls $(TIMING_PROOF_OUT)/*/result.txt | sort) | tee $(TIMING_PROOF_OUT)/summary.txt; \
-	test $$(grep -c ' PASS ' $(TIMING_PROOF_OUT)/summary.txt) -eq $$(( 2 * $(words $(TIMING_PROOF_UNITS)) )) && \
-	test $$status -eq 0
