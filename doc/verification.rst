@@ -383,12 +383,14 @@ The intake of release 1.4
 -------------------------
 
 Release 1.4 restructures the intake's first stage for the 7.40 ns period and changes no other unit. ``make timing-proof``
-proves the intake equal at its ports to release 1.3's (commit 7da1185) with ``tests/gating_proof/run_proof.py --old
-7da1185``: from reset over 24 cycles, and by induction over six steps from any state in which the two versions' registers,
-which keep their names, agree. Both pass (64 s and 5 s). The same script with the built-in broken copy fails, as do three
-copies with one fault each in the new compares (the inner width without the frame start's configuration, the start
-compare on the registered width, a one-beat first line), each at a port or register that the fault reaches. Against
-release 1.2 the intake keeps its relation of the gating proof, and ``make gating-proof`` passes on it unchanged.
+proves the synthesized intake equal to release 1.3's text (commit 7da1185) with the equivalence checker, from a reset with
+``scan_en`` held at 0, and ``make timing-proof-fails`` shows it rejecting a copy with one term of the close line's enable
+changed; both run in CI. ``tests/gating_proof/run_proof.py --unit ltl_intake --old 7da1185`` also proves the two texts
+equal at the intake's ports, from reset over 24 and 64 cycles and by induction over six steps from any state in which the
+two versions' registers, which keep their names, agree; with its built-in broken copy and with three copies with one
+fault each in the new compares (the inner width without the frame start's configuration, the start compare on the
+registered width, a one-beat first line) it fails at a port or register that the fault reaches. Against release 1.2 the
+intake keeps its relation of the gating proof, and ``make gating-proof`` passes on it unchanged.
 
 The fit engine's rewrites that were tried for 7.40 ns, and not taken, could be proved only for the divider alone. The
 fit engine as a whole did not finish its bounded check past the first cycles in 20 minutes (see the specification's
