@@ -1175,9 +1175,11 @@ and two slot registers, which synthesis removes from the base revision because n
 clock joins the nearest leaf of its group with a place under the fanout limit, so the four enable registers are clocked
 through the candidate, staged and slot clock gates, and the tracker's flops join the leaves kept at six sinks near the tracker.
 The taken flops are renamed as the revision's own synthesis names the registers, which changes no mask. Where the patch takes
-a base net over the fanout limit, a spare buffer drives the patch's pins on it (four in the current layout), and a patch
-net that reaches farther than 150 um from its driver is driven through the nearest free spare buffer (30 in release 1.3's
-layout, where the check stage's valid register stands 750 um from the lead index). In release 1.3 none of the sixteen
+a base net over the fanout limit, or a base net whose worst path keeps under 0.5 ns, a spare buffer drives the patch's pins on
+it, beside the net's driver in the second case (three in release 1.4's layout, the walk's slot register among them), and a
+patch net that reaches farther than 150 um from its driver is driven through the nearest free spare buffer (30 in release
+1.3's layout, where the check stage's valid register stood 750 um from the lead index, and 15 in release 1.4's, which
+gathers the check stage beside the lead index). In release 1.3 none of the sixteen
 registers sits behind a gate of the power recovery: the tracker's flops join free leaves, as the tracker stays on the free
 tree, and the four enable flops join the ring's copies behind the gates that release 1.2 already had. Every net whose
 pins changed loses its wires and is routed again around the fixed cells, and the stage fails if any cell was added, removed,
