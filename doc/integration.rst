@@ -157,8 +157,9 @@ chip it changes:
      - 0.541 to 0.581, skew 0.040
      - 0.602 to 0.632, skew 0.029
 
-The memories' clock pins arrive at 1.311 to 1.434 ns at the slow corner. The J-lead revision's figures follow its sign-off
-run, s23.
+The memories' clock pins arrive at 1.311 to 1.434 ns at the slow corner. The J-lead revision's figures are within 1 ps of
+the base revision's (``clk`` 1.926 to 2.173 ns, skew 0.247 ns, at the slow corner, sign-off run s23), and it dissipates
+40.5 mW.
 
 Release 1.3
 -----------
