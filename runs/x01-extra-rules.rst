@@ -188,3 +188,38 @@ latch-up part count as unchecked. That layout keeps the base layout's cells and 
 
 x10 and x11 had not ended when release 1.3 was made, so every extra rule is unchecked on both layouts of release 1.3.
 
+
+x12 to x15: release 1.3 again, release 1.4
+------------------------------------------
+
+x12 (base) and x13 (J-lead) ran the extra rules on release 1.3's layouts again, from copies whose sums match s20's and
+s21's, each with its own output folder, started in the first minute of the 135 MHz work (10:24)::
+
+    signoff run signoff/ltl_extra.toml --only drc -j 4 -D build=<copy of s20's layout> --out x12/out-ltl
+    signoff run signoff/ltl_eco_extra.toml --only drc -j 4 -D build=<copy of s21's layout> --out x13/out-jlead
+
+Their memory was sampled every 5 s as the sum over their processes: each peaked at 15.7 GB while the main rules and the
+short parts ran together (10:34 to 10:55), and held about 8.7 GB while part 0 and the latch-up part ran alone, 5.5 GB once
+part 0 had ended. A sign-off run (s22) peaked at 15.6 GB. The machine has 47 GB, so two extra-rule runs in their first
+half hour beside two sign-off runs would not fit. x12 and x13 were given a high out-of-memory score and the sign-off runs a
+low one, so that the kernel would stop the extra rules first; two sign-off runs and both extra-rule runs together brought
+the machine within 0.3 GB of its memory at 12:59, and no process was killed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - x12, base 1.3
+     - x13, J-lead 1.3
+   * - Main rules (front, back, wells)
+     - no marker
+     - no marker
+   * - Extra parts 1, 2, 3, 5
+     - 0 errors each
+     - 0 errors each
+   * - Extra part 0
+     - 0 errors, 12,725 s
+     - 0 errors, 12,996 s
+   * - Extra part 4 (latch-up rules LU.c and LU.c1)
+     - running at the release
+     - running at the release
