@@ -201,6 +201,11 @@ row that detects it.
 Coverage and mutants
 --------------------
 
+On the RTL of release 1.4 (sign-off runs s22 and s24 with the bench of both periods) the sign-off command measured 99.4% of
+lines and 98.8% of branches, 28 of 30 mutants and 14 of 20 in the control logic, and the J-lead revision's run s23 the
+same. The draw and its verdicts are those of release 1.3 below: the intake's new compares drew no mutant of their own
+that survived, and the survivors are the same eight (``u_intake.close_entered`` inverted now at line 349).
+
 On the RTL of release 1.3 (sign-off run s20, commit ecbd194) the sign-off command measured 99.4% of lines and 98.8% of
 branches, 28 of 30 mutants detected over the whole design and 14 of 20 in the control logic, against bars of 26 and 14,
 and the J-lead revision's run s21 drew the same mutants with the same verdicts. The survivors are the kinds of release 1.2
