@@ -2,19 +2,19 @@ name,figure,value
 ltl,bench_fit_done_cycles,2510
 ltl,bench_pixels_per_cycle,2
 ltl,bench_result_latency_cycles,2800
-ltl,cell_area_um2,1.29584e+06
+ltl,cell_area_um2,1.30947e+06
 ltl,core_area_um2,4.16262e+06
 ltl,die_area_um2,4.24826e+06
-ltl,excepted_endpoints,26438
-ltl,exceptions,14
-ltl,hold_slack_ns,0.043379
-ltl,max_delays_ns,8.51
-ltl,period_ns,8.51
-ltl,power_mw,34.9056
-ltl,setup_slack_ns,0.611133
-ltl,synth_cells,54220
+ltl,excepted_endpoints,26440
+ltl,exceptions,15
+ltl,hold_slack_ns,0.054697
+ltl,max_delays_ns,10.4
+ltl,period_ns,7.4
+ltl,power_mw,40.3997
+ltl,setup_slack_ns,0.280412
+ltl,synth_cells,55777
 ltl,timed_endpoints,72496
-ltl,wire_length_um,4.01779e+06
+ltl,wire_length_um,4.07123e+06
 ltl_eco,bench_fit_done_cycles,2510
 ltl_eco,bench_pixels_per_cycle,2
 ltl_eco,bench_result_latency_cycles,2800
