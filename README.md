@@ -69,7 +69,7 @@ those of s22 and s24, which rebuilt the same layout.
 | Throughput | 2 pixels a clock | 2.000 | 2.000 | 2.000 | 2.000 |
 | Static IR drop | 3% per rail | 0.073% (worst rail) | 0.073% (worst rail) | 0.062% | 0.062% |
 | Routing, DRC, LVS | Metal1 to Metal5, clean | clean | clean | clean | clean |
-| DRC extra rules | not in the release bar above 10,000 cells | started after the sign-off runs (x14), not ended, see below | started after the sign-off runs (x15), not ended, see below | see below (x12) | see below (x13) |
+| DRC extra rules | not in the release bar above 10,000 cells | started after the sign-off runs (x14), not ended, see below | started after the sign-off runs (x15), not ended, see below | every part clean but the latch-up part, which had not ended (x12) | the same (x13) |
 | Cells | about 33,000 as placed (requirements), 66,000 limit | 55,777 synthesized, 69,706 placed (2,254 spares) | 56,053 synthesized, the same 69,706 placed | 54,220 and 67,555 | 54,510 and 67,555 |
 | Change size | at most 16 cells added or removed by name, none moved or resized | | base layers and clock tree kept, 16 added and 16 removed (the renamed flops), 0 moved, 0 resized; 180 spares wired | | 16, 16, 0, 0; 196 spares |
 | Coverage | 90% of lines and branches | 99.4% and 98.8% | 99.4% and 98.8% | 99.4% and 98.8% | 99.4% and 98.8% |
@@ -92,7 +92,8 @@ with scan and clock trees, clock gates and spare cells, the J-lead change as a s
 base database, the hand-off views at 7.40 ns with their checks, the projection unit's own proof (`make projection-proof`),
 the gated units' proof against release 1.2 (`make gating-proof`), the intake's proof against release 1.3 (`make
 timing-proof`), the loops' margins and the record check's reserve (`make loops-check`), the power goal (40.40 and
-40.49 mW against 42.5), the area goal, CI, and `make signoff` of each revision from a clean clone. The base layout rebuilds
+40.49 mW against 42.5), the area goal, CI (15 of 15 steps on a clean clone of commit 4502809 in 1,615 s; later commits
+are documents and records), and `make signoff` of each revision from a clean clone (s24 and s23, every step PASS). The base layout rebuilds
 to the sums recorded in `runs/base-layout.sha256` (in the working build and in the clean clones of s22, s23 and s24).
 
 Open:
