@@ -29,7 +29,8 @@ stage restructured so that the pixel stream's inputs only select among prepared 
 release 1.3 by `make timing-proof`), and the check stage's registers gathered beside the lead index before the spare bank
 is placed close the base revision with +0.280 ns, and the J-lead change keeps its record check loop inside the reserve that
 the base layout holds for it (`runs/q01-135mhz-layout.rst`). The RTL is frozen at commit c24d50d. Release 1.4 is the design
-and flow of commit fc5a08c, and later commits change only documents, records and the area of the bank picture. Its figures
+and flow of commit fc5a08c, and later commits change only documents, records, the area of the bank picture and the
+intake proof's target, which moves to the equivalence checker. Its figures
 come from sign-off runs from clean clones with the lock compared: s24 for the base revision (commit 23ad192, documents
 ahead of fc5a08c) and s23 for the J-lead revision (commit fc5a08c). Power is judged as in release 1.3, on the workload run,
 now simulated at 7.40 ns, at the typical corner.
