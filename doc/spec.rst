@@ -403,6 +403,12 @@ routed layouts at 7.40 ns: 190 endpoints of the base revision missed, by up to 0
 levels with under 0.13 ns of wire delay, and the J-lead patch missed by 1.029 ns over wires of more than 1 mm
 (``runs/t01-timing-budget.rst``).
 
+The grade keeps release 1.3's outline, floorplan and pin sides, its start utilization within half a point of 52%, and
+goals of at most 1,330,000 um2 of standard cells (release 1.2's goal and 2% for the faster grade's sizing and repair) and
+42.5 mW on the workload (release 1.3's goal of 37.0 mW at the same energy a cycle, 37.0 x 8.51 / 7.40). Release 1.4
+starts at 52.07% and places 1,309,474 um2, and dissipates 40.40 mW in the base revision and 40.49 mW in the J-lead
+revision (sign-off runs s24 and s23).
+
 Register paths
 ~~~~~~~~~~~~~~
 
