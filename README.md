@@ -32,8 +32,9 @@ the base layout holds for it (`runs/q01-135mhz-layout.rst`). The RTL is frozen a
 and flow of commit fc5a08c, and later commits change only documents, records, the area of the bank picture and the
 intake proof's target, which moves to the equivalence checker. Its figures
 come from sign-off runs from clean clones with the lock compared: s24 for the base revision (commit 23ad192, documents
-ahead of fc5a08c) and s23 for the J-lead revision (commit fc5a08c). Power is judged as in release 1.3, on the workload run,
-now simulated at 7.40 ns, at the typical corner.
+ahead of fc5a08c) and s23 for the J-lead revision (commit fc5a08c). Power is judged as in release 1.3 at the typical corner, on
+the workload's run at 7.40 ns: the sign-off command's `[power]` settings keep their window, corner and mode, and name the
+run `test=workload_740`, the workload's twin, since the 8.51 ns workload case no longer runs at the core period.
 
 Every case of the bench runs at both grades: the cases of release 1.3 at 8.51 ns, where their expected output holds, and
 their twins written by the model at 7.40 ns (`doc/verification.rst`).
