@@ -223,3 +223,9 @@ the machine within 0.3 GB of its memory at 12:59, and no process was killed.
    * - Extra part 4 (latch-up rules LU.c and LU.c1)
      - running at the release
      - running at the release
+
+x14 (base) and x15 (J-lead) run the extra rules on release 1.4's layouts, from copies whose sums are those of
+``runs/s22-signoff.rst``, with the same commands. They were started at 14:30 and 14:46, once s23 had ended and s24 had
+passed its largest step, since beside two sign-off runs and x12 and x13 the machine had no room for them. The latch-up part
+takes about five hours on one core, so neither can end before release 1.4 is made, and every extra rule counts as
+unchecked on release 1.4's layouts.
