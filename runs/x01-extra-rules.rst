@@ -221,8 +221,13 @@ the machine within 0.3 GB of its memory at 12:59, and no process was killed.
      - 0 errors, 12,725 s
      - 0 errors, 12,996 s
    * - Extra part 4 (latch-up rules LU.c and LU.c1)
-     - running at the release
-     - running at the release
+     - 0 errors, 19,493 s
+     - 0 errors, 19,479 s
+   * - Verdict of the sign-off command
+     - ``PASS drc 3 of 3 items passed, 19900 s``
+     - ``PASS drc 3 of 3 items passed, 19890 s``
+
+Both ended at 15:56, so release 1.3 is clean under every extra rule, latch-up included, in both revisions.
 
 x14 (base) and x15 (J-lead) run the extra rules on release 1.4's layouts, from copies whose sums are those of
 ``runs/s22-signoff.rst``, with the same commands. They were started at 14:30 and 14:46, once s23 had ended and s24 had

@@ -71,7 +71,7 @@ those of s22 and s24, which rebuilt the same layout.
 | Throughput | 2 pixels a clock | 2.000 | 2.000 | 2.000 | 2.000 |
 | Static IR drop | 3% per rail | 0.073% (worst rail) | 0.073% (worst rail) | 0.062% | 0.062% |
 | Routing, DRC, LVS | Metal1 to Metal5, clean | clean | clean | clean | clean |
-| DRC extra rules | not in the release bar above 10,000 cells | started after the sign-off runs (x14), not ended, see below | started after the sign-off runs (x15), not ended, see below | every part clean but the latch-up part, which had not ended (x12) | the same (x13) |
+| DRC extra rules | not in the release bar above 10,000 cells | started after the sign-off runs (x14), not ended, see below | started after the sign-off runs (x15), not ended, see below | every part clean, latch-up included (x12) | every part clean, latch-up included (x13) |
 | Cells | about 33,000 as placed (requirements), 66,000 limit | 55,777 synthesized, 69,706 placed (2,254 spares) | 56,053 synthesized, the same 69,706 placed | 54,220 and 67,555 | 54,510 and 67,555 |
 | Change size | at most 16 cells added or removed by name, none moved or resized | | base layers and clock tree kept, 16 added and 16 removed (the renamed flops), 0 moved, 0 resized; 180 spares wired | | 16, 16, 0, 0; 196 spares |
 | Coverage | 90% of lines and branches | 99.4% and 98.8% | 99.4% and 98.8% | 99.4% and 98.8% | 99.4% and 98.8% |
@@ -104,8 +104,8 @@ Open:
   base revision of release 1.4 synthesizes to 55,777 cells and is placed with 69,706, spares included, since the fit engine
   alone is about 31,000 synthesized. The row `size-requirement` in `signoff/pending` says so.
 - The DRC deck's extra rules stay out of both sign-off configurations, as the command's release bar leaves them out above
-  10,000 cells, and run on their own (`runs/x01-extra-rules.rst`). On release 1.3's layouts (x12, x13) every part but part 0
-  and the latch-up part ended clean, and those two were still running when release 1.4 was made. On release 1.4's layouts
+  10,000 cells, and run on their own (`runs/x01-extra-rules.rst`). Release 1.3's layouts are clean under every part, latch-up
+  included, in both revisions (x12, x13). On release 1.4's layouts
   (x14, x15) the runs could start only after the sign-off runs, since an extra-rule run takes up to 15.7 GB and a sign-off
   run 15.6 GB, and their latch-up part takes five hours, so the extra rules are unchecked on release 1.4. Release 1.2's
   J-lead layout stays unchecked in part 0 and the latch-up part (x09).
