@@ -137,6 +137,8 @@ module ltl_fit
   logic       flush_active_q;
   logic [3:0] flush_step_q;
   logic [1:0] flush_row_q;
+  logic       flush_wait_q;
+  logic [1:0] flush_wait_row_q;
   logic       walk_active_q;
   logic [1:0] walk_row_q;
   logic [STEP_BITS-1:0] walk_step_q;
@@ -601,24 +603,45 @@ module ltl_fit
     end
   end
 
+  // a request that meets a running flush waits for its last step, so that every step of both is issued
+  logic       flush_busy;
+  logic       flush_start;
+  logic [1:0] flush_start_row;
+
+  assign flush_busy = flush_active_q && flush_step_q != 4'd14;
+  assign flush_start = !flush_busy && (flush_wait_q || flush_go);
+  assign flush_start_row = flush_wait_q ? flush_wait_row_q : flush_go_row;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       flush_active_q <= 1'b0;
       flush_step_q <= '0;
       flush_row_q <= '0;
+      flush_wait_q <= 1'b0;
+      flush_wait_row_q <= '0;
     end else if (frame_start_valid || launch_cut) begin
       flush_active_q <= 1'b0;
       flush_step_q <= '0;
       flush_row_q <= '0;
-    end else if (flush_go) begin
-      flush_active_q <= 1'b1;
-      flush_step_q <= '0;
-      flush_row_q <= flush_go_row;
-    end else if (flush_active_q) begin
-      if (flush_step_q == 4'd14) begin
-        flush_active_q <= 1'b0;
+      flush_wait_q <= 1'b0;
+    end else begin
+      if (flush_start) begin
+        flush_active_q <= 1'b1;
+        flush_step_q <= '0;
+        flush_row_q <= flush_start_row;
+      end else if (flush_active_q) begin
+        if (flush_step_q == 4'd14) begin
+          flush_active_q <= 1'b0;
+        end
+        flush_step_q <= flush_step_q + 4'd1;
       end
-      flush_step_q <= flush_step_q + 4'd1;
+
+      if (flush_go && (flush_busy || flush_wait_q)) begin
+        flush_wait_q <= 1'b1;
+        flush_wait_row_q <= flush_go_row;
+      end else if (flush_start) begin
+        flush_wait_q <= 1'b0;
+      end
     end
   end
 
