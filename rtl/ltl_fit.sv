@@ -1257,4 +1257,22 @@ module ltl_fit
     end
   end
 
+  // checks
+  flush_steps_in_order : assert property (
+    @(posedge clk) disable iff (!rst_n)
+    flush_busy && !frame_start_valid && !launch_cut
+    |=> flush_active_q && flush_step_q == $past(flush_step_q) + 4'd1 && flush_row_q == $past(flush_row_q)
+  );
+
+  flush_request_kept : assert property (
+    @(posedge clk) disable iff (!rst_n) !(flush_go && flush_busy && flush_wait_q)
+  );
+
+  // the solve's first division reads A01 in this cycle, so a flush still running must have started by timer 1
+  flush_done_before_solve : assert property (
+    @(posedge clk) disable iff (!rst_n)
+    timer_active_q && solve_enable_q && !first_period_q && timer_q == 9'(SOLVE_START)
+    |-> !flush_wait_q && (!flush_active_q || flush_step_q >= 4'(SOLVE_START - 1))
+  );
+
 endmodule
