@@ -96,8 +96,8 @@ the machine's load, against the sign-off command's guide of 40 s. The cases belo
      - J-lead revision only: shoulders below, at and above a quarter pitch in every row, a filtered run followed by one
        measured from the record before it, close runs before a walk's first record, shoulders that cross into the next
        lead or beyond the lead count, the enable changed between gapless frames, the worst case with the filter on, a
-       run kept although it lies closer than a quarter pitch before the positions are floored, a run ending in every
-       clock of a walk, and runs just past the last lead and 128 or more leads beyond it
+       run filtered although its floored position lies a quarter pitch after the record, a run ending in every clock
+       of a walk, and runs just past the last lead and 128 or more leads beyond it
 
 The three fit cases are written by ``tests/gen_extra_cases.py`` from the model. Each was made for a change of the fit
 engine that the other cases let pass (run a02): ``<`` for ``<=`` in the walk's residual test, walk offsets cut to 37 bits,
@@ -150,22 +150,24 @@ quarter pitch is 6 half bins of the run centre, and each shoulder is a narrow ba
 The shoulder frames hold 115 filtered runs, 40 kept exactly a quarter pitch after the last record and 78 kept 17/64 to
 31/64 lead after it, which the duplicate rule then drops. The run measures the latency of 2,800 cycles and a fit finish
 of 2,510 cycles on the worst-case frame. On the base revision its headers, fit beats, three records and the first of its
-two status words differ, since the shoulders are dropped there as duplicates and counted.
+two status words differ, since the shoulders are dropped there as duplicates and counted, and frame 4 sends one record
+more.
 
 Frame 4 is 2048 x 16 with a pitch of 17 bins (pitch inverse 7,710). In rows 0 and 3 a one-bin bar stands on every second
 bin, so one run ends in every clock of the walk, and filtered and kept runs follow each other in consecutive clocks. In
 row 0 the last read clock ends a filtered run at bin 1021, and the run at bin 1023, which the walk's end closes, is counted
 as a duplicate. Row 1 holds two runs 4 bins apart, closer than the quarter pitch of 4.25 bins, whose floored positions 63
-and 79 differ by exactly 16, so the second is kept as the record of lead 1. Row 2 writes lead 63 and then has two runs at
-*k* = 64, one 13/64 after the record, which is filtered and not counted, and one 37/64 after it, which the range rule
-drops. Frame 5 is 1072 x 8 with a pitch of 4 bins, so that a run can lie 128 leads beyond a record. After the records of
+and 79 differ by exactly 16, while their lead sums differ by 493,440, less than 2^19, so the second is filtered. Row 2
+writes lead 63 and then has two runs at *k* = 64, one 13/64 after the record, which is filtered and not counted, and one
+37/64 after it, which the range rule drops. Frame 5 is 1072 x 8 with a pitch of 4 bins, so that a run can lie 128 leads beyond a record. After the records of
 leads 0 to 3, runs at *k* = 67 and 131 with the last record's fraction must be dropped by the range rule and counted,
 although a 12-bit difference, or a 13-bit difference without the bound on *k*, would put them within a quarter pitch.
 Since the status count saturates in frame 4, the headers of frames 4 and 5 carry their counts (658 and 2).
 
-These cases were checked against faults built into a copy of the J-lead tracker. Each fault was run on the case as it
-stood before frames 4 and 5 were added, on the present case, and on cases that hold one of the new rows alone, to find the
-row that detects it.
+These cases were checked against faults built into a copy of the J-lead tracker of release 1.4, which compared floored
+positions. Each fault was run on the case as it stood before frames 4 and 5 were added, on the case as it then stood, in
+which row 1 of frame 4 expected its second run as a record, and on cases that hold one of the new rows alone, to find the
+row that detects it. The faults have not been run again on the exact comparison.
 
 .. list-table:: Faults of the J-lead tracker
    :header-rows: 1

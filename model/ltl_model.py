@@ -59,6 +59,7 @@ REVISIONS = (BASE, JLEAD)
 JLEAD_FILTER = 0x01
 POSITION_SHIFT = 15
 QUARTER_PITCH = 16
+QUARTER_PITCH_SUM = QUARTER_PITCH << POSITION_SHIFT
 
 
 # decisions where the specification is silent, kept here only
@@ -283,15 +284,18 @@ def cycle_for_ring_edge(edge):
 
 # arithmetic of the tracker and the fit
 
-def lead_index(centre2, row, pitch_inverse):
+def lead_sum(centre2, row, pitch_inverse):
     d = (centre2 << 3) - row.a
-    return (row.k0 * (1 << 20) + d * pitch_inverse + (1 << 20)) >> 21
+    return row.k0 * (1 << 20) + d * pitch_inverse + (1 << 20)
+
+
+def lead_index(centre2, row, pitch_inverse):
+    return lead_sum(centre2, row, pitch_inverse) >> 21
 
 
 # lead position in 1/64 lead, the lead index being its top bits
 def lead_position(centre2, row, pitch_inverse):
-    d = (centre2 << 3) - row.a
-    return (row.k0 * (1 << 20) + d * pitch_inverse + (1 << 20)) >> POSITION_SHIFT
+    return lead_sum(centre2, row, pitch_inverse) >> POSITION_SHIFT
 
 
 def find_runs(profile, high, low):
@@ -313,6 +317,7 @@ def find_runs(profile, high, low):
     return runs
 
 
+# distance is the difference of the floored positions, gap that of the lead sums, which the filter compares
 @dataclass(frozen=True)
 class RunReport:
     first: int
@@ -322,6 +327,7 @@ class RunReport:
     lead: int
     distance: int
     outcome: str
+    gap: int = None
 
 
 @dataclass
@@ -342,14 +348,16 @@ def track_row(profile, config, row_index, revision=BASE):
     records = {}
     dropped = 0
     last_k = None
-    last_position = None
+    last_sum = None
     runs = []
     for first, last, peak in find_runs(profile, config.high, config.low):
         centre2 = first + last
-        k = lead_index(centre2, row, config.pitch_inverse)
-        position = lead_position(centre2, row, config.pitch_inverse)
-        distance = None if last_position is None else position - last_position
-        if filtering and distance is not None and distance < QUARTER_PITCH:
+        total = lead_sum(centre2, row, config.pitch_inverse)
+        k = total >> 21
+        position = total >> POSITION_SHIFT
+        gap = None if last_sum is None else total - last_sum
+        distance = None if last_sum is None else position - (last_sum >> POSITION_SHIFT)
+        if filtering and gap is not None and gap < QUARTER_PITCH_SUM:
             outcome = "filtered"
         elif k < 0 or k >= config.leads(row_index):
             outcome = "range"
@@ -357,13 +365,13 @@ def track_row(profile, config, row_index, revision=BASE):
             outcome = "duplicate"
         else:
             outcome = "record"
-        runs.append(RunReport(first, last, peak, position, k, distance, outcome))
+        runs.append(RunReport(first, last, peak, position, k, distance, outcome, gap))
         if outcome in ("range", "duplicate"):
             dropped += 1
         elif outcome == "record":
             records[row_index * 64 + k] = (centre2, last - first + 1, peak)
             last_k = k
-            last_position = position
+            last_sum = total
     return RowWalk(row=row_index, start=None, records=records, dropped=dropped, runs=runs)
 
 
@@ -374,12 +382,13 @@ def walk_row(profile, config, row_index, revision=BASE):
 
 def walk_table(frame):
     """the runs of every row walk of a frame, one line a run"""
-    lines = ["row  start    first  last  peak    P     k    P-P_last  outcome"]
+    lines = ["row  start    first  last  peak    P     k    P-P_last  exact     outcome"]
     for walk in frame.row_walks:
         for run in walk.runs:
             distance = "-" if run.distance is None else str(run.distance)
+            gap = "-" if run.gap is None else f"{run.gap / (1 << POSITION_SHIFT):.3f}"
             lines.append(f"{walk.row:3d}  {walk.start:7d}  {run.first:5d}  {run.last:4d}  {run.peak:6d}  "
-                         f"{run.position:5d}  {run.lead:4d}  {distance:>8s}  {run.outcome}")
+                         f"{run.position:5d}  {run.lead:4d}  {distance:>8s}  {gap:>8s}  {run.outcome}")
     return lines
 
 

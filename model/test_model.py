@@ -440,6 +440,18 @@ def test_filter_drops_runs_closer_than_a_quarter_pitch():
         assert sorted(walk.records) == ([0] if outcome == "filtered" else [0, 1])
 
 
+def test_filter_compares_the_lead_sums_and_not_the_floored_positions():
+    # pitch inverse 6400 puts 10 half bins at 15.625/64 lead, and a = 200 gives the record a fraction of 0.6875
+    config = filter_config(pitch=328, pitch_inverse=6400, rows=[filter_row(a=200)])
+    walk = model.track_row(run_profile([(22, 22), (27, 27)]), config, 0, model.JLEAD)
+    assert [(run.position, run.lead, run.distance) for run in walk.runs] == [(61, 0, None), (77, 1, 16)]
+    assert walk.runs[1].gap == 512000 < model.QUARTER_PITCH_SUM
+    assert outcomes(walk)[1] == (77, 16, "filtered")
+    assert sorted(walk.records) == [0] and walk.dropped == 0
+    base = model.track_row(run_profile([(22, 22), (27, 27)]), config, 0, model.BASE)
+    assert sorted(base.records) == [0, 1]
+
+
 def test_run_at_a_quarter_pitch_goes_on_to_the_duplicate_rule():
     config = filter_config()
     walk = model.track_row(run_profile([(0, 0), (8, 8), (12, 12)]), config, 0, model.JLEAD)

@@ -1570,12 +1570,13 @@ def write_jlead():
             builder.note(f"{frame.number:5d}  {row:3d}  {values[0]:8d}  {values[1]:10d}  {values[2]:16d}")
     builder.note(f"total       {totals[0]:8d}  {totals[1]:10d}  {totals[2]:16d}")
 
-    # floor tolerance, full-rate walks and the index guard
+    # exact comparison, full-rate walks and the index guard
     walks = {walk.row: walk for walk in frames[4].row_walks}
     assert filtering.pitch == 272 and filtering.pitch_inverse == 7710
-    floor_pair = outcomes(walks[1])
-    assert floor_pair == [(8, 9, 63, 0, "record"), (12, 13, 79, 1, "record")], floor_pair
+    close_pair = outcomes(walks[1])
+    assert close_pair == [(8, 9, 63, 0, "record"), (12, 13, 79, 1, "filtered")], close_pair
     assert 4 * 4 < FILTER_PITCH_BINS and walks[1].runs[1].distance == model.QUARTER_PITCH
+    assert walks[1].runs[1].gap < model.QUARTER_PITCH_SUM
     past_last = outcomes(walks[2])
     assert [(run[3], run[4]) for run in past_last] == [(63, "record"), (64, "filtered"), (64, "range")], past_last
     assert filtering.leads(2) == 64 and walks[2].runs[2].distance >= model.QUARTER_PITCH
@@ -1625,8 +1626,9 @@ def write_jlead():
         f"run at bin 1023, which the walk's end closes one clock later and which is counted as a duplicate. In row 3 "
         f"that clock ends the filtered run at bin 1022.",
         "Row 1 has a = 0, k0 = 0 and bars at bins 8 to 9 (centre2 17, P 63, k 0) and 12 to 13 (centre2 25, P 79). "
-        "They are 4 bins apart, closer than the quarter pitch of 4.25 bins, but the floored positions differ by "
-        "exactly 16, so the second run is kept and written as the record of lead 1.",
+        "They are 4 bins apart, closer than the quarter pitch of 4.25 bins, and their lead sums differ by "
+        f"{walks[1].runs[1].gap:,}, less than 2^19, so the second run is filtered although the floored positions "
+        "differ by exactly 16.",
         f"Row 2 has k0 = 126 and a lead count of 64. Its record at bins 20 to 21 is lead 63 (P {p_record}), the run at "
         f"bin 24 has k = 64 and lies {p_close - p_record}/64 after it, so it is filtered and not counted, and the run "
         f"at bins 30 to 31, also k = 64 but {p_far - p_record}/64 after the record, is dropped by the range rule.",
@@ -1643,12 +1645,12 @@ def write_jlead():
         builder.notes.extend(textwrap.wrap(paragraph, 100))
 
     base = model.run(builder.case(), model.BASE)
-    assert len(base.beats) == len(result.beats)
     differing = sum(1 for ours, theirs in zip(result.beats, base.beats) if ours != theirs)
     status_differing = sum(1 for ours, theirs in zip(result.status, base.status) if ours != theirs)
-    assert differing > 0 and status_differing > 0
+    assert differing > 0 and status_differing > 0 and len(base.status) == len(result.status)
     builder.note("")
-    builder.notes.extend(textwrap.wrap(f"On the base revision {differing} of the {len(result.beats)} result beats and "
+    builder.notes.extend(textwrap.wrap(f"On the base revision {len(base.beats)} result beats come instead of "
+                                       f"{len(result.beats)}, {differing} of the first {len(result.beats)} differ, and "
                                        f"{status_differing} of the {len(result.status)} status words differ, so the "
                                        f"case fails there.", 100))
     builder.note("")
