@@ -30,8 +30,9 @@ wide instead of 480 so that a frame holds a transfer, ``template_740`` takes its
 back-to-back templates 4,256 cycles apart. Each twin's ``info.txt`` says what moved. The cases check in CI writes both sets
 again and compares them with the committed folders.
 
-The twelve runs of each design file are six groups at 7.40 ns, the workload alone first since its activity gives the power,
-and the same six groups of the 8.51 ns cases. The J-lead file adds ``jlead_740`` and ``jlead`` to the protocol groups.
+The fourteen runs of each design file are seven groups at 7.40 ns, the workload alone first since its activity gives the
+power, and the same seven groups of the 8.51 ns cases. The J-lead file adds ``jlead_740`` and ``jlead`` to the protocol
+groups.
 
 .. list-table::
    :header-rows: 1
@@ -50,6 +51,8 @@ and the same six groups of the 8.51 ns cases. The J-lead file adds ``jlead_740``
      - ``reset_random``, from a random start
    * - ``fit_740+fit_threshold_740+fit_offsets_740+fit_dividend_740+queue_740+drop_timing_740``
      - ``fit+fit_threshold+fit_offsets+fit_dividend+queue+drop_timing``
+   * - ``slot_release_740``
+     - ``slot_release``
 
 Both sets together take 27 to 36 s of simulation in the base revision and 32 to 40 s in the J-lead revision, depending on
 the machine's load, against the sign-off command's guide of 40 s. The cases below are described by their 8.51 ns name.
@@ -88,6 +91,10 @@ the machine's load, against the sign-off command's guide of 40 s. The cases belo
    * - ``drop_timing``
      - a launch that falls inside a walk with dropped runs, for the header and the status, and a frame start that reuses
        the tag of a frame waiting for its launch
+   * - ``slot_release``
+     - back-end slots of frames whose packet end, or missing packet, comes before their tracking end, a second frame of
+       the same tag, and the frames that keep the sequencing rules after them, on a template and, after a core reset,
+       behind a full launch queue
    * - ``fit_threshold+fit_offsets+fit_dividend``
      - a pass 1 residual exactly at the outlier threshold (an inlier of pass 2 only because the bound counts), walk offsets
        of about 2^37.4 from a nearly singular fit whose records all stay inliers, and a first pivot of exactly 2^16, so that

@@ -2,13 +2,14 @@ import argparse
 import os
 import random
 import sys
+import textwrap
 from contextlib import contextmanager
 from dataclasses import replace
 
 import numpy as np
 
 import gen_cases as cases
-from gen_cases import Builder, frame_records, model, render
+from gen_cases import Builder, frame_records, model, render, settle
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 CASES = os.path.join(HERE, "cases")
@@ -214,7 +215,119 @@ def write_fit_dividend():
     return builder
 
 
-WRITERS = ["fit_threshold", "fit_offsets", "fit_dividend"]
+def paragraph(builder, text):
+    builder.notes.extend(textwrap.wrap(text, 100))
+
+
+# slot release at the tracking end
+
+SLOT_CUT = 35
+SLOT_SPACING = 3300
+FILLER_SPACING = 10
+
+
+def slot_holders(frames, cycle):
+    return [frame for frame in frames if frame.slot and frame.release is not None
+            and frame.start < cycle <= frame.release]
+
+
+def late_pair(builder, config, image, start):
+    """a frame cut after a few beats by one whose only walk waits for the packet end of the cut frame"""
+    builder.frame(config, image(), start=start, edit=lambda beats: beats[:SLOT_CUT])
+    builder.frame(config, image(), start=start + SLOT_CUT)
+
+
+def check_late_pair(cut, late, frames):
+    assert cut.causes >= {1} and late.causes == {2, 5}, (cut.causes, late.causes)
+    assert late.walk_starts[0][0] == cut.packet_end + model.PACKET_GAP
+    assert late.packet_end == late.launch < late.tracking_end == late.release
+    assert slot_holders(frames, late.start) == [cut]
+
+
+def write_slot_release():
+    builder = Builder("slot_release", 41)
+    plan, config = cases.small_template(count=1)
+    image = lambda: cases.small_image(plan, builder.rng)  # noqa: E731
+    paragraph(builder, "Back-end slots released at the tracking end. The first part plays on 64 x 16 frames with one "
+                       "lead in row 0, so that a frame that keeps the sequencing rules gets a full packet with one "
+                       "record and cause 7.")
+    builder.cycle = builder.stage(config, 600)
+    first = builder.cycle
+    late_pair(builder, config, image, first)
+    fillers = [builder.last_end + 50 + FILLER_SPACING * index for index in range(6)]
+    for cycle in fillers:
+        builder.beats.append([cycle, 1, 0, 0x1414])
+    builder.last_tuser = fillers[-1]
+    frames = model.run(builder.case()).frames
+    repeat = frames[1].tracking_end + 40
+    late_pair(builder, config, image, repeat)
+    later = builder.last_end + SLOT_SPACING - 511
+    for index in range(3):
+        builder.frame(config, image(), start=later + SLOT_SPACING * index)
+    frames = model.run(builder.case()).frames
+    assert len(frames) == 13
+    check_late_pair(frames[0], frames[1], frames)
+    check_late_pair(frames[8], frames[9], frames)
+    assert not any(frame.slot for frame in frames[2:8])
+    assert all(frame.causes == {7} and frame.full for frame in frames[10:])
+    late = frames[9]
+    builder.note("")
+    paragraph(builder, f"Frame 0 is cut {SLOT_CUT} cycles after its start by frame 1, whose only walk waits for the "
+                       "packet end of frame 0, so it ends its tracking after its own launch (causes 2 and 5), its "
+                       "header-only packet ends first, and its slot is released at its tracking end. Frames 2 to 7 "
+                       f"start {FILLER_SPACING} cycles apart while both slots are held, each cut by the next (frame 6 "
+                       "finds six launches waiting and gets no packet), so that frames 8 and 9, which start once "
+                       f"frame 1 has released its slot, take tags 0 and 1 again. They repeat the pair from cycle "
+                       f"{repeat}: frame 9 starts its walk at "
+                       f"cycle {late.walk_starts[0][0]}, launches at {late.launch} and ends its tracking at "
+                       f"{late.tracking_end}. Frames 10 to 12 keep the sequencing rules, {SLOT_SPACING:,} cycles "
+                       f"apart from cycle {frames[10].start}.")
+    capture = settle(builder.last_end + model.LAUNCH_DELAY + 400)
+    builder.control(capture, 3)
+
+    shortest = model.core_reset_minimum()
+    reset = capture + 400
+    builder.control(reset, 1, shortest)
+    ready = reset + shortest + model.READY_CYCLE - 1
+    builder.staged = model.DEFAULT
+    builder.last_tuser = ready
+    end = builder.frame(model.DEFAULT, cases.default_image(builder.rng), start=ready)[1]
+    starts = [end + 1, end + 100, end + 800, end + 801, end + 802, end + 803, end + 2850]
+    burst = end + 3100
+    starts += [burst + 20 * index for index in range(20)]
+    for cycle in starts:
+        builder.beats.append([cycle, 1, 0, 0x1414])
+    builder.last_tuser = starts[-1]
+    builder.frame(model.DEFAULT, cases.default_image(builder.rng), start=burst + 400)
+    later = builder.last_end + SLOT_SPACING - 511
+    for index in range(3):
+        builder.frame(model.DEFAULT, cases.default_image(builder.rng), start=later + SLOT_SPACING * index)
+    builder.control(settle(builder.last_end + model.LAUNCH_DELAY + 400), 3)
+    frames = model.run(builder.case()).frames[13:]
+    assert len(frames) == 32
+    assert frames[0].full and frames[1].causes == {1, 2, 5}
+    assert not any(frame.slot for frame in frames[2:8]) and all(frame.queued for frame in frames[2:8])
+    waiting = [frame for frame in frames[:8] if frame.queued and frame.launch > burst]
+    assert len(waiting) == 6 and not slot_holders(frames, burst)
+    taken = [frame for frame in frames[8:28] if frame.slot]
+    assert all(not frame.queued and frame.release == frame.tracking_end for frame in taken)
+    assert {8, 24} <= {frame.number for frame in taken}
+    assert all(frame.causes == {7} and frame.full for frame in frames[29:])
+    builder.note("")
+    paragraph(builder, f"A status capture follows, then a core reset of {shortest} cycles, and the second part plays "
+                       "on the default configuration (64 x 16, no rows). Frame 0 is a full frame, frame 1 follows at "
+                       "once and ends its tracking at the packet end of frame 0, after its launch, and frames 2 to 7 "
+                       "start while both slots are held, the last two ending once the launches of frames 0 and 1 have "
+                       "left the queue, so that six launches wait with both slots free. Frames 8 to 27 then start 20 "
+                       f"cycles apart from cycle {burst}, each cut by the next. Frames "
+                       f"{', '.join(str(frame.number) for frame in taken)} take a slot, find six launches waiting, "
+                       "get no packet and release the slot at their tracking end, frames 8 and 24 among them with tag "
+                       "0. Frame 28 is a full frame that cuts frame 27, and frames 29 to 31 keep the sequencing rules, "
+                       f"from cycle {frames[29].start}. A status capture after the last packet shows bit 8.")
+    return builder
+
+
+WRITERS = ["fit_threshold", "fit_offsets", "fit_dividend", "slot_release"]
 
 
 def main(arguments):
