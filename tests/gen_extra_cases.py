@@ -327,7 +327,135 @@ def write_slot_release():
     return builder
 
 
-WRITERS = ["fit_threshold", "fit_offsets", "fit_dividend", "slot_release"]
+# row changes close together
+# with both tracker thresholds at -293 every bin without a strong negative value lies in a run, so the last run of a
+# row stays open to bin 1023, and a bar whose edge crosses the window cuts the runs at its bins
+
+FLUSH_WIDTH = 310
+FLUSH_HEIGHT = 31
+FLUSH_WINDOW = (20, 21)
+FLUSH_THRESHOLD = -293
+FLUSH_PITCH = 80
+FLUSH_PITCH_INVERSE = 26214
+
+# origin column, direction and window columns of rows 1 to 3
+FLUSH_ROWS = {1: (4, 16384, (4, 102)), 2: (203, -16384, (105, 203)), 3: (204, 16384, (204, 302))}
+
+# bins of the bars that cut each row's runs, by frame
+FLUSH_CUTS = ({1: (10, 20), 2: (20,), 3: (8, 18)}, {1: (10, 20), 2: (20,), 3: ()})
+
+
+def flush_image(cuts, rng):
+    image = np.full((FLUSH_HEIGHT, FLUSH_WIDTH), float(cases.DARK))
+    low = FLUSH_WINDOW[0]
+    for row, bins in cuts.items():
+        origin, cos, _ = FLUSH_ROWS[row]
+        for b in bins:
+            # the projection takes the sign of cos, so a bar ends on the window for cos > 0 and starts on it otherwise
+            x = origin + 2 * b if cos > 0 else origin - 2 * b - 1
+            lines = slice(low - 10, low + 1) if cos > 0 else slice(low, FLUSH_HEIGHT)
+            image[lines, x:x + 2] = cases.BRIGHT
+    image += rng.integers(-cases.NOISE, cases.NOISE + 1, size=image.shape)
+    return np.clip(np.rint(image), 0, 255).astype(np.int64)
+
+
+def flush_row(row, count, k0, a, column3):
+    origin, cos, (x_min, x_max) = FLUSH_ROWS[row]
+    low, high = FLUSH_WINDOW
+    return model.Row(x_min=x_min, x_max=x_max, lead_count=count, y_min=low, y_max=high, k0=k0, cos=cos, sin=0,
+                     origin_x=origin, origin_y=low, a=a, h=16 * column3)
+
+
+def flush_config(last_row):
+    rows = (model.Row(), flush_row(1, 3, 0, 64, 60), flush_row(2, 64, 0, 8360, -30), last_row)
+    return model.Config(width=FLUSH_WIDTH, height=FLUSH_HEIGHT, pass_limit=4, high=FLUSH_THRESHOLD,
+                        low=FLUSH_THRESHOLD, pitch=FLUSH_PITCH, outlier=32, pitch_inverse=FLUSH_PITCH_INVERSE,
+                        rows=rows)
+
+
+def sums_solve(entries, left_out=()):
+    """the pass 1 solve on sums that leave out the (address, i, j) terms named"""
+    a = [[0] * 4 for _ in range(4)]
+    b = [0] * 4
+    for address, (x, y) in sorted(entries.items()):
+        for i in range(4):
+            b[i] += x[i] * y
+            for j in range(i, 4):
+                if (address, i, j) not in left_out:
+                    a[i][j] += x[i] * x[j]
+    a = [[model.sat48(a[i][j] << 16) for j in range(4)] for i in range(4)]
+    b = [model.sat48(value << 12) for value in b]
+    observable = [1] * 4
+    for j in range(4):
+        if a[j][j] < (1 << 16):
+            observable[j] = 0
+            continue
+        for i in range(j + 1, 4):
+            f = model.div(a[j][i], a[j][j])
+            for k in range(i, 4):
+                a[i][k] = model.sat48(a[i][k] - model.mul(f, a[j][k]))
+            b[i] = model.sat48(b[i] - model.mul(f, b[j]))
+    u = [0] * 4
+    for j in range(3, -1, -1):
+        if not observable[j]:
+            continue
+        t = b[j]
+        for k in range(j + 1, 4):
+            t = model.sat48(t - model.mul(u[k], a[j][k]))
+        u[j] = model.div(t, a[j][j])
+    return u, observable
+
+
+def write_fit_flush():
+    builder = Builder("fit_flush", 42)
+    config = flush_config(flush_row(3, 20, 34, 48, -25))
+    paragraph(builder, f"Row changes of pass 1 close together. Two {FLUSH_WIDTH} x {FLUSH_HEIGHT} frames with noise, "
+                       "row 0 empty and rows 1 to 3 along x (row 2 with cos = -16,384), each with its own window "
+                       f"columns on lines {FLUSH_WINDOW[0]} and {FLUSH_WINDOW[1]}, h columns of 60, -30 and -25, and "
+                       f"both tracker thresholds at {FLUSH_THRESHOLD}. Every bin without a strong negative value "
+                       "lies in a run, so the last run of a row is open to bin 1023, and bars whose edges cross the "
+                       "window cut the runs. The three rows close together and are walked back to back.")
+    builder.cycle = builder.stage(config, 600)
+    builder.next_frame(config, flush_image(FLUSH_CUTS[0], builder.rng))
+    frame = model.run(builder.case()).frames[0]
+    walks = {walk.row: walk for walk in frame.row_walks}
+    assert sorted(frame.records) == [64, 66, 128, 209, 211], sorted(frame.records)
+    change, following = walks[2].runs[-1], walks[3].runs[0]
+    assert (change.last, change.outcome, following.outcome) == (1023, "record", "record")
+    assert following.first + following.last == 6 and walks[3].start == walks[2].start + model.WALK_CYCLES
+    gap = model.WALK_CYCLES + cases.run_clock(following) - cases.run_clock(change)
+    assert frame.fit.passes == 1 and frame.fit.observable == (1, 1, 0, 1), frame.fit
+    entries = {address: model.columns(address, record, config) for address, record in frame.records.items()}
+    assert sums_solve(entries) == (list(frame.fit.u), list(frame.fit.observable))
+    lost, observable = sums_solve(entries, {(address, i, 3) for address in (64, 66) for i in (1, 3)})
+    assert observable == [1, 1, 0, 1] and lost[0] != frame.fit.u[0] and lost[3] != frame.fit.u[3], lost
+    builder.note("")
+    paragraph(builder, "In frame 0 row 1 writes leads 0 and 2, row 2 writes lead 0 from its open run (centre2 "
+                       f"{frame.records[128][0]}) at the end of its walk, and row 3 writes lead 17 from its first run "
+                       f"(centre2 6) {gap} cycles later and then lead 19, so the row change to row 3 comes while the "
+                       "sums of row 1 are still being added into A and b. Pass 1 solves the five records to "
+                       f"u = {', '.join(str(value) for value in frame.fit.u)}. Without the x1 x3 and x3 x3 terms of "
+                       f"row 1 the solve would give {', '.join(str(value) for value in lost)}.")
+
+    # the last row walked has only its open run, so its row change comes at the tracking end
+    last = flush_config(flush_row(3, 20, 34, 8 * 1023, -25))
+    builder.next_frame(last, flush_image(FLUSH_CUTS[1], builder.rng), start=builder.last_end + 1)
+    frame = model.run(builder.case()).frames[1]
+    walks = {walk.row: walk for walk in frame.row_walks}
+    assert sorted(frame.records) == [64, 66, 128, 209], sorted(frame.records)
+    assert [(run.first, run.last, run.outcome) for run in walks[3].runs] == [(0, 1023, "record")]
+    assert walks[3].start == walks[2].start + model.WALK_CYCLES == frame.tracking_end - model.WALK_CYCLES
+    assert frame.fit.passes == 1
+    builder.note("")
+    paragraph(builder, "Frame 1 follows at once on a template whose row 3 has only its open run, written as lead 17 "
+                       "at the end of the last walk, so that the row change to row 3 comes just before the tracking "
+                       "end and the final sums of row 3 follow it. Pass 1 solves its four records to u = "
+                       f"{', '.join(str(value) for value in frame.fit.u)}.")
+    builder.control(builder.last_end + model.LAUNCH_DELAY + 400, 3)
+    return builder
+
+
+WRITERS = ["fit_threshold", "fit_offsets", "fit_dividend", "slot_release", "fit_flush"]
 
 
 def main(arguments):
