@@ -51,8 +51,8 @@ groups.
      - ``reset_random``, from a random start
    * - ``fit_740+fit_threshold_740+fit_offsets_740+fit_dividend_740+queue_740+drop_timing_740``
      - ``fit+fit_threshold+fit_offsets+fit_dividend+queue+drop_timing``
-   * - ``slot_release_740+fit_flush_740``
-     - ``slot_release+fit_flush``
+   * - ``slot_release_740+fit_flush_740+launch_rules_740``
+     - ``slot_release+fit_flush+launch_rules``
 
 Both sets together take 27 to 36 s of simulation in the base revision and 32 to 40 s in the J-lead revision, depending on
 the machine's load, against the sign-off command's guide of 40 s. The cases below are described by their 8.51 ns name.
@@ -98,6 +98,10 @@ the machine's load, against the sign-off command's guide of 40 s. The cases belo
    * - ``fit_flush``
      - pass 1 sums of a row whose row change meets the running flush of the row before, 11 cycles after it, and a last
        row whose only record is written at the end of its walk, just before the tracking end
+   * - ``launch_rules``
+     - a launch that is not sent and takes no snapshot, a frame without walks whose tracking ends in the cycle before its
+       launch, a frame end in the cycle before a launch in that launch's count, and a seventh frame end two cycles, and
+       after a core reset one cycle, before the first of six waiting launches
    * - ``fit_threshold+fit_offsets+fit_dividend``
      - a pass 1 residual exactly at the outlier threshold (an inlier of pass 2 only because the bound counts), walk offsets
        of about 2^37.4 from a nearly singular fit whose records all stay inliers, and a first pivot of exactly 2^16, so that

@@ -455,7 +455,101 @@ def write_fit_flush():
     return builder
 
 
-WRITERS = ["fit_threshold", "fit_offsets", "fit_dividend", "slot_release", "fit_flush"]
+# launch boundary
+
+def queue_overflow(builder, lead):
+    """seven frames cut ten cycles apart, and an eighth start that ends the seventh lead cycles before the first launch"""
+    starts = [builder.cycle + 10 * index for index in range(7)]
+    for cycle in starts:
+        builder.beats.append([cycle, 1, 0, 0x1414])
+    builder.last_tuser = starts[-1]
+    builder.frame(model.DEFAULT, cases.default_image(builder.rng), start=starts[1] + model.LAUNCH_DELAY - lead)
+    return starts
+
+
+def write_launch_rules():
+    builder = Builder("launch_rules", 43)
+    plan, config = cases.small_template()
+    image = lambda: cases.small_image(plan, builder.rng)  # noqa: E731
+    paragraph(builder, "Rules at the launch. The first three parts play on 64 x 16 frames whose row 0 holds six "
+                       "leads, so that a valid frame gets a full packet with six records.")
+    builder.cycle = builder.stage(config, 600)
+
+    # a launch that is not sent takes no snapshot
+    end = builder.next_frame(config, image())[1]
+    builder.frame(config, image(), start=end + 101, edit=lambda beats: beats[:99])
+    builder.frame(config, image(), start=end + 200)
+    frames = model.run(builder.case()).frames
+    valid, unsent = frames[0], frames[1]
+    assert valid.full and not valid.causes and unsent.queued and not unsent.sent
+    assert unsent.launch < valid.packet_end
+    capture = settle(unsent.launch + 200)
+    builder.control(capture, 3)
+    builder.note("")
+    paragraph(builder, f"Frame 0 is valid and ends at cycle {valid.end}. Frame 1 starts 100 cycles later and is cut "
+                       "200 cycles after the end of frame 0, so its launch falls inside the full packet of frame 0 "
+                       f"and is not sent. A status capture at cycle {capture}, 200 cycles after that launch, shows the "
+                       "snapshot of frame 0, with bit 8 clear.")
+
+    # a frame without walks whose tracking ends in the cycle before its launch
+    end = builder.next_frame(config, image(), start=builder.last_end + model.FRAME_SPACING)[1]
+    builder.frame(config, image(), start=end + 200, edit=lambda beats: beats[:64])
+    builder.frame(config, image(), start=end + 264)
+    frames = model.run(builder.case()).frames
+    valid, empty = frames[3], frames[4]
+    assert valid.full and not valid.causes and not empty.row_walks
+    assert empty.tracking_end == valid.packet_end + model.PACKET_GAP == empty.launch - 1 and 6 in empty.causes
+    builder.note("")
+    paragraph(builder, f"Frame 3 is valid and ends at cycle {valid.end}. Frame 4 starts 200 cycles later and is cut 64 "
+                       "cycles after its start, so it has no row to walk, and its tracking ends at the packet end of "
+                       f"frame 3 plus 2, the cycle before its launch at cycle {empty.launch}. Its fit is stopped by "
+                       "that launch (cause 6).")
+
+    # a frame end in the cycle before a launch counts in that launch's snapshot
+    end = builder.next_frame(config, image(), start=builder.last_end + model.FRAME_SPACING)[1]
+    builder.frame(config, image(), start=end + model.LAUNCH_DELAY - 512)
+    frames = model.run(builder.case()).frames
+    valid, close = frames[6], frames[7]
+    assert valid.full and not valid.causes and close.end == valid.launch - 1
+    capture = settle(valid.launch + model.SNAPSHOT_GUARD + 20)
+    builder.control(capture, 3)
+    builder.note("")
+    ended = sum(1 for frame in frames if frame.end <= valid.launch)
+    assert ended == 8
+    paragraph(builder, f"Frame 6 is valid and launches at cycle {valid.launch}, and the last beat of frame 7 comes one "
+                       f"cycle before. A capture at cycle {capture} shows {ended} frames ended.")
+
+    # a seventh frame end just before the first launch
+    shortest = model.core_reset_minimum()
+    overflows = []
+    for lead in (2, 1):
+        reset = settle(capture + 400)
+        builder.control(reset, 1, shortest)
+        builder.cycle = reset + shortest + model.READY_CYCLE - 1
+        builder.staged = model.DEFAULT
+        builder.last_tuser = builder.cycle
+        starts = queue_overflow(builder, lead)
+        frames = model.run(builder.case()).frames[-8:]
+        assert [frame.number for frame in frames] == list(range(8))
+        assert all(frame.queued for frame in frames[:6]) and not frames[6].queued
+        assert frames[7].start == frames[0].launch - lead and frames[7].sent
+        capture = settle(frames[7].launch + model.SNAPSHOT_GUARD + 20)
+        builder.control(capture, 3)
+        overflows.append((reset, starts[0], frames[7].start, frames[0].launch))
+    builder.note("")
+    first, second = overflows
+    paragraph(builder, f"Two core resets of {shortest} cycles, at cycles {first[0]} and {second[0]}, each followed by "
+                       "seven frames that start ten cycles apart on the default configuration, each cut by the next, "
+                       "so that six launches wait. The eighth start, which ends the seventh frame, comes two cycles "
+                       f"before the first launch after the first reset (cycles {first[2]} and {first[3]}) and one "
+                       f"cycle before it after the second ({second[2]} and {second[3]}). The seventh frame gets no "
+                       "packet, and a capture after the launch of the eighth frame shows bit 8. The captures come "
+                       "after that launch because the model sets bit 8 only from the first launch of a frame that "
+                       "ends after the unanswered one.")
+    return builder
+
+
+WRITERS = ["fit_threshold", "fit_offsets", "fit_dividend", "slot_release", "fit_flush", "launch_rules"]
 
 
 def main(arguments):
