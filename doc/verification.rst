@@ -31,8 +31,8 @@ back-to-back templates 4,256 cycles apart. Each twin's ``info.txt`` says what mo
 again and compares them with the committed folders.
 
 The fourteen runs of each design file are seven groups at 7.40 ns, the workload alone first since its activity gives the
-power, and the same seven groups of the 8.51 ns cases. The J-lead file adds ``jlead_740`` and ``jlead`` to the protocol
-groups.
+power, and the same seven groups of the 8.51 ns cases. The J-lead file adds ``jlead_740``, ``jlead_quarter_740``,
+``jlead`` and ``jlead_quarter`` to the protocol groups.
 
 .. list-table::
    :header-rows: 1
@@ -43,8 +43,8 @@ groups.
      - ``workload``
    * - ``sequencing_740+template_740+late_740+leads_740``
      - ``sequencing+template+late+leads``
-   * - ``protocol_740+scan_mode_740`` (J-lead: ``+jlead_740``)
-     - ``protocol+scan_mode`` (J-lead: ``+jlead``)
+   * - ``protocol_740+scan_mode_740`` (J-lead: ``+jlead_740+jlead_quarter_740``)
+     - ``protocol+scan_mode`` (J-lead: ``+jlead+jlead_quarter``)
    * - ``reset_core_740+reset_ring_740``
      - ``reset_core+reset_ring``
    * - ``reset_random_740``, from a random start
@@ -112,13 +112,17 @@ the machine's load, against the sign-off command's guide of 40 s. The cases belo
        lead or beyond the lead count, the enable changed between gapless frames, the worst case with the filter on, a
        run filtered although its floored position lies a quarter pitch after the record, a run ending in every clock
        of a walk, and runs just past the last lead and 128 or more leads beyond it
+   * - ``jlead_quarter``
+     - J-lead revision only: pairs of runs 15.625/64 lead apart whose floored positions differ by exactly a quarter
+       pitch, the second of each filtered because the lead sums differ by less than 2^19
 
-The three fit cases are written by ``tests/gen_extra_cases.py`` from the model. Each was made for a change of the fit
-engine that the other cases let pass (run a02): ``<`` for ``<=`` in the walk's residual test, walk offsets cut to 37 bits,
-and dividend bit 0 dropped. Each case fails on its own change and passes on the other two, and every earlier run passes on
-all three changes. ``fit_offsets`` and ``fit_dividend`` use templates that are legal but chosen to reach the arithmetic
-(one lead a row, a pitch field of 4,095 with its pitch inverse of 512, and nearly degenerate rows). A well-conditioned fit
-keeps the offsets under about 2^33, so only a nearly singular one reaches the top of the offsets' range.
+``tests/gen_extra_cases.py`` writes the three fit cases, ``slot_release``, ``fit_flush``, ``launch_rules`` and
+``jlead_quarter`` from the model. Each of the three fit cases was made for a change of the fit engine that the other
+cases let pass (run a02): ``<`` for ``<=`` in the walk's residual test, walk offsets cut to 37 bits, and dividend bit 0
+dropped. Each case fails on its own change and passes on the other two, and every earlier run passes on all three
+changes. ``fit_offsets`` and ``fit_dividend`` use templates that are legal but chosen to reach the arithmetic (one lead
+a row, a pitch field of 4,095 with its pitch inverse of 512, and nearly degenerate rows). A well-conditioned fit keeps
+the offsets under about 2^33, so only a nearly singular one reaches the top of the offsets' range.
 
 .. list-table::
    :header-rows: 1
@@ -149,11 +153,11 @@ keeps the offsets under about 2^33, so only a nearly singular one reaches the to
      - pass
      - fails (unknown 0 is 3,483,297, 3,483,296 sent)
 
-The run ``jlead`` belongs to the J-lead revision, whose design file ``eco/jlead.json`` builds the bench on the patched
-sources in ``build/jlead/src/``. It plays ``reset_core`` and ``reset_ring`` in one run, each from its own reset, beside the
+The runs ``jlead`` and ``jlead_quarter`` belong to the J-lead revision, whose design file ``eco/jlead.json`` builds the
+bench on the patched sources in ``build/jlead/src/``. It plays ``reset_core`` and ``reset_ring`` in one run, each from its own reset, beside the
 base revision's combined ``protocol`` and ``scan_mode`` run. Every other case keeps the enable
-low, so it expects the same beats on both revisions, and the base revision's ``design.json`` does not run ``jlead``,
-which fails there by design.
+low, so it expects the same beats on both revisions, and the base revision's ``design.json`` runs neither of the two,
+which fail there by design.
 
 The case has six gapless frames: three 480 x 16 shoulder frames with the enable low, high and low again, the worst case
 with the enable high, in which rows 0 to 2 hold 64 leads each, close at the frame end and need four fit passes, and two

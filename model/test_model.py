@@ -11,7 +11,7 @@ CASES = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", 
 CASE_NAMES = sorted(name for name in os.listdir(CASES) if os.path.isdir(os.path.join(CASES, name)))
 
 # cases that set the J-lead enable and expect the J-lead revision
-JLEAD_CASES = ["jlead", "jlead_740"]
+JLEAD_CASES = ["jlead", "jlead_740", "jlead_quarter", "jlead_quarter_740"]
 BASE_CASES = [name for name in CASE_NAMES if name not in JLEAD_CASES]
 
 

@@ -549,7 +549,92 @@ def write_launch_rules():
     return builder
 
 
-WRITERS = ["fit_threshold", "fit_offsets", "fit_dividend", "slot_release", "fit_flush", "launch_rules"]
+# J-lead quarter pitch
+# row 0 takes the band of the guard frame's row 3, its window on lines 2 and 3 below bars on lines 0 to 2
+
+QUARTER_WIDTH = 352
+QUARTER_HEIGHT = 8
+QUARTER_BAND = (0, 2, 2, 3)
+QUARTER_PITCH = 328
+QUARTER_PITCH_INVERSE = 6400
+QUARTER_A = 200
+QUARTER_PAIRS = 8
+QUARTER_SPAN = 10
+
+
+def quarter_row():
+    top, bottom, low, high = QUARTER_BAND
+    origin_x = QUARTER_WIDTH - 2
+    return model.Row(x_min=0, x_max=origin_x - 2, lead_count=64, y_min=low, y_max=high, k0=0, cos=-cases.ONE, sin=0,
+                     origin_x=origin_x, origin_y=bottom, a=QUARTER_A, h=round((bottom - 8) / 2))
+
+
+def quarter_pairs(row):
+    """for each lead the last even centre whose run has a fraction of 0.375 or more and a partner in the next lead"""
+    pairs = []
+    for lead in range(QUARTER_PAIRS):
+        chosen = [c for c in range(0, 2 * model.BINS - QUARTER_SPAN, 2)
+                  if model.lead_index(c, row, QUARTER_PITCH_INVERSE) == lead
+                  and model.lead_sum(c, row, QUARTER_PITCH_INVERSE) % (1 << 15) >= 3 << 12
+                  and model.lead_index(c + QUARTER_SPAN, row, QUARTER_PITCH_INVERSE) == lead + 1]
+        pairs.append(chosen[-1])
+    return pairs
+
+
+def quarter_image(pairs, rng):
+    top, bottom, low, high = QUARTER_BAND
+    origin_x = QUARTER_WIDTH - 2
+    leads = []
+    for centre2 in pairs:
+        for b in (centre2 // 2, (centre2 + QUARTER_SPAN) // 2):
+            leads.append(cases.Lead((origin_x - 2 * b + 0.5, bottom), (-1, 0), width=2.0, length=bottom - top + 1))
+    return render(QUARTER_WIDTH, QUARTER_HEIGHT, leads, rng)
+
+
+def write_jlead_quarter():
+    builder = Builder("jlead_quarter", 44)
+    builder.revision = model.JLEAD
+    row = quarter_row()
+    config = replace(cases.template(QUARTER_WIDTH, QUARTER_HEIGHT, [row]), pitch=QUARTER_PITCH,
+                     pitch_inverse=QUARTER_PITCH_INVERSE, control=model.JLEAD_FILTER)
+    pairs = quarter_pairs(row)
+    builder.cycle = builder.stage(config, 600)
+    builder.next_frame(config, quarter_image(pairs, builder.rng))
+    builder.control(builder.last_end + model.LAUNCH_DELAY + 400, 3)
+    frame = model.run(builder.case(), model.JLEAD).frames[0]
+    runs = frame.row_walks[0].runs
+    assert [run.first + run.last for run in runs] == [c + offset for c in pairs for offset in (0, QUARTER_SPAN)]
+    assert [run.outcome for run in runs] == ["record", "filtered"] * QUARTER_PAIRS, [run.outcome for run in runs]
+    assert all(run.distance == model.QUARTER_PITCH and run.gap < model.QUARTER_PITCH_SUM for run in runs[1::2])
+    assert sorted(frame.records) == list(range(QUARTER_PAIRS)) and frame.dropped_runs == 0
+    base = model.run(builder.case(), model.BASE).frames[0]
+    assert sorted(base.records) == list(range(QUARTER_PAIRS + 1)) and base.dropped_runs == QUARTER_PAIRS - 1
+    half_bin = 8 * QUARTER_PITCH_INVERSE * 64 / (1 << 21)
+    paragraph(builder, "J-lead edge filter at the quarter pitch, played on the J-lead revision with the enable set. "
+                       f"A {QUARTER_WIDTH} x {QUARTER_HEIGHT} frame with row 0 alone, along x with cos = -1, a lead "
+                       f"count of 64, k0 = 0 and a = {QUARTER_A}. The pitch field is {QUARTER_PITCH} and pitch "
+                       f"inverse {QUARTER_PITCH_INVERSE:,}, so one half bin of centre2 is {half_bin:.4f}/64 lead, and "
+                       f"runs {QUARTER_SPAN} half bins apart lie {QUARTER_SPAN * half_bin:.3f}/64 lead apart, closer "
+                       "than the quarter pitch of 2^19 in the lead sum.")
+    builder.note("")
+    paragraph(builder, f"Runs of one bin stand in {QUARTER_PAIRS} pairs {QUARTER_SPAN} half bins apart. The first run "
+                       "of pair j lies in lead j, at the last centre2 whose position P has a fraction of 0.375 or more "
+                       "and whose partner lies in lead j + 1, so the floored positions of each pair differ by 16. The "
+                       "first run of every pair is written as the record of its lead and the second is filtered. A "
+                       "comparison of floored positions would write the second as the record of the next lead and "
+                       "drop the first run of the next pair as a duplicate. The first runs lie at centre2 "
+                       f"{', '.join(str(c) for c in pairs)}. On the base revision, where the enable is reserved, the "
+                       f"frame has {len(base.records)} records and {base.dropped_runs} dropped runs. A status capture "
+                       "after the packet shows the dropped-run count.")
+    builder.note("")
+    builder.note("Row walk:")
+    builder.note("")
+    builder.notes.extend(model.walk_table(frame))
+    return builder
+
+
+WRITERS = ["fit_threshold", "fit_offsets", "fit_dividend", "slot_release", "fit_flush", "launch_rules",
+           "jlead_quarter"]
 
 
 def main(arguments):
