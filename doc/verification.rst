@@ -54,8 +54,12 @@ power, and the same seven groups of the 8.51 ns cases. The J-lead file adds ``jl
    * - ``slot_release_740+fit_flush_740+launch_rules_740``
      - ``slot_release+fit_flush+launch_rules``
 
-Both sets together take 27 to 36 s of simulation in the base revision and 32 to 40 s in the J-lead revision, depending on
-the machine's load, against the sign-off command's guide of 40 s. The cases below are described by their 8.51 ns name.
+Without the runs of ``slot_release``, ``fit_flush``, ``launch_rules`` and ``jlead_quarter``, both sets together take 27 to
+36 s of simulation in the base revision and 32 to 40 s in the J-lead revision, depending on the machine's load, against
+the sign-off command's guide of 40 s. Those four cases add 1.44 ms of simulated time to the base revision and 1.59 ms to
+the J-lead revision, 4 to 8 s of simulation, so either revision can exceed the guide. With them, one run of both sets on
+a loaded machine took 51.9 s in the base revision and 43.9 s in the J-lead revision. The cases below are described by
+their 8.51 ns name.
 
 .. list-table::
    :header-rows: 1
