@@ -268,7 +268,7 @@ def write_slot_release():
     assert len(frames) == 13
     check_late_pair(frames[0], frames[1], frames)
     check_late_pair(frames[8], frames[9], frames)
-    assert not any(frame.slot for frame in frames[2:8])
+    assert not any(frame.slot for frame in frames[2:8]) and not frames[6].queued
     assert all(frame.causes == {7} and frame.full for frame in frames[10:])
     late = frames[9]
     builder.note("")
@@ -277,11 +277,10 @@ def write_slot_release():
                        "header-only packet ends first, and its slot is released at its tracking end. Frames 2 to 7 "
                        f"start {FILLER_SPACING} cycles apart while both slots are held, each cut by the next (frame 6 "
                        "finds six launches waiting and gets no packet), so that frames 8 and 9, which start once "
-                       f"frame 1 has released its slot, take tags 0 and 1 again. They repeat the pair from cycle "
-                       f"{repeat}: frame 9 starts its walk at "
-                       f"cycle {late.walk_starts[0][0]}, launches at {late.launch} and ends its tracking at "
-                       f"{late.tracking_end}. Frames 10 to 12 keep the sequencing rules, {SLOT_SPACING:,} cycles "
-                       f"apart from cycle {frames[10].start}.")
+                       "frame 1 has released its slot, take tags 0 and 1 again. They repeat the pair from cycle "
+                       f"{repeat}: frame 9 starts its walk at cycle {late.walk_starts[0][0]}, launches at "
+                       f"{late.launch} and ends its tracking at {late.tracking_end}. Frames 10 to 12 keep the "
+                       f"sequencing rules, {SLOT_SPACING:,} cycles apart from cycle {frames[10].start}.")
     capture = settle(builder.last_end + model.LAUNCH_DELAY + 400)
     builder.control(capture, 3)
 
