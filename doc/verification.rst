@@ -30,8 +30,9 @@ wide instead of 480 so that a frame holds a transfer, ``template_740`` takes its
 back-to-back templates 4,256 cycles apart. Each twin's ``info.txt`` says what moved. The cases check in CI writes both sets
 again and compares them with the committed folders.
 
-The twelve runs of each design file are six groups at 7.40 ns, the workload alone first since its activity gives the power,
-and the same six groups of the 8.51 ns cases. The J-lead file adds ``jlead_740`` and ``jlead`` to the protocol groups.
+The fourteen runs of each design file are seven groups at 7.40 ns, the workload alone first since its activity gives the
+power, and the same seven groups of the 8.51 ns cases. The J-lead file adds ``jlead_740``, ``jlead_quarter_740``,
+``jlead`` and ``jlead_quarter`` to the protocol groups.
 
 .. list-table::
    :header-rows: 1
@@ -42,17 +43,23 @@ and the same six groups of the 8.51 ns cases. The J-lead file adds ``jlead_740``
      - ``workload``
    * - ``sequencing_740+template_740+late_740+leads_740``
      - ``sequencing+template+late+leads``
-   * - ``protocol_740+scan_mode_740`` (J-lead: ``+jlead_740``)
-     - ``protocol+scan_mode`` (J-lead: ``+jlead``)
+   * - ``protocol_740+scan_mode_740`` (J-lead: ``+jlead_740+jlead_quarter_740``)
+     - ``protocol+scan_mode`` (J-lead: ``+jlead+jlead_quarter``)
    * - ``reset_core_740+reset_ring_740``
      - ``reset_core+reset_ring``
    * - ``reset_random_740``, from a random start
      - ``reset_random``, from a random start
    * - ``fit_740+fit_threshold_740+fit_offsets_740+fit_dividend_740+queue_740+drop_timing_740``
      - ``fit+fit_threshold+fit_offsets+fit_dividend+queue+drop_timing``
+   * - ``slot_release_740+fit_flush_740+launch_rules_740``
+     - ``slot_release+fit_flush+launch_rules``
 
-Both sets together take 27 to 36 s of simulation in the base revision and 32 to 40 s in the J-lead revision, depending on
-the machine's load, against the sign-off command's guide of 40 s. The cases below are described by their 8.51 ns name.
+Without the runs of ``slot_release``, ``fit_flush``, ``launch_rules`` and ``jlead_quarter``, both sets together take 27 to
+36 s of simulation in the base revision and 32 to 40 s in the J-lead revision, depending on the machine's load, against
+the sign-off command's guide of 40 s. Those four cases add 1.44 ms of simulated time to the base revision and 1.59 ms to
+the J-lead revision, 4 to 8 s of simulation, so either revision can exceed the guide. With them, one run of both sets on
+a loaded machine took 51.9 s in the base revision and 43.9 s in the J-lead revision. The cases below are described by
+their 8.51 ns name.
 
 .. list-table::
    :header-rows: 1
@@ -88,6 +95,17 @@ the machine's load, against the sign-off command's guide of 40 s. The cases belo
    * - ``drop_timing``
      - a launch that falls inside a walk with dropped runs, for the header and the status, and a frame start that reuses
        the tag of a frame waiting for its launch
+   * - ``slot_release``
+     - back-end slots of frames whose packet end, or missing packet, comes before their tracking end, a second frame of
+       the same tag, and the frames that keep the sequencing rules after them, on a template and, after a core reset,
+       behind a full launch queue
+   * - ``fit_flush``
+     - pass 1 sums of a row whose row change meets the running flush of the row before, 11 cycles after it, and a last
+       row whose only record is written at the end of its walk, just before the tracking end
+   * - ``launch_rules``
+     - a launch that is not sent and takes no snapshot, a frame without walks whose tracking ends in the cycle before its
+       launch, a frame end in the cycle before a launch in that launch's count, and a seventh frame end two cycles, and
+       after a core reset one cycle, before the first of six waiting launches
    * - ``fit_threshold+fit_offsets+fit_dividend``
      - a pass 1 residual exactly at the outlier threshold (an inlier of pass 2 only because the bound counts), walk offsets
        of about 2^37.4 from a nearly singular fit whose records all stay inliers, and a first pivot of exactly 2^16, so that
@@ -96,15 +114,19 @@ the machine's load, against the sign-off command's guide of 40 s. The cases belo
      - J-lead revision only: shoulders below, at and above a quarter pitch in every row, a filtered run followed by one
        measured from the record before it, close runs before a walk's first record, shoulders that cross into the next
        lead or beyond the lead count, the enable changed between gapless frames, the worst case with the filter on, a
-       run kept although it lies closer than a quarter pitch before the positions are floored, a run ending in every
-       clock of a walk, and runs just past the last lead and 128 or more leads beyond it
+       run filtered although its floored position lies a quarter pitch after the record, a run ending in every clock
+       of a walk, and runs just past the last lead and 128 or more leads beyond it
+   * - ``jlead_quarter``
+     - J-lead revision only: pairs of runs 15.625/64 lead apart whose floored positions differ by exactly a quarter
+       pitch, the second of each filtered because the lead sums differ by less than 2^19
 
-The three fit cases are written by ``tests/gen_extra_cases.py`` from the model. Each was made for a change of the fit
-engine that the other cases let pass (run a02): ``<`` for ``<=`` in the walk's residual test, walk offsets cut to 37 bits,
-and dividend bit 0 dropped. Each case fails on its own change and passes on the other two, and every earlier run passes on
-all three changes. ``fit_offsets`` and ``fit_dividend`` use templates that are legal but chosen to reach the arithmetic
-(one lead a row, a pitch field of 4,095 with its pitch inverse of 512, and nearly degenerate rows). A well-conditioned fit
-keeps the offsets under about 2^33, so only a nearly singular one reaches the top of the offsets' range.
+``tests/gen_extra_cases.py`` writes the three fit cases, ``slot_release``, ``fit_flush``, ``launch_rules`` and
+``jlead_quarter`` from the model. Each of the three fit cases was made for a change of the fit engine that the other
+cases let pass (run a02): ``<`` for ``<=`` in the walk's residual test, walk offsets cut to 37 bits, and dividend bit 0
+dropped. Each case fails on its own change and passes on the other two, and every earlier run passes on all three
+changes. ``fit_offsets`` and ``fit_dividend`` use templates that are legal but chosen to reach the arithmetic (one lead
+a row, a pitch field of 4,095 with its pitch inverse of 512, and nearly degenerate rows). A well-conditioned fit keeps
+the offsets under about 2^33, so only a nearly singular one reaches the top of the offsets' range.
 
 .. list-table::
    :header-rows: 1
@@ -135,11 +157,11 @@ keeps the offsets under about 2^33, so only a nearly singular one reaches the to
      - pass
      - fails (unknown 0 is 3,483,297, 3,483,296 sent)
 
-The run ``jlead`` belongs to the J-lead revision, whose design file ``eco/jlead.json`` builds the bench on the patched
-sources in ``build/jlead/src/``. It plays ``reset_core`` and ``reset_ring`` in one run, each from its own reset, beside the
+The runs ``jlead`` and ``jlead_quarter`` belong to the J-lead revision, whose design file ``eco/jlead.json`` builds the
+bench on the patched sources in ``build/jlead/src/``. It plays ``reset_core`` and ``reset_ring`` in one run, each from its own reset, beside the
 base revision's combined ``protocol`` and ``scan_mode`` run. Every other case keeps the enable
-low, so it expects the same beats on both revisions, and the base revision's ``design.json`` does not run ``jlead``,
-which fails there by design.
+low, so it expects the same beats on both revisions, and the base revision's ``design.json`` runs neither of the two,
+which fail there by design.
 
 The case has six gapless frames: three 480 x 16 shoulder frames with the enable low, high and low again, the worst case
 with the enable high, in which rows 0 to 2 hold 64 leads each, close at the frame end and need four fit passes, and two
@@ -150,22 +172,24 @@ quarter pitch is 6 half bins of the run centre, and each shoulder is a narrow ba
 The shoulder frames hold 115 filtered runs, 40 kept exactly a quarter pitch after the last record and 78 kept 17/64 to
 31/64 lead after it, which the duplicate rule then drops. The run measures the latency of 2,800 cycles and a fit finish
 of 2,510 cycles on the worst-case frame. On the base revision its headers, fit beats, three records and the first of its
-two status words differ, since the shoulders are dropped there as duplicates and counted.
+two status words differ, since the shoulders are dropped there as duplicates and counted, and frame 4 sends one record
+more.
 
 Frame 4 is 2048 x 16 with a pitch of 17 bins (pitch inverse 7,710). In rows 0 and 3 a one-bin bar stands on every second
 bin, so one run ends in every clock of the walk, and filtered and kept runs follow each other in consecutive clocks. In
 row 0 the last read clock ends a filtered run at bin 1021, and the run at bin 1023, which the walk's end closes, is counted
 as a duplicate. Row 1 holds two runs 4 bins apart, closer than the quarter pitch of 4.25 bins, whose floored positions 63
-and 79 differ by exactly 16, so the second is kept as the record of lead 1. Row 2 writes lead 63 and then has two runs at
-*k* = 64, one 13/64 after the record, which is filtered and not counted, and one 37/64 after it, which the range rule
-drops. Frame 5 is 1072 x 8 with a pitch of 4 bins, so that a run can lie 128 leads beyond a record. After the records of
+and 79 differ by exactly 16, while their lead sums differ by 493,440, less than 2^19, so the second is filtered. Row 2
+writes lead 63 and then has two runs at *k* = 64, one 13/64 after the record, which is filtered and not counted, and one
+37/64 after it, which the range rule drops. Frame 5 is 1072 x 8 with a pitch of 4 bins, so that a run can lie 128 leads beyond a record. After the records of
 leads 0 to 3, runs at *k* = 67 and 131 with the last record's fraction must be dropped by the range rule and counted,
 although a 12-bit difference, or a 13-bit difference without the bound on *k*, would put them within a quarter pitch.
 Since the status count saturates in frame 4, the headers of frames 4 and 5 carry their counts (658 and 2).
 
-These cases were checked against faults built into a copy of the J-lead tracker. Each fault was run on the case as it
-stood before frames 4 and 5 were added, on the present case, and on cases that hold one of the new rows alone, to find the
-row that detects it.
+These cases were checked against faults built into a copy of the J-lead tracker of release 1.4, which compared floored
+positions. Each fault was run on the case as it stood before frames 4 and 5 were added, on the case as it then stood, in
+which row 1 of frame 4 expected its second run as a record, and on cases that hold one of the new rows alone, to find the
+row that detects it. The faults have not been run again on the exact comparison.
 
 .. list-table:: Faults of the J-lead tracker
    :header-rows: 1

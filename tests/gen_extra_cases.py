@@ -2,13 +2,14 @@ import argparse
 import os
 import random
 import sys
+import textwrap
 from contextlib import contextmanager
 from dataclasses import replace
 
 import numpy as np
 
 import gen_cases as cases
-from gen_cases import Builder, frame_records, model, render
+from gen_cases import Builder, frame_records, model, render, settle
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 CASES = os.path.join(HERE, "cases")
@@ -214,7 +215,425 @@ def write_fit_dividend():
     return builder
 
 
-WRITERS = ["fit_threshold", "fit_offsets", "fit_dividend"]
+def paragraph(builder, text):
+    builder.notes.extend(textwrap.wrap(text, 100))
+
+
+# slot release at the tracking end
+
+SLOT_CUT = 35
+SLOT_SPACING = 3300
+FILLER_SPACING = 10
+
+
+def slot_holders(frames, cycle):
+    return [frame for frame in frames if frame.slot and frame.release is not None
+            and frame.start < cycle <= frame.release]
+
+
+def late_pair(builder, config, image, start):
+    """a frame cut after a few beats by one whose only walk waits for the packet end of the cut frame"""
+    builder.frame(config, image(), start=start, edit=lambda beats: beats[:SLOT_CUT])
+    builder.frame(config, image(), start=start + SLOT_CUT)
+
+
+def check_late_pair(cut, late, frames):
+    assert cut.causes >= {1} and late.causes == {2, 5}, (cut.causes, late.causes)
+    assert late.walk_starts[0][0] == cut.packet_end + model.PACKET_GAP
+    assert late.packet_end == late.launch < late.tracking_end == late.release
+    assert slot_holders(frames, late.start) == [cut]
+
+
+def write_slot_release():
+    builder = Builder("slot_release", 41)
+    plan, config = cases.small_template(count=1)
+    image = lambda: cases.small_image(plan, builder.rng)  # noqa: E731
+    paragraph(builder, "Back-end slots released at the tracking end. The first part plays on 64 x 16 frames with one "
+                       "lead in row 0, so that a frame that keeps the sequencing rules gets a full packet with one "
+                       "record and cause 7.")
+    builder.cycle = builder.stage(config, 600)
+    first = builder.cycle
+    late_pair(builder, config, image, first)
+    fillers = [builder.last_end + 50 + FILLER_SPACING * index for index in range(6)]
+    for cycle in fillers:
+        builder.beats.append([cycle, 1, 0, 0x1414])
+    builder.last_tuser = fillers[-1]
+    frames = model.run(builder.case()).frames
+    repeat = frames[1].tracking_end + 40
+    late_pair(builder, config, image, repeat)
+    later = builder.last_end + SLOT_SPACING - 511
+    for index in range(3):
+        builder.frame(config, image(), start=later + SLOT_SPACING * index)
+    frames = model.run(builder.case()).frames
+    assert len(frames) == 13
+    check_late_pair(frames[0], frames[1], frames)
+    check_late_pair(frames[8], frames[9], frames)
+    assert not any(frame.slot for frame in frames[2:8]) and not frames[6].queued
+    assert all(frame.causes == {7} and frame.full for frame in frames[10:])
+    late = frames[9]
+    builder.note("")
+    paragraph(builder, f"Frame 0 is cut {SLOT_CUT} cycles after its start by frame 1, whose only walk waits for the "
+                       "packet end of frame 0, so it ends its tracking after its own launch (causes 2 and 5), its "
+                       "header-only packet ends first, and its slot is released at its tracking end. Frames 2 to 7 "
+                       f"start {FILLER_SPACING} cycles apart while both slots are held, each cut by the next (frame 6 "
+                       "finds six launches waiting and gets no packet), so that frames 8 and 9, which start once "
+                       "frame 1 has released its slot, take tags 0 and 1 again. They repeat the pair from cycle "
+                       f"{repeat}: frame 9 starts its walk at cycle {late.walk_starts[0][0]}, launches at "
+                       f"{late.launch} and ends its tracking at {late.tracking_end}. Frames 10 to 12 keep the "
+                       f"sequencing rules, {SLOT_SPACING:,} cycles apart from cycle {frames[10].start}.")
+    capture = settle(builder.last_end + model.LAUNCH_DELAY + 400)
+    builder.control(capture, 3)
+
+    shortest = model.core_reset_minimum()
+    reset = capture + 400
+    builder.control(reset, 1, shortest)
+    ready = reset + shortest + model.READY_CYCLE - 1
+    builder.staged = model.DEFAULT
+    builder.last_tuser = ready
+    end = builder.frame(model.DEFAULT, cases.default_image(builder.rng), start=ready)[1]
+    starts = [end + 1, end + 100, end + 800, end + 801, end + 802, end + 803, end + 2850]
+    burst = end + 3100
+    starts += [burst + 20 * index for index in range(20)]
+    for cycle in starts:
+        builder.beats.append([cycle, 1, 0, 0x1414])
+    builder.last_tuser = starts[-1]
+    builder.frame(model.DEFAULT, cases.default_image(builder.rng), start=burst + 400)
+    later = builder.last_end + SLOT_SPACING - 511
+    for index in range(3):
+        builder.frame(model.DEFAULT, cases.default_image(builder.rng), start=later + SLOT_SPACING * index)
+    builder.control(settle(builder.last_end + model.LAUNCH_DELAY + 400), 3)
+    frames = model.run(builder.case()).frames[13:]
+    assert len(frames) == 32
+    assert frames[0].full and frames[1].causes == {1, 2, 5}
+    assert not any(frame.slot for frame in frames[2:8]) and all(frame.queued for frame in frames[2:8])
+    waiting = [frame for frame in frames[:8] if frame.queued and frame.launch > burst]
+    assert len(waiting) == 6 and not slot_holders(frames, burst)
+    taken = [frame for frame in frames[8:28] if frame.slot]
+    assert all(not frame.queued and frame.release == frame.tracking_end for frame in taken)
+    assert {8, 24} <= {frame.number for frame in taken}
+    assert all(frame.causes == {7} and frame.full for frame in frames[29:])
+    builder.note("")
+    paragraph(builder, f"A status capture follows, then a core reset of {shortest} cycles, and the second part plays "
+                       "on the default configuration (64 x 16, no rows). Frame 0 is a full frame, frame 1 follows at "
+                       "once and ends its tracking at the packet end of frame 0, after its launch, and frames 2 to 7 "
+                       "start while both slots are held, the last two ending once the launches of frames 0 and 1 have "
+                       "left the queue, so that six launches wait with both slots free. Frames 8 to 27 then start 20 "
+                       f"cycles apart from cycle {burst}, each cut by the next. Frames "
+                       f"{', '.join(str(frame.number) for frame in taken)} take a slot, find six launches waiting, "
+                       "get no packet and release the slot at their tracking end, frames 8 and 24 among them with tag "
+                       "0. Frame 28 is a full frame that cuts frame 27, and frames 29 to 31 keep the sequencing rules, "
+                       f"from cycle {frames[29].start}. A status capture after the last packet shows bit 8.")
+    return builder
+
+
+# row changes close together
+# with both tracker thresholds at -293 every bin without a strong negative value lies in a run, so the last run of a
+# row stays open to bin 1023, and a bar whose edge crosses the window cuts the runs at its bins
+
+FLUSH_WIDTH = 310
+FLUSH_HEIGHT = 31
+FLUSH_WINDOW = (20, 21)
+FLUSH_THRESHOLD = -293
+FLUSH_PITCH = 80
+FLUSH_PITCH_INVERSE = 26214
+
+# origin column, direction and window columns of rows 1 to 3
+FLUSH_ROWS = {1: (4, 16384, (4, 102)), 2: (203, -16384, (105, 203)), 3: (204, 16384, (204, 302))}
+
+# bins of the bars that cut each row's runs, by frame
+FLUSH_CUTS = ({1: (10, 20), 2: (20,), 3: (8, 18)}, {1: (10, 20), 2: (20,), 3: ()})
+
+
+def flush_image(cuts, rng):
+    image = np.full((FLUSH_HEIGHT, FLUSH_WIDTH), float(cases.DARK))
+    low = FLUSH_WINDOW[0]
+    for row, bins in cuts.items():
+        origin, cos, _ = FLUSH_ROWS[row]
+        for b in bins:
+            # the projection takes the sign of cos, so a bar ends on the window for cos > 0 and starts on it otherwise
+            x = origin + 2 * b if cos > 0 else origin - 2 * b - 1
+            lines = slice(low - 10, low + 1) if cos > 0 else slice(low, FLUSH_HEIGHT)
+            image[lines, x:x + 2] = cases.BRIGHT
+    image += rng.integers(-cases.NOISE, cases.NOISE + 1, size=image.shape)
+    return np.clip(np.rint(image), 0, 255).astype(np.int64)
+
+
+def flush_row(row, count, k0, a, column3):
+    origin, cos, (x_min, x_max) = FLUSH_ROWS[row]
+    low, high = FLUSH_WINDOW
+    return model.Row(x_min=x_min, x_max=x_max, lead_count=count, y_min=low, y_max=high, k0=k0, cos=cos, sin=0,
+                     origin_x=origin, origin_y=low, a=a, h=16 * column3)
+
+
+def flush_config(last_row):
+    rows = (model.Row(), flush_row(1, 3, 0, 64, 60), flush_row(2, 64, 0, 8360, -30), last_row)
+    return model.Config(width=FLUSH_WIDTH, height=FLUSH_HEIGHT, pass_limit=4, high=FLUSH_THRESHOLD,
+                        low=FLUSH_THRESHOLD, pitch=FLUSH_PITCH, outlier=32, pitch_inverse=FLUSH_PITCH_INVERSE,
+                        rows=rows)
+
+
+def sums_solve(entries, left_out=()):
+    """the pass 1 solve on sums that leave out the (address, i, j) terms named"""
+    a = [[0] * 4 for _ in range(4)]
+    b = [0] * 4
+    for address, (x, y) in sorted(entries.items()):
+        for i in range(4):
+            b[i] += x[i] * y
+            for j in range(i, 4):
+                if (address, i, j) not in left_out:
+                    a[i][j] += x[i] * x[j]
+    a = [[model.sat48(a[i][j] << 16) for j in range(4)] for i in range(4)]
+    b = [model.sat48(value << 12) for value in b]
+    observable = [1] * 4
+    for j in range(4):
+        if a[j][j] < (1 << 16):
+            observable[j] = 0
+            continue
+        for i in range(j + 1, 4):
+            f = model.div(a[j][i], a[j][j])
+            for k in range(i, 4):
+                a[i][k] = model.sat48(a[i][k] - model.mul(f, a[j][k]))
+            b[i] = model.sat48(b[i] - model.mul(f, b[j]))
+    u = [0] * 4
+    for j in range(3, -1, -1):
+        if not observable[j]:
+            continue
+        t = b[j]
+        for k in range(j + 1, 4):
+            t = model.sat48(t - model.mul(u[k], a[j][k]))
+        u[j] = model.div(t, a[j][j])
+    return u, observable
+
+
+def write_fit_flush():
+    builder = Builder("fit_flush", 42)
+    config = flush_config(flush_row(3, 20, 34, 48, -25))
+    paragraph(builder, f"Row changes of pass 1 close together. Two {FLUSH_WIDTH} x {FLUSH_HEIGHT} frames with noise, "
+                       "row 0 empty and rows 1 to 3 along x (row 2 with cos = -16,384), each with its own window "
+                       f"columns on lines {FLUSH_WINDOW[0]} and {FLUSH_WINDOW[1]}, h columns of 60, -30 and -25, and "
+                       f"both tracker thresholds at {FLUSH_THRESHOLD}. Every bin without a strong negative value "
+                       "lies in a run, so the last run of a row is open to bin 1023, and bars whose edges cross the "
+                       "window cut the runs. The three rows close together and are walked back to back.")
+    builder.cycle = builder.stage(config, 600)
+    builder.next_frame(config, flush_image(FLUSH_CUTS[0], builder.rng))
+    frame = model.run(builder.case()).frames[0]
+    walks = {walk.row: walk for walk in frame.row_walks}
+    assert sorted(frame.records) == [64, 66, 128, 209, 211], sorted(frame.records)
+    change, following = walks[2].runs[-1], walks[3].runs[0]
+    assert (change.last, change.outcome, following.outcome) == (1023, "record", "record")
+    assert following.first + following.last == 6 and walks[3].start == walks[2].start + model.WALK_CYCLES
+    gap = model.WALK_CYCLES + cases.run_clock(following) - cases.run_clock(change)
+    assert frame.fit.passes == 1 and frame.fit.observable == (1, 1, 0, 1), frame.fit
+    entries = {address: model.columns(address, record, config) for address, record in frame.records.items()}
+    assert sums_solve(entries) == (list(frame.fit.u), list(frame.fit.observable))
+    lost, observable = sums_solve(entries, {(address, i, 3) for address in (64, 66) for i in (1, 3)})
+    assert observable == [1, 1, 0, 1] and lost[0] != frame.fit.u[0] and lost[3] != frame.fit.u[3], lost
+    builder.note("")
+    paragraph(builder, "In frame 0 row 1 writes leads 0 and 2, row 2 writes lead 0 from its open run (centre2 "
+                       f"{frame.records[128][0]}) at the end of its walk, and row 3 writes lead 17 from its first run "
+                       f"(centre2 6) {gap} cycles later and then lead 19, so the row change to row 3 comes while the "
+                       "sums of row 1 are still being added into A and b. Pass 1 solves the five records to "
+                       f"u = {', '.join(str(value) for value in frame.fit.u)}. Without the x1 x3 and x3 x3 terms of "
+                       f"row 1 the solve would give {', '.join(str(value) for value in lost)}.")
+
+    # the last row walked has only its open run, so its row change comes at the tracking end
+    last = flush_config(flush_row(3, 20, 34, 8 * 1023, -25))
+    builder.next_frame(last, flush_image(FLUSH_CUTS[1], builder.rng), start=builder.last_end + 1)
+    frame = model.run(builder.case()).frames[1]
+    walks = {walk.row: walk for walk in frame.row_walks}
+    assert sorted(frame.records) == [64, 66, 128, 209], sorted(frame.records)
+    assert [(run.first, run.last, run.outcome) for run in walks[3].runs] == [(0, 1023, "record")]
+    assert walks[3].start == walks[2].start + model.WALK_CYCLES == frame.tracking_end - model.WALK_CYCLES
+    assert frame.fit.passes == 1
+    builder.note("")
+    paragraph(builder, "Frame 1 follows at once on a template whose row 3 has only its open run, written as lead 17 "
+                       "at the end of the last walk, so that the row change to row 3 comes just before the tracking "
+                       "end and the final sums of row 3 follow it. Pass 1 solves its four records to u = "
+                       f"{', '.join(str(value) for value in frame.fit.u)}.")
+    builder.control(builder.last_end + model.LAUNCH_DELAY + 400, 3)
+    return builder
+
+
+# launch boundary
+
+def queue_overflow(builder, lead):
+    """seven frames cut ten cycles apart, and an eighth start that ends the seventh lead cycles before the first launch"""
+    starts = [builder.cycle + 10 * index for index in range(7)]
+    for cycle in starts:
+        builder.beats.append([cycle, 1, 0, 0x1414])
+    builder.last_tuser = starts[-1]
+    builder.frame(model.DEFAULT, cases.default_image(builder.rng), start=starts[1] + model.LAUNCH_DELAY - lead)
+    return starts
+
+
+def write_launch_rules():
+    builder = Builder("launch_rules", 43)
+    plan, config = cases.small_template()
+    image = lambda: cases.small_image(plan, builder.rng)  # noqa: E731
+    paragraph(builder, "Rules at the launch. The first three parts play on 64 x 16 frames whose row 0 holds six "
+                       "leads, so that a valid frame gets a full packet with six records.")
+    builder.cycle = builder.stage(config, 600)
+
+    # a launch that is not sent takes no snapshot
+    end = builder.next_frame(config, image())[1]
+    builder.frame(config, image(), start=end + 101, edit=lambda beats: beats[:99])
+    builder.frame(config, image(), start=end + 200)
+    frames = model.run(builder.case()).frames
+    valid, unsent = frames[0], frames[1]
+    assert valid.full and not valid.causes and unsent.queued and not unsent.sent
+    assert unsent.launch < valid.packet_end
+    capture = settle(unsent.launch + 200)
+    builder.control(capture, 3)
+    builder.note("")
+    paragraph(builder, f"Frame 0 is valid and ends at cycle {valid.end}. Frame 1 starts 100 cycles later and is cut "
+                       "200 cycles after the end of frame 0, so its launch falls inside the full packet of frame 0 "
+                       f"and is not sent. A status capture at cycle {capture}, 200 cycles after that launch, shows the "
+                       "snapshot of frame 0, with bit 8 clear.")
+
+    # a frame without walks whose tracking ends in the cycle before its launch
+    end = builder.next_frame(config, image(), start=builder.last_end + model.FRAME_SPACING)[1]
+    builder.frame(config, image(), start=end + 200, edit=lambda beats: beats[:64])
+    builder.frame(config, image(), start=end + 264)
+    frames = model.run(builder.case()).frames
+    valid, empty = frames[3], frames[4]
+    assert valid.full and not valid.causes and not empty.row_walks
+    assert empty.tracking_end == valid.packet_end + model.PACKET_GAP == empty.launch - 1 and 6 in empty.causes
+    builder.note("")
+    paragraph(builder, f"Frame 3 is valid and ends at cycle {valid.end}. Frame 4 starts 200 cycles later and is cut 64 "
+                       "cycles after its start, so it has no row to walk, and its tracking ends at the packet end of "
+                       f"frame 3 plus 2, the cycle before its launch at cycle {empty.launch}. Its fit is stopped by "
+                       "that launch (cause 6).")
+
+    # a frame end in the cycle before a launch counts in that launch's snapshot
+    end = builder.next_frame(config, image(), start=builder.last_end + model.FRAME_SPACING)[1]
+    builder.frame(config, image(), start=end + model.LAUNCH_DELAY - 512)
+    frames = model.run(builder.case()).frames
+    valid, close = frames[6], frames[7]
+    assert valid.full and not valid.causes and close.end == valid.launch - 1
+    capture = settle(valid.launch + model.SNAPSHOT_GUARD + 20)
+    builder.control(capture, 3)
+    builder.note("")
+    ended = sum(1 for frame in frames if frame.end <= valid.launch)
+    assert ended == 8
+    paragraph(builder, f"Frame 6 is valid and launches at cycle {valid.launch}, and the last beat of frame 7 comes one "
+                       f"cycle before. A capture at cycle {capture} shows {ended} frames ended.")
+
+    # a seventh frame end just before the first launch
+    shortest = model.core_reset_minimum()
+    overflows = []
+    for lead in (2, 1):
+        reset = settle(capture + 400)
+        builder.control(reset, 1, shortest)
+        builder.cycle = reset + shortest + model.READY_CYCLE - 1
+        builder.staged = model.DEFAULT
+        builder.last_tuser = builder.cycle
+        starts = queue_overflow(builder, lead)
+        frames = model.run(builder.case()).frames[-8:]
+        assert [frame.number for frame in frames] == list(range(8))
+        assert all(frame.queued for frame in frames[:6]) and not frames[6].queued
+        assert frames[7].start == frames[0].launch - lead and frames[7].sent
+        capture = settle(frames[7].launch + model.SNAPSHOT_GUARD + 20)
+        builder.control(capture, 3)
+        overflows.append((reset, starts[0], frames[7].start, frames[0].launch))
+    builder.note("")
+    first, second = overflows
+    paragraph(builder, f"Two core resets of {shortest} cycles, at cycles {first[0]} and {second[0]}, each followed by "
+                       "seven frames that start ten cycles apart on the default configuration, each cut by the next, "
+                       "so that six launches wait. The eighth start, which ends the seventh frame, comes two cycles "
+                       f"before the first launch after the first reset (cycles {first[2]} and {first[3]}) and one "
+                       f"cycle before it after the second ({second[2]} and {second[3]}). The seventh frame gets no "
+                       "packet, and a capture after the launch of the eighth frame shows bit 8. The captures come "
+                       "after that launch because the model sets bit 8 only from the first launch of a frame that "
+                       "ends after the unanswered one.")
+    return builder
+
+
+# J-lead quarter pitch
+# row 0 takes the band of the guard frame's row 3, its window on lines 2 and 3 below bars on lines 0 to 2
+
+QUARTER_WIDTH = 352
+QUARTER_HEIGHT = 8
+QUARTER_BAND = (0, 2, 2, 3)
+QUARTER_PITCH = 328
+QUARTER_PITCH_INVERSE = 6400
+QUARTER_A = 200
+QUARTER_PAIRS = 8
+QUARTER_SPAN = 10
+
+
+def quarter_row():
+    top, bottom, low, high = QUARTER_BAND
+    origin_x = QUARTER_WIDTH - 2
+    return model.Row(x_min=0, x_max=origin_x - 2, lead_count=64, y_min=low, y_max=high, k0=0, cos=-cases.ONE, sin=0,
+                     origin_x=origin_x, origin_y=bottom, a=QUARTER_A, h=round((bottom - 8) / 2))
+
+
+def quarter_pairs(row):
+    """for each lead the last even centre whose run has a fraction of 0.375 or more and a partner in the next lead"""
+    pairs = []
+    for lead in range(QUARTER_PAIRS):
+        chosen = [c for c in range(0, 2 * model.BINS - QUARTER_SPAN, 2)
+                  if model.lead_index(c, row, QUARTER_PITCH_INVERSE) == lead
+                  and model.lead_sum(c, row, QUARTER_PITCH_INVERSE) % (1 << 15) >= 3 << 12
+                  and model.lead_index(c + QUARTER_SPAN, row, QUARTER_PITCH_INVERSE) == lead + 1]
+        pairs.append(chosen[-1])
+    return pairs
+
+
+def quarter_image(pairs, rng):
+    top, bottom, low, high = QUARTER_BAND
+    origin_x = QUARTER_WIDTH - 2
+    leads = []
+    for centre2 in pairs:
+        for b in (centre2 // 2, (centre2 + QUARTER_SPAN) // 2):
+            leads.append(cases.Lead((origin_x - 2 * b + 0.5, bottom), (-1, 0), width=2.0, length=bottom - top + 1))
+    return render(QUARTER_WIDTH, QUARTER_HEIGHT, leads, rng)
+
+
+def write_jlead_quarter():
+    builder = Builder("jlead_quarter", 44)
+    builder.revision = model.JLEAD
+    row = quarter_row()
+    config = replace(cases.template(QUARTER_WIDTH, QUARTER_HEIGHT, [row]), pitch=QUARTER_PITCH,
+                     pitch_inverse=QUARTER_PITCH_INVERSE, control=model.JLEAD_FILTER)
+    pairs = quarter_pairs(row)
+    builder.cycle = builder.stage(config, 600)
+    builder.next_frame(config, quarter_image(pairs, builder.rng))
+    builder.control(builder.last_end + model.LAUNCH_DELAY + 400, 3)
+    frame = model.run(builder.case(), model.JLEAD).frames[0]
+    runs = frame.row_walks[0].runs
+    assert [run.first + run.last for run in runs] == [c + offset for c in pairs for offset in (0, QUARTER_SPAN)]
+    assert [run.outcome for run in runs] == ["record", "filtered"] * QUARTER_PAIRS, [run.outcome for run in runs]
+    assert all(run.distance == model.QUARTER_PITCH and run.gap < model.QUARTER_PITCH_SUM for run in runs[1::2])
+    assert sorted(frame.records) == list(range(QUARTER_PAIRS)) and frame.dropped_runs == 0
+    base = model.run(builder.case(), model.BASE).frames[0]
+    assert sorted(base.records) == list(range(QUARTER_PAIRS + 1)) and base.dropped_runs == QUARTER_PAIRS - 1
+    half_bin = 8 * QUARTER_PITCH_INVERSE * 64 / (1 << 21)
+    paragraph(builder, "J-lead edge filter at the quarter pitch, played on the J-lead revision with the enable set. "
+                       f"A {QUARTER_WIDTH} x {QUARTER_HEIGHT} frame with row 0 alone, along x with cos = -1, a lead "
+                       f"count of 64, k0 = 0 and a = {QUARTER_A}. The pitch field is {QUARTER_PITCH} and pitch "
+                       f"inverse {QUARTER_PITCH_INVERSE:,}, so one half bin of centre2 is {half_bin:.4f}/64 lead, and "
+                       f"runs {QUARTER_SPAN} half bins apart lie {QUARTER_SPAN * half_bin:.3f}/64 lead apart, closer "
+                       "than the quarter pitch of 2^19 in the lead sum.")
+    builder.note("")
+    paragraph(builder, f"Runs of one bin stand in {QUARTER_PAIRS} pairs {QUARTER_SPAN} half bins apart. The first run "
+                       "of pair j lies in lead j, at the last centre2 whose position P has a fraction of 0.375 or more "
+                       "and whose partner lies in lead j + 1, so the floored positions of each pair differ by 16. The "
+                       "first run of every pair is written as the record of its lead and the second is filtered. A "
+                       "comparison of floored positions would write the second as the record of the next lead and "
+                       "drop the first run of the next pair as a duplicate. The first runs lie at centre2 "
+                       f"{', '.join(str(c) for c in pairs)}. On the base revision, where the enable is reserved, the "
+                       f"frame has {len(base.records)} records and {base.dropped_runs} dropped runs. A status capture "
+                       "after the packet shows the dropped-run count.")
+    builder.note("")
+    builder.note("Row walk:")
+    builder.note("")
+    builder.notes.extend(model.walk_table(frame))
+    return builder
+
+
+WRITERS = ["fit_threshold", "fit_offsets", "fit_dividend", "slot_release", "fit_flush", "launch_rules",
+           "jlead_quarter"]
 
 
 def main(arguments):
