@@ -269,11 +269,12 @@ On a rising edge of ``ring_clk`` with ``ring_shift`` high, every bit moves up by
 therefore shifts bit 767 of its image first. With ``ring_capture`` high the edge loads the status snapshot into bits 767 to
 704 instead of shifting, so ``ring_so`` shows status bit 63 at once and the following bits after each shift.
 
-A rising edge with ``ring_update`` high requests a transfer of the whole ring into the core's staging register. The request
-is served only when the previous transfer's handshake has closed; an update during an open handshake is ignored and counted.
-For six ring clock edges after the edge that took the update, ``ring_shift`` and ``ring_capture`` must stay low. A shift or
-capture in that window is carried out and counted, and the transfer then either has already taken the contents from before the
-shift or is cancelled. The whole handshake closes within 0.5 us.
+A rising edge with ``ring_update`` high requests a transfer of the whole ring into the core's staging register. The ring
+takes the update only when the previous transfer's handshake has closed and the core is out of reset (section Resets). An
+update that it does not take is ignored and counted, and opens no hold window. For six ring clock edges after the edge that
+took the update, ``ring_shift`` and ``ring_capture`` must stay low. A shift or capture in that window is carried out and
+counted, and the transfer then either has already taken the contents from before the shift or is cancelled. The whole
+handshake closes within 0.5 us.
 
 The core checks that the request is still present three core cycles after it copied the ring, so a transfer cut by a ring
 reset or a cancelled one is discarded. The staged contents take effect at the next frame start: the front end (intake, line
@@ -429,13 +430,26 @@ periods (29.6 ns) at 135 MHz and three at 117.5 MHz, so that the status crossing
 
 A core reset (``rst_n``) clears every core pipeline and counter, ends an open packet without ``m_axis_tlast``, restores the
 default staged, front and back configuration and clears the four profile SRAMs. The pixel input ignores beats until cycle 520,
-counting the first rising edge of ``clk`` with ``rst_n`` high as cycle 1. A transfer whose request is still open when the core
-reset ends is served after it; one that the core had already acknowledged is lost with the rest of the configuration. A core
-reset that starts within one ring period after the core's acknowledge may end before the ring has seen it, and the transfer
-is then served again with the same contents; which of the two happens in that window is not defined. The ring domain keeps running.
-The core reset also clears the core fields of the status and sends them across as a launch would, cutting a crossing that
-was in progress, so a capture taken 230 cycles (1.7 us) or more after the reset ends, and before the next launch, shows them as 0
-(200 cycles in the 117.5 MHz grade).
+counting the first rising edge of ``clk`` with ``rst_n`` high as cycle 1. The core reset also clears the core fields of the
+status and sends them across as a launch would, cutting a crossing that was in progress, so a capture taken 230 cycles
+(1.7 us) or more after the reset ends, and before the next launch, shows them as 0 (200 cycles in the 117.5 MHz grade).
+
+The ring domain keeps running through a core reset, and the ring shifts and captures as usual, but every transfer that the
+core reset meets is lost:
+
+- A transfer that the core has committed is lost with the rest of the configuration.
+- A request that is still open when ``rst_n`` falls, because the ring has not yet seen the core's acknowledge, is cancelled
+  on the next ring edge. The cancel is counted in neither count of the status. A shift or capture in the hold window of
+  its update is counted as usual.
+- An update on any ring edge after ``rst_n`` falls, up to and including the second ring edge after ``rst_n`` rises, is
+  refused and counted among the ignored updates (status ``[7:4]``). The third ring edge after the rise is the first that
+  can take an update.
+
+The staged configuration after a core reset is therefore the default until a transfer whose update came after the reset
+has been committed. The ring may see a change of ``rst_n`` up to one core period late, so an update on a ring edge less than
+one core period after the fall may instead be taken and cancelled, without being counted, and a rise less than one core
+period before a ring edge may leave one more edge refused. In the testbench, where ``rst_n`` changes 1 ns after a rising
+edge of ``clk``, each ring edge sees the level of ``rst_n`` at its own time.
 
 A ring reset (``ring_rst_n``) restores the ring to its defaults, clears the ring counters and drops a transfer in flight, which
 the core then discards. The core's configuration, any frame in progress and the result stream are untouched.

@@ -285,10 +285,10 @@ Register ring
 
 ``ltl_ring`` holds the 768-bit ring in the ``ring_clk`` domain and, in the core domain, the staged configuration, the two
 back-end copies and the status snapshot. A transfer is a four-phase handshake. The ring raises its request on the edge that
-takes ``ring_update``. The core, seeing the synchronized request, copies the ring into a candidate register (waiting while a
-frame start is taking its copies), checks three cycles later that the request is still seen, then commits the candidate to the
-staged register and raises its acknowledge. The ring drops the request on the synchronized acknowledge, and the core drops the
-acknowledge when the dropped request reaches it. Checking at the third edge after the copy, with the request-to-data skew
+takes ``ring_update``. The core, seeing the synchronized request, copies the ring into a candidate register, checks three
+cycles later that the request is still seen, then commits the candidate to the staged register (waiting while a frame start is
+taking its copies) and raises its acknowledge. The ring drops the request on the synchronized acknowledge, and the core drops
+the acknowledge when the dropped request reaches it. Checking at the third edge after the copy, with the request-to-data skew
 constrained below one core period, means a request that fell before the copy is seen low at the check however the first
 synchronizer stage resolved.
 
@@ -519,10 +519,29 @@ Crossings and resets
 ~~~~~~~~~~~~~~~~~~~~
 
 Each bound of one core period follows the period to 7.40 ns: the wire into each synchronizer's first stage, the ring's
-contents into the core, the status snapshot into the ring, ``ring_rst_n`` and the scan inputs. The ring holds its contents
-from the request until the acknowledge has crossed back, and the core copies them only after the request has passed both
-synchronizer stages, so with request and data bound to one core period of each other the copy finds the data settled in
-either grade, and the check three cycles later sees a request that fell before the copy.
+contents into the core, the status snapshot into the ring, ``rst_n`` outside its release bound, ``ring_rst_n`` and the scan
+inputs.
+
+The ring's contents stay still only for the six ring edges of the hold window after the update, because the controller may
+shift again after it while the request is still open. The core therefore copies them inside the window, two core edges after
+its first synchronizer stage has taken the request. It is idle whenever the ring takes an update, since the ring takes one
+only after the previous handshake has closed, and a request that a shift cancelled stays low for a ring period (four core
+cycles or more), in which the core returns to idle within three. With the request's wire at its bound of one core period the
+copy comes at most four core periods after the update's edge, 29.6 ns at 7.40 ns and 34.0 ns at 8.51 ns, before the next
+ring edge (40 ns, less the 1.2 ns uncertainty). The copy finds the data settled in either grade, every shift in the window
+comes after it, and the check three cycles later either sees the request that such a shift dropped and discards the copy or
+commits the contents of the update.
+
+A core reset must not leave a request open behind the window. The ring keeps its own copy of the core reset
+(``u_core_reset_ring``), which ``rst_n`` clears at once and a two-stage synchronizer on ``ring_clk`` releases. While the
+copy is low the ring takes no update and drops an open request on each ring edge. It is released on the second ring edge
+after ``rst_n`` rises, later than the core, which leaves reset on the second core edge after the rise, so no update is taken
+while the core is in reset. An open request falls at most one ring period (40 ns, with the setup time of its flop) after the
+ring sees ``rst_n`` fall, which may itself be one core period late, and the fall reaches the core's first stage within one
+core period more: 54.8 ns after ``rst_n`` falls at 7.40 ns and 57.0 ns at 8.51 ns. The core samples the request no earlier
+than *N* + 2 core periods after the fall, 44.4 ns for the minimum of four periods at 7.40 ns and 42.6 ns for three at 8.51
+ns, so it can see the old request in at most two samples, fewer than the three cycles to its check, and discards it. Every
+transfer that the core commits was therefore taken while the core ran and copied inside its hold window.
 
 At the new ratio a ring cycle is 5.4 core cycles (4.7 at 8.51 ns), so a transfer takes effect 4,255 core cycles after it
 starts where it took 3,700, and the status crossing takes at most 136 core cycles (1.01 us) where it took 118. The same
@@ -550,10 +569,12 @@ three ring periods.
 rising edge, 6.4 ns ahead of the next), and its path to the synchronizer is bound to 3.0 ns, recovery included, so that
 edge releases the synchronizer, and the first beat is taken in cycle 520.
 
-A core reset that starts while a transfer is being acknowledged may end before the ring has seen the acknowledge. The
-transfer is then served again after the reset, with the same contents, where it would otherwise be lost. The reference
-model accepts no core reset from 3,590 to 3,750 cycles after a transfer's start at 8.51 ns, and the same time at 7.40 ns
-(4,128 to 4,313 cycles), and the interface leaves the outcome in that window open.
+The reference model takes ``rst_n`` at the testbench's times (1 ns after a rising edge of ``clk``) and lets each ring edge
+see its level at that edge's own time. An update on a ring edge after the fall, up to and including the second ring edge
+after the rise, is refused and counted among the ignored updates. A transfer whose update came before the fall and which has
+not taken effect by the first cycle of the reset is lost, whether the ring cancelled it or the core committed it in between,
+since the reset restores the defaults in either case. The frame-start guard of the transfer keeps any frame from telling the
+two apart.
 
 Latency
 ~~~~~~~
