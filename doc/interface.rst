@@ -269,12 +269,12 @@ On a rising edge of ``ring_clk`` with ``ring_shift`` high, every bit moves up by
 therefore shifts bit 767 of its image first. With ``ring_capture`` high the edge loads the status snapshot into bits 767 to
 704 instead of shifting, so ``ring_so`` shows status bit 63 at once and the following bits after each shift.
 
-A rising edge with ``ring_update`` high requests a transfer of the whole ring into the core's staging register. The ring
-takes the update only when the previous transfer's handshake has closed and the core is out of reset (section Resets). An
-update that it does not take is ignored and counted, and opens no hold window. For six ring clock edges after the edge that
-took the update, ``ring_shift`` and ``ring_capture`` must stay low. A shift or capture in that window is carried out and
-counted, and the transfer then either has already taken the contents from before the shift or is cancelled. The whole
-handshake closes within 0.5 us.
+A rising edge with ``ring_update`` high requests a transfer of the whole ring into the core's staging register. The request
+is served only when the previous transfer's handshake has closed; an update during an open handshake is ignored and counted.
+An update that finds the handshake closed while the core is in reset is refused (section Resets). For six ring clock edges
+after an update that found the handshake closed, taken or refused, ``ring_shift`` and ``ring_capture`` must stay low. A
+shift or capture in that window is carried out and counted, and the transfer then either has already taken the contents from
+before the shift or is cancelled. The whole handshake closes within 0.5 us.
 
 The core checks that the request is still present three core cycles after it copied the ring, so a transfer cut by a ring
 reset or a cancelled one is discarded. The staged contents take effect at the next frame start: the front end (intake, line
@@ -441,15 +441,16 @@ core reset meets is lost:
 - A request that is still open when ``rst_n`` falls, because the ring has not yet seen the core's acknowledge, is cancelled
   on the next ring edge. The cancel is counted in neither count of the status. A shift or capture in the hold window of
   its update is counted as usual.
-- An update on any ring edge after ``rst_n`` falls, up to and including the second ring edge after ``rst_n`` rises, is
-  refused and counted among the ignored updates (status ``[7:4]``). The third ring edge after the rise is the first that
-  can take an update.
+- An update that finds the handshake closed, on any ring edge after ``rst_n`` falls up to and including the second ring
+  edge after ``rst_n`` rises, is refused. It opens a hold window as a taken update does, and it is not counted, since the
+  ignored updates (status ``[7:4]``) are those that meet an open handshake. The third ring edge after the rise is the
+  first that can take an update.
 
-The staged configuration after a core reset is therefore the default until a transfer whose update came after the reset
-has been committed. The ring may see a change of ``rst_n`` up to one core period late, so an update on a ring edge less than
-one core period after the fall may instead be taken and cancelled, without being counted, and a rise less than one core
-period before a ring edge may leave one more edge refused. In the testbench, where ``rst_n`` changes 1 ns after a rising
-edge of ``clk``, each ring edge sees the level of ``rst_n`` at its own time.
+The staged configuration after a core reset is therefore the default until a transfer whose update came after the reset has
+been committed. The ring may see a change of ``rst_n`` up to one core period late, so an update on a ring edge less than one
+core period after the fall may instead be taken and cancelled on the next edge, and a rise less than one core period before
+a ring edge may leave one more edge refused. The counts are the same in every case. In the testbench, where ``rst_n``
+changes 1 ns after a rising edge of ``clk``, each ring edge sees the level of ``rst_n`` at its own time.
 
 A ring reset (``ring_rst_n``) restores the ring to its defaults, clears the ring counters and drops a transfer in flight, which
 the core then discards. The core's configuration, any frame in progress and the result stream are untouched.

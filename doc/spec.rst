@@ -534,14 +534,15 @@ commits the contents of the update.
 
 A core reset must not leave a request open behind the window. The ring keeps its own copy of the core reset
 (``u_core_reset_ring``), which ``rst_n`` clears at once and a two-stage synchronizer on ``ring_clk`` releases. While the
-copy is low the ring takes no update and drops an open request on each ring edge. It is released on the second ring edge
-after ``rst_n`` rises, later than the core, which leaves reset on the second core edge after the rise, so no update is taken
-while the core is in reset. An open request falls at most one ring period (40 ns, with the setup time of its flop) after the
-ring sees ``rst_n`` fall, which may itself be one core period late, and the fall reaches the core's first stage within one
-core period more: 54.8 ns after ``rst_n`` falls at 7.40 ns and 57.0 ns at 8.51 ns. The core samples the request no earlier
-than *N* + 2 core periods after the fall, 44.4 ns for the minimum of four periods at 7.40 ns and 42.6 ns for three at 8.51
-ns, so it can see the old request in at most two samples, fewer than the three cycles to its check, and discards it. Every
-transfer that the core commits was therefore taken while the core ran and copied inside its hold window.
+copy is low the ring takes no update and drops an open request on each ring edge. The copy reaches the request's flop alone,
+so that the fall of ``rst_n``, which is not synchronized, never reaches a counter or the hold window. It is released on the
+second ring edge after ``rst_n`` rises, later than the core, which leaves reset on the second core edge after the rise, so
+no update is taken while the core is in reset. An open request falls at most one ring period (40 ns, with the setup time of
+its flop) after the ring sees ``rst_n`` fall, which may itself be one core period late, and the fall reaches the core's
+first stage within one core period more: 54.8 ns after ``rst_n`` falls at 7.40 ns and 57.0 ns at 8.51 ns. The core samples
+the request no earlier than *N* + 2 core periods after the fall, 44.4 ns for the minimum of four periods at 7.40 ns and 42.6
+ns for three at 8.51 ns, so it can see the old request in at most two samples, fewer than the three cycles to its check, and
+discards it. Every transfer that the core commits was therefore taken while the core ran and copied inside its hold window.
 
 At the new ratio a ring cycle is 5.4 core cycles (4.7 at 8.51 ns), so a transfer takes effect 4,255 core cycles after it
 starts where it took 3,700, and the status crossing takes at most 136 core cycles (1.01 us) where it took 118. The same
@@ -571,7 +572,7 @@ edge releases the synchronizer, and the first beat is taken in cycle 520.
 
 The reference model takes ``rst_n`` at the testbench's times (1 ns after a rising edge of ``clk``) and lets each ring edge
 see its level at that edge's own time. An update on a ring edge after the fall, up to and including the second ring edge
-after the rise, is refused and counted among the ignored updates. A transfer whose update came before the fall and which has
+after the rise, is refused and opens its hold window. A transfer whose update came before the fall and which has
 not taken effect by the first cycle of the reset is lost, whether the ring cancelled it or the core committed it in between,
 since the reset restores the defaults in either case. The frame-start guard of the transfer keeps any frame from telling the
 two apart.
