@@ -35,6 +35,7 @@ module ltl
   // resets
   logic core_rst_n;
   logic ring_core_rst_n;
+  logic core_rst_ring_n;
 
   ltl_reset_sync u_core_reset (
     .clk       (clk),
@@ -48,6 +49,14 @@ module ltl
     .rst_n     (ring_rst_n),
     .scan_mode (scan_mode),
     .rst_n_out (ring_core_rst_n)
+  );
+
+  // the ring's copy of the core reset, which refuses and cancels transfers
+  ltl_reset_sync u_core_reset_ring (
+    .clk       (ring_clk),
+    .rst_n     (rst_n),
+    .scan_mode (scan_mode),
+    .rst_n_out (core_rst_ring_n)
   );
 
   // configuration
@@ -566,6 +575,7 @@ module ltl
     .rst_n               (core_rst_n),
     .ring_clk            (ring_clk),
     .ring_rst_n          (ring_core_rst_n),
+    .core_rst_ring_n     (core_rst_ring_n),
     .scan_en             (scan_en),
     .ring_si             (ring_si),
     .ring_so             (ring_so),

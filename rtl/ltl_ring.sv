@@ -5,6 +5,7 @@ module ltl_ring
   input  logic               rst_n,
   input  logic               ring_clk,
   input  logic               ring_rst_n,
+  input  logic               core_rst_ring_n,
   input  logic               scan_en,
 
   input  logic               ring_si,
@@ -225,18 +226,23 @@ module ltl_ring
 
   always_ff @(posedge ring_clk or negedge ring_rst_n) begin
     if (!ring_rst_n) begin
-      request_q <= 1'b0;
       hold_q <= 3'd0;
     end else if (accept) begin
-      request_q <= 1'b1;
       hold_q <= HOLD_EDGES;
-    end else begin
-      if (window_hit || ack_ring) begin
-        request_q <= 1'b0;
-      end
-      if (in_window) begin
-        hold_q <= hold_q - 3'd1;
-      end
+    end else if (in_window) begin
+      hold_q <= hold_q - 3'd1;
+    end
+  end
+
+  // a core reset refuses the update and drops an open request, because after the hold window the controller may shift
+  // under a request that the core has not copied. the reset falls unsynchronized, so only this flop takes it
+  always_ff @(posedge ring_clk or negedge ring_rst_n) begin
+    if (!ring_rst_n) begin
+      request_q <= 1'b0;
+    end else if (accept && core_rst_ring_n) begin
+      request_q <= 1'b1;
+    end else if (window_hit || ack_ring || !core_rst_ring_n) begin
+      request_q <= 1'b0;
     end
   end
 
