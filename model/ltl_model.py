@@ -40,7 +40,7 @@ HOLD_WINDOW_EDGES = 6
 # set_period keeps each as a time at another period, rounded so that a guard or a crossing never shrinks
 FIRST_PERIOD_NS = 8.51
 RING_SPANS = dict(transfer_effect=(3700, 0), transfer_guard_first=(3550, -1), transfer_guard_last=(3750, 1),
-                  transfer_reset_first=(3590, -1), snapshot_crossing=(118, 1), snapshot_guard=(200, 1))
+                  snapshot_crossing=(118, 1), snapshot_guard=(200, 1))
 
 # records read for a packet, ahead of their beats
 RECORD_READ_LEAD = 3
@@ -233,14 +233,13 @@ def ring_cycles(cycles, rounding=0):
 
 
 def set_period(period_ns):
-    global CLK_PERIOD_NS, TRANSFER_EFFECT, TRANSFER_GUARD, TRANSFER_RESET_FIRST, SNAPSHOT_CROSSING, SNAPSHOT_GUARD
+    global CLK_PERIOD_NS, TRANSFER_EFFECT, TRANSFER_GUARD, SNAPSHOT_CROSSING, SNAPSHOT_GUARD
     if period_ns < 2.5:
         raise ModelError(f"core clock period {period_ns} ns is too short for the testbench")
     CLK_PERIOD_NS = period_ns
     spans = {name: ring_cycles(*value) for name, value in RING_SPANS.items()}
     TRANSFER_EFFECT = spans["transfer_effect"]
     TRANSFER_GUARD = (spans["transfer_guard_first"], spans["transfer_guard_last"])
-    TRANSFER_RESET_FIRST = spans["transfer_reset_first"]
     SNAPSHOT_CROSSING = spans["snapshot_crossing"]
     SNAPSHOT_GUARD = spans["snapshot_guard"]
 
@@ -279,6 +278,51 @@ def cycle_of_ring_edge(edge):
 
 def cycle_for_ring_edge(edge):
     return int(round((ring_time(edge) - RING_PERIOD_NS / 2) / CLK_PERIOD_NS + 0.5))
+
+
+# the ring's copy of the core reset, in half picoseconds so that every edge of the testbench is exact
+RESET_DRIVE_NS = 1.0
+
+
+def rst_n_change(cycle):
+    """time at which the testbench drives rst_n for a cycle, 1 ns after the edge before it"""
+    return period_ps(CLK_PERIOD_NS) * (2 * cycle - 3) + 2 * period_ps(RESET_DRIVE_NS)
+
+
+def ring_edge_half_ps(edge):
+    return 2 * period_ps(RING_FIRST_EDGE_NS + RING_PERIOD_NS * (edge - 1))
+
+
+def ring_edge_after_half_ps(time):
+    edge = max(1, (time - ring_edge_half_ps(1)) // (2 * period_ps(RING_PERIOD_NS)) + 1)
+    while ring_edge_half_ps(edge) <= time:
+        edge += 1
+    return edge
+
+
+def refusals(resets):
+    """the ring edges of each core reset on which an update is refused, and when rst_n falls"""
+    spans = []
+    for cycle, length in resets:
+        fall = rst_n_change(cycle)
+        first = ring_edge_after_half_ps(fall)
+        last = ring_edge_after_half_ps(rst_n_change(cycle + length)) + 1
+        spans.append((first, last, fall, cycle))
+    return spans
+
+
+def core_reset_outcomes(plan, resets):
+    """a core reset loses every transfer that it meets: refused, cancelled, or committed and then cleared"""
+    for transfer in plan:
+        update = transfer["update"]
+        for first, last, fall, cycle in refusals(resets):
+            if first <= update <= last:
+                transfer["outcome"] = "lost"
+            elif ring_edge_half_ps(update) < fall and cycle <= transfer["start"] + TRANSFER_EFFECT:
+                transfer["outcome"] = "lost"
+            else:
+                continue
+            transfer["core_reset"] = True
 
 
 # arithmetic of the tracker and the fit
@@ -867,7 +911,12 @@ def ring_plan(case):
     return plan
 
 
-def model_ring(case, plan):
+def quiet_end(transfer):
+    """a transfer that was lost closes no handshake, so the ring is free again after its hold window"""
+    return transfer["update"] + (HOLD_WINDOW_EDGES if transfer["outcome"] == "lost" else TRANSFER_QUIET_EDGES)
+
+
+def model_ring(case, plan, core_resets):
     events = []
     for cycle, kind, argument in case.controls:
         if kind in (2, 3, 4, 5):
@@ -875,16 +924,20 @@ def model_ring(case, plan):
     events.sort()
     resets = [(1, INITIAL_RING_RESET_EDGES)]
     resets += [(edge, argument) for edge, kind, argument, cycle in events if kind == 2]
-    busy = [(t["first"], t["update"] + TRANSFER_QUIET_EDGES) for t in plan]
     for transfer in plan:
         update = transfer["update"]
+        transfer["window"] = True
         for first, length in resets[1:]:
             if first + 1 <= update <= first + length - 1:
                 transfer["outcome"] = "lost"
+                transfer["window"] = False
             elif first <= update - 1 and first + length >= transfer["first"]:
                 raise ModelError(f"ring reset during the shift of the transfer at {transfer['start']}")
-            elif update <= first <= update + COMMIT_SURE_EDGES - 1:
+            elif update <= first <= update + COMMIT_SURE_EDGES - 1 and transfer["outcome"] != "lost":
                 transfer["outcome"] = "unsure"
+    busy = [(t["first"], quiet_end(t)) for t in plan]
+    refusing = refusals(core_resets)
+    windows = [t["update"] for t in plan if t["window"]]
     captures = []
     ignored = 0
     inside = 0
@@ -897,15 +950,22 @@ def model_ring(case, plan):
             continue
         if any(first <= edge <= first + length for first, length in resets):
             raise ModelError(f"ring request at cycle {cycle} falls inside a ring reset")
-        near = [t for t in plan if t["first"] <= edge <= t["update"] + TRANSFER_QUIET_EDGES]
+        near = [t for t in plan if t["first"] <= edge <= quiet_end(t)]
         if kind == 4:
+            # an update that finds no handshake during a core reset is refused, and opens its hold window
+            if not near and any(first <= edge <= last for first, last, _, _ in refusing):
+                windows.append(edge)
+                continue
             if not near or not (near[0]["update"] < edge <= near[0]["update"] + OPEN_HANDSHAKE_EDGES):
                 raise ModelError(f"update at cycle {cycle} is not inside an open handshake")
+            if near[0].get("core_reset"):
+                raise ModelError(f"update at cycle {cycle} meets a transfer that a core reset ends")
             ignored = min(ignored + 1, 15)
             continue
-        if near and near[0]["update"] < edge <= near[0]["update"] + HOLD_WINDOW_EDGES:
+        if any(update < edge <= update + HOLD_WINDOW_EDGES for update in windows):
             inside = min(inside + 1, 15)
-            near[0]["outcome"] = "unsure"
+            if near and near[0]["outcome"] != "lost":
+                near[0]["outcome"] = "unsure"
         elif near:
             raise ModelError(f"ring operation at cycle {cycle} collides with a transfer")
         if kind == 3:
@@ -926,9 +986,6 @@ def staged_timeline(case, plan, resets):
             continue
         timeline.append((transfer["start"] + TRANSFER_EFFECT, decode(transfer["image"]), transfer))
     for cycle, length in resets:
-        for transfer in plan:
-            if transfer["start"] + TRANSFER_RESET_FIRST <= cycle <= transfer["start"] + TRANSFER_GUARD[1]:
-                raise ModelError(f"core reset at {cycle} meets the transfer started at {transfer['start']}")
         timeline.append((cycle, DEFAULT))
     timeline.sort(key=lambda item: item[0])
     current = DEFAULT
@@ -974,11 +1031,12 @@ def run(case, revision=BASE):
         low, high = transfer["start"] + TRANSFER_GUARD[0], transfer["start"] + TRANSFER_GUARD[1]
         if any(low <= cycle <= high for cycle in tusers):
             raise ModelError(f"frame start inside the guard of the transfer at {transfer['start']}")
-    for previous, following in zip(plan, plan[1:]):
-        if following["first"] <= previous["update"] + TRANSFER_QUIET_EDGES:
-            raise ModelError(f"transfers at {previous['start']} and {following['start']} overlap")
-    captures = model_ring(case, plan)
     resets = sorted((cycle, argument) for cycle, kind, argument in case.controls if kind == 1)
+    core_reset_outcomes(plan, resets)
+    captures = model_ring(case, plan, resets)
+    for previous, following in zip(plan, plan[1:]):
+        if following["first"] <= quiet_end(previous):
+            raise ModelError(f"transfers at {previous['start']} and {following['start']} overlap")
     for cycle, length in resets:
         if length < core_reset_minimum():
             raise ModelError(f"core reset of {length} cycles at {cycle} is shorter than the minimum of "

@@ -294,11 +294,11 @@ def small_frame(start):
 def test_ring_spans_keep_their_time_at_each_period():
     model.set_period(8.51)
     assert model.TRANSFER_EFFECT == 3700 and model.TRANSFER_GUARD == (3550, 3750)
-    assert (model.TRANSFER_RESET_FIRST, model.SNAPSHOT_CROSSING, model.SNAPSHOT_GUARD) == (3590, 118, 200)
+    assert (model.SNAPSHOT_CROSSING, model.SNAPSHOT_GUARD) == (118, 200)
     assert model.cycle_of_ring_edge(model.first_ring_edge_after(20) + model.RING_BITS) == 3635
     model.set_period(7.40)
     assert model.TRANSFER_EFFECT == 4255 and model.TRANSFER_GUARD == (4082, 4313)
-    assert (model.TRANSFER_RESET_FIRST, model.SNAPSHOT_CROSSING, model.SNAPSHOT_GUARD) == (4128, 136, 230)
+    assert (model.SNAPSHOT_CROSSING, model.SNAPSHOT_GUARD) == (136, 230)
     assert model.cycle_of_ring_edge(model.first_ring_edge_after(20) + model.RING_BITS) == 4174
     with pytest.raises(model.ModelError):
         model.set_period(2.0)
@@ -315,6 +315,66 @@ def test_a_frame_after_a_transfer_waits_longer_at_a_shorter_period():
     with pytest.raises(model.ModelError):
         model.run(model.Case(beats=small_frame(4200), transfers=transfers))
     assert model.run(model.Case(beats=small_frame(4400), transfers=transfers)).frames[0].config == config
+
+
+def test_core_reset_loses_every_transfer_that_it_meets():
+    config = Config(high=300, low=200)
+    model.set_period(7.40)
+    transfers = [(20, model.encode(config))]
+    update = model.first_ring_edge_after(20) + model.RING_BITS
+    assert model.ring_edge_after_half_ps(model.rst_n_change(4174)) == update
+    assert model.ring_edge_after_half_ps(model.rst_n_change(4175)) == update + 1
+
+    def staged(resets, start=4700):
+        controls = [(cycle, 1, length) for cycle, length in resets]
+        case = model.Case(beats=small_frame(start), transfers=transfers, controls=controls)
+        return model.run(case).frames[0].config
+
+    # a reset that ends well before the update leaves the transfer alone
+    assert staged([(3000, 40)]) == config
+    # the update falls inside the reset, 5.5 ns after rst_n, and is refused
+    assert staged([(4174, 4)]) == model.DEFAULT
+    assert staged([(4100, 200)], start=4900) == model.DEFAULT
+    # the update is taken 1.9 ns before rst_n falls, and the open request is cancelled
+    assert staged([(4175, 4)]) == model.DEFAULT
+    # refused on the second ring edge after the rise, taken on the third
+    assert model.ring_edge_after_half_ps(model.rst_n_change(4168)) == update - 1
+    assert model.ring_edge_after_half_ps(model.rst_n_change(4163)) == update - 2
+    assert staged([(4128, 40)]) == model.DEFAULT
+    assert staged([(4123, 40)]) == config
+
+
+def test_ring_is_free_after_the_hold_window_of_a_lost_transfer():
+    config = Config(high=300, low=200)
+    model.set_period(7.40)
+    first = model.first_ring_edge_after(20)
+    update = first + model.RING_BITS
+    following = 20
+    while model.first_ring_edge_after(following) <= update + model.HOLD_WINDOW_EDGES:
+        following += 1
+    transfers = [(20, model.encode(config)), (following, model.encode(Config(high=500, low=300)))]
+    resets = [(4100, 200)]
+    frame = small_frame(4900)
+    controls = [(cycle, 1, length) for cycle, length in resets]
+    assert model.run(model.Case(beats=frame, transfers=transfers, controls=controls)).frames[0].config == model.DEFAULT
+    with pytest.raises(model.ModelError):
+        model.run(model.Case(beats=small_frame(4400), transfers=transfers))
+
+
+def test_refused_update_opens_its_window_and_is_not_counted():
+    model.set_period(7.40)
+    reset = (4000, 400)
+    update = model.first_ring_edge_after(4100)
+    shift = model.cycle_for_ring_edge(update + 2)
+    late_shift = model.cycle_for_ring_edge(update + 8)
+    capture = reset[0] + reset[1] + model.SNAPSHOT_GUARD + 20
+    controls = [(4000, 1, 400), (model.cycle_for_ring_edge(update), 4, 0), (shift, 5, 0), (late_shift, 5, 0),
+                (capture, 3, 0)]
+    assert model.run(model.Case(controls=controls)).status == [1]
+    # outside a core reset the same update would start a transfer that the case does not give
+    controls[0] = (3000, 1, 40)
+    with pytest.raises(model.ModelError):
+        model.run(model.Case(controls=controls))
 
 
 def test_intake_line_errors_and_cut_frames():
