@@ -1044,12 +1044,13 @@ def write_reset_core():
     launch = builder.last_end + model.LAUNCH_DELAY
 
     builder.note("The template is transferred again, and a core reset of 80 cycles covers the transfer's")
-    builder.note("ring_update: the transfer is served after the reset, so the frame that starts in the first")
-    builder.note("accepted cycle after it (a beat one cycle earlier is ignored) uses the new template.")
+    builder.note("ring_update: the ring refuses the update, so the frame that starts in the first accepted cycle")
+    builder.note("after the reset (a beat one cycle earlier is ignored) keeps the default configuration.")
     # the reset starts at the same time after the transfer's start at every period, about 40 cycles before the update
     ahead = model.ring_cycles(3570, -1)
     start = settle(max(launch + 20 - ahead, builder.transfer_free, builder.last_tuser - model.TRANSFER_GUARD[0] + 1))
-    builder.transfer(config, start)
+    start = builder.transfer(config, start)
+    builder.transfer_free = start + model.TRANSFER_EFFECT
     reset = start + ahead
     builder.control(reset, 1, 80)
     update = model.cycle_of_ring_edge(builder.update_edge(start))
@@ -1060,8 +1061,11 @@ def write_reset_core():
     ready = reset + 80 + model.READY_CYCLE - 1
     builder.beats.append([ready - 1, 1, 0, 0x1414])
     builder.last_tuser = ready
-    builder.staged = config
-    builder.frame(config, image(), start=ready)
+    builder.staged = model.DEFAULT
+    builder.frame(model.DEFAULT, default_image(builder.rng), start=ready)
+
+    builder.note("The template is transferred once more, after the reset, and the next frame uses it.")
+    builder.next_frame(config, image(), start=builder.last_end + model.FRAME_SPACING)
     launch = builder.last_end + model.LAUNCH_DELAY
 
     builder.note(f"A core reset of {shortest} cycles in the middle of that frame's packet cuts it without "
