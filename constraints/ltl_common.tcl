@@ -34,7 +34,8 @@ set_output_delay {*}$ring_clock -max 18.0 [get_ports ring_so]
 set_output_delay {*}$ring_clock -min 0.0 [get_ports ring_so]
 
 # asynchronous resets
-# each reset may assert at any time and is released through its own synchronizer, so its ports get a delay bound and no hold check
+# each reset may assert at any time and is released through a synchronizer in each clock domain that takes it, so its ports
+# get a delay bound and no hold check
 set_max_delay 7.40 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 
@@ -45,8 +46,9 @@ set_max_delay 7.40 -ignore_clock_latency -to [get_pins {*stage1_q*/D}]
 set_false_path -hold -to [get_pins {*stage1_q*/D}]
 
 # ring contents into the core
-# the ring holds its contents from the request until the acknowledge
-# the core reads them two synchronizer stages after the request, so one core period bounds the wire
+# the controller keeps the ring still for six ring edges after an update, and the core copies it two edges after the
+# request reaches the first synchronizer stage, within four core periods of the update, so one core period bounds the
+# wire. a core reset cancels an open request and refuses updates until the core runs, so no copy comes later
 set_max_delay 7.40 -ignore_clock_latency -from [get_cells {*ring_q*}] -to [get_clocks clk]
 set_false_path -hold -from [get_cells {*ring_q*}] -to [get_clocks clk]
 
