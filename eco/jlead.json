@@ -41,12 +41,14 @@
       "+test=sequencing_740+template_740+late_740+leads_740",
       "+test=protocol_740+scan_mode_740+jlead_740",
       "+test=reset_core_740+reset_ring_740+reset_status_740",
+      "+test=reset_transfer_740",
       "+test=reset_random_740 +verilator+rand+reset+2 +verilator+seed+5",
       "+test=fit_740+fit_threshold_740+fit_offsets_740+fit_dividend_740+queue_740+drop_timing_740",
       "+test=workload +period_ns=8.51",
       "+test=sequencing+template+late+leads +period_ns=8.51",
       "+test=protocol+scan_mode+jlead +period_ns=8.51",
       "+test=reset_core+reset_ring +period_ns=8.51",
+      "+test=reset_transfer +period_ns=8.51",
       "+test=reset_random +verilator+rand+reset+2 +verilator+seed+5 +period_ns=8.51",
       "+test=fit+fit_threshold+fit_offsets+fit_dividend+queue+drop_timing +period_ns=8.51"
     ]

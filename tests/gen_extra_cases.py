@@ -2,13 +2,14 @@ import argparse
 import os
 import random
 import sys
+import textwrap
 from contextlib import contextmanager
 from dataclasses import replace
 
 import numpy as np
 
 import gen_cases as cases
-from gen_cases import Builder, frame_records, model, render
+from gen_cases import Builder, frame_records, model, render, settle
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 CASES = os.path.join(HERE, "cases")
@@ -214,7 +215,144 @@ def write_fit_dividend():
     return builder
 
 
-WRITERS = ["fit_threshold", "fit_offsets", "fit_dividend"]
+# ring transfer over a core reset
+# ring edges keep their times at every period, so both parts are placed by ring edge and the resets by time
+
+FIRST_UPDATE_EDGE = 780
+RESET_FALL_NS = 29200
+FIRST_PART_BITS = 514
+SECOND_PART_BITS = 188
+NEXT_IMAGE_GAP = model.HOLD_WINDOW_EDGES + 1
+CAPTURE_EDGES = 65
+FALL_AFTER_UPDATE_NS = (1.0, 1.2)
+UPDATE_SEARCH_EDGES = 100
+
+
+def load_start(edge):
+    """first settled cycle whose image load shifts its first bit on the given ring edge"""
+    cycle = 1
+    while model.first_ring_edge_after(cycle) < edge or settle(cycle) != cycle:
+        cycle += 1
+    assert model.first_ring_edge_after(cycle) == edge, edge
+    return cycle
+
+
+def rst_n_after(half_ps):
+    """first cycle whose rst_n change the testbench drives after the given time"""
+    cycle = max(2, half_ps // (2 * model.period_ps(model.CLK_PERIOD_NS)) - 2)
+    while model.rst_n_change(cycle) <= half_ps:
+        cycle += 1
+    return cycle
+
+
+def rst_n_ns(cycle):
+    return model.rst_n_change(cycle) / 2000
+
+
+def fall_after_update(update):
+    cycle = rst_n_after(model.ring_edge_half_ps(update))
+    return cycle, rst_n_ns(cycle) - model.ring_time(update)
+
+
+def shift_next_image(builder, update):
+    """the controller shifts a whole image of zeros, with no update, from the end of the hold window on"""
+    first = update + NEXT_IMAGE_GAP
+    for edge in range(first, first + model.RING_BITS):
+        builder.ring_control(edge, 5)
+
+
+def reset_over_transfer(builder, fall, update, bits):
+    """a core reset from cycle fall to 1 ns or more after the ring edge that takes the given bit of the next image"""
+    last_bit = update + NEXT_IMAGE_GAP + bits - 1
+    rise = rst_n_after(model.ring_edge_half_ps(last_bit) + 2000)
+    assert rst_n_ns(rise) < model.ring_time(last_bit + 1)
+    builder.control(fall, 1, rise - fall)
+    return rise, last_bit
+
+
+def transfer_part_frame(builder, plan, rise):
+    """a 64 x 16 frame with the template's leads in the first cycle that the core accepts after the reset"""
+    ready = rise + model.READY_CYCLE - 1
+    image = cases.small_image(plan, builder.rng)
+    builder.staged = model.DEFAULT
+    builder.last_tuser = ready
+    builder.frame(model.DEFAULT, image, start=ready)
+    return ready, image
+
+
+def write_reset_transfer():
+    builder = Builder("reset_transfer", 45)
+    plan, config = cases.small_template()
+
+    # part a: the update inside a long core reset
+    start = load_start(FIRST_UPDATE_EDGE - model.RING_BITS)
+    builder.transfer(config, start)
+    first_update = builder.update_edge(start)
+    first_fall = rst_n_after(2 * 1000 * RESET_FALL_NS)
+    assert rst_n_ns(first_fall) < model.ring_time(first_update)
+    shift_next_image(builder, first_update)
+    first_rise, first_bit = reset_over_transfer(builder, first_fall, first_update, FIRST_PART_BITS)
+    first_ready, first_image = transfer_part_frame(builder, plan, first_rise)
+    first_capture = first_update + NEXT_IMAGE_GAP + model.RING_BITS + 1
+    builder.ring_control(first_capture, 3)
+
+    # part b: rst_n falls just after the update edge
+    earliest = first_capture + CAPTURE_EDGES + 1
+    low, high = FALL_AFTER_UPDATE_NS
+    second_first = next(edge for edge in range(earliest, earliest + UPDATE_SEARCH_EDGES)
+                        if low <= fall_after_update(edge + model.RING_BITS)[1] < high)
+    start = load_start(second_first)
+    builder.transfer(config, start)
+    second_update = builder.update_edge(start)
+    second_fall, after = fall_after_update(second_update)
+    shift_next_image(builder, second_update)
+    second_rise, second_bit = reset_over_transfer(builder, second_fall, second_update, SECOND_PART_BITS)
+    second_ready, second_image = transfer_part_frame(builder, plan, second_rise)
+    second_capture = settle(builder.last_end + model.LAUNCH_DELAY + 400)
+    assert model.first_ring_edge_after(second_capture) > second_update + NEXT_IMAGE_GAP + model.RING_BITS
+    builder.control(second_capture, 3)
+
+    result = model.run(builder.case())
+    frames = result.frames
+    assert len(frames) == 2
+    assert all(frame.config == model.DEFAULT and frame.full and frame.causes == {7} for frame in frames)
+    assert all(len(frame_records(config, image).records) == 6 for image in (first_image, second_image))
+
+    text = ("Ring transfers that a core reset meets. Both parts transfer a 64 x 16 template with six leads in row 0, "
+            "and after each update the controller shifts in its next image, 768 zero bits with no ring_update, from "
+            f"ring edge U + {NEXT_IMAGE_GAP} on, the first edge after the hold window. The core resets must lose "
+            "both transfers, so each frame after a reset keeps the default configuration and gets a packet with "
+            "cause 7 and no records. A staged template would give six records, and a copy of the ring taken after "
+            "the reset holds zeros in its low bits, which stage a frame size of 0 x 0.")
+    builder.notes.extend(textwrap.wrap(text, 100))
+    builder.note("")
+    text = (f"Part a. The template's load starts at cycle {builder.transfers[0][0]}, and its ring_update is taken "
+            f"on ring edge U = {first_update} ({model.ring_time(first_update):.1f} ns). rst_n falls at "
+            f"{rst_n_ns(first_fall):.1f} ns (cycle {first_fall}), before the update, so the ring refuses it. rst_n "
+            f"rises at {rst_n_ns(first_rise):.1f} ns (cycle {first_rise}), once ring edge {first_bit} has taken bit "
+            f"{FIRST_PART_BITS} of the next image. The frame starts in the first accepted cycle ({first_ready}), and "
+            f"its packet is due at cycle {frames[0].launch}. A status capture on ring edge {first_capture}, after "
+            "the shifting, shows the core fields cleared by the reset and both ring counts at 0, because a refused "
+            "update is counted in neither.")
+    builder.notes.extend(textwrap.wrap(text, 100))
+    builder.note("")
+    text = (f"Part b. The template's load starts at cycle {builder.transfers[1][0]}, and its ring_update is taken "
+            f"on ring edge U = {second_update} ({model.ring_time(second_update):.1f} ns) while the core runs. rst_n "
+            f"falls {after:.3f} ns after that edge (cycle {second_fall}), before the request has passed the core's "
+            f"synchronizer, so the ring cancels the open request. rst_n rises at {rst_n_ns(second_rise):.1f} ns "
+            f"(cycle {second_rise}), once ring edge {second_bit} has taken bit {SECOND_PART_BITS} of the next "
+            f"image. The frame starts in the first accepted cycle ({second_ready}), and its packet is due at cycle "
+            f"{frames[1].launch}. A status capture after the packet shows the frame, and both ring counts are still "
+            "0 because the cancel is counted in neither.")
+    builder.notes.extend(textwrap.wrap(text, 100))
+    builder.move("The core resets keep their times against the ring edges, so they fall and rise in other cycles "
+                 "than at 8.51 ns. Part b's load starts on the first ring edge after the first capture that lets "
+                 f"rst_n fall {low:.1f} to {high:.1f} ns after the update edge. That is edge {second_first} here, and "
+                 f"rst_n falls {after:.3f} ns after the update.")
+    return builder
+
+
+WRITERS = ["fit_threshold", "fit_offsets", "fit_dividend", "reset_transfer"]
 
 
 def main(arguments):
