@@ -30,8 +30,9 @@ wide instead of 480 so that a frame holds a transfer, ``template_740`` takes its
 back-to-back templates 4,256 cycles apart. Each twin's ``info.txt`` says what moved. The cases check in CI writes both sets
 again and compares them with the committed folders.
 
-The twelve runs of each design file are six groups at 7.40 ns, the workload alone first since its activity gives the power,
-and the same six groups of the 8.51 ns cases. The J-lead file adds ``jlead_740`` and ``jlead`` to the protocol groups.
+The fourteen runs of each design file are seven groups at 7.40 ns, the workload alone first since its activity gives the
+power, and the same seven groups of the 8.51 ns cases. The J-lead file adds ``jlead_740`` and ``jlead`` to the protocol
+groups.
 
 .. list-table::
    :header-rows: 1
@@ -44,8 +45,10 @@ and the same six groups of the 8.51 ns cases. The J-lead file adds ``jlead_740``
      - ``sequencing+template+late+leads``
    * - ``protocol_740+scan_mode_740`` (J-lead: ``+jlead_740``)
      - ``protocol+scan_mode`` (J-lead: ``+jlead``)
-   * - ``reset_core_740+reset_ring_740``
+   * - ``reset_core_740+reset_ring_740+reset_status_740``
      - ``reset_core+reset_ring``
+   * - ``reset_transfer_740``
+     - ``reset_transfer``
    * - ``reset_random_740``, from a random start
      - ``reset_random``, from a random start
    * - ``fit_740+fit_threshold_740+fit_offsets_740+fit_dividend_740+queue_740+drop_timing_740``
@@ -67,6 +70,9 @@ the machine's load, against the sign-off command's guide of 40 s. The cases belo
        capture between the reset in a packet and the next frame start
    * - ``reset_ring``
      - ring resets of minimum length at each edge of a transfer
+   * - ``reset_transfer``
+     - a ring update inside a long core reset and one taken just before a core reset, each followed by the next image
+       shifted in without an update until after the reset, and a frame in the first accepted cycle after each reset
    * - ``reset_random``
      - both resets from a random state, alone and together at minimum length in mid-traffic
    * - ``protocol+scan_mode``
@@ -197,6 +203,20 @@ row that detects it.
    * - last fraction loaded by every run
      - detected
      - detected by frame 4, rows 0 and 3
+
+``reset_transfer`` is written by ``tests/gen_extra_cases.py`` and transfers a 64 x 16 template with six leads twice. In
+the first part the update comes 2.0 us into a core reset of 22.8 us, and in the second ``rst_n`` falls about 1 ns after
+the ring edge that took the update (1.045 ns at 8.51 ns and 1.100 ns at 7.40 ns), before the request has passed the
+core's synchronizer. After each update the bench shifts 768 zero bits from the first ring edge after the hold window
+without an update, so the ring is shifting when the reset ends, with 514 and 188 of those bits in. Both transfers must
+be lost, so each frame after a reset keeps the default configuration, and two status captures show both ring counts at
+0. A ring without the refusal and the cancel, as in release 1.4, copies the shifting ring after each reset, which stages
+a frame size of 0 x 0, and neither packet comes in either revision (the first missing beat is the header at cycle 10,854
+at 7.40 ns and 9,938 at 8.51 ns). A copy of the ring that refuses updates during a core reset but does not cancel an
+open request fails the second part only. One that cancels but does not refuse passes, because the cancel on the next
+ring edge comes while the core is still in reset. It has a run of its own at each period, so that its result does not
+depend on the other reset cases, and adds 0.29 ms of simulated time to each revision (142 us at 7.40 ns and 146 us at
+8.51 ns), 0.3 to 0.5 s of simulation a run.
 
 Coverage and mutants
 --------------------
