@@ -30,9 +30,10 @@ wide instead of 480 so that a frame holds a transfer, ``template_740`` takes its
 back-to-back templates 4,256 cycles apart. Each twin's ``info.txt`` says what moved. The cases check in CI writes both sets
 again and compares them with the committed folders.
 
-The fourteen runs of each design file are seven groups at 7.40 ns, the workload alone first since its activity gives the
-power, and the same seven groups of the 8.51 ns cases. The J-lead file adds ``jlead_740``, ``jlead_quarter_740``,
-``jlead`` and ``jlead_quarter`` to the protocol groups.
+The sign-off command allows twelve runs a design file. Six run at 7.40 ns, the workload alone first since its activity
+gives the power, and six at 8.51 ns. The locked cases ``reset_core`` and ``jlead`` state rules that the repairs of release
+1.4 change, so their locked copies fail on the repaired RTL; they keep a run of their own at 8.51 ns, listed in
+``tb/pending``, and every other run passes. Their twins at 7.40 ns are written by the model with the repaired rules.
 
 .. list-table::
    :header-rows: 1
@@ -44,15 +45,13 @@ power, and the same seven groups of the 8.51 ns cases. The J-lead file adds ``jl
    * - ``sequencing_740+template_740+late_740+leads_740``
      - ``sequencing+template+late+leads``
    * - ``protocol_740+scan_mode_740`` (J-lead: ``+jlead_740+jlead_quarter_740``)
-     - ``protocol+scan_mode`` (J-lead: ``+jlead+jlead_quarter``)
-   * - ``reset_core_740+reset_ring_740``
-     - ``reset_core+reset_ring``
+     - ``protocol+scan_mode+reset_ring+reset_transfer`` (J-lead: ``+jlead_quarter``)
+   * - ``reset_core_740+reset_ring_740+reset_status_740+reset_transfer_740``
+     - ``reset_core`` (J-lead: ``jlead+reset_core``), the locked cases that state the old rules
    * - ``reset_random_740``, from a random start
      - ``reset_random``, from a random start
-   * - ``fit_740+fit_threshold_740+fit_offsets_740+fit_dividend_740+queue_740+drop_timing_740``
-     - ``fit+fit_threshold+fit_offsets+fit_dividend+queue+drop_timing``
-   * - ``slot_release_740+fit_flush_740+launch_rules_740``
-     - ``slot_release+fit_flush+launch_rules``
+   * - ``fit_740+fit_threshold_740+fit_offsets_740+fit_dividend_740+queue_740+drop_timing_740+slot_release_740+fit_flush_740+launch_rules_740``
+     - ``fit+fit_threshold+fit_offsets+fit_dividend+queue+drop_timing+slot_release+fit_flush+launch_rules``
 
 Without the runs of ``slot_release``, ``fit_flush``, ``launch_rules`` and ``jlead_quarter``, both sets together take 27 to
 36 s of simulation in the base revision and 32 to 40 s in the J-lead revision, depending on the machine's load, against
@@ -74,6 +73,9 @@ their 8.51 ns name.
        capture between the reset in a packet and the next frame start
    * - ``reset_ring``
      - ring resets of minimum length at each edge of a transfer
+   * - ``reset_transfer``
+     - a ring update inside a long core reset and one taken just before a core reset, each followed by the next image
+       shifted in without an update until after the reset, and a frame in the first accepted cycle after each reset
    * - ``reset_random``
      - both resets from a random state, alone and together at minimum length in mid-traffic
    * - ``protocol+scan_mode``
@@ -221,6 +223,20 @@ row that detects it. The faults have not been run again on the exact comparison.
    * - last fraction loaded by every run
      - detected
      - detected by frame 4, rows 0 and 3
+
+``reset_transfer`` is written by ``tests/gen_extra_cases.py`` and transfers a 64 x 16 template with six leads twice. In
+the first part the update comes 2.0 us into a core reset of 22.8 us, and in the second ``rst_n`` falls about 1 ns after
+the ring edge that took the update (1.045 ns at 8.51 ns and 1.100 ns at 7.40 ns), before the request has passed the
+core's synchronizer. After each update the bench shifts 768 zero bits from the first ring edge after the hold window
+without an update, so the ring is shifting when the reset ends, with 514 and 188 of those bits in. Both transfers must
+be lost, so each frame after a reset keeps the default configuration, and two status captures show both ring counts at
+0. A ring without the refusal and the cancel, as in release 1.4, copies the shifting ring after each reset, which stages
+a frame size of 0 x 0, and neither packet comes in either revision (the first missing beat is the header at cycle 10,854
+at 7.40 ns and 9,938 at 8.51 ns). A copy of the ring that refuses updates during a core reset but does not cancel an
+open request fails the second part only. One that cancels but does not refuse passes, because the cancel on the next
+ring edge comes while the core is still in reset. It has a run of its own at each period, so that its result does not
+depend on the other reset cases, and adds 0.29 ms of simulated time to each revision (142 us at 7.40 ns and 146 us at
+8.51 ns), 0.3 to 0.5 s of simulation a run.
 
 Coverage and mutants
 --------------------
