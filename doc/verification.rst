@@ -341,7 +341,9 @@ unit's file in ``tests/gating_proof/`` states. The clock gates run on the bench'
 bounded from reset, with the package constants that set the intake's start-up count, the close delay and the launch
 cycle shortened in both versions so that these events come within reach, and by induction from any state in which the
 relations hold, with the package as it is, which covers every depth. The memory wrappers' macros are one shared model that
-returns any value on a read and holds its output otherwise, as the kit's models do.
+returns any value on a read and holds its output otherwise, as the kit's models do. Later repairs of the result output
+change what it does, so its reference is release 1.2's text with the same repairs made without gates
+(``tests/gating_proof/ltl_result_out.patch``), and the proof still judges only the gates.
 
 .. list-table::
    :header-rows: 1

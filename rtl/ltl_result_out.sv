@@ -88,6 +88,7 @@ module ltl_result_out
   logic [QUEUE_DEPTH-1:0][4:0]  queue_cause_q;
   logic [QUEUE_DEPTH-1:0]       queue_frozen_q;
   logic [TAGS-1:0][4:0]         cause_q;
+  logic [TAGS-1:0][4:0]         cause_set;
   logic [2:0]  write_pointer_q;
   logic [2:0]  read_pointer_q;
   logic [2:0]  queue_count_q;
@@ -143,7 +144,8 @@ module ltl_result_out
           queue_cause_q[i] <= '0;
           queue_frozen_q[i] <= 1'b0;
         end else if (frame_start_valid && queue_tag_q[i] == frame_start_tag && !queue_frozen_q[i]) begin
-          queue_cause_q[i] <= cause_q[frame_start_tag];
+          // a cause of this tag in the start's own cycle is still the waiting frame's
+          queue_cause_q[i] <= cause_q[frame_start_tag] | cause_set[frame_start_tag];
           queue_frozen_q[i] <= 1'b1;
         end
       end
@@ -240,11 +242,10 @@ module ltl_result_out
 
   for (genvar tag = 0; tag < TAGS; tag++) begin : g_tag
     logic       started;
-    logic [4:0] cause_set;
 
     assign started = frame_start_valid & (frame_start_tag == 3'(tag));
-    assign cause_set[3:0] = (intake_cause_valid && intake_cause_tag == 3'(tag)) ? intake_cause : 4'd0;
-    assign cause_set[4] = busy_drop_valid & (busy_drop_tag == 3'(tag));
+    assign cause_set[tag][3:0] = (intake_cause_valid && intake_cause_tag == 3'(tag)) ? intake_cause : 4'd0;
+    assign cause_set[tag][4] = busy_drop_valid & (busy_drop_tag == 3'(tag));
     assign tracked_now[tag] = track_done_valid & (track_done_tag == 3'(tag));
 
     always_ff @(posedge tag_clk or negedge rst_n) begin
@@ -254,8 +255,9 @@ module ltl_result_out
         packet_done_q[tag] <= 1'b0;
         no_packet_q[tag] <= 1'b0;
       end else begin
-        cause_q[tag] <= (started ? 5'd0 : cause_q[tag]) | cause_set;
-        tracked_q[tag] <= (tracked_q[tag] & ~released[tag]) | tracked_now[tag];
+        cause_q[tag] <= started ? 5'd0 : (cause_q[tag] | cause_set[tag]);
+        // the release often comes with the tracking end itself, and must win over it
+        tracked_q[tag] <= (tracked_q[tag] | tracked_now[tag]) & ~released[tag];
         packet_done_q[tag] <= (packet_done_q[tag] & ~released[tag]) | packet_ended[tag];
         no_packet_q[tag] <= (no_packet_q[tag] & ~released[tag]) | packet_missing[tag];
       end

@@ -29,7 +29,9 @@ SOLVERS = {"bmc": "yices", "prove": "z3"}
 UNITS = {
     # the bounded check of the result output passed 8 cycles in about 2 minutes and did not reach 24 in 30, so it stops
     # at 8, where a frame end is already launched under the shortened package; its induction covers every depth
-    "ltl_result_out": {"files": ["ltl_pkg.sv", "ltl_clock_gate.sv", "ltl_result_out.sv"], "shift": True, "cycles": 8},
+    # the result output's later repairs change what it does, so release 1.2's text takes them too, without gates
+    "ltl_result_out": {"files": ["ltl_pkg.sv", "ltl_clock_gate.sv", "ltl_result_out.sv"], "shift": True, "cycles": 8,
+                       "repairs": "ltl_result_out.patch"},
     # the intake's relation names release 1.2's close line; against a later release every register is paired by name
     "ltl_intake": {"files": ["ltl_pkg.sv", "ltl_clock_gate.sv", "ltl_intake.sv"], "shift": True,
                    "relation_old": "bd668c0"},
@@ -87,6 +89,11 @@ def old_sources(revision, names, folder):
         text = subprocess.run(["git", "-C", str(REPOSITORY), "show", f"{revision}:rtl/{name}"],
                               check=True, capture_output=True, text=True).stdout
         (folder / name).write_text(text)
+
+
+def repair_sources(patch, folder):
+    subprocess.run(["patch", "-d", str(folder), "-p2", "-s", "--no-backup-if-mismatch", "-i", str(HERE / patch)],
+                   check=True)
 
 
 def new_sources(rtl, names, folder):
@@ -366,6 +373,8 @@ def main():
     old_folder = work / "r12"
     new_folder = work / "r13"
     old_sources(arguments.old, setup["files"], old_folder)
+    if "repairs" in setup:
+        repair_sources(setup["repairs"], old_folder)
     new_sources(arguments.rtl, setup["files"], new_folder)
     if arguments.mutant:
         apply_mutant(new_folder, unit)
