@@ -395,16 +395,16 @@ Bits not listed are reserved. They shift like the others and read back as writte
      - invalid frames since core reset, saturating
      - core
    * - ``[39:32]``
-     - causes of the last launched frame
+     - causes of the last frame whose launch was sent
      - core
    * - ``[31:24]``
      - runs dropped by the tracker since core reset, saturating (runs removed by the J-lead edge filter are not counted)
      - core
    * - ``[23:12]``
-     - fit finish cycle of the last launched frame
+     - fit finish cycle of the last frame whose launch was sent
      - core
    * - ``[11:9]``
-     - completed passes of the last launched frame
+     - completed passes of the last frame whose launch was sent
      - core
    * - ``[8]``
      - a frame end was not answered since core reset
@@ -416,7 +416,8 @@ Bits not listed are reserved. They shift like the others and read back as writte
      - shifts or captures inside the hold window since ring reset, saturating
      - ring
 
-The core fields are snapshot at each launch and cross to the ring domain under a handshake of the same kind as the transfer.
+The core fields are snapshot at each launch that is sent and cross to the ring domain under a handshake of the same kind
+as the transfer.
 A capture shows the most recent snapshot that has completed its crossing, which lags the launch by at most 136 core cycles (1.01 us) at 135 MHz and 118 (1.0 us) at 117.5 MHz.
 
 Resets

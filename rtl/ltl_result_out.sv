@@ -89,16 +89,24 @@ module ltl_result_out
   logic [QUEUE_DEPTH-1:0]       queue_frozen_q;
   logic [TAGS-1:0][4:0]         cause_q;
   logic [TAGS-1:0][4:0]         cause_set;
+  logic [QUEUE_DEPTH-1:0]       queue_lost_q;
   logic [2:0]  write_pointer_q;
   logic [2:0]  read_pointer_q;
   logic [2:0]  queue_count_q;
   logic [15:0] frames_ended_q;
+  logic [15:0] frames_ended_next;
+  logic        end_lost_q;
+  logic        launch_valid_q;
+  logic        launch_header_q;
   logic        queue_full;
   logic        enqueue;
   logic        end_dropped;
   logic        pop;
 
-  assign queue_full = queue_count_q == 3'(QUEUE_DEPTH);
+  // an entry is popped two cycles ahead of its header, and it still counts as waiting until then
+  assign queue_full = (queue_count_q == 3'(QUEUE_DEPTH)) |
+                      ((queue_count_q == 3'(QUEUE_DEPTH - 1)) & (launch_valid_q | launch_header_q)) |
+                      ((queue_count_q == 3'(QUEUE_DEPTH - 2)) & launch_valid_q & launch_header_q);
   assign enqueue = frame_end_valid & ~queue_full;
   assign end_dropped = frame_end_valid & queue_full;
   assign pop = (queue_count_q != 3'd0) & (queue_due_q[read_pointer_q] == cycle_q);
@@ -125,10 +133,12 @@ module ltl_result_out
         queue_due_q[entry] <= '0;
         queue_tag_q[entry] <= '0;
         queue_number_q[entry] <= '0;
+        queue_lost_q[entry] <= 1'b0;
       end else begin
         queue_due_q[entry] <= cycle_q + LAUNCH_LEAD;
         queue_tag_q[entry] <= frame_end_tag;
         queue_number_q[entry] <= frames_ended_q;
+        queue_lost_q[entry] <= end_lost_q;
       end
     end
   end
@@ -158,6 +168,7 @@ module ltl_result_out
       read_pointer_q <= '0;
       queue_count_q <= '0;
       frames_ended_q <= '0;
+      end_lost_q <= 1'b0;
     end else begin
       if (enqueue) begin
         write_pointer_q <= (write_pointer_q == 3'(QUEUE_DEPTH - 1)) ? 3'd0 : write_pointer_q + 3'd1;
@@ -170,17 +181,20 @@ module ltl_result_out
       end else if (pop && !enqueue) begin
         queue_count_q <= queue_count_q - 3'd1;
       end
-      if (frame_end_valid) begin
-        frames_ended_q <= frames_ended_q + 16'd1;
+      frames_ended_q <= frames_ended_next;
+      if (end_dropped) begin
+        end_lost_q <= 1'b1;
       end
     end
   end
 
+  assign frames_ended_next = frame_end_valid ? frames_ended_q + 16'd1 : frames_ended_q;
+
   // launch
-  logic        launch_valid_q;
   logic [2:0]  launch_tag_q;
   logic [15:0] launch_number_q;
   logic [4:0]  launch_cause_q;
+  logic        launch_lost_q;
   logic [4:0]  pop_cause;
   logic [4:0]  pop_cause_open;
 
@@ -201,18 +215,22 @@ module ltl_result_out
       launch_tag_q <= '0;
       launch_number_q <= '0;
       launch_cause_q <= '0;
+      launch_lost_q <= 1'b0;
     end else begin
       launch_tag_q <= queue_tag_q[read_pointer_q];
       launch_number_q <= queue_number_q[read_pointer_q];
       launch_cause_q <= pop_cause;
+      launch_lost_q <= queue_lost_q[read_pointer_q];
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       launch_valid_q <= 1'b0;
+      launch_header_q <= 1'b0;
     end else begin
       launch_valid_q <= pop;
+      launch_header_q <= launch_valid_q;
     end
   end
 
@@ -346,6 +364,7 @@ module ltl_result_out
   logic [7:0]  launch_causes;
   logic        launch_invalid;
   logic        port_free;
+  logic        launch_sent;
   logic        launch_full;
   logic        launch_unsent;
   logic [11:0] launch_finish;
@@ -368,7 +387,8 @@ module ltl_result_out
   assign launch_causes[CAUSE_FIT_INVALID] = fit_ran & ~(fit_cut | fit_busy | fit_solution_valid);
   assign launch_invalid = |launch_causes[5:0];
   assign port_free = ~packet_active_q;
-  assign launch_full = launch_valid_q & port_free & ~launch_invalid;
+  assign launch_sent = launch_valid_q & port_free;
+  assign launch_full = launch_sent & ~launch_invalid;
   assign launch_unsent = launch_valid_q & ~port_free;
 
   // the finish is taken only with launch_valid_q and counts back from the launch cycle itself
@@ -403,7 +423,10 @@ module ltl_result_out
   logic [7:0]  runs_total_q;
   logic [10:0] runs_total_sum;
   logic [7:0]  runs_total_next;
-  logic        unanswered_q;
+  logic [7:0]  invalid_total_q;
+  logic [7:0]  invalid_total_next;
+  logic        unsent_q;
+  logic        sent_q;
   logic [15:0] status_frames_q;
   logic [7:0]  status_invalid_q;
   logic [7:0]  status_causes_q;
@@ -415,18 +438,39 @@ module ltl_result_out
 
   assign runs_total_sum = 11'(runs_total_q) + (walk_end_valid ? 11'(walk_end_dropped) : 11'd0);
   assign runs_total_next = (runs_total_sum[10:8] != 3'd0) ? 8'hff : runs_total_sum[7:0];
+  assign invalid_total_next = (launch_invalid && invalid_total_q != 8'hff) ? invalid_total_q + 8'd1 : invalid_total_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       runs_total_q <= '0;
-      unanswered_q <= 1'b0;
+      unsent_q <= 1'b0;
+      sent_q <= 1'b0;
       status_valid_q <= 1'b0;
     end else begin
       runs_total_q <= runs_total_next;
-      if (end_dropped || launch_unsent) begin
-        unanswered_q <= 1'b1;
+      if (launch_unsent) begin
+        unsent_q <= 1'b1;
       end
-      status_valid_q <= launch_valid_q;
+      sent_q <= launch_sent;
+      status_valid_q <= sent_q;
+    end
+  end
+
+  // every launch counts, and only a sent one takes the snapshot
+  logic invalid_clk;
+
+  ltl_clock_gate u_invalid_gate (
+    .clk         (clk),
+    .enable      (launch_valid_q),
+    .test_enable (gate_test),
+    .gated_clk   (invalid_clk)
+  );
+
+  always_ff @(posedge invalid_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      invalid_total_q <= '0;
+    end else begin
+      invalid_total_q <= invalid_total_next;
     end
   end
 
@@ -434,14 +478,14 @@ module ltl_result_out
 
   ltl_clock_gate u_status_gate (
     .clk         (clk),
-    .enable      (launch_valid_q),
+    .enable      (launch_sent),
     .test_enable (gate_test),
     .gated_clk   (status_clk)
   );
 
+  // a frame end that got no packet shows from the snapshot of the next frame on, as its queue entry recorded
   always_ff @(posedge status_clk or negedge rst_n) begin
     if (!rst_n) begin
-      status_frames_q <= '0;
       status_invalid_q <= '0;
       status_causes_q <= '0;
       status_runs_q <= '0;
@@ -449,15 +493,31 @@ module ltl_result_out
       status_passes_q <= '0;
       status_unanswered_q <= 1'b0;
     end else begin
-      status_frames_q <= frames_ended_q;
-      if (launch_invalid && status_invalid_q != 8'hff) begin
-        status_invalid_q <= status_invalid_q + 8'd1;
-      end
+      status_invalid_q <= invalid_total_next;
       status_causes_q <= launch_causes;
       status_runs_q <= runs_total_next;
       status_finish_q <= launch_finish;
       status_passes_q <= launch_passes;
-      status_unanswered_q <= unanswered_q | launch_unsent;
+      status_unanswered_q <= launch_lost_q | unsent_q;
+    end
+  end
+
+  // frame_end_valid comes a cycle after the last beat, so the count is taken again two cycles after the launch to
+  // include frames that end up to the header cycle, and the crossing starts only then
+  logic frames_clk;
+
+  ltl_clock_gate u_frames_gate (
+    .clk         (clk),
+    .enable      (launch_sent | status_valid_q),
+    .test_enable (gate_test),
+    .gated_clk   (frames_clk)
+  );
+
+  always_ff @(posedge frames_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      status_frames_q <= '0;
+    end else begin
+      status_frames_q <= frames_ended_next;
     end
   end
 
