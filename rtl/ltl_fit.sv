@@ -181,6 +181,7 @@ module ltl_fit
 
   // events
   logic launch_cut;
+  logic start_cut;
   logic decide;
   logic commit;
   logic stop_natural;
@@ -192,6 +193,10 @@ module ltl_fit
 
   // a pass or stop that ends in the launch cycle is complete, so the launch cuts only a running fit
   assign launch_cut = launch_valid && launch_tag == fit_tag && busy_q;
+
+  // a frame whose fit would start in its own launch cycle is cut as it starts
+  assign start_cut = frame_start_valid && launch_valid && launch_tag == frame_start_tag;
+
   assign record_take = record_valid && busy_q && !timer_active_q;
   assign decide = timer_active_q && solve_enable_q && timer_q == 9'(DECIDE) && !launch_cut;
   assign solution_good = inlier_count_q >= 9'd4 && observable_q[0];
@@ -223,11 +228,11 @@ module ltl_fit
     end else if (frame_start_valid) begin
       slot_q <= frame_start_slot;
       fit_tag <= frame_start_tag;
-      busy_q <= 1'b1;
-      stop_q <= 1'b0;
-      cut_q <= 1'b0;
+      busy_q <= !start_cut;
+      stop_q <= start_cut;
+      cut_q <= start_cut;
       // a frame with no row to walk can end its tracking in the cycle of its fit start
-      timer_active_q <= track_done_valid;
+      timer_active_q <= track_done_valid && !start_cut;
       timer_q <= track_done_valid ? 9'(TRACK_DONE_TIMER) : '0;
       first_period_q <= track_done_valid;
       final_pending_q <= track_done_valid;

@@ -376,6 +376,7 @@ module ltl_result_out
 
   logic        launch_slot;
   logic        fit_ran;
+  logic        fit_starting;
 
   // a frame without a slot is never tracked, and one not tracked by the launch runs no fit
   assign fit_match = fit_tag == launch_tag_q;
@@ -383,7 +384,11 @@ module ltl_result_out
   assign launch_causes[4:0] = launch_cause_q;
   assign launch_causes[CAUSE_TRACK_LATE] = launch_slot & ~(tracked_q[launch_tag_q] | tracked_now[launch_tag_q]);
   assign fit_ran = fit_match & launch_slot & ~launch_causes[CAUSE_TRACK_LATE];
-  assign launch_causes[CAUSE_FIT_CUT] = fit_ran & (fit_cut | fit_busy);
+
+  // a frame without a walk can end its tracking and start its fit in its launch cycle, while the engine still
+  // shows the previous frame, and the launch cuts that fit at once
+  assign fit_starting = tracked_now[launch_tag_q] & ~fit_match;
+  assign launch_causes[CAUSE_FIT_CUT] = (fit_ran & (fit_cut | fit_busy)) | fit_starting;
   assign launch_causes[CAUSE_FIT_INVALID] = fit_ran & ~(fit_cut | fit_busy | fit_solution_valid);
   assign launch_invalid = |launch_causes[5:0];
   assign port_free = ~packet_active_q;
@@ -393,7 +398,7 @@ module ltl_result_out
 
   // the finish is taken only with launch_valid_q and counts back from the launch cycle itself
   always_comb begin
-    if (fit_ran && (fit_busy || fit_stop_valid)) begin
+    if ((fit_ran && (fit_busy || fit_stop_valid)) || fit_starting) begin
       launch_finish = FINISH_AT_LAUNCH;
     end else if (fit_ran && stop_valid_q && stop_tag_q == launch_tag_q) begin
       launch_finish = stop_cycle_q - cycle_q + FINISH_AT_LAUNCH;
