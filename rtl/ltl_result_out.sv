@@ -234,7 +234,14 @@ module ltl_result_out
     end
   end
 
-  assign launch_valid = launch_valid_q;
+  // a frame without a slot has no walk, fit or stop, and a later frame of its tag can be in the back end, so its
+  // launch must leave the per-tag state of the back end alone
+  logic launch_slot;
+  logic launch_slot_valid;
+
+  assign launch_slot = ~launch_cause_q[CAUSE_NO_SLOT];
+  assign launch_slot_valid = launch_valid_q & launch_slot;
+  assign launch_valid = launch_slot_valid;
   assign launch_tag = launch_tag_q;
 
   // causes by tag, and the tracking and packet ends of frames that hold a slot until their release
@@ -318,7 +325,8 @@ module ltl_result_out
   assign restart_tag = frame_start_valid & ~tag_waiting[frame_start_tag];
 
   // a launch reads the count and a new frame of the same tag restarts it
-  assign run_launched = (launch_valid_q & (run_tag_q == launch_tag_q)) | (restart_tag & (run_tag_q == frame_start_tag));
+  assign run_launched = (launch_slot_valid & (run_tag_q == launch_tag_q)) |
+                        (restart_tag & (run_tag_q == frame_start_tag));
   assign run_base = run_launched ? 10'd0 : run_count_q;
   assign run_sum = 11'(run_count_q) + 11'(walk_end_dropped);
   assign run_added = run_sum[10] ? 10'h3ff : run_sum[9:0];
@@ -351,7 +359,7 @@ module ltl_result_out
       stop_valid_q <= 1'b1;
       stop_tag_q <= fit_tag;
       stop_cycle_q <= cycle_q;
-    end else if (launch_valid_q && stop_tag_q == launch_tag_q) begin
+    end else if (launch_slot_valid && stop_tag_q == launch_tag_q) begin
       stop_valid_q <= 1'b0;
     end else if (restart_tag && stop_tag_q == frame_start_tag) begin
       stop_valid_q <= 1'b0;
@@ -374,20 +382,18 @@ module ltl_result_out
   logic        launch_walk;
   logic [63:0] header;
 
-  logic        launch_slot;
   logic        fit_ran;
   logic        fit_starting;
 
   // a frame without a slot is never tracked, and one not tracked by the launch runs no fit
   assign fit_match = fit_tag == launch_tag_q;
-  assign launch_slot = ~launch_cause_q[CAUSE_NO_SLOT];
   assign launch_causes[4:0] = launch_cause_q;
   assign launch_causes[CAUSE_TRACK_LATE] = launch_slot & ~(tracked_q[launch_tag_q] | tracked_now[launch_tag_q]);
   assign fit_ran = fit_match & launch_slot & ~launch_causes[CAUSE_TRACK_LATE];
 
   // a frame without a walk can end its tracking and start its fit in its launch cycle, while the engine still
   // shows the previous frame, and the launch cuts that fit at once
-  assign fit_starting = tracked_now[launch_tag_q] & ~fit_match;
+  assign fit_starting = launch_slot & tracked_now[launch_tag_q] & ~fit_match;
   assign launch_causes[CAUSE_FIT_CUT] = (fit_ran & (fit_cut | fit_busy)) | fit_starting;
   assign launch_causes[CAUSE_FIT_INVALID] = fit_ran & ~(fit_cut | fit_busy | fit_solution_valid);
   assign launch_invalid = |launch_causes[5:0];
@@ -411,10 +417,10 @@ module ltl_result_out
   assign launch_records = (fit_match && !launch_invalid) ? fit_records : 9'd0;
 
   // a walk that ends with the launch still counts in its header
-  assign launch_walk = walk_end_valid & (walk_end_tag == launch_tag_q);
+  assign launch_walk = launch_slot & walk_end_valid & (walk_end_tag == launch_tag_q);
 
   always_comb begin
-    if (run_tag_q == launch_tag_q) begin
+    if (launch_slot && run_tag_q == launch_tag_q) begin
       launch_runs = launch_walk ? run_added : run_count_q;
     end else begin
       launch_runs = launch_walk ? walk_end_dropped : 10'd0;
