@@ -88,16 +88,25 @@ module ltl_result_out
   logic [QUEUE_DEPTH-1:0][4:0]  queue_cause_q;
   logic [QUEUE_DEPTH-1:0]       queue_frozen_q;
   logic [TAGS-1:0][4:0]         cause_q;
+  logic [TAGS-1:0][4:0]         cause_set;
+  logic [QUEUE_DEPTH-1:0]       queue_lost_q;
   logic [2:0]  write_pointer_q;
   logic [2:0]  read_pointer_q;
   logic [2:0]  queue_count_q;
   logic [15:0] frames_ended_q;
+  logic [15:0] frames_ended_next;
+  logic        end_lost_q;
+  logic        launch_valid_q;
+  logic        launch_header_q;
   logic        queue_full;
   logic        enqueue;
   logic        end_dropped;
   logic        pop;
 
-  assign queue_full = queue_count_q == 3'(QUEUE_DEPTH);
+  // an entry is popped two cycles ahead of its header, and it still counts as waiting until then
+  assign queue_full = (queue_count_q == 3'(QUEUE_DEPTH)) |
+                      ((queue_count_q == 3'(QUEUE_DEPTH - 1)) & (launch_valid_q | launch_header_q)) |
+                      ((queue_count_q == 3'(QUEUE_DEPTH - 2)) & launch_valid_q & launch_header_q);
   assign enqueue = frame_end_valid & ~queue_full;
   assign end_dropped = frame_end_valid & queue_full;
   assign pop = (queue_count_q != 3'd0) & (queue_due_q[read_pointer_q] == cycle_q);
@@ -124,10 +133,12 @@ module ltl_result_out
         queue_due_q[entry] <= '0;
         queue_tag_q[entry] <= '0;
         queue_number_q[entry] <= '0;
+        queue_lost_q[entry] <= 1'b0;
       end else begin
         queue_due_q[entry] <= cycle_q + LAUNCH_LEAD;
         queue_tag_q[entry] <= frame_end_tag;
         queue_number_q[entry] <= frames_ended_q;
+        queue_lost_q[entry] <= end_lost_q;
       end
     end
   end
@@ -143,7 +154,8 @@ module ltl_result_out
           queue_cause_q[i] <= '0;
           queue_frozen_q[i] <= 1'b0;
         end else if (frame_start_valid && queue_tag_q[i] == frame_start_tag && !queue_frozen_q[i]) begin
-          queue_cause_q[i] <= cause_q[frame_start_tag];
+          // a cause of this tag in the start's own cycle is still the waiting frame's
+          queue_cause_q[i] <= cause_q[frame_start_tag] | cause_set[frame_start_tag];
           queue_frozen_q[i] <= 1'b1;
         end
       end
@@ -156,6 +168,7 @@ module ltl_result_out
       read_pointer_q <= '0;
       queue_count_q <= '0;
       frames_ended_q <= '0;
+      end_lost_q <= 1'b0;
     end else begin
       if (enqueue) begin
         write_pointer_q <= (write_pointer_q == 3'(QUEUE_DEPTH - 1)) ? 3'd0 : write_pointer_q + 3'd1;
@@ -168,17 +181,20 @@ module ltl_result_out
       end else if (pop && !enqueue) begin
         queue_count_q <= queue_count_q - 3'd1;
       end
-      if (frame_end_valid) begin
-        frames_ended_q <= frames_ended_q + 16'd1;
+      frames_ended_q <= frames_ended_next;
+      if (end_dropped) begin
+        end_lost_q <= 1'b1;
       end
     end
   end
 
+  assign frames_ended_next = frame_end_valid ? frames_ended_q + 16'd1 : frames_ended_q;
+
   // launch
-  logic        launch_valid_q;
   logic [2:0]  launch_tag_q;
   logic [15:0] launch_number_q;
   logic [4:0]  launch_cause_q;
+  logic        launch_lost_q;
   logic [4:0]  pop_cause;
   logic [4:0]  pop_cause_open;
 
@@ -199,22 +215,33 @@ module ltl_result_out
       launch_tag_q <= '0;
       launch_number_q <= '0;
       launch_cause_q <= '0;
+      launch_lost_q <= 1'b0;
     end else begin
       launch_tag_q <= queue_tag_q[read_pointer_q];
       launch_number_q <= queue_number_q[read_pointer_q];
       launch_cause_q <= pop_cause;
+      launch_lost_q <= queue_lost_q[read_pointer_q];
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       launch_valid_q <= 1'b0;
+      launch_header_q <= 1'b0;
     end else begin
       launch_valid_q <= pop;
+      launch_header_q <= launch_valid_q;
     end
   end
 
-  assign launch_valid = launch_valid_q;
+  // a frame without a slot has no walk, fit or stop, and a later frame of its tag can be in the back end, so its
+  // launch must leave the per-tag state of the back end alone
+  logic launch_slot;
+  logic launch_slot_valid;
+
+  assign launch_slot = ~launch_cause_q[CAUSE_NO_SLOT];
+  assign launch_slot_valid = launch_valid_q & launch_slot;
+  assign launch_valid = launch_slot_valid;
   assign launch_tag = launch_tag_q;
 
   // causes by tag, and the tracking and packet ends of frames that hold a slot until their release
@@ -240,11 +267,10 @@ module ltl_result_out
 
   for (genvar tag = 0; tag < TAGS; tag++) begin : g_tag
     logic       started;
-    logic [4:0] cause_set;
 
     assign started = frame_start_valid & (frame_start_tag == 3'(tag));
-    assign cause_set[3:0] = (intake_cause_valid && intake_cause_tag == 3'(tag)) ? intake_cause : 4'd0;
-    assign cause_set[4] = busy_drop_valid & (busy_drop_tag == 3'(tag));
+    assign cause_set[tag][3:0] = (intake_cause_valid && intake_cause_tag == 3'(tag)) ? intake_cause : 4'd0;
+    assign cause_set[tag][4] = busy_drop_valid & (busy_drop_tag == 3'(tag));
     assign tracked_now[tag] = track_done_valid & (track_done_tag == 3'(tag));
 
     always_ff @(posedge tag_clk or negedge rst_n) begin
@@ -254,8 +280,9 @@ module ltl_result_out
         packet_done_q[tag] <= 1'b0;
         no_packet_q[tag] <= 1'b0;
       end else begin
-        cause_q[tag] <= (started ? 5'd0 : cause_q[tag]) | cause_set;
-        tracked_q[tag] <= (tracked_q[tag] & ~released[tag]) | tracked_now[tag];
+        cause_q[tag] <= started ? 5'd0 : (cause_q[tag] | cause_set[tag]);
+        // the release often comes with the tracking end itself, and must win over it
+        tracked_q[tag] <= (tracked_q[tag] | tracked_now[tag]) & ~released[tag];
         packet_done_q[tag] <= (packet_done_q[tag] & ~released[tag]) | packet_ended[tag];
         no_packet_q[tag] <= (no_packet_q[tag] & ~released[tag]) | packet_missing[tag];
       end
@@ -298,7 +325,8 @@ module ltl_result_out
   assign restart_tag = frame_start_valid & ~tag_waiting[frame_start_tag];
 
   // a launch reads the count and a new frame of the same tag restarts it
-  assign run_launched = (launch_valid_q & (run_tag_q == launch_tag_q)) | (restart_tag & (run_tag_q == frame_start_tag));
+  assign run_launched = (launch_slot_valid & (run_tag_q == launch_tag_q)) |
+                        (restart_tag & (run_tag_q == frame_start_tag));
   assign run_base = run_launched ? 10'd0 : run_count_q;
   assign run_sum = 11'(run_count_q) + 11'(walk_end_dropped);
   assign run_added = run_sum[10] ? 10'h3ff : run_sum[9:0];
@@ -331,7 +359,7 @@ module ltl_result_out
       stop_valid_q <= 1'b1;
       stop_tag_q <= fit_tag;
       stop_cycle_q <= cycle_q;
-    end else if (launch_valid_q && stop_tag_q == launch_tag_q) begin
+    end else if (launch_slot_valid && stop_tag_q == launch_tag_q) begin
       stop_valid_q <= 1'b0;
     end else if (restart_tag && stop_tag_q == frame_start_tag) begin
       stop_valid_q <= 1'b0;
@@ -344,6 +372,7 @@ module ltl_result_out
   logic [7:0]  launch_causes;
   logic        launch_invalid;
   logic        port_free;
+  logic        launch_sent;
   logic        launch_full;
   logic        launch_unsent;
   logic [11:0] launch_finish;
@@ -353,25 +382,29 @@ module ltl_result_out
   logic        launch_walk;
   logic [63:0] header;
 
-  logic        launch_slot;
   logic        fit_ran;
+  logic        fit_starting;
 
   // a frame without a slot is never tracked, and one not tracked by the launch runs no fit
   assign fit_match = fit_tag == launch_tag_q;
-  assign launch_slot = ~launch_cause_q[CAUSE_NO_SLOT];
   assign launch_causes[4:0] = launch_cause_q;
   assign launch_causes[CAUSE_TRACK_LATE] = launch_slot & ~(tracked_q[launch_tag_q] | tracked_now[launch_tag_q]);
   assign fit_ran = fit_match & launch_slot & ~launch_causes[CAUSE_TRACK_LATE];
-  assign launch_causes[CAUSE_FIT_CUT] = fit_ran & (fit_cut | fit_busy);
+
+  // a frame without a walk can end its tracking and start its fit in its launch cycle, while the engine still
+  // shows the previous frame, and the launch cuts that fit at once
+  assign fit_starting = launch_slot & tracked_now[launch_tag_q] & ~fit_match;
+  assign launch_causes[CAUSE_FIT_CUT] = (fit_ran & (fit_cut | fit_busy)) | fit_starting;
   assign launch_causes[CAUSE_FIT_INVALID] = fit_ran & ~(fit_cut | fit_busy | fit_solution_valid);
   assign launch_invalid = |launch_causes[5:0];
   assign port_free = ~packet_active_q;
-  assign launch_full = launch_valid_q & port_free & ~launch_invalid;
+  assign launch_sent = launch_valid_q & port_free;
+  assign launch_full = launch_sent & ~launch_invalid;
   assign launch_unsent = launch_valid_q & ~port_free;
 
   // the finish is taken only with launch_valid_q and counts back from the launch cycle itself
   always_comb begin
-    if (fit_ran && (fit_busy || fit_stop_valid)) begin
+    if ((fit_ran && (fit_busy || fit_stop_valid)) || fit_starting) begin
       launch_finish = FINISH_AT_LAUNCH;
     end else if (fit_ran && stop_valid_q && stop_tag_q == launch_tag_q) begin
       launch_finish = stop_cycle_q - cycle_q + FINISH_AT_LAUNCH;
@@ -384,10 +417,10 @@ module ltl_result_out
   assign launch_records = (fit_match && !launch_invalid) ? fit_records : 9'd0;
 
   // a walk that ends with the launch still counts in its header
-  assign launch_walk = walk_end_valid & (walk_end_tag == launch_tag_q);
+  assign launch_walk = launch_slot & walk_end_valid & (walk_end_tag == launch_tag_q);
 
   always_comb begin
-    if (run_tag_q == launch_tag_q) begin
+    if (launch_slot && run_tag_q == launch_tag_q) begin
       launch_runs = launch_walk ? run_added : run_count_q;
     end else begin
       launch_runs = launch_walk ? walk_end_dropped : 10'd0;
@@ -401,7 +434,10 @@ module ltl_result_out
   logic [7:0]  runs_total_q;
   logic [10:0] runs_total_sum;
   logic [7:0]  runs_total_next;
-  logic        unanswered_q;
+  logic [7:0]  invalid_total_q;
+  logic [7:0]  invalid_total_next;
+  logic        unsent_q;
+  logic        sent_q;
   logic [15:0] status_frames_q;
   logic [7:0]  status_invalid_q;
   logic [7:0]  status_causes_q;
@@ -413,18 +449,39 @@ module ltl_result_out
 
   assign runs_total_sum = 11'(runs_total_q) + (walk_end_valid ? 11'(walk_end_dropped) : 11'd0);
   assign runs_total_next = (runs_total_sum[10:8] != 3'd0) ? 8'hff : runs_total_sum[7:0];
+  assign invalid_total_next = (launch_invalid && invalid_total_q != 8'hff) ? invalid_total_q + 8'd1 : invalid_total_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       runs_total_q <= '0;
-      unanswered_q <= 1'b0;
+      unsent_q <= 1'b0;
+      sent_q <= 1'b0;
       status_valid_q <= 1'b0;
     end else begin
       runs_total_q <= runs_total_next;
-      if (end_dropped || launch_unsent) begin
-        unanswered_q <= 1'b1;
+      if (launch_unsent) begin
+        unsent_q <= 1'b1;
       end
-      status_valid_q <= launch_valid_q;
+      sent_q <= launch_sent;
+      status_valid_q <= sent_q;
+    end
+  end
+
+  // every launch counts, and only a sent one takes the snapshot
+  logic invalid_clk;
+
+  ltl_clock_gate u_invalid_gate (
+    .clk         (clk),
+    .enable      (launch_valid_q),
+    .test_enable (gate_test),
+    .gated_clk   (invalid_clk)
+  );
+
+  always_ff @(posedge invalid_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      invalid_total_q <= '0;
+    end else begin
+      invalid_total_q <= invalid_total_next;
     end
   end
 
@@ -432,14 +489,14 @@ module ltl_result_out
 
   ltl_clock_gate u_status_gate (
     .clk         (clk),
-    .enable      (launch_valid_q),
+    .enable      (launch_sent),
     .test_enable (gate_test),
     .gated_clk   (status_clk)
   );
 
+  // a frame end that got no packet shows from the snapshot of the next frame on, as its queue entry recorded
   always_ff @(posedge status_clk or negedge rst_n) begin
     if (!rst_n) begin
-      status_frames_q <= '0;
       status_invalid_q <= '0;
       status_causes_q <= '0;
       status_runs_q <= '0;
@@ -447,15 +504,31 @@ module ltl_result_out
       status_passes_q <= '0;
       status_unanswered_q <= 1'b0;
     end else begin
-      status_frames_q <= frames_ended_q;
-      if (launch_invalid && status_invalid_q != 8'hff) begin
-        status_invalid_q <= status_invalid_q + 8'd1;
-      end
+      status_invalid_q <= invalid_total_next;
       status_causes_q <= launch_causes;
       status_runs_q <= runs_total_next;
       status_finish_q <= launch_finish;
       status_passes_q <= launch_passes;
-      status_unanswered_q <= unanswered_q | launch_unsent;
+      status_unanswered_q <= launch_lost_q | unsent_q;
+    end
+  end
+
+  // frame_end_valid comes a cycle after the last beat, so the count is taken again two cycles after the launch to
+  // include frames that end up to the header cycle, and the crossing starts only then
+  logic frames_clk;
+
+  ltl_clock_gate u_frames_gate (
+    .clk         (clk),
+    .enable      (launch_sent | status_valid_q),
+    .test_enable (gate_test),
+    .gated_clk   (frames_clk)
+  );
+
+  always_ff @(posedge frames_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      status_frames_q <= '0;
+    end else begin
+      status_frames_q <= frames_ended_next;
     end
   end
 
