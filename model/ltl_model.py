@@ -799,11 +799,16 @@ class Segment:
                 previous_back = frame
             if frame.queued and frame.sent:
                 self.emit_packet(frame, valid)
-                ends = sum(1 for other in frames if other.end <= frame.launch)
-                invalid = sum(1 for launch in invalid_launches if launch <= frame.launch)
-                drops = sum(d for walk_end, d in drops_timeline if walk_end <= frame.launch)
-                lost = any(cycle <= frame.launch for cycle in unanswered)
-                self.snapshots.append((frame.launch, self.snapshot(frame, ends, invalid, drops, lost)))
+
+        # snapshots once every frame is known, because a later frame's walk or unanswered end can precede a launch
+        for frame in frames:
+            if not (frame.queued and frame.sent):
+                continue
+            ends = sum(1 for other in frames if other.end <= frame.launch)
+            invalid = sum(1 for launch in invalid_launches if launch <= frame.launch)
+            drops = sum(d for walk_end, d in drops_timeline if walk_end <= frame.launch)
+            lost = any(cycle <= frame.launch for cycle in unanswered)
+            self.snapshots.append((frame.launch, self.snapshot(frame, ends, invalid, drops, lost)))
         self.beats = [beat for beat in self.beats if beat[0] < self.stop_at]
         self.snapshots = [snap for snap in self.snapshots if snap[0] < self.stop_at]
         return self

@@ -691,3 +691,58 @@ def test_locked_misses_differ_from_the_repaired_rules():
         revision = model.JLEAD if name.startswith("jlead") else model.BASE
         result = model.run(case, revision)
         assert (result.beats, result.status) != (expect, status), name
+
+
+# status snapshot
+
+def snapshot_at(result, launch):
+    return [value for cycle, value, _ in result.snapshots if cycle == launch][0]
+
+
+def test_snapshot_shows_a_frame_end_that_found_the_queue_full_before_its_launch():
+    model.set_period(8.51)
+    starts = [1000 + 10 * index for index in range(7)]
+    beats = [(cycle, 1, 0, 0x1414) for cycle in starts]
+    last, _ = frame_beats(np.full((16, 64), 20), starts[1] + model.LAUNCH_DELAY - 100)
+    result = model.run(model.Case(beats=beats + last))
+    frames = result.frames
+    assert all(frame.queued and frame.sent for frame in frames[:6]) and not frames[6].queued
+    assert frames[6].end < frames[0].launch < frames[7].end
+    # the six launches come after the unanswered end and before the next frame end
+    for frame in frames[:6]:
+        value = snapshot_at(result, frame.launch)
+        assert value >> 8 & 1 == 1, frame.number
+        assert value >> 48 == 7
+    assert snapshot_at(result, frames[7].launch) >> 8 & 1 == 1
+
+
+def drop_row():
+    return Row(x_min=0, x_max=2047, lead_count=8, y_min=2, y_max=4, k0=0, cos=16384, sin=0)
+
+
+def drop_image():
+    """one-bin runs at bins 8 and 14 (lead 0, so the second is dropped) and 40 (lead 1), from line 3 down"""
+    image = np.full((16, 128), 20, dtype=np.int64)
+    for bin_index in (8, 14, 40):
+        image[3:, 2 * bin_index:2 * bin_index + 2] = 200
+    return image
+
+
+def test_snapshot_counts_the_walks_of_later_frames_that_end_before_its_launch():
+    model.set_period(8.51)
+    config = config_with([drop_row()], width=128, height=16, high=1000, low=500, pitch=512, pitch_inverse=4096)
+    transfers = [(20, model.encode(config))]
+    first, end = frame_beats(drop_image(), 20 + model.TRANSFER_GUARD[1] + 30)
+    cut, _ = frame_beats(drop_image(), end + 1)
+    slotless, _ = frame_beats(drop_image(), end + 51)
+    start = end + model.LAUNCH_DELAY + model.PACKET_CYCLES + 10
+    late, _ = frame_beats(drop_image(), start)
+    result = model.run(model.Case(beats=first + cut[:50] + slotless[:500] + late, transfers=transfers))
+    frames = result.frames
+    assert [frame.slot for frame in frames] == [True, True, False, True]
+    assert [frame.dropped_runs for frame in frames] == [1, 0, 0, 1]
+    # the fourth frame's walk ends before the launch of the third, which has no slot
+    third, fourth = frames[2], frames[3]
+    assert third.sent and fourth.walks[0][0] < third.launch
+    assert snapshot_at(result, third.launch) >> 24 & 0xFF == 2
+    assert snapshot_at(result, frames[0].launch) >> 24 & 0xFF == 1
