@@ -55,10 +55,10 @@ gives the power, and six at 8.51 ns. The locked cases ``reset_core`` and ``jlead
 
 Without the runs of ``slot_release``, ``fit_flush``, ``launch_rules`` and ``jlead_quarter``, both sets together take 27 to
 36 s of simulation in the base revision and 32 to 40 s in the J-lead revision, depending on the machine's load, against
-the sign-off command's guide of 40 s. Those four cases add 1.44 ms of simulated time to the base revision and 1.59 ms to
-the J-lead revision, 4 to 8 s of simulation, so either revision can exceed the guide. With them, one run of both sets on
-a loaded machine took 51.9 s in the base revision and 43.9 s in the J-lead revision. The cases below are described by
-their 8.51 ns name.
+the sign-off command's guide of 40 s. Those four cases add 1.61 ms of simulated time to the base revision and 1.76 ms to
+the J-lead revision, so either revision can exceed the guide. With them, runs of both sets have taken 32.5 to 51.9 s in
+the base revision and 30.8 to 43.9 s in the J-lead revision, depending on the machine's load. The cases below are
+described by their 8.51 ns name.
 
 .. list-table::
    :header-rows: 1
@@ -106,8 +106,10 @@ their 8.51 ns name.
        row whose only record is written at the end of its walk, just before the tracking end
    * - ``launch_rules``
      - a launch that is not sent and takes no snapshot, a frame without walks whose tracking ends in the cycle before its
-       launch, a frame end in the cycle before a launch in that launch's count, and a seventh frame end two cycles, and
-       after a core reset one cycle, before the first of six waiting launches
+       launch, a frame end in the cycle before a launch in that launch's count, a seventh frame end two cycles, and
+       after a core reset one cycle, before the first of six waiting launches, with bit 8 in the snapshot of a launch
+       before the next frame ends, and the runs of a later frame's walks in the snapshot of a frame without a slot whose
+       launch comes after them
    * - ``fit_threshold+fit_offsets+fit_dividend``
      - a pass 1 residual exactly at the outlier threshold (an inlier of pass 2 only because the bound counts), walk offsets
        of about 2^37.4 from a nearly singular fit whose records all stay inliers, and a first pivot of exactly 2^16, so that

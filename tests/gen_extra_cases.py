@@ -532,9 +532,12 @@ def write_launch_rules():
         assert [frame.number for frame in frames] == list(range(8))
         assert all(frame.queued for frame in frames[:6]) and not frames[6].queued
         assert frames[7].start == frames[0].launch - lead and frames[7].sent
+        assert frames[5].sent and frames[5].launch < frames[7].end
+        early = settle(frames[5].launch + model.SNAPSHOT_GUARD + 20)
+        builder.control(early, 3)
         capture = settle(frames[7].launch + model.SNAPSHOT_GUARD + 20)
         builder.control(capture, 3)
-        overflows.append((reset, starts[0], frames[7].start, frames[0].launch))
+        overflows.append((reset, starts[0], frames[7].start, frames[0].launch, frames[5].launch, early))
     builder.note("")
     first, second = overflows
     paragraph(builder, f"Two core resets of {shortest} cycles, at cycles {first[0]} and {second[0]}, each followed by "
@@ -542,9 +545,44 @@ def write_launch_rules():
                        "so that six launches wait. The eighth start, which ends the seventh frame, comes two cycles "
                        f"before the first launch after the first reset (cycles {first[2]} and {first[3]}) and one "
                        f"cycle before it after the second ({second[2]} and {second[3]}). The seventh frame gets no "
-                       "packet, and a capture after the launch of the eighth frame shows bit 8. The captures come "
-                       "after that launch because the model sets bit 8 only from the first launch of a frame that "
-                       "ends after the unanswered one.")
+                       "packet. The sixth launch after each reset (cycles "
+                       f"{first[4]} and {second[4]}) is sent before the eighth frame ends, and a capture after it "
+                       f"(cycles {first[5]} and {second[5]}) shows bit 8 with seven frames ended, because its snapshot "
+                       "holds the unanswered frame end. A capture after the launch of the eighth frame shows bit 8 "
+                       "again.")
+
+    # runs of a later frame whose walks end before the launch of a frame without a slot
+    drop = model.Row(x_min=2, x_max=60, lead_count=0, y_min=13, y_max=14, k0=0, cos=cases.ONE, sin=0, origin_x=0,
+                     origin_y=14, a=0, h=0)
+    dropping = replace(config, rows=(config.rows[0], drop, drop, drop))
+    builder.transfer_free = settle(capture + 400)
+    first_end = builder.next_frame(dropping, image(), start=builder.transfer_free)[1]
+    builder.frame(dropping, image(), start=first_end + 200, edit=lambda beats: beats[:100])
+    builder.frame(dropping, image(), start=first_end + 300, edit=lambda beats: beats[:200])
+    frames = model.run(builder.case()).frames
+    holder, cut = frames[-2:]
+    late = max(holder.release, cut.release) + 1
+    builder.frame(dropping, cases.bottom_bars(image(), builder.rng), start=late)
+    frames = model.run(builder.case()).frames
+    holder, cut, slotless, dropper = frames[-4:]
+    assert holder.full and not holder.causes and not holder.dropped_runs
+    assert cut.slot and cut.sent and not cut.row_walks
+    assert not slotless.slot and slotless.sent and slotless.end == dropper.start
+    assert dropper.slot and 0 < dropper.dropped_runs < 255
+    walks_end = max(end for end, dropped in dropper.walks)
+    assert walks_end < slotless.launch
+    capture = settle(slotless.launch + model.SNAPSHOT_GUARD + 20)
+    assert capture + model.SNAPSHOT_GUARD < dropper.launch
+    builder.control(capture, 3)
+    builder.note("")
+    paragraph(builder, "The last part adds rows 1 to 3 on lines 13 and 14 with a lead count of 0, so every run that "
+                       f"they find is dropped. Frame {holder.number} is valid and ends at cycle {holder.end}. Frame "
+                       f"{cut.number} starts 200 cycles later and is cut after 100 beats by frame {slotless.number}, "
+                       f"which finds both back-end slots held and gets cause 3. Frame {dropper.number} cuts frame "
+                       f"{slotless.number} at cycle {dropper.start}, the cycle after the slot of frame {cut.number} is "
+                       f"released, and has bars on its last two lines. Its walks drop {dropper.dropped_runs} runs and "
+                       f"end by cycle {walks_end}, before the launch of frame {slotless.number} at cycle "
+                       f"{slotless.launch}. A capture at cycle {capture} shows those runs in the status run count.")
     return builder
 
 
