@@ -944,11 +944,11 @@ tree keeps as one of its loads. The inverter's output is an ordinary signal net,
      - 0.115
      - Loaded only at a pop, so the hold multiplexers go.
    * - Result output: status snapshot (frames, invalid count, causes, runs, finish, passes, unanswered)
-     - a launch that is sent, and for the frames count also the second cycle after it (a gate of its own)
+     - a launch that is sent, and for the frames count and bit 8 also the second cycle after it (a gate of its own)
      - 56
      - 0.266
-     - The snapshot is taken only with a sent launch, and the frames count again two cycles later, so the hold
-       multiplexers go. The status request (``status_valid``) stays on the free tree.
+     - The snapshot is taken only with a sent launch, and the frames count and bit 8 again two cycles later, so the
+       hold multiplexers go. The status request (``status_valid``) stays on the free tree.
    * - Result output: invalid-frame count
      - a launch
      - 8

@@ -393,7 +393,7 @@ change what it does, so its reference is release 1.2's text with the same repair
      - Induction
      - Copy with one enable term out
    * - ``ltl_result_out``
-     - 8 cycles, pass (121 s)
+     - 8 cycles, pass (166 s)
      - pass
      - fails in cycle 1 (``frame_start_valid`` out of the flags' enable)
    * - ``ltl_intake``

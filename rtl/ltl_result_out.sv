@@ -89,13 +89,11 @@ module ltl_result_out
   logic [QUEUE_DEPTH-1:0]       queue_frozen_q;
   logic [TAGS-1:0][4:0]         cause_q;
   logic [TAGS-1:0][4:0]         cause_set;
-  logic [QUEUE_DEPTH-1:0]       queue_lost_q;
   logic [2:0]  write_pointer_q;
   logic [2:0]  read_pointer_q;
   logic [2:0]  queue_count_q;
   logic [15:0] frames_ended_q;
   logic [15:0] frames_ended_next;
-  logic        end_lost_q;
   logic        launch_valid_q;
   logic        launch_header_q;
   logic        queue_full;
@@ -133,12 +131,10 @@ module ltl_result_out
         queue_due_q[entry] <= '0;
         queue_tag_q[entry] <= '0;
         queue_number_q[entry] <= '0;
-        queue_lost_q[entry] <= 1'b0;
       end else begin
         queue_due_q[entry] <= cycle_q + LAUNCH_LEAD;
         queue_tag_q[entry] <= frame_end_tag;
         queue_number_q[entry] <= frames_ended_q;
-        queue_lost_q[entry] <= end_lost_q;
       end
     end
   end
@@ -168,7 +164,6 @@ module ltl_result_out
       read_pointer_q <= '0;
       queue_count_q <= '0;
       frames_ended_q <= '0;
-      end_lost_q <= 1'b0;
     end else begin
       if (enqueue) begin
         write_pointer_q <= (write_pointer_q == 3'(QUEUE_DEPTH - 1)) ? 3'd0 : write_pointer_q + 3'd1;
@@ -182,9 +177,6 @@ module ltl_result_out
         queue_count_q <= queue_count_q - 3'd1;
       end
       frames_ended_q <= frames_ended_next;
-      if (end_dropped) begin
-        end_lost_q <= 1'b1;
-      end
     end
   end
 
@@ -194,7 +186,6 @@ module ltl_result_out
   logic [2:0]  launch_tag_q;
   logic [15:0] launch_number_q;
   logic [4:0]  launch_cause_q;
-  logic        launch_lost_q;
   logic [4:0]  pop_cause;
   logic [4:0]  pop_cause_open;
 
@@ -215,12 +206,10 @@ module ltl_result_out
       launch_tag_q <= '0;
       launch_number_q <= '0;
       launch_cause_q <= '0;
-      launch_lost_q <= 1'b0;
     end else begin
       launch_tag_q <= queue_tag_q[read_pointer_q];
       launch_number_q <= queue_number_q[read_pointer_q];
       launch_cause_q <= pop_cause;
-      launch_lost_q <= queue_lost_q[read_pointer_q];
     end
   end
 
@@ -374,7 +363,6 @@ module ltl_result_out
   logic        port_free;
   logic        launch_sent;
   logic        launch_full;
-  logic        launch_unsent;
   logic [11:0] launch_finish;
   logic [2:0]  launch_passes;
   logic [8:0]  launch_records;
@@ -400,7 +388,6 @@ module ltl_result_out
   assign port_free = ~packet_active_q;
   assign launch_sent = launch_valid_q & port_free;
   assign launch_full = launch_sent & ~launch_invalid;
-  assign launch_unsent = launch_valid_q & ~port_free;
 
   // the finish is taken only with launch_valid_q and counts back from the launch cycle itself
   always_comb begin
@@ -436,7 +423,7 @@ module ltl_result_out
   logic [7:0]  runs_total_next;
   logic [7:0]  invalid_total_q;
   logic [7:0]  invalid_total_next;
-  logic        unsent_q;
+  logic        unanswered_q;
   logic        sent_q;
   logic [15:0] status_frames_q;
   logic [7:0]  status_invalid_q;
@@ -454,13 +441,14 @@ module ltl_result_out
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       runs_total_q <= '0;
-      unsent_q <= 1'b0;
+      unanswered_q <= 1'b0;
       sent_q <= 1'b0;
       status_valid_q <= 1'b0;
     end else begin
       runs_total_q <= runs_total_next;
-      if (launch_unsent) begin
-        unsent_q <= 1'b1;
+      // an unsent launch counts from its header cycle, so that the second copy of an earlier snapshot leaves it out
+      if (end_dropped || (launch_header_q && !sent_q)) begin
+        unanswered_q <= 1'b1;
       end
       sent_q <= launch_sent;
       status_valid_q <= sent_q;
@@ -494,7 +482,6 @@ module ltl_result_out
     .gated_clk   (status_clk)
   );
 
-  // a frame end that got no packet shows from the snapshot of the next frame on, as its queue entry recorded
   always_ff @(posedge status_clk or negedge rst_n) begin
     if (!rst_n) begin
       status_invalid_q <= '0;
@@ -502,19 +489,17 @@ module ltl_result_out
       status_runs_q <= '0;
       status_finish_q <= '0;
       status_passes_q <= '0;
-      status_unanswered_q <= 1'b0;
     end else begin
       status_invalid_q <= invalid_total_next;
       status_causes_q <= launch_causes;
       status_runs_q <= runs_total_next;
       status_finish_q <= launch_finish;
       status_passes_q <= launch_passes;
-      status_unanswered_q <= launch_lost_q | unsent_q;
     end
   end
 
-  // frame_end_valid comes a cycle after the last beat, so the count is taken again two cycles after the launch to
-  // include frames that end up to the header cycle, and the crossing starts only then
+  // frame_end_valid comes a cycle after the last beat, so the count and bit 8 are taken again two cycles after the
+  // launch to include frame ends up to the header cycle, and the crossing starts only then
   logic frames_clk;
 
   ltl_clock_gate u_frames_gate (
@@ -527,8 +512,10 @@ module ltl_result_out
   always_ff @(posedge frames_clk or negedge rst_n) begin
     if (!rst_n) begin
       status_frames_q <= '0;
+      status_unanswered_q <= 1'b0;
     end else begin
       status_frames_q <= frames_ended_next;
+      status_unanswered_q <= unanswered_q | end_dropped;
     end
   end
 
