@@ -96,8 +96,9 @@ Record check
 ~~~~~~~~~~~~
 
 The check stage decides whether a run is written as a record from the last record's lead (and, in the J-lead revision, its
-fraction), and a record written loads them again, so this is a loop of one cycle too. Runs can reach it in every cycle. The
-J-lead filter adds the 13-bit difference and its compare to the loop, ahead of the range and duplicate checks. In the J-lead
+position fields), and a record written loads them again, so this is a loop of one cycle too. Runs can reach it in every
+cycle. The J-lead filter adds the 13-bit difference and its compare, and beside them the compare of the sums' lower bits,
+to the loop, ahead of the range and duplicate checks. In the J-lead
 revision these are spare gates of the bank, mapped for a 3 ns period, so that the loop keeps 1.957 ns where a mapping for
 area on spares spread over the tracker's region missed it by 2.8 ns (``runs/r16-spares.rst``).
 

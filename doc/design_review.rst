@@ -151,9 +151,10 @@ the documents alone could not settle, answered by the change's layout run.
        apart, closer than the quarter pitch of 4.25 bins, but the floored difference is 16, so the run is kept and taken as
        the next lead.
      - low
-     - Positions stay floored to 1/64 lead, since an exact compare needs about 30 more flops. The specification states the
-       tolerance, which only ever keeps an edge, never drops one a quarter pitch away.
-     - ``jlead`` (the floored pair), model tests
+     - The filter compares the lead sums exactly. Beside the 1/64 lead position it compares the sums' bits 14 to 8 and the
+       low six bits of centre2 x pitch inverse of the run and the last record, which decide the one case of a
+       difference of exactly 16/64 (26 more flops). The specification derives it.
+     - ``jlead_quarter``, ``jlead`` (the pair 4 bins apart), model tests
    * - J-2
      - Three rows closing at the frame end: the first walk starts two cycles after the close, so the fit ends at 2,510 and
        not 2,508 as the timeline table gave.

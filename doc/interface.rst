@@ -473,19 +473,20 @@ The bit is taken at a frame start like every other back-end field. A transfer th
 frame that starts after the transfer has been committed, and every row of that frame uses it. Frames that started earlier keep
 the value of their own start.
 
-With the bit set, the filter is seen in the records of a full packet. Each record beat gives its run's lead position *P* in
-units of 1/64 lead, from its centre field and the fields of the frame's configuration (row centre position ``a``, row centre
-lead ``k0`` and pitch inverse)::
+With the bit set, the filter is seen in the records of a full packet. Each record beat gives its run's lead sum, from its
+centre field and the fields of the frame's configuration (row centre position ``a``, row centre lead ``k0`` and pitch
+inverse)::
 
-    P = (k0 * 2^20 + ((centre << 3) - a) * pitch_inverse + 2^20) >>> 15
+    lead_sum = k0 * 2^20 + ((centre << 3) - a) * pitch_inverse + 2^20
 
-and ``P >>> 6`` is the record's lead index. The records of one row leave in the order in which the tracker wrote them, so the
-last accepted run before a record is the row's previous record in the packet. The following then holds for each row:
+and ``lead_sum >>> 21`` is the record's lead index, so one lead is 2^21 and a quarter pitch 2^19. The records of one row
+leave in the order in which the tracker wrote them, so the last accepted run before a record is the row's previous record in
+the packet. The following then holds for each row:
 
-- Two consecutive records of the row are at least 16 apart in *P* (a quarter pitch). A record exactly 16 after the previous
-  one is legal.
+- The lead sums of two consecutive records of the row are at least 2^19 apart (a quarter pitch). A record exactly 2^19
+  after the previous one is legal.
 - The row's first record has no such limit, since each row's walk starts with no accepted run.
-- A run less than 16 after the previous record leaves no record and is not counted in header ``[37:28]`` or status
+- A run less than 2^19 after the previous record leaves no record and is not counted in header ``[37:28]`` or status
   ``[31:24]``. It does not become the reference for the next run, which is measured from the previous record again.
 - A run that the filter keeps is subject to the lead index rules of the base revision. Runs dropped by those rules are
   counted as before and are never the reference.

@@ -149,15 +149,11 @@ J-lead packages with a formed shoulder show a second edge beside each lead tip. 
 edge that lies closer than a quarter of the template pitch to the last accepted one, when the J-lead edge filter enable (ring
 word 2 bit 24) is set in the frame's configuration. In the base revision the bit is reserved and has no effect.
 
-Positions are compared in units of 1/64 lead, taken from the sum that gives the lead index::
-
-    P = lead_sum >>> 15                         so k = P >>> 6
-
-One lead is the template pitch as pitch inverse gives it, so a quarter pitch is 16. Both positions are floored to 1/64 lead
-before they are compared, so an edge up to 1/64 lead closer than a quarter pitch can still be kept, and an edge a quarter pitch
-or more away is never filtered. An exact comparison would need the last record's whole sum, about 30 more flops. The last accepted run is the last run of the current row walk that was written as a record, and
-its position is ``P_last``. A run is filtered when the enable is set, a record has already been written in this walk, and
-``P - P_last < 16``. The filter is applied before the range and duplicate rules.
+Positions are compared on the sum that gives the lead index (see Edge tracker), in which one lead, the template pitch as
+pitch inverse gives it, is 2^21, so a quarter pitch is 2^19. The last accepted run is the last run of the current row walk
+that was written as a record, and its sum is ``lead_sum_last``. A run is filtered when the enable is set, a record has
+already been written in this walk, and ``lead_sum - lead_sum_last < 2^19``. The filter is applied before the range and
+duplicate rules.
 
 .. list-table:: Outcome of a run
    :header-rows: 1
@@ -183,10 +179,10 @@ its position is ``P_last``. A run is filtered when the enable is set, a record h
      - no
      - yes
 
-A run exactly a quarter pitch from the last accepted one (``P - P_last = 16``) is not closer, so it is kept and goes on to the
-range and duplicate rules. Every walk starts with no last accepted run, and runs before a row's first record are never
-filtered. Since ``centre2`` grows along a row and pitch inverse is unsigned, ``P`` never decreases within a walk, so
-``P - P_last`` is never negative.
+A run exactly a quarter pitch from the last accepted one (``lead_sum - lead_sum_last = 2^19``) is not closer, so it is kept
+and goes on to the range and duplicate rules. Every walk starts with no last accepted run, and runs before a row's first
+record are never filtered. Within a walk *a*, *k0* and pitch inverse are fixed, so ``lead_sum - lead_sum_last`` is
+``8 x pitch_inverse x (centre2 - centre2_last)``, and since ``centre2`` grows along a row, it is never negative.
 
 Filtered runs are counted neither in the frame's dropped-run count of the header nor in the status count. Both keep their
 meaning of runs dropped by the range and duplicate rules, and a J-lead frame, in which every lead shows a shoulder, does not
@@ -201,11 +197,26 @@ The filter acts in the tracker's check stage, in the same cycle as the range and
 are written in the same cycles, and every cycle in section Cycle timing, the 2,800-cycle launch among them, holds in both
 revisions. With the enable low, the J-lead revision is cycle-exact to the base revision at every port.
 
-In the RTL the lead stage also registers ``lead_sum[20:15]``, the fraction of ``P``, beside *k*, and the check stage keeps the
-last accepted run's fraction beside the last *k*, loaded by every record write. A run is close when the enable is set, a
-record has been written in the walk, *k* lies in 0 to 127 and the 13-bit difference ``{k[6:0], fraction} - {0, last k, last
-fraction}`` is below 16. A run with a larger *k* is at least 4,097 beyond any record, and *k* is never negative after a record,
-so this is exact. The bin loop is not changed.
+In the RTL the lead stage registers three fields of the sum beside *k*: the fraction ``lead_sum[20:15]`` of
+``P = lead_sum >>> 15``, which counts 1/64 lead, the bits ``lead_sum[14:8]``, and the centre product, the low six bits of
+``centre2 x pitch_inverse``. The check stage keeps the same fields of the last record, loaded by every record write. A run
+is close when the enable is set, a record has been written in the walk, *k* lies in 0 to 127, and either
+``P - P_last < 16``, or ``P - P_last = 16`` and the run's ``lead_sum[14:0]`` is below the record's. ``P - P_last`` is the
+13-bit difference ``{k[6:0], fraction} - {0, last k, last fraction}``. A run with a larger *k* is at least 4,097/64 lead
+beyond any record, and *k* is never negative after a record.
+
+This is the rule exactly. The difference of the sums is ``(P - P_last) x 2^15`` plus the difference of their bits 14 to 0,
+which lies within 2^15 either way, so it is below 2^19 when ``P - P_last`` is below 16, never when it is above 16, and at
+16 exactly when the run's bits 14 to 0 are below the record's. The difference is a multiple of 8, so bits 2 to 0 are equal,
+and the base layout keeps no bit of the sum under bit 8, since none of them reaches *k*. Bits 14 to 8 are therefore compared
+directly, and where they are equal, bits 7 to 3 differ by at most 31. Modulo 64 that difference is the sums' difference
+divided by 8, ``pitch_inverse x (centre2 - centre2_last)``, which is also the difference of the two centre products. The
+run's bits 7 to 3 are therefore below the record's exactly when the 6-bit difference of the centre products is 32 or more.
+
+The filter adds 38 registers in the tracker (the three fields of the run and of the last record) and four that carry the
+enable through the ring unit. The compare of bits 14 to 8 and of the centre products starts from registers, beside the
+13-bit difference, and joins it in the gates that end the close decision. The centre product is formed in the lead stage,
+outside the record check loop. The bin loop is not changed.
 
 Fit engine
 ~~~~~~~~~~

@@ -117,8 +117,6 @@ Open:
   every case now runs at both periods; gate-level simulation and mutants take longer with it, and no check fails on it.
 - The fit engine's and the projection's rewrites for 7.40 ns were not taken (the specification's Timing budget says why),
   and the fit divider's two-step loop keeps its depth (+0.329 ns).
-- The J-lead filter compares positions floored to 1/64 lead, so an edge up to 1/64 lead closer than a quarter pitch can be kept
-  (review finding J-1, tested in `jlead`).
 - Spare clocking: the clock leaves are built with six sinks, but only those near the tracker are checked to keep two places
   for later flops after repair; a later change far from the tracker may find a group without a leaf below the fanout limit
   (review finding S-2). Each leaf of the scan enable and reset trees keeps one place.
