@@ -1061,16 +1061,17 @@ patch maps to), a BUF4 for long wires and fanout, a delay cell (``sg13g2_dlygate
 268.5 um2.
 
 Clusters stand at the points of a 200 um grid that starts half a pitch inside the core's lower left corner, where a point lies
-at least 10 um from the core edge, the macros and the blockages (74 clusters). A bank of 6 x 4 clusters at a 30 um pitch (24
-clusters, 150 x 90 um between the outer points) is centred on the tracker's check stage, where the J-lead change lands. Its
+at least 10 um from the core edge, the macros and the blockages (74 clusters). A bank of 9 x 7 clusters at a 30 um pitch (63
+clusters, 240 x 180 um between the outer points) is centred on the tracker's check stage, where the J-lead change lands. Its
 centre is the mean place of the registers of four groups of that stage (lead index, last lead, lead valid, record write
-enable) after global placement, 912 x 549 um in the current layout. The mean is taken over registers, not over groups, since
-the two single enable registers stand beside the fit store, far from the lead index and last lead registers that the patch
-works between. The stage fails if a bank point comes within 10 um of a macro or blockage. The bank holds 360 logic gates, 24
-buffers and 24 flops, 2.5 times the gates and 1.5 times the flops of the J-lead change, and at least 1.85 times its need of
-every gate type. In all, the 98 clusters add 2,254 cells and 26,316 um2, 2.0% of the final standard-cell area (release 1.1
-had 153 clusters on a 150 um grid, 41,085 um2). The starting utilization of the floorplan counts the synthesized netlist
-alone, so the spares, like the clock tree and the repair buffers, come on top of its 52%.
+enable) after global placement, 1,308 x 1,148 um in the current layout. The mean is taken over registers, not over groups,
+since the two single enable registers stand beside the fit store, far from the lead index and last lead registers that the
+patch works between. The stage fails if a bank point comes within 10 um of a macro or blockage. The bank is sized from the
+J-lead change, whose patch logic maps to 359 cells and which takes 42 flops: it holds 945 logic gates, 63 buffers and 63
+flops, 2.6 times the patch's cells and 1.5 times the flops, and at least 1.75 times the patch's need of every gate type (the
+XNOR2, of which it takes 36). In all, the 137 clusters add 3,151 cells and 36,785 um2, 2.8% of the final standard-cell area
+(release 1.1 had 153 clusters on a 150 um grid, 41,085 um2). The starting utilization of the floorplan counts the
+synthesized netlist alone, so the spares, like the clock tree and the repair buffers, come on top of its 52%.
 
 The spares are created after global placement and scan stitching (``flow/spares.tcl``), and legalized with the rest with one
 free site on each side, so that a later change can reach their pins. The gates, buffers, delay cells and ties are marked

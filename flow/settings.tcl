@@ -32,7 +32,7 @@ set scan_port_buffer sg13g2_buf_2
 set sdc_func constraints/ltl_func.sdc
 set clock_gate sg13g2_slgcp_1
 # the J-lead patch lies in the record check loop, so it is mapped for a period with a fifth of it at each port, which makes
-# it 1.2 ns deep at the slow corner where a mapping for area alone is 2.2 ns deep
+# its filter 1.19 ns deep at the slow corner where a mapping for area alone is 2.2 ns deep
 set patch_period 3.0
 
 # floorplan
@@ -91,8 +91,9 @@ set check_stage_anchor {u_tracker.lead_index* u_tracker.last_lead*}
 set check_stage_gather {u_tracker.lead_valid* u_tracker.walk_dropped* u_tracker.record_write_enable*}
 set check_stage_depth 6
 set check_stage_fanout 4
-# registers that the record check's taken decision loads, the J-lead change's last fraction among them
-set check_stage_loads {u_tracker.last_lead* u_tracker.last_fraction* u_tracker.walk_dropped* u_tracker.record_write_enable*}
+# registers that the record check's taken decision loads, the J-lead change's last record registers among them
+set check_stage_loads {u_tracker.last_lead* u_tracker.last_fraction* u_tracker.last_low* u_tracker.last_centre_product*
+  u_tracker.walk_dropped* u_tracker.record_write_enable*}
 
 # one-cycle loops
 # margins at the slow corner at sign-off, and the base revision's reserve from the lead index for the J-lead change
@@ -111,9 +112,10 @@ set spare_buffer sg13g2_buf_4
 set spare_delay sg13g2_dlygate4sd3_1
 set spare_pitch 200.0
 set spare_clearance 10.0
-# the bank holds 2.6 times the logic gates and 1.5 times the flops that the J-lead change takes (146 and 16)
+# the bank holds 2.6 times the cells of the J-lead patch logic and 1.5 times the flops that the change takes (359 and 42),
+# which is 63 clusters of 15 gates and one flop each, in 9 x 7
 set spare_bank_groups {u_tracker.lead_index* u_tracker.last_lead* u_tracker.lead_valid* u_tracker.record_write_enable*}
-set spare_bank_size {6 4}
+set spare_bank_size {9 7}
 set spare_bank_pitch 30.0
 set spare_padding 1
 
