@@ -292,9 +292,9 @@ FLOORPLAN_PLACED_ltl := $(BASE)/5_3_place.def
 FLOORPLAN_PLACED_jlead := $(JLEAD)/final.def
 FLOORPLAN_LAYOUT_ltl := $(BASE)/5_3_place.odb
 FLOORPLAN_LAYOUT_jlead := $(JLEAD)/final.def
-# the change's sixteen flops join their nearest chains, which may part the chains' lengths by as many
+# the change's 42 flops join their nearest chains, which may part the chains' lengths by as many
 FLOORPLAN_ADDED_ltl := 0
-FLOORPLAN_ADDED_jlead := 16
+FLOORPLAN_ADDED_jlead := 42
 
 check-floorplan: $(FLOORPLAN_LAYOUT_$(REVISION))
 	python3 flow/check_floorplan.py --start $(FLOORPLAN_START) --placed $(FLOORPLAN_PLACED_$(REVISION)) --chains $(BUILD)/chains.txt \

@@ -96,17 +96,17 @@ awaits the approval of the J-lead template. The chip takes one of them.
      - the base layout with the J-lead edge filter wired from its spare cells by the metal layers alone
 
 Both have the same outline, pins, pin order, macros, power grid, clock tree and cells, fill included, so one floorplan and one
-set of base-layer masks serve either. The base layout carries 98 clusters of spare cells (``doc/spec.rst``, Spare cells), and
-the J-lead layout is the base layout with 166 of its spares wired into the edge filter by the metal layers and vias alone: no
-cell is added, moved or removed. The J-lead chip can therefore be made from base-revision wafers held before Metal1. Its scan
-chains 1 and 2 are longer by 13 and 3 flops (``build/jlead/chains.txt``), so a shift takes up to 13 more cycles. Its views are written
-from its own layout.
+set of base-layer masks serve either. The base layout carries 137 clusters of spare cells (``doc/spec.rst``, Spare cells),
+and the J-lead layout is the base layout with 431 of its spares wired into the edge filter by the metal layers and vias
+alone: no cell is added, moved or removed. The J-lead chip can therefore be made from base-revision wafers held before
+Metal1. Its scan chains 2, 3 and 4 are longer by 22, 18 and 2 flops in the current layout (``build/jlead/chains.txt``), so a
+shift takes up to 22 more cycles. Its views are written from its own layout.
 
 The spares left free after the J-lead change remain for later fixes of either revision by the metal layers. They are named
 ``spare_NNN_CELL_K`` (cluster, cell type, index) in the netlist and DEF, and a build lists the ones that the J-lead change
 takes, with their new roles, in ``build/jlead/spares_used.txt``. A spare gate has its inputs on tie-low cells and its output
 open. A spare flop has clock, reset, data and scan pins tied low, so it is held in reset and is not in a chain until a change
-connects it. The sixteen flops that the J-lead change takes carry its registers' names in that revision.
+connects it. The 42 flops that the J-lead change takes carry its registers' names in that revision.
 
 The filter is selected on the ring by word 2 bit 24 (ring bit 88), which resets to 0. With the bit at 0 the J-lead revision
 behaves exactly as the base revision, cycle for cycle. With the bit at 1 it drops an edge closer than a quarter of the template

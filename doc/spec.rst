@@ -1117,9 +1117,9 @@ Test structures
 Every flop is a scan flop. Eight chains are stitched by location after global placement and split between the domains by flop
 count: 11,004 flops on ``clk`` make seven chains of 1,572 and 844 flops on ``ring_clk`` make one (10,978 flops and chains
 of 1,568 or 1,569 in release 1.2). No chain crosses a
-domain and none ends on a synchronizer's first stage. The 98 spare flops are scan flops too, outside the chains until a
-change stitches them in. In the J-lead revision sixteen of them lengthen chains 1 and 2 to 1,577 and 1,583 flops (1,582 and 1,571 in release 1.2). ``scan_out`` is the last flop of each chain gated by ``scan_mode``, so it is
-low in functional operation.
+domain and none ends on a synchronizer's first stage. The 137 spare flops are scan flops too, outside the chains until a
+change stitches them in. In the J-lead revision 42 of them lengthen chains 2, 3 and 4 to 1,594, 1,590 and 1,574 flops in the
+current layout. ``scan_out`` is the last flop of each chain gated by ``scan_mode``, so it is low in functional operation.
 
 RTL freeze
 ----------
@@ -1178,30 +1178,33 @@ place and orientation, and only the metal layers and their vias change, so the J
 metal. Pins, pin order, outline and clock tree are frozen too, and of the 300 instances that may be added or moved none is. The
 J-lead revision has its own sign-off configuration with the base revision's limits, a table of what is frozen (the base
 layers among it) and goals of no cell moved or resized and, since the counts go by name, no cell added or removed beyond
-the sixteen renamed flops. ``make signoff REVISION=jlead`` rebuilds both from a clean build
+the 42 renamed flops. ``make signoff REVISION=jlead`` rebuilds both from a clean build
 and signs off the J-lead database.
 
 The patch logic (``eco/ltl_jlead_logic.sv``) is synthesized alone onto the gate and buffer types of the spare clusters, for a
-period of 3 ns with a fifth of it at each port, since it lies in the record check loop. It takes 146 gates (30 NAND2, 28 NOR2,
-24 AOI21, 22 inverters, 18 OAI21, 13 MUX2, 6 XNOR2 and 5 XOR2) and is 1.32 ns deep at the slow corner, where a mapping for
-area alone was 2.2 ns deep. It computes the lead sum's bits 15 to 20 again from the tracker's product registers, since the
-base revision keeps only the bits above them. The change stage (``flow/jlead_eco.tcl``) gives each patch cell the nearest free
-spare of its type, closest pairs first, from the mean place of the cells it connects to, and finds the places again from the
-spares taken, three times over. Each of the 16 registers takes the spare flop nearest the base register that it works beside.
-Twelve are in the tracker (the two fractions of 6 bits). The other four hold the enable in the ring unit's candidate, staged
-and two slot registers, which synthesis removes from the base revision because nothing reads the bit there. Each register's
-clock joins the nearest leaf of its group with a place under the fanout limit, so the four enable registers are clocked
-through the candidate, staged and slot clock gates, and the tracker's flops join the leaves kept at six sinks near the tracker.
-The taken flops are renamed as the revision's own synthesis names the registers, which changes no mask. Where the patch takes
-a base net over the fanout limit, or a base net whose worst path keeps under 0.5 ns, a spare buffer drives the patch's pins on
-it, beside the net's driver in the second case (three in release 1.4's layout, the walk's slot register among them), and a
-patch net that reaches farther than 150 um from its driver is driven through the nearest free spare buffer (30 in release
-1.3's layout, where the check stage's valid register stood 750 um from the lead index, and 15 in release 1.4's, which
-gathers the check stage beside the lead index). In release 1.3 none of the sixteen
-registers sits behind a gate of the power recovery: the tracker's flops join free leaves, as the tracker stays on the free
-tree, and the four enable flops join the ring's copies behind the gates that release 1.2 already had. Every net whose
-pins changed loses its wires and is routed again around the fixed cells, and the stage fails if any cell was added, removed,
-moved or changed.
+period of 3 ns with a fifth of it at each port, since its filter lies in the record check loop. It takes 359 cells (89 NAND2,
+57 inverters, 56 NOR2, 41 AOI21, 36 OAI21, 36 XNOR2, 24 MUX2, 17 XOR2 and 3 BUF4). At the slow corner the filter is 1.19 ns
+deep from the check stage's registers to the filtered valid, and the lead stage's part, the sum bits and the centre product,
+1.28 ns, where a mapping for area alone was 2.2 ns deep. It computes the lead sum's bits 8 to 20 again from the tracker's
+product registers, since the base revision keeps only the bits above them, and the centre product from the product stage's
+``centre2`` and the slots' pitch inverse. The change stage (``flow/jlead_eco.tcl``) gives each patch cell the nearest free
+spare of its type in the bank, closest pairs first, from the mean place of the cells it connects to, and finds the places
+again from the spares taken, three times over. A cell takes a spare of the grid only where the bank has none of its type
+left, because a cell whose inputs come from far registers, such as the pitch inverse and ``centre2`` of the centre product,
+would otherwise stop on a grid spare on the way to them, and the patch's own paths would cross the die. Each of the 42
+registers takes the spare flop nearest the base register that it works beside. Thirty-eight are in the tracker (the three
+fields of the run and of the last record). The other four hold the enable in the ring unit's candidate, staged and two slot
+registers, which synthesis removes from the base revision because nothing reads the bit there. Each register's clock joins
+the nearest leaf of its group with a place under the fanout limit, so the four enable registers are clocked through the
+candidate, staged and slot clock gates, and the tracker's flops join the leaves kept at six sinks near the tracker. The taken
+flops are renamed as the revision's own synthesis names the registers, which changes no mask. Where the patch takes a base
+net over the fanout limit, or a base net whose worst path keeps under 0.5 ns, a spare buffer drives the patch's pins on it,
+beside the net's driver in the second case (seven in the current layout, the walk's slot and row registers among them), and
+a patch net that reaches farther than 150 um from its driver is driven through the nearest free spare buffer (23 in the
+current layout). None of the registers sits behind a gate of the power recovery: the tracker's flops join free leaves, as
+the tracker stays on the free tree, and the four enable flops join the ring's copies behind the gates that release 1.2
+already had. Every net whose pins changed loses its wires and is routed again around the fixed cells, and the stage fails if
+any cell was added, removed, moved or changed.
 
 After the change stage, as after the base revision's last stage, nets whose extracted network falls into parts are routed
 again (``flow/wires.tcl``), which changes only metal and vias.

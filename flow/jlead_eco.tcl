@@ -204,10 +204,13 @@ foreach slot {0 1} {
   connect [$back findITerm D] [register_net u_ring.staged_q\[160\]]
 }
 
-# fraction of the lead position and the last record's fraction
-for {set bit 0} {$bit < 6} {incr bit} {
-  add_register u_tracker.lead_fraction\[$bit\] u_tracker. [place_of [register u_tracker.lead_index\[$bit\]]]
-  add_register u_tracker.last_fraction\[$bit\] u_tracker. [place_of [register u_tracker.last_lead\[$bit\]]]
+# lead sum bits 8 to 20 and the centre product of the run and of the last record
+set check_registers {fraction 6 low 7 centre_product 6}
+foreach {name width} $check_registers {
+  for {set bit 0} {$bit < $width} {incr bit} {
+    add_register u_tracker.lead_$name\[$bit\] u_tracker. [place_of [register u_tracker.lead_index\[$bit\]]]
+    add_register u_tracker.last_$name\[$bit\] u_tracker. [place_of [register u_tracker.last_lead\[[expr {$bit % 6}]\]]]
+  }
 }
 
 # patch logic
@@ -217,22 +220,25 @@ set lead_valid [register_net u_tracker.lead_valid]
 set run_valid [odb::dbNet_create $block eco_net_run_valid]
 set ports [dict create lead_valid $lead_valid walk_slot [register_net u_tracker.walk_slot] \
   last_lead_valid [register_net u_tracker.last_lead_valid] lead_taken $taken run_valid $run_valid]
-# the low product bits that the base layout dropped are dropped by the patch too
-for {set bit 0} {$bit < 21} {incr bit} {
-  if {[dict exists $registers u_tracker.product_low\[$bit\]]} {
-    dict set ports product_low\[$bit\] [register_net u_tracker.product_low\[$bit\]]
-  }
+# the base layout keeps no product bit under 8, since none reaches the lead index
+for {set bit 8} {$bit < 21} {incr bit} {
+  dict set ports product_low\[$bit\] [register_net u_tracker.product_low\[$bit\]]
 }
 for {set bit 0} {$bit < 13} {incr bit} {
-  if {[dict exists $registers u_tracker.product_high\[$bit\]]} {
-    dict set ports product_high\[$bit\] [register_net u_tracker.product_high\[$bit\]]
-  }
+  dict set ports product_high\[$bit\] [register_net u_tracker.product_high\[$bit\]]
+}
+for {set bit 0} {$bit < 6} {incr bit} {
+  dict set ports product_centre\[$bit\] [register_net u_tracker.product_centre\[$bit\]]
 }
 foreach slot {0 1} {
   dict set ports edge_filter\[$slot\] [register_net u_ring.g_slot\[$slot\].back_q\[288\]]
   for {set row 0} {$row < 4} {incr row} {
     # bit 0 of row r's centre lead in a slot's back-end fields
     dict set ports centre_lead_odd\[[expr {4 * $slot + $row}]\] [register_net u_ring.g_slot\[$slot\].back_q\[[expr {72 * $row + 58}]\]]
+  }
+  # pitch inverse bits 0 to 5
+  for {set bit 0} {$bit < 6} {incr bit} {
+    dict set ports pitch_inverse_low\[[expr {6 * $slot + $bit}]\] [register_net u_ring.g_slot\[$slot\].back_q\[[expr {311 + $bit}]\]]
   }
 }
 for {set bit 0} {$bit < 2} {incr bit} {
@@ -243,12 +249,15 @@ for {set bit 0} {$bit < 11} {incr bit} {
 }
 for {set bit 0} {$bit < 6} {incr bit} {
   dict set ports last_lead\[$bit\] [register_net u_tracker.last_lead\[$bit\]]
-  dict set ports lead_fraction\[$bit\] [register_net u_tracker.lead_fraction\[$bit\]]
-  dict set ports last_fraction\[$bit\] [register_net u_tracker.last_fraction\[$bit\]]
-  foreach {port name} {lead_fraction_next lead_fraction last_fraction_next last_fraction} {
-    set data [odb::dbNet_create $block eco_net_${name}_$bit]
-    connect [[register u_tracker.$name\[$bit\]] findITerm D] $data
-    dict set ports $port\[$bit\] $data
+}
+foreach {name width} $check_registers {
+  for {set bit 0} {$bit < $width} {incr bit} {
+    foreach register [list lead_$name last_$name] {
+      dict set ports $register\[$bit\] [register_net u_tracker.$register\[$bit\]]
+      set data [odb::dbNet_create $block eco_net_${register}_$bit]
+      connect [[register u_tracker.$register\[$bit\]] findITerm D] $data
+      dict set ports ${register}_next\[$bit\] $data
+    }
   }
 }
 
@@ -310,27 +319,49 @@ proc settle {places rounds} {
   }
   return $places
 }
+
+# the bank's clusters are the last that the spare stage made
+set clusters 0
+foreach inst [$block getInsts] {
+  if {[regexp "^${spare_prefix}(\\d+)_" [$inst getName] -> index]} {
+    set clusters [expr {max($clusters, [scan $index %d] + 1)}]
+  }
+}
+set bank_first [expr {$clusters - [tcl::mathop::* {*}$spare_bank_size]}]
+proc in_bank {inst} {
+  expr {[regexp "^$::spare_prefix\(\\d+\)_" [$inst getName] -> index] && [scan $index %d] >= $::bank_first}
+}
+
+# a patch cell whose inputs come from far registers would otherwise take a grid spare on the way to them, and the
+# patch's own paths would then cross the die, so the bank's spares are given out first
 proc assign {places} {
   global cells free
-  set pairs {}
-  dict for {name cell} $cells {
-    set master [lindex $cell 0]
-    if {![dict exists $free $master]} {
-      error "eco: no spare $master in the base layout"
-    }
-    foreach inst [dict get $free $master] {
-      lappend pairs [list $name $inst [distance [place_of $inst] [dict get $places $name]]]
-    }
-  }
   set given {}
   set taken {}
-  foreach pair [lsort -integer -index 2 $pairs] {
-    lassign $pair name inst
-    if {[dict exists $given $name] || [dict exists $taken $inst]} {
-      continue
+  foreach pool {bank all} {
+    set pairs {}
+    dict for {name cell} $cells {
+      set master [lindex $cell 0]
+      if {![dict exists $free $master]} {
+        error "eco: no spare $master in the base layout"
+      }
+      if {[dict exists $given $name]} {
+        continue
+      }
+      foreach inst [dict get $free $master] {
+        if {$pool eq "all" || [in_bank $inst]} {
+          lappend pairs [list $name $inst [distance [place_of $inst] [dict get $places $name]]]
+        }
+      }
     }
-    dict set given $name $inst
-    dict set taken $inst 1
+    foreach pair [lsort -integer -index 2 $pairs] {
+      lassign $pair name inst
+      if {[dict exists $given $name] || [dict exists $taken $inst]} {
+        continue
+      }
+      dict set given $name $inst
+      dict set taken $inst 1
+    }
   }
   if {[dict size $given] != [dict size $cells]} {
     error "eco: [expr {[dict size $cells] - [dict size $given]}] patch cells found no free spare"
