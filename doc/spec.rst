@@ -516,15 +516,19 @@ is measured at those pins as well as at the sum registers.
 
 The J-lead change lands in the record check loop, not in the bin loop, so the bin loop keeps no reserve for it. The
 reserve of release 1.3 (1.5 ns in the bin loop) gave way to one in the record check loop at 7.40 ns. The patch there is
-the 13-bit difference of the lead index and fraction to the last record, its compare and the AND into the taken
-decision, 146 spare gates that the J-lead flow maps for a 3 ns period. Its cost is taken from a J-lead change laid on a
-7.40 ns base layout and timed by sign-off, with its derates and extraction, before the base layout was fixed (run q02):
-the worst path into the registers that the taken decision loads (the last record, its valid, the dropped-run count and
-the record write enable) kept +2.582 ns from the lead index in the base revision and +0.938 ns in the J-lead revision, so
-the patch costs 1.64 ns there. The base revision therefore keeps a reserve of 1.8 ns from the lead index to those
-registers, the patch's 1.64 ns and the J-lead revision's margin of 0.15 ns. ``make loops-check`` (``flow/check_loops.tcl``)
-holds both on the sign-off run's layout, and fails a base layout under the reserve. Run t01 shows what happens without
-the reserve's placement: those registers stood over 1 mm apart, and the patch took 3.25 ns.
+the 13-bit difference of the lead index and fraction to the last record, its compare, the compare of the sums' lower
+bits beside them and the AND into the taken decision, on spare gates that the J-lead flow maps for a 3 ns period. The
+reserve's cost was taken from the floored filter's patch of 146 gates laid on a 7.40 ns base layout and timed by
+sign-off, with its derates and extraction, before the base layout was fixed (run q02): the worst path into the registers
+that the taken decision loads (the last record, its valid, the dropped-run count and the record write enable) kept
++2.582 ns from the lead index in the base revision and +0.938 ns in the J-lead revision, so the patch costs 1.64 ns
+there. The base revision therefore keeps a reserve of 1.8 ns from the lead index to those registers, the patch's 1.64 ns
+and the J-lead revision's margin of 0.15 ns. ``make loops-check`` (``flow/check_loops.tcl``) holds both on the sign-off
+run's layout, and fails a base layout under the reserve. Run t01 shows what happens without the reserve's placement:
+those registers stood over 1 mm apart, and the patch took 3.25 ns. On the current layouts the exact filter costs 2.04 ns
+from the lead index (+3.106 ns in the base revision and +1.066 ns in the J-lead revision, run e11), as the floored one
+cost 2.03 ns on release 1.4's layout, and its compare of the sums' lower bits keeps +1.618 ns, 0.55 ns off the longest
+path. The base keeps 1.3 ns more than the reserve, which alone would not cover that cost and the margin.
 
 Crossings and resets
 ~~~~~~~~~~~~~~~~~~~~

@@ -848,3 +848,43 @@ the macros (0.992 mm2). A record of each run that decided something is in the fi
      - 
      - 1.296
      - ``x01-extra-rules.rst``
+   * - r23
+     - f525148
+     - base layout with a spare bank of 9 x 7 clusters for the exact J-lead filter, 4 threads, routed; sign-off slack alone
+     - +0.186
+     - 0
+     - +0.056
+     - 
+     - 0
+     - 1.319
+     - ``e10-jlead-exact.rst``
+   * - e10
+     - not committed
+     - exact J-lead change of the metal layers on r23, patch cells on the nearest spares of the grid and the bank
+     - -5.975 (flow)
+     - -20.917 (flow)
+     - +0.056 (flow)
+     - 
+     - 0
+     - 1.319
+     - ``e10-jlead-exact.rst``
+   * - e11
+     - f525148
+     - exact J-lead change of the metal layers on r23, patch cells in the bank first; sign-off slack, equiv and frozen alone
+     - +0.186
+     - 0
+     - +0.056
+     - 
+     - 0
+     - 1.319
+     - ``e10-jlead-exact.rst``
+   * - r24
+     - f525148 with the bank of 6 x 4
+     - control of r23: release 1.4's base layout rebuilt at 4 threads to its recorded sums; sign-off slack alone
+     - +0.280
+     - 0
+     - +0.055
+     - 
+     - 0
+     - 1.309
+     - ``e10-jlead-exact.rst``
