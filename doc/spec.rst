@@ -149,15 +149,11 @@ J-lead packages with a formed shoulder show a second edge beside each lead tip. 
 edge that lies closer than a quarter of the template pitch to the last accepted one, when the J-lead edge filter enable (ring
 word 2 bit 24) is set in the frame's configuration. In the base revision the bit is reserved and has no effect.
 
-Positions are compared in units of 1/64 lead, taken from the sum that gives the lead index::
-
-    P = lead_sum >>> 15                         so k = P >>> 6
-
-One lead is the template pitch as pitch inverse gives it, so a quarter pitch is 16. Both positions are floored to 1/64 lead
-before they are compared, so an edge up to 1/64 lead closer than a quarter pitch can still be kept, and an edge a quarter pitch
-or more away is never filtered. An exact comparison would need the last record's whole sum, about 30 more flops. The last accepted run is the last run of the current row walk that was written as a record, and
-its position is ``P_last``. A run is filtered when the enable is set, a record has already been written in this walk, and
-``P - P_last < 16``. The filter is applied before the range and duplicate rules.
+Positions are compared on the sum that gives the lead index (see Edge tracker), in which one lead, the template pitch as
+pitch inverse gives it, is 2^21, so a quarter pitch is 2^19. The last accepted run is the last run of the current row walk
+that was written as a record, and its sum is ``lead_sum_last``. A run is filtered when the enable is set, a record has
+already been written in this walk, and ``lead_sum - lead_sum_last < 2^19``. The filter is applied before the range and
+duplicate rules.
 
 .. list-table:: Outcome of a run
    :header-rows: 1
@@ -183,10 +179,10 @@ its position is ``P_last``. A run is filtered when the enable is set, a record h
      - no
      - yes
 
-A run exactly a quarter pitch from the last accepted one (``P - P_last = 16``) is not closer, so it is kept and goes on to the
-range and duplicate rules. Every walk starts with no last accepted run, and runs before a row's first record are never
-filtered. Since ``centre2`` grows along a row and pitch inverse is unsigned, ``P`` never decreases within a walk, so
-``P - P_last`` is never negative.
+A run exactly a quarter pitch from the last accepted one (``lead_sum - lead_sum_last = 2^19``) is not closer, so it is kept
+and goes on to the range and duplicate rules. Every walk starts with no last accepted run, and runs before a row's first
+record are never filtered. Within a walk *a*, *k0* and pitch inverse are fixed, so ``lead_sum - lead_sum_last`` is
+``8 x pitch_inverse x (centre2 - centre2_last)``, and since ``centre2`` grows along a row, it is never negative.
 
 Filtered runs are counted neither in the frame's dropped-run count of the header nor in the status count. Both keep their
 meaning of runs dropped by the range and duplicate rules, and a J-lead frame, in which every lead shows a shoulder, does not
@@ -201,11 +197,26 @@ The filter acts in the tracker's check stage, in the same cycle as the range and
 are written in the same cycles, and every cycle in section Cycle timing, the 2,800-cycle launch among them, holds in both
 revisions. With the enable low, the J-lead revision is cycle-exact to the base revision at every port.
 
-In the RTL the lead stage also registers ``lead_sum[20:15]``, the fraction of ``P``, beside *k*, and the check stage keeps the
-last accepted run's fraction beside the last *k*, loaded by every record write. A run is close when the enable is set, a
-record has been written in the walk, *k* lies in 0 to 127 and the 13-bit difference ``{k[6:0], fraction} - {0, last k, last
-fraction}`` is below 16. A run with a larger *k* is at least 4,097 beyond any record, and *k* is never negative after a record,
-so this is exact. The bin loop is not changed.
+In the RTL the lead stage registers three fields of the sum beside *k*: the fraction ``lead_sum[20:15]`` of
+``P = lead_sum >>> 15``, which counts 1/64 lead, the bits ``lead_sum[14:8]``, and the centre product, the low six bits of
+``centre2 x pitch_inverse``. The check stage keeps the same fields of the last record, loaded by every record write. A run
+is close when the enable is set, a record has been written in the walk, *k* lies in 0 to 127, and either
+``P - P_last < 16``, or ``P - P_last = 16`` and the run's ``lead_sum[14:0]`` is below the record's. ``P - P_last`` is the
+13-bit difference ``{k[6:0], fraction} - {0, last k, last fraction}``. A run with a larger *k* is at least 4,097/64 lead
+beyond any record, and *k* is never negative after a record.
+
+This is the rule exactly. The difference of the sums is ``(P - P_last) x 2^15`` plus the difference of their bits 14 to 0,
+which lies within 2^15 either way, so it is below 2^19 when ``P - P_last`` is below 16, never when it is above 16, and at
+16 exactly when the run's bits 14 to 0 are below the record's. The difference is a multiple of 8, so bits 2 to 0 are equal,
+and the base layout keeps no bit of the sum under bit 8, since none of them reaches *k*. Bits 14 to 8 are therefore compared
+directly, and where they are equal, bits 7 to 3 differ by at most 31. Modulo 64 that difference is the sums' difference
+divided by 8, ``pitch_inverse x (centre2 - centre2_last)``, which is also the difference of the two centre products. The
+run's bits 7 to 3 are therefore below the record's exactly when the 6-bit difference of the centre products is 32 or more.
+
+The filter adds 38 registers in the tracker (the three fields of the run and of the last record) and four that carry the
+enable through the ring unit. The compare of bits 14 to 8 and of the centre products starts from registers, beside the
+13-bit difference, and joins it in the gates that end the close decision. The centre product is formed in the lead stage,
+outside the record check loop. The bin loop is not changed.
 
 Fit engine
 ~~~~~~~~~~
@@ -505,15 +516,19 @@ is measured at those pins as well as at the sum registers.
 
 The J-lead change lands in the record check loop, not in the bin loop, so the bin loop keeps no reserve for it. The
 reserve of release 1.3 (1.5 ns in the bin loop) gave way to one in the record check loop at 7.40 ns. The patch there is
-the 13-bit difference of the lead index and fraction to the last record, its compare and the AND into the taken
-decision, 146 spare gates that the J-lead flow maps for a 3 ns period. Its cost is taken from a J-lead change laid on a
-7.40 ns base layout and timed by sign-off, with its derates and extraction, before the base layout was fixed (run q02):
-the worst path into the registers that the taken decision loads (the last record, its valid, the dropped-run count and
-the record write enable) kept +2.582 ns from the lead index in the base revision and +0.938 ns in the J-lead revision, so
-the patch costs 1.64 ns there. The base revision therefore keeps a reserve of 1.8 ns from the lead index to those
-registers, the patch's 1.64 ns and the J-lead revision's margin of 0.15 ns. ``make loops-check`` (``flow/check_loops.tcl``)
-holds both on the sign-off run's layout, and fails a base layout under the reserve. Run t01 shows what happens without
-the reserve's placement: those registers stood over 1 mm apart, and the patch took 3.25 ns.
+the 13-bit difference of the lead index and fraction to the last record, its compare, the compare of the sums' lower
+bits beside them and the AND into the taken decision, on spare gates that the J-lead flow maps for a 3 ns period. The
+reserve's cost was taken from the floored filter's patch of 146 gates laid on a 7.40 ns base layout and timed by
+sign-off, with its derates and extraction, before the base layout was fixed (run q02): the worst path into the registers
+that the taken decision loads (the last record, its valid, the dropped-run count and the record write enable) kept
++2.582 ns from the lead index in the base revision and +0.938 ns in the J-lead revision, so the patch costs 1.64 ns
+there. The base revision therefore keeps a reserve of 1.8 ns from the lead index to those registers, the patch's 1.64 ns
+and the J-lead revision's margin of 0.15 ns. ``make loops-check`` (``flow/check_loops.tcl``) holds both on the sign-off
+run's layout, and fails a base layout under the reserve. Run t01 shows what happens without the reserve's placement:
+those registers stood over 1 mm apart, and the patch took 3.25 ns. On the current layouts the exact filter costs 2.04 ns
+from the lead index (+3.106 ns in the base revision and +1.066 ns in the J-lead revision, run e11), as the floored one
+cost 2.03 ns on release 1.4's layout, and its compare of the sums' lower bits keeps +1.618 ns, 0.55 ns off the longest
+path. The base keeps 1.3 ns more than the reserve, which alone would not cover that cost and the margin.
 
 Crossings and resets
 ~~~~~~~~~~~~~~~~~~~~
@@ -1077,16 +1092,17 @@ patch maps to), a BUF4 for long wires and fanout, a delay cell (``sg13g2_dlygate
 268.5 um2.
 
 Clusters stand at the points of a 200 um grid that starts half a pitch inside the core's lower left corner, where a point lies
-at least 10 um from the core edge, the macros and the blockages (74 clusters). A bank of 6 x 4 clusters at a 30 um pitch (24
-clusters, 150 x 90 um between the outer points) is centred on the tracker's check stage, where the J-lead change lands. Its
+at least 10 um from the core edge, the macros and the blockages (74 clusters). A bank of 9 x 7 clusters at a 30 um pitch (63
+clusters, 240 x 180 um between the outer points) is centred on the tracker's check stage, where the J-lead change lands. Its
 centre is the mean place of the registers of four groups of that stage (lead index, last lead, lead valid, record write
-enable) after global placement, 912 x 549 um in the current layout. The mean is taken over registers, not over groups, since
-the two single enable registers stand beside the fit store, far from the lead index and last lead registers that the patch
-works between. The stage fails if a bank point comes within 10 um of a macro or blockage. The bank holds 360 logic gates, 24
-buffers and 24 flops, 2.5 times the gates and 1.5 times the flops of the J-lead change, and at least 1.85 times its need of
-every gate type. In all, the 98 clusters add 2,254 cells and 26,316 um2, 2.0% of the final standard-cell area (release 1.1
-had 153 clusters on a 150 um grid, 41,085 um2). The starting utilization of the floorplan counts the synthesized netlist
-alone, so the spares, like the clock tree and the repair buffers, come on top of its 52%.
+enable) after global placement, 1,308 x 1,148 um in the current layout. The mean is taken over registers, not over groups,
+since the two single enable registers stand beside the fit store, far from the lead index and last lead registers that the
+patch works between. The stage fails if a bank point comes within 10 um of a macro or blockage. The bank is sized from the
+J-lead change, whose patch logic maps to 359 cells and which takes 42 flops: it holds 945 logic gates, 63 buffers and 63
+flops, 2.6 times the patch's cells and 1.5 times the flops, and at least 1.75 times the patch's need of every gate type (the
+XNOR2, of which it takes 36). In all, the 137 clusters add 3,151 cells and 36,785 um2, 2.8% of the final standard-cell area
+(release 1.1 had 153 clusters on a 150 um grid, 41,085 um2). The starting utilization of the floorplan counts the
+synthesized netlist alone, so the spares, like the clock tree and the repair buffers, come on top of its 52%.
 
 The spares are created after global placement and scan stitching (``flow/spares.tcl``), and legalized with the rest with one
 free site on each side, so that a later change can reach their pins. The gates, buffers, delay cells and ties are marked
@@ -1132,9 +1148,9 @@ Test structures
 Every flop is a scan flop. Eight chains are stitched by location after global placement and split between the domains by flop
 count: 11,004 flops on ``clk`` make seven chains of 1,572 and 844 flops on ``ring_clk`` make one (10,978 flops and chains
 of 1,568 or 1,569 in release 1.2). No chain crosses a
-domain and none ends on a synchronizer's first stage. The 98 spare flops are scan flops too, outside the chains until a
-change stitches them in. In the J-lead revision sixteen of them lengthen chains 1 and 2 to 1,577 and 1,583 flops (1,582 and 1,571 in release 1.2). ``scan_out`` is the last flop of each chain gated by ``scan_mode``, so it is
-low in functional operation.
+domain and none ends on a synchronizer's first stage. The 137 spare flops are scan flops too, outside the chains until a
+change stitches them in. In the J-lead revision 42 of them lengthen chains 2, 3 and 4 to 1,594, 1,590 and 1,574 flops in the
+current layout. ``scan_out`` is the last flop of each chain gated by ``scan_mode``, so it is low in functional operation.
 
 RTL freeze
 ----------
@@ -1193,30 +1209,33 @@ place and orientation, and only the metal layers and their vias change, so the J
 metal. Pins, pin order, outline and clock tree are frozen too, and of the 300 instances that may be added or moved none is. The
 J-lead revision has its own sign-off configuration with the base revision's limits, a table of what is frozen (the base
 layers among it) and goals of no cell moved or resized and, since the counts go by name, no cell added or removed beyond
-the sixteen renamed flops. ``make signoff REVISION=jlead`` rebuilds both from a clean build
+the 42 renamed flops. ``make signoff REVISION=jlead`` rebuilds both from a clean build
 and signs off the J-lead database.
 
 The patch logic (``eco/ltl_jlead_logic.sv``) is synthesized alone onto the gate and buffer types of the spare clusters, for a
-period of 3 ns with a fifth of it at each port, since it lies in the record check loop. It takes 146 gates (30 NAND2, 28 NOR2,
-24 AOI21, 22 inverters, 18 OAI21, 13 MUX2, 6 XNOR2 and 5 XOR2) and is 1.32 ns deep at the slow corner, where a mapping for
-area alone was 2.2 ns deep. It computes the lead sum's bits 15 to 20 again from the tracker's product registers, since the
-base revision keeps only the bits above them. The change stage (``flow/jlead_eco.tcl``) gives each patch cell the nearest free
-spare of its type, closest pairs first, from the mean place of the cells it connects to, and finds the places again from the
-spares taken, three times over. Each of the 16 registers takes the spare flop nearest the base register that it works beside.
-Twelve are in the tracker (the two fractions of 6 bits). The other four hold the enable in the ring unit's candidate, staged
-and two slot registers, which synthesis removes from the base revision because nothing reads the bit there. Each register's
-clock joins the nearest leaf of its group with a place under the fanout limit, so the four enable registers are clocked
-through the candidate, staged and slot clock gates, and the tracker's flops join the leaves kept at six sinks near the tracker.
-The taken flops are renamed as the revision's own synthesis names the registers, which changes no mask. Where the patch takes
-a base net over the fanout limit, or a base net whose worst path keeps under 0.5 ns, a spare buffer drives the patch's pins on
-it, beside the net's driver in the second case (three in release 1.4's layout, the walk's slot register among them), and a
-patch net that reaches farther than 150 um from its driver is driven through the nearest free spare buffer (30 in release
-1.3's layout, where the check stage's valid register stood 750 um from the lead index, and 15 in release 1.4's, which
-gathers the check stage beside the lead index). In release 1.3 none of the sixteen
-registers sits behind a gate of the power recovery: the tracker's flops join free leaves, as the tracker stays on the free
-tree, and the four enable flops join the ring's copies behind the gates that release 1.2 already had. Every net whose
-pins changed loses its wires and is routed again around the fixed cells, and the stage fails if any cell was added, removed,
-moved or changed.
+period of 3 ns with a fifth of it at each port, since its filter lies in the record check loop. It takes 359 cells (89 NAND2,
+57 inverters, 56 NOR2, 41 AOI21, 36 OAI21, 36 XNOR2, 24 MUX2, 17 XOR2 and 3 BUF4). At the slow corner the filter is 1.19 ns
+deep from the check stage's registers to the filtered valid, and the lead stage's part, the sum bits and the centre product,
+1.28 ns, where a mapping for area alone was 2.2 ns deep. It computes the lead sum's bits 8 to 20 again from the tracker's
+product registers, since the base revision keeps only the bits above them, and the centre product from the product stage's
+``centre2`` and the slots' pitch inverse. The change stage (``flow/jlead_eco.tcl``) gives each patch cell the nearest free
+spare of its type in the bank, closest pairs first, from the mean place of the cells it connects to, and finds the places
+again from the spares taken, three times over. A cell takes a spare of the grid only where the bank has none of its type
+left, because a cell whose inputs come from far registers, such as the pitch inverse and ``centre2`` of the centre product,
+would otherwise stop on a grid spare on the way to them, and the patch's own paths would cross the die. Each of the 42
+registers takes the spare flop nearest the base register that it works beside. Thirty-eight are in the tracker (the three
+fields of the run and of the last record). The other four hold the enable in the ring unit's candidate, staged and two slot
+registers, which synthesis removes from the base revision because nothing reads the bit there. Each register's clock joins
+the nearest leaf of its group with a place under the fanout limit, so the four enable registers are clocked through the
+candidate, staged and slot clock gates, and the tracker's flops join the leaves kept at six sinks near the tracker. The taken
+flops are renamed as the revision's own synthesis names the registers, which changes no mask. Where the patch takes a base
+net over the fanout limit, or a base net whose worst path keeps under 0.5 ns, a spare buffer drives the patch's pins on it,
+beside the net's driver in the second case (seven in the current layout, the walk's slot and row registers among them), and
+a patch net that reaches farther than 150 um from its driver is driven through the nearest free spare buffer (23 in the
+current layout). None of the registers sits behind a gate of the power recovery: the tracker's flops join free leaves, as
+the tracker stays on the free tree, and the four enable flops join the ring's copies behind the gates that release 1.2
+already had. Every net whose pins changed loses its wires and is routed again around the fixed cells, and the stage fails if
+any cell was added, removed, moved or changed.
 
 After the change stage, as after the base revision's last stage, nets whose extracted network falls into parts are routed
 again (``flow/wires.tcl``), which changes only metal and vias.
