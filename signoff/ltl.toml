@@ -1,7 +1,8 @@
 include = "signoff/ltl_block.toml"
-design = "design.json"
+design = "$design"
 
 [vars]
+design = "design.json"
 build = "build/ltl"
 
 [files]

@@ -1,8 +1,9 @@
 # the J-lead revision, a functional change of the base revision's final database
 include = "signoff/ltl_block.toml"
-design = "eco/jlead.json"
+design = "$design"
 
 [vars]
+design = "eco/jlead.json"
 build = "build/jlead"
 
 [files]

@@ -122,3 +122,22 @@ projection-proof-fails: $(PROJECTION_NETLIST) $(PROJECTION_RTL)
 	grep -q '^PROJECTION PROOF FAIL$$' $(PROJECTION_BAD)/result.txt || \
 	{ echo "the swapped gate did not fail as expected"; exit 1; }
 	@echo "the projection proof fails on the swapped gate as it should"
+
+# coverage and mutants without the listed locked cases
+# the sign-off command judges coverage and mutants only when every run passes, and the runs of the locked cases in
+# tests/locked_misses.txt fail by design, so these two are also judged on a copy of the design file without those runs
+PASSING_DESIGN := $(BUILD)/design_passing.json
+PASSING_OUT := build/signoff/$(REVISION)_passing
+PASSING_CONFIG = $(SIGNOFF_CONFIG_$(REVISION))
+PASSING_DESIGN_FROM_ltl := design.json
+PASSING_DESIGN_FROM_jlead := eco/jlead.json
+
+.PHONY: passing-runs-check
+passing-runs-check: $(if $(filter jlead,$(REVISION)),$(JLEAD_RTL) $(JLEAD)/src/tb/ltl_tb.sv)
+	@mkdir -p $(BUILD) $(dir $(PASSING_OUT))
+	python3 tests/passing_design.py $(PASSING_DESIGN_FROM_$(REVISION)) tests/locked_misses.txt $(PASSING_DESIGN)
+	signoff run $(PASSING_CONFIG) --only bench,coverage,mutants -D design=$(PASSING_DESIGN) --out $(PASSING_OUT) \
+	  -j 4 2>&1 | tee $(PASSING_OUT).log
+	@for check in bench coverage mutants; do \
+	  grep -Eq "^PASS +$$check " $(PASSING_OUT).log || { echo "passing-runs-check: $$check did not pass"; exit 1; }; \
+	done
