@@ -518,7 +518,10 @@ foreach inst [lmap inst $patch_cells { set inst }] {
 
 # scan chains
 # each new register joins the nearest chain of its clock, ahead of the nearest chain register
+# a new register's clock comes from a leaf of its group, later than its chain neighbour's by up to 0.15 ns at the fast
+# corner, so its scan input passes the nearest free spare delay cell for hold
 set chains {}
+set scan_delays 0
 set file [open $base/chains.txt]
 foreach line [split [string trim [read $file]] \n] {
   lassign $line chain domain position name
@@ -548,7 +551,12 @@ foreach {inst role spare} [concat {*}$used] {
   set scan_in [[$next findITerm SCD] getNet]
   set scan_enable [[$next findITerm SCE] getNet]
   connect [$next findITerm SCD] [[$inst findITerm Q] getNet]
-  connect [$inst findITerm SCD] $scan_in
+  set delay [take_spare [nearest_spare $spare_delay $point] "scan input of [$inst getName]"]
+  set delayed [odb::dbNet_create $block eco_net_scan_delay_$scan_delays]
+  connect [$delay findITerm A] $scan_in
+  connect [$delay findITerm X] $delayed
+  connect [$inst findITerm SCD] $delayed
+  incr scan_delays
   if {[sinks $scan_enable] >= $fanout_limit} {
     set scan_enable [nearest_with_room [group_nets {} SCE] $point]
   }
