@@ -169,5 +169,5 @@ set ir_activity 0.2
 # picture
 set picture_resolution 2.0
 # the J-lead change in the spare bank beside the tracker's check stage, in um
-set picture_bank_area {1150 1030 1470 1270}
+set picture_bank_area {1250 920 1590 1170}
 set picture_zoom_resolution 0.25
