@@ -97,10 +97,10 @@ awaits the approval of the J-lead template. The chip takes one of them.
 
 Both have the same outline, pins, pin order, macros, power grid, clock tree and cells, fill included, so one floorplan and one
 set of base-layer masks serve either. The base layout carries 137 clusters of spare cells (``doc/spec.rst``, Spare cells),
-and the J-lead layout is the base layout with 431 of its spares wired into the edge filter by the metal layers and vias
+and the J-lead layout is the base layout with 468 of its spares wired into the edge filter by the metal layers and vias
 alone: no cell is added, moved or removed. The J-lead chip can therefore be made from base-revision wafers held before
-Metal1. Its scan chains 2, 3 and 4 are longer by 22, 18 and 2 flops in the current layout (``build/jlead/chains.txt``), so a
-shift takes up to 22 more cycles. Its views are written from its own layout.
+Metal1. Its scan chains 2 and 3 are longer by 11 and 31 flops in the current layout (``build/jlead/chains.txt``), so a
+shift takes up to 30 more cycles. Its views are written from its own layout.
 
 The spares left free after the J-lead change remain for later fixes of either revision by the metal layers. They are named
 ``spare_NNN_CELL_K`` (cluster, cell type, index) in the netlist and DEF, and a build lists the ones that the J-lead change

@@ -525,10 +525,10 @@ that the taken decision loads (the last record, its valid, the dropped-run count
 there. The base revision therefore keeps a reserve of 1.8 ns from the lead index to those registers, the patch's 1.64 ns
 and the J-lead revision's margin of 0.15 ns. ``make loops-check`` (``flow/check_loops.tcl``) holds both on the sign-off
 run's layout, and fails a base layout under the reserve. Run t01 shows what happens without the reserve's placement:
-those registers stood over 1 mm apart, and the patch took 3.25 ns. On the current layouts the exact filter costs 2.04 ns
-from the lead index (+3.106 ns in the base revision and +1.066 ns in the J-lead revision, run e11), as the floored one
-cost 2.03 ns on release 1.4's layout, and its compare of the sums' lower bits keeps +1.618 ns, 0.55 ns off the longest
-path. The base keeps 1.3 ns more than the reserve, which alone would not cover that cost and the margin.
+those registers stood over 1 mm apart, and the patch took 3.25 ns. On the current layouts the exact filter costs 2.28 ns
+from the lead index (+3.340 ns in the base revision and +1.061 ns in the J-lead revision, runs r26 and e13), where the
+floored one cost 2.03 ns on release 1.4's layout. The reserve alone would not cover that cost and the margin, and the base
+keeps 1.54 ns more than the reserve.
 
 Crossings and resets
 ~~~~~~~~~~~~~~~~~~~~
@@ -1095,7 +1095,7 @@ Clusters stand at the points of a 200 um grid that starts half a pitch inside th
 at least 10 um from the core edge, the macros and the blockages (74 clusters). A bank of 9 x 7 clusters at a 30 um pitch (63
 clusters, 240 x 180 um between the outer points) is centred on the tracker's check stage, where the J-lead change lands. Its
 centre is the mean place of the registers of four groups of that stage (lead index, last lead, lead valid, record write
-enable) after global placement, 1,308 x 1,148 um in the current layout. The mean is taken over registers, not over groups,
+enable) after global placement, 1,417 x 1,045 um in the current layout. The mean is taken over registers, not over groups,
 since the two single enable registers stand beside the fit store, far from the lead index and last lead registers that the
 patch works between. The stage fails if a bank point comes within 10 um of a macro or blockage. The bank is sized from the
 J-lead change, whose patch logic maps to 359 cells and which takes 42 flops: it holds 945 logic gates, 63 buffers and 63
@@ -1149,8 +1149,8 @@ Every flop is a scan flop. Eight chains are stitched by location after global pl
 count: 11,004 flops on ``clk`` make seven chains of 1,572 and 844 flops on ``ring_clk`` make one (10,978 flops and chains
 of 1,568 or 1,569 in release 1.2). No chain crosses a
 domain and none ends on a synchronizer's first stage. The 137 spare flops are scan flops too, outside the chains until a
-change stitches them in. In the J-lead revision 42 of them lengthen chains 2, 3 and 4 to 1,594, 1,590 and 1,574 flops in the
-current layout. ``scan_out`` is the last flop of each chain gated by ``scan_mode``, so it is low in functional operation.
+change stitches them in. In the J-lead revision 42 of them lengthen chains 2 and 3 to 1,585 and 1,604 flops in the current
+layout. ``scan_out`` is the last flop of each chain gated by ``scan_mode``, so it is low in functional operation.
 
 RTL freeze
 ----------
@@ -1230,9 +1230,11 @@ the nearest leaf of its group with a place under the fanout limit, so the four e
 candidate, staged and slot clock gates, and the tracker's flops join the leaves kept at six sinks near the tracker. The taken
 flops are renamed as the revision's own synthesis names the registers, which changes no mask. Where the patch takes a base
 net over the fanout limit, or a base net whose worst path keeps under 0.5 ns, a spare buffer drives the patch's pins on it,
-beside the net's driver in the second case (seven in the current layout, the walk's slot and row registers among them), and
-a patch net that reaches farther than 150 um from its driver is driven through the nearest free spare buffer (23 in the
-current layout). None of the registers sits behind a gate of the power recovery: the tracker's flops join free leaves, as
+beside the net's driver in the second case (five such buffers in the current layout, the walk's slot and row registers among
+their nets), and a patch net that reaches farther than 150 um from its driver is driven through the nearest free spare buffer
+(20 in the current layout). Each new register joins the nearest scan chain ahead of the nearest chain register and takes its
+scan input through the nearest free spare delay cell, since its clock leaf can come up to 0.15 ns later than its chain
+neighbour's at the fast corner. None of the registers sits behind a gate of the power recovery: the tracker's flops join free leaves, as
 the tracker stays on the free tree, and the four enable flops join the ring's copies behind the gates that release 1.2
 already had. Every net whose pins changed loses its wires and is routed again around the fixed cells, and the stage fails if
 any cell was added, removed, moved or changed.
