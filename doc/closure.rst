@@ -6,11 +6,13 @@ at the slow corner (1.08 V, 125 C) with the sign-off parasitics, OCV, uncertaint
 tree. ``flow/report_loops.tcl`` reports them on the output folder of a sign-off run (``SIGNOFF_OUT=build/signoff/ltl openroad
 -exit flow/report_loops.tcl``), and ``make loops-check`` holds each against its margin at 7.40 ns (0.3 ns for the tracker and
 accumulator loops, the latter at the memories' port B pins too) and the base revision's record check against its reserve for
-the J-lead change (1.8 ns from the lead index). Release 1.4's figures, at 7.40 ns, come from sign-off runs s22 and s24
-(base, the same layout) and s23 (J-lead), release 1.3's, at 8.51 ns, from s20 (base) and s21 (J-lead). Release 1.2 gave
-1.175 ns into the sum registers, 1.337 and 1.030 ns into the tracker's run state and 2.341 and 1.635 ns into the last
-record's registers (s17 and s16), and release 1.1 1.586, 1.656 and 1.606, and 2.508 and 1.957 ns (s12 and s13). The runs
-are named with their commits in the README.
+the J-lead change (1.8 ns from the lead index). Release 1.5's figures, at 7.40 ns, come from the repaired layouts r26
+(base) and e13 (J-lead), timed on the extraction of the sign-off command's slack check in the working build, and the
+sign-off runs s25 and s26 rebuild the same layouts from clean clones. Release 1.4's, at 7.40 ns, come from sign-off runs s22
+and s24 (base, the same layout) and s23 (J-lead). Release 1.3 gave, at 8.51 ns, 1.752 ns into the sum registers, 1.585 ns
+into the tracker's run state in both revisions and 2.882 and 0.830 ns into the last record's registers (s20 and s21),
+release 1.2 1.175, 1.337 and 1.030, and 2.341 and 1.635 ns (s17 and s16), and release 1.1 1.586, 1.656 and 1.606, and
+2.508 and 1.957 ns (s12 and s13). The runs are named with their commits in the README.
 
 Profile accumulator
 -------------------
@@ -26,28 +28,30 @@ change does not touch this loop.
    :header-rows: 1
 
    * - Path
+     - Base 1.5, r26 (ns)
+     - J-lead 1.5, e13 (ns)
      - Base 1.4, s22 (ns)
      - J-lead 1.4, s23 (ns)
-     - Base 1.3, s20 (ns)
-     - J-lead 1.3, s21 (ns)
    * - Worst path into the sum registers (from the registered forwarding select)
+     - 1.192
+     - 1.193
      - 1.120
      - 1.119
-     - 1.752
-     - 1.752
    * - Worst path into the memories' port B (from the forwarding select)
+     - 0.896
+     - 0.894
      - 0.888
      - 0.888
-     - not measured
-     - not measured
    * - Sum register to sum register
+     - 1.792
+     - 1.792
      - 1.862
      - 1.862
-     - 2.664
-     - 2.664
 
-At 7.40 ns the loop's worst path ends at the port B data pins of ``u_profile2``, which are clocked ahead of the registers
-around them: release 1.3's layout, timed at 7.40 ns, kept only +0.127 ns there (run t01).
+At 7.40 ns the loop's worst path ends at the port B data pins of a profile memory, which are clocked ahead of the registers
+around them: those of ``u_profile2`` in release 1.4 and of ``u_profile3`` in release 1.5, from accumulator 3's forwarding
+select. Release 1.3's layout, timed at 7.40 ns, kept only +0.127 ns there (run t01). The repairs of release 1.5 leave the
+accumulators' RTL as it was, so their figures move only with the new placement, by less than 0.08 ns.
 
 Edge tracker
 ------------
@@ -55,32 +59,35 @@ Edge tracker
 The tracker decides two bins a clock, each from the run state (``in_run``, ``run_first``, ``run_peak``) that the previous bin left.
 The lead index, the range and duplicate checks and the record write run in a pipeline after the loop, so the loop holds two
 compare-and-select steps and the 4:1 row select of the read word. The plan kept at least 1.5 ns in the base revision for the
-J-lead change. The change put its filter in the check stage instead, so the bin loop keeps its logic. Its worst path into the
-run state starts at the walk's row select, whose register also drives the patch's row select in the J-lead revision, wired
-to a spare cell in the bank beside the check stage, and that load costs the path 0.05 ns.
+J-lead change. The change put its filter in the check stage instead, so the bin loop keeps its logic. In release 1.1 the
+worst path into the run state started at the walk's row select, whose register also drove the patch's row select in the
+J-lead revision, wired to a spare cell in the bank beside the check stage, and that load cost the path 0.05 ns.
 
 .. list-table::
    :header-rows: 1
 
    * - Path
+     - Base 1.5, r26 (ns)
+     - J-lead 1.5, e13 (ns)
      - Base 1.4, s22 (ns)
      - J-lead 1.4, s23 (ns)
-     - Base 1.3, s20 (ns)
-     - J-lead 1.3, s21 (ns)
-   * - Worst path into the run state (1.4: from the walk's slot; 1.3: from the profile read data)
+   * - Worst path into the run state (1.5: from the profile read data; 1.4: from the walk's slot)
+     - 0.994
+     - 0.999
      - 1.057
      - 0.850
-     - 1.585
-     - 1.585
    * - Run state to run state
+     - 2.602
+     - 2.607
      - 2.560
      - 2.560
-     - 3.409
-     - 3.409
 
 At 7.40 ns the loop needs no reserve for the J-lead change, which lands in the record check loop, and keeps its margin of
-0.3 ns. Its worst path starts at the walk's slot register, which selects the slot's thresholds, and in the J-lead revision
-the patch's load on that register (through a spare buffer beside it) costs the path 0.21 ns.
+0.3 ns. In release 1.4 its worst path started at the walk's slot register, which selects the slot's thresholds, and in the
+J-lead revision the patch's load on that register (through a spare buffer beside it) cost the path 0.21 ns. Release 1.5
+keeps release 1.4's tracker in the base revision, and on the new placement the worst path starts at the profile read data in
+both revisions (``u_profile2.read_data[0]`` to ``u_tracker.run_peak[13]``). The paths from the walk's slot register keep
++1.115 ns in the base revision and +1.060 ns in the J-lead revision, where the patch's buffer costs them 0.055 ns.
 
 The reserve of 1.5 ns held in release 1.1, was missed in release 1.2 and holds again in release 1.3, with 1.585 ns in both
 revisions. In release 1.2 the walk's row select reached the 4:1 select of the read word through five repeaters that repair
@@ -89,7 +96,7 @@ register. Release 1.3 selects the read word by four one-hot copies of the row, o
 start (``word_select``), so the decode and the repeaters leave the loop and the patch's load stays on the row register. A
 first layout with two-bit copies (run p05) still kept only 1.363 ns, since the copies were decoded before the select, and
 1.466 ns from the profile memories' read data, which were then gated and clocked 0.29 ns after the tracker. The read
-data stay on the free tree in release 1.3. The worst path now starts at the profile read data, whose flops stand at the
+data stay on the free tree in release 1.3, and its worst path started at the profile read data, whose flops stand at the
 macro pins, up to a millimetre from the tracker.
 
 Record check
@@ -98,45 +105,59 @@ Record check
 The check stage decides whether a run is written as a record from the last record's lead (and, in the J-lead revision, its
 position fields), and a record written loads them again, so this is a loop of one cycle too. Runs can reach it in every
 cycle. The J-lead filter adds the 13-bit difference and its compare, and beside them the compare of the sums' lower bits,
-to the loop, ahead of the range and duplicate checks. In the J-lead
-revision these are spare gates of the bank, mapped for a 3 ns period, so that the loop keeps 1.957 ns where a mapping for
-area on spares spread over the tracker's region missed it by 2.8 ns (``runs/r16-spares.rst``).
+to the loop, ahead of the range and duplicate checks. In the J-lead revision these are spare gates of the bank, mapped for
+a 3 ns period. With that mapping release 1.1 kept 1.957 ns in the loop, where a mapping for area on spares spread over the
+tracker's region missed it by 2.8 ns (``runs/r16-spares.rst``).
 
 .. list-table::
    :header-rows: 1
 
    * - Path
+     - Base 1.5, r26 (ns)
+     - J-lead 1.5, e13 (ns)
      - Base 1.4, s22 (ns)
      - J-lead 1.4, s23 (ns)
-     - Base 1.3, s20 (ns)
-     - J-lead 1.3, s21 (ns)
-   * - Worst path into the last record's registers (1.4 from the walk's row; J-lead 1.3 from the lead index)
+   * - Worst path into the last record's registers (1.5: from the tracker queue's valid; 1.4: from the walk's row)
+     - 1.100
+     - 1.125
      - 1.504
      - 1.492
-     - 2.882
-     - 0.830
-   * - Worst path into every register of the taken decision (base 1.4: from the lead index, against the 1.8 ns reserve)
+   * - Worst path into every register of the taken decision (base: from the lead index, against the 1.8 ns reserve)
+     - 3.340
+     - 1.061
      - 3.034
      - 1.005
-     - 2.230 at 7.40 ns (t01)
-     - -1.029 at 7.40 ns (t01)
    * - Last record register to last record register
+     - 4.629
+     - 2.012
      - 4.403
      - 2.173
-     - 5.272
-     - 1.436
 
-In release 1.4 the registers that the taken decision loads (the last record and its valid, the dropped-run count, the
+Since release 1.4 the registers that the taken decision loads (the last record and its valid, the dropped-run count, the
 record write enable) and the logic in front of them are gathered beside the lead index before the spare bank is placed
-there, so the patch and every load of the decision lie within about 100 um. The J-lead revision's worst path into them,
-+1.005 ns, starts at the walk's slot register, whose slot selects the filter's enable. Its worst path overall, +0.150 ns,
-runs from the same register into the lead product, which the patch loads through a spare buffer beside the register; the
-J-lead change made without that buffer left -0.127 ns in the flow's own timing.
+there, so that the patch and every load of the decision lie close together. In release 1.4 they lay within about 100 um.
+The J-lead revision's worst path into them, +1.005 ns, started at the walk's slot register, whose slot selects the filter's
+enable. Its worst path overall, +0.150 ns, ran from the same register into the lead product, which the patch loads through
+a spare buffer beside the register, and the J-lead change made without that buffer left -0.127 ns in the flow's own timing.
 
-In release 1.3 the check stage's valid register stands 750 um east of the lead index, next to its loads, so the J-lead
-patch meets the filtered valid's loads over long wires, which the change stage drives through spare buffers (runs e08 and
-e09 in ``runs/p02-power-layout.rst``). The loop keeps 0.830 ns, and the J-lead revision's worst path, +0.081 ns into the
-walk's dropped-run count, runs the same way through the base layout's repair buffer on the valid's net.
+Release 1.5 makes the filter exact. It compares the run's lead sum with the last record's below the 1/64 lead position,
+which takes 42 flops and 359 patch cells where the floored filter took 16 and 146, so the bank grows from 6 x 4 to 9 x 7
+clusters (63) at a 30 um pitch. The spare stage centres it at 1,417 x 1,045 um in r26, the mean place of the check stage's
+registers after global placement, and every patch cell of e13 stands in it. In both revisions the worst path into the
+registers of the taken decision runs from the lead index through the 13-bit difference into the walk's dropped-run count
+(``u_tracker.lead_index[3]`` in the base revision and ``lead_index[1]`` in the J-lead revision to ``walk_dropped[9]``).
+The exact filter therefore costs the loop 2.28 ns, where the floored one cost 2.03 ns, and the base revision keeps 1.54 ns
+more than its reserve and the J-lead revision 0.91 ns more than its margin. The worst path into the last record's
+registers starts at the tracker queue's valid flag (``u_tracker.queue_valid[0]`` to ``last_lead[3]``) in both revisions.
+The J-lead revision's worst path overall is the base revision's, +0.176 ns in the projection, so no path of the change
+limits the layout.
+
+In release 1.3 the check stage's valid register stood 750 um east of the lead index, next to its loads, so the J-lead
+patch met the filtered valid's loads over long wires, which the change stage drove through spare buffers (runs e08 and
+e09 in ``runs/p02-power-layout.rst``). The loop kept 0.830 ns, and the J-lead revision's worst path, +0.081 ns into the
+walk's dropped-run count, ran the same way through the base layout's repair buffer on the valid's net. Release 1.3's
+layouts, timed at 7.40 ns, kept 2.230 ns from the lead index to the registers of the taken decision and -1.029 ns in the
+J-lead revision (run t01).
 
 Release 1.0 gave 1.654 and 1.572 ns for the tracker loop and 2.509 and 1.255 ns for the record check loop (runs s09 and
 s11), when the change was 125 new cells beside the tracker. Earlier figures of these loops in the run records were taken with
