@@ -71,7 +71,9 @@ checked on the block, so the chip's metal fill must cover its area, TopMetal1 in
 chip. The kit's extra rules are not part of either sign-off (``runs/x01-extra-rules.rst``). They passed on release 1.0's
 base layout and on both layouts of release 1.1, latch-up included. In release 1.2 the main rules and every extra part
 that ended were clean on both layouts, but part 0 and the latch-up rules (LU.c, LU.c1) did not run to their end, so those
-rules are open for the chip's own check.
+rules are open for the chip's own check. The runs on release 1.4's layouts (x14 and x15) could not end before that release,
+and release 1.5's layouts have not been run under the extra rules, so every extra rule is open for the chip's own check on
+the current layouts.
 
 Revisions
 ---------
@@ -96,8 +98,8 @@ awaits the approval of the J-lead template. The chip takes one of them.
      - the base layout with the J-lead edge filter wired from its spare cells by the metal layers alone
 
 Both have the same outline, pins, pin order, macros, power grid, clock tree and cells, fill included, so one floorplan and one
-set of base-layer masks serve either. The base layout carries 137 clusters of spare cells (``doc/spec.rst``, Spare cells),
-and the J-lead layout is the base layout with 468 of its spares wired into the edge filter by the metal layers and vias
+set of base-layer masks serve either. The base layout carries 137 clusters of spare cells (specification, section Spare
+cells), and the J-lead layout is the base layout with 468 of its spares wired into the edge filter by the metal layers and vias
 alone: no cell is added, moved or removed. The J-lead chip can therefore be made from base-revision wafers held before
 Metal1. Its scan chains 2 and 3 are longer by 11 and 31 flops in the current layout (``build/jlead/chains.txt``), so a
 shift takes up to 30 more cycles. Its views are written from its own layout.
@@ -113,12 +115,88 @@ behaves exactly as the base revision, cycle for cycle. With the bit at 1 it drop
 pitch to the last accepted one, from the first frame that starts after the transfer has been committed. In the base revision
 the bit is reserved and has no effect.
 
+Release 1.5
+-----------
+
+Release 1.5 is release 1.4 with five faults repaired, the J-lead filter's quarter pitch among them, laid out again in both
+revisions: the base layout r26 and the J-lead change e13 on it, which the sign-off runs s25 and s26 rebuild from clean
+clones. The outline, floorplan, pins, ports, ring map, packet format, port budgets and the 135 MHz clock are those of release
+1.4, and every header still leaves 2,800 cycles after its frame's last pixel. For the chip it changes:
+
+- Ring transfers over a core reset. An update that finds the handshake closed is refused on every ring edge after ``rst_n``
+  falls, up to and including the second ring edge after it rises, and a request that is still open when ``rst_n`` falls is
+  cancelled. A core reset therefore loses every transfer that it meets, and the block runs on the default configuration
+  until a transfer whose update came after the reset has been committed. The controller must shift its template in again
+  after each core reset and raise ``ring_update`` on the third ring edge after the rise or later, or on the fourth where the
+  rise can come less than one core period before a ring edge. The ring releases its own copy of the core reset on
+  ``ring_clk``, so that clock must run for the ring to take an update after a core reset. A refused update opens its hold
+  window like a taken one, and neither a refusal nor a cancel is counted in the status. In release 1.4 a request that was
+  open when a core reset ended was served after it, from the ring as it then stood.
+- The status snapshot. It is taken only at a launch that is sent, so its causes, fit finish cycle and passes are those of the
+  last frame whose launch was sent. Its frames-ended count and bit 8 take every event up to and including the header's
+  cycle, where release 1.4 left out the frame ends of the header's cycle and the two cycles before it. Bit 8 is set by
+  every frame end without a packet and every launch not sent since the core reset. Release 1.4 also took a snapshot at a launch
+  that was not sent, and showed a frame end dropped between a frame's end and its launch only from the snapshot of the next
+  frame that ended. A crossing that was still waiting and starts in one of the two cycles after a launch carries the count
+  and bit 8 without the latest frame ends, and the complete snapshot follows with the next crossing.
+- Packets that release 1.4 got wrong. Two frames of one tag whose slots were released at their tracking end could stop the
+  back end, after which later frames got header-only packets. When two row changes came less than 15 cycles apart, the fit
+  lost part of the sums of the row before the first. A seventh frame end in the two cycles before the first of six
+  waiting launches got a packet, where it must get none and set status bit 8, and a frame whose fit would start in its own
+  launch cycle got no cause 6. Release 1.5 follows the interface manual in each of these cases.
+- The J-lead filter. With the enable set, the J-lead revision drops every run whose lead sum lies less than a quarter pitch
+  (2^19) after the row's previous record. Release 1.4 compared positions floored to 1/64 lead and kept some runs up to
+  1/64 lead inside the quarter pitch. The exact compare takes 288 more spares than release 1.4's change, 26 of them flops,
+  and the bank that holds its logic beside the tracker's check stage grows from 6 x 4 to 9 x 7 clusters, 39 clusters more
+  in all.
+- The scan chains: seven of 1,573 or 1,574 flops on ``clk`` and one of 846 on ``ring_clk`` in the base revision, against
+  1,572 and 844, and in the J-lead revision chains 2 and 3 of 1,585 and 1,604 flops. Each new register of the J-lead
+  revision takes its scan input through a spare delay cell, since its clock can arrive up to 0.15 ns after its chain
+  neighbour's at the fast corner.
+- Timing: in the functional mode of both revisions, +0.176 ns of setup at the slow corner and +0.078 ns of hold at the fast
+  corner, against +0.280 and +0.055 ns in release 1.4's base revision, and the results port keeps +0.939 ns inside its
+  output budget at the slow corner in the base revision (+0.834 ns). These figures come from the sign-off command's slack
+  check on r26 and e13.
+- Power: 39.8 mW on the workload at the typical corner in the base revision (40.4 mW in release 1.4), from the sign-off
+  command's power check on r26. The J-lead revision's power, the static drop and the hand-off views' figures are measured
+  by the sign-off runs s25 and s26.
+- The clock trees' insertion delay and skew, below, from ``make clock-report`` on r26 with the parasitics of that slack
+  check. The tree is built by the same script and settings as in release 1.4. On the new placement the earliest
+  registers of ``clk`` are clocked about 0.2 ns sooner at the slow corner, and its skew grows by 0.09 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``clk``, 1.5 (ns)
+     - ``clk``, 1.4 (ns)
+     - ``ring_clk``, 1.5 (ns)
+     - ``ring_clk``, 1.4 (ns)
+   * - slow (1.08 V, 125 C)
+     - 1.709 to 2.048, skew 0.339
+     - 1.925 to 2.173, skew 0.248
+     - 1.315 to 1.395, skew 0.081
+     - 1.332 to 1.394, skew 0.062
+   * - typical (1.20 V, 25 C)
+     - 1.084 to 1.296, skew 0.211
+     - 1.203 to 1.377, skew 0.174
+     - 0.820 to 0.867, skew 0.047
+     - 0.838 to 0.872, skew 0.034
+   * - fast (1.32 V, -40 C)
+     - 0.723 to 0.885, skew 0.162
+     - 0.790 to 0.918, skew 0.128
+     - 0.528 to 0.582, skew 0.054
+     - 0.541 to 0.581, skew 0.040
+
+The memories' clock pins arrive at 1.112 to 1.353 ns at the slow corner, still ahead of the registers. The J-lead
+revision's figures (e13) are within 11 ps of the base revision's, with ``clk`` at 1.709 to 2.048 ns at the slow corner.
+
 Release 1.4
 -----------
 
 Release 1.4 runs the core clock at 135 MHz (7.40 ns) in both revisions, with the same outline, floorplan, pins, ports, ring
-map, packet and behaviour, cycle for cycle (``doc/spec.rst``, Timing budget). Release 1.3 stays the 117.5 MHz grade. For the
-chip it changes:
+map, packet and behaviour, cycle for cycle (specification, section Timing budget). Release 1.3 stays the 117.5 MHz grade.
+For the chip it changes:
 
 - The clock: ``clk`` at 7.40 ns. ``ring_clk``, the scan shift at 25 MHz and every port budget stay in nanoseconds as they
   were: 3.4 ns of input delay on the pixel stream, 4.3 ns of output delay and 25 fF on the results, 18 ns on the ring and
@@ -164,7 +242,7 @@ the base revision's (``clk`` 1.926 to 2.173 ns, skew 0.247 ns, at the slow corne
 Release 1.3
 -----------
 
-Release 1.3 dissipates 15% less power on the workload than release 1.2 (``doc/spec.rst``, Power), with the same outline,
+Release 1.3 dissipates 15% less power on the workload than release 1.2 (specification, section Power), with the same outline,
 floorplan, pins, ports, ring map, packet, timing budgets and behaviour, cycle for cycle, in both revisions. For the chip it
 changes:
 
@@ -212,7 +290,7 @@ the new latencies at the clock ports, which the chip's tree must allow for.
 Release 1.2
 -----------
 
-Release 1.2 places 10% less standard-cell area than release 1.1 (``doc/spec.rst``, Size), with the same ports, ring map,
+Release 1.2 places 10% less standard-cell area than release 1.1 (specification, section Size), with the same ports, ring map,
 packet, timing budgets and behaviour, cycle for cycle, in both revisions. For the chip it changes:
 
 - The outline, from 2,738.88 x 1,611.54 um to 2,686.56 x 1,581.30 um (4,248,257 um2 of die, 3.8% less). The pins keep their
