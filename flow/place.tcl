@@ -145,6 +145,9 @@ puts "place: $netlist_ties ties of the netlist and the buffers behind them, $rem
 # ports and electrical repair
 # the scan ports are wired only now, so the port buffers come after the stitching
 buffer_ports
+# the core reset's port buffer is kept, since repair for the release bound would take it out and leave the ring's copy of
+# the reset on the port
+set_dont_touch [get_cells -of_objects [get_pins -of_objects [get_nets rst_n]]]
 repair_design -case_ports
 detailed_placement
 improve_placement
