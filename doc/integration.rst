@@ -99,7 +99,7 @@ awaits the approval of the J-lead template. The chip takes one of them.
 
 Both have the same outline, pins, pin order, macros, power grid, clock tree and cells, fill included, so one floorplan and one
 set of base-layer masks serve either. The base layout carries 137 clusters of spare cells (specification, section Spare
-cells), and the J-lead layout is the base layout with 468 of its spares wired into the edge filter by the metal layers and vias
+cells), and the J-lead layout is the base layout with 466 of its spares wired into the edge filter by the metal layers and vias
 alone: no cell is added, moved or removed. The J-lead chip can therefore be made from base-revision wafers held before
 Metal1. Its scan chains 2 and 3 are longer by 11 and 31 flops in the current layout (``build/jlead/chains.txt``), so a
 shift takes up to 30 more cycles. Its views are written from its own layout.

@@ -525,10 +525,10 @@ that the taken decision loads (the last record, its valid, the dropped-run count
 there. The base revision therefore keeps a reserve of 1.8 ns from the lead index to those registers, the patch's 1.64 ns
 and the J-lead revision's margin of 0.15 ns. ``make loops-check`` (``flow/check_loops.tcl``) holds both on the sign-off
 run's layout, and fails a base layout under the reserve. Run t01 shows what happens without the reserve's placement:
-those registers stood over 1 mm apart, and the patch took 3.25 ns. On the current layouts the exact filter costs 2.28 ns
-from the lead index (+3.340 ns in the base revision and +1.061 ns in the J-lead revision, runs r26 and e13), where the
-floored one cost 2.03 ns on release 1.4's layout. The reserve alone would not cover that cost and the margin, and the base
-keeps 1.54 ns more than the reserve.
+those registers stood over 1 mm apart, and the patch took 3.25 ns. On the current layouts the base revision keeps +3.198 ns
+from the lead index, 1.398 ns more than the reserve, and the J-lead revision +0.613 ns into the same registers, its worst
+path now from the walk's row (runs r27 and e14). The exact filter costs more than the floored one, which took 2.03 ns on
+release 1.4's layout, so the reserve alone would not cover it and the margin.
 
 Crossings and resets
 ~~~~~~~~~~~~~~~~~~~~
@@ -1230,9 +1230,9 @@ the nearest leaf of its group with a place under the fanout limit, so the four e
 candidate, staged and slot clock gates, and the tracker's flops join the leaves kept at six sinks near the tracker. The taken
 flops are renamed as the revision's own synthesis names the registers, which changes no mask. Where the patch takes a base
 net over the fanout limit, or a base net whose worst path keeps under 0.5 ns, a spare buffer drives the patch's pins on it,
-beside the net's driver in the second case (five such buffers in the current layout, the walk's slot and row registers among
+beside the net's driver in the second case (four such buffers in the current layout, the walk's slot and row registers among
 their nets), and a patch net that reaches farther than 150 um from its driver is driven through the nearest free spare buffer
-(20 in the current layout). Each new register joins the nearest scan chain ahead of the nearest chain register and takes its
+(19 in the current layout). Each new register joins the nearest scan chain ahead of the nearest chain register and takes its
 scan input through the nearest free spare delay cell, since its clock leaf can come up to 0.15 ns later than its chain
 neighbour's at the fast corner. None of the registers sits behind a gate of the power recovery: the tracker's flops join free leaves, as
 the tracker stays on the free tree, and the four enable flops join the ring's copies behind the gates that release 1.2
