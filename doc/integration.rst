@@ -99,7 +99,7 @@ awaits the approval of the J-lead template. The chip takes one of them.
 
 Both have the same outline, pins, pin order, macros, power grid, clock tree and cells, fill included, so one floorplan and one
 set of base-layer masks serve either. The base layout carries 137 clusters of spare cells (specification, section Spare
-cells), and the J-lead layout is the base layout with 468 of its spares wired into the edge filter by the metal layers and vias
+cells), and the J-lead layout is the base layout with 466 of its spares wired into the edge filter by the metal layers and vias
 alone: no cell is added, moved or removed. The J-lead chip can therefore be made from base-revision wafers held before
 Metal1. Its scan chains 2 and 3 are longer by 11 and 31 flops in the current layout (``build/jlead/chains.txt``), so a
 shift takes up to 30 more cycles. Its views are written from its own layout.
@@ -119,9 +119,11 @@ Release 1.5
 -----------
 
 Release 1.5 is release 1.4 with five faults repaired, the J-lead filter's quarter pitch among them, laid out again in both
-revisions: the base layout r26 and the J-lead change e13 on it, which the sign-off runs s25 and s26 rebuild from clean
-clones. The outline, floorplan, pins, ports, ring map, packet format, port budgets and the 135 MHz clock are those of release
-1.4, and every header still leaves 2,800 cycles after its frame's last pixel. For the chip it changes:
+revisions: the base layout r27 and the J-lead change e14 on it, which the sign-off runs s27 and s28 rebuild from clean
+clones. In r27 the core reset's port buffer is kept through repair, so ``rst_n`` drives a single buffer, behind which lie
+both the core's reset synchronizer and the ring's copy of it. The outline, floorplan, pins, ports, ring map, packet format,
+port budgets and the 135 MHz clock are those of release 1.4, and every header still leaves 2,800 cycles after its frame's
+last pixel. For the chip it changes:
 
 - Ring transfers over a core reset. An update that finds the handshake closed is refused on every ring edge after ``rst_n``
   falls, up to and including the second ring edge after it rises, and a request that is still open when ``rst_n`` falls is
@@ -145,24 +147,28 @@ clones. The outline, floorplan, pins, ports, ring map, packet format, port budge
   waiting launches got a packet, where it must get none and set status bit 8, and a frame whose fit would start in its own
   launch cycle got no cause 6. Release 1.5 follows the interface manual in each of these cases.
 - The J-lead filter. With the enable set, the J-lead revision drops every run whose lead sum lies less than a quarter pitch
-  (2^19) after the row's previous record. Release 1.4 compared positions floored to 1/64 lead and kept some runs up to
-  1/64 lead inside the quarter pitch. The exact compare takes 288 more spares than release 1.4's change, 26 of them flops,
-  and the bank that holds its logic beside the tracker's check stage grows from 6 x 4 to 9 x 7 clusters, 39 clusters more
-  in all.
+  (2^19) after the row's previous record. Release 1.4 compared positions floored to 1/64 lead and kept some runs up to 1/64
+  lead inside the quarter pitch. The exact compare takes 286 more spares than release 1.4's change, 26 of them flops, and the
+  bank that holds its logic beside the tracker's check stage grows from 6 x 4 to 9 x 7 clusters, 39 clusters more in all. The
+  change takes 466 spares: 359 gates of the patch, 42 flops, a delay cell for each flop's scan input and 23 buffers.
 - The scan chains: seven of 1,573 or 1,574 flops on ``clk`` and one of 846 on ``ring_clk`` in the base revision, against
   1,572 and 844, and in the J-lead revision chains 2 and 3 of 1,585 and 1,604 flops. Each new register of the J-lead
   revision takes its scan input through a spare delay cell, since its clock can arrive up to 0.15 ns after its chain
   neighbour's at the fast corner.
-- Timing: in the functional mode of both revisions, +0.176 ns of setup at the slow corner and +0.078 ns of hold at the fast
-  corner, against +0.280 and +0.055 ns in release 1.4's base revision, and the results port keeps +0.939 ns inside its
-  output budget at the slow corner in the base revision (+0.834 ns). These figures come from the sign-off command's slack
-  check on r26 and e13.
-- Power: 39.8 mW on the workload at the typical corner in the base revision (40.4 mW in release 1.4), from the sign-off
-  command's power check on r26. The J-lead revision's power, the static drop and the hand-off views' figures are measured
-  by the sign-off runs s25 and s26.
-- The clock trees' insertion delay and skew, below, from ``make clock-report`` on r26 with the parasitics of that slack
-  check. The tree is built by the same script and settings as in release 1.4. On the new placement the earliest
-  registers of ``clk`` are clocked about 0.2 ns sooner at the slow corner, and its skew grows by 0.09 ns.
+- Timing: +0.026 ns of setup at the slow corner in both revisions, on the projection's product sum
+  (``u_projection.partial_init`` to ``product_sum[51]``), against +0.280 ns on the same path in release 1.4. It is one of the
+  partial-product sums of 31 to 33 levels (specification, section Timing budget), and in r27 it runs through 32 levels of
+  logic and four repair buffers. Hold at the fast corner keeps +0.069 ns in the functional mode of both revisions and
+  +0.033 ns in scan shift (+0.032 ns in the J-lead revision), from ``scan_in[1]`` into the scan input of
+  ``u_line1.read_data[31]``, where release 1.4 kept +0.055 ns in both modes. The results port keeps +0.958 ns inside its
+  output budget at the slow corner (+0.834 ns in release 1.4). These figures come from the sign-off command's slack and
+  electrical checks on r27 and e14, which pass.
+- Power: the workload's power and the static drop of both revisions, and the hand-off views' figures, come from the sign-off
+  runs s27 and s28.
+- The clock trees' insertion delay and skew, below, from ``make clock-report`` on r27 with the parasitics of that slack
+  check. The tree is built by the same script and settings as in release 1.4. On the new placement the registers of both
+  clocks are clocked 0.15 to 0.22 ns sooner at the slow corner, with the skew of ``clk`` within 5 ps of release 1.4's and
+  that of ``ring_clk`` 0.026 ns larger.
 
 .. list-table::
    :header-rows: 1
@@ -173,23 +179,23 @@ clones. The outline, floorplan, pins, ports, ring map, packet format, port budge
      - ``ring_clk``, 1.5 (ns)
      - ``ring_clk``, 1.4 (ns)
    * - slow (1.08 V, 125 C)
-     - 1.709 to 2.048, skew 0.339
+     - 1.706 to 1.949, skew 0.243
      - 1.925 to 2.173, skew 0.248
-     - 1.315 to 1.395, skew 0.081
+     - 1.157 to 1.245, skew 0.088
      - 1.332 to 1.394, skew 0.062
    * - typical (1.20 V, 25 C)
-     - 1.084 to 1.296, skew 0.211
+     - 1.085 to 1.247, skew 0.162
      - 1.203 to 1.377, skew 0.174
-     - 0.820 to 0.867, skew 0.047
+     - 0.747 to 0.808, skew 0.061
      - 0.838 to 0.872, skew 0.034
    * - fast (1.32 V, -40 C)
-     - 0.723 to 0.885, skew 0.162
+     - 0.726 to 0.850, skew 0.123
      - 0.790 to 0.918, skew 0.128
-     - 0.528 to 0.582, skew 0.054
+     - 0.483 to 0.561, skew 0.078
      - 0.541 to 0.581, skew 0.040
 
-The memories' clock pins arrive at 1.112 to 1.353 ns at the slow corner, still ahead of the registers. The J-lead
-revision's figures (e13) are within 11 ps of the base revision's, with ``clk`` at 1.709 to 2.048 ns at the slow corner.
+The memories' clock pins arrive at 0.985 to 1.302 ns at the slow corner, still ahead of the registers. The J-lead
+revision's figures (e14) are within 8 ps of the base revision's, with ``clk`` at 1.706 to 1.953 ns at the slow corner.
 
 Release 1.4
 -----------
