@@ -156,9 +156,9 @@ last pixel. For the chip it changes:
   revision takes its scan input through a spare delay cell, since its clock can arrive up to 0.15 ns after its chain
   neighbour's at the fast corner.
 - Timing: +0.026 ns of setup at the slow corner in both revisions, on the projection's product sum
-  (``u_projection.partial_init`` to ``product_sum[51]``), against +0.280 ns on the same path in release 1.4. It is one of the
-  partial-product sums of 31 to 33 levels (specification, section Timing budget), and in r27 it runs through 32 levels of
-  logic and four repair buffers. Hold at the fast corner keeps +0.069 ns in the functional mode of both revisions and
+  (``u_projection.partial_init`` to ``product_sum[51]``), against +0.280 ns into ``product_sum[25]`` in release 1.4. It is
+  one of the partial-product sums of 31 to 33 levels (specification, section Timing budget), and in r27 it runs through 32
+  levels of logic and four repair buffers. Hold at the fast corner keeps +0.069 ns in the functional mode of both revisions and
   +0.033 ns in scan shift (+0.032 ns in the J-lead revision), from ``scan_in[1]`` into the scan input of
   ``u_line1.read_data[31]``, where release 1.4 kept +0.055 ns in both modes. The results port keeps +0.958 ns inside its
   output budget at the slow corner (+0.834 ns in release 1.4). These figures come from the sign-off command's slack and
