@@ -888,3 +888,93 @@ the macros (0.992 mm2). A record of each run that decided something is in the fi
      - 0
      - 1.309
      - ``e10-jlead-exact.rst``
+   * - f01
+     - e8e50e1
+     - bench of the repair cases on the repaired RTL and on the RTL of c24d50d
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``f01-repairs.rst``
+   * - r25
+     - trial branch (6bdb961 with f525148)
+     - repairs of items 1 to 4 and 5 before the bit 8 rule of the status, bank of 9 x 7; sign-off slack and power alone
+     - +0.063
+     - 0
+     - +0.054
+     - 
+     - 0
+     - 1.324
+     - ``s25-signoff.rst``
+   * - r26
+     - e8e50e1
+     - release 1.5's base layout, repaired RTL, 8 threads; sign-off slack and power alone
+     - +0.176
+     - 0
+     - +0.078
+     - 0
+     - 0
+     - 1.327
+     - ``s25-signoff.rst``
+   * - e12
+     - e8e50e1
+     - exact J-lead change on r26; sign-off slack, equiv and frozen alone
+     - +0.176
+     - 0
+     - -0.001
+     - 
+     - 0
+     - 1.327
+     - ``s25-signoff.rst``
+   * - e13
+     - d2b29dd
+     - e12 with each new register's scan input through a spare delay cell; sign-off slack, equiv and frozen alone
+     - +0.176
+     - 0
+     - +0.078
+     - 
+     - 0
+     - 1.327
+     - ``s25-signoff.rst``
+   * - s25
+     - e8e50e1
+     - make signoff from a clean clone, r26 rebuilt to its sums: SIGNOFF FAIL on electrical (rst_n without a port buffer)
+     - +0.176
+     - 0
+     - +0.078
+     - 0
+     - 0
+     - 1.327
+     - ``s25-signoff.rst``
+   * - s26
+     - 3e55280
+     - make signoff REVISION=jlead from a clean clone, stopped after s25's result
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``s25-signoff.rst``
+   * - r27
+     - 55f4458
+     - release 1.5's base layout, the core reset's port buffer kept; sign-off slack and electrical alone
+     - +0.026
+     - 0
+     - +0.033
+     - 0
+     - 0
+     - 1.326
+     - ``s25-signoff.rst``
+   * - e14
+     - 55f4458
+     - J-lead change on r27; sign-off slack and electrical alone
+     - +0.026
+     - 0
+     - +0.032
+     - 
+     - 0
+     - 1.326
+     - ``s25-signoff.rst``
