@@ -978,3 +978,34 @@ the macros (0.992 mm2). A record of each run that decided something is in the fi
      - 0
      - 1.326
      - ``s25-signoff.rst``
+   * - s27
+     - e058c95
+     - make signoff from a clean clone, r27 rebuilt to its sums: SIGNOFF OPEN with the listed items, hand-off check FAIL
+     - +0.026
+     - 0
+     - +0.033
+     - 0
+     - 0
+     - 1.326
+     - ``s25-signoff.rst``
+   * - s28
+     - e058c95
+     - make signoff REVISION=jlead from a clean clone, r27 and e14 rebuilt: SIGNOFF OPEN with the listed items, hand-off
+       check FAIL
+     - +0.026
+     - 0
+     - +0.032
+     - 0
+     - 0
+     - 1.326
+     - ``s25-signoff.rst``
+   * - x16
+     - 23ad192 (release 1.4's base layout)
+     - extra rules, --only drc; latch-up part not ended at the landing, no verdict
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``s25-signoff.rst``

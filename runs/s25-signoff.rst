@@ -66,16 +66,16 @@ compared.
      - from s28
    * - s27
      - r27 rebuilt from a clean clone of e058c95
-     - @S27SETUP@
-     - @S27HOLD@
-     - @S27AREA@
-     - @S27POWER@
+     - +0.026
+     - +0.033
+     - 1,325,916
+     - 40.009
    * - s28
      - r27 and e14 rebuilt from a clean clone of e058c95
-     - @S28SETUP@
-     - @S28HOLD@
-     - @S28AREA@
-     - @S28POWER@
+     - +0.026
+     - +0.032
+     - 1,325,916
+     - 40.307
 
 r25 laid out the repairs of items 1 to 5 before the status bit 8 rule was brought to the specification. Its worst path ran
 from the fit's timer through the divider's operand select into ``u_fit.u_divider.remainder_q[28]`` in 32 levels, and
@@ -122,3 +122,25 @@ Loops, by ``flow/check_loops.tcl`` on r26 and e13 (and in s25 and s26 by ``make 
     PASS loop accumulator     0.896 ns, at least 0.30 ns, g_accum[3].u_accum.stage2_forward_old$_DFF_PP0_/Q to u_profile3
     PASS loop record_check    3.340 ns, at least 1.80 ns, u_tracker.lead_index[3]$_DFF_PP0_/Q to u_tracker.walk_dropped[9]
     PASS loop record_check    1.061 ns, at least 0.15 ns, u_tracker.lead_index[1]$_DFF_PP0_/Q to u_tracker.walk_dropped[9]
+
+s27 and s28 rebuilt r27 and e14 from clean clones of e058c95 to the sums of ``runs/base-layout.sha256``. Each ends with the
+listed items open and every other check passing; frozen passes in s28 with its 42 listed flops, and the goals pass in both
+(cells added 42, moved 0, power 40.009 and 40.307 mW against 42.5, cell area 1,325,916 um2 against 1,330,000)::
+
+    SIGNOFF OPEN ltl (not signed off): 25 passed; open: bench, coverage, mutants, gatesim
+    SIGNOFF OPEN ltl_eco (not signed off): 26 passed; open: bench, coverage, mutants, gatesim
+
+Static drop is 0.071% on VDD and 0.062% on VSS in both. ``make passing-runs-check`` passed in both: 15 of 15 bench items,
+99.4% of lines and 98.8% of branches, 28 of 30 mutants and 14 of 20 in the control logic, the same eight survivors. The
+own steps passed but the hand-off timing check, which compares the hand-off views with sign-off within 5 ps and found
+three output figures 5.3 ps apart in s27 and one 9.2 ps apart in s28, the views giving the smaller slack each time::
+
+    FAIL func output hold fast: views +0.2359 ns, sign-off +0.2412 ns at fast_1p32V_m40C, difference -5.3 ps     (s27)
+    FAIL shift output setup slow: views +19.6688 ns, sign-off +19.6780 ns at slow_1p08V_125C, difference -9.2 ps (s28)
+
+The register-to-register figures agree within 0.7 ps. Its failing copy (``handoff-check-fails``) fails as it should. The
+cause in the output ports' parasitics was not looked into before the landing, so the check stays open.
+
+x16 ran the extra rules on release 1.4's base layout (the s24 layout, rebuilt to its sums in the working build) with
+``signoff run signoff/ltl_extra.toml --only drc -j 4`` from 23:28. Every part but latch-up had ended by 02:29, and the
+latch-up part was still running at the landing, so the command gave no verdict and the extra rules stay unchecked there.

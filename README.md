@@ -71,7 +71,7 @@ each release against the limits of its own commit.
 | Core clock, setup | 135 MHz (7.40 ns) | +0.026 ns worst slack, func | +0.026 ns | +0.280 ns | +0.150 ns |
 | Hold | 50 ps uncertainty | +0.033 ns (shift; func +0.069 ns) | +0.032 ns (shift; func +0.069 ns) | +0.055 ns | +0.055 ns |
 | Scan shift | 25 MHz | setup +4.854 ns, hold +0.033 ns | setup +4.840 ns | setup +4.348 ns | setup +4.339 ns |
-| Power | at most 42.5 mW on the workload, typical corner | @PB@ mW | @PJ@ mW | 40.40 mW | 40.49 mW |
+| Power | at most 42.5 mW on the workload, typical corner | 40.01 mW | 40.31 mW | 40.40 mW | 40.49 mW |
 | Standard-cell area | at most 1,330,000 um2 | 1,325,916 um2 | 1,325,916 um2 | 1,309,474 um2 | 1,309,474 um2 |
 | Outline | release 1.3's, 4,205,000 to 4,249,000 um2 of die, 52% start utilization within half a point | 2,686.56 x 1,581.30 um (4,248,257 um2), 52.09% | same outline (frozen) | same outline, 52.07% | same |
 | Tracker loop | 0.3 ns margin | +0.943 ns | +0.858 ns | +1.057 ns | +0.850 ns |
@@ -80,16 +80,16 @@ each release against the limits of its own commit.
 | Result latency | 2,800 cycles | 2,800 on every workload frame, at both periods | 2,800, also with the filter on | 2,800 | 2,800 |
 | Fit finish, worst case | at most 2,800 cycles | 2,510 | 2,510 | 2,510 | 2,510 |
 | Throughput | 2 pixels a clock | 2.000 | 2.000 | 2.000 | 2.000 |
-| Static IR drop | 3% per rail | @IR@ (worst rail) | @IRJ@ (worst rail) | 0.073% | 0.073% |
+| Static IR drop | 3% per rail | 0.071% (worst rail) | 0.071% (worst rail) | 0.073% | 0.073% |
 | Routing, DRC, LVS | Metal1 to Metal5, clean | clean | clean | clean | clean |
-| DRC extra rules | not in the release bar above 10,000 cells | not run (see below) | not run | @X16@ | unchecked (x15 not ended) |
+| DRC extra rules | not in the release bar above 10,000 cells | not run (see below) | not run | x16 started, latch-up part not ended | unchecked (x15 not ended) |
 | Cells | about 33,000 as placed (requirements), 66,000 limit | 55,746 synthesized, 71,413 placed (3,151 spares) | the same 71,413 placed | 55,777 and 69,706 | 56,053 and 69,706 |
 | Change size | at most 300 instances added or moved (requirements); goals 42 added and 42 removed by name, none moved or resized | | base layers and clock tree kept, 42 added and 42 removed (the renamed flops), 0 moved, 0 resized; 466 spares wired | | 16, 16, 0, 0; 180 spares |
 | Bench | every run passes | 11 of 12 runs; the locked case `reset_core` fails as listed | 11 of 12; the locked cases `jlead` and `reset_core` fail as listed | 12 of 12 | 12 of 12 |
-| Coverage | 90% of lines and branches | 99.4% and 98.8% without the locked run | @COVJ@ | 99.4% and 98.8% | 99.4% and 98.8% |
-| Mutants | 26 of 30, 14 of 20 | 28 of 30, 14 of 20 without the locked run | @MUTJ@ | 28 of 30, 14 of 20 | 28 of 30, 14 of 20 |
+| Coverage | 90% of lines and branches | 99.4% and 98.8% without the locked run | 99.4% and 98.8% without the locked run | 99.4% and 98.8% | 99.4% and 98.8% |
+| Mutants | 26 of 30, 14 of 20 | 28 of 30, 14 of 20 without the locked run | 28 of 30, 14 of 20 without the locked run | 28 of 30, 14 of 20 | 28 of 30, 14 of 20 |
 | Scan shift, own check | every chain | 8 chains, 11,863 flops | 8 chains, 11,905 flops | 11,848 flops | 11,864 flops |
-| Hand-off views against sign-off | within 5 ps | @HB@ | @HJ@ | 1.5 ps at most | 2.4 ps at most |
+| Hand-off views against sign-off | within 5 ps | 5.3 ps at most; the own check fails on three output figures over 5 ps | 9.2 ps at most; the own check fails on one output figure over 5 ps | 1.5 ps at most | 2.4 ps at most |
 
 Placed cells count the standard cells of the final layout without fill (the kit needs no tap cells), the clock tree, scan and
 repair buffers and the spare cells included. The loop figures are in `doc/closure.rst` and come from `make loops-check`, and
@@ -106,9 +106,9 @@ flow to a routed and filled GDS with scan and clock trees, clock gates and spare
 change of the metal layers on the base database, the hand-off views at 7.40 ns with their checks, the projection unit's
 own proof (`make projection-proof`), the gated units' proof against release 1.2 with the repairs written into its reference
 (`make gating-proof`), the intake's proof against release 1.3 (`make timing-proof`), the loops' margins and the record
-check's reserve (`make loops-check`), the power goal (@PB@ and @PJ@ mW against 42.5), the area goal (1,325,916 um2 against
-1,330,000), CI (@CI@), and `make signoff` of each revision from a clean clone (s27 and s28, SIGNOFF OPEN with the listed
-items only, every own step PASS). The base layout rebuilds to the sums recorded in `runs/base-layout.sha256` (in the working
+check's reserve (`make loops-check`), the power goal (40.01 and 40.31 mW against 42.5), the area goal (1,325,916 um2 against
+1,330,000), CI (15 of 15 steps on a clean clone of commit 63702a2 in 544 s; later commits are documents and records), and `make signoff` of each revision from a clean clone (s27 and s28, SIGNOFF OPEN with the listed
+items only, every own step PASS but the hand-off timing check, see below). The base layout rebuilds to the sums recorded in `runs/base-layout.sha256` (in the working
 build and in the clean clones of s27 and s28).
 
 Open:
@@ -122,7 +122,7 @@ Open:
   alone is about 31,000 synthesized. The row `size-requirement` in `tb/pending` says so.
 - The DRC deck's extra rules stay out of both sign-off configurations, as the command's release bar leaves them out above
   10,000 cells, and run on their own (`runs/x01-extra-rules.rst`). Their latch-up part takes about five hours, so they were
-  not run on release 1.5's layouts. @X16TEXT@ Release 1.4's J-lead layout and release 1.2's J-lead layout in part 0 and the
+  not run on release 1.5's layouts. On release 1.4's base layout (x16) every part but latch-up had ended at the landing, and the command gave no verdict, so the extra rules stay unchecked on release 1.4 too. Release 1.4's J-lead layout and release 1.2's J-lead layout in part 0 and the
   latch-up part stay unchecked. Release 1.3's layouts are clean under every part in both revisions.
 - Density rules are not checked, since the block has no metal fill; the integration notes leave fill and density to the chip.
 - Mutant survivors, each argued in `doc/verification.rst`: the same eight kinds as in release 1.4. The control bar of 14 of
@@ -134,6 +134,10 @@ Open:
 - The exact J-lead filter costs more in the record check loop than the base revision's reserve of 1.8 ns from the lead
   index and the J-lead margin of 0.15 ns together. The base layout keeps 3.198 ns there and the J-lead layout 0.613 ns,
   and `make loops-check` holds both layouts.
+- Hand-off views against sign-off: the own check (`make handoff-check`) compares eight figures of each revision within
+  5 ps. In s27 three output figures of the base revision differ by 5.3 ps (output hold in both modes, output setup in
+  shift), and in s28 the J-lead revision's shift output setup by 9.2 ps, each with the views giving the smaller slack. The
+  register-to-register figures agree within 0.7 ps. The cause in the output ports' parasitics is not yet found.
 - Setup keeps only +0.026 ns at the slow corner, on the projection's product sum path, which the specification's timing
   budget names; the projection's rewrite for 7.40 ns was not taken.
 - Spare clocking: the clock leaves are built with six sinks, but only those near the tracker are checked to keep two places
