@@ -163,8 +163,10 @@ last pixel. For the chip it changes:
   ``u_line1.read_data[31]``, where release 1.4 kept +0.055 ns in both modes. The results port keeps +0.958 ns inside its
   output budget at the slow corner (+0.834 ns in release 1.4). These figures come from the sign-off command's slack and
   electrical checks on r27 and e14, which pass.
-- Power: the workload's power and the static drop of both revisions, and the hand-off views' figures, come from the sign-off
-  runs s27 and s28.
+- Power: 40.01 mW in the base revision and 40.31 mW in the J-lead revision on the workload at the typical corner, and a static
+  drop of 0.071% on VDD and 0.062% on VSS in both (sign-off runs s27 and s28). The hand-off views agree with sign-off within
+  0.7 ps between registers, but the own check finds output figures 5.3 ps (base) and 9.2 ps (J-lead) apart, over its 5 ps,
+  with the views giving the smaller slack each time.
 - The clock trees' insertion delay and skew, below, from ``make clock-report`` on r27 with the parasitics of that slack
   check. The tree is built by the same script and settings as in release 1.4. On the new placement the registers of both
   clocks are clocked 0.15 to 0.22 ns sooner at the slow corner, with the skew of ``clk`` within 5 ps of release 1.4's and
