@@ -41,8 +41,10 @@ passing-runs-check`). The sign-off verdict of both revisions is therefore SIGNOF
 
 Release 1.5 is the design and flow of commit e058c95. Its figures come from sign-off runs s27 (base revision) and s28 (J-lead
 revision) from clean clones of that commit, with the lock compared (`runs/s25-signoff.rst`, which also records the runs
-before them). The J-lead change stage of release 1.4, with its
-floored filter, stands in `eco/release_1.4/` outside the build and runs at commit fc5a08c.
+before them). Later commits change documents, records and the text of the size row alone. Of the project's own steps
+of `make signoff`, the hand-off timing check fails in both runs on output figures a few picoseconds over its tolerance
+(see Open). The J-lead change stage of release 1.4, with its floored filter, stands in `eco/release_1.4/` outside the
+build and runs at commit fc5a08c.
 
 Release 1.4 is the 135 MHz grade of release 1.3 (commit fc5a08c, RTL frozen at c24d50d): the core clock at 7.40 ns in both
 revisions, with synthesis and repair at 7.40 ns, the intake's first stage restructured (proved equal to release 1.3 by
