@@ -138,8 +138,12 @@ three output figures 5.3 ps apart in s27 and one 9.2 ps apart in s28, the views 
     FAIL func output hold fast: views +0.2359 ns, sign-off +0.2412 ns at fast_1p32V_m40C, difference -5.3 ps     (s27)
     FAIL shift output setup slow: views +19.6688 ns, sign-off +19.6780 ns at slow_1p08V_125C, difference -9.2 ps (s28)
 
-The register-to-register figures agree within 0.7 ps. Its failing copy (``handoff-check-fails``) fails as it should. The
-cause in the output ports' parasitics was not looked into before the landing, so the check stays open.
+The register-to-register figures agree within 0.7 ps, and its failing copy (``handoff-check-fails``) fails as it should.
+All three ports are launched by ``ring_clk``. The port budgets count from a reference register's clock pin: the views'
+constraints take one register for every corner (``u_ring.ring_q[309]`` for ``ring_so``), and sign-off one for each corner
+(``u_ring.ring_q[174]`` at the fast corner), so the figures differ by the clock arrivals of those registers. Driving the
+views' input ports with sign-off's port cell in the check changed no figure. Constraints of the views for each corner are
+not written, so the check stays open.
 
 x16 ran the extra rules on release 1.4's base layout (the s24 layout, rebuilt to its sums in the working build) with
 ``signoff run signoff/ltl_extra.toml --only drc -j 4`` from 23:28. Every part but latch-up had ended by 02:29, and the

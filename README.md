@@ -139,7 +139,10 @@ Open:
 - Hand-off views against sign-off: the own check (`make handoff-check`) compares eight figures of each revision within
   5 ps. In s27 three output figures of the base revision differ by 5.3 ps (output hold in both modes, output setup in
   shift), and in s28 the J-lead revision's shift output setup by 9.2 ps, each with the views giving the smaller slack. The
-  register-to-register figures agree within 0.7 ps. The cause in the output ports' parasitics is not yet found.
+  register-to-register figures agree within 0.7 ps. The port budgets count from a reference register's clock pin, and the views' constraints
+  take one register for every corner (`u_ring.ring_q[309]` for `ring_so`), where sign-off takes one for each corner
+  (`u_ring.ring_q[174]` at the fast corner), whose clock arrivals differ by those picoseconds on the new clock tree of
+  `ring_clk`. Constraints of the views for each corner are not written.
 - Setup keeps only +0.026 ns at the slow corner, on the projection's product sum path, which the specification's timing
   budget names; the projection's rewrite for 7.40 ns was not taken.
 - Spare clocking: the clock leaves are built with six sinks, but only those near the tracker are checked to keep two places
