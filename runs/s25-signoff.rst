@@ -146,5 +146,7 @@ views' input ports with sign-off's port cell in the check changed no figure. Con
 not written, so the check stays open.
 
 x16 ran the extra rules on release 1.4's base layout (the s24 layout, rebuilt to its sums in the working build) with
-``signoff run signoff/ltl_extra.toml --only drc -j 4`` from 23:28. Every part but latch-up had ended by 02:29, and the
-latch-up part was still running at the landing, so the command gave no verdict and the extra rules stay unchecked there.
+``signoff run signoff/ltl_extra.toml --only drc -j 4``. Every part but latch-up had ended after 3 h, and the latch-up part
+after 4 h 50 min; the base layout of release 1.4 is clean under every part::
+
+    PASS  drc          3 of 3 items passed, 17382 s
