@@ -134,12 +134,17 @@ PASSING_CONFIG_jlead := signoff/ltl_eco_passing.toml
 PASSING_DESIGN_FROM_ltl := design.json
 PASSING_DESIGN_FROM_jlead := eco/jlead.json
 
+# CI names its own checks, jobs and folder
+PASSING_CHECKS := bench coverage mutants
+PASSING_JOBS := 4
+comma := ,
+
 .PHONY: passing-runs-check
 passing-runs-check: $(if $(filter jlead,$(REVISION)),$(JLEAD_RTL) $(JLEAD)/src/tb/ltl_tb.sv)
 	@mkdir -p $(BUILD) $(dir $(PASSING_OUT))
 	python3 tests/passing_design.py $(PASSING_DESIGN_FROM_$(REVISION)) tests/locked_misses.txt $(PASSING_DESIGN)
-	signoff run $(PASSING_CONFIG_$(REVISION)) --only bench,coverage,mutants -D design=$(PASSING_DESIGN) --out $(PASSING_OUT) \
-	  -j 4 2>&1 | tee $(PASSING_OUT).log
-	@for check in bench coverage mutants; do \
+	signoff run $(PASSING_CONFIG_$(REVISION)) --only $(subst $() ,$(comma),$(strip $(PASSING_CHECKS))) \
+	  -D design=$(PASSING_DESIGN) --out $(PASSING_OUT) -j $(PASSING_JOBS) 2>&1 | tee $(PASSING_OUT).log
+	@for check in $(PASSING_CHECKS); do \
 	  grep -Eq "^PASS +$$check " $(PASSING_OUT).log || { echo "passing-runs-check: $$check did not pass"; exit 1; }; \
 	done
