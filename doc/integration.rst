@@ -60,7 +60,9 @@ Test
 ----
 
 In scan shift, ``scan_mode`` and ``scan_en`` are high and both clocks run at 25 MHz. Chains 0 to 6 shift on ``clk`` and chain 7
-on ``ring_clk``. Their lengths are in ``build/ltl/chains.txt`` of a build. ``scan_out`` is low while ``scan_mode`` is low, and
+on ``ring_clk``. In the base revision chains 0 to 6 hold 1,573 or 1,574 flops and chain 7 holds 846. In the J-lead revision
+chains 2 and 3 hold 1,585 and 1,604 flops, so a shift takes up to 30 more cycles. ``chains.txt`` in a build folder lists
+each chain's flops in shift order. ``scan_out`` is low while ``scan_mode`` is low, and
 the SRAMs are disabled while it is high.
 
 Fill and density
@@ -100,9 +102,9 @@ awaits the approval of the J-lead template. The chip takes one of them.
 Both have the same outline, pins, pin order, macros, power grid, clock tree and cells, fill included, so one floorplan and one
 set of base-layer masks serve either. The base layout carries 137 clusters of spare cells (specification, section Spare
 cells), and the J-lead layout is the base layout with 466 of its spares wired into the edge filter by the metal layers and vias
-alone: no cell is added, moved or removed. The J-lead chip can therefore be made from base-revision wafers held before
-Metal1. Its scan chains 2 and 3 are longer by 11 and 31 flops in the current layout (``build/jlead/chains.txt``), so a
-shift takes up to 30 more cycles. Its views are written from its own layout.
+alone (359 gates of the patch, 42 flops, a delay cell for each flop's scan input and 23 buffers). No cell is added, moved
+or removed. The J-lead chip can therefore be made from base-revision wafers held before Metal1. Its scan chains 2 and 3 are
+the longer ones (section Test). Its views are written from its own layout.
 
 The spares left free after the J-lead change remain for later fixes of either revision by the metal layers. They are named
 ``spare_NNN_CELL_K`` (cluster, cell type, index) in the netlist and DEF, and a build lists the ones that the J-lead change
@@ -149,10 +151,9 @@ last pixel. For the chip it changes:
 - The J-lead filter. With the enable set, the J-lead revision drops every run whose lead sum lies less than a quarter pitch
   (2^19) after the row's previous record. Release 1.4 compared positions floored to 1/64 lead and kept some runs up to 1/64
   lead inside the quarter pitch. The exact compare takes 286 more spares than release 1.4's change, 26 of them flops, and the
-  bank that holds its logic beside the tracker's check stage grows from 6 x 4 to 9 x 7 clusters, 39 clusters more in all. The
-  change takes 466 spares: 359 gates of the patch, 42 flops, a delay cell for each flop's scan input and 23 buffers.
-- The scan chains: seven of 1,573 or 1,574 flops on ``clk`` and one of 846 on ``ring_clk`` in the base revision, against
-  1,572 and 844, and in the J-lead revision chains 2 and 3 of 1,585 and 1,604 flops. Each new register of the J-lead
+  bank that holds its logic beside the tracker's check stage grows from 6 x 4 to 9 x 7 clusters, 39 clusters more in all.
+- The scan chains: the base revision's are one or two flops longer than in release 1.4, and the J-lead revision's new
+  registers lengthen chains 2 and 3 (section Test). Each new register of the J-lead
   revision takes its scan input through a spare delay cell, since its clock can arrive up to 0.15 ns after its chain
   neighbour's at the fast corner.
 - Timing: +0.026 ns of setup at the slow corner in both revisions, on the projection's product sum

@@ -223,7 +223,7 @@ type and drops the partial one.
    * - ``[61:59]``
      - 0, beat index
    * - ``[58:55]``
-     - observable flag of each unknown, bit *j* for unknown *j*
+     - observable flag of each unknown, bit *j* for unknown *j*, of the reported pass, 0 with no completed pass
    * - ``[54]``
      - fit valid
    * - ``[53:51]``
@@ -274,7 +274,7 @@ is served only when the previous transfer's handshake has closed; an update duri
 An update that finds the handshake closed while the core is in reset is refused (section Resets). For six ring clock edges
 after an update that found the handshake closed, taken or refused, ``ring_shift`` and ``ring_capture`` must stay low. A
 shift or capture in that window is carried out and counted, and the transfer then either has already taken the contents from
-before the shift or is cancelled. The whole handshake closes within 0.5 us.
+before the shift or is cancelled. A capture in the window loads the count from before its own edge. The whole handshake closes within 0.5 us.
 
 The core checks that the request is still present three core cycles after it copied the ring, so a transfer cut by a ring
 reset or a cancelled one is discarded. The staged contents take effect at the next frame start: the front end (intake, line
@@ -381,7 +381,7 @@ both are held by earlier frames gets none, is not accumulated and is answered wi
      - signed, bins
      - 0
 
-Bits not listed are reserved. They shift like the others and read back as written.
+Bits not listed are reserved. They shift like the others, read back as written and have no effect.
 
 .. list-table:: Status snapshot (ring bits 767 to 704 after a capture)
    :header-rows: 1
@@ -402,7 +402,7 @@ Bits not listed are reserved. They shift like the others and read back as writte
      - runs dropped by the tracker since core reset, saturating (runs removed by the J-lead edge filter are not counted)
      - core
    * - ``[23:12]``
-     - fit finish cycle of the last frame whose launch was sent
+     - fit finish cycle of the last frame whose launch was sent, 0 when that frame ran no fit (cause 3 or 5)
      - core
    * - ``[11:9]``
      - completed passes of the last frame whose launch was sent
@@ -419,7 +419,8 @@ Bits not listed are reserved. They shift like the others and read back as writte
 
 The core fields are snapshot at each launch that is sent and cross to the ring domain under a handshake of the same kind
 as the transfer.
-A capture shows the most recent snapshot that has completed its crossing, which lags the launch by at most 136 core cycles (1.01 us) at 135 MHz and 118 (1.0 us) at 117.5 MHz.
+A capture shows the most recent snapshot that has completed its crossing, which lags the launch, or the end of a ring reset
+that the launch met, by at most 136 core cycles (1.01 us) at 135 MHz and 118 (1.0 us) at 117.5 MHz.
 
 Resets
 ------
@@ -454,7 +455,11 @@ a ring edge may leave one more edge refused. The counts are the same in every ca
 changes 1 ns after a rising edge of ``clk``, each ring edge sees the level of ``rst_n`` at its own time.
 
 A ring reset (``ring_rst_n``) restores the ring to its defaults, clears the ring counters and drops a transfer in flight, which
-the core then discards. The core's configuration, any frame in progress and the result stream are untouched.
+the core then discards. It also clears the status copy, so the core fields read 0 until the next snapshot has crossed. The
+core's configuration, any frame in progress and the result stream are untouched. The ring takes its first shift, capture or
+update on the third rising edge of ``ring_clk`` after ``ring_rst_n`` rises, since the release passes its two-stage
+synchronizer on the first two. ``ring_rst_n`` must rise at least 7.4 ns (one core period, 8.51 ns in the 117.5 MHz grade)
+before the rising edge of ``ring_clk`` that is to count as the first.
 
 Test mode
 ---------

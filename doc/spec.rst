@@ -77,6 +77,10 @@ Both are 11-bit signed. They are zero on border pixels (``x`` = 0, ``x`` = ``W``
 ``y`` = 1 to ``H``-2, computed while live lines 2 to ``H``-1 arrive. The frame's last gradient row is therefore complete a few
 cycles after the last pixel.
 
+A frame with a line shorter than ``W``/2 beats gets cause 0. Pixels past the last beat of a shorter earlier line read as
+zero. The gradient of the last pair of a line ended early by ``s_axis_tlast`` is free, and so are the dropped-run count,
+passes and causes 6 and 7 of such a frame and the status count of dropped runs after it.
+
 Projection
 ~~~~~~~~~~
 
@@ -353,8 +357,8 @@ These rules settle the cases that the sections above leave open. The reference m
 - Rows that close in the same cycle enter the tracker queue in row order. A lead count above 64 counts as 64.
 - A frame start (``s_axis_tuser``) ends the skipping of a long line. The last pair of a line cut by ``s_axis_tuser`` gets no
   update, since its right neighbour never arrives.
-- Cause 5 is set when the frame's tracking end *T* is at or after the launch cycle. A sums phase or solve that ends exactly at
-  end + 2,799 is a normal stop and gives no cause 6.
+- Cause 5 is set when the frame's tracking end *T* is at or after the launch cycle. A frame without a slot never gets cause 5.
+  A sums phase or solve that ends exactly at end + 2,799 completes. Cause 6 is then set unless that phase stopped the engine.
 - Cause 7 comes only from pass 1. A later invalid solve stops the engine and keeps the previous pass, with no cause.
 - A header-only packet has 0 in its records field. Its passes field is what the engine produced by the launch, which is 0 for a
   frame with cause 3 or 5, since such a frame runs no fit.
@@ -366,7 +370,8 @@ These rules settle the cases that the sections above leave open. The reference m
   bit 8.
 - The invalid-frame count grows at each launch of a frame with any of causes 0 to 5, sent or not. A status snapshot is taken
   only at a launch that is sent, and includes the events of that cycle.
-- Runs dropped by the tracker are counted when the row's walk ends (*S* + 520), for the header and for the status.
+- Runs dropped by the tracker are counted when the row's walk ends (*S* + 520), for the header and for the status, including a
+  walk that ends in the launch cycle.
 - Tags repeat every eight frame starts. A frame start that takes the tag of a frame whose launch is still waiting changes
   nothing of that frame, which keeps its causes, dropped-run count and fit stop cycle until its launch.
 - A shift or capture inside the hold window after an update either finds the transfer already committed with the contents from
@@ -1146,8 +1151,7 @@ Test structures
 ---------------
 
 Every flop is a scan flop. Eight chains are stitched by location after global placement and split between the domains by flop
-count: 11,004 flops on ``clk`` make seven chains of 1,572 and 844 flops on ``ring_clk`` make one (10,978 flops and chains
-of 1,568 or 1,569 in release 1.2). No chain crosses a
+count: 11,017 flops on ``clk`` make seven chains of 1,573 or 1,574 and 846 flops on ``ring_clk`` make one. No chain crosses a
 domain and none ends on a synchronizer's first stage. The 137 spare flops are scan flops too, outside the chains until a
 change stitches them in. In the J-lead revision 42 of them lengthen chains 2 and 3 to 1,585 and 1,604 flops in the current
 layout. ``scan_out`` is the last flop of each chain gated by ``scan_mode``, so it is low in functional operation.
