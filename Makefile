@@ -193,7 +193,7 @@ HANDOFF := $(BUILD)/handoff
 HANDOFF_CORNERS := slow fast typical
 HANDOFF_MODES := func shift
 HANDOFF_VIEWS := $(addprefix $(HANDOFF)/,ltl.gds ltl.lef ltl.v ltl_pins.csv \
-  $(foreach corner,$(HANDOFF_CORNERS),ltl_$(corner).spef ltl_$(corner).lib) $(foreach mode,$(HANDOFF_MODES),ltl_$(mode).sdc))
+  $(foreach corner,$(HANDOFF_CORNERS),ltl_$(corner).spef ltl_$(corner).lib $(foreach mode,$(HANDOFF_MODES),ltl_$(mode)_$(corner).sdc)))
 HANDOFF_LAYOUT := $(addprefix $(BUILD)/,final.odb final.def final.gds)
 handoff_env = HANDOFF_BUILD=$(BUILD) HANDOFF_STEP=$(1)
 # the timing views come from the extraction and timer that sign-off runs, on the routed DEF
@@ -224,9 +224,12 @@ $(HANDOFF)/ltl.lef $(HANDOFF)/ltl.v $(HANDOFF)/ltl_pins.csv &: $(HANDOFF_STAMP)
 # each corner in a session of its own
 $(HANDOFF)/ltl_%.spef $(HANDOFF)/ltl_%.lib: $(HANDOFF_STAMP)
 	$(call handoff_env,$*) $(call timing_step,flow/handoff.tcl,$(BUILD)/handoff_$*.log)
-# each mode from the parasitics of every corner
-$(HANDOFF)/ltl_%.sdc: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/ltl_$(corner).spef)
-	$(call handoff_env,$*) $(call timing_step,flow/handoff.tcl,$(BUILD)/handoff_$*.log)
+# each mode and corner in a session of its own, since the port budgets count from each corner's own reference register
+define handoff_sdc
+$(HANDOFF)/ltl_$(1)_%.sdc: $(HANDOFF)/ltl_%.spef
+	$$(call handoff_env,$(1)_$$*) $$(call timing_step,flow/handoff.tcl,$(BUILD)/handoff_$(1)_$$*.log)
+endef
+$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_sdc,$(mode))))
 
 # hand-off timing against sign-off
 # the views are timed as sign-off times the layout, and compared with the figures of its report on the same final.def
@@ -250,9 +253,10 @@ BAD_CHANGED := 4.400000
 
 handoff-timing-fails: $(HANDOFF_VIEWS)
 	@mkdir -p $(HANDOFF_CHECK)/bad_sdc
+	cp $(HANDOFF)/ltl_func_fast.sdc $(HANDOFF_CHECK)/bad_sdc/
 	sed '/ -max .*{$(BAD_PORT)}\]$$/s/^set_input_delay $(BAD_BUDGET) /set_input_delay $(BAD_CHANGED) /' \
-	  $(HANDOFF)/ltl_func.sdc > $(HANDOFF_CHECK)/bad_sdc/ltl_func.sdc
-	@test "$$(diff $(HANDOFF)/ltl_func.sdc $(HANDOFF_CHECK)/bad_sdc/ltl_func.sdc | grep -c '^>')" -eq 1 || \
+	  $(HANDOFF)/ltl_func_slow.sdc > $(HANDOFF_CHECK)/bad_sdc/ltl_func_slow.sdc
+	@test "$$(diff $(HANDOFF)/ltl_func_slow.sdc $(HANDOFF_CHECK)/bad_sdc/ltl_func_slow.sdc | grep -c '^>')" -eq 1 || \
 	  { echo "the bad copy does not change exactly one budget"; exit 1; }
 	@status=0; $(handoff_timing) --modes func --sdc-dir $(HANDOFF_CHECK)/bad_sdc --out $(HANDOFF_CHECK)/timing_bad \
 	  > $(HANDOFF_CHECK)/timing_bad.txt || status=$$?; \

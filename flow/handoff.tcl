@@ -128,24 +128,19 @@ if {$step in $corners} {
   exit
 }
 
-# constraints of one mode
-# the port budgets count from the mean clock arrival at the registers, which the constraints find on the routed tree
-# with every corner loaded, each clock's reference register is the one nearest that mean at all of them, so one file serves
-# every corner
-if {$step in [dict keys $sdc_modes]} {
-  define_corners {*}$corners
-  foreach corner $corners {
-    foreach file [dict get $liberty $corner] {
-      read_liberty -corner $corner $file
-    }
+# constraints of one mode at one corner
+# the port budgets count from the mean clock arrival at the registers, which the constraints find on the routed tree, and
+# sign-off finds it at each corner with that corner alone loaded, so each file has a session of its own
+if {[regexp {^(.+)_([^_]+)$} $step -> mode corner] && $mode in [dict keys $sdc_modes] && $corner in $corners} {
+  define_corners $corner
+  foreach file [dict get $liberty $corner] {
+    read_liberty -corner $corner $file
   }
   read_layout
-  foreach corner $corners {
-    read_spef -corner $corner $handoff/ltl_$corner.spef
-  }
+  read_spef -corner $corner $handoff/ltl_$corner.spef
   file mkdir $scratch
   set ::clock_tree_built 1
-  read_sdc [dict get $sdc_modes $step]
+  read_sdc [dict get $sdc_modes $mode]
   set_propagated_clock [all_clocks]
 
   # plain constraints as the timer holds them

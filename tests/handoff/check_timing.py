@@ -32,7 +32,7 @@ sessions = {}
 for mode in arguments.modes:
     for corner in ("slow", "fast"):
         environment = dict(os.environ, HANDOFF=arguments.handoff, HANDOFF_MODE=mode, HANDOFF_CORNER=corner,
-                           HANDOFF_SDC=os.path.join(sdc_dir, f"ltl_{mode}.sdc"))
+                           HANDOFF_SDC=os.path.join(sdc_dir, f"ltl_{mode}_{corner}.sdc"))
         log = open(os.path.join(arguments.out, f"{mode}_{corner}.log"), "w")
         command = ["sta", "-no_init", "-no_splash", "-exit", "-threads", "1", "tests/handoff/timing.tcl"]
         sessions[mode, corner] = (subprocess.Popen(command, env=environment, stdout=log, stderr=subprocess.STDOUT), log)
