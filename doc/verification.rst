@@ -246,6 +246,8 @@ Coverage and mutants
 On the RTL of release 1.5 the sign-off command judges coverage and mutants only when every run passes, and the runs of the
 locked cases ``reset_core`` and ``jlead`` fail by design, so ``make passing-runs-check`` runs the command's bench, coverage
 and mutants on a copy of the design file without those runs (``tests/passing_design.py``), as a step of ``make signoff``.
+CI runs the same check on every landing, with bench, coverage and mutants in the base revision and bench and coverage in the
+J-lead revision, whose mutants only ``make signoff`` draws.
 It measured 99.4% of lines and 98.8% of branches, 28 of 30 mutants and 14 of 20 in the control logic, and the survivors are
 the same eight kinds as in release 1.4 below (``u_fit.walk_step_q``'s constant now at line 356 and the writeback match at
 line 526). The flush sequencer's default step (``flush_op = '0``) is excluded from coverage with its reason in the

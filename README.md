@@ -162,10 +162,12 @@ The sign-off command `signoff` must be installed, with the IHP SG13G2 kit (`$PDK
 and equivalence tools that the flow calls, their versions and the step each runs are listed in `tools/README.rst`.
 
 - `bash .ci/run` is the test command. It runs the model tests, checks the generated cases against their generators, runs the
-  bench and the mutants under the sign-off command and again in Verilator, builds the flow through placement with its
-  constraint, supply and macro checks, checks the floorplan and scan targets, proves the placed netlist equal to the RTL, the
-  gated units equal to release 1.2 and the intake equal to release 1.3, runs the early sign-off and plays the J-lead
-  revision's bench. It ends with a line `N passed, M failed`.
+  lock, design and bench checks of the sign-off command on the base revision and the design and bench checks on the J-lead
+  revision, runs the command's bench, coverage and mutants on the base revision and its bench and coverage on the J-lead
+  revision without the listed locked runs (`make passing-runs-check`), plays the bench again in Verilator, builds the flow
+  through placement with its constraint, supply and macro checks, checks the floorplan and scan targets, proves the placed
+  netlist equal to the RTL, the gated units equal to release 1.2 and the intake equal to release 1.3, and runs the early
+  sign-off. It ends with a line `N passed, M failed`.
 - `make final` builds the base revision's routed database and GDS in `build/ltl/`, and `make final REVISION=jlead` the J-lead
   revision's in `build/jlead/`, by a change of the base database's metal layers. `make handoff` (with `REVISION=jlead` for the J-lead revision) writes
   the hand-off views into the build folder's `handoff/`.
