@@ -8,7 +8,7 @@ tree. ``flow/report_loops.tcl`` reports them on the output folder of a sign-off 
 accumulator loops, the latter at the memories' port B pins too) and the base revision's record check against its reserve for
 the J-lead change (1.8 ns from the lead index). Release 1.5's figures, at 7.40 ns, come from the repaired layouts r27 (base)
 and e14 (J-lead), timed on the extraction of the sign-off command's slack check in the working build, and the sign-off runs
-s27 and s28 rebuild the same layouts from clean clones. The base layout r27 is placed and routed again from global placement,
+s27 to s30 rebuild the same layouts from clean clones. The base layout r27 is placed and routed again from global placement,
 with the core reset's port buffer kept through repair. Release 1.4's, at 7.40 ns, come from sign-off runs s22 and s24 (base,
 the same layout) and s23 (J-lead). Release 1.3 gave, at 8.51 ns, 1.752 ns into the sum registers, 1.585 ns into the tracker's
 run state in both revisions and 2.882 and 0.830 ns into the last record's registers (s20 and s21), release 1.2 1.175, 1.337

@@ -45,8 +45,9 @@ Clocks and resets
 
 ``clk`` (135 MHz, 7.40 ns) and ``ring_clk`` (25 MHz) are asynchronous to each other. Both resets are asserted
 asynchronously and released inside the block, so the chip may drive them from any source. ``rst_n`` needs four core
-periods (29.6 ns) and ``ring_rst_n`` three ring periods, with the clock running, and ``rst_n`` must rise at least 3.0 ns
-before the rising edge of ``clk`` that the interface counts as cycle 1. The block's Liberty gives the clock latency to the registers at the ports, which the chip's tree must allow for.
+periods (29.6 ns) and ``ring_rst_n`` three ring periods, with the clock running. ``rst_n`` must rise at least 3.0 ns
+before the rising edge of ``clk`` that the interface counts as cycle 1, and ``ring_rst_n`` at least 7.4 ns before the rising
+edge of ``ring_clk`` that it counts as the first after a ring reset. The block's Liberty gives the clock latency to the registers at the ports, which the chip's tree must allow for.
 
 Power
 -----
@@ -121,7 +122,7 @@ Release 1.5
 -----------
 
 Release 1.5 is release 1.4 with five faults repaired, the J-lead filter's quarter pitch among them, laid out again in both
-revisions: the base layout r27 and the J-lead change e14 on it, which the sign-off runs s27 and s28 rebuild from clean
+revisions: the base layout r27 and the J-lead change e14 on it, which the sign-off runs s29 and s30 rebuild from clean
 clones. In r27 the core reset's port buffer is kept through repair, so ``rst_n`` drives a single buffer, behind which lie
 both the core's reset synchronizer and the ring's copy of it. The outline, floorplan, pins, ports, ring map, packet format,
 port budgets and the 135 MHz clock are those of release 1.4, and every header still leaves 2,800 cycles after its frame's
@@ -165,9 +166,9 @@ last pixel. For the chip it changes:
   output budget at the slow corner (+0.834 ns in release 1.4). These figures come from the sign-off command's slack and
   electrical checks on r27 and e14, which pass.
 - Power: 40.01 mW in the base revision and 40.31 mW in the J-lead revision on the workload at the typical corner, and a static
-  drop of 0.071% on VDD and 0.062% on VSS in both (sign-off runs s27 and s28). The hand-off views agree with sign-off within
-  0.7 ps between registers, but the own check finds output figures 5.3 ps (base) and 9.2 ps (J-lead) apart, over its 5 ps,
-  with the views giving the smaller slack each time.
+  drop of 0.071% on VDD and 0.062% on VSS in both (sign-off runs s29 and s30).
+- The hand-off constraints: one file for each mode and corner (``ltl_func_slow.sdc`` and the rest), in place of one for
+  each mode, so that each port budget counts from the reference register that sign-off takes at that corner.
 - The clock trees' insertion delay and skew, below, from ``make clock-report`` on r27 with the parasitics of that slack
   check. The tree is built by the same script and settings as in release 1.4. On the new placement the registers of both
   clocks are clocked 0.15 to 0.22 ns sooner at the slow corner, with the skew of ``clk`` within 5 ps of release 1.4's and
@@ -343,9 +344,9 @@ J-lead layout.
    * - ``ltl_slow.lib``, ``ltl_typical.lib``, ``ltl_fast.lib``
      - timing view of the block
      - the routed DEF with that corner's parasitics and the functional constraints without the port drivers
-   * - ``ltl_func.sdc``, ``ltl_shift.sdc``
-     - constraints of each mode
-     - the routed DEF with the parasitics of all three corners
+   * - ``ltl_func_slow.sdc``, ``ltl_shift_slow.sdc`` and the same for ``typical`` and ``fast``
+     - constraints of each mode at one corner
+     - the routed DEF with that corner's parasitics
 
 Constraints
 ~~~~~~~~~~~
@@ -354,7 +355,7 @@ The constraints in ``constraints/`` take each port budget from the mean clock ar
 sign-off command finds on the routed tree, so they read only where that helper is installed. The hand-off SDC is the timer's own
 account of them once it has read them on the routed layout with propagated clocks, and it reads in any timer with the netlist,
 the SPEF and the kit's Liberty. Each port budget counts from the clock pin of one register (``-reference_pin``), the one whose
-arrival is nearest the mean at all three corners, so that one file serves every corner. Exceptions that name cells by pattern
+arrival is nearest the mean at that corner, as sign-off finds it, so each mode has one file for each corner. Exceptions that name cells by pattern
 are written out cell by cell. The file states its units (ns, pF) and on-chip variation analysis, which the 5% early and late
 derates need. It carries no comments, so the reason for each exception is found in ``constraints/``. Sign-off times recovery,
 removal and clock-gating checks beside setup and hold, and a timer that reads the SDC should do the same.
@@ -362,8 +363,8 @@ removal and clock-gating checks beside setup and hold, and a timer that reads th
 ``make handoff-check`` times the views in OpenSTA, in one session for each mode and corner as sign-off times the layout, and
 compares them with the sign-off report of the same layout (``build/signoff/ltl/report.json``, matched by the SHA-256 of
 ``final.def``). It fails when a figure lies more than 5 ps from sign-off's, when a net that drives a load has no parasitics, or
-when there is no report of that layout. These figures are from the base layout r18 and sign-off run s12, and the J-lead
-layout e06 and run s13, whose views lie within 0.8 ps of sign-off.
+when there is no report of that layout. These figures are from sign-off runs s29 (base layout r27) and s30 (J-lead layout
+e14).
 
 .. list-table::
    :header-rows: 1
@@ -371,46 +372,63 @@ layout e06 and run s13, whose views lie within 0.8 ps of sign-off.
    * - Mode
      - Worst slack
      - Views, base (ns)
-     - Sign-off s12 (ns)
+     - Sign-off s29 (ns)
+     - Views, J-lead (ns)
+     - Sign-off s30 (ns)
    * - func
      - setup, slow corner
-     - +0.9993
-     - +0.9997
+     - +0.0261
+     - +0.0261
+     - +0.0261
+     - +0.0261
    * - func
      - setup at an output port, slow corner
-     - +1.7319
-     - +1.7315
+     - +0.9577
+     - +0.9577
+     - +0.9579
+     - +0.9579
    * - func
      - hold, fast corner
-     - +0.0731
-     - +0.0731
+     - +0.0692
+     - +0.0692
+     - +0.0690
+     - +0.0690
    * - func
      - hold at an output port, fast corner
-     - +0.2674
-     - +0.2683
+     - +0.2412
+     - +0.2412
+     - +0.2426
+     - +0.2427
    * - shift
      - setup, slow corner
-     - +2.3717
-     - +2.3717
+     - +2.9684
+     - +2.9684
+     - +2.9548
+     - +2.9548
    * - shift
      - setup at an output port, slow corner
-     - +19.5066
-     - +19.5050
+     - +19.6765
+     - +19.6760
+     - +19.6777
+     - +19.6780
    * - shift
      - hold, fast corner
-     - +0.0731
-     - +0.0731
+     - +0.0326
+     - +0.0326
+     - +0.0318
+     - +0.0318
    * - shift
      - hold at an output port, fast corner
-     - +0.2674
-     - +0.2683
+     - +0.2412
+     - +0.2412
+     - +0.2426
+     - +0.2426
 
-The output ports differ by up to 1.6 ps because sign-off picks the reference register at each corner alone. The layout step's
-own summary of the same layout reads +1.074 ns of setup and +0.038 ns of hold in the functional mode, because it times one
-nominal extraction at both corners and keeps a wider hold margin at the memories. The check prints those figures beside its
-own and does not compare them. ``make handoff-check-fails`` gives the pixel stream's ``s_axis_tvalid`` 4.4 ns of input budget
-in place of 3.4 ns in a copy of ``ltl_func.sdc``, and the check then fails on the functional setup (+0.034 ns, 731 ps from
-sign-off's).
+The layout step's own summary of the base layout reads +0.108 ns of setup and +0.028 ns of hold in the functional mode,
+because it times one nominal extraction at both corners with its own margins. The check prints those figures beside its own
+and does not compare them. ``make handoff-check-fails`` gives the pixel stream's ``s_axis_tvalid`` 4.4 ns of input budget
+in place of 3.4 ns in a copy of ``ltl_func_slow.sdc``, and the check then fails on the functional setup (-0.411 ns, 437 ps
+from sign-off's).
 
 Pin order file
 ~~~~~~~~~~~~~~

@@ -1009,3 +1009,25 @@ the macros (0.992 mm2). A record of each run that decided something is in the fi
      - 
      - 
      - ``s25-signoff.rst``
+   * - s29
+     - d6c93d3
+     - make signoff from a clean clone, r27 rebuilt to its sums, hand-off constraints at each corner: SIGNOFF OPEN with the
+       listed items, every own step PASS
+     - +0.026
+     - 0
+     - +0.033
+     - 0
+     - 0
+     - 1.326
+     - ``s29-signoff.rst``
+   * - s30
+     - d6c93d3
+     - make signoff REVISION=jlead from a clean clone, r27 and e14 rebuilt: SIGNOFF OPEN with the listed items, every own
+       step PASS
+     - +0.026
+     - 0
+     - +0.032
+     - 0
+     - 0
+     - 1.326
+     - ``s29-signoff.rst``

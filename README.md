@@ -39,11 +39,11 @@ written by the model with the repaired rules and pass. Since the sign-off comman
 every run passes, both are also judged by the command on the design file without those runs (`make
 passing-runs-check`). The sign-off verdict of both revisions is therefore SIGNOFF OPEN, with exactly these items open.
 
-Release 1.5 is the design and flow of commit e058c95. Its figures come from sign-off runs s27 (base revision) and s28 (J-lead
-revision) from clean clones of that commit, with the lock compared (`runs/s25-signoff.rst`, which also records the runs
-before them). Later commits change documents, records and the text of the size row alone. Of the project's own steps
-of `make signoff`, the hand-off timing check fails in both runs on output figures a few picoseconds over its tolerance
-(see Open). The J-lead change stage of release 1.4, with its floored filter, stands in `eco/release_1.4/` outside the
+Release 1.5 is the design and flow of commit d6c93d3. Its figures come from sign-off runs s29 (base revision) and s30 (J-lead
+revision) from clean clones of that commit, with the lock compared (`runs/s29-signoff.rst`). Both layouts rebuild to the
+sums of the first layouts of release 1.5 (commit e058c95, runs s27 and s28 in `runs/s25-signoff.rst`), and the sign-off
+command reports the same figures. Every own step of `make signoff` passes in both runs. Later commits change documents and
+records alone. The J-lead change stage of release 1.4, with its floored filter, stands in `eco/release_1.4/` outside the
 build and runs at commit fc5a08c.
 
 Release 1.4 is the 135 MHz grade of release 1.3 (commit fc5a08c, RTL frozen at c24d50d): the core clock at 7.40 ns in both
@@ -61,14 +61,14 @@ Each release builds from its commit and was signed off against the limits of its
 | 1.2 | e641513 | `git checkout e641513`, then the same (rebuilt in s16 and s17 to its sums) | s17, s16 |
 | 1.3 | ecbd194 | `git checkout ecbd194`, then the same (rebuilt in s18 to s21 to its sums), 117.5 MHz | s20, s21 |
 | 1.4 | fc5a08c | `git checkout fc5a08c`, then the same (rebuilt in s22 to s24 to its sums), 135 MHz | s24, s23 |
-| 1.5 | e058c95 | this checkout, 135 MHz, repairs of 1.4 | s27, s28 (OPEN) |
+| 1.5 | d6c93d3 | this checkout, 135 MHz, repairs of 1.4 (layouts as at e058c95) | s29, s30 (OPEN) |
 
 ## Targets and results
 
 Setup is at the slow corner (1.08 V, 125 C) and hold at the fast corner, with extracted parasitics and 5% OCV, at 7.40 ns,
 each release against the limits of its own commit.
 
-| Target | Specification (1.5) | Base 1.5, s27 | J-lead 1.5, s28 | Base 1.4, s24 | J-lead 1.4, s23 |
+| Target | Specification (1.5) | Base 1.5, s29 | J-lead 1.5, s30 | Base 1.4, s24 | J-lead 1.4, s23 |
 |---|---|---|---|---|---|
 | Core clock, setup | 135 MHz (7.40 ns) | +0.026 ns worst slack, func | +0.026 ns | +0.280 ns | +0.150 ns |
 | Hold | 50 ps uncertainty | +0.033 ns (shift; func +0.069 ns) | +0.032 ns (shift; func +0.069 ns) | +0.055 ns | +0.055 ns |
@@ -91,11 +91,11 @@ each release against the limits of its own commit.
 | Coverage | 90% of lines and branches | 99.4% and 98.8% without the locked run | 99.4% and 98.8% without the locked run | 99.4% and 98.8% | 99.4% and 98.8% |
 | Mutants | 26 of 30, 14 of 20 | 28 of 30, 14 of 20 without the locked run | 28 of 30, 14 of 20 without the locked run | 28 of 30, 14 of 20 | 28 of 30, 14 of 20 |
 | Scan shift, own check | every chain | 8 chains, 11,863 flops | 8 chains, 11,905 flops | 11,848 flops | 11,864 flops |
-| Hand-off views against sign-off | within 5 ps | 5.3 ps at most; the own check fails on three output figures over 5 ps | 9.2 ps at most; the own check fails on one output figure over 5 ps | 1.5 ps at most | 2.4 ps at most |
+| Hand-off views against sign-off | within 5 ps | 0.5 ps at most | 0.3 ps at most | 1.5 ps at most | 2.4 ps at most |
 
 Placed cells count the standard cells of the final layout without fill (the kit needs no tap cells), the clock tree, scan and
 repair buffers and the spare cells included. The loop figures are in `doc/closure.rst` and come from `make loops-check`, and
-the sign-off runs are in `runs/s25-signoff.rst` and `runs/s22-signoff.rst`. Coverage and mutants of release 1.5 come from
+the sign-off runs are in `runs/s29-signoff.rst`, `runs/s25-signoff.rst` and `runs/s22-signoff.rst`. Coverage and mutants of release 1.5 come from
 `make passing-runs-check` in the same sign-off runs, since the command judges neither while the locked runs fail.
 
 ## Status
@@ -109,9 +109,10 @@ change of the metal layers on the base database, the hand-off views at 7.40 ns w
 own proof (`make projection-proof`), the gated units' proof against release 1.2 with the repairs written into its reference
 (`make gating-proof`), the intake's proof against release 1.3 (`make timing-proof`), the loops' margins and the record
 check's reserve (`make loops-check`), the power goal (40.01 and 40.31 mW against 42.5), the area goal (1,325,916 um2 against
-1,330,000), CI (15 of 15 steps on a clean clone of commit b021685 in 577 s), and `make signoff` of each revision from a clean clone (s27 and s28, SIGNOFF OPEN with the listed
-items only, every own step PASS but the hand-off timing check, see below). The base layout rebuilds to the sums recorded in `runs/base-layout.sha256` (in the working
-build and in the clean clones of s27 and s28).
+1,330,000), CI with coverage and mutants (17 of 17 steps on a clean clone of commit 2caf847 in 1,011 s), and `make signoff`
+of each revision from a clean clone (s29 and s30, SIGNOFF OPEN with the listed items only, every own step PASS). The base
+layout rebuilds to the sums recorded in `runs/base-layout.sha256` (in the working build and in the clean clones of s27 to
+s30).
 
 Open:
 
@@ -136,13 +137,6 @@ Open:
 - The exact J-lead filter costs more in the record check loop than the base revision's reserve of 1.8 ns from the lead
   index and the J-lead margin of 0.15 ns together. The base layout keeps 3.198 ns there and the J-lead layout 0.613 ns,
   and `make loops-check` holds both layouts.
-- Hand-off views against sign-off: the own check (`make handoff-check`) compares eight figures of each revision within
-  5 ps. In s27 three output figures of the base revision differ by 5.3 ps (output hold in both modes, output setup in
-  shift), and in s28 the J-lead revision's shift output setup by 9.2 ps, each with the views giving the smaller slack. The
-  register-to-register figures agree within 0.7 ps. The port budgets count from a reference register's clock pin, and the views' constraints
-  take one register for every corner (`u_ring.ring_q[309]` for `ring_so`), where sign-off takes one for each corner
-  (`u_ring.ring_q[174]` at the fast corner), whose clock arrivals differ by those picoseconds on the new clock tree of
-  `ring_clk`. Constraints of the views for each corner are not written.
 - Setup keeps only +0.026 ns at the slow corner, on the projection's product sum path, which the specification's timing
   budget names; the projection's rewrite for 7.40 ns was not taken.
 - Spare clocking: the clock leaves are built with six sinks, but only those near the tracker are checked to keep two places
