@@ -109,7 +109,8 @@ change of the metal layers on the base database, the hand-off views at 7.40 ns w
 own proof (`make projection-proof`), the gated units' proof against release 1.2 with the repairs written into its reference
 (`make gating-proof`), the intake's proof against release 1.3 (`make timing-proof`), the loops' margins and the record
 check's reserve (`make loops-check`), the power goal (40.01 and 40.31 mW against 42.5), the area goal (1,325,916 um2 against
-1,330,000), CI with coverage and mutants (17 of 17 steps on a clean clone of commit 2caf847 in 1,011 s), and `make signoff`
+1,330,000), CI with coverage and mutants (17 of 17 steps on a clean clone of commit 7918426 in 1,514 s beside
+two runs of the extra rules, and in 1,011 s on commit 2caf847 alone), and `make signoff`
 of each revision from a clean clone (s29 and s30, SIGNOFF OPEN with the listed items only, every own step PASS). The base
 layout rebuilds to the sums recorded in `runs/base-layout.sha256` (in the working build and in the clean clones of s27 to
 s30).
