@@ -243,60 +243,23 @@ depend on the other reset cases, and adds 0.29 ms of simulated time to each revi
 Coverage and mutants
 --------------------
 
-On the RTL of release 1.5 the sign-off command judges coverage and mutants only when every run passes, and the runs of the
-locked cases ``reset_core`` and ``jlead`` fail by design, so ``make passing-runs-check`` runs the command's bench, coverage
-and mutants on a copy of the design file without those runs (``tests/passing_design.py``), as a step of ``make signoff``.
-CI runs the same check on every landing, with bench, coverage and mutants in the base revision and bench and coverage in the
-J-lead revision, whose mutants only ``make signoff`` draws.
-It measured 99.4% of lines and 98.8% of branches, 28 of 30 mutants and 14 of 20 in the control logic, and the survivors are
-the same eight kinds as in release 1.4 below (``u_fit.walk_step_q``'s constant now at line 356 and the writeback match at
-line 526). The flush sequencer's default step (``flush_op = '0``) is excluded from coverage with its reason in the
-configuration, since the sequence never leaves steps 0 to 14.
+The sign-off command measures coverage and draws mutants on the RTL only when every run passes. The runs of the locked cases
+``reset_core`` and ``jlead`` fail by design, so ``make passing-runs-check`` runs the command's bench, coverage and mutants on
+a copy of the design file without those runs (``tests/passing_design.py``), as a step of ``make signoff``. CI runs the same
+check on every landing, with bench, coverage and mutants in the base revision and bench and coverage in the J-lead
+revision, whose mutants only ``make signoff`` draws.
 
-On the RTL of release 1.4 (sign-off runs s22 and s24 with the bench of both periods) the sign-off command measured 99.4% of
-lines and 98.8% of branches, 28 of 30 mutants and 14 of 20 in the control logic, and the J-lead revision's run s23 the
-same. The draw and its verdicts are those of release 1.3 below: the intake's new compares drew no mutant of their own
-that survived, and the survivors are the same eight (``u_intake.close_entered`` inverted now at line 349).
+In sign-off runs s29 and s30 it measured 99.4% of lines and 98.8% of branches in each revision, and 28 of 30 mutants over
+the whole design and 14 of 20 in the control logic, against bars of 26 and 14, so the control bar is met exactly. The J-lead
+revision's draw holds the same survivors as the base revision's, none of them in the J-lead change. The flush sequencer's
+default step (``flush_op = '0``) is excluded from coverage with its reason in the configuration, since the sequence never
+leaves steps 0 to 14.
 
-On the RTL of release 1.3 (sign-off run s20, commit ecbd194) the sign-off command measured 99.4% of lines and 98.8% of
-branches, 28 of 30 mutants detected over the whole design and 14 of 20 in the control logic, against bars of 26 and 14,
-and the J-lead revision's run s21 drew the same mutants with the same verdicts. The survivors are the kinds of release 1.2
-below and one new one, ``u_intake.close_entered`` inverted. That term clocks the intake's close delay line while an
-event is in its first stage. Inverted, it holds the line's count of remaining cycles at its top in every cycle without an
-event, so the gate stays open and the line shifts in every cycle, as it did in release 1.2. The line would lose an event
-only after 19 cycles in a row with an event entering it, which no legal stream gives, since frame starts, frame ends and
-row closes are many cycles apart. The mutant changes power alone, which no bench run observes, so it stays a listed
-survivor. The control bar of 14 is met exactly.
-
-On the RTL of release 1.2 (sign-off run s17, commit 95d87e1) it measured 99.5% of lines and 98.9% of
-branches, 28 of 30 mutants detected over the whole design and 15 of 20 in the control logic, against bars of 26 and 14. The
-RTL changed, so s17 drew new mutants. Its survivors are the kinds argued below: ``u_profile1.read_data`` not reset,
-``u_sobel.gradient_valid`` not reset, two mutants of ``u_line_buffer.bank_enable``, one of the constant that loads
-``u_fit.walk_step_q`` at a frame start or cut, and the inverted writeback match of ``u_fit.g_factor[0].from_writeback``,
-and one new one, ``held_tag`` not reset (``rtl/ltl.sv``). ``held_tag``, which release 1.2 shares between the four
-accumulators, loads the close tag in every cycle and is read only together with an accumulator's ``held_valid``, which the
-core reset clears and which is low in the first cycle after the reset ends, so the register's value in reset is never
-read. Both forms of the mutant (the register holding in reset, and loading in every cycle without a reset) were then
-simulated with every run of the bench, the three fit cases included, and every run passes, ``reset_random`` with its
-random start state among them. No case can detect it, so it stays a listed survivor.
-
-The J-lead revision's sign-off (run s13, commit 0acc4aa) measured them on its own RTL and twelve runs: 99.5% of lines and
-98.9% of branches, 29 of 30 mutants over the whole design and 15 of 20 in the control logic. Its draw holds the same six
-survivors as the base revision's below, and none of them lies in the J-lead change.
-
-Coverage and mutants are measured by the sign-off command on the RTL. Run m01 (commit 1de28f4) reached 99.5% of lines and
-98.9% of branches. Of the 30 mutants drawn over the whole design, 29 are detected, and of the 20 drawn in the control logic,
-15, against 28 and 14 before (run s08) and bars of 26 and 14. The RTL did not change, so m01 drew the same 50 mutants as
-s08.
-
-Two mutants that survived s08 are now detected. A frame of the ``fit`` run sees 18 bars through four rows whose directions are
-nearly parallel or opposite, so the 28 records give a nearly singular system. A product of the back substitution reaches
-2^50.2 and saturates, and with ``u_fit.u_multiplier.fits`` stuck at 1 it wraps, which changes unknowns 0 and 1 of the fit
-beats. In the ``scan_mode`` test a record read with ``scan_mode`` high must repeat the last read, and with ``~scan_mode`` stuck
-at 1 in ``u_records`` the macro is read instead, which changes the record beats.
-
-The six survivors below were each traced in the RTL and simulated with the mutant switched on in the mutated design that the
-sign-off command writes, built with the bench in a scratch folder. All twelve runs pass with each of them, as in m01.
+Each survivor below was traced in the RTL. The mutants of ``u_profile1.read_data``, ``u_sobel.gradient_valid``,
+``u_line_buffer.bank_enable``, ``u_fit.walk_step_q`` and ``u_fit.g_factor[0].from_writeback`` were simulated with the
+mutant switched on in the mutated design that the sign-off command writes, built with the bench in a scratch folder, and
+every run passed (run m01). Both forms of the ``held_tag`` mutant, the register holding in reset and loading in every cycle
+without a reset, were simulated with every run of the bench in the same way, and every run passed (run s17).
 
 .. list-table::
    :header-rows: 1
@@ -325,6 +288,16 @@ sign-off command writes, built with the bench in a scratch folder. All twelve ru
    * - ``u_fit.g_factor[0].from_writeback`` inverted
      - Factor 0 then also takes every writeback to another register. It is read only at the commit, and the solve's fixed
        schedule writes it from the divider after the last writeback of the solve and before the commit.
+   * - ``held_tag`` not reset (``rtl/ltl.sv``)
+     - The register, which the four accumulators share, loads the close tag in every cycle and is read only together with
+       an accumulator's ``held_valid``, which the core reset clears and which is low in the first cycle after the reset
+       ends, so its value in reset is never read.
+   * - ``u_intake.close_entered`` inverted
+     - The term clocks the intake's close delay line while an event is in its first stage. Inverted, it holds the line's
+       count of remaining cycles at its top in every cycle without an event, so the gate stays open and the line shifts in
+       every cycle. The line would lose an event only after 19 cycles in a row with an event entering it, which no legal
+       stream gives, since frame starts, frame ends and row closes are many cycles apart. The mutant changes power alone,
+       which no bench run observes.
 
 Equivalence
 -----------
