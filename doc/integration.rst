@@ -103,8 +103,9 @@ awaits the approval of the J-lead template. The chip takes one of them.
 Both have the same outline, pins, pin order, macros, power grid, clock tree and cells, fill included, so one floorplan and one
 set of base-layer masks serve either. The base layout carries 137 clusters of spare cells (specification, section Spare
 cells), and the J-lead layout is the base layout with 466 of its spares wired into the edge filter by the metal layers and vias
-alone (359 gates of the patch, 42 flops, a delay cell for each flop's scan input and 23 buffers). No cell is added, moved
-or removed. The J-lead chip can therefore be made from base-revision wafers held before Metal1. Its scan chains 2 and 3 are
+alone (359 gates of the patch, 42 flops, a delay cell for each flop's scan input and 23 buffers). No cell is moved or
+changes its master, and the 42 flops keep their places under the names of the registers that they take, which sign-off's
+change count gives as 42 added and 42 removed. The J-lead chip can therefore be made from base-revision wafers held before Metal1. Its scan chains 2 and 3 are
 the longer ones (section Test). Its views are written from its own layout.
 
 The spares left free after the J-lead change remain for later fixes of either revision by the metal layers. They are named

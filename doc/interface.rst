@@ -455,8 +455,8 @@ a ring edge may leave one more edge refused. The counts are the same in every ca
 changes 1 ns after a rising edge of ``clk``, each ring edge sees the level of ``rst_n`` at its own time.
 
 A ring reset (``ring_rst_n``) restores the ring to its defaults, clears the ring counters and drops a transfer in flight, which
-the core then discards. It also clears the status copy, so the core fields read 0 until the next snapshot has crossed. The
-core's configuration, any frame in progress and the result stream are untouched. The ring takes its first shift, capture or
+the core then discards. It also clears the status copy, and the core then sends its latest snapshot again, so the core
+fields read 0 until that copy has crossed, a few ring periods after the release. The core's configuration, any frame in progress and the result stream are untouched. The ring takes its first shift, capture or
 update on the third rising edge of ``ring_clk`` after ``ring_rst_n`` rises, since the release passes its two-stage
 synchronizer on the first two. ``ring_rst_n`` must rise at least 7.4 ns (one core period, 8.51 ns in the 117.5 MHz grade)
 before the rising edge of ``ring_clk`` that is to count as the first.

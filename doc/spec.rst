@@ -77,9 +77,9 @@ Both are 11-bit signed. They are zero on border pixels (``x`` = 0, ``x`` = ``W``
 ``y`` = 1 to ``H``-2, computed while live lines 2 to ``H``-1 arrive. The frame's last gradient row is therefore complete a few
 cycles after the last pixel.
 
-A frame with a line shorter than ``W``/2 beats gets cause 0. Pixels past the last beat of a shorter earlier line read as
-zero. The gradient of the last pair of a line ended early by ``s_axis_tlast`` is free, and so are the dropped-run count,
-passes and causes 6 and 7 of such a frame and the status count of dropped runs after it.
+A line that ``s_axis_tlast`` ends before its last beat gives cause 0, and the later lines of the frame read the pixels
+past its last beat as zero. The gradient of the last pair of such a line is free, and so are the dropped-run count, passes
+and causes 6 and 7 of its frame and the status count of dropped runs after it.
 
 Projection
 ~~~~~~~~~~

@@ -56,8 +56,9 @@ gives the power, and six at 8.51 ns. The locked cases ``reset_core`` and ``jlead
 Without the runs of ``slot_release``, ``fit_flush``, ``launch_rules`` and ``jlead_quarter``, both sets together take 27 to
 36 s of simulation in the base revision and 32 to 40 s in the J-lead revision, depending on the machine's load, against
 the sign-off command's guide of 40 s. Those four cases add 1.61 ms of simulated time to the base revision and 1.76 ms to
-the J-lead revision, so either revision can exceed the guide. With them, runs of both sets have taken 32.5 to 51.9 s in
-the base revision and 30.8 to 43.9 s in the J-lead revision, depending on the machine's load. The cases below are
+the J-lead revision, so either revision can exceed the guide. With them, runs of both sets have taken 32.5 to 62 s in
+the base revision and 30.8 to 62 s in the J-lead revision, depending on the machine's load (62 s in sign-off runs s29 and
+s30, which shared the machine with two runs of the extra rules). The cases below are
 described by their 8.51 ns name.
 
 .. list-table::

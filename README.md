@@ -72,7 +72,7 @@ each release against the limits of its own commit.
 |---|---|---|---|---|---|
 | Core clock, setup | 135 MHz (7.40 ns) | +0.026 ns worst slack, func | +0.026 ns | +0.280 ns | +0.150 ns |
 | Hold | 50 ps uncertainty | +0.033 ns (shift; func +0.069 ns) | +0.032 ns (shift; func +0.069 ns) | +0.055 ns | +0.055 ns |
-| Scan shift | 25 MHz | setup +4.854 ns, hold +0.033 ns | setup +4.840 ns | setup +4.348 ns | setup +4.339 ns |
+| Scan shift | 25 MHz | setup +4.854 ns, recovery +2.968 ns, hold +0.033 ns | setup +4.840 ns, recovery +2.955 ns | setup +4.348 ns | setup +4.339 ns |
 | Power | at most 42.5 mW on the workload, typical corner | 40.01 mW | 40.31 mW | 40.40 mW | 40.49 mW |
 | Standard-cell area | at most 1,330,000 um2 | 1,325,916 um2 | 1,325,916 um2 | 1,309,474 um2 | 1,309,474 um2 |
 | Outline | release 1.3's, 4,205,000 to 4,249,000 um2 of die, 52% start utilization within half a point | 2,686.56 x 1,581.30 um (4,248,257 um2), 52.09% | same outline (frozen) | same outline, 52.07% | same |
@@ -129,10 +129,10 @@ Open:
   not run on release 1.5's layouts. Release 1.4's base layout is clean under every part, latch-up included (x16, 17,382 s). Release 1.4's J-lead layout and release 1.2's J-lead layout in part 0 and the
   latch-up part stay unchecked. Release 1.3's layouts are clean under every part in both revisions.
 - Density rules are not checked, since the block has no metal fill; the integration notes leave fill and density to the chip.
-- Mutant survivors, each argued in `doc/verification.rst`: the same eight kinds as in release 1.4. The control bar of 14 of
+- Mutant survivors, each argued in `doc/verification.rst`: the same eight as in release 1.4. The control bar of 14 of
   20 is met exactly.
-- The bench's runs take 40 to 47 s of simulation in the base revision, over the sign-off command's guide of 40 s; no check
-  fails on it.
+- The bench's runs took 47 to 62 s of simulation in CI and in sign-off runs s29 and s30, over the sign-off command's guide
+  of 40 s; no check fails on it.
 - The fit engine's and the projection's rewrites for 7.40 ns were not taken, and the fit divider's two-step loop keeps its
   depth.
 - The exact J-lead filter costs more in the record check loop than the base revision's reserve of 1.8 ns from the lead
@@ -143,6 +143,9 @@ Open:
 - Spare clocking: the clock leaves are built with six sinks, but only those near the tracker are checked to keep two places
   for later flops after repair; a later change far from the tracker may find a group without a leaf below the fanout limit
   (review finding S-2). Each leaf of the scan enable and reset trees keeps one place.
+- No case places a capture inside a hold window, or after a ring reset and before the next launch, since the reference
+  model refuses both. The interface's rules for them (the count from before the capture's own edge, the status copy sent
+  again after a ring reset) were read from the RTL and are not simulated.
 - Found while repairing, not mended under the repairs: a busy drop of an older frame that comes after a new frame of the
   same tag has started lands on the new frame (frames of one beat only); a status crossing that starts between a sent
   launch and the second copy of its frames count two cycles later carries the count without those two cycles' frame ends,
