@@ -381,7 +381,8 @@ both are held by earlier frames gets none, is not accumulated and is answered wi
      - signed, bins
      - 0
 
-Bits not listed are reserved. They shift like the others, read back as written and have no effect.
+Bits not listed are reserved. They shift like the others and have no effect, and they read back as written unless a capture
+has loaded bits 767 to 704 in between.
 
 .. list-table:: Status snapshot (ring bits 767 to 704 after a capture)
    :header-rows: 1
