@@ -75,8 +75,9 @@ chip. The kit's extra rules are not part of either sign-off (``runs/x01-extra-ru
 base layout and on both layouts of release 1.1, latch-up included. In release 1.2 the main rules and every extra part
 that ended were clean on both layouts, but part 0 and the latch-up rules (LU.c, LU.c1) did not run to their end, so those
 rules are open for the chip's own check. The runs on release 1.4's layouts (x14 and x15) could not end before that release,
-and release 1.5's layouts have not been run under the extra rules, so every extra rule is open for the chip's own check on
-the current layouts.
+and on release 1.5's layouts the runs x17 and x18 were stopped before the latch-up part ended (and part 0 on the J-lead
+layout), so the command gave no verdict there, although every part that ended left an empty report. The latch-up rules
+(and part 0 on the J-lead layout) are therefore open for the chip's own check on the current layouts.
 
 Revisions
 ---------

@@ -1031,3 +1031,23 @@ the macros (0.992 mm2). A record of each run that decided something is in the fi
      - 0
      - 1.326
      - ``s29-signoff.rst``
+   * - x17
+     - d6c93d3 (release 1.5's base layout)
+     - extra rules, --only drc: stopped without a verdict, every part but latch-up ended with empty reports
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``s29-signoff.rst``
+   * - x18
+     - d6c93d3 (release 1.5's J-lead layout)
+     - extra rules, --only drc: stopped without a verdict, every part but part 0 and latch-up ended with empty reports
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``s29-signoff.rst``

@@ -71,3 +71,13 @@ commit 2caf847 with the default eight jobs, CI passed 17 of 17 steps in 1,011 s.
 of it in mutants, with 99.41% of lines, 98.79% of branches, 28 of 30 mutants and 14 of 20 in the control logic. The J-lead
 revision's took 34 s, with 99.41% of lines and 98.79% of branches. The J-lead revision's mutants are drawn only by ``make
 signoff`` (s30: 28 of 30 and 14 of 20 in ``make passing-runs-check``).
+
+Extra rules
+-----------
+
+x17 ran ``signoff run signoff/ltl_extra.toml --only drc -j 4`` on the base layout of release 1.5 (the working build, same
+sums as s29) and x18 ``signoff/ltl_eco_extra.toml`` on the J-lead layout, both beside s29, s30 and CI. Both were stopped
+for this landing with no verdict: x17 after 5 h 25 min with only the latch-up part running, x18 after 3 h 50 min with
+part 0 and the latch-up part running. Every other part had ended, and its report holds no item (front, back, wells and
+extra parts 1, 2, 3 and 5 in both, part 0 in x17). The latch-up rules on both layouts, and part 0 on the J-lead layout,
+stay unchecked.

@@ -84,7 +84,7 @@ each release against the limits of its own commit.
 | Throughput | 2 pixels a clock | 2.000 | 2.000 | 2.000 | 2.000 |
 | Static IR drop | 3% per rail | 0.071% (worst rail) | 0.071% (worst rail) | 0.073% | 0.073% |
 | Routing, DRC, LVS | Metal1 to Metal5, clean | clean | clean | clean | clean |
-| DRC extra rules | not in the release bar above 10,000 cells | not run (see below) | not run | every part clean, latch-up included (x16) | unchecked (x15 not ended) |
+| DRC extra rules | not in the release bar above 10,000 cells | every part but latch-up ended with empty reports, latch-up not ended (x17) | every part but part 0 and latch-up ended with empty reports (x18) | every part clean, latch-up included (x16) | unchecked (x15 not ended) |
 | Cells | about 33,000 as placed (requirements), 66,000 limit | 55,746 synthesized, 71,413 placed (3,151 spares) | the same 71,413 placed | 55,777 and 69,706 | 56,053 and 69,706 |
 | Change size | at most 300 instances added or moved (requirements); goals 42 added and 42 removed by name, none moved or resized | | base layers and clock tree kept, 42 added and 42 removed (the renamed flops), 0 moved, 0 resized; 466 spares wired | | 16, 16, 0, 0; 180 spares |
 | Bench | every run passes | 11 of 12 runs; the locked case `reset_core` fails as listed | 11 of 12; the locked cases `jlead` and `reset_core` fail as listed | 12 of 12 | 12 of 12 |
@@ -126,7 +126,8 @@ Open:
   alone is about 31,000 synthesized. The row `size-requirement` in `tb/pending` says so.
 - The DRC deck's extra rules stay out of both sign-off configurations, as the command's release bar leaves them out above
   10,000 cells, and run on their own (`runs/x01-extra-rules.rst`). Their latch-up part takes about five hours, so they were
-  not run on release 1.5's layouts. Release 1.4's base layout is clean under every part, latch-up included (x16, 17,382 s). Release 1.4's J-lead layout and release 1.2's J-lead layout in part 0 and the
+  did not end on release 1.5's layouts before this landing: x17 (base) and x18 (J-lead) were stopped with their latch-up
+  part, and x18's part 0, still running, so the command gave no verdict. The parts that ended left empty reports. Release 1.4's base layout is clean under every part, latch-up included (x16, 17,382 s). Release 1.4's J-lead layout and release 1.2's J-lead layout in part 0 and the
   latch-up part stay unchecked. Release 1.3's layouts are clean under every part in both revisions.
 - Density rules are not checked, since the block has no metal fill; the integration notes leave fill and density to the chip.
 - Mutant survivors, each argued in `doc/verification.rst`: the same eight as in release 1.4. The control bar of 14 of
