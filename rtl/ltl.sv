@@ -74,6 +74,7 @@ module ltl
   logic        pixel_last;
   logic        pixel_frame_start;
   logic        pixel_drop;
+  logic        pixel_slot;
   logic [11:0] frame_width;
   logic [11:0] frame_height;
   /* verilator lint_off UNUSEDSIGNAL */
@@ -86,14 +87,15 @@ module ltl
   logic       frame_start_slot_ok;
   logic       frame_end_valid;
   logic [2:0] frame_end_tag;
+  logic       frame_end_slot;
   logic       intake_cause_valid;
   logic [2:0] intake_cause_tag;
   logic [3:0] intake_cause;
   logic       row_close_valid;
   logic [3:0] row_close_rows;
-  logic [2:0] row_close_tag;
+  logic       row_close_slot;
   logic       frame_close_valid;
-  logic [2:0] frame_close_tag;
+  logic       frame_close_slot;
 
   ltl_intake u_intake (
     .clk                (clk),
@@ -105,6 +107,7 @@ module ltl
     .s_axis_tlast       (s_axis_tlast),
     .staged_front       (staged_front),
     .slot_available     (slot_available),
+    .slot_index         (slot_index),
     .wait_count         (wait_count),
     .pixel_valid        (pixel_valid),
     .pixel_data         (pixel_data),
@@ -113,6 +116,7 @@ module ltl
     .pixel_last         (pixel_last),
     .pixel_frame_start  (pixel_frame_start),
     .pixel_drop         (pixel_drop),
+    .pixel_slot         (pixel_slot),
     .frame_width        (frame_width),
     .frame_height       (frame_height),
     .frame_start_valid  (frame_start_valid),
@@ -120,14 +124,15 @@ module ltl
     .frame_start_slot_ok(frame_start_slot_ok),
     .frame_end_valid    (frame_end_valid),
     .frame_end_tag      (frame_end_tag),
+    .frame_end_slot     (frame_end_slot),
     .cause_valid        (intake_cause_valid),
     .cause_tag          (intake_cause_tag),
     .cause              (intake_cause),
     .row_close_valid    (row_close_valid),
     .row_close_rows     (row_close_rows),
-    .row_close_tag      (row_close_tag),
+    .row_close_slot     (row_close_slot),
     .frame_close_valid  (frame_close_valid),
-    .frame_close_tag    (frame_close_tag)
+    .frame_close_slot   (frame_close_slot)
   );
 
   // line banks
@@ -196,6 +201,7 @@ module ltl
   logic        window_last;
   logic        window_frame_start;
   logic        window_drop;
+  logic        window_slot;
 
   ltl_line_buffer u_line_buffer (
     .clk                (clk),
@@ -207,6 +213,7 @@ module ltl
     .pixel_last         (pixel_last),
     .pixel_frame_start  (pixel_frame_start),
     .pixel_drop         (pixel_drop),
+    .pixel_slot         (pixel_slot),
     .bank_enable        (line_enable),
     .bank_write         (line_write),
     .bank_address       (line_address),
@@ -221,7 +228,8 @@ module ltl
     .window_y           (window_y),
     .window_last        (window_last),
     .window_frame_start (window_frame_start),
-    .window_drop        (window_drop)
+    .window_drop        (window_drop),
+    .window_slot        (window_slot)
   );
 
   // sobel to projection
@@ -231,6 +239,7 @@ module ltl
   logic [3:0]         gradient_member;
   logic               gradient_row_start;
   logic               gradient_frame_start;
+  logic               gradient_frame_slot;
 
   ltl_sobel u_sobel (
     .clk                  (clk),
@@ -248,19 +257,21 @@ module ltl
     .window_last          (window_last),
     .window_frame_start   (window_frame_start),
     .window_drop          (window_drop),
+    .window_slot          (window_slot),
     .gradient_valid       (gradient_valid),
     .gradient_x_sum       (gradient_x_sum),
     .gradient_y_sum       (gradient_y_sum),
     .gradient_member      (gradient_member),
     .gradient_row_start   (gradient_row_start),
-    .gradient_frame_start (gradient_frame_start)
+    .gradient_frame_start (gradient_frame_start),
+    .gradient_frame_slot  (gradient_frame_slot)
   );
 
   // projection to accumulators
   logic [3:0] update_valid;
   logic [3:0][9:0] update_bin;
   logic [3:0][12:0] update_value;
-  logic [2:0]         update_tag;
+  logic             update_slot;
 
   ltl_projection u_projection (
     .clk                  (clk),
@@ -273,11 +284,12 @@ module ltl
     .gradient_member      (gradient_member),
     .gradient_row_start   (gradient_row_start),
     .gradient_frame_start (gradient_frame_start),
+    .gradient_frame_slot  (gradient_frame_slot),
     .front_loaded         (front_loaded),
     .update_valid         (update_valid),
     .update_bin           (update_bin),
     .update_value         (update_value),
-    .update_tag           (update_tag)
+    .update_slot          (update_slot)
   );
 
   // profiles
@@ -338,9 +350,9 @@ module ltl
 
   // accumulators
   logic [3:0] held_valid;
-  logic [2:0] held_tag;
+  logic       held_slot;
   logic [3:0] busy_drop_valid;
-  logic [2:0] busy_drop_tag;
+  logic       busy_drop_slot;
   logic [3:0] track_read_enable;
   logic [3:0][8:0] track_read_address;
   logic [3:0][31:0] track_read_data;
@@ -348,14 +360,14 @@ module ltl
   logic [3:0][8:0] track_clear_address;
   logic [3:0] track_release;
 
-  // event tags shared by the four profiles
+  // event slots shared by the four profiles
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      held_tag <= '0;
-      busy_drop_tag <= '0;
+      held_slot <= 1'b0;
+      busy_drop_slot <= 1'b0;
     end else begin
-      held_tag <= row_close_tag;
-      busy_drop_tag <= update_tag;
+      held_slot <= row_close_slot;
+      busy_drop_slot <= update_slot;
     end
   end
 
@@ -367,9 +379,9 @@ module ltl
       .update_valid        (update_valid[row]),
       .update_bin          (update_bin[row]),
       .update_value        (update_value[row]),
-      .update_tag          (update_tag),
+      .update_slot         (update_slot),
       .close_valid         (row_close_valid & row_close_rows[row]),
-      .close_tag           (row_close_tag),
+      .close_slot          (row_close_slot),
       // the intake's wait count runs from 0 past 511 from the core reset on, the erase of every profile
       .erase_address       (wait_count[8:0]),
       .held_valid          (held_valid[row]),
@@ -400,26 +412,24 @@ module ltl
   logic [10:0] record_centre;
   logic        fit_frame_start_valid;
   logic        fit_frame_start_slot;
-  logic [2:0]  fit_frame_start_tag;
   logic        fit_track_done_valid;
-  logic [2:0]  fit_track_done_tag;
+  logic        fit_track_done_slot;
   logic        walk_end_valid;
-  logic [2:0]  walk_end_tag;
+  logic        walk_end_slot;
   logic [9:0]  walk_end_dropped;
-  logic [7:0]  packet_done_flags;
+  logic [1:0]  packet_done_flags;
 
   ltl_tracker u_tracker (
     .clk                   (clk),
     .rst_n                 (core_rst_n),
     .back_config           (back_config),
     .frame_start_valid     (frame_start_valid),
-    .frame_start_tag       (frame_start_tag),
     .frame_start_slot_ok   (frame_start_slot_ok),
     .frame_start_slot      (slot_index),
     .frame_close_valid     (frame_close_valid),
-    .frame_close_tag       (frame_close_tag),
+    .frame_close_slot      (frame_close_slot),
     .held_valid            (held_valid),
-    .held_tag              ({4{held_tag}}),
+    .held_slot             (held_slot),
     .track_read_enable     (track_read_enable),
     .track_read_address    (track_read_address),
     .track_read_data       (track_read_data),
@@ -435,11 +445,10 @@ module ltl
     .record_centre         (record_centre),
     .fit_frame_start_valid (fit_frame_start_valid),
     .fit_frame_start_slot  (fit_frame_start_slot),
-    .fit_frame_start_tag   (fit_frame_start_tag),
     .fit_track_done_valid  (fit_track_done_valid),
-    .fit_track_done_tag    (fit_track_done_tag),
+    .fit_track_done_slot   (fit_track_done_slot),
     .walk_end_valid        (walk_end_valid),
-    .walk_end_tag          (walk_end_tag),
+    .walk_end_slot         (walk_end_slot),
     .walk_end_dropped      (walk_end_dropped)
   );
 
@@ -464,11 +473,11 @@ module ltl
 
   // fit
   logic               launch_valid;
-  logic [2:0]         launch_tag;
+  logic               launch_slot;
   logic [7:0]         store_read_address;
   logic               store_read_valid;
   logic               store_read_inlier;
-  logic [2:0]         fit_tag;
+  logic               fit_slot;
   logic               fit_busy;
   logic               fit_stop_valid;
   logic               fit_cut;
@@ -488,17 +497,16 @@ module ltl
     .back_config           (back_config),
     .frame_start_valid     (fit_frame_start_valid),
     .frame_start_slot      (fit_frame_start_slot),
-    .frame_start_tag       (fit_frame_start_tag),
     .record_valid          (record_valid),
     .record_address        (record_address),
     .record_centre         (record_centre),
     .track_done_valid      (fit_track_done_valid),
     .launch_valid          (launch_valid),
-    .launch_tag            (launch_tag),
+    .launch_slot           (launch_slot),
     .store_read_address    (store_read_address),
     .store_read_valid      (store_read_valid),
     .store_read_inlier     (store_read_inlier),
-    .fit_tag               (fit_tag),
+    .fit_slot              (fit_slot),
     .fit_busy              (fit_busy),
     .fit_stop_valid        (fit_stop_valid),
     .fit_cut               (fit_cut),
@@ -512,16 +520,16 @@ module ltl
 
   // result output
   logic        packet_end_valid;
-  logic [2:0]  packet_end_tag;
+  logic        packet_end_slot;
   logic        status_valid;
   logic [55:0] status_core;
 
   logic       busy_drop_any;
-  logic [2:0] busy_drop_first_tag;
+  logic       busy_drop_any_slot;
 
-  // every profile reports a busy drop for the one tag of the update
+  // every profile reports a busy drop for the one slot of the update
   assign busy_drop_any = |busy_drop_valid;
-  assign busy_drop_first_tag = busy_drop_any ? busy_drop_tag : 3'd0;
+  assign busy_drop_any_slot = busy_drop_any & busy_drop_slot;
 
   ltl_result_out u_result_out (
     .clk                   (clk),
@@ -529,19 +537,23 @@ module ltl
     .scan_en               (scan_en),
     .frame_start_valid     (frame_start_valid),
     .frame_start_tag       (frame_start_tag),
+    .frame_start_slot_ok   (frame_start_slot_ok),
+    .frame_start_slot      (slot_index),
     .frame_end_valid       (frame_end_valid),
     .frame_end_tag         (frame_end_tag),
+    .frame_end_slot        (frame_end_slot),
     .intake_cause_valid    (intake_cause_valid),
     .intake_cause_tag      (intake_cause_tag),
     .intake_cause          (intake_cause),
     .busy_drop_valid       (busy_drop_any),
-    .busy_drop_tag         (busy_drop_first_tag),
+    .busy_drop_slot        (busy_drop_any_slot),
     .track_done_valid      (fit_track_done_valid),
-    .track_done_tag        (fit_track_done_tag),
+    .track_done_slot       (fit_track_done_slot),
     .walk_end_valid        (walk_end_valid),
-    .walk_end_tag          (walk_end_tag),
+    .walk_end_slot         (walk_end_slot),
     .walk_end_dropped      (walk_end_dropped),
-    .fit_tag               (fit_tag),
+    .fit_start_valid       (fit_frame_start_valid),
+    .fit_slot              (fit_slot),
     .fit_busy              (fit_busy),
     .fit_stop_valid        (fit_stop_valid),
     .fit_cut               (fit_cut),
@@ -552,7 +564,7 @@ module ltl
     .fit_inliers           (fit_inliers),
     .fit_records           (fit_records),
     .launch_valid          (launch_valid),
-    .launch_tag            (launch_tag),
+    .launch_slot           (launch_slot),
     .store_read_address    (store_read_address),
     .store_read_valid      (store_read_valid),
     .store_read_inlier     (store_read_inlier),
@@ -560,7 +572,7 @@ module ltl
     .record_read_address   (record_read_address),
     .record_read_data      (record_read_data),
     .packet_end_valid      (packet_end_valid),
-    .packet_end_tag        (packet_end_tag),
+    .packet_end_slot       (packet_end_slot),
     .packet_done_flags     (packet_done_flags),
     .status_valid          (status_valid),
     .status_core           (status_core),
@@ -583,10 +595,9 @@ module ltl
     .ring_capture        (ring_capture),
     .ring_update         (ring_update),
     .frame_start_valid   (frame_start_valid),
-    .frame_start_tag     (frame_start_tag),
     .front_loaded        (front_loaded),
     .packet_end_valid    (packet_end_valid),
-    .packet_end_tag      (packet_end_tag),
+    .packet_end_slot     (packet_end_slot),
     .status_valid        (status_valid),
     .status_core         (status_core),
     .staged_front        (staged_front),

@@ -10,7 +10,6 @@ module ltl_fit
 
   input  logic               frame_start_valid,
   input  logic               frame_start_slot,
-  input  logic [2:0]         frame_start_tag,
 
   input  logic               record_valid,
   input  logic [7:0]         record_address,
@@ -18,13 +17,13 @@ module ltl_fit
 
   input  logic               track_done_valid,
   input  logic               launch_valid,
-  input  logic [2:0]         launch_tag,
+  input  logic               launch_slot,
 
   input  logic [7:0]         store_read_address,
   output logic               store_read_valid,
   output logic               store_read_inlier,
 
-  output logic [2:0]         fit_tag,
+  output logic               fit_slot,
   output logic               fit_busy,
   output logic               fit_stop_valid,
   output logic               fit_cut,
@@ -150,6 +149,7 @@ module ltl_fit
   back_config_t config_active;
 
   assign config_active = back_config[slot_q];
+  assign fit_slot = slot_q;
 
   // row constants
   logic signed [8:0]  row_c1 [4];
@@ -194,10 +194,10 @@ module ltl_fit
   logic solution_good;
 
   // a pass or stop that ends in the launch cycle is complete, so the launch cuts only a running fit
-  assign launch_cut = launch_valid && launch_tag == fit_tag && busy_q;
+  assign launch_cut = launch_valid && launch_slot == slot_q && busy_q;
 
   // a frame whose fit would start in its own launch cycle is cut as it starts
-  assign start_cut = frame_start_valid && launch_valid && launch_tag == frame_start_tag;
+  assign start_cut = frame_start_valid && launch_valid && launch_slot == frame_start_slot;
 
   assign record_take = record_valid && busy_q && !timer_active_q;
   assign decide = timer_active_q && solve_enable_q && timer_q == 9'(DECIDE) && !launch_cut;
@@ -216,7 +216,6 @@ module ltl_fit
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       slot_q <= 1'b0;
-      fit_tag <= '0;
       busy_q <= 1'b0;
       stop_q <= 1'b0;
       cut_q <= 1'b0;
@@ -229,7 +228,6 @@ module ltl_fit
       pass_q <= 3'd1;
     end else if (frame_start_valid) begin
       slot_q <= frame_start_slot;
-      fit_tag <= frame_start_tag;
       busy_q <= !start_cut;
       stop_q <= start_cut;
       cut_q <= start_cut;

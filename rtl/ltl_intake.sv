@@ -12,6 +12,7 @@ module ltl_intake
 
   input  front_config_t staged_front,
   input  logic          slot_available,
+  input  logic          slot_index,
 
   output logic [9:0]    wait_count,
 
@@ -21,6 +22,7 @@ module ltl_intake
   output logic [10:0]   pixel_y,
   output logic          pixel_frame_start,
   output logic          pixel_drop,
+  output logic          pixel_slot,
   output logic          pixel_last,
   output logic [11:0]   frame_width,
   output logic [11:0]   frame_height,
@@ -30,14 +32,15 @@ module ltl_intake
   output logic          frame_start_slot_ok,
   output logic          frame_end_valid,
   output logic [2:0]    frame_end_tag,
+  output logic          frame_end_slot,
   output logic          cause_valid,
   output logic [2:0]    cause_tag,
   output logic [3:0]    cause,
   output logic          row_close_valid,
   output logic [3:0]    row_close_rows,
-  output logic [2:0]    row_close_tag,
+  output logic          row_close_slot,
   output logic          frame_close_valid,
-  output logic [2:0]    frame_close_tag
+  output logic          frame_close_slot
 );
 
   // the reset synchronizer releases rst_n two edges after the port, and the
@@ -57,6 +60,7 @@ module ltl_intake
   logic [2:0]  next_tag;
   logic [3:0]  frame_causes;
   logic        frame_drop;
+  logic        frame_slot;
   logic        have_end;
   logic [11:0] end_gap;
 
@@ -69,8 +73,9 @@ module ltl_intake
   logic [CLOSE_STAGES-1:1][3:0] close_rows;
   logic [CLOSE_STAGES-1:1]      close_frame;
   logic [CLOSE_STAGES-1:1]      close_start;
-  logic [2:0]                   close_tag;
-  logic [2:0]                   close_next_tag;
+  logic [CLOSE_STAGES-1:1][1:0] close_start_owner;
+  logic                         close_held;
+  logic                         close_slot;
 
   // compares ahead of the beat
   logic [11:1] inner_width;
@@ -251,6 +256,7 @@ module ltl_intake
       next_tag <= '0;
       frame_causes <= '0;
       frame_drop <= 1'b0;
+      frame_slot <= 1'b0;
       have_end <= 1'b0;
       end_gap <= '0;
     end else begin
@@ -264,6 +270,7 @@ module ltl_intake
 
       if (frame_start_valid) begin
         frame_drop <= ~slot_available;
+        frame_slot <= slot_index;
       end
 
       if (frame_end_now) begin
@@ -282,6 +289,7 @@ module ltl_intake
       frame_start_tag <= '0;
       frame_end_valid <= 1'b0;
       frame_end_tag <= '0;
+      frame_end_slot <= 1'b0;
       cause_valid <= 1'b0;
       cause_tag <= '0;
       cause <= '0;
@@ -294,6 +302,7 @@ module ltl_intake
       cause_valid <= frame_end_now & (causes_now != '0);
       if (frame_end_now) begin
         frame_end_tag <= frame_tag;
+        frame_end_slot <= frame_start_valid ? slot_index : frame_slot;
         cause_tag <= frame_tag;
         cause <= causes_now;
       end
@@ -338,6 +347,7 @@ module ltl_intake
 
   // the first beat of a frame takes its drop flag from the slot decision itself
   assign pixel_drop = pixel_frame_start ? ~slot_available : frame_drop;
+  assign pixel_slot = slot_index;
 
   // close events, CLOSE_DELAY cycles after the closing beat
   // the first stage takes every cycle; the rest of the line holds only zeros once its last event has left,
@@ -379,34 +389,39 @@ module ltl_intake
         close_rows[stage] <= '0;
         close_frame[stage] <= 1'b0;
         close_start[stage] <= 1'b0;
+        close_start_owner[stage] <= '0;
       end
     end else begin
       close_rows[1] <= close_rows_first;
       close_frame[1] <= close_frame_first;
       close_start[1] <= close_start_first;
+      // the slot decision is made in the cycle after the start, which is this stage's first cycle
+      close_start_owner[1] <= close_start_first ? {slot_available, slot_index} : 2'b00;
       for (int stage = 2; stage < CLOSE_STAGES; stage++) begin
         close_rows[stage] <= close_rows[stage-1];
         close_frame[stage] <= close_frame[stage-1];
         close_start[stage] <= close_start[stage-1];
+        close_start_owner[stage] <= close_start_owner[stage-1];
       end
     end
   end
 
-  // a copy of the tag counters runs on the delayed starts and gives each close event the frame_tag of its beat
+  // the delayed starts give each close event the slot of its frame, and a frame without a slot sends no close, since
+  // tags repeat within the delay and only the frame that holds a slot may end its own rows and tracking
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      close_tag <= '0;
-      close_next_tag <= '0;
+      close_held <= 1'b0;
+      close_slot <= 1'b0;
     end else if (close_start[CLOSE_STAGES-1]) begin
-      close_tag <= close_next_tag;
-      close_next_tag <= close_next_tag + 3'd1;
+      close_held <= close_start_owner[CLOSE_STAGES-1][1];
+      close_slot <= close_start_owner[CLOSE_STAGES-1][0];
     end
   end
 
-  assign row_close_valid = close_rows[CLOSE_STAGES-1] != '0;
+  assign row_close_valid = close_held & (close_rows[CLOSE_STAGES-1] != '0);
   assign row_close_rows = close_rows[CLOSE_STAGES-1];
-  assign row_close_tag = close_tag;
-  assign frame_close_valid = close_frame[CLOSE_STAGES-1];
-  assign frame_close_tag = close_tag;
+  assign row_close_slot = close_slot;
+  assign frame_close_valid = close_held & close_frame[CLOSE_STAGES-1];
+  assign frame_close_slot = close_slot;
 
 endmodule

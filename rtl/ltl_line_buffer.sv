@@ -8,6 +8,7 @@ module ltl_line_buffer (
   input  logic [10:0]      pixel_y,
   input  logic             pixel_frame_start,
   input  logic             pixel_drop,
+  input  logic             pixel_slot,
   input  logic             pixel_last,
 
   output logic [3:0]       bank_enable,
@@ -25,6 +26,7 @@ module ltl_line_buffer (
   output logic [10:0]      window_y,
   output logic             window_frame_start,
   output logic             window_drop,
+  output logic             window_slot,
   output logic             window_last
 );
 
@@ -46,6 +48,7 @@ module ltl_line_buffer (
   logic [1:0][10:1] stage_x;
   logic [1:0][10:0] stage_y;
   logic [1:0]       stage_frame_start;
+  logic [1:0]       stage_slot;
   logic [1:0]       stage_drop;
   logic [1:0]       stage_last;
   logic [1:0]       stage_top_present;
@@ -92,6 +95,7 @@ module ltl_line_buffer (
       stage_x <= '0;
       stage_y <= '0;
       stage_frame_start <= '0;
+      stage_slot <= '0;
       stage_drop <= '0;
       stage_last <= '0;
       stage_top_present <= '0;
@@ -99,6 +103,7 @@ module ltl_line_buffer (
     end else begin
       stage_valid <= {stage_valid[0], pixel_valid};
       stage_frame_start <= {stage_frame_start[0], pixel_valid & pixel_frame_start};
+      stage_slot <= {stage_slot[0], pixel_valid & pixel_frame_start & pixel_slot};
       stage_data <= {stage_data[0], pixel_data};
       stage_x <= {stage_x[0], pixel_x};
       stage_y <= {stage_y[0], pixel_y};
@@ -125,6 +130,7 @@ module ltl_line_buffer (
       window_x <= '0;
       window_y <= '0;
       window_drop <= 1'b0;
+      window_slot <= 1'b0;
       window_last <= 1'b0;
     end else begin
       window_valid <= stage_valid[1];
@@ -135,6 +141,7 @@ module ltl_line_buffer (
       window_x <= stage_x[1];
       window_y <= stage_y[1];
       window_drop <= stage_drop[1];
+      window_slot <= stage_slot[1];
       window_last <= stage_last[1];
     end
   end

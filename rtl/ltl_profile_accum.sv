@@ -6,10 +6,10 @@ module ltl_profile_accum (
   input  logic               update_valid,
   input  logic [9:0]         update_bin,
   input  logic signed [12:0] update_value,
-  input  logic [2:0]         update_tag,
+  input  logic               update_slot,
 
   input  logic               close_valid,
-  input  logic [2:0]         close_tag,
+  input  logic               close_slot,
   input  logic [8:0]         erase_address,
   output logic               held_valid,
   output logic               busy_drop_valid,
@@ -37,19 +37,19 @@ module ltl_profile_accum (
   } profile_state_t;
 
   profile_state_t state;
-  logic [2:0]     fill_tag;
+  logic           fill_slot;
 
   // ownership
   logic update_taken;
   logic update_dropped;
 
-  assign update_taken = update_valid & ((state == PROFILE_CLEAR) | ((state == PROFILE_FILLING) & (fill_tag == update_tag)));
+  assign update_taken = update_valid & ((state == PROFILE_CLEAR) | ((state == PROFILE_FILLING) & (fill_slot == update_slot)));
   assign update_dropped = update_valid & ~update_taken;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= PROFILE_ERASING;
-      fill_tag <= '0;
+      fill_slot <= 1'b0;
     end else begin
       case (state)
         PROFILE_ERASING: begin
@@ -60,11 +60,11 @@ module ltl_profile_accum (
         PROFILE_CLEAR: begin
           if (update_taken) begin
             state <= PROFILE_FILLING;
-            fill_tag <= update_tag;
+            fill_slot <= update_slot;
           end
         end
         PROFILE_FILLING: begin
-          if (close_valid && close_tag == fill_tag) begin
+          if (close_valid && close_slot == fill_slot) begin
             state <= PROFILE_HELD;
           end
         end
@@ -82,7 +82,7 @@ module ltl_profile_accum (
       held_valid <= 1'b0;
       busy_drop_valid <= 1'b0;
     end else begin
-      held_valid <= (state == PROFILE_FILLING) & close_valid & (close_tag == fill_tag);
+      held_valid <= (state == PROFILE_FILLING) & close_valid & (close_slot == fill_slot);
       busy_drop_valid <= update_dropped;
     end
   end

@@ -15,13 +15,14 @@ module ltl_projection
   input  logic [3:0]              gradient_member,
   input  logic                    gradient_row_start,
   input  logic                    gradient_frame_start,
+  input  logic                    gradient_frame_slot,
 
   output logic                    front_loaded,
 
   output logic [3:0]              update_valid,
   output logic [3:0][9:0]         update_bin,
   output logic [3:0][12:0]        update_value,
-  output logic [2:0]              update_tag
+  output logic                    update_slot
 );
 
   localparam int POSITION_BITS = 29;
@@ -32,10 +33,12 @@ module ltl_projection
   typedef logic signed [15:0] direction_t;
 
   logic                           init_pending;
+  logic                           init_slot;
 
   // operand stage
   logic                           operand_valid;
   logic                           operand_init;
+  logic                           operand_init_slot;
   logic [3:0]                     operand_member;
   operand_t                       operand_sin;
   operand_t                       operand_cos;
@@ -45,6 +48,7 @@ module ltl_projection
   // multiply stage
   logic                           partial_valid;
   logic                           partial_init;
+  logic                           partial_init_slot;
   logic [3:0]                     partial_member;
   operand_t                       partial_sin;
   operand_t                       partial_cos;
@@ -56,11 +60,11 @@ module ltl_projection
   operand_t [3:0]                 factor_cos;
   logic                           product_valid;
   logic                           product_init;
+  logic                           product_init_slot;
   logic [3:0]                     product_member;
   position_t [3:0]                product_sum;
   logic                           product_row_start;
-  logic [2:0]                     product_tag;
-  logic [2:0]                     product_next_tag;
+  logic                           product_slot;
   logic                           product_clk;
 
   // row positions
@@ -83,9 +87,11 @@ module ltl_projection
     if (!rst_n) begin
       front_loaded <= 1'b0;
       init_pending <= 1'b0;
+      init_slot <= 1'b0;
     end else begin
       front_loaded <= gradient_frame_start;
       init_pending <= gradient_frame_start;
+      init_slot <= gradient_frame_slot;
     end
   end
 
@@ -101,10 +107,12 @@ module ltl_projection
     if (!rst_n) begin
       operand_valid <= 1'b0;
       operand_init <= 1'b0;
+      operand_init_slot <= 1'b0;
       operand_member <= '0;
     end else begin
       operand_valid <= gradient_valid;
       operand_init <= init_pending;
+      operand_init_slot <= init_slot;
       operand_member <= {4{gradient_valid}} & gradient_member;
     end
   end
@@ -132,10 +140,12 @@ module ltl_projection
     if (!rst_n) begin
       partial_valid <= 1'b0;
       partial_init <= 1'b0;
+      partial_init_slot <= 1'b0;
       partial_member <= '0;
     end else begin
       partial_valid <= operand_valid;
       partial_init <= operand_init;
+      partial_init_slot <= operand_init_slot;
       partial_member <= operand_member;
     end
   end
@@ -152,15 +162,12 @@ module ltl_projection
     end
   end
 
-  // frame tags, counted by the markers as the intake counts them by the frame starts, since every start sends one
-  // marker down the pipeline ahead of its pairs
+  // the slot of the frame whose pairs follow, carried down the pipeline by its start marker
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      product_tag <= '0;
-      product_next_tag <= '0;
+      product_slot <= 1'b0;
     end else if (product_init) begin
-      product_tag <= product_next_tag;
-      product_next_tag <= product_next_tag + 3'd1;
+      product_slot <= product_init_slot;
     end
   end
 
@@ -189,10 +196,12 @@ module ltl_projection
     if (!rst_n) begin
       product_valid <= 1'b0;
       product_init <= 1'b0;
+      product_init_slot <= 1'b0;
       product_member <= '0;
     end else begin
       product_valid <= partial_valid;
       product_init <= partial_init;
+      product_init_slot <= partial_init_slot;
       product_member <= partial_member;
     end
   end
@@ -295,13 +304,13 @@ module ltl_projection
     if (!rst_n) begin
       update_bin <= '0;
       update_value <= '0;
-      update_tag <= '0;
+      update_slot <= 1'b0;
     end else begin
       for (int row = 0; row < ROWS; row++) begin
         update_bin[row] <= position[row][24:15];
         update_value[row] <= product_sum[row][26:14];
       end
-      update_tag <= product_tag;
+      update_slot <= product_slot;
     end
   end
 

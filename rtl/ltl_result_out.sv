@@ -7,20 +7,24 @@ module ltl_result_out
 
   input  logic             frame_start_valid,
   input  logic [2:0]       frame_start_tag,
+  input  logic             frame_start_slot_ok,
+  input  logic             frame_start_slot,
   input  logic             frame_end_valid,
   input  logic [2:0]       frame_end_tag,
+  input  logic             frame_end_slot,
   input  logic             intake_cause_valid,
   input  logic [2:0]       intake_cause_tag,
   input  logic [3:0]       intake_cause,
   input  logic             busy_drop_valid,
-  input  logic [2:0]       busy_drop_tag,
+  input  logic             busy_drop_slot,
   input  logic             track_done_valid,
-  input  logic [2:0]       track_done_tag,
+  input  logic             track_done_slot,
   input  logic             walk_end_valid,
-  input  logic [2:0]       walk_end_tag,
+  input  logic             walk_end_slot,
   input  logic [9:0]       walk_end_dropped,
 
-  input  logic [2:0]       fit_tag,
+  input  logic             fit_start_valid,
+  input  logic             fit_slot,
   input  logic             fit_busy,
   input  logic             fit_stop_valid,
   input  logic             fit_cut,
@@ -32,7 +36,7 @@ module ltl_result_out
   input  logic [8:0]       fit_records,
 
   output logic             launch_valid,
-  output logic [2:0]       launch_tag,
+  output logic             launch_slot,
   output logic [7:0]       store_read_address,
   input  logic             store_read_valid,
   input  logic             store_read_inlier,
@@ -44,8 +48,8 @@ module ltl_result_out
   /* verilator lint_on UNUSEDSIGNAL */
 
   output logic             packet_end_valid,
-  output logic [2:0]       packet_end_tag,
-  output logic [7:0]       packet_done_flags,
+  output logic             packet_end_slot,
+  output logic [1:0]       packet_done_flags,
   output logic             status_valid,
   output logic [55:0]      status_core,
 
@@ -58,6 +62,7 @@ module ltl_result_out
   localparam int END_OFFSET = 1;
   localparam int QUEUE_DEPTH = 6;
   localparam int TAGS = 8;
+  localparam int SLOTS = 2;
 
   // launch_valid is high in cycle end + 2799 and the header is on the port one cycle later
   localparam logic [11:0] LAUNCH_LEAD = 12'(LAUNCH_CYCLES - 2 - END_OFFSET);
@@ -84,11 +89,12 @@ module ltl_result_out
   // launch queue
   logic [QUEUE_DEPTH-1:0][11:0] queue_due_q;
   logic [QUEUE_DEPTH-1:0][2:0]  queue_tag_q;
+  logic [QUEUE_DEPTH-1:0]       queue_slot_q;
   logic [QUEUE_DEPTH-1:0][15:0] queue_number_q;
-  logic [QUEUE_DEPTH-1:0][4:0]  queue_cause_q;
+  logic [QUEUE_DEPTH-1:0][3:0]  queue_cause_q;
   logic [QUEUE_DEPTH-1:0]       queue_frozen_q;
-  logic [TAGS-1:0][4:0]         cause_q;
-  logic [TAGS-1:0][4:0]         cause_set;
+  logic [TAGS-1:0][3:0]         cause_q;
+  logic [TAGS-1:0][3:0]         cause_set;
   logic [2:0]  write_pointer_q;
   logic [2:0]  read_pointer_q;
   logic [2:0]  queue_count_q;
@@ -130,16 +136,18 @@ module ltl_result_out
       if (!rst_n) begin
         queue_due_q[entry] <= '0;
         queue_tag_q[entry] <= '0;
+        queue_slot_q[entry] <= 1'b0;
         queue_number_q[entry] <= '0;
       end else begin
         queue_due_q[entry] <= cycle_q + LAUNCH_LEAD;
         queue_tag_q[entry] <= frame_end_tag;
+        queue_slot_q[entry] <= frame_end_slot;
         queue_number_q[entry] <= frames_ended_q;
       end
     end
   end
 
-  // a frame start reuses the tag of a frame still waiting, which then keeps a copy of its causes
+  // a frame start reuses the tag of a frame still waiting, which then keeps a copy of its intake causes
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       queue_cause_q <= '0;
@@ -184,13 +192,17 @@ module ltl_result_out
 
   // launch
   logic [2:0]  launch_tag_q;
+  logic        launch_slot_q;
   logic [15:0] launch_number_q;
   logic [4:0]  launch_cause_q;
   logic [4:0]  pop_cause;
-  logic [4:0]  pop_cause_open;
+  logic [3:0]  pop_cause_open;
+  logic [SLOTS-1:0] dropped_q;
 
+  // busy drops come from frames that hold a slot, and the slot stays held until after the launch
   assign pop_cause_open = cause_q[queue_tag_q[read_pointer_q]];
-  assign pop_cause = queue_frozen_q[read_pointer_q] ? queue_cause_q[read_pointer_q] : pop_cause_open;
+  assign pop_cause[3:0] = queue_frozen_q[read_pointer_q] ? queue_cause_q[read_pointer_q] : pop_cause_open;
+  assign pop_cause[CAUSE_PROFILE_BUSY] = ~pop_cause[CAUSE_NO_SLOT] & dropped_q[queue_slot_q[read_pointer_q]];
 
   logic launch_clk;
 
@@ -204,10 +216,12 @@ module ltl_result_out
   always_ff @(posedge launch_clk or negedge rst_n) begin
     if (!rst_n) begin
       launch_tag_q <= '0;
+      launch_slot_q <= 1'b0;
       launch_number_q <= '0;
       launch_cause_q <= '0;
     end else begin
       launch_tag_q <= queue_tag_q[read_pointer_q];
+      launch_slot_q <= queue_slot_q[read_pointer_q];
       launch_number_q <= queue_number_q[read_pointer_q];
       launch_cause_q <= pop_cause;
     end
@@ -223,25 +237,26 @@ module ltl_result_out
     end
   end
 
-  // a frame without a slot has no walk, fit or stop, and a later frame of its tag can be in the back end, so its
-  // launch must leave the per-tag state of the back end alone
-  logic launch_slot;
+  // a frame without a slot has no walk, fit or stop, so its launch leaves the back end alone
+  logic launch_held;
   logic launch_slot_valid;
 
-  assign launch_slot = ~launch_cause_q[CAUSE_NO_SLOT];
-  assign launch_slot_valid = launch_valid_q & launch_slot;
+  assign launch_held = ~launch_cause_q[CAUSE_NO_SLOT];
+  assign launch_slot_valid = launch_valid_q & launch_held;
   assign launch_valid = launch_slot_valid;
-  assign launch_tag = launch_tag_q;
+  assign launch_slot = launch_slot_q;
 
-  // causes by tag, and the tracking and packet ends of frames that hold a slot until their release
-  logic [TAGS-1:0]      tracked_q;
-  logic [TAGS-1:0]      packet_done_q;
-  logic [TAGS-1:0]      no_packet_q;
-  logic [TAGS-1:0]      tracked_now;
-  logic [TAGS-1:0]      packet_ended;
-  logic [TAGS-1:0]      packet_missing;
-  logic [TAGS-1:0]      released;
-  logic [TAGS-1:0]      end_request;
+  // intake causes by tag, and by slot the busy drops and the tracking and packet ends of the frame that holds it
+  // tags repeat within the life of a back-end frame, but a slot is held by one frame from its start to its release
+  logic [SLOTS-1:0]     slot_load;
+  logic [SLOTS-1:0]     tracked_q;
+  logic [SLOTS-1:0]     packet_done_q;
+  logic [SLOTS-1:0]     no_packet_q;
+  logic [SLOTS-1:0]     tracked_now;
+  logic [SLOTS-1:0]     packet_ended;
+  logic [SLOTS-1:0]     packet_missing;
+  logic [SLOTS-1:0]     released;
+  logic [SLOTS-1:0]     end_request;
   logic                 packet_last;
   logic                 tag_clk;
 
@@ -258,22 +273,36 @@ module ltl_result_out
     logic       started;
 
     assign started = frame_start_valid & (frame_start_tag == 3'(tag));
-    assign cause_set[tag][3:0] = (intake_cause_valid && intake_cause_tag == 3'(tag)) ? intake_cause : 4'd0;
-    assign cause_set[tag][4] = busy_drop_valid & (busy_drop_tag == 3'(tag));
-    assign tracked_now[tag] = track_done_valid & (track_done_tag == 3'(tag));
+    assign cause_set[tag] = (intake_cause_valid && intake_cause_tag == 3'(tag)) ? intake_cause : 4'd0;
 
     always_ff @(posedge tag_clk or negedge rst_n) begin
       if (!rst_n) begin
         cause_q[tag] <= '0;
-        tracked_q[tag] <= 1'b0;
-        packet_done_q[tag] <= 1'b0;
-        no_packet_q[tag] <= 1'b0;
       end else begin
-        cause_q[tag] <= started ? 5'd0 : (cause_q[tag] | cause_set[tag]);
+        cause_q[tag] <= started ? 4'd0 : (cause_q[tag] | cause_set[tag]);
+      end
+    end
+  end
+
+  for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
+    logic       dropped_now;
+
+    assign slot_load[slot] = frame_start_slot_ok & (frame_start_slot == 1'(slot));
+    assign dropped_now = busy_drop_valid & (busy_drop_slot == 1'(slot));
+    assign tracked_now[slot] = track_done_valid & (track_done_slot == 1'(slot));
+
+    always_ff @(posedge tag_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        dropped_q[slot] <= 1'b0;
+        tracked_q[slot] <= 1'b0;
+        packet_done_q[slot] <= 1'b0;
+        no_packet_q[slot] <= 1'b0;
+      end else begin
+        dropped_q[slot] <= (dropped_q[slot] & ~slot_load[slot]) | dropped_now;
         // the release often comes with the tracking end itself, and must win over it
-        tracked_q[tag] <= (tracked_q[tag] | tracked_now[tag]) & ~released[tag];
-        packet_done_q[tag] <= (packet_done_q[tag] & ~released[tag]) | packet_ended[tag];
-        no_packet_q[tag] <= (no_packet_q[tag] & ~released[tag]) | packet_missing[tag];
+        tracked_q[slot] <= (tracked_q[slot] | tracked_now[slot]) & ~released[slot];
+        packet_done_q[slot] <= (packet_done_q[slot] & ~released[slot]) | packet_ended[slot];
+        no_packet_q[slot] <= (no_packet_q[slot] & ~released[slot]) | packet_missing[slot];
       end
     end
   end
@@ -283,39 +312,14 @@ module ltl_result_out
 
   // runs dropped in the frame being tracked, added at each walk end
   logic [9:0]  run_count_q;
-  logic [2:0]  run_tag_q;
+  logic        run_slot_q;
   logic        run_launched;
   logic [9:0]  run_base;
   logic [10:0] run_sum;
   logic [9:0]  run_added;
 
-  // tags of the frames whose launches are waiting
-  logic [TAGS-1:0] tag_waiting;
-  logic [3:0]      waiting_slot;
-
-  always_comb begin
-    tag_waiting = '0;
-    waiting_slot = '0;
-    for (int k = 0; k < QUEUE_DEPTH; k++) begin
-      waiting_slot = 4'(read_pointer_q) + 4'(k);
-      if (waiting_slot >= 4'(QUEUE_DEPTH)) begin
-        waiting_slot = waiting_slot - 4'(QUEUE_DEPTH);
-      end
-      if (3'(k) < queue_count_q) begin
-        tag_waiting[queue_tag_q[waiting_slot[2:0]]] = 1'b1;
-      end
-    end
-  end
-
-  // a new frame of the same tag restarts the count and the stop only when no launch of that tag is waiting,
-  // since a frame start can reuse the tag of a frame that has finished tracking but not launched
-  logic restart_tag;
-
-  assign restart_tag = frame_start_valid & ~tag_waiting[frame_start_tag];
-
-  // a launch reads the count and a new frame of the same tag restarts it
-  assign run_launched = (launch_slot_valid & (run_tag_q == launch_tag_q)) |
-                        (restart_tag & (run_tag_q == frame_start_tag));
+  // a launch reads the count, and the next frame to take the slot restarts it
+  assign run_launched = (launch_slot_valid & (run_slot_q == launch_slot_q)) | slot_load[run_slot_q];
   assign run_base = run_launched ? 10'd0 : run_count_q;
   assign run_sum = 11'(run_count_q) + 11'(walk_end_dropped);
   assign run_added = run_sum[10] ? 10'h3ff : run_sum[9:0];
@@ -323,10 +327,10 @@ module ltl_result_out
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       run_count_q <= '0;
-      run_tag_q <= '0;
-    end else if (walk_end_valid && (walk_end_tag != run_tag_q || run_launched)) begin
+      run_slot_q <= 1'b0;
+    end else if (walk_end_valid && (walk_end_slot != run_slot_q || run_launched)) begin
       run_count_q <= walk_end_dropped;
-      run_tag_q <= walk_end_tag;
+      run_slot_q <= walk_end_slot;
     end else if (walk_end_valid) begin
       run_count_q <= run_added;
     end else begin
@@ -336,22 +340,35 @@ module ltl_result_out
 
   // fit stop cycle
   logic        stop_valid_q;
-  logic [2:0]  stop_tag_q;
+  logic        stop_slot_q;
   logic [11:0] stop_cycle_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stop_valid_q <= 1'b0;
-      stop_tag_q <= '0;
+      stop_slot_q <= 1'b0;
       stop_cycle_q <= '0;
     end else if (fit_stop_valid) begin
       stop_valid_q <= 1'b1;
-      stop_tag_q <= fit_tag;
+      stop_slot_q <= fit_slot;
       stop_cycle_q <= cycle_q;
-    end else if (launch_slot_valid && stop_tag_q == launch_tag_q) begin
+    end else if (launch_slot_valid && stop_slot_q == launch_slot_q) begin
       stop_valid_q <= 1'b0;
-    end else if (restart_tag && stop_tag_q == frame_start_tag) begin
+    end else if (slot_load[stop_slot_q]) begin
       stop_valid_q <= 1'b0;
+    end
+  end
+
+  // the engine shows the frame that holds its slot from that frame's fit start until another frame takes the slot
+  logic fit_current_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fit_current_q <= 1'b0;
+    end else if (fit_start_valid) begin
+      fit_current_q <= 1'b1;
+    end else if (slot_load[fit_slot]) begin
+      fit_current_q <= 1'b0;
     end
   end
 
@@ -374,14 +391,14 @@ module ltl_result_out
   logic        fit_starting;
 
   // a frame without a slot is never tracked, and one not tracked by the launch runs no fit
-  assign fit_match = fit_tag == launch_tag_q;
+  assign fit_match = fit_current_q & (fit_slot == launch_slot_q);
   assign launch_causes[4:0] = launch_cause_q;
-  assign launch_causes[CAUSE_TRACK_LATE] = launch_slot & ~(tracked_q[launch_tag_q] | tracked_now[launch_tag_q]);
-  assign fit_ran = fit_match & launch_slot & ~launch_causes[CAUSE_TRACK_LATE];
+  assign launch_causes[CAUSE_TRACK_LATE] = launch_held & ~(tracked_q[launch_slot_q] | tracked_now[launch_slot_q]);
+  assign fit_ran = fit_match & launch_held & ~launch_causes[CAUSE_TRACK_LATE];
 
   // a frame without a walk can end its tracking and start its fit in its launch cycle, while the engine still
   // shows the previous frame, and the launch cuts that fit at once
-  assign fit_starting = launch_slot & tracked_now[launch_tag_q] & ~fit_match;
+  assign fit_starting = launch_held & tracked_now[launch_slot_q] & ~fit_match;
   assign launch_causes[CAUSE_FIT_CUT] = (fit_ran & (fit_cut | fit_busy)) | fit_starting;
   assign launch_causes[CAUSE_FIT_INVALID] = fit_ran & ~(fit_cut | fit_busy | fit_solution_valid);
   assign launch_invalid = |launch_causes[5:0];
@@ -393,7 +410,7 @@ module ltl_result_out
   always_comb begin
     if ((fit_ran && (fit_busy || fit_stop_valid)) || fit_starting) begin
       launch_finish = FINISH_AT_LAUNCH;
-    end else if (fit_ran && stop_valid_q && stop_tag_q == launch_tag_q) begin
+    end else if (fit_ran && stop_valid_q && stop_slot_q == launch_slot_q) begin
       launch_finish = stop_cycle_q - cycle_q + FINISH_AT_LAUNCH;
     end else begin
       launch_finish = 12'd0;
@@ -404,10 +421,10 @@ module ltl_result_out
   assign launch_records = (fit_match && !launch_invalid) ? fit_records : 9'd0;
 
   // a walk that ends with the launch still counts in its header
-  assign launch_walk = launch_slot & walk_end_valid & (walk_end_tag == launch_tag_q);
+  assign launch_walk = launch_held & walk_end_valid & (walk_end_slot == launch_slot_q);
 
   always_comb begin
-    if (launch_slot && run_tag_q == launch_tag_q) begin
+    if (launch_held && run_slot_q == launch_slot_q) begin
       launch_runs = launch_walk ? run_added : run_count_q;
     end else begin
       launch_runs = launch_walk ? walk_end_dropped : 10'd0;
@@ -526,7 +543,7 @@ module ltl_result_out
   // packet sequencing
   logic [8:0] position_q;
   logic [8:0] remaining_q;
-  logic [2:0] packet_tag_q;
+  logic       packet_slot_q;
   logic       packet_passed_q;
   logic       read_enable_q;
   logic [7:0] read_address_q;
@@ -539,12 +556,12 @@ module ltl_result_out
     if (!rst_n) begin
       packet_active_q <= 1'b0;
       position_q <= '0;
-      packet_tag_q <= '0;
+      packet_slot_q <= 1'b0;
       packet_passed_q <= 1'b0;
     end else if (launch_full) begin
       packet_active_q <= 1'b1;
       position_q <= 9'd1;
-      packet_tag_q <= launch_tag_q;
+      packet_slot_q <= launch_slot_q;
       packet_passed_q <= launch_passes != 3'd0;
     end else if (packet_active_q) begin
       position_q <= position_q + 9'd1;
@@ -660,52 +677,43 @@ module ltl_result_out
   assign m_axis_tdata = tdata_q;
 
   // slot release at the later of packet end and tracking end, for frames that hold a slot
-  // releases of two tags can meet in one cycle, so the flags stay until their pulse is sent
-  logic [2:0]      end_choice;
-  logic            end_slot;
+  // releases of the two slots can meet in one cycle, so the flags stay until their pulse is sent
+  logic            end_choice;
+  logic            end_held;
   logic            packet_end_valid_q;
-  logic [2:0]      packet_end_tag_q;
+  logic            packet_end_slot_q;
 
-  assign end_slot = ~(intake_cause_valid & intake_cause[CAUSE_NO_SLOT]);
+  assign end_held = ~(intake_cause_valid & intake_cause[CAUSE_NO_SLOT]);
 
   always_comb begin
     packet_ended = '0;
     packet_missing = '0;
-    if (end_dropped && end_slot) begin
-      packet_missing[frame_end_tag] = 1'b1;
+    if (end_dropped && end_held) begin
+      packet_missing[frame_end_slot] = 1'b1;
     end
-    if (launch_valid_q && !launch_full && launch_slot) begin
-      packet_ended[launch_tag_q] = 1'b1;
+    if (launch_valid_q && !launch_full && launch_held) begin
+      packet_ended[launch_slot_q] = 1'b1;
     end
     if (packet_last) begin
-      packet_ended[packet_tag_q] = 1'b1;
+      packet_ended[packet_slot_q] = 1'b1;
     end
   end
 
   assign end_request = (packet_done_q | no_packet_q) & (tracked_q | tracked_now);
-
-  always_comb begin
-    end_choice = '0;
-    for (int tag = TAGS - 1; tag >= 0; tag--) begin
-      if (end_request[tag]) begin
-        end_choice = 3'(tag);
-      end
-    end
-  end
-
-  assign released = (|end_request) ? (TAGS'(1) << end_choice) : '0;
+  assign end_choice = ~end_request[0];
+  assign released = end_request[0] ? 2'b01 : end_request;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       packet_end_valid_q <= 1'b0;
-      packet_end_tag_q <= '0;
+      packet_end_slot_q <= 1'b0;
     end else begin
       packet_end_valid_q <= |end_request;
-      packet_end_tag_q <= end_choice;
+      packet_end_slot_q <= end_choice;
     end
   end
 
   assign packet_end_valid = packet_end_valid_q;
-  assign packet_end_tag = packet_end_tag_q;
+  assign packet_end_slot = packet_end_slot_q;
 
 endmodule

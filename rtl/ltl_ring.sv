@@ -15,10 +15,9 @@ module ltl_ring
   input  logic               ring_update,
 
   input  logic               frame_start_valid,
-  input  logic [2:0]         frame_start_tag,
   input  logic               front_loaded,
   input  logic               packet_end_valid,
-  input  logic [2:0]         packet_end_tag,
+  input  logic               packet_end_slot,
   input  logic               status_valid,
   input  logic [55:0]        status_core,
 
@@ -436,7 +435,6 @@ module ltl_ring
 
   // back-end slots
   logic [1:0]      slot_busy_q;
-  logic [1:0][2:0] slot_tag_q;
   logic            slot_take;
   logic [1:0]      slot_free;
   logic [1:0]      slot_load;
@@ -449,16 +447,14 @@ module ltl_ring
     logic         back_clk;
     back_config_t back_q;
 
-    assign slot_free[slot] = packet_end_valid & slot_busy_q[slot] & (slot_tag_q[slot] == packet_end_tag);
+    assign slot_free[slot] = packet_end_valid & slot_busy_q[slot] & (packet_end_slot == slot[0]);
     assign slot_load[slot] = slot_take & (slot_index == slot[0]);
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         slot_busy_q[slot] <= 1'b0;
-        slot_tag_q[slot] <= 3'd0;
       end else if (slot_load[slot]) begin
         slot_busy_q[slot] <= 1'b1;
-        slot_tag_q[slot] <= frame_start_tag;
       end else if (slot_free[slot]) begin
         slot_busy_q[slot] <= 1'b0;
       end

@@ -22,6 +22,7 @@ module ltl_sobel
   input  logic [10:0]        window_y,
   input  logic               window_frame_start,
   input  logic               window_drop,
+  input  logic               window_slot,
   input  logic               window_last,
 
   output logic               gradient_valid,
@@ -29,7 +30,8 @@ module ltl_sobel
   output logic signed [11:0] gradient_y_sum,
   output logic [3:0]         gradient_member,
   output logic               gradient_row_start,
-  output logic               gradient_frame_start
+  output logic               gradient_frame_start,
+  output logic               gradient_frame_slot
 );
 
   // pairs start at even x and never need bit 0 of x_max
@@ -55,6 +57,7 @@ module ltl_sobel
 
   logic                   flush_pending;
   logic                   marker_pending;
+  logic                   marker_slot;
   logic [10:0]            right_border_x;
 
   logic                   emit_normal;
@@ -70,6 +73,7 @@ module ltl_sobel
   // window stage, columns x-1 to x+2 of the pair at x
   logic                   window_stage_valid;
   logic                   window_stage_marker;
+  logic                   window_stage_slot;
   logic [3:0][9:0]        column_sum;
   logic [3:0][8:0]        column_difference;
   logic                   left_border;
@@ -79,6 +83,7 @@ module ltl_sobel
   // lane stage
   logic                   lane_stage_valid;
   logic                   lane_stage_marker;
+  logic                   lane_stage_slot;
   logic signed [10:0]     gradient_x_left;
   logic signed [10:0]     gradient_x_right;
   logic signed [10:0]     gradient_y_left;
@@ -89,6 +94,7 @@ module ltl_sobel
   // sum stage
   logic                   sum_stage_valid;
   logic                   sum_stage_marker;
+  logic                   sum_stage_slot;
   logic signed [11:0]     sum_stage_x_sum;
   logic signed [11:0]     sum_stage_y_sum;
   logic [3:0]             sum_stage_member;
@@ -147,10 +153,12 @@ module ltl_sobel
     if (!rst_n) begin
       flush_pending <= 1'b0;
       marker_pending <= 1'b0;
+      marker_slot <= 1'b0;
       right_border_x <= '0;
     end else begin
       flush_pending <= window_valid & window_last;
       marker_pending <= window_valid & window_frame_start;
+      marker_slot <= window_valid & window_frame_start & window_slot;
       if (window_valid & window_frame_start) begin
         right_border_x <= 11'(frame_width - 12'd2);
       end
@@ -202,9 +210,11 @@ module ltl_sobel
     if (!rst_n) begin
       window_stage_valid <= 1'b0;
       window_stage_marker <= 1'b0;
+      window_stage_slot <= 1'b0;
     end else begin
       window_stage_valid <= emit_valid;
       window_stage_marker <= marker_pending;
+      window_stage_slot <= marker_slot;
     end
   end
 
@@ -242,9 +252,11 @@ module ltl_sobel
     if (!rst_n) begin
       lane_stage_valid <= 1'b0;
       lane_stage_marker <= 1'b0;
+      lane_stage_slot <= 1'b0;
     end else begin
       lane_stage_valid <= window_stage_valid;
       lane_stage_marker <= window_stage_marker;
+      lane_stage_slot <= window_stage_slot;
     end
   end
 
@@ -290,9 +302,11 @@ module ltl_sobel
     if (!rst_n) begin
       sum_stage_valid <= 1'b0;
       sum_stage_marker <= 1'b0;
+      sum_stage_slot <= 1'b0;
     end else begin
       sum_stage_valid <= lane_stage_valid;
       sum_stage_marker <= lane_stage_marker;
+      sum_stage_slot <= lane_stage_slot;
     end
   end
 
@@ -322,9 +336,11 @@ module ltl_sobel
     if (!rst_n) begin
       gradient_valid <= 1'b0;
       gradient_frame_start <= 1'b0;
+      gradient_frame_slot <= 1'b0;
     end else begin
       gradient_valid <= sum_stage_valid;
       gradient_frame_start <= sum_stage_marker;
+      gradient_frame_slot <= sum_stage_slot;
     end
   end
 

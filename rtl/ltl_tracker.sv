@@ -9,14 +9,13 @@ module ltl_tracker
   // verilator lint_on UNUSEDSIGNAL
 
   input  logic              frame_start_valid,
-  input  logic [2:0]        frame_start_tag,
   input  logic              frame_start_slot_ok,
   input  logic              frame_start_slot,
   input  logic              frame_close_valid,
-  input  logic [2:0]        frame_close_tag,
+  input  logic              frame_close_slot,
 
   input  logic [3:0]        held_valid,
-  input  logic [3:0][2:0]   held_tag,
+  input  logic              held_slot,
   output logic [3:0]        track_read_enable,
   output logic [3:0][8:0]   track_read_address,
   input  logic [3:0][31:0]  track_read_data,
@@ -24,7 +23,7 @@ module ltl_tracker
   output logic [3:0][8:0]   track_clear_address,
   output logic [3:0]        track_release,
 
-  input  logic [7:0]        packet_done_flags,
+  input  logic [1:0]        packet_done_flags,
 
   output logic              record_write_enable,
   output logic [7:0]        record_write_address,
@@ -35,17 +34,16 @@ module ltl_tracker
 
   output logic              fit_frame_start_valid,
   output logic              fit_frame_start_slot,
-  output logic [2:0]        fit_frame_start_tag,
   output logic              fit_track_done_valid,
-  output logic [2:0]        fit_track_done_tag,
+  output logic              fit_track_done_slot,
   output logic              walk_end_valid,
-  output logic [2:0]        walk_end_tag,
+  output logic              walk_end_slot,
   output logic [9:0]        walk_end_dropped
 );
 
   // back-end frames, entry 0 is the frame being tracked
+  // each holds its own slot from its start to its release, so the slot names it in every event
   logic [1:0]      frame_valid;
-  logic [1:0][2:0] frame_tag;
   logic [1:0]      frame_slot;
   logic [1:0]      frame_closed;
   logic            frame_started;
@@ -54,7 +52,7 @@ module ltl_tracker
   // row queue, one entry a row at most
   logic [3:0]      queue_valid;
   logic [3:0][1:0] queue_row;
-  logic [3:0][2:0] queue_tag;
+  logic [3:0]      queue_slot;
 
   // walk
   logic            walk_active;
@@ -72,10 +70,10 @@ module ltl_tracker
     queued_head_row = 1'b0;
     arriving_head_row = 1'b0;
     for (int i = 0; i < 4; i++) begin
-      if (queue_valid[i] && queue_tag[i] == frame_tag[0]) begin
+      if (queue_valid[i] && queue_slot[i] == frame_slot[0]) begin
         queued_head_row = 1'b1;
       end
-      if (held_valid[i] && held_tag[i] == frame_tag[0]) begin
+      if (held_valid[i] && held_slot == frame_slot[0]) begin
         arriving_head_row = 1'b1;
       end
     end
@@ -86,21 +84,20 @@ module ltl_tracker
   assign track_done = frame_valid[0] & frame_started & frame_closed[0] & ~frame_done & ~walk_active
                       & ~queued_head_row & ~arriving_head_row;
   assign fit_track_done_valid = track_done;
-  assign fit_track_done_tag = frame_tag[0];
+  assign fit_track_done_slot = frame_slot[0];
 
   // frame sequence
   logic            frame_pop;
   logic            frame_push;
   logic [1:0]      closed_now;
   logic [1:0]      next_frame_valid;
-  logic [1:0][2:0] next_frame_tag;
   logic [1:0]      next_frame_slot;
   logic [1:0]      next_frame_closed;
   logic            next_started;
   logic            frame_begins;
 
   // the flag rises in the cycle of the last beat, and the copy places the next frame at packet end + 2
-  logic [7:0] packet_done_seen;
+  logic [1:0] packet_done_seen;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -110,22 +107,20 @@ module ltl_tracker
     end
   end
 
-  assign frame_pop = frame_valid[0] & (frame_done | track_done) & packet_done_seen[frame_tag[0]];
+  assign frame_pop = frame_valid[0] & (frame_done | track_done) & packet_done_seen[frame_slot[0]];
   assign frame_push = frame_start_valid & frame_start_slot_ok;
 
   always_comb begin
     for (int i = 0; i < 2; i++) begin
-      closed_now[i] = frame_closed[i] | (frame_close_valid & frame_valid[i] & (frame_tag[i] == frame_close_tag));
+      closed_now[i] = frame_closed[i] | (frame_close_valid & frame_valid[i] & (frame_slot[i] == frame_close_slot));
     end
 
     next_frame_valid = frame_valid;
-    next_frame_tag = frame_tag;
     next_frame_slot = frame_slot;
     next_frame_closed = closed_now;
     next_started = frame_started;
     if (frame_pop) begin
       next_frame_valid = {1'b0, frame_valid[1]};
-      next_frame_tag[0] = frame_tag[1];
       next_frame_slot[0] = frame_slot[1];
       next_frame_closed = {1'b0, closed_now[1]};
       next_started = 1'b0;
@@ -134,12 +129,10 @@ module ltl_tracker
     if (frame_push) begin
       if (!next_frame_valid[0]) begin
         next_frame_valid[0] = 1'b1;
-        next_frame_tag[0] = frame_start_tag;
         next_frame_slot[0] = frame_start_slot;
         next_frame_closed[0] = 1'b0;
       end else begin
         next_frame_valid[1] = 1'b1;
-        next_frame_tag[1] = frame_start_tag;
         next_frame_slot[1] = frame_start_slot;
         next_frame_closed[1] = 1'b0;
       end
@@ -151,31 +144,27 @@ module ltl_tracker
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       frame_valid <= '0;
-      frame_tag <= '0;
       frame_slot <= '0;
       frame_closed <= '0;
       frame_started <= 1'b0;
       frame_done <= 1'b0;
       fit_frame_start_valid <= 1'b0;
       fit_frame_start_slot <= 1'b0;
-      fit_frame_start_tag <= '0;
     end else begin
       frame_valid <= next_frame_valid;
-      frame_tag <= next_frame_tag;
       frame_slot <= next_frame_slot;
       frame_closed <= next_frame_closed;
       frame_started <= next_frame_valid[0];
       frame_done <= ~frame_pop & (frame_done | track_done);
       fit_frame_start_valid <= frame_begins;
       fit_frame_start_slot <= next_frame_slot[0];
-      fit_frame_start_tag <= next_frame_tag[0];
     end
   end
 
   // queue in arrival order, lower row first within a cycle
   logic [4:0]      merged_valid;
   logic [4:0][1:0] merged_row;
-  logic [4:0][2:0] merged_tag;
+  logic [4:0]      merged_slot;
   logic            walker_free;
   logic            walk_start;
 
@@ -183,13 +172,13 @@ module ltl_tracker
     int position;
     merged_valid = '0;
     merged_row = '0;
-    merged_tag = '0;
+    merged_slot = '0;
     position = 0;
     for (int i = 0; i < 4; i++) begin
       if (queue_valid[i] && position < 5) begin
         merged_valid[position] = 1'b1;
         merged_row[position] = queue_row[i];
-        merged_tag[position] = queue_tag[i];
+        merged_slot[position] = queue_slot[i];
         position = position + 1;
       end
     end
@@ -197,30 +186,30 @@ module ltl_tracker
       if (held_valid[r] && position < 5) begin
         merged_valid[position] = 1'b1;
         merged_row[position] = 2'(r);
-        merged_tag[position] = held_tag[r];
+        merged_slot[position] = held_slot;
         position = position + 1;
       end
     end
   end
 
   assign walker_free = ~walk_active | (walk_count == 10'd519);
-  assign walk_start = walker_free & merged_valid[0] & next_frame_valid[0] & (merged_tag[0] == next_frame_tag[0]);
+  assign walk_start = walker_free & merged_valid[0] & next_frame_valid[0] & (merged_slot[0] == next_frame_slot[0]);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       queue_valid <= '0;
       queue_row <= '0;
-      queue_tag <= '0;
+      queue_slot <= '0;
     end else begin
       for (int i = 0; i < 4; i++) begin
         if (walk_start) begin
           queue_valid[i] <= merged_valid[i + 1];
           queue_row[i] <= merged_row[i + 1];
-          queue_tag[i] <= merged_tag[i + 1];
+          queue_slot[i] <= merged_slot[i + 1];
         end else begin
           queue_valid[i] <= merged_valid[i];
           queue_row[i] <= merged_row[i];
-          queue_tag[i] <= merged_tag[i];
+          queue_slot[i] <= merged_slot[i];
         end
       end
     end
@@ -551,7 +540,7 @@ module ltl_tracker
   end
 
   // a walk holds its frame at the head of the sequence until after its end
-  assign walk_end_tag = frame_tag[0];
+  assign walk_end_slot = frame_slot[0];
   assign walk_end_dropped = walk_dropped;
 
   assign record_valid = record_write_enable;
