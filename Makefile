@@ -355,7 +355,7 @@ SIGNOFF_CONFIG_jlead := signoff/ltl_eco.toml
 SIGNOFF_OUT := build/signoff/$(REVISION)
 SIGNOFF_ARGS :=
 SIGNOFF_STEPS := final base-sums base-sums-fails handoff check-floorplan check-floorplan-fails tracker-leaves \
-  scan-shift-final four-state-final signoff-run passing-runs-check loops-check handoff-check handoff-check-fails
+  scan-shift-final four-state-final signoff-run loops-check handoff-check handoff-check-fails
 # the steps after the layout take it as it is, so that a stage that failed is not run again for each of them
 SIGNOFF_KEEP := $(addprefix -o $(BASE)/,5_3_place.odb 6_cts.odb final.def final.gds power_sources.toml) \
   $(if $(filter jlead,$(REVISION)),$(addprefix -o $(JLEAD)/,synth.v final.def chains.txt final.gds final.png))

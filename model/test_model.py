@@ -10,13 +10,9 @@ from ltl_model import Config, Row
 CASES = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
 CASE_NAMES = sorted(name for name in os.listdir(CASES) if os.path.isdir(os.path.join(CASES, name)))
 
-# locked cases that state rules which the repairs of release 1.4 change, kept as locked
-with open(os.path.join(CASES, "..", "locked_misses.txt")) as lines:
-    LOCKED_MISSES = [line.split()[0] for line in lines if line.strip() and not line.startswith("#")]
-
 # cases that set the J-lead enable and expect the J-lead revision
-JLEAD_CASES = [name for name in ["jlead", "jlead_740", "jlead_quarter", "jlead_quarter_740"] if name not in LOCKED_MISSES]
-BASE_CASES = [name for name in CASE_NAMES if name not in JLEAD_CASES and name not in LOCKED_MISSES]
+JLEAD_CASES = ["jlead", "jlead_740", "jlead_quarter", "jlead_quarter_740"]
+BASE_CASES = [name for name in CASE_NAMES if name not in JLEAD_CASES]
 
 
 DEFAULT_PERIOD_NS = model.CLK_PERIOD_NS
@@ -683,14 +679,6 @@ def test_base_revision_ignores_the_bit():
         result = model.run(case, model.BASE)
         assert result.beats == expect, name
         assert result.status == status, name
-
-
-def test_locked_misses_differ_from_the_repaired_rules():
-    for name in LOCKED_MISSES:
-        case, expect, status = load_case(name)
-        revision = model.JLEAD if name.startswith("jlead") else model.BASE
-        result = model.run(case, revision)
-        assert (result.beats, result.status) != (expect, status), name
 
 
 # status snapshot

@@ -123,28 +123,3 @@ projection-proof-fails: $(PROJECTION_NETLIST) $(PROJECTION_RTL)
 	{ echo "the swapped gate did not fail as expected"; exit 1; }
 	@echo "the projection proof fails on the swapped gate as it should"
 
-# coverage and mutants without the listed locked cases
-# the sign-off command judges coverage and mutants only when every run passes, and the runs of the locked cases in
-# tests/locked_misses.txt fail by design, so these two are also judged on a copy of the design file without those runs
-# configurations of their own, so that the pending rows of the locked runs do not stand empty in them
-PASSING_DESIGN := $(BUILD)/design_passing.json
-PASSING_OUT := build/signoff/$(REVISION)_passing
-PASSING_CONFIG_ltl := signoff/ltl_passing.toml
-PASSING_CONFIG_jlead := signoff/ltl_eco_passing.toml
-PASSING_DESIGN_FROM_ltl := design.json
-PASSING_DESIGN_FROM_jlead := eco/jlead.json
-
-# CI names its own checks, jobs and folder
-PASSING_CHECKS := bench coverage mutants
-PASSING_JOBS := 4
-comma := ,
-
-.PHONY: passing-runs-check
-passing-runs-check: $(if $(filter jlead,$(REVISION)),$(JLEAD_RTL) $(JLEAD)/src/tb/ltl_tb.sv)
-	@mkdir -p $(BUILD) $(dir $(PASSING_OUT))
-	python3 tests/passing_design.py $(PASSING_DESIGN_FROM_$(REVISION)) tests/locked_misses.txt $(PASSING_DESIGN)
-	signoff run $(PASSING_CONFIG_$(REVISION)) --only $(subst $() ,$(comma),$(strip $(PASSING_CHECKS))) \
-	  -D design=$(PASSING_DESIGN) --out $(PASSING_OUT) -j $(PASSING_JOBS) 2>&1 | tee $(PASSING_OUT).log
-	@for check in $(PASSING_CHECKS); do \
-	  grep -Eq "^PASS +$$check " $(PASSING_OUT).log || { echo "passing-runs-check: $$check did not pass"; exit 1; }; \
-	done

@@ -9,8 +9,6 @@ ci:
 # every folder of tests/cases that the generators write at either period must be what they write now, and no other
 # folder may stand there
 CASE_PERIODS := 8.51 7.40
-# locked cases that keep their locked copies although the generators now write them otherwise
-LOCKED_MISSES := tests/locked_misses.txt
 
 cases-check:
 	@generated=$$(mktemp -d) && trap 'rm -rf "$$generated"' EXIT && \
@@ -21,15 +19,7 @@ cases-check:
 	status=0 && \
 	for folder in "$$generated"/*/; do \
 	  name=$$(basename "$$folder"); \
-	  if grep -q "^$$name " $(LOCKED_MISSES); then \
-	    if diff -r -q "$$folder" "tests/cases/$$name" > /dev/null; then \
-	      echo "tests/cases/$$name equals its generator's output, so it leaves $(LOCKED_MISSES)"; status=1; \
-	    else \
-	      echo "tests/cases/$$name keeps its locked copy, which differs from its generator's output (listed miss)"; \
-	    fi; \
-	  else \
-	    diff -r -q "$$folder" "tests/cases/$$name" || status=1; \
-	  fi; \
+	  diff -r -q "$$folder" "tests/cases/$$name" || status=1; \
 	done && \
 	for folder in tests/cases/*/; do \
 	  name=$$(basename "$$folder"); \

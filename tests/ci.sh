@@ -30,8 +30,7 @@ signoff_run() {
 
 step model python3 -m pytest -q -p no:cacheprovider model/test_model.py
 step cases make cases-check
-step function signoff_run build/ci/signoff-function --only lock,design,bench
-step coverage_mutants make passing-runs-check PASSING_CHECKS="bench coverage mutants" PASSING_JOBS="$cores" PASSING_OUT=build/ci/signoff-passing
+step function signoff_run build/ci/signoff-function --only lock,design,bench,coverage,mutants
 step bench bash tests/run_bench.sh
 step layout make gpl
 step floorplan make check-floorplan
@@ -43,9 +42,7 @@ step timing_proof make timing-proof
 step timing_proof_bad make timing-proof-fails
 step early signoff_run build/ci/signoff-early --early build/ltl/5_1_global_place.def
 step jlead_sources make REVISION=jlead build/jlead/src/tb/ltl_tb.sv
-step jlead_function signoff run signoff/ltl_eco.toml -j "$cores" --out build/ci/signoff-jlead --only design,bench
-step jlead_coverage make REVISION=jlead passing-runs-check PASSING_CHECKS="bench coverage" PASSING_JOBS="$cores" \
-  PASSING_OUT=build/ci/signoff-jlead-passing
+step jlead_function signoff run signoff/ltl_eco.toml -j "$cores" --out build/ci/signoff-jlead --only design,bench,coverage
 
 echo "total $((SECONDS - begin)) s"
 echo "$passed passed, $failed failed"

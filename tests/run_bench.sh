@@ -37,11 +37,7 @@ print("\n".join(value))' "$@"
 
 passed=0
 failed=0
-missed=0
 simulated=0
-
-# locked cases that state rules which the repairs of release 1.4 change: a run that holds one must fail
-mapfile -t locked_misses < <(sed -n 's/^\([a-z_0-9]\+\) .*/\1/p' tests/locked_misses.txt)
 
 bench_design() {
   local design=$1
@@ -124,29 +120,13 @@ for path in sys.argv[2:]:
     design_simulated=$((design_simulated + milliseconds))
     seconds=$(printf '%d.%01d' $((milliseconds / 1000)) $((milliseconds % 1000 / 100)))
     verdict=$(grep -v '^- ' "$log" | tail -n 1)
-    listed=""
-    for test in $tests; do
-      for other in "${locked_misses[@]}"; do
-        [ "$test" = "$other" ] && listed="$listed $test"
-      done
-    done
     if [ $status -eq 0 ] && [ "$verdict" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL\|%Error' "$log"; then
-      if [ -n "$listed" ]; then
-        printf 'FAIL %-95s %6s s  passes, so%s leaves tests/locked_misses.txt\n' "$run" "$seconds" "$listed"
-        failed=$((failed + 1))
-      else
-        printf 'PASS %-95s %6s s\n' "$run" "$seconds"
-        passed=$((passed + 1))
-      fi
+      printf 'PASS %-95s %6s s\n' "$run" "$seconds"
+      passed=$((passed + 1))
     else
       first=$(grep -m 1 'BENCH FAIL\|%Error' "$log")
-      if [ -n "$listed" ]; then
-        printf 'MISS %-95s %6s s  listed locked case%s: %s\n' "$run" "$seconds" "$listed" "${first:-$verdict}"
-        missed=$((missed + 1))
-      else
-        printf 'FAIL %-95s %6s s  %s\n' "$run" "$seconds" "${first:-$verdict}"
-        failed=$((failed + 1))
-      fi
+      printf 'FAIL %-95s %6s s  %s\n' "$run" "$seconds" "${first:-$verdict}"
+      failed=$((failed + 1))
     fi
   done
 
@@ -168,5 +148,5 @@ for design in "${designs[@]}"; do
   bench_design "$design" "$build"
 done
 
-echo "$passed passed, $failed failed, $missed listed misses, $((simulated / 1000)).$((simulated % 1000 / 100)) s of simulation"
+echo "$passed passed, $failed failed, $((simulated / 1000)).$((simulated % 1000 / 100)) s of simulation"
 [ $failed -eq 0 ]
