@@ -48,7 +48,7 @@ Intake
 ~~~~~~
 
 ``ltl_intake`` counts beats within the line (``x`` = 2 x beat) and lines within the frame, applies the protocol error rules of
-the interface manual and marks each accepted beat with its frame tag, ``x``, ``y`` and border flags. At a frame start it takes
+the interface manual and marks each accepted beat with ``x``, ``y`` and border flags. At a frame start it takes
 ``W``, ``H`` and each row's ``y_max`` from the staged configuration and asks the ring unit for a back-end slot. A frame with no
 slot is counted through the front end but its beats are not forwarded to the line buffer.
 
@@ -109,7 +109,7 @@ and 32,767. The two following updates can read the word before the write lands, 
 are forwarded by word address, the nearer first. The macro has no read-write conflict handling, so a read whose word matches
 an update in flight is not issued (``A_REN`` low), and the match is decided at issue, outside the add loop.
 
-Each profile is clear, filling for one frame tag, or held by the tracker. An update from a clear profile's frame makes it
+Each profile is clear, filling for one frame, or held by the tracker. An update from a clear profile's frame makes it
 filling, an update from another frame while it is filling or held is dropped (cause 4). A row close for the frame that fills it
 hands it to the tracker queue. A close that finds it clear queues nothing, since an all-zero profile gives no record. The queue
 has one entry a row, so it cannot overflow.
@@ -290,7 +290,8 @@ The fit finish cycle is the cycle of the stop, counted from the frame's last pix
 Result output
 ~~~~~~~~~~~~~
 
-``ltl_result_out`` keeps up to six launches waiting, each with its frame's end cycle and tag, and collects each frame's causes.
+``ltl_result_out`` keeps up to six launches waiting, each with its frame's end cycle, tag and slot, and collects each frame's
+causes.
 At end + 2,800 it sends the header and then the fit beats and records as the interface manual gives them. It reads each record
 from ``u_records`` one cycle ahead and its flags from the fit store. The launch also stops the fit engine if it is still
 working on that frame. The packet's end releases the frame's back-end slot and lets the tracker start the next frame.
@@ -374,6 +375,12 @@ These rules settle the cases that the sections above leave open. The reference m
   walk that ends in the launch cycle.
 - Tags repeat every eight frame starts. A frame start that takes the tag of a frame whose launch is still waiting changes
   nothing of that frame, which keeps its causes, dropped-run count and fit stop cycle until its launch.
+- Inside the block a frame that holds a back-end slot is named by that slot, not by its tag, in every event after its start:
+  its close events, its updates and busy drops, its walk and tracking ends, its fit start and stop, its launch and its release.
+  A slot is held by one frame from its start to its release, and each of these events comes before the release, so two
+  frames never share the name, even two frames of one tag in the back end. A frame without a slot sends no close event and
+  has no update. Its launch leaves the back end alone. The tag names a frame only in the intake's causes, the launch queue and
+  the header.
 - A shift or capture inside the hold window after an update either finds the transfer already committed with the contents from
   before the shift, or cancels it. A torn copy is not possible, because the ring drops its request on the edge that shifts.
 
@@ -952,7 +959,7 @@ tree keeps as one of its loads. The inverter's output is an ordinary signal net,
      - 186
      - 0.892
      - An entry is written only by an enqueue at the write pointer, so its hold multiplexers go.
-   * - Result output: causes, tracked, packet-end and no-packet flags by tag
+   * - Result output: causes by tag; busy-drop, tracked, packet-end and no-packet flags by slot
      - frame start, intake cause, busy drop, tracking end, a pending release, launch, packet end or a frame end with
        the queue full
      - 64
@@ -1172,8 +1179,8 @@ Releases 1.0 and 1.1 were frozen at commit f1d078e, with the die outline 2,738.8
 changes followed that freeze, each for a failing bench run. The run ``drop_timing`` showed the header and the status counting
 dropped runs as the tracker dropped them, so a launch inside a walk read 138 runs where the rule above counts 114, and commit
 d954591 counts each walk's runs at its end. The same run, extended, showed a frame start that reuses the tag of a frame
-waiting for its launch clearing that frame's dropped-run count and fit stop. The result output now clears them only when no
-launch of that tag is waiting.
+waiting for its launch clearing that frame's dropped-run count and fit stop. The result output now keeps both by slot and
+clears them when the next frame takes the slot.
 
 Revisions
 ---------
