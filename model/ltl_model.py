@@ -1,3 +1,4 @@
+import bisect
 import math
 from dataclasses import dataclass, field
 
@@ -744,14 +745,15 @@ class Segment:
         unanswered = []
         drops_timeline = []
         invalid_launches = []
+        holders = []
         for frame in frames:
             config = frame.config
             if previous_end is not None and frame.end - previous_end < FRAME_SPACING:
                 frame.causes.add(2)
             previous_end = frame.end
-            held = sum(1 for other in frames if other.slot and other.release is not None
-                       and other.release >= frame.start and other.start < frame.start)
-            frame.slot = held < BACK_SLOTS
+            # frames start in order, so a slot released before this start is free for every later one
+            holders = [other for other in holders if other.release >= frame.start]
+            frame.slot = len(holders) < BACK_SLOTS
             if not frame.slot:
                 frame.causes.add(3)
             frame.launch = frame.end + LAUNCH_DELAY
@@ -796,15 +798,17 @@ class Segment:
                 frame.packet_end = queue_full_packet_end(frame.tracking_end)
             if frame.slot:
                 frame.release = slot_release(frame.packet_end, frame.tracking_end)
+                holders.append(frame)
                 previous_back = frame
             if frame.queued and frame.sent:
                 self.emit_packet(frame, valid)
 
         # snapshots once every frame is known, because a later frame's walk or unanswered end can precede a launch
+        ends_in_order = [frame.end for frame in frames]
         for frame in frames:
             if not (frame.queued and frame.sent):
                 continue
-            ends = sum(1 for other in frames if other.end <= frame.launch)
+            ends = bisect.bisect_right(ends_in_order, frame.launch)
             invalid = sum(1 for launch in invalid_launches if launch <= frame.launch)
             drops = sum(d for walk_end, d in drops_timeline if walk_end <= frame.launch)
             lost = any(cycle <= frame.launch for cycle in unanswered)
