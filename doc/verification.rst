@@ -50,16 +50,18 @@ gives the power, and six at 8.51 ns. The locked cases ``reset_core`` and ``jlead
      - ``reset_core`` (J-lead: ``jlead+reset_core``), the locked cases that state the old rules
    * - ``reset_random_740``, from a random start
      - ``reset_random``, from a random start
-   * - ``fit_740+fit_threshold_740+fit_offsets_740+fit_dividend_740+queue_740+drop_timing_740+slot_release_740+fit_flush_740+launch_rules_740``
-     - ``fit+fit_threshold+fit_offsets+fit_dividend+queue+drop_timing+slot_release+fit_flush+launch_rules``
+   * - ``fit_740+fit_threshold_740+fit_offsets_740+fit_dividend_740+queue_740+drop_timing_740+slot_release_740+fit_flush_740+launch_rules_740+tag_slot_release_740+tag_frame_close_740``
+     - ``fit+fit_threshold+fit_offsets+fit_dividend+queue+drop_timing+slot_release+fit_flush+launch_rules+tag_slot_release+tag_frame_close``
 
 Without the runs of ``slot_release``, ``fit_flush``, ``launch_rules`` and ``jlead_quarter``, both sets together take 27 to
 36 s of simulation in the base revision and 32 to 40 s in the J-lead revision, depending on the machine's load, against
 the sign-off command's guide of 40 s. Those four cases add 1.61 ms of simulated time to the base revision and 1.76 ms to
 the J-lead revision, so either revision can exceed the guide. With them, runs of both sets have taken 32.5 to 62 s in
 the base revision and 30.8 to 62 s in the J-lead revision, depending on the machine's load (62 s in sign-off runs s29 and
-s30, which shared the machine with two runs of the extra rules). The cases below are
-described by their 8.51 ns name.
+s30, which shared the machine with two runs of the extra rules). ``tag_slot_release`` and ``tag_frame_close`` add 1.33
+ms of simulated time and 3 to 4 s to each revision, most of it in the 69,257 cycles of ``tag_frame_close`` at each
+period. With them, one run of each set took 36.9 s in the base revision and 37.1 s in the J-lead revision on a lightly
+loaded machine. The cases below are described by their 8.51 ns name.
 
 .. list-table::
    :header-rows: 1
@@ -102,6 +104,14 @@ described by their 8.51 ns name.
      - back-end slots of frames whose packet end, or missing packet, comes before their tracking end, a second frame of
        the same tag, and the frames that keep the sequencing rules after them, on a template and, after a core reset,
        behind a full launch queue
+   * - ``tag_slot_release``
+     - a frame that takes a back-end slot while an older frame of the same tag holds the other, so that the older
+       frame's release must free its own slot alone, and a frame on another template that takes the slot it freed
+       before the newer frame's walk
+   * - ``tag_frame_close``
+     - 65,536 frames of one beat from an idle core, one a cycle, each cut by the next, so that the closes of two older
+       frames of a tag without a slot come while a newer frame of that tag is tracked, and the queue of launches stays
+       mostly full
    * - ``fit_flush``
      - pass 1 sums of a row whose row change meets the running flush of the row before, 11 cycles after it, and a last
        row whose only record is written at the end of its walk, just before the tracking end
@@ -125,8 +135,8 @@ described by their 8.51 ns name.
      - J-lead revision only: pairs of runs 15.625/64 lead apart whose floored positions differ by exactly a quarter
        pitch, the second of each filtered because the lead sums differ by less than 2^19
 
-``tests/gen_extra_cases.py`` writes the three fit cases, ``slot_release``, ``fit_flush``, ``launch_rules`` and
-``jlead_quarter`` from the model. Each of the three fit cases was made for a change of the fit engine that the other
+``tests/gen_extra_cases.py`` writes the three fit cases, ``slot_release``, ``tag_slot_release``, ``tag_frame_close``,
+``fit_flush``, ``launch_rules`` and ``jlead_quarter`` from the model. Each of the three fit cases was made for a change of the fit engine that the other
 cases let pass (run a02): ``<`` for ``<=`` in the walk's residual test, walk offsets cut to 37 bits, and dividend bit 0
 dropped. Each case fails on its own change and passes on the other two, and every earlier run passes on all three
 changes. ``fit_offsets`` and ``fit_dividend`` use templates that are legal but chosen to reach the arithmetic (one lead

@@ -156,6 +156,7 @@ class Builder:
         self.last_pairs = False
         self.revision = model.BASE
         self.twin = True
+        self.listed = None
 
     def note(self, text):
         self.notes.append(text)
@@ -294,7 +295,7 @@ def describe(builder, result, last):
     lines += ["", f"simulation ends at cycle {last}, {len(builder.beats)} pixel beats, "
               f"{len(result.beats)} result beats, {len(result.status)} status captures", ""]
     lines.append("frame  start    end      causes    records passes finish drops header")
-    for frame in result.frames:
+    for frame in result.frames if builder.listed is None else filter(builder.listed, result.frames):
         causes = ",".join(str(c) for c in sorted(frame.causes)) or "-"
         fit = frame.fit
         finish = fit.stop - frame.end if fit and fit.stop else 0

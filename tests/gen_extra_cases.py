@@ -326,6 +326,139 @@ def write_slot_release():
     return builder
 
 
+# two frames of one tag in the back end
+# the row's window ends on the last gradient line, so the row closes with its frame
+
+TAG_DIM_LEVEL = 155
+TAG_FILLERS = 7
+TAG_FILLER_GAP = 4
+TAG_FILLER_SPACING = 2
+TAG_REUSE_AFTER = 60
+TAG_LINE_GAP = 219
+
+
+def tag_template():
+    plan = cases.RowPlan(origin=(4, 13), direction=(1, 0), tip_offset=9.5, count=3, k0=0, lead_length=3)
+    return plan, cases.template(64, 16, [plan.row((32, 8), 12, 14, (8, 58))])
+
+
+def tag_image(plan, rng):
+    """lead 1 dimmer, so that its peak lies between the high thresholds of the two templates"""
+    leads = plan.leads()
+    leads[1].level = TAG_DIM_LEVEL
+    return render(64, 16, leads, rng)
+
+
+def write_tag_slot_release():
+    builder = Builder("tag_slot_release", 46)
+    plan, config = tag_template()
+    second = replace(config, pitch_inverse=round(config.pitch_inverse * 4 / 3), high=config.high * 3 // 2)
+    image = lambda: tag_image(plan, builder.rng)  # noqa: E731
+    builder.cycle = builder.stage(config, 600)
+    late_pair(builder, config, image, builder.cycle)
+    fillers = [builder.last_end + TAG_FILLER_GAP + TAG_FILLER_SPACING * index for index in range(TAG_FILLERS)]
+    for cycle in fillers:
+        builder.beats.append([cycle, 1, 0, 0x1414])
+    builder.last_tuser = fillers[-1]
+    frames = model.run(builder.case()).frames
+    reuse = frames[0].release + TAG_REUSE_AFTER
+    builder.frame(config, image(), start=reuse, line_gap=TAG_LINE_GAP)
+    follow = builder.last_end + 1
+    assert builder.stage(second, follow) <= follow
+    builder.frame(second, image(), start=follow)
+    commit = builder.last_transfer + model.TRANSFER_EFFECT
+
+    frames = model.run(builder.case()).frames
+    assert len(frames) == 11
+    cut, late, holder, taker = frames[0], frames[1], frames[9], frames[10]
+    check_late_pair(cut, late, frames)
+    assert all(frame.slot is False and 3 in frame.causes for frame in frames[2:9])
+    assert holder.number % 8 == late.number % 8 and holder.slot and holder.config == config
+    assert cut.release < holder.start < late.release and holder.start < commit <= holder.end
+    assert holder.causes == {7} and holder.full and sorted(holder.records) == [0, 1, 2] and not holder.dropped_runs
+    assert taker.slot and taker.config == second and slot_holders(frames, taker.start) == [holder]
+    assert late.release < taker.start < holder.walk_starts[0][0]
+    wrong = model.track_row(holder.profiles[0], second, 0)
+    assert sorted(wrong.records) == [0] and wrong.dropped == 1, wrong
+
+    paragraph(builder, "Two frames of one tag in the back end, on 64 x 16 frames whose row 0 holds three leads "
+                       f"(k0 = 0, lead 1 at level {TAG_DIM_LEVEL}) in a window on lines 12 to 14, so that the row "
+                       "closes with its frame. A frame that keeps the sequencing rules gets a full packet with three "
+                       "records and cause 7, because three records give no valid fit.")
+    builder.note("")
+    paragraph(builder, f"Frame 0 starts at cycle {cut.start} and is cut {SLOT_CUT} cycles later by frame 1, which "
+                       f"ends at {late.end}. Its header-only packet ends at {cut.packet_end} and releases its slot. "
+                       f"Frame 1 walks its row from {late.walk_starts[0][0]}, after that packet end, so its tracking "
+                       f"ends at {late.tracking_end}, after its launch at {late.launch} (causes 2 and 5), and its slot "
+                       f"is released then. Frames 2 to 8 (tags 2 to 7 and 0) start at cycles {fillers[0]} to "
+                       f"{fillers[-1]}, {TAG_FILLER_SPACING} apart, each cut by the next, and get no slot (cause 3).")
+    builder.note("")
+    paragraph(builder, f"Frame 9 (tag 1) cuts frame 8 at cycle {holder.start}, after the release of frame 0 and "
+                       "before that of frame 1, and takes the free slot while frame 1, of the same tag, still holds "
+                       f"the other. It is a legal frame with {TAG_LINE_GAP} idle cycles between its lines and ends at "
+                       f"{holder.end}. A transfer of a second template, with pitch inverse {second.pitch_inverse} "
+                       f"instead of {config.pitch_inverse} and high threshold {second.high} instead of {config.high}, "
+                       f"starts at cycle {builder.last_transfer} and commits by {commit}, while frame 9 arrives. Frame "
+                       f"10 starts at {taker.start} on the second template and takes the slot that frame 1 released.")
+    builder.note("")
+    paragraph(builder, f"Frame 9 walks its row from cycle {holder.walk_starts[0][0]} on its own template and sends a "
+                       f"full packet at {holder.launch} with records for leads 0, 1 and 2, no dropped run and cause 7. "
+                       f"Walked on the second template, the same profile would give a record for lead 0 and one "
+                       "dropped run, because lead 1 stays below the higher threshold and lead 2 falls on lead 3.")
+    return builder
+
+
+# frame closes of one tag
+
+TAG_BURST = 65536
+TAG_EXAMPLE = 8707
+
+
+def write_tag_frame_close():
+    builder = Builder("tag_frame_close", 47)
+    starts = [builder.cycle + index for index in range(TAG_BURST + 1)]
+    for cycle in starts:
+        builder.beats.append([cycle, 1, 0, 0x1414])
+    builder.last_tuser = starts[-1]
+    builder.cycle = starts[-1] + 1
+
+    frames = model.run(builder.case()).frames
+    assert len(frames) == TAG_BURST
+    example, older = frames[TAG_EXAMPLE], frames[TAG_EXAMPLE - 16]
+    assert example.slot and not example.queued and not older.slot and older.number % 8 == example.number % 8
+    assert older.end == example.start - 15 and example.start < older.end + model.CLOSE_DELAY
+    assert example.tracking_end == example.release == example.end + model.CLOSE_DELAY + 1 == example.start + 22
+    taken = [frame for frame in frames if frame.slot]
+    assert all(len(slot_holders(taken, frame.start)) < model.BACK_SLOTS for frame in taken[2:])
+    launched = [frame for frame in frames if frame.queued]
+    assert all(frame.sent and 1 in frame.causes for frame in launched)
+    builder.listed = lambda frame: frame.queued or TAG_EXAMPLE - 16 <= frame.number <= TAG_EXAMPLE
+
+    paragraph(builder, f"Frame closes of one tag. From an idle core, on the default configuration, {TAG_BURST:,} "
+                       f"frames of one beat start in every cycle from cycle {starts[0]} to {starts[-2]}, each cut by "
+                       f"the next start, and a last start at {starts[-1]} opens a frame that never ends. Every frame "
+                       "but the first has causes 1 and 2, and its close comes 20 cycles after its end, while the tags "
+                       "repeat every eight cycles, so the closes of two earlier frames of a tag fall between the start "
+                       "of a frame of that tag and its own close.")
+    builder.note("")
+    waiting = [frame for frame in taken if frame.tracking_end != frame.end + model.CLOSE_DELAY + 1]
+    paragraph(builder, f"{len(taken)} frames take a back-end slot, each when fewer than two frames hold one. A frame "
+                       "with a slot walks no row, and its tracking ends one cycle after its own close, except in "
+                       f"{len(waiting)} frames that wait for the packet end of the frame with a slot before them. "
+                       "Launches are queued in groups of six, 2,800 cycles apart, so most frames with a slot find six "
+                       "launches "
+                       "waiting, take P = T and release their slot at that tracking end. Frames that find both "
+                       f"slots held get cause 3. For example, frame {example.number} (tag {example.number % 8}) "
+                       f"starts at cycle {example.start} and takes a slot. Frame {older.number}, of the same tag and "
+                       f"without a slot, ended at {older.end}, and its close at {older.end + model.CLOSE_DELAY} must "
+                       f"leave frame {example.number} alone, whose own close gives its tracking end at "
+                       f"{example.tracking_end}.")
+    builder.note("")
+    paragraph(builder, f"{len(launched)} frames get a launch, all sent as header-only packets. The table lists them "
+                       f"and frames {older.number} to {example.number}.")
+    return builder
+
+
 # row changes close together
 # with both tracker thresholds at -293 every bin without a strong negative value lies in a run, so the last run of a
 # row stays open to bin 1023, and a bar whose edge crosses the window cuts the runs at its bins
@@ -807,8 +940,8 @@ def write_reset_transfer():
     return builder
 
 
-WRITERS = ["fit_threshold", "fit_offsets", "fit_dividend", "slot_release", "fit_flush", "launch_rules",
-           "jlead_quarter", "reset_transfer"]
+WRITERS = ["fit_threshold", "fit_offsets", "fit_dividend", "slot_release", "tag_slot_release", "tag_frame_close",
+           "fit_flush", "launch_rules", "jlead_quarter", "reset_transfer"]
 
 
 def main(arguments):
