@@ -514,6 +514,7 @@ module ltl
   logic        packet_end_valid;
   logic [2:0]  packet_end_tag;
   logic        status_valid;
+  logic        status_settled;
   logic [55:0] status_core;
 
   logic       busy_drop_any;
@@ -563,6 +564,7 @@ module ltl
     .packet_end_tag        (packet_end_tag),
     .packet_done_flags     (packet_done_flags),
     .status_valid          (status_valid),
+    .status_settled        (status_settled),
     .status_core           (status_core),
     .m_axis_tvalid         (m_axis_tvalid),
     .m_axis_tdata          (m_axis_tdata),
@@ -588,6 +590,7 @@ module ltl
     .packet_end_valid    (packet_end_valid),
     .packet_end_tag      (packet_end_tag),
     .status_valid        (status_valid),
+    .status_settled      (status_settled),
     .status_core         (status_core),
     .staged_front        (staged_front),
     .back_config         (back_config),

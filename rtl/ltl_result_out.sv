@@ -47,6 +47,7 @@ module ltl_result_out
   output logic [2:0]       packet_end_tag,
   output logic [7:0]       packet_done_flags,
   output logic             status_valid,
+  output logic             status_settled,
   output logic [55:0]      status_core,
 
   output logic             m_axis_tvalid,
@@ -499,7 +500,7 @@ module ltl_result_out
   end
 
   // frame_end_valid comes a cycle after the last beat, so the count and bit 8 are taken again two cycles after the
-  // launch to include frame ends up to the header cycle, and the crossing starts only then
+  // launch to include frame ends up to the header cycle
   logic frames_clk;
 
   ltl_clock_gate u_frames_gate (
@@ -520,6 +521,7 @@ module ltl_result_out
   end
 
   assign status_valid = status_valid_q;
+  assign status_settled = ~sent_q & ~status_valid_q;
   assign status_core = {status_frames_q, status_invalid_q, status_causes_q, status_runs_q, status_finish_q,
                         status_passes_q, status_unanswered_q};
 

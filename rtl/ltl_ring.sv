@@ -20,6 +20,7 @@ module ltl_ring
   input  logic               packet_end_valid,
   input  logic [2:0]         packet_end_tag,
   input  logic               status_valid,
+  input  logic               status_settled,
   input  logic [55:0]        status_core,
 
   output front_config_t      staged_front,
@@ -490,7 +491,9 @@ module ltl_ring
   logic status_send_clk;
 
   assign status_idle = ~status_request_q & ~status_ack_core;
-  assign status_start = status_pending_q & status_idle;
+  // a copy waits out the two cycles after a sent launch, in which the frames count and bit 8 still belong to an
+  // earlier snapshot than the other fields
+  assign status_start = status_pending_q & status_idle & status_settled;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
