@@ -50,8 +50,8 @@ gives the power, and six at 8.51 ns. The locked cases ``reset_core`` and ``jlead
      - ``reset_core`` (J-lead: ``jlead+reset_core``), the locked cases that state the old rules
    * - ``reset_random_740``, from a random start
      - ``reset_random``, from a random start
-   * - ``fit_740+fit_threshold_740+fit_offsets_740+fit_dividend_740+queue_740+drop_timing_740+slot_release_740+fit_flush_740+launch_rules_740``
-     - ``fit+fit_threshold+fit_offsets+fit_dividend+queue+drop_timing+slot_release+fit_flush+launch_rules``
+   * - ``fit_740+fit_threshold_740+fit_offsets_740+fit_dividend_740+queue_740+drop_timing_740+slot_release_740+fit_flush_740+launch_rules_740+status_crossing_740``
+     - ``fit+fit_threshold+fit_offsets+fit_dividend+queue+drop_timing+slot_release+fit_flush+launch_rules+status_crossing``
 
 Without the runs of ``slot_release``, ``fit_flush``, ``launch_rules`` and ``jlead_quarter``, both sets together take 27 to
 36 s of simulation in the base revision and 32 to 40 s in the J-lead revision, depending on the machine's load, against
@@ -111,6 +111,10 @@ described by their 8.51 ns name.
        after a core reset one cycle, before the first of six waiting launches, with bit 8 in the snapshot of a launch
        before the next frame ends, and the runs of a later frame's walks in the snapshot of a frame without a slot whose
        launch comes after them
+   * - ``status_crossing``
+     - two bursts of header-only launches in consecutive cycles from one-beat frames, with frames ending in the cycles of
+       the first burst, and captures taken while the crossing after each burst is the only one, whose status words come
+       from the model's emulation of the crossing
    * - ``fit_threshold+fit_offsets+fit_dividend``
      - a pass 1 residual exactly at the outlier threshold (an inlier of pass 2 only because the bound counts), walk offsets
        of about 2^37.4 from a nearly singular fit whose records all stay inliers, and a first pivot of exactly 2^16, so that
@@ -125,13 +129,24 @@ described by their 8.51 ns name.
      - J-lead revision only: pairs of runs 15.625/64 lead apart whose floored positions differ by exactly a quarter
        pitch, the second of each filtered because the lead sums differ by less than 2^19
 
-``tests/gen_extra_cases.py`` writes the three fit cases, ``slot_release``, ``fit_flush``, ``launch_rules`` and
-``jlead_quarter`` from the model. Each of the three fit cases was made for a change of the fit engine that the other
-cases let pass (run a02): ``<`` for ``<=`` in the walk's residual test, walk offsets cut to 37 bits, and dividend bit 0
-dropped. Each case fails on its own change and passes on the other two, and every earlier run passes on all three
-changes. ``fit_offsets`` and ``fit_dividend`` use templates that are legal but chosen to reach the arithmetic (one lead
-a row, a pitch field of 4,095 with its pitch inverse of 512, and nearly degenerate rows). A well-conditioned fit keeps
-the offsets under about 2^33, so only a nearly singular one reaches the top of the offsets' range.
+``tests/gen_extra_cases.py`` writes the three fit cases, ``slot_release``, ``fit_flush``, ``launch_rules``,
+``jlead_quarter``, ``reset_transfer`` and ``status_crossing`` from the model. Each of the three fit cases was made for a
+change of the fit engine that the other cases let pass (run a02): ``<`` for ``<=`` in the walk's residual test, walk
+offsets cut to 37 bits, and dividend bit 0 dropped. Each case fails on its own change and passes on the other two, and
+every earlier run passes on all three changes. ``fit_offsets`` and ``fit_dividend`` use templates that are legal but
+chosen to reach the arithmetic (one lead a row, a pitch field of 4,095 with its pitch inverse of 512, and nearly
+degenerate rows). A well-conditioned fit keeps the offsets under about 2^33, so only a nearly singular one reaches the
+top of the offsets' range.
+
+The model takes the core fields of a capture from the last snapshot that launched at least 136 cycles before it (118 at
+8.51 ns), and refuses a capture less than 230 cycles (200) after a launch or a core reset, because in the block the
+crossing time depends on the phase of the ring clock. A capture whose control word has argument 1 is exact instead: the
+model steps the status handshake's flops and synchronizers over the testbench's clock edges, with the start rule of the
+specification's register ring, and reads the copy that the capture's edge loads. Only ``status_crossing`` uses it, in its
+first two captures. With every capture made exact, each committed case gives its own status words again (a model test). On
+the RTL, the emulation was compared with 262 single captures of ``status_crossing`` and its twin, from 6 cycles before
+each burst to 80 after it, and 210 around the resets of ``reset_status_740``, ``reset_ring``, ``reset_ring_740`` and
+``reset_core``, and every capture agreed. Those copies are not committed.
 
 .. list-table::
    :header-rows: 1

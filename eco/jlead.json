@@ -42,13 +42,13 @@
       "+test=protocol_740+scan_mode_740+jlead_740+jlead_quarter_740",
       "+test=reset_core_740+reset_ring_740+reset_status_740+reset_transfer_740",
       "+test=reset_random_740 +verilator+rand+reset+2 +verilator+seed+5",
-      "+test=fit_740+fit_threshold_740+fit_offsets_740+fit_dividend_740+queue_740+drop_timing_740+slot_release_740+fit_flush_740+launch_rules_740",
+      "+test=fit_740+fit_threshold_740+fit_offsets_740+fit_dividend_740+queue_740+drop_timing_740+slot_release_740+fit_flush_740+launch_rules_740+status_crossing_740",
       "+test=workload +period_ns=8.51",
       "+test=sequencing+template+late+leads +period_ns=8.51",
       "+test=protocol+scan_mode+reset_ring+reset_transfer+jlead_quarter +period_ns=8.51",
       "+test=jlead+reset_core +period_ns=8.51",
       "+test=reset_random +verilator+rand+reset+2 +verilator+seed+5 +period_ns=8.51",
-      "+test=fit+fit_threshold+fit_offsets+fit_dividend+queue+drop_timing+slot_release+fit_flush+launch_rules +period_ns=8.51"
+      "+test=fit+fit_threshold+fit_offsets+fit_dividend+queue+drop_timing+slot_release+fit_flush+launch_rules+status_crossing +period_ns=8.51"
     ]
   },
   "spec": "doc/spec.rst",

@@ -989,8 +989,96 @@ def model_ring(case, plan, core_resets):
             if any(first <= span[1] and span[0] <= first + length for first, length in resets[1:]):
                 raise ModelError(f"capture at cycle {cycle} overlaps a ring reset")
             last_reset = max(first for first, length in resets if first <= edge)
-            captures.append((edge, cycle, ignored, inside, cycle_of_ring_edge(last_reset)))
+            captures.append((edge, cycle, ignored, inside, cycle_of_ring_edge(last_reset), argument == EXACT_CAPTURE))
     return captures
+
+
+# status crossing, edge by edge at the testbench's clocks
+# a capture with this argument takes its core fields from the emulation instead of the guarded rule
+EXACT_CAPTURE = 1
+
+# the initial ring reset rises after this ring edge, and each reset's flops leave it on the third edge after the rise
+INITIAL_RING_RESET_RISE = 3
+RESET_RELEASE_EDGES = 2
+
+
+def core_edge_half_ps(cycle):
+    return period_ps(CLK_PERIOD_NS) * (2 * cycle - 1)
+
+
+def crossing_loads(snapshots, core_resets, ring_resets, last_edge):
+    """the ring copy of the core fields up to last_edge, as (time in half picoseconds, value) where it changes
+
+    snapshots as run gives them, core_resets (cycle, length) and ring_resets (edge, length) as the testbench drives them"""
+    # a reset clears its flops when the port falls and holds them to the second edge after the port rises
+    core_low = [(1, 1 + INITIAL_RESET_CYCLES + RESET_RELEASE_EDGES - 1)]
+    core_low += [(rst_n_change(cycle), cycle + length + RESET_RELEASE_EDGES - 1) for cycle, length in core_resets]
+    ring_low = [(1, INITIAL_RING_RESET_RISE + RESET_RELEASE_EDGES)]
+    ring_low += [(ring_edge_half_ps(edge) + 2 * period_ps(RESET_DRIVE_NS), edge + length + RESET_RELEASE_EDGES)
+                 for edge, length in ring_resets]
+    launches = {cycle for cycle, value, release in snapshots if cycle != release}
+    values = sorted((cycle, value) for cycle, value, release in snapshots)
+    events = sorted([(fall, 0) for fall, last in core_low] + [(fall, 1) for fall, last in ring_low])
+    core = dict(request=0, pending=1, ack=[0, 0], loaded=[0, 0], send=0)
+    ring = dict(request=[0, 0], ack=0, loaded=0, copy=0)
+    loads = [(0, 0)]
+
+    def load(time, value):
+        if loads[-1][1] != value:
+            loads.append((time, value))
+
+    def core_clear():
+        core.update(request=0, pending=1, ack=[0, 0], loaded=[0, 0], send=0)
+
+    def ring_clear():
+        ring.update(request=[0, 0], ack=0, loaded=0, copy=0)
+
+    cycle, edge, event, value_index, current = 1, 1, 0, 0, 0
+    while edge <= last_edge:
+        core_time, ring_time_now = core_edge_half_ps(cycle), ring_edge_half_ps(edge)
+        if event < len(events) and events[event][0] < min(core_time, ring_time_now):
+            time, domain = events[event]
+            if domain == 0:
+                core_clear()
+            else:
+                ring_clear()
+                load(time, 0)
+            event += 1
+            continue
+        if core_time < ring_time_now:
+            while value_index < len(values) and values[value_index][0] <= cycle - 2:
+                current = values[value_index][1]
+                value_index += 1
+            if any(fall <= core_time and cycle <= last for fall, last in core_low):
+                core_clear()
+                current = 0
+            else:
+                # a copy starts only where no sent launch came in this cycle or the one before
+                settled = cycle not in launches and cycle - 1 not in launches
+                start = core["pending"] and not core["request"] and not core["ack"][1] and settled
+                core["pending"] = int((core["pending"] and not start) or cycle - 1 in launches
+                                      or not core["loaded"][1])
+                if start:
+                    core["request"] = 1
+                    core["send"] = current
+                elif core["ack"][1]:
+                    core["request"] = 0
+                core["ack"] = [ring["ack"], core["ack"][0]]
+                core["loaded"] = [ring["loaded"], core["loaded"][0]]
+            cycle += 1
+        else:
+            if any(fall <= ring_time_now and edge <= last for fall, last in ring_low):
+                ring_clear()
+                load(ring_time_now, 0)
+            else:
+                if ring["request"][1] and not ring["ack"]:
+                    ring["copy"] = core["send"]
+                    ring["loaded"] = 1
+                    load(ring_time_now, ring["copy"])
+                ring["ack"] = ring["request"][1]
+                ring["request"] = [core["request"], ring["request"][0]]
+            edge += 1
+    return loads
 
 
 def staged_timeline(case, plan, resets):
@@ -1078,7 +1166,16 @@ def run(case, revision=BASE):
     if case.end:
         beats = [beat for beat in beats if beat[0] < case.end]
     status = []
-    for edge, cycle, ignored, inside, ring_reset in captures:
+    exact = [capture[0] for capture in captures if capture[5]]
+    if exact:
+        ring_resets = [(first_ring_edge_after(cycle), argument) for cycle, kind, argument in case.controls if kind == 2]
+        loads = crossing_loads(snapshots, resets, ring_resets, max(exact))
+    for edge, cycle, ignored, inside, ring_reset, exact_capture in captures:
+        if exact_capture:
+            # the capture's shift starts on this edge, so the next edge loads the copy as it stands before that edge
+            value = [value for time, value in loads if time < ring_edge_half_ps(edge + 1)][-1]
+            status.append(value | ignored << 4 | inside)
+            continue
         capture_cycle = cycle_of_ring_edge(edge)
         older = [s for s in snapshots if s[0] + SNAPSHOT_CROSSING <= capture_cycle]
         if any(capture_cycle - SNAPSHOT_GUARD < s[0] <= capture_cycle for s in snapshots) or not older:

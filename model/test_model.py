@@ -746,3 +746,30 @@ def test_snapshot_counts_the_walks_of_later_frames_that_end_before_its_launch():
     assert third.sent and fourth.walks[0][0] < third.launch
     assert snapshot_at(result, third.launch) >> 24 & 0xFF == 2
     assert snapshot_at(result, frames[0].launch) >> 24 & 0xFF == 1
+
+
+# status crossing at the testbench's clocks
+
+def test_exact_capture_follows_the_crossing_edge_by_edge():
+    case, expect, status = load_case("status_crossing_740")
+    result = model.run(case)
+    launches = [frame.launch for frame in result.frames if frame.sent]
+    assert launches == list(range(3466, 3472)) + list(range(6266, 6270))
+    others = [control for control in case.controls if control[1] != 3]
+    # the last capture of each pair is the first whose shift follows the ring edge that took the copy in simulation
+    shown = {3481: 0, 3484: snapshot_at(result, 3471), 6276: snapshot_at(result, 3471), 6278: snapshot_at(result, 6269)}
+    for capture, value in shown.items():
+        case.controls = others + [(capture, 3, model.EXACT_CAPTURE)]
+        assert model.run(case).status == [value], capture
+    # the same capture without the mark falls inside the guard and is refused
+    case.controls = others + [(3484, 3, 0)]
+    with pytest.raises(model.ModelError):
+        model.run(case)
+
+
+def test_exact_capture_agrees_with_the_guard_where_the_guard_allows_a_capture():
+    for name in BASE_CASES:
+        case, expect, status = load_case(name)
+        case.controls = [(cycle, kind, model.EXACT_CAPTURE if kind == 3 else argument)
+                         for cycle, kind, argument in case.controls]
+        assert model.run(case).status == status, name

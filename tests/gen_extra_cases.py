@@ -586,6 +586,75 @@ def write_launch_rules():
     return builder
 
 
+# status crossing after a burst of launches
+# eight one-beat starts, each cutting the frame before, and the same again one launch delay later less three cycles
+
+CROSSING_FIRST_START = 665
+CROSSING_SECOND_START = CROSSING_FIRST_START + 2797
+CROSSING_STARTS = 8
+CROSSING_CAPTURE = 30
+
+
+def crossing_value(value):
+    """frames ended, invalid frames, causes and bit 8 of a status word"""
+    causes = [cause for cause in range(8) if value >> (32 + cause) & 1]
+    text = (f"frames ended {value >> 48}, invalid frames {value >> 40 & 0xFF}, causes "
+            f"{', '.join(str(cause) for cause in causes) or 'none'}")
+    return text + (", bit 8 set" if value >> 8 & 1 else ", bit 8 clear")
+
+
+def write_status_crossing():
+    builder = Builder("status_crossing", 46)
+    for first in (CROSSING_FIRST_START, CROSSING_SECOND_START):
+        for cycle in range(first, first + CROSSING_STARTS):
+            builder.beats.append([cycle, 1, 0, 0x1414])
+    builder.last_tuser = CROSSING_SECOND_START + CROSSING_STARTS - 1
+    builder.cycle = builder.last_tuser + 1
+    frames = model.run(builder.case()).frames
+    sent = [frame for frame in frames if frame.sent]
+    first_burst = [frame.launch for frame in sent if frame.number < CROSSING_STARTS]
+    second_burst = [frame.launch for frame in sent if frame.number >= CROSSING_STARTS]
+    assert [frame.number for frame in frames if frame.queued] == [0, 1, 2, 3, 4, 5, 11, 12, 13, 14]
+    assert first_burst == list(range(first_burst[0], first_burst[0] + 6))
+    assert second_burst == list(range(second_burst[0], second_burst[0] + 4))
+    assert [frame.end for frame in frames[7:]] == list(range(first_burst[0] - 4, first_burst[0] + 4))
+
+    captures = [settle(burst[0] + CROSSING_CAPTURE) for burst in (first_burst, second_burst)]
+    for cycle in captures:
+        builder.control(cycle, 3, model.EXACT_CAPTURE)
+    shifted = model.cycle_of_ring_edge(model.first_ring_edge_after(captures[1]) + CAPTURE_EDGES + 1)
+    closing = settle(max(second_burst[-1] + model.SNAPSHOT_GUARD + 20, shifted))
+    builder.control(closing, 3)
+    result = model.run(builder.case())
+    snapshots = dict((cycle, value) for cycle, value, release in result.snapshots)
+    assert result.status[:2] == [snapshots[first_burst[-1]], snapshots[second_burst[-1]]]
+    assert result.status[2] == snapshots[second_burst[-1]]
+
+    paragraph(builder, "Status crossing after a burst of launches, from an idle core on the default configuration. "
+                       f"Frames of one beat start in cycles {CROSSING_FIRST_START} to "
+                       f"{CROSSING_FIRST_START + CROSSING_STARTS - 1}, each cut by the next start, so frames 0 to 5 "
+                       "are queued and frame 6 finds six launches waiting and sets bit 8. Eight more start in cycles "
+                       f"{CROSSING_SECOND_START} to {CROSSING_SECOND_START + CROSSING_STARTS - 1}, so a frame ends "
+                       f"in every cycle from {frames[8].end} to {frames[14].end} while the six header-only packets "
+                       f"of frames 0 to 5 leave in cycles {first_burst[0]} to {first_burst[-1]}. Frames 11 to 14 are "
+                       f"queued and leave in cycles {second_burst[0]} to {second_burst[-1]}.")
+    builder.note("")
+    paragraph(builder, "The frames-ended count and bit 8 of a snapshot are complete two cycles after its launch, so a "
+                       "crossing waits until no launch was sent in the two cycles before it and then copies the "
+                       "latest snapshot whole. Here each burst is followed by one crossing, which carries the snapshot "
+                       "of its last launch. The first two captures, "
+                       f"{CROSSING_CAPTURE} cycles after the first header of each burst (cycles {captures[0]} and "
+                       f"{captures[1]}), take the core fields from the model's emulation of the crossing at the "
+                       "testbench's clocks and show the snapshots of the launches in cycles "
+                       f"{first_burst[-1]} ({crossing_value(result.status[0])}) and {second_burst[-1]} "
+                       f"({crossing_value(result.status[1])}). A crossing that copied the core fields in one of the two "
+                       "cycles after a launch would show that launch's invalid count and causes with a frames-ended "
+                       "count from before its header. A last capture at cycle "
+                       f"{closing}, after the second has shifted out, lies outside the guard after the last launch "
+                       "and shows the same snapshot.")
+    return builder
+
+
 # J-lead quarter pitch
 # row 0 takes the band of the guard frame's row 3, its window on lines 2 and 3 below bars on lines 0 to 2
 
@@ -808,7 +877,7 @@ def write_reset_transfer():
 
 
 WRITERS = ["fit_threshold", "fit_offsets", "fit_dividend", "slot_release", "fit_flush", "launch_rules",
-           "jlead_quarter", "reset_transfer"]
+           "jlead_quarter", "reset_transfer", "status_crossing"]
 
 
 def main(arguments):
