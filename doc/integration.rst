@@ -144,8 +144,8 @@ last pixel. For the chip it changes:
   cycle, where release 1.4 left out the frame ends of the header's cycle and the two cycles before it. Bit 8 is set by
   every frame end without a packet and every launch not sent since the core reset. Release 1.4 also took a snapshot at a launch
   that was not sent, and showed a frame end dropped between a frame's end and its launch only from the snapshot of the next
-  frame that ended. A crossing that was still waiting and starts in one of the two cycles after a launch carries the count
-  and bit 8 without the latest frame ends, and the complete snapshot follows with the next crossing.
+  frame that ended. A crossing starts only where no launch was sent in the two cycles before it, so it carries the whole
+  snapshot of one launch.
 - Packets that release 1.4 got wrong. Two frames of one tag whose slots were released at their tracking end could stop the
   back end, after which later frames got header-only packets. When two row changes came less than 15 cycles apart, the fit
   lost part of the sums of the row before the first. A seventh frame end in the two cycles before the first of six

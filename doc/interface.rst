@@ -421,7 +421,9 @@ has loaded bits 767 to 704 in between.
 The core fields are snapshot at each launch that is sent and cross to the ring domain under a handshake of the same kind
 as the transfer.
 A capture shows the most recent snapshot that has completed its crossing, which lags the launch, or the end of a ring reset
-that the launch met, by at most 136 core cycles (1.01 us) at 135 MHz and 118 (1.0 us) at 117.5 MHz.
+that the launch met, by at most 136 core cycles (1.01 us) at 135 MHz and 118 (1.0 us) at 117.5 MHz. Each crossing carries
+the whole snapshot of one launch, the latest when it starts, so a launch followed by another before its crossing starts
+may never be shown.
 
 Resets
 ------

@@ -308,6 +308,22 @@ constrained below one core period, means a request that fell before the copy is 
 synchronizer stage resolved.
 
 The status crosses from the core to the ring domain in the same way, with the core holding the snapshot until its acknowledge.
+A crossing starts when a snapshot is waiting, the handshake is idle and no launch was sent in the two cycles before. A
+frame end reaches the result output a cycle after the frame's last beat, so the frames-ended count and bit 8 are taken
+again two cycles after a sent launch, while the other fields are complete at the launch. In those two cycles the core
+fields hold parts of two snapshots, and a copy taken there would match no launch. A crossing that waits copies the latest
+snapshot whole, and the snapshots of launches that it passes over never cross.
+
+The lag that the interface manual gives for the status follows from this handshake. A request is taken on the third ring
+edge after it rises, within three ring periods. The acknowledge passes the core's synchronizer and drops the request within
+three core periods, the ring sees the drop and lowers the acknowledge within three ring periods, and the core sees that
+within three core periods more, so one crossing holds the handshake for at most six ring and six core periods. A launch's
+snapshot waits from the second cycle after the launch. In the worst case a crossing with the previous snapshot started just
+before the launch, and further launches hold the next start back. The launch queue holds six, so any seven launches span at
+least 2,800 cycles, at most five follow a launch within that time, and they hold a start back by at most 10 cycles. The
+copy therefore lands at most 9 ring periods and 16 core periods after the launch, 478 ns (65 cycles) at 7.40 ns and 497 ns
+(59 cycles) at 8.51 ns, within the 136 and 118 cycles of the interface manual. The same bound holds from the end of a ring
+reset, after which the core sends its latest snapshot again.
 
 Cycle timing
 ------------

@@ -148,11 +148,10 @@ Open:
   model refuses both. The interface's rules for them (the count from before the capture's own edge, the status copy sent
   again after a ring reset) were read from the RTL and are not simulated.
 - Found while repairing, not mended under the repairs: a busy drop of an older frame that comes after a new frame of the
-  same tag has started lands on the new frame (frames of one beat only); a status crossing that starts between a sent
-  launch and the second copy of its frames count two cycles later carries the count without those two cycles' frame ends,
-  until the next crossing; and in Verilator with every register starting at 0 the ring's clock-gated registers never take
-  their reset values, so a frame with no ring transfer before it fails in simulation (silicon clears them on the reset
-  level, and every case transfers a template first).
+  same tag has started lands on the new frame (frames of one beat only); and in Verilator with every register starting at
+  0 the ring's clock-gated registers never take their reset values, so a frame with no ring transfer before it can fail in
+  simulation (silicon clears them on the reset level). Every case transfers a template first except `status_crossing`,
+  whose frames of one beat pass with those registers at 0.
 
 ## Using it
 
