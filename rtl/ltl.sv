@@ -522,6 +522,7 @@ module ltl
   logic        packet_end_valid;
   logic        packet_end_slot;
   logic        status_valid;
+  logic        status_settled;
   logic [55:0] status_core;
 
   logic       busy_drop_any;
@@ -575,6 +576,7 @@ module ltl
     .packet_end_slot       (packet_end_slot),
     .packet_done_flags     (packet_done_flags),
     .status_valid          (status_valid),
+    .status_settled        (status_settled),
     .status_core           (status_core),
     .m_axis_tvalid         (m_axis_tvalid),
     .m_axis_tdata          (m_axis_tdata),
@@ -599,6 +601,7 @@ module ltl
     .packet_end_valid    (packet_end_valid),
     .packet_end_slot     (packet_end_slot),
     .status_valid        (status_valid),
+    .status_settled      (status_settled),
     .status_core         (status_core),
     .staged_front        (staged_front),
     .back_config         (back_config),
