@@ -543,3 +543,59 @@ Worked without a fault:
 - A multicycle path's start after a reset: none is added, and every register decided a cycle ahead resets to its idle
   decision.
 - Hold at the fast corner: the memory clocks' lead and the tree are as in release 1.3, and no deliberate skew is added.
+
+Frame names and the status crossing of release 1.6
+--------------------------------------------------
+
+Release 1.6 names every back-end frame by its slot instead of its tag and starts the status crossing only on a whole
+snapshot (specification, Detailed rules and Register ring). The change was reviewed by a reader who had no part in it,
+with the requirements, the specification, the interface manual and the RTL, working through slot reuse against every
+late event of the previous holder, frames without a slot between frames with slots, the first frames after a core reset,
+two releases in one cycle, the start marker with frames of one beat, and the J-lead patch. The reader also ran 80 random
+mixes of full, cut and one-beat frames with template transfers and core resets, and 30,000 mostly one-beat frames, on the
+RTL of release 1.5 and of the change. The first three rows are the faults that the change mends, found in release 1.5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - F-1
+     - Two frames of tag 1 hold both slots. The packet end of the older frees both, the next frame takes the newer
+       frame's slot and loads its back-end configuration before the newer frame's walk, which then reads another template.
+     - high
+     - Every back-end event names the frame by its slot, and the ring frees only the slot named by the packet end.
+     - ``tag_slot_release``
+   * - F-2
+     - Frames of one beat, one cycle apart. The close of a frame without a slot, 20 cycles after its end, ends the tracking
+       of a newer frame of its tag, whose slot is released 17 cycles early. Later frames then take slots that are held.
+     - high
+     - Close events carry the slot of their frame through the close delay line, and a frame without a slot sends none.
+     - ``tag_frame_close``
+   * - F-3
+     - Launches sent in consecutive cycles. A crossing that starts one or two cycles after a sent launch copies that
+       launch's causes and invalid count with the frames count of an earlier cycle, a snapshot that no launch had.
+     - medium
+     - A crossing starts only when no launch was sent in the two previous cycles, and copies the latest whole snapshot.
+       The lag of the interface still holds (at most 65 core cycles at 7.40 ns, 59 at 8.51 ns).
+     - ``status_crossing`` (exact captures)
+   * - F-4
+     - Frames 2 or 4 pixels wide, one row, back to back. The next frame's updates reach the row while the previous frame
+       still fills it. The RTL drops them as the specification's profile rule says, while the reference model starts the
+       hold only at the close and keeps some of them. Release 1.5 gives the same output.
+     - low
+     - None under this release: the disagreement is older than the change and outside the repairs. It stays open in the
+       README until the model follows the profile rule or such frames are excluded from the defined input.
+     - open
+
+Worked without a fault:
+
+- Slot reuse: every busy drop, close, walk end and tracking end of a frame comes before its release, the packet end comes
+  at or before it, and a fit stop after the release (a frame with no launch) is cleared by the next holder's start.
+- Reset values of the new registers, frames without a slot, the slot bit of the start marker through line buffer, Sobel
+  and projection, and the J-lead patch, which reads only the walk's own slot.
+- Two releases cannot meet in one cycle, since a frame's tracking waits for the previous frame's packet end.
