@@ -31,9 +31,8 @@ back-to-back templates 4,256 cycles apart. Each twin's ``info.txt`` says what mo
 again and compares them with the committed folders.
 
 The sign-off command allows twelve runs a design file. Six run at 7.40 ns, the workload alone first since its activity
-gives the power, and six at 8.51 ns. The locked cases ``reset_core`` and ``jlead`` state rules that the repairs of release
-1.4 change, so their locked copies fail on the repaired RTL; they keep a run of their own at 8.51 ns, listed in
-``tb/pending``, and every other run passes. Their twins at 7.40 ns are written by the model with the repaired rules.
+gives the power, and six at 8.51 ns. The locked cases ``reset_core`` and ``jlead`` keep a run of their own at 8.51 ns,
+and the lock holds them as the model writes them, with the repaired rules of release 1.4.
 
 .. list-table::
    :header-rows: 1
@@ -47,7 +46,7 @@ gives the power, and six at 8.51 ns. The locked cases ``reset_core`` and ``jlead
    * - ``protocol_740+scan_mode_740`` (J-lead: ``+jlead_740+jlead_quarter_740``)
      - ``protocol+scan_mode+reset_ring+reset_transfer`` (J-lead: ``+jlead_quarter``)
    * - ``reset_core_740+reset_ring_740+reset_status_740+reset_transfer_740``
-     - ``reset_core`` (J-lead: ``jlead+reset_core``), the locked cases that state the old rules
+     - ``reset_core`` (J-lead: ``jlead+reset_core``)
    * - ``reset_random_740``, from a random start
      - ``reset_random``, from a random start
    * - ``fit_740+fit_threshold_740+fit_offsets_740+fit_dividend_740+queue_740+drop_timing_740+slot_release_740+fit_flush_740+launch_rules_740+tag_slot_release_740+tag_frame_close_740+status_crossing_740``
