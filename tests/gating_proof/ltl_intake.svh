@@ -6,7 +6,9 @@ always @* assert (r12.close_rows[0] == r13.close_rows_first && r12.close_frame[0
 for (genvar stage = 1; stage < r13_ltl_pkg::CLOSE_DELAY; stage++) begin : g_close
   always @* assert (r12.close_rows[stage] == r13.close_rows[stage] &&
                     r12.close_frame[stage] == r13.close_frame[stage] &&
-                    r12.close_start[stage] == r13.close_start[stage]);
-  always @* if (r13.close_rows[stage] != '0 || r13.close_frame[stage] || r13.close_start[stage])
+                    r12.close_start[stage] == r13.close_start[stage] &&
+                    r12.close_start_owner[stage] == r13.close_start_owner[stage]);
+  always @* if (r13.close_rows[stage] != '0 || r13.close_frame[stage] || r13.close_start[stage] ||
+                r13.close_start_owner[stage] != '0)
     assert (r13.close_left >= 5'(r13_ltl_pkg::CLOSE_DELAY - stage));
 end

@@ -29,16 +29,20 @@ SOLVERS = {"bmc": "yices", "prove": "z3"}
 UNITS = {
     # the bounded check of the result output passed 8 cycles in about 2 minutes and did not reach 24 in 30, so it stops
     # at 8, where a frame end is already launched under the shortened package; its induction covers every depth
-    # the result output's later repairs change what it does, so release 1.2's text takes them too, without gates
+    # later repairs change what a unit does, so the older text takes them too, without gates, from the patch made for
+    # its commit
     "ltl_result_out": {"files": ["ltl_pkg.sv", "ltl_clock_gate.sv", "ltl_result_out.sv"], "shift": True, "cycles": 8,
-                       "repairs": "ltl_result_out.patch"},
+                       "repairs": {"bd668c0": "ltl_result_out.patch"}},
     # the intake's relation names release 1.2's close line; against a later release every register is paired by name
     "ltl_intake": {"files": ["ltl_pkg.sv", "ltl_clock_gate.sv", "ltl_intake.sv"], "shift": True,
-                   "relation_old": "bd668c0"},
+                   "relation_old": "bd668c0",
+                   "repairs": {"bd668c0": "ltl_intake.patch", "7da1185": "ltl_intake_release13.patch"}},
     "ltl_profile_accum": {"files": ["ltl_pkg.sv", "ltl_clock_gate.sv", "ltl_profile_accum.sv"], "shift": True,
+                          "repairs": {"bd668c0": "ltl_profile_accum.patch"},
                           "unequal": ["stage1_word", "stage1_half", "stage1_value", "stage2_word", "stage2_half",
                                       "stage2_value"]},
-    "ltl_tracker": {"files": ["ltl_pkg.sv", "ltl_tracker.sv"], "solver": "yices", "prove": "matched"},
+    "ltl_tracker": {"files": ["ltl_pkg.sv", "ltl_tracker.sv"], "solver": "yices", "prove": "matched",
+                    "repairs": {"bd668c0": "ltl_tracker.patch"}},
     "ltl_sram_line": {
         "files": ["ltl_clock_gate.sv", "ltl_sram_line.sv"],
         "macro": "RM_IHPSG13_1P_512x32_c2_bm_bist",
@@ -374,7 +378,10 @@ def main():
     new_folder = work / "r13"
     old_sources(arguments.old, setup["files"], old_folder)
     if "repairs" in setup:
-        repair_sources(setup["repairs"], old_folder)
+        patches = [patch for commit, patch in setup["repairs"].items() if same_commit(commit, arguments.old)]
+        if not patches:
+            sys.exit(f"{unit}: no repair patch for commit {arguments.old}")
+        repair_sources(patches[0], old_folder)
     new_sources(arguments.rtl, setup["files"], new_folder)
     if arguments.mutant:
         apply_mutant(new_folder, unit)
