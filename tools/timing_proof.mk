@@ -2,6 +2,8 @@
 # the checker's verdict is kept, and the target fails unless it proves the pair equal
 TIMING_PROOF_UNIT := ltl_intake
 TIMING_PROOF_OLD := 7da1185
+# later repairs of the intake's function, made in release 1.3's text so that the proof judges only the restructure
+TIMING_PROOF_REPAIRS := $(CURDIR)/tests/gating_proof/ltl_intake_release13.patch
 TIMING_PROOF_FILES := ltl_pkg.sv ltl_clock_gate.sv ltl_intake.sv
 TIMING_PROOF_OUT := build/timing_proof
 TIMING_PROOF_LIBERTY := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
@@ -13,6 +15,7 @@ TIMING_PROOF_BAD := s/close_left <= 5'(CLOSE_STAGES - 1);/close_left <= 5'(CLOSE
 timing_proof = rm -rf $(1) && mkdir -p $(1)/in $(1)/old $(1)/new && \
   for file in $(TIMING_PROOF_FILES); do git show $(TIMING_PROOF_OLD):rtl/$$file > $(1)/old/$$file && \
     sed -e "$(2)" rtl/$$file > $(1)/new/$$file; done && \
+  patch -d $(1)/old -p2 -s --no-backup-if-mismatch -i $(TIMING_PROOF_REPAIRS) && \
   gatesyn ref --top $(TIMING_PROOF_UNIT) --lib $(TIMING_PROOF_LIBERTY) -o $(1)/in/reference.v \
     --findings $(1)/in/reference.findings $(addprefix $(1)/old/,$(TIMING_PROOF_FILES)) > $(1)/reference.log 2>&1 && \
   gatesyn --top $(TIMING_PROOF_UNIT) --lib $(TIMING_PROOF_LIBERTY) --threads $(TIMING_PROOF_THREADS) --same-polarity \
