@@ -48,7 +48,7 @@ Intake
 ~~~~~~
 
 ``ltl_intake`` counts beats within the line (``x`` = 2 x beat) and lines within the frame, applies the protocol error rules of
-the interface manual and marks each accepted beat with its frame tag, ``x``, ``y`` and border flags. At a frame start it takes
+the interface manual and marks each accepted beat with ``x``, ``y`` and border flags. At a frame start it takes
 ``W``, ``H`` and each row's ``y_max`` from the staged configuration and asks the ring unit for a back-end slot. A frame with no
 slot is counted through the front end but its beats are not forwarded to the line buffer.
 
@@ -109,7 +109,7 @@ and 32,767. The two following updates can read the word before the write lands, 
 are forwarded by word address, the nearer first. The macro has no read-write conflict handling, so a read whose word matches
 an update in flight is not issued (``A_REN`` low), and the match is decided at issue, outside the add loop.
 
-Each profile is clear, filling for one frame tag, or held by the tracker. An update from a clear profile's frame makes it
+Each profile is clear, filling for one frame, or held by the tracker. An update from a clear profile's frame makes it
 filling, an update from another frame while it is filling or held is dropped (cause 4). A row close for the frame that fills it
 hands it to the tracker queue. A close that finds it clear queues nothing, since an all-zero profile gives no record. The queue
 has one entry a row, so it cannot overflow.
@@ -290,7 +290,8 @@ The fit finish cycle is the cycle of the stop, counted from the frame's last pix
 Result output
 ~~~~~~~~~~~~~
 
-``ltl_result_out`` keeps up to six launches waiting, each with its frame's end cycle and tag, and collects each frame's causes.
+``ltl_result_out`` keeps up to six launches waiting, each with its frame's end cycle, tag and slot, and collects each frame's
+causes.
 At end + 2,800 it sends the header and then the fit beats and records as the interface manual gives them. It reads each record
 from ``u_records`` one cycle ahead and its flags from the fit store. The launch also stops the fit engine if it is still
 working on that frame. The packet's end releases the frame's back-end slot and lets the tracker start the next frame.
@@ -308,6 +309,22 @@ constrained below one core period, means a request that fell before the copy is 
 synchronizer stage resolved.
 
 The status crosses from the core to the ring domain in the same way, with the core holding the snapshot until its acknowledge.
+A crossing starts when a snapshot is waiting, the handshake is idle and no launch was sent in the two cycles before. A
+frame end reaches the result output a cycle after the frame's last beat, so the frames-ended count and bit 8 are taken
+again two cycles after a sent launch, while the other fields are complete at the launch. In those two cycles the core
+fields hold parts of two snapshots, and a copy taken there would match no launch. A crossing that waits copies the latest
+snapshot whole, and the snapshots of launches that it passes over never cross.
+
+The lag that the interface manual gives for the status follows from this handshake. A request is taken on the third ring
+edge after it rises, within three ring periods. The acknowledge passes the core's synchronizer and drops the request within
+three core periods, the ring sees the drop and lowers the acknowledge within three ring periods, and the core sees that
+within three core periods more, so one crossing holds the handshake for at most six ring and six core periods. A launch's
+snapshot waits from the second cycle after the launch. In the worst case a crossing with the previous snapshot started just
+before the launch, and further launches hold the next start back. The launch queue holds six, so any seven launches span at
+least 2,800 cycles, at most five follow a launch within that time, and they hold a start back by at most 10 cycles. The
+copy therefore lands at most 9 ring periods and 16 core periods after the launch, 478 ns (65 cycles) at 7.40 ns and 497 ns
+(59 cycles) at 8.51 ns, within the 136 and 118 cycles of the interface manual. The same bound holds from the end of a ring
+reset, after which the core sends its latest snapshot again.
 
 Cycle timing
 ------------
@@ -374,6 +391,12 @@ These rules settle the cases that the sections above leave open. The reference m
   walk that ends in the launch cycle.
 - Tags repeat every eight frame starts. A frame start that takes the tag of a frame whose launch is still waiting changes
   nothing of that frame, which keeps its causes, dropped-run count and fit stop cycle until its launch.
+- Inside the block a frame that holds a back-end slot is named by that slot, not by its tag, in every event after its start:
+  its close events, its updates and busy drops, its walk and tracking ends, its fit start and stop, its launch and its release.
+  A slot is held by one frame from its start to its release, and each of these events comes before the release, so two
+  frames never share the name, even two frames of one tag in the back end. A frame without a slot sends no close event and
+  has no update. Its launch leaves the back end alone. The tag names a frame only in the intake's causes, the launch queue and
+  the header.
 - A shift or capture inside the hold window after an update either finds the transfer already committed with the contents from
   before the shift, or cancels it. A torn copy is not possible, because the ring drops its request on the edge that shifts.
 
@@ -952,7 +975,7 @@ tree keeps as one of its loads. The inverter's output is an ordinary signal net,
      - 186
      - 0.892
      - An entry is written only by an enqueue at the write pointer, so its hold multiplexers go.
-   * - Result output: causes, tracked, packet-end and no-packet flags by tag
+   * - Result output: causes by tag; busy-drop, tracked, packet-end and no-packet flags by slot
      - frame start, intake cause, busy drop, tracking end, a pending release, launch, packet end or a frame end with
        the queue full
      - 64
@@ -1172,8 +1195,8 @@ Releases 1.0 and 1.1 were frozen at commit f1d078e, with the die outline 2,738.8
 changes followed that freeze, each for a failing bench run. The run ``drop_timing`` showed the header and the status counting
 dropped runs as the tracker dropped them, so a launch inside a walk read 138 runs where the rule above counts 114, and commit
 d954591 counts each walk's runs at its end. The same run, extended, showed a frame start that reuses the tag of a frame
-waiting for its launch clearing that frame's dropped-run count and fit stop. The result output now clears them only when no
-launch of that tag is waiting.
+waiting for its launch clearing that frame's dropped-run count and fit stop. The result output now keeps both by slot and
+clears them when the next frame takes the slot.
 
 Revisions
 ---------
