@@ -31,8 +31,10 @@ UNITS = {
     # at 8, where a frame end is already launched under the shortened package; its induction covers every depth
     # later repairs change what a unit does, so the older text takes them too, without gates, from the patch made for
     # its commit
+    # the intake raises frame_start_slot_ok only with frame_start_valid, which alone opens the gate of the flags by slot
     "ltl_result_out": {"files": ["ltl_pkg.sv", "ltl_clock_gate.sv", "ltl_result_out.sv"], "shift": True, "cycles": 8,
-                       "repairs": {"bd668c0": "ltl_result_out.patch"}},
+                       "repairs": {"bd668c0": "ltl_result_out.patch"},
+                       "inputs": ["!frame_start_slot_ok || frame_start_valid"]},
     # the intake's relation names release 1.2's close line; against a later release every register is paired by name
     "ltl_intake": {"files": ["ltl_pkg.sv", "ltl_clock_gate.sv", "ltl_intake.sv"], "shift": True,
                    "relation_old": "bd668c0",
@@ -201,7 +203,7 @@ def macro_models(macro, old_folder, new_folder):
     return {name: int(re.match(r"\[(\d+)", width).group(1)) + 1 for name, width in widths.items()}
 
 
-def write_miter(unit, old_ports, new_ports, extra, shared, relation, path, shift, gated):
+def write_miter(unit, old_ports, new_ports, extra, shared, relation, path, shift, gated, rules):
     for name, (direction, width) in old_ports.items():
         if new_ports.get(name) != (direction, width):
             sys.exit(f"{unit}: port {name} differs between the releases")
@@ -250,6 +252,8 @@ def write_miter(unit, old_ports, new_ports, extra, shared, relation, path, shift
         ]
     if shift:
         lines += ["  always @* assume (!scan_en);", ""]
+    for rule in rules:
+        lines += [f"  always @* assume ({rule});", ""]
     lines += [
     ]
     for n, w in outputs:
@@ -410,7 +414,7 @@ def main():
     miter = work / "miter.sv"
     shift = setup.get("shift", False) and not arguments.scan_free
     gated = "ltl_clock_gate" in (new_folder / f"{unit}.sv").read_text()
-    write_miter(unit, old_ports, new_ports, extra, shared, relation, miter, shift, gated)
+    write_miter(unit, old_ports, new_ports, extra, shared, relation, miter, shift, gated, setup.get("inputs", []))
     sources = [miter] + sources + ([relation] if relation.exists() else [])
     sources = [(str(p.relative_to(work)) if p.is_relative_to(work) else p.name, p) for p in sources]
     steps = (2 if gated else 1) * (RESET_CYCLES + arguments.cycles)
