@@ -386,15 +386,16 @@ Clock gates of release 1.3
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``make gating-proof`` proves every unit that release 1.3 changed equal at its ports to the same unit of release 1.2 (commit
-bd668c0), with SBY and the smtbmc engine. A miter feeds both versions the same free inputs and asserts every output equal
+bd668c0), with SBY and the smtbmc engine. A miter feeds both versions the same inputs and asserts every output equal
 in every cycle, together with a few relations between the new control flops and the registers of both versions, which the
 unit's file in ``tests/gating_proof/`` states. The clock gates run on the bench's gate model. Each unit is checked twice:
 bounded from reset, with the package constants that set the intake's start-up count, the close delay and the launch
 cycle shortened in both versions so that these events come within reach, and by induction from any state in which the
 relations hold, with the package as it is, which covers every depth. The memory wrappers' macros are one shared model that
-returns any value on a read and holds its output otherwise, as the kit's models do. Later repairs of the result output
-change what it does, so its reference is release 1.2's text with the same repairs made without gates
-(``tests/gating_proof/ltl_result_out.patch``), and the proof still judges only the gates.
+returns any value on a read and holds its output otherwise, as the kit's models do. Later repairs change what the result
+output, the intake, the accumulators and the tracker do, so the reference of each is release 1.2's text with the same
+repairs made without gates (the unit's patch in ``tests/gating_proof/``, such as ``ltl_result_out.patch``), and the proof
+still judges only the gates.
 
 .. list-table::
    :header-rows: 1
@@ -404,17 +405,17 @@ change what it does, so its reference is release 1.2's text with the same repair
      - Induction
      - Copy with one enable term out
    * - ``ltl_result_out``
-     - 8 cycles, pass (166 s)
+     - 8 cycles, pass (149 s)
      - pass
      - fails in cycle 1 (``frame_start_valid`` out of the flags' enable)
    * - ``ltl_intake``
      - 24 cycles, pass
      - pass
-     - fails in cycle 12 at ``row_close_valid`` (close count one short)
+     - fails in cycle 6 at the relation's count of stages left (close count one short)
    * - ``ltl_profile_accum``
      - 24 cycles, pass
      - pass
-     - fails in cycle 4 at ``sram_write_data`` (older sum's gate shut)
+     - fails in cycle 4 at ``old_sum_word`` (older sum's gate shut)
    * - ``ltl_tracker``
      - 24 cycles, pass
      - signal by signal under the copies' relation, pass
@@ -431,19 +432,22 @@ change what it does, so its reference is release 1.2's text with the same repair
 ``make gating-proof-fails`` runs the copies. The result output's bounded check passed 8 cycles in about three minutes and had
 reached 10 of 24 when it was stopped after 30 minutes, so it stops at 8, where the shortened launch is already reached.
 ``scan_en`` is held at 0 for the result output, the intake and the accumulators: with it free every gate opens in scan
-shift, as it must, and the gated registers load where release 1.2's held, which only scan shift sees. ``scan_mode`` and the
-reset are free inputs. The tracker's induction closed with neither solver in several minutes, so its copies' relation is
-proved on release 1.3 alone and the two versions are then matched signal by signal. The top level only wires ``scan_en``
-to the units and was not checked as a whole. The equivalence checker was tried first and found no relation between the
-registers (``tools/README.rst``).
+shift, as it must, and the gated registers load where release 1.2's held, which only scan shift sees. The result output
+also sees ``frame_start_slot_ok`` only with ``frame_start_valid``, as the intake gives it, because the flags by slot that
+it clears are clocked through a gate that opens on the frame start. ``scan_mode`` and the reset are free inputs. The
+tracker's induction closed with neither solver in several minutes, so its copies' relation is proved on release 1.3 alone
+and the two versions are then matched signal by signal. The top level only wires ``scan_en`` to the units and was not
+checked as a whole. The equivalence checker was tried first and found no relation between the registers
+(``tools/README.rst``).
 
 The intake of release 1.4
 -------------------------
 
 Release 1.4 restructures the intake's first stage for the 7.40 ns period and changes no other unit. ``make timing-proof``
-proves the synthesized intake equal to release 1.3's text (commit 7da1185) with the equivalence checker, from a reset with
-``scan_en`` held at 0, and ``make timing-proof-fails`` shows it rejecting a copy with one term of the close line's enable
-changed; both run in CI. ``tests/gating_proof/run_proof.py --unit ltl_intake --old 7da1185`` also proves the two texts
+proves the synthesized intake equal to release 1.3's text (commit 7da1185, with the later slot repair of
+``tests/gating_proof/ltl_intake_release13.patch``) with the equivalence checker, from a reset with ``scan_en`` held at 0,
+and ``make timing-proof-fails`` shows it rejecting a copy with one term of the close line's enable changed; both run in
+CI. ``tests/gating_proof/run_proof.py --unit ltl_intake --old 7da1185`` also proves the two texts
 equal at the intake's ports, from reset over 24 and 64 cycles and by induction over six steps from any state in which the
 two versions' registers, which keep their names, agree; with its built-in broken copy and with three copies with one
 fault each in the new compares (the inner width without the frame start's configuration, the start compare on the
