@@ -1182,6 +1182,12 @@ layout. ``scan_out`` is the last flop of each chain gated by ``scan_mode``, so i
 RTL freeze
 ----------
 
+The RTL of release 1.6 is frozen at commit 52fa00d on the same outline and floorplan. Its changes against release 1.5
+each mend a fault that a case shows (``runs/f02-repairs.rst``): back-end frames are named by their slot (section Detailed
+rules), and the status crossing starts only on a whole snapshot (section Register ring). The change was reviewed as the
+design review's last section records, and the gating and intake proofs compare it with older texts that take the same
+repairs.
+
 The RTL of release 1.4 is frozen at commit c24d50d, on release 1.3's die outline of 2,686.56 x 1,581.30 um (4,248,257 um2
 of die), floorplan and pin sides. Its one change against release 1.3 is the intake's first stage (see Timing budget),
 proved equal at the intake's ports to release 1.3 (``make timing-proof``). From then on an RTL change needs its reason from

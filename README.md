@@ -160,9 +160,8 @@ The sign-off command `signoff` must be installed, with the IHP SG13G2 kit (`$PDK
 and equivalence tools that the flow calls, their versions and the step each runs are listed in `tools/README.rst`.
 
 - `bash .ci/run` is the test command. It runs the model tests, checks the generated cases against their generators, runs the
-  lock, design and bench checks of the sign-off command on the base revision and the design and bench checks on the J-lead
-  revision, runs the command's bench, coverage and mutants on the base revision and its bench and coverage on the J-lead
-  revision without the listed locked runs (`make passing-runs-check`), plays the bench again in Verilator, builds the flow
+  lock, design, bench, coverage and mutants checks of the sign-off command on the base revision and the design, bench and
+  coverage checks on the J-lead revision, plays the bench again in Verilator, builds the flow
   through placement with its constraint, supply and macro checks, checks the floorplan and scan targets, proves the placed
   netlist equal to the RTL, the gated units equal to release 1.2 and the intake equal to release 1.3, and runs the early
   sign-off. It ends with a line `N passed, M failed`.
@@ -171,7 +170,7 @@ and equivalence tools that the flow calls, their versions and the step each runs
   the hand-off views into the build folder's `handoff/`.
 - `make signoff` and `make signoff REVISION=jlead` rebuild everything from a clean build and run the sign-off command and the
   project's own checks: the base layout's sums, scan shift through every chain, four-state reset check, floorplan and
-  clock-leaf checks, coverage and mutants without the listed locked runs (`make passing-runs-check`), the loops' margins,
+  clock-leaf checks, the loops' margins,
   hand-off timing against sign-off and the pin order against the integration notes. The summary at the
   end lists each step with PASS or FAIL, and the sign-off step with the command's verdict, so that a run that ends with
   SIGNOFF OPEN reads OPEN there.
@@ -192,9 +191,7 @@ and equivalence tools that the flow calls, their versions and the step each runs
   `flow/path_summary.py` gives each register group's worst path by levels, wire, fanout and clock arrivals.
 - `bash tests/run_bench.sh` runs the testbench in Verilator on the runs of both revisions' design files (one with
   `DESIGN_JSON=`), and `python3 tests/gen_cases.py` and `python3 tests/gen_extra_cases.py` write the cases from the model,
-  at 7.40 ns as `<case>_740` and with `--period 8.51` under the plain names of the 8.51 ns cases. The locked cases named in
-  `tests/locked_misses.txt` keep their locked copies: the cases check requires them to differ from their generators' output,
-  and the bench script counts their run as a listed miss when it fails and as a failure when it passes.
+  at 7.40 ns as `<case>_740` and with `--period 8.51` under the plain names of the 8.51 ns cases.
 
 `build/` may be a link to a folder elsewhere. Documents are in `doc/`: the specification with its floorplan, clocking and
 revisions (`spec.rst`), the interface (`interface.rst`), the design review (`design_review.rst`), the integration notes
