@@ -61,8 +61,8 @@ Test
 ----
 
 In scan shift, ``scan_mode`` and ``scan_en`` are high and both clocks run at 25 MHz. Chains 0 to 6 shift on ``clk`` and chain 7
-on ``ring_clk``. In the base revision chains 0 to 6 hold 1,573 or 1,574 flops and chain 7 holds 846. In the J-lead revision
-chains 2 and 3 hold 1,585 and 1,604 flops, so a shift takes up to 30 more cycles. ``chains.txt`` in a build folder lists
+on ``ring_clk``. In the base revision chains 0 to 6 hold 1,569 or 1,570 flops and chain 7 holds 846. In the J-lead revision
+chains 1, 2 and 4 hold 1,573, 1,605 and 1,571 flops, so a shift takes up to 35 more cycles. ``chains.txt`` in a build folder lists
 each chain's flops in shift order. ``scan_out`` is low while ``scan_mode`` is low, and
 the SRAMs are disabled while it is high.
 

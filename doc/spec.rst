@@ -1174,10 +1174,10 @@ Test structures
 ---------------
 
 Every flop is a scan flop. Eight chains are stitched by location after global placement and split between the domains by flop
-count: 11,017 flops on ``clk`` make seven chains of 1,573 or 1,574 and 846 flops on ``ring_clk`` make one. No chain crosses a
+count: 10,984 flops on ``clk`` make seven chains of 1,569 or 1,570 and 846 flops on ``ring_clk`` make one. No chain crosses a
 domain and none ends on a synchronizer's first stage. The 137 spare flops are scan flops too, outside the chains until a
-change stitches them in. In the J-lead revision 42 of them lengthen chains 2 and 3 to 1,585 and 1,604 flops in the current
-layout. ``scan_out`` is the last flop of each chain gated by ``scan_mode``, so it is low in functional operation.
+change stitches them in. In the J-lead revision 42 of them lengthen chains 1, 2 and 4 to 1,573, 1,605 and 1,571 flops in
+the current layout. ``scan_out`` is the last flop of each chain gated by ``scan_mode``, so it is low in functional operation.
 
 RTL freeze
 ----------
