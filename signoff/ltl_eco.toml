@@ -24,18 +24,18 @@ start = "build/ltl/final.def"
 keep = ["base_layers", "pins", "pin_order", "outline", "clock_tree"]
 except = ["u_ring.candidate_q[160]*", "u_ring.staged_q[160]*", "u_ring.g_slot[0].back_q[288]*",
   "u_ring.g_slot[1].back_q[288]*", "u_tracker.lead_fraction*", "u_tracker.last_fraction*", "u_tracker.lead_low*",
-  "u_tracker.last_low*", "u_tracker.lead_centre_product*", "u_tracker.last_centre_product*", "spare_054_sdfrbpq_1_0",
-  "spare_076_sdfrbpq_1_0", "spare_077_sdfrbpq_1_0", "spare_078_sdfrbpq_1_0", "spare_085_sdfrbpq_1_0",
-  "spare_086_sdfrbpq_1_0", "spare_087_sdfrbpq_1_0", "spare_088_sdfrbpq_1_0", "spare_093_sdfrbpq_1_0",
+  "u_tracker.last_low*", "u_tracker.lead_centre_product*", "u_tracker.last_centre_product*", "spare_006_sdfrbpq_1_0",
+  "spare_018_sdfrbpq_1_0", "spare_075_sdfrbpq_1_0", "spare_076_sdfrbpq_1_0", "spare_077_sdfrbpq_1_0",
+  "spare_078_sdfrbpq_1_0", "spare_079_sdfrbpq_1_0", "spare_083_sdfrbpq_1_0", "spare_084_sdfrbpq_1_0",
+  "spare_085_sdfrbpq_1_0", "spare_086_sdfrbpq_1_0", "spare_087_sdfrbpq_1_0", "spare_088_sdfrbpq_1_0",
+  "spare_089_sdfrbpq_1_0", "spare_091_sdfrbpq_1_0", "spare_092_sdfrbpq_1_0", "spare_093_sdfrbpq_1_0",
   "spare_094_sdfrbpq_1_0", "spare_095_sdfrbpq_1_0", "spare_096_sdfrbpq_1_0", "spare_097_sdfrbpq_1_0",
-  "spare_101_sdfrbpq_1_0", "spare_102_sdfrbpq_1_0", "spare_103_sdfrbpq_1_0", "spare_104_sdfrbpq_1_0",
-  "spare_105_sdfrbpq_1_0", "spare_106_sdfrbpq_1_0", "spare_107_sdfrbpq_1_0", "spare_110_sdfrbpq_1_0",
+  "spare_098_sdfrbpq_1_0", "spare_099_sdfrbpq_1_0", "spare_101_sdfrbpq_1_0", "spare_102_sdfrbpq_1_0",
+  "spare_103_sdfrbpq_1_0", "spare_104_sdfrbpq_1_0", "spare_105_sdfrbpq_1_0", "spare_106_sdfrbpq_1_0",
   "spare_111_sdfrbpq_1_0", "spare_112_sdfrbpq_1_0", "spare_113_sdfrbpq_1_0", "spare_114_sdfrbpq_1_0",
-  "spare_115_sdfrbpq_1_0", "spare_116_sdfrbpq_1_0", "spare_117_sdfrbpq_1_0", "spare_119_sdfrbpq_1_0",
-  "spare_120_sdfrbpq_1_0", "spare_121_sdfrbpq_1_0", "spare_122_sdfrbpq_1_0", "spare_123_sdfrbpq_1_0",
-  "spare_124_sdfrbpq_1_0", "spare_125_sdfrbpq_1_0", "spare_126_sdfrbpq_1_0", "spare_130_sdfrbpq_1_0",
-  "spare_131_sdfrbpq_1_0", "spare_132_sdfrbpq_1_0", "spare_133_sdfrbpq_1_0", "spare_135_sdfrbpq_1_0",
-  "spare_136_sdfrbpq_1_0"]
+  "spare_115_sdfrbpq_1_0", "spare_116_sdfrbpq_1_0", "spare_121_sdfrbpq_1_0", "spare_122_sdfrbpq_1_0",
+  "spare_123_sdfrbpq_1_0", "spare_124_sdfrbpq_1_0", "spare_125_sdfrbpq_1_0", "spare_132_sdfrbpq_1_0",
+  "spare_133_sdfrbpq_1_0"]
 reason = "the 42 registers of the change are spare flops, listed under their old and new names, that join existing clock leaves of their groups"
 
 # the requirements allow at most 300 instances added or moved; a change of the metal layers moves none, and the base layers
