@@ -268,23 +268,22 @@ depend on the other reset cases, and adds 0.29 ms of simulated time to each revi
 Coverage and mutants
 --------------------
 
-The sign-off command measures coverage and draws mutants on the RTL only when every run passes. The runs of the locked cases
-``reset_core`` and ``jlead`` fail by design, so ``make passing-runs-check`` runs the command's bench, coverage and mutants on
-a copy of the design file without those runs (``tests/passing_design.py``), as a step of ``make signoff``. CI runs the same
-check on every landing, with bench, coverage and mutants in the base revision and bench and coverage in the J-lead
-revision, whose mutants only ``make signoff`` draws.
+The sign-off command measures coverage and draws mutants on the whole design file of each revision, in ``make signoff``
+and in CI (bench, coverage and mutants of the base revision, bench and coverage of the J-lead revision, whose mutants only
+``make signoff`` draws).
 
-In sign-off runs s29 and s30 it measured 99.4% of lines and 98.8% of branches in each revision, and 28 of 30 mutants over
-the whole design and 14 of 20 in the control logic, against bars of 26 and 14, so the control bar is met exactly. The J-lead
-revision's draw holds the same survivors as the base revision's, none of them in the J-lead change. The flush sequencer's
-default step (``flush_op = '0``) is excluded from coverage with its reason in the configuration, since the sequence never
-leaves steps 0 to 14.
+In sign-off runs s33 and s34 it measured 99.4% of lines and 98.8% of branches in each revision, and 29 of 30 mutants over
+the whole design and 15 of 20 in the control logic, against bars of 26 and 14. The J-lead revision's draw holds the same
+survivors as the base revision's, none of them in the J-lead change. Of release 1.5's eight survivors, six remain. The
+mutant of the shared close-tag register is gone with the register, which is now the one-bit ``held_slot``, and the
+inverted enable term of the intake's close line is not among the survivors of this draw. The flush sequencer's default
+step (``flush_op = '0``) is excluded from coverage with its reason in the configuration, since the sequence never leaves
+steps 0 to 14.
 
 Each survivor below was traced in the RTL. The mutants of ``u_profile1.read_data``, ``u_sobel.gradient_valid``,
 ``u_line_buffer.bank_enable``, ``u_fit.walk_step_q`` and ``u_fit.g_factor[0].from_writeback`` were simulated with the
 mutant switched on in the mutated design that the sign-off command writes, built with the bench in a scratch folder, and
-every run passed (run m01). Both forms of the ``held_tag`` mutant, the register holding in reset and loading in every cycle
-without a reset, were simulated with every run of the bench in the same way, and every run passed (run s17).
+every run passed (run m01).
 
 .. list-table::
    :header-rows: 1
@@ -313,16 +312,6 @@ without a reset, were simulated with every run of the bench in the same way, and
    * - ``u_fit.g_factor[0].from_writeback`` inverted
      - Factor 0 then also takes every writeback to another register. It is read only at the commit, and the solve's fixed
        schedule writes it from the divider after the last writeback of the solve and before the commit.
-   * - ``held_tag`` not reset (``rtl/ltl.sv``)
-     - The register, which the four accumulators share, loads the close tag in every cycle and is read only together with
-       an accumulator's ``held_valid``, which the core reset clears and which is low in the first cycle after the reset
-       ends, so its value in reset is never read.
-   * - ``u_intake.close_entered`` inverted
-     - The term clocks the intake's close delay line while an event is in its first stage. Inverted, it holds the line's
-       count of remaining cycles at its top in every cycle without an event, so the gate stays open and the line shifts in
-       every cycle. The line would lose an event only after 19 cycles in a row with an event entering it, which no legal
-       stream gives, since frame starts, frame ends and row closes are many cycles apart. The mutant changes power alone,
-       which no bench run observes.
 
 Equivalence
 -----------
