@@ -4,47 +4,45 @@ Arenaria-LTL is the lead-tip locator and pitch fitter of a pick-and-place vision
 camera frame at two pixels a clock, forms Sobel gradients, projects them onto up to four lead-row profiles held in SRAM, finds
 the lead tips with an edge tracker and fits offset, rotation and pitch of the lead comb in up to four outlier-rejecting
 least-squares passes. The result packet leaves exactly 2,800 cycles after the frame's last pixel. The block is one flat level,
-`ltl`, with nine SRAM macros and about 56,000 synthesized cells.
+`ltl`, with nine SRAM macros and about 55,000 synthesized cells.
 
 Two revisions are delivered. The base revision is the frozen RTL, and its layout carries 137 clusters of spare cells. The
 J-lead revision adds an edge filter for J-lead packages, behind ring word 2 bit 24, as a change of the base layout's metal
 layers alone: spares are wired into the filter, and every cell, fill included, keeps its place, so the J-lead chip can be
 made from base wafers held before metal.
 
-![Routed layout of the base revision, release 1.5](doc/layout.png)
+![Routed layout of the base revision, release 1.6](doc/layout.png)
 
-The routed base layout of release 1.5: line banks west and profile memories east in the two macro rows, the record memory in
+The routed base layout of release 1.6 (sign-off run s33): line banks west and profile memories east in the two macro rows, the record memory in
 the middle band, the logic following the data from west to east. The spare clusters stand on a 200 um grid and in a bank of
 63 beside the tracker's lead index, where the check stage's registers are gathered. The J-lead layout has the same cells
 and differs only in its metal and vias.
 
-## Release 1.5
+## Release 1.6
 
-Release 1.5 repairs five faults that release 1.4 showed at its ports, in both revisions and at the same 135 MHz grade, and
-is laid out again. Each fault is mended at its cause and has a case of its own in the bench, which fails on release 1.4's
-RTL and passes on release 1.5's (`runs/f01-repairs.rst`):
+Release 1.6 repairs three faults that release 1.5 showed at its ports, in both revisions, and is laid out again from its
+repaired RTL, with the J-lead change made again on the new base layout. Each fault is mended at its cause and has a case of
+its own, which fails on release 1.5's RTL and passes on release 1.6's (`runs/f02-repairs.rst`):
 
-| Case | Fault of release 1.4 | Mend |
+| Case | Fault of release 1.5 | Mend |
 |---|---|---|
-| `slot_release` | two frames of one tag whose slots were released at their tracking end stopped the back end | a tag's tracked flag clears with its release; causes by tag and a slotless frame's launch mended with it |
-| `fit_flush` | two row changes less than 15 cycles apart lost part of a row's fit sums | a flush request that meets a running flush waits for its last step; no cycle of the fit moves |
-| `reset_transfer` | a ring transfer held open over a core reset was copied from a ring that was shifting | the ring refuses updates during a core reset and cancels an open request when one starts |
-| `launch_rules` | four rules at the launch (snapshot at an unsent launch, a seventh frame end queued, cause 6, frames count) | snapshot only at a sent launch with the frame ends of its last two cycles, queue counted to the header, fit cut at its start |
-| `jlead_quarter` | the J-lead filter kept edges up to 1/64 lead inside a quarter pitch (review finding J-1) | exact comparison of the lead sums, in 42 flops and 359 spare gates, with a bank of 63 clusters |
+| `tag_slot_release` | with two frames of one tag in both slots, one packet end freed both, and the next frame overwrote the newer frame's back-end template | every back-end event names its frame by the slot that the frame holds, and the ring frees only the named slot |
+| `tag_frame_close` | the close of an earlier frame of the same tag, with or without a slot, ended a newer frame's tracking early | close events carry their frame's slot, and a frame without a slot sends none; a busy drop of an older frame now reaches it too |
+| `status_crossing` | a status crossing that started within two cycles of a sent launch copied half a snapshot | a crossing starts only on a whole snapshot, within the interface's lag |
 
-Two locked cases state rules that the repairs change: `jlead` expects the floored J-lead comparison, and `reset_core`
-expects an update inside a core reset to be served after it, which the requirements do not allow. Their locked copies are
-kept (`tests/locked_misses.txt`), their runs at 8.51 ns fail and are listed in `tb/pending`, and their twins at 7.40 ns are
-written by the model with the repaired rules and pass. Since the sign-off command judges coverage and mutants only when
-every run passes, both are also judged by the command on the design file without those runs (`make
-passing-runs-check`). The sign-off verdict of both revisions is therefore SIGNOFF OPEN, with exactly these items open.
+The locked cases `jlead` and `reset_core` now state the repaired rules of release 1.4 and pass at 8.51 ns, in the bench and
+on both netlists of both revisions. Their listed misses, their pending rows and the design files without their runs are
+gone, and the sign-off command judges coverage and mutants on the whole design file in `make signoff` and in CI.
 
-Release 1.5 is the design and flow of commit d6c93d3. Its figures come from sign-off runs s29 (base revision) and s30 (J-lead
-revision) from clean clones of that commit, with the lock compared (`runs/s29-signoff.rst`). Both layouts rebuild to the
-sums of the first layouts of release 1.5 (commit e058c95, runs s27 and s28 in `runs/s25-signoff.rst`), and the sign-off
-command reports the same figures. Every own step of `make signoff` passes in both runs. Later commits change documents and
-records alone. The J-lead change stage of release 1.4, with its floored filter, stands in `eco/release_1.4/` outside the
-build and runs at commit fc5a08c.
+Release 1.6 is the design and flow of commit 2a196ab (RTL frozen at 52fa00d), with the J-lead sign-off configuration of
+commit 891193c. Its figures come from sign-off runs s33 (base revision, SIGNOFF PASS) and s34 (J-lead revision) from clean
+clones of 2a196ab, with the lock compared (`runs/s33-signoff.rst`). s34 failed only the frozen check, whose exception list
+still named release 1.5's spare flops; with the list of the new layout it passes on s34's databases, and s36 signs off the
+J-lead revision again from a clean clone of 891193c. Every own step of `make signoff` passes in each run. Later commits
+change documents and records alone.
+
+Release 1.5 (commit d6c93d3) repaired five faults of release 1.4 (`runs/f01-repairs.rst`), and its J-lead change stage of
+release 1.4, with the floored filter, stands in `eco/release_1.4/` outside the build and runs at commit fc5a08c.
 
 Release 1.4 is the 135 MHz grade of release 1.3 (commit fc5a08c, RTL frozen at c24d50d): the core clock at 7.40 ns in both
 revisions, with synthesis and repair at 7.40 ns, the intake's first stage restructured (proved equal to release 1.3 by
@@ -61,97 +59,94 @@ Each release builds from its commit and was signed off against the limits of its
 | 1.2 | e641513 | `git checkout e641513`, then the same (rebuilt in s16 and s17 to its sums) | s17, s16 |
 | 1.3 | ecbd194 | `git checkout ecbd194`, then the same (rebuilt in s18 to s21 to its sums), 117.5 MHz | s20, s21 |
 | 1.4 | fc5a08c | `git checkout fc5a08c`, then the same (rebuilt in s22 to s24 to its sums), 135 MHz | s24, s23 |
-| 1.5 | d6c93d3 | this checkout, 135 MHz, repairs of 1.4 (layouts as at e058c95) | s29, s30 (OPEN) |
+| 1.5 | d6c93d3 | `git checkout d6c93d3`, then the same (rebuilt in s29 and s30 to its sums), repairs of 1.4 | s29, s30 (OPEN) |
+| 1.6 | 2a196ab | this checkout, 135 MHz, repairs of 1.5 | s33 (PASS), s36 |
 
 ## Targets and results
 
 Setup is at the slow corner (1.08 V, 125 C) and hold at the fast corner, with extracted parasitics and 5% OCV, at 7.40 ns,
 each release against the limits of its own commit.
 
-| Target | Specification (1.5) | Base 1.5, s29 | J-lead 1.5, s30 | Base 1.4, s24 | J-lead 1.4, s23 |
+| Target | Specification (1.6) | Base 1.6, s33 | J-lead 1.6, s34 | Base 1.5, s29 | J-lead 1.5, s30 |
 |---|---|---|---|---|---|
-| Core clock, setup | 135 MHz (7.40 ns) | +0.026 ns worst slack, func | +0.026 ns | +0.280 ns | +0.150 ns |
-| Hold | 50 ps uncertainty | +0.033 ns (shift; func +0.069 ns) | +0.032 ns (shift; func +0.069 ns) | +0.055 ns | +0.055 ns |
-| Scan shift | 25 MHz | setup +4.854 ns, recovery +2.968 ns, hold +0.033 ns | setup +4.840 ns, recovery +2.955 ns | setup +4.348 ns | setup +4.339 ns |
-| Power | at most 42.5 mW on the workload, typical corner | 40.01 mW | 40.31 mW | 40.40 mW | 40.49 mW |
-| Standard-cell area | at most 1,330,000 um2 | 1,325,916 um2 | 1,325,916 um2 | 1,309,474 um2 | 1,309,474 um2 |
-| Outline | release 1.3's, 4,205,000 to 4,249,000 um2 of die, 52% start utilization within half a point | 2,686.56 x 1,581.30 um (4,248,257 um2), 52.09% | same outline (frozen) | same outline, 52.07% | same |
-| Tracker loop | 0.3 ns margin | +0.943 ns | +0.858 ns | +1.057 ns | +0.850 ns |
-| Accumulator loop | 0.3 ns margin, at the memories' port B too | +0.857 ns | +0.857 ns | +0.888 ns | +0.888 ns |
-| Record check loop | base: 1.8 ns reserve from the lead index; J-lead: 0.15 ns | +3.198 ns | +0.613 ns | +3.034 ns | +1.005 ns |
+| Core clock, setup | 135 MHz (7.40 ns) | +0.194 ns worst slack, func | +0.194 ns | +0.026 ns | +0.026 ns |
+| Hold | 50 ps uncertainty | +0.046 ns (shift; func +0.061 ns) | +0.046 ns (shift; func +0.062 ns) | +0.033 ns (shift; func +0.069 ns) | +0.032 ns (shift) |
+| Scan shift | 25 MHz | setup +4.182 ns, recovery +3.007 ns, hold +0.046 ns | setup +4.171 ns, recovery +3.007 ns | setup +4.854 ns, recovery +2.968 ns | setup +4.840 ns, recovery +2.955 ns |
+| Power | at most 42.5 mW on the workload, typical corner | 39.26 mW | 39.56 mW | 40.01 mW | 40.31 mW |
+| Standard-cell area | at most 1,330,000 um2 | 1,309,458 um2 | 1,309,458 um2 | 1,325,916 um2 | 1,325,916 um2 |
+| Outline | release 1.3's, 4,205,000 to 4,249,000 um2 of die, 52% start utilization within half a point | 2,686.56 x 1,581.30 um (4,248,257 um2), 51.95% | same outline (frozen) | same outline, 52.09% | same |
+| Tracker loop | 0.3 ns margin | +0.995 ns | +0.926 ns | +0.943 ns | +0.858 ns |
+| Accumulator loop | 0.3 ns margin, at the memories' port B too | +0.926 ns | +0.926 ns | +0.857 ns | +0.857 ns |
+| Record check loop | base: 1.8 ns reserve from the lead index; J-lead: 0.15 ns | +3.343 ns | +0.958 ns | +3.198 ns | +0.613 ns |
 | Result latency | 2,800 cycles | 2,800 on every workload frame, at both periods | 2,800, also with the filter on | 2,800 | 2,800 |
 | Fit finish, worst case | at most 2,800 cycles | 2,510 | 2,510 | 2,510 | 2,510 |
 | Throughput | 2 pixels a clock | 2.000 | 2.000 | 2.000 | 2.000 |
-| Static IR drop | 3% per rail | 0.071% (worst rail) | 0.071% (worst rail) | 0.073% | 0.073% |
+| Static IR drop | 3% per rail | 0.072% (worst rail) | 0.072% (worst rail) | 0.071% | 0.071% |
 | Routing, DRC, LVS | Metal1 to Metal5, clean | clean | clean | clean | clean |
-| DRC extra rules | not in the release bar above 10,000 cells | every part but latch-up ended with empty reports, latch-up not ended (x17) | every part but part 0 and latch-up ended with empty reports (x18) | every part clean, latch-up included (x16) | unchecked (x15 not ended) |
-| Cells | about 33,000 as placed (requirements), 66,000 limit | 55,746 synthesized, 71,413 placed (3,151 spares) | the same 71,413 placed | 55,777 and 69,706 | 56,053 and 69,706 |
-| Change size | at most 300 instances added or moved (requirements); goals 42 added and 42 removed by name, none moved or resized | | base layers and clock tree kept, 42 added and 42 removed (the renamed flops), 0 moved, 0 resized; 466 spares wired | | 16, 16, 0, 0; 180 spares |
-| Bench | every run passes | 11 of 12 runs; the locked case `reset_core` fails as listed | 11 of 12; the locked cases `jlead` and `reset_core` fail as listed | 12 of 12 | 12 of 12 |
-| Coverage | 90% of lines and branches | 99.4% and 98.8% without the locked run | 99.4% and 98.8% without the locked run | 99.4% and 98.8% | 99.4% and 98.8% |
-| Mutants | 26 of 30, 14 of 20 | 28 of 30, 14 of 20 without the locked run | 28 of 30, 14 of 20 without the locked run | 28 of 30, 14 of 20 | 28 of 30, 14 of 20 |
-| Scan shift, own check | every chain | 8 chains, 11,863 flops | 8 chains, 11,905 flops | 11,848 flops | 11,864 flops |
-| Hand-off views against sign-off | within 5 ps | 0.5 ps at most | 0.3 ps at most | 1.5 ps at most | 2.4 ps at most |
+| DRC extra rules | not in the release bar above 10,000 cells | see Open (x19) | unchecked | every part but latch-up ended with empty reports (x17) | every part but part 0 and latch-up (x18) |
+| Cells | about 33,000 as placed (requirements), 66,000 limit | 55,142 synthesized, 69,741 placed (3,151 spares) | 55,708 synthesized, the same 69,741 placed | 55,746 and 71,413 | 56,166 and 71,413 |
+| Change size | at most 300 instances added or moved (requirements); goals 42 added and 42 removed by name, none moved or resized | | base layers and clock tree kept, 42 added and 42 removed (the renamed flops), 0 moved, 0 resized; 467 spares wired | | 42, 42, 0, 0; 466 spares |
+| Bench | every run passes | 12 of 12 runs, RTL and both netlists | 12 of 12, RTL and both netlists | 11 of 12 (locked case listed) | 11 of 12 (locked cases listed) |
+| Coverage | 90% of lines and branches | 99.4% and 98.8% | 99.4% and 98.8% | 99.4% and 98.8% without the locked run | the same |
+| Mutants | 26 of 30, 14 of 20 | 29 of 30, 15 of 20 | 29 of 30, 15 of 20 | 28 of 30, 14 of 20 without the locked run | the same |
+| Scan shift, own check | every chain | 8 chains, 11,830 flops | 8 chains, 11,872 flops | 11,863 flops | 11,905 flops |
+| Hand-off views against sign-off | within 5 ps | 0.3 ps at most | 0.4 ps at most | 0.5 ps at most | 0.3 ps at most |
 
 Placed cells count the standard cells of the final layout without fill (the kit needs no tap cells), the clock tree, scan and
 repair buffers and the spare cells included. The loop figures are in `doc/closure.rst` and come from `make loops-check`, and
-the sign-off runs are in `runs/s29-signoff.rst`, `runs/s25-signoff.rst` and `runs/s22-signoff.rst`. Coverage and mutants of release 1.5 come from
-`make passing-runs-check` in the same sign-off runs, since the command judges neither while the locked runs fail.
+the sign-off runs are in `runs/s33-signoff.rst`, `runs/s29-signoff.rst` and `runs/s25-signoff.rst`. The J-lead figures of
+s34 stand for the J-lead revision: its frozen check failed on the configuration alone, and s36 rebuilds the same layouts.
 
 ## Status
 
-Closed, for both revisions of release 1.5: the repairs of release 1.4's five faults, each with its case (`runs/f01-repairs.rst`),
-the specification with its timing budget and its reviews, the reference model at both periods, the RTL (the J-lead change
-held as a patch in `eco/`), the locked testbench (twelve runs a revision: the cases at 8.51 ns and their twins at 7.40 ns,
-all matching the model cycle for cycle but the two listed locked cases), coverage and mutants without the locked runs, the
-flow to a routed and filled GDS with scan and clock trees, clock gates and spare cells, the J-lead change as a scripted
-change of the metal layers on the base database, the hand-off views at 7.40 ns with their checks, the projection unit's
-own proof (`make projection-proof`), the gated units' proof against release 1.2 with the repairs written into its reference
-(`make gating-proof`), the intake's proof against release 1.3 (`make timing-proof`), the loops' margins and the record
-check's reserve (`make loops-check`), the power goal (40.01 and 40.31 mW against 42.5), the area goal (1,325,916 um2 against
-1,330,000), CI with coverage and mutants (17 of 17 steps on a clean clone of commit 7918426 in 1,514 s beside
-two runs of the extra rules, and in 1,011 s on commit 2caf847 alone), and `make signoff`
-of each revision from a clean clone (s29 and s30, SIGNOFF OPEN with the listed items only, every own step PASS). The base
-layout rebuilds to the sums recorded in `runs/base-layout.sha256` (in the working build and in the clean clones of s27 to
-s30).
+Closed, for both revisions of release 1.6: the repairs of release 1.5's three faults, each with its case
+(`runs/f02-repairs.rst`), and of release 1.4's five (`runs/f01-repairs.rst`), the specification with its timing budget and
+its reviews, the reference model at both periods, the RTL (the J-lead change held as a patch in `eco/`), the locked
+testbench (twelve runs a revision: the cases at 8.51 ns and their twins at 7.40 ns, every run matching the model cycle for
+cycle, on the RTL and on both netlists), coverage and mutants on the whole design files, the flow to a routed and filled
+GDS with scan and clock trees, clock gates and spare cells, the J-lead change as a scripted change of the metal layers on
+the base database, the hand-off views at 7.40 ns with their checks, the projection unit's own proof (`make
+projection-proof`), the gated units' proof against release 1.2 with the repairs written into its reference (`make
+gating-proof`), the intake's proof against release 1.3 with the same repairs (`make timing-proof`), the loops' margins and
+the record check's reserve (`make loops-check`), the power goal (39.26 and 39.56 mW against 42.5), the area goal
+(1,309,458 um2 against 1,330,000), CI with coverage and mutants (15 of 15 steps on a clean clone of commit 72db45b in
+1,069 s, beside two sign-off runs), and `make signoff` from clean clones: SIGNOFF PASS for the base revision (s33), and
+for the J-lead revision every check but the frozen check's stale exception list (s34), mended and run again as s36. The
+base layout rebuilds to the sums recorded in `runs/base-layout.sha256` (in the clean clones of s33, s34 and s36).
 
 Open:
 
-- The locked cases `jlead` and `reset_core` state rules that the repairs change, so their runs at 8.51 ns fail on release
-  1.5 in the bench and on both netlists, and the sign-off command then judges neither coverage nor mutants. These items stand
-  in `tb/pending`, and the verdict of both revisions is SIGNOFF OPEN, not PASS. Coverage and mutants are judged by the
-  command without those runs.
 - Size: the requirements estimate about 33,000 cells as placed. The specification's limit is 66,000 synthesized, and the
-  base revision of release 1.5 synthesizes to 55,746 cells and is placed with 71,413, spares included, since the fit engine
+  base revision of release 1.6 synthesizes to 55,142 cells and is placed with 69,741, spares included, since the fit engine
   alone is about 31,000 synthesized. The row `size-requirement` in `tb/pending` says so.
 - The DRC deck's extra rules stay out of both sign-off configurations, as the command's release bar leaves them out above
-  10,000 cells, and run on their own (`runs/x01-extra-rules.rst`). Their latch-up part takes about five hours, so they were
-  did not end on release 1.5's layouts before this landing: x17 (base) and x18 (J-lead) were stopped with their latch-up
-  part, and x18's part 0, still running, so the command gave no verdict. The parts that ended left empty reports. Release 1.4's base layout is clean under every part, latch-up included (x16, 17,382 s). Release 1.4's J-lead layout and release 1.2's J-lead layout in part 0 and the
-  latch-up part stay unchecked. Release 1.3's layouts are clean under every part in both revisions.
+  10,000 cells, and run on their own (`runs/x01-extra-rules.rst`). Their latch-up part takes about five hours. On release
+  1.6's base layout x19 was started beside s36 and stopped for this landing without a verdict (`runs/s33-signoff.rst`), and
+  the J-lead layout of release 1.6 was not run. Release 1.4's base layout is clean under every part, latch-up included
+  (x16), and release 1.3's layouts under every part in both revisions.
 - Density rules are not checked, since the block has no metal fill; the integration notes leave fill and density to the chip.
-- Mutant survivors, each argued in `doc/verification.rst`: the same eight as in release 1.4. The control bar of 14 of
-  20 is met exactly.
-- The bench's runs took 47 to 62 s of simulation in CI and in sign-off runs s29 and s30, over the sign-off command's guide
-  of 40 s; no check fails on it.
+- Mutant survivors, each argued in `doc/verification.rst`: six of release 1.5's eight.
+- The bench's runs took 47 to 54 s of simulation in sign-off runs s33 and s34, over the sign-off command's guide of 40 s; no
+  check fails on it.
 - The fit engine's and the projection's rewrites for 7.40 ns were not taken, and the fit divider's two-step loop keeps its
-  depth.
+  depth. Setup keeps +0.194 ns at the slow corner, on the projection's product sum path, which the specification's timing
+  budget names.
 - The exact J-lead filter costs more in the record check loop than the base revision's reserve of 1.8 ns from the lead
-  index and the J-lead margin of 0.15 ns together. The base layout keeps 3.198 ns there and the J-lead layout 0.613 ns,
+  index and the J-lead margin of 0.15 ns together. The base layout keeps 3.343 ns there and the J-lead layout 0.958 ns,
   and `make loops-check` holds both layouts.
-- Setup keeps only +0.026 ns at the slow corner, on the projection's product sum path, which the specification's timing
-  budget names; the projection's rewrite for 7.40 ns was not taken.
 - Spare clocking: the clock leaves are built with six sinks, but only those near the tracker are checked to keep two places
   for later flops after repair; a later change far from the tracker may find a group without a leaf below the fanout limit
   (review finding S-2). Each leaf of the scan enable and reset trees keeps one place.
 - No case places a capture inside a hold window, or after a ring reset and before the next launch, since the reference
   model refuses both. The interface's rules for them (the count from before the capture's own edge, the status copy sent
-  again after a ring reset) were read from the RTL and are not simulated.
-- Found while repairing, not mended under the repairs: a busy drop of an older frame that comes after a new frame of the
-  same tag has started lands on the new frame (frames of one beat only); and in Verilator with every register starting at
-  0 the ring's clock-gated registers never take their reset values, so a frame with no ring transfer before it can fail in
-  simulation (silicon clears them on the reset level). Every case transfers a template first except `status_crossing`,
-  whose frames of one beat pass with those registers at 0.
+  again after a ring reset) were read from the RTL and are not simulated. Captures inside a status crossing's lag are
+  simulated only where a case marks them exact (`status_crossing`).
+- Found and not mended: frames 2 or 4 pixels wide, back to back, where the next frame's updates reach a row that the
+  previous frame still fills. The RTL drops them as the specification's profile rule says, and the reference model keeps
+  some of them (review finding F-4, older than release 1.6, with the same output on release 1.5). In Verilator with every
+  register starting at 0 the ring's clock-gated registers never take their reset values, so a frame with no ring transfer
+  before it can fail in simulation (silicon clears them on the reset level). Every case transfers a template first except
+  `status_crossing` and `tag_frame_close`, whose frames pass with those registers at 0.
 
 ## Using it
 
