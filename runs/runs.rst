@@ -1051,3 +1051,74 @@ the macros (0.992 mm2). A record of each run that decided something is in the fi
      - 
      - 
      - ``s29-signoff.rst``
+   * - f02
+     - 52fa00d
+     - bench of the new cases on the RTL of d6c93d3 and on the repaired RTL: 20 of 24 and 24 of 24 runs pass
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``f02-repairs.rst``
+   * - r28
+     - bd07eb5
+     - trial layout of the slot repair, make final from a clean clone: routed, 0 router violations
+     - +0.239
+     - 0
+     - +0.059
+     - 0
+     - 0
+     - 1.320
+     - ``s33-signoff.rst``
+   * - e15
+     - bd07eb5
+     - J-lead change on r28: 469 spares, 0 cells added or moved
+     - +0.248
+     - 0
+     - +0.059
+     - 0
+     - 0
+     - 1.320
+     - ``s33-signoff.rst``
+   * - s31
+     - 52fa00d
+     - make signoff from a clean clone, stopped after the layout (new base sums)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 1.309
+     - ``s33-signoff.rst``
+   * - s32
+     - 52fa00d
+     - make signoff REVISION=jlead from a clean clone, stopped in the layout
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``s33-signoff.rst``
+   * - s33
+     - 2a196ab
+     - make signoff from a clean clone: SIGNOFF PASS, every own step PASS
+     - +0.194
+     - 0
+     - +0.046
+     - 0
+     - 0
+     - 1.309
+     - ``s33-signoff.rst``
+   * - s34
+     - 2a196ab
+     - make signoff REVISION=jlead from a clean clone: SIGNOFF FAIL on the frozen check's stale exception list alone, every
+       own step PASS
+     - +0.194
+     - 0
+     - +0.046
+     - 0
+     - 0
+     - 1.309
+     - ``s33-signoff.rst``
