@@ -37,7 +37,7 @@ gone, and the sign-off command judges coverage and mutants on the whole design f
 Release 1.6 is the design and flow of commit 2a196ab (RTL frozen at 52fa00d), with the J-lead sign-off configuration of
 commit 891193c. Its figures come from sign-off runs s33 (base revision, SIGNOFF PASS) and s34 (J-lead revision) from clean
 clones of 2a196ab, with the lock compared (`runs/s33-signoff.rst`). s34 failed only the frozen check, whose exception list
-still named release 1.5's spare flops; with the list of the new layout it passes on s34's databases, and s36 signs off the
+still named release 1.5's spare flops; with the list of the new layout it passes on s34's databases, and s35 signs off the
 J-lead revision again from a clean clone of 891193c. Every own step of `make signoff` passes in each run. Later commits
 change documents and records alone.
 
@@ -60,7 +60,7 @@ Each release builds from its commit and was signed off against the limits of its
 | 1.3 | ecbd194 | `git checkout ecbd194`, then the same (rebuilt in s18 to s21 to its sums), 117.5 MHz | s20, s21 |
 | 1.4 | fc5a08c | `git checkout fc5a08c`, then the same (rebuilt in s22 to s24 to its sums), 135 MHz | s24, s23 |
 | 1.5 | d6c93d3 | `git checkout d6c93d3`, then the same (rebuilt in s29 and s30 to its sums), repairs of 1.4 | s29, s30 (OPEN) |
-| 1.6 | 2a196ab | this checkout, 135 MHz, repairs of 1.5 | s33 (PASS), s36 |
+| 1.6 | 2a196ab | this checkout, 135 MHz, repairs of 1.5 | s33 (PASS), s35 |
 
 ## Targets and results
 
@@ -95,7 +95,7 @@ each release against the limits of its own commit.
 Placed cells count the standard cells of the final layout without fill (the kit needs no tap cells), the clock tree, scan and
 repair buffers and the spare cells included. The loop figures are in `doc/closure.rst` and come from `make loops-check`, and
 the sign-off runs are in `runs/s33-signoff.rst`, `runs/s29-signoff.rst` and `runs/s25-signoff.rst`. The J-lead figures of
-s34 stand for the J-lead revision: its frozen check failed on the configuration alone, and s36 rebuilds the same layouts.
+s34 stand for the J-lead revision: its frozen check failed on the configuration alone, and s35 rebuilds the same layouts.
 
 ## Status
 
@@ -111,8 +111,8 @@ gating-proof`), the intake's proof against release 1.3 with the same repairs (`m
 the record check's reserve (`make loops-check`), the power goal (39.26 and 39.56 mW against 42.5), the area goal
 (1,309,458 um2 against 1,330,000), CI with coverage and mutants (15 of 15 steps on a clean clone of commit 72db45b in
 1,069 s, beside two sign-off runs), and `make signoff` from clean clones: SIGNOFF PASS for the base revision (s33), and
-for the J-lead revision every check but the frozen check's stale exception list (s34), mended and run again as s36. The
-base layout rebuilds to the sums recorded in `runs/base-layout.sha256` (in the clean clones of s33, s34 and s36).
+for the J-lead revision every check but the frozen check's stale exception list (s34), mended and run again as s35. The
+base layout rebuilds to the sums recorded in `runs/base-layout.sha256` (in the clean clones of s33, s34 and s35).
 
 Open:
 
@@ -121,7 +121,7 @@ Open:
   alone is about 31,000 synthesized. The row `size-requirement` in `tb/pending` says so.
 - The DRC deck's extra rules stay out of both sign-off configurations, as the command's release bar leaves them out above
   10,000 cells, and run on their own (`runs/x01-extra-rules.rst`). Their latch-up part takes about five hours. On release
-  1.6's base layout x19 was started beside s36 and stopped for this landing without a verdict (`runs/s33-signoff.rst`), and
+  1.6's base layout x19 was started beside s35 and stopped for this landing without a verdict (`runs/s33-signoff.rst`), and
   the J-lead layout of release 1.6 was not run. Release 1.4's base layout is clean under every part, latch-up included
   (x16), and release 1.3's layouts under every part in both revisions.
 - Density rules are not checked, since the block has no metal fill; the integration notes leave fill and density to the chip.
