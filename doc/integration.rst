@@ -103,11 +103,11 @@ awaits the approval of the J-lead template. The chip takes one of them.
 
 Both have the same outline, pins, pin order, macros, power grid, clock tree and cells, fill included, so one floorplan and one
 set of base-layer masks serve either. The base layout carries 137 clusters of spare cells (specification, section Spare
-cells), and the J-lead layout is the base layout with 466 of its spares wired into the edge filter by the metal layers and vias
-alone (359 gates of the patch, 42 flops, a delay cell for each flop's scan input and 23 buffers). No cell is moved or
+cells), and the J-lead layout is the base layout with 467 of its spares wired into the edge filter by the metal layers and vias
+alone (359 gates of the patch, 42 flops, a delay cell for each flop's scan input and 24 buffers). No cell is moved or
 changes its master, and the 42 flops keep their places under the names of the registers that they take, which sign-off's
-change count gives as 42 added and 42 removed. The J-lead chip can therefore be made from base-revision wafers held before Metal1. Its scan chains 2 and 3 are
-the longer ones (section Test). Its views are written from its own layout.
+change count gives as 42 added and 42 removed. The J-lead chip can therefore be made from base-revision wafers held before
+Metal1. Its scan chains 1, 2 and 4 are the longer ones (section Test). Its views are written from its own layout.
 
 The spares left free after the J-lead change remain for later fixes of either revision by the metal layers. They are named
 ``spare_NNN_CELL_K`` (cluster, cell type, index) in the netlist and DEF, and a build lists the ones that the J-lead change
@@ -119,6 +119,74 @@ The filter is selected on the ring by word 2 bit 24 (ring bit 88), which resets 
 behaves exactly as the base revision, cycle for cycle. With the bit at 1 it drops an edge closer than a quarter of the template
 pitch to the last accepted one, from the first frame that starts after the transfer has been committed. In the base revision
 the bit is reserved and has no effect.
+
+Release 1.6
+-----------
+
+Release 1.6 is release 1.5 with the back end's frames named by their slot and the status crossing started only on a whole
+snapshot, laid out again in both revisions by the sign-off runs s33 (base) and s34 (J-lead) from clean clones. The outline,
+floorplan, pins, ports, ring map, packet format, port budgets and the 135 MHz clock are those of release 1.5, and every
+header still leaves 2,800 cycles after its frame's last pixel. For the chip it changes:
+
+- Frames of one tag. Release 1.5 named a frame in the back end by its three-bit tag, which repeats every eight frame starts,
+  and three cases went wrong. When two frames of one tag held both slots, the older frame's release freed both, and the
+  next frame took the newer frame's slot and loaded its own template there before that frame's walk, which then found its
+  records with the wrong template. With frames of one beat one cycle apart, the close of a frame without a slot ended the
+  tracking of a newer frame of its tag and released its slot early, after which frames took slots that were still held and
+  their headers carried wrong causes. A busy drop (cause 4) of an older frame that came after a newer frame of its tag had
+  started was given to the newer frame. Release 1.6 names each frame in every back-end event by the slot that it holds from
+  its start to its release, so each of these frames gets the packet that the interface manual gives.
+- The status crossing. Release 1.5 copied the causes, invalid count, fit finish and passes at a sent launch and the
+  frames-ended count and bit 8 two cycles later, so a crossing that started between the two copies carried one launch's
+  causes with an earlier frames count. A crossing starts only where no launch was sent in the two cycles before it, so it
+  carries the whole snapshot of one launch. A burst of launches holds a crossing back by at most 10 cycles, and the status
+  still lags within the interface manual's bound.
+- Timing: +0.194 ns of setup at the slow corner in both revisions, on the projection's product sum
+  (``u_projection.start_y[11]`` to ``product_sum[56]``), against +0.026 ns into ``product_sum[51]`` in release 1.5. Hold at
+  the fast corner keeps +0.0611 ns in the functional mode (+0.0615 ns in the J-lead revision), from ``s_axis_tdata[6]`` into
+  ``u_intake.pixel_data[6]``, and +0.0456 ns in scan shift (+0.0460 ns), from ``scan_in[1]`` into the scan input of
+  ``u_line1.read_data[31]``, where release 1.5 kept +0.069 and +0.033 ns. In scan shift at the slow corner the recovery
+  check from ``rst_n`` keeps +3.007 ns, the shift figure that the hand-off check compares, and the setup paths +4.18 ns
+  (+4.17 ns in the J-lead revision). The results port keeps +1.132 ns inside its output budget at the slow corner (+0.958 ns
+  in release 1.5) and +0.260 ns of hold at the fast corner. These figures come from the sign-off command's slack checks in
+  s33 and s34, which pass.
+- Power: 39.26 mW in the base revision and 39.56 mW in the J-lead revision on the workload at the typical corner, against
+  40.01 and 40.31 mW in release 1.5, and a static drop of 0.072% on VDD and 0.062% on VSS in both (sign-off runs s33 and
+  s34).
+- The spares: the bank beside the check stage is centred at 1,109 x 449 um, where release 1.5's stood at 1,417 x 1,045 um,
+  and the J-lead change takes 467 spares, one buffer more than in release 1.5 (section Revisions).
+- The clock trees' insertion delay and skew, below, from ``make clock-report`` on s33 with the parasitics of its slack check.
+  The tree is built by the same script and settings as in release 1.5. At the slow corner the registers of ``clk`` are
+  clocked within 0.03 ns of release 1.5's, with 0.048 ns less skew, and those of ``ring_clk`` about 0.4 ns later, with
+  0.017 ns less skew.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``clk``, 1.6 (ns)
+     - ``clk``, 1.5 (ns)
+     - ``ring_clk``, 1.6 (ns)
+     - ``ring_clk``, 1.5 (ns)
+   * - slow (1.08 V, 125 C)
+     - 1.735 to 1.931, skew 0.195
+     - 1.706 to 1.949, skew 0.243
+     - 1.557 to 1.628, skew 0.071
+     - 1.157 to 1.245, skew 0.088
+   * - typical (1.20 V, 25 C)
+     - 1.096 to 1.233, skew 0.137
+     - 1.085 to 1.247, skew 0.162
+     - 0.973 to 1.014, skew 0.041
+     - 0.747 to 0.808, skew 0.061
+   * - fast (1.32 V, -40 C)
+     - 0.731 to 0.838, skew 0.107
+     - 0.726 to 0.850, skew 0.123
+     - 0.645 to 0.682, skew 0.037
+     - 0.483 to 0.561, skew 0.078
+
+The memories' clock pins arrive at 1.133 to 1.277 ns at the slow corner, still ahead of the registers. The J-lead
+revision's figures (s34) equal the base revision's to the picosecond at every corner. The Liberty views give the new
+latencies at the clock ports, which the chip's tree must allow for.
 
 Release 1.5
 -----------
@@ -144,8 +212,7 @@ last pixel. For the chip it changes:
   cycle, where release 1.4 left out the frame ends of the header's cycle and the two cycles before it. Bit 8 is set by
   every frame end without a packet and every launch not sent since the core reset. Release 1.4 also took a snapshot at a launch
   that was not sent, and showed a frame end dropped between a frame's end and its launch only from the snapshot of the next
-  frame that ended. A crossing starts only where no launch was sent in the two cycles before it, so it carries the whole
-  snapshot of one launch.
+  frame that ended.
 - Packets that release 1.4 got wrong. Two frames of one tag whose slots were released at their tracking end could stop the
   back end, after which later frames got header-only packets. When two row changes came less than 15 cycles apart, the fit
   lost part of the sums of the row before the first. A seventh frame end in the two cycles before the first of six
@@ -365,8 +432,7 @@ removal and clock-gating checks beside setup and hold, and a timer that reads th
 ``make handoff-check`` times the views in OpenSTA, in one session for each mode and corner as sign-off times the layout, and
 compares them with the sign-off report of the same layout (``build/signoff/ltl/report.json``, matched by the SHA-256 of
 ``final.def``). It fails when a figure lies more than 5 ps from sign-off's, when a net that drives a load has no parasitics, or
-when there is no report of that layout. These figures are from sign-off runs s29 (base layout r27) and s30 (J-lead layout
-e14).
+when there is no report of that layout. These figures are from sign-off runs s33 (base layout) and s34 (J-lead layout).
 
 .. list-table::
    :header-rows: 1
@@ -374,62 +440,62 @@ e14).
    * - Mode
      - Worst slack
      - Views, base (ns)
-     - Sign-off s29 (ns)
+     - Sign-off s33 (ns)
      - Views, J-lead (ns)
-     - Sign-off s30 (ns)
+     - Sign-off s34 (ns)
    * - func
      - setup, slow corner
-     - +0.0261
-     - +0.0261
-     - +0.0261
-     - +0.0261
+     - +0.1937
+     - +0.1937
+     - +0.1937
+     - +0.1937
    * - func
      - setup at an output port, slow corner
-     - +0.9577
-     - +0.9577
-     - +0.9579
-     - +0.9579
+     - +1.1318
+     - +1.1318
+     - +1.1321
+     - +1.1321
    * - func
      - hold, fast corner
-     - +0.0692
-     - +0.0692
-     - +0.0690
-     - +0.0690
+     - +0.0611
+     - +0.0611
+     - +0.0615
+     - +0.0615
    * - func
      - hold at an output port, fast corner
-     - +0.2412
-     - +0.2412
-     - +0.2426
-     - +0.2427
+     - +0.2603
+     - +0.2603
+     - +0.2602
+     - +0.2602
    * - shift
      - setup, slow corner
-     - +2.9684
-     - +2.9684
-     - +2.9548
-     - +2.9548
+     - +3.0074
+     - +3.0074
+     - +3.0074
+     - +3.0074
    * - shift
      - setup at an output port, slow corner
-     - +19.6765
-     - +19.6760
-     - +19.6777
-     - +19.6780
+     - +19.4197
+     - +19.4200
+     - +19.4164
+     - +19.4160
    * - shift
      - hold, fast corner
-     - +0.0326
-     - +0.0326
-     - +0.0318
-     - +0.0318
+     - +0.0456
+     - +0.0456
+     - +0.0460
+     - +0.0460
    * - shift
      - hold at an output port, fast corner
-     - +0.2412
-     - +0.2412
-     - +0.2426
-     - +0.2426
+     - +0.2603
+     - +0.2603
+     - +0.2602
+     - +0.2602
 
-The layout step's own summary of the base layout reads +0.108 ns of setup and +0.028 ns of hold in the functional mode,
+The layout step's own summary of the base layout reads +0.244 ns of setup and +0.042 ns of hold in the functional mode,
 because it times one nominal extraction at both corners with its own margins. The check prints those figures beside its own
 and does not compare them. ``make handoff-check-fails`` gives the pixel stream's ``s_axis_tvalid`` 4.4 ns of input budget
-in place of 3.4 ns in a copy of ``ltl_func_slow.sdc``, and the check then fails on the functional setup (-0.411 ns, 437 ps
+in place of 3.4 ns in a copy of ``ltl_func_slow.sdc``, and the check then fails on the functional setup (-0.202 ns, 396 ps
 from sign-off's).
 
 Pin order file
