@@ -553,10 +553,10 @@ that the taken decision loads (the last record, its valid, the dropped-run count
 there. The base revision therefore keeps a reserve of 1.8 ns from the lead index to those registers, the patch's 1.64 ns
 and the J-lead revision's margin of 0.15 ns. ``make loops-check`` (``flow/check_loops.tcl``) holds both on the sign-off
 run's layout, and fails a base layout under the reserve. Run t01 shows what happens without the reserve's placement:
-those registers stood over 1 mm apart, and the patch took 3.25 ns. On the current layouts the base revision keeps +3.198 ns
-from the lead index, 1.398 ns more than the reserve, and the J-lead revision +0.613 ns into the same registers, its worst
-path now from the walk's row (runs r27 and e14). The exact filter costs more than the floored one, which took 2.03 ns on
-release 1.4's layout, so the reserve alone would not cover it and the margin.
+those registers stood over 1 mm apart, and the patch took 3.25 ns. On the current layouts the base revision keeps +3.343 ns
+from the lead index, 1.543 ns more than the reserve, and the J-lead revision +0.958 ns into the same registers, its worst
+path from the walk's slot (sign-off runs s33 and s34). The exact filter costs more than the floored one, which took 2.03 ns
+on release 1.4's layout, so the reserve alone would not cover it and the margin.
 
 Crossings and resets
 ~~~~~~~~~~~~~~~~~~~~
@@ -1123,7 +1123,7 @@ Clusters stand at the points of a 200 um grid that starts half a pitch inside th
 at least 10 um from the core edge, the macros and the blockages (74 clusters). A bank of 9 x 7 clusters at a 30 um pitch (63
 clusters, 240 x 180 um between the outer points) is centred on the tracker's check stage, where the J-lead change lands. Its
 centre is the mean place of the registers of four groups of that stage (lead index, last lead, lead valid, record write
-enable) after global placement, 1,417 x 1,045 um in the current layout. The mean is taken over registers, not over groups,
+enable) after global placement, 1,109 x 449 um in the current layout. The mean is taken over registers, not over groups,
 since the two single enable registers stand beside the fit store, far from the lead index and last lead registers that the
 patch works between. The stage fails if a bank point comes within 10 um of a macro or blockage. The bank is sized from the
 J-lead change, whose patch logic maps to 359 cells and which takes 42 flops: it holds 945 logic gates, 63 buffers and 63
@@ -1263,9 +1263,9 @@ the nearest leaf of its group with a place under the fanout limit, so the four e
 candidate, staged and slot clock gates, and the tracker's flops join the leaves kept at six sinks near the tracker. The taken
 flops are renamed as the revision's own synthesis names the registers, which changes no mask. Where the patch takes a base
 net over the fanout limit, or a base net whose worst path keeps under 0.5 ns, a spare buffer drives the patch's pins on it,
-beside the net's driver in the second case (four such buffers in the current layout, the walk's slot and row registers among
+beside the net's driver in the second case (three such buffers in the current layout, the walk's slot and row registers among
 their nets), and a patch net that reaches farther than 150 um from its driver is driven through the nearest free spare buffer
-(19 in the current layout). Each new register joins the nearest scan chain ahead of the nearest chain register and takes its
+(21 in the current layout). Each new register joins the nearest scan chain ahead of the nearest chain register and takes its
 scan input through the nearest free spare delay cell, since its clock leaf can come up to 0.15 ns later than its chain
 neighbour's at the fast corner. None of the registers sits behind a gate of the power recovery: the tracker's flops join free leaves, as
 the tracker stays on the free tree, and the four enable flops join the ring's copies behind the gates that release 1.2
