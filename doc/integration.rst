@@ -468,7 +468,7 @@ when there is no report of that layout. These figures are from sign-off runs s33
      - +0.2602
      - +0.2602
    * - shift
-     - setup, slow corner
+     - setup, slow corner (worst max check, the recovery check from ``rst_n``)
      - +3.0074
      - +3.0074
      - +3.0074
