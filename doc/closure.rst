@@ -7,7 +7,8 @@ tree. ``flow/report_loops.tcl`` reports them on the output folder of a sign-off 
 -exit flow/report_loops.tcl``), and ``make loops-check`` holds each against its margin at 7.40 ns (0.3 ns for the tracker and
 accumulator loops, the latter at the memories' port B pins too) and the base revision's record check against its reserve for
 the J-lead change (1.8 ns from the lead index). Release 1.6's figures, at 7.40 ns, come from the sign-off runs s33 (base)
-and s34 (J-lead), which lay out the repaired RTL from clean clones, and are reported on each run's own output folder.
+and s34 (J-lead), which lay out the repaired RTL from clean clones, and are reported on each run's own output folder. The
+J-lead sign-off run s35 rebuilt s34's layouts to the same sums, with the same sign-off figures.
 Release 1.5's come from the repaired layouts r27 (base) and e14 (J-lead), timed on the extraction of the sign-off command's
 slack check in the working build, and the sign-off runs s27 to s30 rebuild the same layouts from clean clones. The base
 layout r27 is placed and routed again from global placement, with the core reset's port buffer kept through repair.

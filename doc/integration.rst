@@ -124,7 +124,9 @@ Release 1.6
 -----------
 
 Release 1.6 is release 1.5 with the back end's frames named by their slot and the status crossing started only on a whole
-snapshot, laid out again in both revisions by the sign-off runs s33 (base) and s34 (J-lead) from clean clones. The outline,
+snapshot, laid out again in both revisions by the sign-off runs s33 (base) and s34 (J-lead) from clean clones. Both
+revisions give SIGNOFF PASS (s33, and s35, which rebuilt s34's layouts to the same sums and figures after the frozen
+check's exception list was brought to the new spares). The outline,
 floorplan, pins, ports, ring map, packet format, port budgets and the 135 MHz clock are those of release 1.5, and every
 header still leaves 2,800 cycles after its frame's last pixel. For the chip it changes:
 

@@ -272,7 +272,7 @@ The sign-off command measures coverage and draws mutants on the whole design fil
 and in CI (bench, coverage and mutants of the base revision, bench and coverage of the J-lead revision, whose mutants only
 ``make signoff`` draws).
 
-In sign-off runs s33 and s34 it measured 99.4% of lines and 98.8% of branches in each revision, and 29 of 30 mutants over
+In sign-off runs s33 and s34 (and s35, the same) it measured 99.4% of lines and 98.8% of branches in each revision, and 29 of 30 mutants over
 the whole design and 15 of 20 in the control logic, against bars of 26 and 14. The J-lead revision's draw holds the same
 survivors as the base revision's, none of them in the J-lead change. Of release 1.5's eight survivors, six remain. The
 mutant of the shared close-tag register is gone with the register, which is now the one-bit ``held_slot``, and the

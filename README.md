@@ -34,12 +34,12 @@ The locked cases `jlead` and `reset_core` now state the repaired rules of releas
 on both netlists of both revisions. Their listed misses, their pending rows and the design files without their runs are
 gone, and the sign-off command judges coverage and mutants on the whole design file in `make signoff` and in CI.
 
-Release 1.6 is the design and flow of commit 2a196ab (RTL frozen at 52fa00d), with the J-lead sign-off configuration of
-commit 891193c. Its figures come from sign-off runs s33 (base revision, SIGNOFF PASS) and s34 (J-lead revision) from clean
-clones of 2a196ab, with the lock compared (`runs/s33-signoff.rst`). s34 failed only the frozen check, whose exception list
-still named release 1.5's spare flops; with the list of the new layout it passes on s34's databases, and s35 signs off the
-J-lead revision again from a clean clone of 891193c. Every own step of `make signoff` passes in each run. Later commits
-change documents and records alone.
+Both revisions of release 1.6 are signed off: SIGNOFF PASS at every level, and every own step of `make signoff` PASS.
+Release 1.6 is the design and flow of commit 891193c (RTL frozen at 52fa00d). Its figures come from sign-off runs s33 (base
+revision, clean clone of 2a196ab, which differs from 891193c only in the J-lead sign-off configuration) and s35 (J-lead
+revision, clean clone of 891193c), with the lock compared (`runs/s33-signoff.rst`). A first J-lead run from 2a196ab (s34)
+failed only the frozen check, whose exception list still named release 1.5's spare flops, and commit 891193c lists those of
+the new layout. s34 and s35 built the same layouts with the same figures. Later commits change documents and records alone.
 
 Release 1.5 (commit d6c93d3) repaired five faults of release 1.4 (`runs/f01-repairs.rst`), and its J-lead change stage of
 release 1.4, with the floored filter, stands in `eco/release_1.4/` outside the build and runs at commit fc5a08c.
@@ -60,14 +60,14 @@ Each release builds from its commit and was signed off against the limits of its
 | 1.3 | ecbd194 | `git checkout ecbd194`, then the same (rebuilt in s18 to s21 to its sums), 117.5 MHz | s20, s21 |
 | 1.4 | fc5a08c | `git checkout fc5a08c`, then the same (rebuilt in s22 to s24 to its sums), 135 MHz | s24, s23 |
 | 1.5 | d6c93d3 | `git checkout d6c93d3`, then the same (rebuilt in s29 and s30 to its sums), repairs of 1.4 | s29, s30 (OPEN) |
-| 1.6 | 2a196ab | this checkout, 135 MHz, repairs of 1.5 | s33 (PASS), s35 |
+| 1.6 | 891193c | this checkout, 135 MHz, repairs of 1.5 | s33, s35 (PASS) |
 
 ## Targets and results
 
 Setup is at the slow corner (1.08 V, 125 C) and hold at the fast corner, with extracted parasitics and 5% OCV, at 7.40 ns,
 each release against the limits of its own commit.
 
-| Target | Specification (1.6) | Base 1.6, s33 | J-lead 1.6, s34 | Base 1.5, s29 | J-lead 1.5, s30 |
+| Target | Specification (1.6) | Base 1.6, s33 | J-lead 1.6, s35 | Base 1.5, s29 | J-lead 1.5, s30 |
 |---|---|---|---|---|---|
 | Core clock, setup | 135 MHz (7.40 ns) | +0.194 ns worst slack, func | +0.194 ns | +0.026 ns | +0.026 ns |
 | Hold | 50 ps uncertainty | +0.046 ns (shift; func +0.061 ns) | +0.046 ns (shift; func +0.062 ns) | +0.033 ns (shift; func +0.069 ns) | +0.032 ns (shift) |
@@ -94,8 +94,7 @@ each release against the limits of its own commit.
 
 Placed cells count the standard cells of the final layout without fill (the kit needs no tap cells), the clock tree, scan and
 repair buffers and the spare cells included. The loop figures are in `doc/closure.rst` and come from `make loops-check`, and
-the sign-off runs are in `runs/s33-signoff.rst`, `runs/s29-signoff.rst` and `runs/s25-signoff.rst`. The J-lead figures of
-s34 stand for the J-lead revision: its frozen check failed on the configuration alone, and s35 rebuilds the same layouts.
+the sign-off runs are in `runs/s33-signoff.rst`, `runs/s29-signoff.rst` and `runs/s25-signoff.rst`.
 
 ## Status
 
@@ -110,9 +109,9 @@ projection-proof`), the gated units' proof against release 1.2 with the repairs 
 gating-proof`), the intake's proof against release 1.3 with the same repairs (`make timing-proof`), the loops' margins and
 the record check's reserve (`make loops-check`), the power goal (39.26 and 39.56 mW against 42.5), the area goal
 (1,309,458 um2 against 1,330,000), CI with coverage and mutants (15 of 15 steps on a clean clone of commit 72db45b in
-1,069 s, beside two sign-off runs), and `make signoff` from clean clones: SIGNOFF PASS for the base revision (s33), and
-for the J-lead revision every check but the frozen check's stale exception list (s34), mended and run again as s35. The
-base layout rebuilds to the sums recorded in `runs/base-layout.sha256` (in the clean clones of s33, s34 and s35).
+1,069 s, and on commit 5add098 in 1,120 s, each beside sign-off runs), and `make signoff` of each revision from a clean
+clone, SIGNOFF PASS (s33 and s35). The base layout rebuilds to the sums recorded in `runs/base-layout.sha256` (in the clean
+clones of s31 to s35).
 
 Open:
 
@@ -126,7 +125,7 @@ Open:
   (x16), and release 1.3's layouts under every part in both revisions.
 - Density rules are not checked, since the block has no metal fill; the integration notes leave fill and density to the chip.
 - Mutant survivors, each argued in `doc/verification.rst`: six of release 1.5's eight.
-- The bench's runs took 47 to 54 s of simulation in sign-off runs s33 and s34, over the sign-off command's guide of 40 s; no
+- The bench's runs took 47 to 54 s of simulation in sign-off runs s33 to s35, over the sign-off command's guide of 40 s; no
   check fails on it.
 - The fit engine's and the projection's rewrites for 7.40 ns were not taken, and the fit divider's two-step loop keeps its
   depth. Setup keeps +0.194 ns at the slow corner, on the projection's product sum path, which the specification's timing
