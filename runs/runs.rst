@@ -1122,3 +1122,14 @@ the macros (0.992 mm2). A record of each run that decided something is in the fi
      - 0
      - 1.309
      - ``s33-signoff.rst``
+   * - s35
+     - 891193c
+     - make signoff REVISION=jlead from a clean clone, s34's layouts rebuilt to their sums: SIGNOFF PASS, every own step
+       PASS
+     - +0.194
+     - 0
+     - +0.046
+     - 0
+     - 0
+     - 1.309
+     - ``s33-signoff.rst``

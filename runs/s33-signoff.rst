@@ -26,8 +26,12 @@ The J-lead revision failed only the frozen check::
 
 The exception list of ``signoff/ltl_eco.toml`` names the 42 spare flops that the change takes, and it still named those of
 release 1.5's layout. Commit 891193c lists those of the new layout (``build/jlead/spares_used.txt``), and the frozen check
-alone then passes on s34's databases (6 of 6 items, 103 s). s35 is ``make signoff REVISION=jlead`` from a clean clone of
-891193c.
+alone then passes on s34's databases (6 of 6 items, 103 s). s35 is ``make signoff REVISION=jlead`` with the same
+arguments from a clean clone of 891193c. It rebuilt s34's layouts to the same sums (J-lead ``final.def`` d9acb93d119d) with
+the same figures, and signs off the J-lead revision, every own step PASS::
+
+    PASS  frozen       6 of 6 items passed, 307 s
+    SIGNOFF PASS ltl_eco: 30 passed; not applicable: rebuilt, levels, faults, record
 
 .. list-table::
    :header-rows: 1
@@ -77,6 +81,7 @@ The worst setup path is still the projection's product sum (``u_projection.start
 smaller RTL placed with 1,672 fewer cells. The bench's runs took 54 s (base) and 47 s (J-lead) of simulation.
 
 CI (ci6) ran ``.ci/run`` with an empty home on a clean clone of 72db45b beside s33 and s34: 15 of 15 steps in 1,069 s, the
-function step with bench, coverage and mutants on the whole design file in 600 s.
+function step with bench, coverage and mutants on the whole design file in 600 s. ci7, on a clean clone of 5add098 beside
+s35 and x19, passed 15 of 15 steps in 1,120 s.
 
 x19 ran ``signoff run signoff/ltl_extra.toml --only drc -j 4`` on s33's base layout beside s35.
