@@ -76,8 +76,10 @@ base layout and on both layouts of release 1.1, latch-up included. In release 1.
 that ended were clean on both layouts, but part 0 and the latch-up rules (LU.c, LU.c1) did not run to their end, so those
 rules are open for the chip's own check. The runs on release 1.4's layouts (x14 and x15) could not end before that release,
 and on release 1.5's layouts the runs x17 and x18 were stopped before the latch-up part ended (and part 0 on the J-lead
-layout), so the command gave no verdict there, although every part that ended left an empty report. The latch-up rules
-(and part 0 on the J-lead layout) are therefore open for the chip's own check on the current layouts.
+layout), so the command gave no verdict there, although every part that ended left an empty report. On release 1.6's
+layouts the runs x19 and x20 ended the same way: every part but latch-up on the base layout, and every part but part 0 and
+latch-up on the J-lead layout, left an empty report. The latch-up rules (and part 0 on the J-lead layout) are therefore open
+for the chip's own check on the current layouts.
 
 Revisions
 ---------

@@ -1133,3 +1133,23 @@ the macros (0.992 mm2). A record of each run that decided something is in the fi
      - 0
      - 1.309
      - ``s33-signoff.rst``
+   * - x19
+     - 2a196ab (release 1.6's base layout)
+     - extra rules, --only drc: stopped without a verdict, every part but latch-up ended with empty reports
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``s33-signoff.rst``
+   * - x20
+     - 891193c (release 1.6's J-lead layout)
+     - extra rules, --only drc: stopped without a verdict, every part but part 0 and latch-up ended with empty reports
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``s33-signoff.rst``

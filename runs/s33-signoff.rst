@@ -84,4 +84,9 @@ CI (ci6) ran ``.ci/run`` with an empty home on a clean clone of 72db45b beside s
 function step with bench, coverage and mutants on the whole design file in 600 s. ci7, on a clean clone of 5add098 beside
 s35 and x19, passed 15 of 15 steps in 1,120 s.
 
-x19 ran ``signoff run signoff/ltl_extra.toml --only drc -j 4`` on s33's base layout beside s35.
+x19 ran ``signoff run signoff/ltl_extra.toml --only drc -j 4`` on s33's base layout from 17:29, beside s35, and x20
+``signoff run signoff/ltl_eco_extra.toml --only drc -j 4`` on s35's J-lead layout from 18:34. Both were stopped at 20:05 for
+this landing with no verdict, each with the latch-up part (part 4, rules LU.c and LU.c1) still running, and x20 with part 0
+too. Every part that ended left an empty report: the main rules and extra parts 0, 1, 2, 3 and 5 on the base layout, and
+the main rules and extra parts 1, 2, 3 and 5 on the J-lead layout. The latch-up rules on both layouts, and part 0 on the
+J-lead layout, stay unchecked on release 1.6.

@@ -83,7 +83,7 @@ each release against the limits of its own commit.
 | Throughput | 2 pixels a clock | 2.000 | 2.000 | 2.000 | 2.000 |
 | Static IR drop | 3% per rail | 0.072% (worst rail) | 0.072% (worst rail) | 0.071% | 0.071% |
 | Routing, DRC, LVS | Metal1 to Metal5, clean | clean | clean | clean | clean |
-| DRC extra rules | not in the release bar above 10,000 cells | see Open (x19) | unchecked | every part but latch-up ended with empty reports (x17) | every part but part 0 and latch-up (x18) |
+| DRC extra rules | not in the release bar above 10,000 cells | every part but latch-up ended with empty reports (x19) | every part but part 0 and latch-up ended with empty reports (x20) | every part but latch-up ended with empty reports (x17) | every part but part 0 and latch-up (x18) |
 | Cells | about 33,000 as placed (requirements), 66,000 limit | 55,142 synthesized, 69,741 placed (3,151 spares) | 55,708 synthesized, the same 69,741 placed | 55,746 and 71,413 | 56,166 and 71,413 |
 | Change size | at most 300 instances added or moved (requirements); goals 42 added and 42 removed by name, none moved or resized | | base layers and clock tree kept, 42 added and 42 removed (the renamed flops), 0 moved, 0 resized; 467 spares wired | | 42, 42, 0, 0; 466 spares |
 | Bench | every run passes | 12 of 12 runs, RTL and both netlists | 12 of 12, RTL and both netlists | 11 of 12 (locked case listed) | 11 of 12 (locked cases listed) |
@@ -119,9 +119,10 @@ Open:
   base revision of release 1.6 synthesizes to 55,142 cells and is placed with 69,741, spares included, since the fit engine
   alone is about 31,000 synthesized. The row `size-requirement` in `tb/pending` says so.
 - The DRC deck's extra rules stay out of both sign-off configurations, as the command's release bar leaves them out above
-  10,000 cells, and run on their own (`runs/x01-extra-rules.rst`). Their latch-up part takes about five hours. On release
-  1.6's base layout x19 was started beside s35 and stopped for this landing without a verdict (`runs/s33-signoff.rst`), and
-  the J-lead layout of release 1.6 was not run. Release 1.4's base layout is clean under every part, latch-up included
+  10,000 cells, and run on their own (`runs/x01-extra-rules.rst`). Their latch-up part takes about five hours, so x19 (base)
+  and x20 (J-lead) on release 1.6's layouts were stopped for this landing without a verdict (`runs/s33-signoff.rst`). Every
+  part that ended left an empty report. The latch-up rules on both layouts, and part 0 on the J-lead layout, stay
+  unchecked. Release 1.4's base layout is clean under every part, latch-up included
   (x16), and release 1.3's layouts under every part in both revisions.
 - Density rules are not checked, since the block has no metal fill; the integration notes leave fill and density to the chip.
 - Mutant survivors, each argued in `doc/verification.rst`: six of release 1.5's eight.
