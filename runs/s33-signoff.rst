@@ -82,7 +82,7 @@ smaller RTL placed with 1,672 fewer cells. The bench's runs took 54 s (base) and
 
 CI (ci6) ran ``.ci/run`` with an empty home on a clean clone of 72db45b beside s33 and s34: 15 of 15 steps in 1,069 s, the
 function step with bench, coverage and mutants on the whole design file in 600 s. ci7, on a clean clone of 5add098 beside
-s35 and x19, passed 15 of 15 steps in 1,120 s.
+s35 and x19, passed 15 of 15 steps in 1,120 s, and ci8, on a clean clone of 7d0963a alone, 15 of 15 in 1,017 s.
 
 x19 ran ``signoff run signoff/ltl_extra.toml --only drc -j 4`` on s33's base layout from 17:29, beside s35, and x20
 ``signoff run signoff/ltl_eco_extra.toml --only drc -j 4`` on s35's J-lead layout from 18:34. Both were stopped at 20:05 for

@@ -109,7 +109,7 @@ projection-proof`), the gated units' proof against release 1.2 with the repairs 
 gating-proof`), the intake's proof against release 1.3 with the same repairs (`make timing-proof`), the loops' margins and
 the record check's reserve (`make loops-check`), the power goal (39.26 and 39.56 mW against 42.5), the area goal
 (1,309,458 um2 against 1,330,000), CI with coverage and mutants (15 of 15 steps on a clean clone of commit 72db45b in
-1,069 s, and on commit 5add098 in 1,120 s, each beside sign-off runs), and `make signoff` of each revision from a clean
+1,069 s and on commit 5add098 in 1,120 s, each beside sign-off runs, and on commit 7d0963a alone in 1,017 s), and `make signoff` of each revision from a clean
 clone, SIGNOFF PASS (s33 and s35). The base layout rebuilds to the sums recorded in `runs/base-layout.sha256` (in the clean
 clones of s31 to s35).
 
